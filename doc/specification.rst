@@ -1,0 +1,286 @@
+Setebos-LPM specification
+=========================
+
+Setebos-LPM looks up IPv4 destinations for four switch pipes at 1.2 GHz in ASAP7. Each pipe
+has a hardened lookup partition, ``lpm_pipe``, which takes a 32-bit key and a 16-bit handle
+every core cycle and returns a 12-bit next-hop index 12 cycles later. The top level,
+``setebos_lpm``, holds the AHB-Lite port on the fabric clock, the update queue, the master
+route store, the rebuild engine that writes the pipes' tables, the TAP and the BIST control.
+Ports, registers, codes and ordering rules are in the interface note.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - lookup partition (x4)
+     - ``lpm_pipe``
+     - core
+     - 12-stage pipeline, eight SRAMs, write buffer, post-reset clear, March C- engine
+   * - AHB slave
+     - ``lpm_ahb_slave``
+     - fabric
+     - registers, command push, store read request, interrupt
+   * - update queue
+     - ``lpm_cmd_fifo``
+     - fabric to core
+     - 16-entry asynchronous FIFO with Gray pointers
+   * - master store
+     - ``lpm_store``
+     - core
+     - route and link macros with their wrappers
+   * - rebuild engine
+     - ``lpm_engine``
+     - core
+     - command execution, group scan, chain walks, seed search, range allocation, word emission
+   * - seed lane (``SEED_LANES``)
+     - ``lpm_seed_lane``
+     - core
+     - leaf counters of one seed on both banks
+   * - write broadcast
+     - ``lpm_broadcast``
+     - core
+     - tap registers on the north strip and a credit counter for each pipe
+   * - TAP
+     - ``lpm_tap``
+     - ``tck``
+     - 1149.1 controller, instruction register, IDCODE, BIST_CTRL, BIST_STATUS
+   * - BIST control
+     - ``lpm_bist_ctrl``
+     - core
+     - start edge, abort, status for all 34 macros, top March C- engine
+   * - reset control
+     - ``lpm_reset_ctrl``
+     - all
+     - reset synchronizers and cross-domain reset copies, test-mode bypass
+
+Tables
+------
+
+A group covers one /12 block (address bits 31:20) that holds at least one /24 or /32
+route. The first stage is indexed by the block number. Its 4,096 entries of 16 bits lie four
+to a word in four 256x64 macros: entry *e* is in macro ``e[11:10]``, word ``e[9:2]``, bits
+``16*e[1:0]+15`` to ``16*e[1:0]``.
+
+.. list-table:: First-stage entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15
+     - group: bits 8:0 hold a group number
+   * - 14:12
+     - zero
+   * - 11:0
+     - next hop when bit 15 is clear (the longest route of length 0 to 12 that covers the block, or 0)
+
+.. list-table:: Seed entry (512 groups, group *g* in macro ``g[8]``, word ``g[7:0]``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 4:0
+     - seed of the /24 bank
+   * - 9:5
+     - seed of the /32 bank
+   * - 17:10
+     - bucket base (word number, a multiple of the range size)
+   * - 20:18
+     - log2 of the range size, 0 to 5 (1 to 32 words)
+   * - 32:21
+     - default next hop: the longest route of length 0 to 12 that covers the block, or 0
+   * - 33
+     - reserved, zero
+
+A bucket range is the same words in both banks. A bank word holds four leaves of 32 bits,
+leaf *j* in bits ``32j+31`` to ``32j``: a tag in bits 31:12 and a next hop in bits 11:0. A
+leaf with next hop 0 is empty. The /24 bank's tag is address bits 19:8 zero-extended to
+20 bits; the /32 bank's tag is address bits 19:0. A tag appears at most once in a range.
+
+A lookup of address *a* reads first-stage entry ``a[31:20]``. If it is a next hop, that is
+the result. If it points to group *g*, the seed entry gives seeds, base and size; each bank
+reads word ``base + (hash & (size - 1))``, compares the four tags, and the result is the
+/32 hit, else the /24 hit, else the group's default next hop.
+
+Hash
+----
+
+The hash is linear over GF(2). Its key is the group-local address: bits 19:8 for the /24
+bank (12 bits), bits 19:0 for the /32 bank (20 bits). It gives a 5-bit word offset *h*
+from a 5-bit seed *s*:
+
+- seeds 0 to 7 select bits: ``h[i] = key[i + t]`` with ``t = s`` for the /24 bank and
+  ``t = 2s`` for the /32 bank, so aligned runs of consecutive prefixes fill words exactly;
+- seeds 8 to 31 are pseudo-random: ``h[i]`` is the parity of ``key & row(bank, s, i)``.
+
+``row(bank, s, i)`` is made by a 32-bit xorshift (``x ^= x << 13; x ^= x >> 17;
+x ^= x << 5``), run three times from ``x = 0x9E3779B9 ^ (bank << 12) ^ (s << 4) ^ i``
+(bank 0 is /24, bank 1 is /32), then masked to the key width; a zero row is replaced by
+``1 << i``. The module ``lpm_hash`` is shared by the pipes and the engine's seed lanes, and
+the reference model computes the same rows.
+
+Lookup pipeline
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - key, handle and valid registered at the south pins; write token inserted in an idle slot
+   * - 1
+     - first-stage address (bits 31:20) through the wrapper mux into the macro input register
+   * - 2
+     - first-stage macro read (only the addressed macro enabled)
+   * - 3
+     - word registered, entry selected and decoded
+   * - 4
+     - seed-table address into its input register (chip enable only for a group)
+   * - 5
+     - seed-table read
+   * - 6
+     - seed entry registered; the 32 candidate offsets of each bank registered, computed from the key
+   * - 7
+     - candidate selected by the seed, masked, added to the base, into both bank input registers
+   * - 8
+     - bank reads
+   * - 9
+     - bank words registered
+   * - 10
+     - four tag compares in each bank, hit and next hop registered
+   * - 11
+     - /32 hit over /24 hit over the default or first-stage next hop; result registered at the south pins
+
+The handle and the group bit travel with the key. The group bit gates both banks' hits and
+the seed and bank chip enables, so a block without a group never returns another group's
+leaf and spends no bank power.
+
+Table writes
+~~~~~~~~~~~~
+
+The write buffer holds two writes. When ``key_valid`` is low at stage 0, the buffer is not
+empty and no token is in flight, the slot carries a write token. The token reaches the
+stage that writes its table (stage 1 for the first stage, 4 for the seed table, 7 for the
+banks), where the macro input register takes the write instead of a read, and ``wr_done``
+pulses one cycle later. Only one token is in flight at a time, so writes are done in arrival
+order. Under the workload (keys on 127 of 128 cycles) a pipe completes one write every
+128 cycles.
+
+Clear and BIST
+~~~~~~~~~~~~~~
+
+After ``rst_n`` is released, and when ``bist_start`` falls, the pipe writes zero to address
+0 to 255 of all eight macros at once (256 cycles). During the clear and while
+``bist_start`` is high, keys give no result and writes are ignored.
+
+A rising edge of ``bist_start`` runs March C- on the eight macros at once:
+``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``, with all-zero and all-one
+data. A read is compared two cycles after it is issued. That is 2,560 cycles.
+
+Rebuild engine
+--------------
+
+The engine runs one command at a time. It reads the store through the route and link
+macros' wrappers (three cycles from address to registered data) and writes the pipes
+through the broadcast. A command changes the store only after every table write for it is
+done, so a rejected command leaves store and tables unchanged.
+
+Store organisation
+~~~~~~~~~~~~~~~~~~
+
+Every stored route has an index 0 to 2,047. Routes of one group form a chain through the
+link macro's next field, and routes of length 0 to 12 form the short chain, whose head is
+held in an engine register. A route whose next field points to itself ends its chain. New
+routes go at the head of their chain. The group record (interface note, "Store reads")
+holds the seed entry copy, the in-use bit and the chain head; the group's block number is
+taken from its head route's prefix, and leaf counts are made during each chain walk. The
+engine counts stored routes, so a full store is seen at once; the free index itself is
+found by a scan of the route macro's valid bits at commit.
+
+Steps
+~~~~~
+
+- *Group scan* reads every record's in-use bit and head, and each used head's prefix, one
+  group a cycle (about 520 cycles). It finds the group of a block, the lowest free group,
+  and the groups of the other three blocks in the same first-stage word.
+- *Short walk* walks the short chain and finds, for the four blocks of one first-stage word,
+  the longest covering route (three cycles a route).
+- *Chain walk* walks a group's chain with the command's edit applied: the edited route is
+  skipped, and a new or changed route is added after the last one.
+- *Seed search* walks the edited chain once for each batch of ``SEED_LANES`` seeds
+  (seeds ``k*SEED_LANES`` and on). Lane *i* counts, for its seed, the leaves that fall in
+  each word of both banks, with 3-bit saturating counters. The /24 seed is the lowest seed
+  whose /24 counts are all at most 4, and likewise for /32; the two are chosen apart. A bank
+  with no leaves takes seed 0.
+- *Emission* writes every word of a new range, empty ones too: one chain walk a word gathers
+  that word's leaves in both banks, in chain order.
+
+In-place update
+~~~~~~~~~~~~~~~
+
+For a /24 or /32 route the engine first tries the group's current seeds and range. A
+``DELETE`` or a next-hop change always fits. A new route fits when its word holds three
+leaves or fewer. The engine then rewrites only that word, which is atomic to lookups.
+
+Rebuild
+~~~~~~~
+
+When a new route does not fit, or the route opens a new group, the engine searches seeds at
+the smallest range size *S* with ``4S`` at least the larger bank's leaf count. If one bank
+has no seed after all 32, *S* doubles; past 32 words the command is rejected with
+``NO_SEED``. It then takes the lowest free range of *S* words aligned to *S* (``NO_RANGE``
+if none), emits the words, waits for every pipe's credits, writes the seed entry, waits
+again, and for a new group writes the first-stage word. The old range is freed 16 cycles
+after every pipe has acknowledged the seed entry.
+
+After a ``DELETE`` that leaves a group with at most *S* leaves in each bank, where *S* is its
+range size and larger than 1, the engine tries the same rebuild at *S*/2, so that ranges
+shrink as routes leave. If that fails, it rewrites in place. The last route of a group
+removes the group: the first-stage word returns to the block's default next hop, then the
+range is freed and the record cleared.
+
+Short routes
+~~~~~~~~~~~~
+
+A route of length *L* from 0 to 12 covers ``2^(12-L)`` blocks. For each first-stage word
+that holds an affected block, in increasing order, the engine runs a group scan and a short
+walk with the edit applied, writes the seed entry of every group in the word whose default
+changes, waits for the credits, and writes the whole first-stage word. A /0 change visits
+all 1,024 words; with 16 short routes stored that is about 1,024 x 580 cycles, plus one
+write slot for each written word (at most 1,536 writes, each up to 128 cycles under the
+full workload): about 0.75 ms at most.
+
+Resets
+------
+
+Each asynchronous reset has its own synchronizer in every domain that it clears (unscanned
+flip-flops with asynchronous assertion and two-stage synchronized release). Logic uses
+synchronous reset. In ``test_mode`` the reset pins bypass the synchronizers. The core reset
+and the fabric reset both clear both ends of the update queue and of every handshake
+between the two domains, so no pointer is left half reset. The minimum low time of
+``rst_core_n`` and ``rst_fabric_n`` is 10 ns, which gives both synchronizers of the other
+domain at least two ``clk_fabric`` edges with the reset asserted. ``trst_n`` acts
+asynchronously on the TAP (10 ns minimum). The effect of each reset alone is tabled in the
+interface note.
+
+After a core reset the top zeros both store macros (2,048 cycles) and each pipe its eight
+macros (256 cycles), and the engine starts with an empty short chain, a free range bitmap
+with every word free, and a store count of 0.
+
+BIST and TAP
+------------
+
+The TAP and its data registers run on ``tck`` and reset asynchronously on ``trst_n``, so the
+TAP is in Test-Logic-Reset even with ``tck`` stopped. They are not scanned. The BIST enable
+bit crosses to the core through a two-flip-flop synchronizer; the edge detector after it
+resets to 1. BIST status crosses back to ``tck`` as a synchronized done bit that qualifies
+the fail bits, which are stable from done onwards.
+
+The top engine runs March C- on both 2048x39 macros (20,480 cycles). Each pipe runs its own
+engine on its eight macros.
