@@ -119,7 +119,7 @@ from a 5-bit seed *s*:
 - seeds 8 to 31 are pseudo-random: ``h[i]`` is the parity of ``key & row(bank, s, i)``.
 
 ``row(bank, s, i)`` is made by a 32-bit xorshift (``x ^= x << 13; x ^= x >> 17;
-x ^= x << 5``), run three times from ``x = 0x9E3779B9 ^ (bank << 12) ^ (s << 4) ^ i``
+x ^= x << 5``), run three times from ``x = 0x9E3779B9 * (1 + (bank << 12 | s << 4 | i))`` modulo 2^32
 (bank 0 is /24, bank 1 is /32), then masked to the key width; a zero row is replaced by
 ``1 << i``. The module ``lpm_hash`` is shared by the pipes and the engine's seed lanes, and
 the reference model computes the same rows.
@@ -181,7 +181,7 @@ After ``rst_n`` is released, and when ``bist_start`` falls, the pipe writes zero
 
 A rising edge of ``bist_start`` runs March C- on the eight macros at once:
 ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``, with all-zero and all-one
-data. A read is compared two cycles after it is issued. That is 2,560 cycles.
+data. A read is compared three cycles after it is issued. That is 2,560 cycles.
 
 Rebuild engine
 --------------
@@ -235,8 +235,11 @@ When a new route does not fit, or the route opens a new group, the engine search
 the smallest range size *S* with ``4S`` at least the larger bank's leaf count. If one bank
 has no seed after all 32, *S* doubles; past 32 words the command is rejected with
 ``NO_SEED``. It then takes the lowest free range of *S* words aligned to *S* (``NO_RANGE``
-if none), emits the words, waits for every pipe's credits, writes the seed entry, waits
-again, and for a new group writes the first-stage word. The old range is freed 16 cycles
+if none). A group that grows beyond its current size, or a new group, may not take the last
+free aligned 32-word range, so that a move or a shrink always finds room for its copy; a
+move at the same size or a shrink may take it. The engine then emits the words, waits for
+every pipe's credits, writes the seed entry, waits again, and for a new group writes the
+first-stage word. The old range is freed 16 cycles
 after every pipe has acknowledged the seed entry.
 
 After a ``DELETE`` that leaves a group with at most *S* leaves in each bank, where *S* is its
@@ -284,3 +287,103 @@ the fail bits, which are stable from done onwards.
 
 The top engine runs March C- on both 2048x39 macros (20,480 cycles). Each pipe runs its own
 engine on its eight macros.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 833 ps
+     - pipes, queue read side, store, engine, BIST
+   * - ``clk_fabric``
+     - 2 ns
+     - AHB-Lite slave, queue write side
+   * - ``tck``
+     - 40 ns
+     - TAP controller and its data registers
+
+The three clocks are asynchronous. The block has no clock mux or divider. Every crossing
+between them goes through ``lpm_sync`` (two flip-flops), either as a Gray pointer, as a
+level, or as a toggle that qualifies data held stable on the other side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk_core``
+     - ``clk_fabric``
+     - Case analysis
+   * - ``func``
+     - 833 ps
+     - 2 ns
+     - ``test_mode`` = 0, ``scan_enable`` = 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``test_mode`` = 1, ``scan_enable`` = 1
+   * - ``capture``
+     - 833 ps
+     - 2 ns
+     - ``test_mode`` = 1, ``scan_enable`` = 0
+   * - ``bist``
+     - 833 ps
+     - 2 ns
+     - ``test_mode`` = 0, ``scan_enable`` = 0
+
+In shift the chip's clock controller drives ``clk_core`` and ``clk_fabric`` from one scan
+clock, aligned at the pins, and the shift constraints time them as one synchronous pair, so
+the hop through each lockup latch between the fabric and core segments is checked for setup
+and hold. ``tck`` is 40 ns in every mode. The TAP and the reset synchronizers are not
+scanned.
+
+Scan
+----
+
+Each level has eight chains. Chip chain *i* runs from ``scan_in[i]`` through top segment *i*,
+then chain *i* of ``u_pipe0`` to ``u_pipe3`` in turn, and back along the north strip to
+``scan_out[i]``, which is gated by ``scan_enable``. Every partition chain ends in a lockup
+latch, and every top segment has one where it passes from the fabric domain to the core
+domain and before it leaves the top. Chains are stitched by placement after global
+placement and balanced within 5% of their level's mean length. No chain ends on a
+synchronizer's first stage. Clock gates take ``scan_enable`` as their test enable.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+    north  +--------+------------ 12 um strip: broadcast taps, BIST, scan return, clk_core trunk -------+
+           | top    |  +---------+  ch  +---------+  ch  +---------+  ch  +---------+                   |
+    west   | column |  | u_pipe0 | <=12 | u_pipe1 | <=12 | u_pipe2 | <=12 | u_pipe3 |                   |
+    AHB,   | store, |  |         |  um  |         |      |         |      |         |                   |
+    TAP,   | engine |  +---------+      +---------+      +---------+      +---------+                   |
+    scan   |        |  5 um band of top rows: lookup port buffers                                      |
+           +--------+-----------------------------------------------------------------------------------+
+    south            key0/nh0         key1/nh1         key2/nh2         key3/nh3
+
+The partitions are placed R0 in a row, pipe 0 at the west end, with channels of at most
+12 um. Their lookup pins are on the south edge, under which a band of top rows holds the
+top's port buffers. Their write and BIST pins are on the north edge, next to the tap
+registers in the north strip. The west column holds the two store macros, the engine and
+the AHB and TAP logic; its height sets the die's.
+
+In a partition the first-stage and seed macros stand along the west and east edges and the
+two bank macros in the north middle, flush with the core edges. Every fakeram has its pins
+on its left edge, so macros on a west edge are mirrored to face the standard cells. The
+port registers and the compare logic sit in the southern rows.
+
+Power
+-----
+
+The partition's grid ends on M6, where its supply pins are. The top joins them with M7
+straps, under an M8 and M9 mesh. VDD and VSS bumps alternate on one 50 um grid, so each
+rail's bumps are 50 um apart along a diagonal and a rail has half the sites of the array;
+signoff takes those positions as its sources. Static drop is linear in current, so the 3%
+limit at 1.25 times the workload power is 2.4% at the workload power, shared as 1.6% for the
+top and 0.8% for a partition, at SS. The workload is all four pipes looking up on 127 of
+every 128 cycles while the engine rebuilds groups, with 3 mW for each SRAM.

@@ -35,7 +35,10 @@ package lpm_pkg;
     logic [19:0] mask;
     if (seed < 8)
       return 20'd1 << (row + ((bank == 0) ? seed : 2 * seed));
-    x = 32'h9E3779B9 ^ (32'(bank) << 12) ^ (32'(seed) << 4) ^ 32'(row);
+    // The multiply makes the start value non-linear in the seed. XORing the seed in
+    // instead leaves every row of one seed offset by the same mask, so colliding keys stay
+    // colliding under all pseudo-random seeds.
+    x = 32'h9E3779B9 * (32'd1 + ((32'(bank) << 12) | (32'(seed) << 4) | 32'(row)));
     for (int round = 0; round < 3; round++) begin
       x = x ^ (x << 13);
       x = x ^ (x >> 17);
