@@ -84,12 +84,12 @@ test or run that covers it and its state at the commit that carries this table.
    * - S1
      - Ranges never shrank: after deletes, seven 32-word groups held seven leaves in 224 words, and every new group or grown group was rejected.
      - high
-     - A delete that leaves a group at a quarter of its range or less rebuilds it at half the size. Joining scattered free words (compaction) is not built.
-     - Model run of the case; bench run ``updates`` shrinks a group.
+     - A delete that leaves a group at a quarter of its range or less rebuilds it at half the size, and growth may not take the last free aligned 32-word range, which is kept for the copies of moves and shrinks. Joining scattered free words (compaction) is not built, so scattered free words still refuse growth.
+     - Model run of the case (capacity note, "Exhaustion cases"); bench run ``updates`` shrinks a group.
    * - S2
      - Every group takes at least one word of 256, so only 256 of the 512 groups can be used; the 257th /12 block with a route is rejected.
      - medium
-     - Not fixed: sharing one word between groups needs a new entry format and tag gating. The capacity note states 256 groups with routes of length 24 or 32.
+     - Not fixed: sharing one word between groups needs a new entry format and tag gating. With the copy reserve, 224 groups with /24 or /32 routes can be live; the capacity note states it, and ``NO_GROUP`` cannot occur.
      - Model run of the case.
    * - S3
      - VSS bumps offset by 25 um from the VDD grid gave twice the bumps that a 50 um array holds, so static drop was judged with twice the real sources.

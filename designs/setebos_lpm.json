@@ -1,0 +1,109 @@
+{
+  "top": "setebos_lpm",
+  "files": [
+    "rtl/lpm_pkg.sv",
+    "rtl/lpm_ahb_slave.sv",
+    "rtl/lpm_bist_ctrl.sv",
+    "rtl/lpm_broadcast.sv",
+    "rtl/lpm_clock_gate.sv",
+    "rtl/lpm_cmd_fifo.sv",
+    "rtl/lpm_core_link.sv",
+    "rtl/lpm_engine.sv",
+    "rtl/lpm_engine_gather.sv",
+    "rtl/lpm_engine_ranges.sv",
+    "rtl/lpm_hash.sv",
+    "rtl/lpm_march.sv",
+    "rtl/lpm_pipe.sv",
+    "rtl/lpm_pipe_write_buffer.sv",
+    "rtl/lpm_reset_ctrl.sv",
+    "rtl/lpm_reset_sync.sv",
+    "rtl/lpm_seed_lane.sv",
+    "rtl/lpm_sram.sv",
+    "rtl/lpm_store.sv",
+    "rtl/lpm_sync.sv",
+    "rtl/lpm_tap.sv",
+    "rtl/setebos_lpm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "setebos_lpm_tb",
+    "files": [
+      "tb/setebos_lpm_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=updates",
+      "+test=capacity",
+      "+test=resets +seed=1",
+      "+test=reset_sweep +seed=2",
+      "+test=ahb",
+      "+test=bist",
+      "+test=bist_midrebuild",
+      "+test=tap_reset"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lpm_model.py",
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram_256x64",
+    "fakeram7_256x34",
+    "fakeram_256x128",
+    "lpm_pipe"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/setebos_lpm/config.mk",
+    "sdc": [
+      "constraints/setebos_lpm_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
