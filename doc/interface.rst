@@ -513,7 +513,13 @@ Partition ports (``lpm_pipe``)
 The write buffer holds two writes. The top keeps a credit counter for each pipe, reset to 2:
 it sends a write only with a credit, and ``wr_done`` returns one. A write sent without a
 credit is lost. While ``bist_start`` is high, and during the clear, writes are ignored and
-the buffer is empty. A pipe's clear zeros its eight macros in 256 cycles after ``rst_n`` is
+the buffer is empty. A key or write sampled on the edge at which ``bist_start`` is first seen
+high is not accepted, and every key and write token in flight is then dropped without a
+result or ``wr_done``. Keys and writes are accepted again from the 257th edge after the last
+edge with ``rst_n`` low, or after the first edge with ``bist_start`` low. ``bist_done`` rises
+about 2,565 cycles after ``bist_start`` and falls one cycle after ``bist_start`` falls. The
+pipe's start edge detector resets to 0; the top holds ``bist_start`` low through a core
+reset. A pipe's clear zeros its eight macros in 256 cycles after ``rst_n`` is
 released or ``bist_start`` falls; the top's own clear lasts 2,048 cycles, so the pipes are
 always ready before the top accepts a command.
 

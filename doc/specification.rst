@@ -104,7 +104,8 @@ leaf with next hop 0 is empty. The /24 bank's tag is address bits 19:8 zero-exte
 
 A lookup of address *a* reads first-stage entry ``a[31:20]``. If it is a next hop, that is
 the result. If it points to group *g*, the seed entry gives seeds, base and size; each bank
-reads word ``base + (hash & (size - 1))``, compares the four tags, and the result is the
+reads word ``base | (hash & (size - 1))`` (the base is a multiple of the size, so this is
+the sum), compares the four tags, and the result is the
 /32 hit, else the /24 hit, else the group's default next hop.
 
 Hash
@@ -147,7 +148,7 @@ Lookup pipeline
    * - 6
      - seed entry registered; the 32 candidate offsets of each bank registered, computed from the key
    * - 7
-     - candidate selected by the seed, masked, added to the base, into both bank input registers
+     - candidate selected by the seed, masked, ORed with the base, into both bank input registers
    * - 8
      - bank reads
    * - 9

@@ -10,18 +10,18 @@ module lpm_hash #(
   import lpm_pkg::*;
 
   // ROW TABLE
-  function automatic logic [31:0][4:0][19:0] make_rows();
-    for (int s = 0; s < 32; s++)
-      for (int i = 0; i < 5; i++)
-        make_rows[s][i] = hash_row(BANK, s, i);
-  endfunction
+  logic [19:0] rows [32][5];
 
-  localparam logic [31:0][4:0][19:0] ROWS = make_rows();
+  for (genvar s = 0; s < 32; s++) begin : g_seed
+    for (genvar i = 0; i < 5; i++) begin : g_row
+      assign rows[s][i] = hash_row(BANK, s, i);
+    end
+  end
 
   // PARITY OF MASKED KEY
   always_comb begin
     for (int i = 0; i < 5; i++)
-      offset[i] = ^(key & ROWS[seed][i]);
+      offset[i] = ^(key & rows[seed][i]);
   end
 
 endmodule
