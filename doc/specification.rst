@@ -190,7 +190,9 @@ Rebuild engine
 The engine runs one command at a time. It reads the store through the route and link
 macros' wrappers (three cycles from address to registered data) and writes the pipes
 through the broadcast. A command changes the store only after every table write for it is
-done, so a rejected command leaves store and tables unchanged.
+done, so a rejected command leaves store and tables unchanged. The one exception is a short
+route, whose group-record defaults are updated word by word with the seed entries; a short
+route can no longer be rejected once its first walk has passed, so the outcome is the same.
 
 Store organisation
 ~~~~~~~~~~~~~~~~~~
@@ -233,7 +235,8 @@ Rebuild
 ~~~~~~~
 
 When a new route does not fit, or the route opens a new group, the engine searches seeds at
-the smallest range size *S* with ``4S`` at least the larger bank's leaf count. If one bank
+the smallest range size *S* with ``4S`` at least the larger bank's leaf count, which may be
+below the group's current size. If one bank
 has no seed after all 32, *S* doubles; past 32 words the command is rejected with
 ``NO_SEED``. It then takes the lowest free range of *S* words aligned to *S* (``NO_RANGE``
 if none). A group that grows beyond its current size, or a new group, may not take the last
@@ -245,7 +248,7 @@ after every pipe has acknowledged the seed entry.
 
 After a ``DELETE`` that leaves a group with at most *S* leaves in each bank, where *S* is its
 range size and larger than 1, the engine tries the same rebuild at *S*/2, so that ranges
-shrink as routes leave. If that fails, it rewrites in place. The last route of a group
+shrink as routes leave. Only *S*/2 is tried. If that fails, it rewrites in place. The last route of a group
 removes the group: the first-stage word returns to the block's default next hop, then the
 range is freed and the record cleared.
 

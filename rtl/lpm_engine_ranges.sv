@@ -1,0 +1,136 @@
+// Free-word bitmap of the bucket banks with aligned range search.
+module lpm_engine_ranges (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic       search,        // one-cycle pulse
+  input  logic [2:0] search_log2,
+  output logic       search_done,   // one-cycle pulse
+  output logic       search_found,
+  output logic [7:0] search_base,
+
+  input  logic       mark,          // take the range at update_base
+  input  logic       release_range, // free the range at update_base
+  input  logic [7:0] update_base,
+  input  logic [2:0] update_log2
+);
+
+  logic [255:0] used;
+
+  logic         running;
+  logic [1:0]   phase;
+  logic [2:0]   chunk;
+  logic [2:0]   log2_q;
+  logic [31:0]  chunk_used;
+  logic [31:0]  candidate;
+  logic [31:0]  free_aligned;
+  logic [4:0]   lowest;
+
+  logic [7:0]   high_select;
+  logic [31:0]  low_select;
+  logic [255:0] in_range;
+
+  // SEARCH
+  // One 32-word chunk at a time, in three steps: select the chunk, mark the aligned free
+  // ranges of the size, pick the lowest. A range never crosses a chunk.
+  always_comb begin
+    logic [15:0] free_2;
+    logic [7:0]  free_4;
+    logic [3:0]  free_8;
+    logic [1:0]  free_16;
+    for (int i = 0; i < 16; i++)
+      free_2[i] = !chunk_used[2*i] && !chunk_used[2*i+1];
+    for (int i = 0; i < 8; i++)
+      free_4[i] = free_2[2*i] && free_2[2*i+1];
+    for (int i = 0; i < 4; i++)
+      free_8[i] = free_4[2*i] && free_4[2*i+1];
+    for (int i = 0; i < 2; i++)
+      free_16[i] = free_8[2*i] && free_8[2*i+1];
+    free_aligned = '0;
+    for (int i = 0; i < 32; i++) begin
+      case (log2_q)
+        3'd0:    free_aligned[i] = !chunk_used[i];
+        3'd1:    free_aligned[i] = (i % 2 == 0) && free_2[i/2];
+        3'd2:    free_aligned[i] = (i % 4 == 0) && free_4[i/4];
+        3'd3:    free_aligned[i] = (i % 8 == 0) && free_8[i/8];
+        3'd4:    free_aligned[i] = (i % 16 == 0) && free_16[i/16];
+        default: free_aligned[i] = (i == 0) && free_16[0] && free_16[1];
+      endcase
+    end
+  end
+
+  always_comb begin
+    lowest = '0;
+    for (int i = 31; i >= 0; i--)
+      if (candidate[i])
+        lowest = 5'(i);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running      <= 1'b0;
+      phase        <= '0;
+      chunk        <= '0;
+      log2_q       <= '0;
+      search_done  <= 1'b0;
+      search_found <= 1'b0;
+      search_base  <= '0;
+    end else begin
+      search_done <= 1'b0;
+      if (search) begin
+        running <= 1'b1;
+        phase   <= '0;
+        chunk   <= '0;
+        log2_q  <= search_log2;
+      end else if (running) begin
+        case (phase)
+          2'd0: phase <= 2'd1;
+          2'd1: phase <= 2'd2;
+          default: begin
+            phase <= '0;
+            if (|candidate) begin
+              running      <= 1'b0;
+              search_done  <= 1'b1;
+              search_found <= 1'b1;
+              search_base  <= {chunk, lowest};
+            end else if (chunk == 3'd7) begin
+              running      <= 1'b0;
+              search_done  <= 1'b1;
+              search_found <= 1'b0;
+            end else begin
+              chunk <= chunk + 3'd1;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chunk_used <= used[32*chunk +: 32];
+    candidate  <= free_aligned;
+  end
+
+  // MARK AND RELEASE
+  // A word is in the range when its index matches the base above the range's size.
+  always_comb begin
+    logic [4:0] size_mask;
+    size_mask = ~(5'h1F << update_log2);
+    for (int i = 0; i < 8; i++)
+      high_select[i] = (update_base[7:5] == 3'(i));
+    for (int i = 0; i < 32; i++)
+      low_select[i] = ((5'(i) ^ update_base[4:0]) & ~size_mask) == 5'd0;
+    for (int i = 0; i < 256; i++)
+      in_range[i] = high_select[i/32] && low_select[i%32];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      used <= '0;
+    else if (mark)
+      used <= used | in_range;
+    else if (release_range)
+      used <= used & ~in_range;
+  end
+
+endmodule
