@@ -252,7 +252,7 @@ Register map
      - The ``STORE_*`` data registers hold the read requested by the last ``STORE_INDEX`` write.
    * - 4
      - ``BIST_ACTIVE``
-     - The core is in BIST or in the clear that follows it.
+     - The core is in BIST or in the clear that follows it, until the engine is ready again.
    * - 31:5
      - reserved
      - Read 0.
@@ -331,7 +331,10 @@ Store reads
 A write to ``STORE_INDEX`` clears ``STATUS.STORE_READY`` and requests a read. The engine
 serves the request between commands, so it sees the effect of every command completed
 before it is served. When the data registers are loaded, ``STORE_READY`` is set. A second
-``STORE_INDEX`` write before the first read is served replaces the request.
+``STORE_INDEX`` write before the first read is served replaces the request: the block
+answers the first, then reads the latest index, and sets ``STORE_READY`` only for the latest.
+A read pending when BIST starts is served after the clear that ends BIST, so it returns
+zeros.
 
 Store contents, for reads and for verification:
 
@@ -536,7 +539,7 @@ Resets
    * - ``rst_fabric_n``
      - Every AHB register cleared, update queue emptied from both sides, pending store read dropped. The engine finishes the command it holds and drops its result. Lookups and tables are unaffected.
    * - ``trst_n``
-     - TAP to Test-Logic-Reset, instruction ``IDCODE``, BIST enable 0. If BIST was active, the core leaves it and runs the clear.
+     - TAP to Test-Logic-Reset, instruction ``IDCODE``, BIST enable 0. If BIST was active, the core leaves it and runs the clear. Five ``tck`` cycles with ``tms`` high have the same effect.
 
 The block is in its empty state after power-up and any core reset: every lookup returns
 next hop 0 once the pipe's clear is done.

@@ -42,6 +42,10 @@ Units
      - ``lpm_seed_lane``
      - core
      - leaf counters of one seed on both banks
+   * - core link
+     - ``lpm_core_link``
+     - core
+     - core end of the result and store-read handshakes, and the status levels sent to the fabric
    * - write broadcast
      - ``lpm_broadcast``
      - core

@@ -296,6 +296,7 @@ module lpm_engine
   logic [7:0]  range_base;
   logic        range_mark;
   logic        range_release;
+  logic        range_reserve;
 
   // BROADCAST
   logic [1:0]  bc_source;
@@ -466,20 +467,25 @@ module lpm_engine
   assign range_release = (state == ST_HOLD) && (hold_count == 5'd16);
 
   lpm_engine_ranges u_ranges (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .search        (range_search),
-    .search_log2   (search_log2),
-    .search_done   (range_done),
-    .search_found  (range_found),
-    .search_base   (range_base),
-    .mark          (range_mark),
-    .release_range (range_release),
-    .update_base   (range_mark ? range_base : cur_base),
-    .update_log2   (range_mark ? search_log2 : cur_log2)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .search         (range_search),
+    .search_log2    (search_log2),
+    .search_reserve (range_reserve),
+    .search_done    (range_done),
+    .search_found   (range_found),
+    .search_base    (range_base),
+    .mark           (range_mark),
+    .release_range  (range_release),
+    .update_base    (range_mark ? range_base : cur_base),
+    .update_log2    (range_mark ? search_log2 : cur_log2)
   );
 
   assign range_search = (state == ST_ALLOC) && !launched;
+
+  // A new group or a group that grows must leave a free 32-word chunk behind, so that a
+  // move or a shrink always finds room for its copy.
+  assign range_reserve = new_group || search_log2 > cur_log2;
 
   // CHAIN WALK
   // One route every three cycles: the next index comes straight from the link macro's

@@ -5,6 +5,7 @@ module lpm_engine_ranges (
 
   input  logic       search,        // one-cycle pulse
   input  logic [2:0] search_log2,
+  input  logic       search_reserve, // leave one whole 32-word chunk free
   output logic       search_done,   // one-cycle pulse
   output logic       search_found,
   output logic [7:0] search_base,
@@ -21,6 +22,9 @@ module lpm_engine_ranges (
   logic [1:0]   phase;
   logic [2:0]   chunk;
   logic [2:0]   log2_q;
+  logic         reserve_q;
+  logic [7:0]   chunk_free;
+  logic         spare;
   logic [31:0]  chunk_used;
   logic [31:0]  candidate;
   logic [31:0]  free_aligned;
@@ -72,6 +76,7 @@ module lpm_engine_ranges (
       phase        <= '0;
       chunk        <= '0;
       log2_q       <= '0;
+      reserve_q    <= 1'b0;
       search_done  <= 1'b0;
       search_found <= 1'b0;
       search_base  <= '0;
@@ -81,14 +86,15 @@ module lpm_engine_ranges (
         running <= 1'b1;
         phase   <= '0;
         chunk   <= '0;
-        log2_q  <= search_log2;
+        log2_q    <= search_log2;
+        reserve_q <= search_reserve;
       end else if (running) begin
         case (phase)
           2'd0: phase <= 2'd1;
           2'd1: phase <= 2'd2;
           default: begin
             phase <= '0;
-            if (|candidate) begin
+            if (|candidate && (!reserve_q || spare)) begin
               running      <= 1'b0;
               search_done  <= 1'b1;
               search_found <= 1'b1;
@@ -109,6 +115,20 @@ module lpm_engine_ranges (
   always_ff @(posedge clk) begin
     chunk_used <= used[32*chunk +: 32];
     candidate  <= free_aligned;
+  end
+
+  // COPY RESERVE
+  // With the reserve asked for, a chunk is passed over unless another chunk is all free.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++)
+      chunk_free[k] <= !(|used[32*k +: 32]);
+  end
+
+  always_comb begin
+    spare = 1'b0;
+    for (int k = 0; k < 8; k++)
+      if (chunk_free[k] && chunk != 3'(k))
+        spare = 1'b1;
   end
 
   // MARK AND RELEASE
