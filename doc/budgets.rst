@@ -84,6 +84,18 @@ port takes 40% of the 10 ns period, as every port does at the top.
 Every input is driven by BUFx4_ASAP7_75t_R and every output carries 10 fF, as in the
 specification's integration environment.
 
+Each chain ends in a lockup latch that opens on the falling clock edge, so in an 833 ps
+mode ``scan_out`` would have 83 ps after the latch opens. That path is false outside
+shift, and its setup check is removed in the functional, capture and BIST modes (its
+hold check stays). The reason holds by construction:
+
+- ``scan_out[i]`` is driven only by the lockup latch of chain *i* (see the chain map);
+- its readers are SI pins of scan flops (the next partition's chain, or the top's return
+  path along the north strip) and the top's gate that ANDs the chip's ``scan_out`` with
+  ``scan_enable``;
+- in these modes ``scan_enable`` is 0, so every scan flop takes D and the top's gate
+  gives 0, and no value on ``scan_out`` is ever captured.
+
 Outline
 -------
 
@@ -92,16 +104,19 @@ the north row (two first-stage macros and two banks) and the two channels set th
 width. A channel must leave at least 14 um of rows after the 1 um row halo on each side,
 since shorter rows beside a macro get no taps, so each channel is 16.5 um, which also
 rounds the rows to the site grid. The pins need less than that. Each side of a channel
-holds the input and output registers of the macros that face it, about 2 um wide for
-357 pins of the side stack along 126 um and for 267 bank pins along 84 um, and the write
-data needs about 150 vertical tracks, 6.3 um at half the M3 and M5 tracks. The width is
+holds the input and output registers of the macros that face it. At 0.46 um2 a pin (a
+scan flop and a BIST mux) and 70% local density, that is about 2 um for the side stack's
+357 pins along 126 um and for a bank's 267 pins along 84 um. The write data needs about
+150 vertical tracks, 6.3 um at half the M3 and M5 tracks. The width is
 4 x 16.72 + 2 x 16.5 = 99.9 um.
 
 The height then follows from 52% utilization (cells, taps and macros over the core). The
-first synthesis gave 7,493 cells of 1,100 um2 beside the macros. Scan flops, port buffers
-and repair bring that to about 1,500 um2 at placement, so the core is
-(6,368 + 1,500) / 0.52 / 99.9 = 151.5 um high, 561 rows of 0.27 um. The plan's 120 by
-160 um assumed 22,000 cells of about 3,200 um2.
+first synthesis gave 7,493 cells, and the RTL of this note 7,937 cells of 1,140 um2 beside
+the macros. Scan flops, port buffers and the repair before placement bring that to
+1,365 um2 with the taps, so the core is (6,368 + 1,365) / 0.52 / 99.9 = 148.8 um high,
+551 rows of 0.27 um. The plan's 120 by 160 um assumed 22,000 cells of about 3,200 um2.
+The die is 0.54 um larger than the core on every side, so that the rails at the core's
+edge stay inside the die.
 
 The placed utilization is held to 52% within 2 points. The outline is fixed once from the
 synthesized area, while timing repair, the clock tree and hold buffers move the cell area

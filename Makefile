@@ -1,0 +1,113 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+
+# DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS unless
+# it comes from make's command line.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+include $(wildcard flow/*/rtl.mk)
+
+orfs    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+          WORK_HOME=$(CURDIR)/build/$(1) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+results = build/$(1)/results/asap7/$(1)/base
+reports = build/$(1)/reports
+
+.PHONY: all ci-flow check-cases clean-flow
+all: place-lpm_pipe
+
+# BLOCK FLOW
+# Each stage keeps its database, and a stage runs again only when its own
+# scripts or an earlier database changed.
+define block_flow
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-$(1) figure-$(1)
+
+synth-$(1): $(call results,$(1))/1_synth.odb
+floorplan-$(1): $(call results,$(1))/2_floorplan.odb
+place-$(1): $(call reports,$(1))/place_timing.ok
+check-$(1): $(call reports,$(1))/place_timing.ok $(call reports,$(1))/floorplan_check.ok
+
+$(call results,$(1))/1_2_yosys.v: $$($(1)_RTL) flow/$(1)/rtl.mk flow/$(1)/config.mk
+	$(call orfs,$(1)) do-yosys-canonicalize do-yosys
+
+$(call results,$(1))/1_synth.odb: $(call results,$(1))/1_2_yosys.v constraints/$(1)_func.sdc
+	cp constraints/$(1)_func.sdc $(call results,$(1))/1_2_yosys.sdc
+	$(call orfs,$(1)) do-1_synth
+	$(call orfs,$(1)) do-synth-report
+
+$(call results,$(1))/2_1_floorplan.odb: $(call results,$(1))/1_synth.odb flow/$(1)/scan_replace.tcl flow/lib/scan.tcl
+	$(call orfs,$(1)) do-2_1_floorplan
+
+$(call results,$(1))/2_2_floorplan_macro.odb: $(call results,$(1))/2_1_floorplan.odb flow/$(1)/macro_place.tcl flow/lib/floorplan.tcl
+	$(call orfs,$(1)) do-2_2_floorplan_macro
+
+$(call results,$(1))/2_floorplan.odb: $(call results,$(1))/2_2_floorplan_macro.odb flow/$(1)/pdn.tcl
+	$(call orfs,$(1)) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(call results,$(1))/3_2_place_iop.odb: $(call results,$(1))/2_floorplan.odb flow/$(1)/pins.tcl
+	$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop
+
+$(call results,$(1))/3_3_place_gp.odb: $(call results,$(1))/3_2_place_iop.odb flow/$(1)/scan_stitch.tcl flow/lib/scan.tcl
+	$(call orfs,$(1)) do-3_3_place_gp
+
+$(call results,$(1))/3_place.odb: $(call results,$(1))/3_3_place_gp.odb flow/lib/connect_supplies.tcl
+	$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Timing at placement in every mode. The script leaves its .ok file only when
+# no endpoint is unconstrained and every SDC name matched an object.
+$(call reports,$(1))/place_timing.ok: $(call results,$(1))/3_place.odb $(wildcard constraints/$(1)_*.sdc) flow/lib/report_timing.tcl
+	rm -f $$@
+	for mode in $(patsubst constraints/$(1)_%.sdc,%,$(wildcard constraints/$(1)_*.sdc)); do \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/report_timing.tcl RUN_LOG_NAME_STEM=place_timing_$$$$mode \
+	    TIMING_ODB=$(CURDIR)/$(call results,$(1))/3_place.odb TIMING_MODE=$$$$mode \
+	    TIMING_SDC=$(CURDIR)/constraints/$(1)_$$$$mode.sdc TIMING_REPORTS=$(CURDIR)/$(call reports,$(1)) || exit 1; \
+	  test -f $(call reports,$(1))/place_timing_$$$$mode.ok || exit 1; \
+	done
+	touch $$@
+
+$(call reports,$(1))/floorplan_check.ok: $(call results,$(1))/3_place.odb scripts/check_floorplan.tcl flow/$(1)/config.mk
+	rm -f $$@
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=floorplan_check \
+	  CHECK_ODB=$(CURDIR)/$(call results,$(1))/3_place.odb CHECK_RESULT=$(CURDIR)/$$@
+	test -f $$@
+
+# Picture of the placed partition for the documents
+figure-$(1): $(call results,$(1))/3_place.odb flow/lib/save_image.tcl flow/lib/save_image.py
+	mkdir -p doc/figures
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/save_image.tcl RUN_LOG_NAME_STEM=figure \
+	  IMAGE_ODB=$(CURDIR)/$(call results,$(1))/3_place.odb IMAGE_FILE=$(CURDIR)/doc/figures/$(1)_placed.png \
+	  IMAGE_WORK=$(CURDIR)/build/$(1)
+	test -f doc/figures/$(1)_placed.png
+endef
+
+$(eval $(call block_flow,lpm_pipe))
+
+# CI
+# The partition through global placement, with its constraint, macro, supply
+# and floorplan checks.
+ci-flow: check-lpm_pipe
+
+# The floorplan and constraint checks must fail on each bad input in tests/cases.
+check-cases: $(call results,lpm_pipe)/3_place.odb
+	for edit in tests/cases/lpm_pipe_*.tcl; do \
+	  rm -f build/lpm_pipe/reports/case.ok; \
+	  $(call orfs,lpm_pipe) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=case_$$(basename $$edit .tcl) \
+	    CHECK_ODB=$(CURDIR)/$(call results,lpm_pipe)/3_place.odb CHECK_RESULT=$(CURDIR)/build/lpm_pipe/reports/case.ok \
+	    CHECK_EDIT=$(CURDIR)/$$edit > /dev/null; \
+	  grep -q "^floorplan check: [0-9]* failures" build/lpm_pipe/logs/asap7/lpm_pipe/base/case_$$(basename $$edit .tcl).log || exit 1; \
+	  if test -f build/lpm_pipe/reports/case.ok; then echo "$$edit passed the check"; exit 1; fi; \
+	  echo "$$edit fails the floorplan check as it should"; \
+	done
+	for sdc in tests/cases/lpm_pipe_*.sdc; do \
+	  mode=case_$$(basename $$sdc .sdc); \
+	  $(call orfs,lpm_pipe) run RUN_SCRIPT=$(CURDIR)/flow/lib/report_timing.tcl RUN_LOG_NAME_STEM=$$mode \
+	    TIMING_ODB=$(CURDIR)/$(call results,lpm_pipe)/3_place.odb TIMING_MODE=$$mode \
+	    TIMING_SDC=$(CURDIR)/$$sdc TIMING_REPORTS=$(CURDIR)/build/lpm_pipe/reports/cases > /dev/null; \
+	  grep -q "^FAIL: " build/lpm_pipe/logs/asap7/lpm_pipe/base/$$mode.log || exit 1; \
+	  if test -f build/lpm_pipe/reports/cases/place_timing_$$mode.ok; then echo "$$sdc passed the check"; exit 1; fi; \
+	  echo "$$sdc fails the constraint check as it should"; \
+	done
+
+clean-flow:
+	rm -rf build/lpm_pipe
+
+include flow/setebos_lpm/rules.mk
