@@ -111,3 +111,4 @@ clean-flow:
 	rm -rf build/lpm_pipe
 
 include flow/setebos_lpm/rules.mk
+include flow/checks.mk

@@ -24,6 +24,36 @@ sdc = ["constraints/lpm_pipe_capture.sdc"]
 name = "bist"
 sdc = ["constraints/lpm_pipe_bist.sdc"]
 
+# PORT BUDGETS
+# Derived from the top's limits in the budgets note: lookup ports keep 610 ps
+# outside, the write, BIST and reset ports come from the top's tap registers.
+[[timing.port]]
+name = ["key*"]
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.610]
+
+[[timing.port]]
+name = ["nh*"]
+modes = ["func", "capture", "bist"]
+output_ns = [0.0, 0.610]
+
+[[timing.port]]
+name = ["wr_valid", "wr_table*", "wr_addr*", "wr_data*", "bist_start", "rst_n"]
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.433]
+
+[[timing.port]]
+name = ["wr_done", "bist_done", "bist_fail*"]
+modes = ["func", "capture", "bist"]
+output_ns = [0.0, 0.433]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
