@@ -316,7 +316,7 @@ queue order, one at a time. Each command ends with exactly one result, which inc
      - ``SET`` of the first /24 or /32 route of a /12 block with all 512 groups in use.
    * - 7
      - ``NO_RANGE``
-     - The group needs a bucket range and no free range of that size exists.
+     - The group needs a bucket range and no free range of that size exists. A group that grows, or a new group, may not take the last free aligned 32-word range, which is kept for the copies of moves and shrinks.
    * - 8
      - ``NO_SEED``
      - No seed places the group's routes at the largest range size (32 words).

@@ -41,7 +41,7 @@ Units
    * - seed lane (``SEED_LANES``)
      - ``lpm_seed_lane``
      - core
-     - leaf counters of one seed on both banks
+     - leaf counters of one seed on both banks; its hashes also serve the word gather during emission and in-place rewrites
    * - core link
      - ``lpm_core_link``
      - core

@@ -271,14 +271,19 @@ module lpm_engine
   logic [SEED_LANES-1:0] lane_fit_24;
   logic [SEED_LANES-1:0] lane_fit_32;
   logic [SEED_LANES-1:0] lane_usable;
+  logic [SEED_LANES-1:0][4:0] lane_offset;
   logic                  lane_clear;
+  logic [4:0]            lane_batch_24;
+  logic [4:0]            lane_batch_32;
+  logic [2:0]            lane_log2;
   logic                  any_24;
   logic                  any_32;
   logic [4:0]            pick_24;
   logic [4:0]            pick_32;
 
   logic        gather_clear;
-  logic        gather_probe;
+  logic        gather_load;
+  logic        gather_emit;
   logic [4:0]  gather_seed_24;
   logic [4:0]  gather_seed_32;
   logic [2:0]  gather_log2;
@@ -426,32 +431,50 @@ module lpm_engine
       .clk        (clk),
       .rst_n      (rst_n),
       .clear      (lane_clear),
-      .batch      (search_batch),
-      .size_log2  (search_log2),
+      .batch_24   (lane_batch_24),
+      .batch_32   (lane_batch_32),
+      .size_log2  (lane_log2),
       .leaf_valid (e2_valid && walk_kind == KIND_SEARCH),
       .leaf_bank  (e2_bank),
       .leaf_key   (e2_key),
+      .offset     (lane_offset[i]),
       .fit_24     (lane_fit_24[i]),
       .fit_32     (lane_fit_32[i])
     );
   end
 
-  assign lane_clear = walk_start && walk_kind == KIND_SEARCH;
+  // Outside a seed search the lanes hash for the gather, loaded with the gather's seeds.
+  assign lane_clear    = (walk_start && walk_kind == KIND_SEARCH) || gather_load;
+  assign lane_batch_24 = gather_load ? 5'(gather_seed_24 / SEED_LANES) : search_batch;
+  assign lane_batch_32 = gather_load ? 5'(gather_seed_32 / SEED_LANES) : search_batch;
+  assign lane_log2     = gather_load ? gather_log2 : search_log2;
 
   // GATHER
   assign gather_clear = walk_start && (walk_kind == KIND_FIND || walk_kind == KIND_GATHER);
 
-  lpm_engine_gather u_gather (
+  // The current seeds are loaded for the command's own word and for an in-place rewrite,
+  // the new ones for emission.
+  assign gather_emit    = (state == ST_EMIT_WALK);
+  assign gather_load    = (state == ST_TARGET) ||
+                          ((state == ST_EMIT_WALK || state == ST_PLACE_WALK) && !launched);
+  assign gather_seed_24 = gather_emit ? new_seed_24 : cur_seed_24;
+  assign gather_seed_32 = gather_emit ? new_seed_32 : cur_seed_32;
+  assign gather_log2    = gather_emit ? new_log2 : cur_log2;
+
+  lpm_engine_gather #(
+    .LANES (SEED_LANES)
+  ) u_gather (
     .clk           (clk),
     .rst_n         (rst_n),
-    .clear         (gather_clear),
+    .seed_load     (gather_load),
     .seed_24       (gather_seed_24),
     .seed_32       (gather_seed_32),
-    .size_log2     (gather_log2),
+    .lane_offset   (lane_offset),
+    .clear         (gather_clear),
     .target        (gather_target),
     .leaf_valid    (e2_valid && (walk_kind == KIND_FIND || walk_kind == KIND_GATHER)),
-    .leaf_bank     (gather_probe ? cmd_bank : e2_bank),
-    .leaf_key      (gather_probe ? cmd_key : e2_key),
+    .leaf_bank     (e2_bank),
+    .leaf_key      (e2_key),
     .leaf_next_hop (e2_next_hop),
     .offset        (gather_offset),
     .word_24       (word_24),
@@ -459,8 +482,6 @@ module lpm_engine
     .over_24       (gather_over_24),
     .over_32       (gather_over_32)
   );
-
-  assign gather_probe = (state == ST_TARGET_LATCH) && !launched;
 
   // RANGES
   assign range_mark    = (state == ST_ALLOC) && range_done && range_found;
@@ -584,9 +605,16 @@ module lpm_engine
       e2_valid <= e1_valid && !e1_match;
   end
 
+  // The command's own key is put through the hash once, before the find walk, to give its
+  // word. It enters here rather than at the hash inputs, to keep a select off the hash path.
   always_ff @(posedge clk) begin
-    e2_bank     <= e1_len[5];
-    e2_key      <= e1_len[5] ? e1_prefix[19:0] : {8'd0, e1_prefix[19:8]};
+    if (state == ST_TARGET) begin
+      e2_bank <= cmd_bank;
+      e2_key  <= cmd_key;
+    end else begin
+      e2_bank <= e1_len[5];
+      e2_key  <= e1_len[5] ? e1_prefix[19:0] : {8'd0, e1_prefix[19:8]};
+    end
     e2_len      <= e1_len[3:0];
     e2_block    <= e1_prefix[31:20];
     e2_mask_12  <= mask_12(e1_len);
@@ -855,12 +883,6 @@ module lpm_engine
       route_addr  = entry_index;
       route_wdata = route_new ? {1'b1, cmd_len, cmd_prefix} : '0;
     end else begin
-      if (walk_ce) begin
-        route_ce   = 1'b1;
-        route_addr = walk_addr;
-        link_ce    = 1'b1;
-        link_addr  = walk_addr;
-      end
       if (scan_link_ce) begin
         link_ce   = 1'b1;
         link_addr = {scan_issue[8:0], 2'd2};
@@ -882,6 +904,14 @@ module lpm_engine
       if (free_ce) begin
         route_ce   = 1'b1;
         route_addr = free_issue[10:0];
+      end
+      // The walk never overlaps the other readers. It is selected last, by its state
+      // alone, so that the next pointer from the link macro passes one mux to the ports.
+      if (walk_state == WALK_ISSUE || walk_state == WALK_DATA) begin
+        route_ce   = walk_ce;
+        route_addr = walk_addr;
+        link_ce    = walk_ce;
+        link_addr  = walk_addr;
       end
     end
   end
@@ -1049,12 +1079,7 @@ module lpm_engine
         end
 
         // IN-PLACE WORD OF THE COMMAND
-        ST_TARGET: begin
-          gather_seed_24 <= cur_seed_24;
-          gather_seed_32 <= cur_seed_32;
-          gather_log2    <= cur_log2;
-          state          <= ST_TARGET_LATCH;
-        end
+        ST_TARGET: state <= ST_TARGET_LATCH;
 
         ST_TARGET_LATCH: begin
           if (!launched) begin
@@ -1176,10 +1201,7 @@ module lpm_engine
         // EMISSION
         ST_EMIT_WALK: begin
           if (!launched) begin
-            gather_seed_24 <= new_seed_24;
-            gather_seed_32 <= new_seed_32;
-            gather_log2    <= new_log2;
-            gather_target  <= emit_word;
+            gather_target <= emit_word;
             start_group_walk(KIND_GATHER);
           end else if (walk_end) begin
             launched <= 1'b0;
@@ -1236,11 +1258,8 @@ module lpm_engine
         // IN-PLACE UPDATE
         ST_PLACE_WALK: begin
           if (!launched) begin
-            rebuilt        <= 1'b0;
-            gather_seed_24 <= cur_seed_24;
-            gather_seed_32 <= cur_seed_32;
-            gather_log2    <= cur_log2;
-            gather_target  <= target_offset;
+            rebuilt       <= 1'b0;
+            gather_target <= target_offset;
             start_group_walk(KIND_GATHER);
           end else if (walk_end) begin
             launched <= 1'b0;

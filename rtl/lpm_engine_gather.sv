@@ -1,12 +1,16 @@
 // Assembly of one bucket word in each bank from the leaves of a chain walk.
-module lpm_engine_gather (
+module lpm_engine_gather #(
+  parameter int LANES = 4
+) (
   input  logic         clk,
   input  logic         rst_n,
 
-  input  logic         clear,
+  input  logic         seed_load,    // takes the seeds for the walks that follow
   input  logic [4:0]   seed_24,
   input  logic [4:0]   seed_32,
-  input  logic [2:0]   size_log2,
+  input  logic [LANES-1:0][4:0] lane_offset,  // registered offsets of the seed lanes
+
+  input  logic         clear,
   input  logic [4:0]   target,
 
   input  logic         leaf_valid,
@@ -21,31 +25,33 @@ module lpm_engine_gather (
   output logic         over_32
 );
 
-  logic [4:0]  offset_24;
-  logic [4:0]  offset_32;
-  logic [4:0]  offset_mask;
+  localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
+
+  logic [LANE_W-1:0] lane_24;
+  logic [LANE_W-1:0] lane_32;
 
   logic        hit_valid;
   logic        hit_bank;
   logic [31:0] hit_leaf;
 
+  logic        match;
+  logic        match_bank;
+  logic [31:0] match_leaf;
+
   logic [2:0]  count_24;
   logic [2:0]  count_32;
 
-  // HASH
-  lpm_hash #(.BANK(0)) u_hash_24 (
-    .key    (leaf_key),
-    .seed   (seed_24),
-    .offset (offset_24)
-  );
+  // LANE OFFSETS
+  // The seed lanes hash every key of the walk. The offset is taken from the lane that holds
+  // the walk's seed of the leaf's bank.
+  always_ff @(posedge clk) begin
+    if (seed_load) begin
+      lane_24 <= LANE_W'(seed_24 % LANES);
+      lane_32 <= LANE_W'(seed_32 % LANES);
+    end
+  end
 
-  lpm_hash #(.BANK(1)) u_hash_32 (
-    .key    (leaf_key),
-    .seed   (seed_32),
-    .offset (offset_32)
-  );
-
-  assign offset_mask = ~(5'h1F << size_log2);
+  assign offset = lane_offset[hit_bank ? lane_32 : lane_24];
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear)
@@ -57,7 +63,21 @@ module lpm_engine_gather (
   always_ff @(posedge clk) begin
     hit_bank <= leaf_bank;
     hit_leaf <= {leaf_key, leaf_next_hop};
-    offset   <= (leaf_bank ? offset_32 : offset_24) & offset_mask;
+  end
+
+  // TARGET MATCH
+  // The compare is registered before it enables the 256 word flops. The walk's four drain
+  // cycles cover this extra stage with no cycle to spare.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear)
+      match <= 1'b0;
+    else
+      match <= hit_valid && offset == target;
+  end
+
+  always_ff @(posedge clk) begin
+    match_bank <= hit_bank;
+    match_leaf <= hit_leaf;
   end
 
   // WORD ASSEMBLY
@@ -68,8 +88,8 @@ module lpm_engine_gather (
       count_32 <= '0;
       over_24  <= 1'b0;
       over_32  <= 1'b0;
-    end else if (hit_valid && offset == target) begin
-      if (hit_bank) begin
+    end else if (match) begin
+      if (match_bank) begin
         if (count_32[2])
           over_32 <= 1'b1;
         else
@@ -87,11 +107,11 @@ module lpm_engine_gather (
     if (!rst_n || clear) begin
       word_24 <= '0;
       word_32 <= '0;
-    end else if (hit_valid && offset == target) begin
-      if (hit_bank && !count_32[2])
-        word_32[32*count_32[1:0] +: 32] <= hit_leaf;
-      if (!hit_bank && !count_24[2])
-        word_24[32*count_24[1:0] +: 32] <= hit_leaf;
+    end else if (match) begin
+      if (match_bank && !count_32[2])
+        word_32[32*count_32[1:0] +: 32] <= match_leaf;
+      if (!match_bank && !count_24[2])
+        word_24[32*count_24[1:0] +: 32] <= match_leaf;
     end
   end
 

@@ -30,9 +30,11 @@ module lpm_engine_ranges (
   logic [31:0]  free_aligned;
   logic [4:0]   lowest;
 
-  logic [7:0]   high_select;
+  logic [7:0]   mark_q;        // one per chunk
+  logic [7:0]   release_q;
+  logic [4:0]   update_base_q;
+  logic [2:0]   update_log2_q;
   logic [31:0]  low_select;
-  logic [255:0] in_range;
 
   // SEARCH
   // One 32-word chunk at a time, in three steps: select the chunk, mark the aligned free
@@ -83,9 +85,9 @@ module lpm_engine_ranges (
     end else begin
       search_done <= 1'b0;
       if (search) begin
-        running <= 1'b1;
-        phase   <= '0;
-        chunk   <= '0;
+        running   <= 1'b1;
+        phase     <= '0;
+        chunk     <= '0;
         log2_q    <= search_log2;
         reserve_q <= search_reserve;
       end else if (running) begin
@@ -132,25 +134,44 @@ module lpm_engine_ranges (
   end
 
   // MARK AND RELEASE
+  // The request is registered first, decoded to its chunk, so that neither the engine's
+  // state decode nor a 256-way fanout sits in front of the bitmap. The bitmap changes one
+  // cycle after the request, long before the next search.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_q    <= '0;
+      release_q <= '0;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        mark_q[k]    <= mark && update_base[7:5] == 3'(k);
+        release_q[k] <= release_range && update_base[7:5] == 3'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_base_q <= update_base[4:0];
+    update_log2_q <= update_log2;
+  end
+
   // A word is in the range when its index matches the base above the range's size.
   always_comb begin
     logic [4:0] size_mask;
-    size_mask = ~(5'h1F << update_log2);
-    for (int i = 0; i < 8; i++)
-      high_select[i] = (update_base[7:5] == 3'(i));
+    size_mask = ~(5'h1F << update_log2_q);
     for (int i = 0; i < 32; i++)
-      low_select[i] = ((5'(i) ^ update_base[4:0]) & ~size_mask) == 5'd0;
-    for (int i = 0; i < 256; i++)
-      in_range[i] = high_select[i/32] && low_select[i%32];
+      low_select[i] = ((5'(i) ^ update_base_q) & ~size_mask) == 5'd0;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       used <= '0;
-    else if (mark)
-      used <= used | in_range;
-    else if (release_range)
-      used <= used & ~in_range;
+    else
+      for (int k = 0; k < 8; k++) begin
+        if (mark_q[k])
+          used[32*k +: 32] <= used[32*k +: 32] | low_select;
+        else if (release_q[k])
+          used[32*k +: 32] <= used[32*k +: 32] & ~low_select;
+      end
   end
 
 endmodule
