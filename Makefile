@@ -81,6 +81,62 @@ endef
 
 $(eval $(call block_flow,lpm_pipe))
 
+# BACKEND
+# Clock tree, routing, GDS and the views that the top reads. Stage settings
+# live in flow/NAME/backend.mk, so that a change there reruns only the later
+# stages.
+define block_backend
+.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1) views-$(1) signoff-$(1)
+
+cts-$(1): $(call results,$(1))/4_cts.odb
+route-$(1): $(call results,$(1))/5_route.odb
+final-$(1): $(call results,$(1))/6_final.odb
+gds-$(1): $(call results,$(1))/6_final.gds
+views-$(1): $(addprefix build/$(1)/views/$(1),.lef _SS.lib _FF.lib .v .spef $(addprefix _,$(patsubst constraints/$(1)_%,%,$(wildcard constraints/$(1)_*.sdc))))
+
+$(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb flow/$(1)/backend.mk flow/$(1)/cts_gates.tcl \
+    flow/$(1)/cts_repair.tcl flow/lib/clock_report.tcl flow/lib/wire_rc.tcl constraints/$(1)_func.sdc
+	$(call orfs,$(1)) do-4_1_cts do-4_cts
+
+$(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb
+	$(call orfs,$(1)) do-5_1_grt
+
+$(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb
+	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(call results,$(1))/6_final.odb: $(call results,$(1))/5_route.odb
+	$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(call results,$(1))/6_final.gds: $(call results,$(1))/6_final.odb
+	$(call orfs,$(1)) do-gds
+
+# Each Liberty view is written in a session with only its own corner loaded.
+# The slow session also extracts and writes the SPEF, LEF and netlist.
+build/$(1)/views/$(1)_SS.lib: $(call results,$(1))/6_final.odb constraints/$(1)_func.sdc flow/lib/write_views.tcl
+	mkdir -p build/$(1)/views
+	$(call orfs,$(1)) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  VIEW_CORNER=SS VIEW_EXTRACT=1 VIEW_ODB=$(CURDIR)/$$< VIEW_SDC=$(CURDIR)/constraints/$(1)_func.sdc \
+	  VIEW_DIR=$(CURDIR)/build/$(1)/views
+	test -f $$@
+
+build/$(1)/views/$(1).lef build/$(1)/views/$(1).v build/$(1)/views/$(1).spef: build/$(1)/views/$(1)_SS.lib
+
+build/$(1)/views/$(1)_FF.lib: build/$(1)/views/$(1)_SS.lib
+	$(call orfs,$(1)) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  VIEW_CORNER=FF VIEW_EXTRACT=0 VIEW_ODB=$(CURDIR)/$(call results,$(1))/6_final.odb \
+	  VIEW_SDC=$(CURDIR)/constraints/$(1)_func.sdc VIEW_DIR=$(CURDIR)/build/$(1)/views
+	test -f $$@
+
+build/$(1)/views/$(1)_%.sdc: constraints/$(1)_%.sdc
+	mkdir -p build/$(1)/views
+	cp $$< $$@
+
+signoff-$(1): $(call results,$(1))/6_final.gds views-$(1)
+	signoff run signoff/$(1).toml -j $(NUM_CORES)
+endef
+
+$(eval $(call block_backend,lpm_pipe))
+
 # CI
 # The partition through global placement, with its constraint, macro, supply
 # and floorplan checks.

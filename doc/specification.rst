@@ -395,3 +395,46 @@ signoff takes those positions as its sources. Static drop is linear in current, 
 limit at 1.25 times the workload power is 2.4% at the workload power, shared as 1.6% for the
 top and 0.8% for a partition, at SS. The workload is all four pipes looking up on 127 of
 every 128 cycles while the engine rebuilds groups, with 3 mW for each SRAM.
+
+Derived sizes
+-------------
+
+The plan estimated 22,000 cells for each partition and 17,000 of the top's own at four seed
+lanes. Trial synthesis (the flow's Yosys run at the slow corner, all cells counted, partition
+as a black box at the top) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``SEED_LANES``
+     - Cells
+     - Without buffers and ties
+   * - ``lpm_pipe``
+     - 
+     - 7,493 (first synthesis), 7,937 (current)
+     - 
+   * - ``setebos_lpm``
+     - 4
+     - 23,651
+     - 20,844
+   * - ``setebos_lpm``
+     - 3
+     - 22,926
+     - 20,304
+   * - ``setebos_lpm``
+     - 2
+     - 20,824
+     - 18,535
+
+``SEED_LANES`` is therefore 2, the setting nearest 17,000. The third and fourth lanes added
+2,100 and 700 cells in these runs; each lane has about 200 counter flops. Seed search walks each group's chain
+once for every two seeds, which lengthens a rebuild at 32 words from a mean of 11,300
+cycles at four lanes to 10,500 at two (the walks are short against the emission).
+
+The planned sizes are corrected to these figures. A partition holds about 8,300 placed
+cells, not 22,000: its 7,900 cells with 1,906 flops fill the pipeline, wrappers and write
+buffer, and nothing was left out of the plan's function. Its outline is 100.98 by 149.85 um,
+set by the north row of four macros with their channels and by 52% utilization. The top holds
+about 21,000 cells, and the die is 550 by 180 um, set by the store column's height and the
+row of four partitions.

@@ -1,6 +1,6 @@
 // Top level of Setebos-LPM with its four lookup pipes.
 module setebos_lpm #(
-  parameter int SEED_LANES = 4
+  parameter int SEED_LANES = 2
 ) (
   // CLOCKS AND RESETS
   input  logic        clk_core,

@@ -1,0 +1,49 @@
+source $::env(FLOW_LIB_DIR)/floorplan.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [flow::microns [$core xMin]]
+set core_y0 [flow::microns [$core yMin]]
+set core_x1 [flow::microns [$core xMax]]
+
+# Macro origins go on this grid, so that the partitions' pins stay on the top's M4 and M5
+# tracks and the rows beside them keep whole sites.
+proc snap {value} {
+  return [expr {round($value / 0.432) * 0.432}]
+}
+
+# PARTITIONS
+# Pipe 0 at the west end, the east edge of pipe 3 one margin inside the core, channels between.
+set channel 8.64          ;# between partitions, under the 12 um limit
+set east_margin 4.32      ;# routing from pipe 3's scan_out to the north strip
+set south_band 5.4        ;# top rows under the partitions for the lookup port buffers
+
+set pipes [flow::macros lpm_pipe]
+if {[llength $pipes] != 4} {
+  error "expected four lpm_pipe instances, found [llength $pipes]"
+}
+set pipe_width [lindex [flow::macro_size [lindex $pipes 0]] 0]
+set pitch [expr {$pipe_width + $channel}]
+set x [snap [expr {$core_x1 - $east_margin - 3 * $pitch - $pipe_width}]]
+set y [expr {round(($core_y0 + $south_band) / 2.16) * 2.16}]
+foreach pipe $pipes {
+  flow::place_macro_at $pipe $x $y R0
+  set x [expr {$x + $pitch}]
+}
+set pipe_west [flow::microns [[[lindex $pipes 0] getBBox] xMin]]
+
+# STORE MACROS
+# Both stand upright on the south core edge, with pins facing the engine between them. The
+# west one is mirrored, since fakeram pins are all on the macro's left edge.
+set ahb_strip 10.8        ;# AHB-Lite and TAP logic along the west edge
+
+set stores [flow::macros fakeram7_2048x39]
+if {[llength $stores] != 2} {
+  error "expected two fakeram7_2048x39 instances, found [llength $stores]"
+}
+set store_width [lindex [flow::macro_size [lindex $stores 0]] 0]
+flow::place_macro_at [lindex $stores 0] [snap [expr {$core_x0 + $ahb_strip}]] $core_y0 MY
+flow::place_macro_at [lindex $stores 1] [snap [expr {$pipe_west - $channel - $store_width}]] $core_y0 R0
+
+set engine_width [expr {$pipe_west - $channel - 2 * $store_width - $ahb_strip - $core_x0}]
+puts [format "engine area between the store macros: %.1f um wide" $engine_width]

@@ -1,0 +1,180 @@
+source $::env(FLOW_LIB_DIR)/floorplan.tcl
+source $::env(FLOW_LIB_DIR)/scan.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set chains $::env(SCAN_CHAINS)
+set latch_cell [$db findMaster DLLx1_ASAP7_75t_L]
+set gate_cell [$db findMaster AND2x2_ASAP7_75t_L]
+
+# Clock port behind a register's clock pin, through buffers, inverters and clock gates
+proc clock_port {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return ""
+    }
+  }
+}
+
+# Flops cut into bands of equal count from south to north, one band a chain. A band is
+# walked west to east in 5 um columns, up one column and down the next. With out_and_back,
+# its southern half is walked east and its northern half back west, so that the chain ends
+# near where it started.
+proc serpentine {flops chains out_and_back} {
+  set placed {}
+  foreach flop $flops {
+    lassign [flow::centre $flop] x y
+    lappend placed [list $flop $x $y]
+  }
+  set placed [lsort -real -index 2 $placed]
+  set total [llength $placed]
+  set bands {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set band [lrange $placed [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+    set halves [list $band]
+    if {$out_and_back} {
+      set middle [expr {[llength $band] / 2}]
+      set halves [list [lrange $band 0 [expr {$middle - 1}]] [lrange $band $middle end]]
+    }
+    set ordered {}
+    set direction 1
+    foreach half $halves {
+      set keyed {}
+      foreach entry $half {
+        lassign $entry flop x y
+        set column [expr {int(floor($x / 5.0))}]
+        lappend keyed [list $flop [expr {$direction * $column}] [expr {$column % 2 ? -$y : $y}]]
+      }
+      foreach entry [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {
+        lappend ordered [lindex $entry 0]
+      }
+      set direction -1
+    }
+    lappend bands $ordered
+  }
+  return $bands
+}
+
+proc lockup {name clock_port data near} {
+  upvar latch_cell latch_cell block block
+  set latch [odb::dbInst_create $block $latch_cell $name]
+  [$latch findITerm D] connect $data
+  [$latch findITerm CLK] connect [flow::port_net $clock_port]
+  $latch setLocation {*}[flow::inside_core $near $latch]
+  $latch setPlacementStatus PLACED
+  set out [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $out
+  return $out
+}
+
+# SCAN DOMAINS
+# The TAP's own synchronizer flops run on tck, which is not a scan clock, so they shift
+# nothing: their scan input takes their data input.
+set fabric {}
+set core {}
+foreach flop [flow::scan_flops] {
+  set port [clock_port [$flop findITerm CLK]]
+  switch -- $port {
+    clk_fabric { lappend fabric $flop }
+    clk_core { lappend core $flop }
+    default {
+      [$flop findITerm SI] connect [[$flop findITerm D] getNet]
+      puts "scan: [$flop getName] on '$port' left out of the chains"
+    }
+  }
+}
+
+# PARTITION PINS
+set pipes [lsort -dictionary -index 0 [lmap inst [flow::macros lpm_pipe] {list [$inst getName] $inst}]]
+set first_pipe [lindex $pipes 0 1]
+set last_pipe [lindex $pipes end 1]
+
+# STITCH
+# A chain starts on the net that reached the first partition's scan input, since the port
+# buffers are already in.
+# Chain i: scan_in[i], its share of fabric flops, a lockup latch into the core domain, its
+# share of core flops, a lockup latch before it leaves the top, then chain i of every
+# partition in turn, and from the last partition back to scan_out[i] through a gate that
+# holds the port low outside shift.
+set map [open $::env(SCAN_CHAIN_MAP) w]
+puts $map "chain\tposition\tinstance\tcell"
+set fabric_bands [serpentine $fabric $chains 0]
+set core_bands [serpentine $core $chains 1]
+set enable [flow::port_net scan_enable]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set position 0
+  set pipe_in [$first_pipe findITerm "scan_in\[$chain\]"]
+  set previous [$pipe_in getNet]
+  $pipe_in disconnect
+  puts $map "$chain\t$position\tscan_in\[$chain\]\tport"
+
+  set segment [concat [lindex $fabric_bands $chain] [list fabric_lockup] [lindex $core_bands $chain] [list core_lockup]]
+  foreach item $segment {
+    incr position
+    if {$item eq "fabric_lockup"} {
+      set near [lmap value [flow::centre [lindex $core_bands $chain 0]] {flow::dbu $value}]
+      set previous [lockup scan_lockup_fabric_$chain clk_fabric $previous $near]
+      puts $map "$chain\t$position\tscan_lockup_fabric_$chain\tDLLx1_ASAP7_75t_L"
+    } elseif {$item eq "core_lockup"} {
+      set pin [$pipe_in getBBox]
+      set near [list [expr {[$pin xMin] - 2000}] [$pin yMin]]
+      set previous [lockup scan_lockup_core_$chain clk_core $previous $near]
+      puts $map "$chain\t$position\tscan_lockup_core_$chain\tDLLx1_ASAP7_75t_L"
+    } else {
+      [$item findITerm SI] connect $previous
+      set previous [[$item findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_net_${chain}_$position"]
+        [$item findITerm QN] connect $previous
+      }
+      puts $map "$chain\t$position\t[$item getName]\t[[$item getMaster] getName]"
+    }
+  }
+  $pipe_in connect $previous
+
+  foreach pair $pipes {
+    incr position
+    puts $map "$chain\t$position\t[lindex $pair 0]\tchain $chain"
+  }
+
+  # The RTL ties scan_out low; the tie goes and the last partition's chain drives the port.
+  set out [flow::port_net "scan_out\[$chain\]"]
+  foreach iterm [$out getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      if {[string match TIE* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
+    }
+  }
+  set tail [[$last_pipe findITerm "scan_out\[$chain\]"] getNet]
+  if {$tail eq "NULL"} {
+    set tail [odb::dbNet_create $block "scan_return_$chain"]
+    [$last_pipe findITerm "scan_out\[$chain\]"] connect $tail
+  }
+  set gate [odb::dbInst_create $block $gate_cell "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $tail
+  [$gate findITerm B] connect $enable
+  [$gate findITerm Y] connect $out
+  $gate setLocation {*}[flow::inside_core [flow::port_location "scan_out\[$chain\]"] $gate]
+  $gate setPlacementStatus PLACED
+  incr position
+  puts $map "$chain\t$position\tscan_out\[$chain\]\tport"
+  puts "scan: chain $chain has [llength [lindex $fabric_bands $chain]] fabric and [llength [lindex $core_bands $chain]] core flops at the top"
+}
+close $map
