@@ -108,10 +108,14 @@ module lpm_engine_gather #(
       word_24 <= '0;
       word_32 <= '0;
     end else if (match) begin
-      if (match_bank && !count_32[2])
-        word_32[32*count_32[1:0] +: 32] <= match_leaf;
-      if (!match_bank && !count_24[2])
-        word_24[32*count_24[1:0] +: 32] <= match_leaf;
+      // The slot is decoded in a loop: Yosys sizes a variable part-select's index on the
+      // left-hand side to the select's own width, so 32*count[1:0] would wrap to 0.
+      for (int slot = 0; slot < 4; slot++) begin
+        if (match_bank && !count_32[2] && count_32[1:0] == 2'(slot))
+          word_32[32*slot +: 32] <= match_leaf;
+        if (!match_bank && !count_24[2] && count_24[1:0] == 2'(slot))
+          word_24[32*slot +: 32] <= match_leaf;
+      end
     end
   end
 

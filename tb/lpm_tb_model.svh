@@ -1,0 +1,653 @@
+class tb;
+
+  // RUN STATE
+  static string  test_name = "workload";
+  static int     errors = 0;
+  static longint core_cycle = 0;       // rising edges of clk_core so far
+  static longint fabric_cycle = 0;     // rising edges of clk_fabric so far
+  static logic [63:0] rng = 64'h2545_F491_4F6C_DD1D;
+
+  static function void fail(input string message);
+    errors++;
+    $display("BENCH FAIL %s (%0t ps, core cycle %0d, test %s)", message, $time, core_cycle, test_name);
+    if (errors >= 10) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endfunction
+
+  // Own generator, so that a run repeats whatever seeds the simulator uses.
+  static function logic [31:0] random32();
+    rng = rng ^ (rng >> 12);
+    rng = rng ^ (rng << 25);
+    rng = rng ^ (rng >> 27);
+    return 32'((rng * 64'h2545_F491_4F6C_DD1D) >> 32);
+  endfunction
+
+  static function int unsigned below(input int unsigned limit);
+    return (limit == 0) ? 0 : random32() % limit;
+  endfunction
+
+  // AHB TRANSFERS
+  typedef struct {
+    bit          write;
+    logic [31:0] addr;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+    logic [1:0]  trans;
+    int          gap;      // idle cycles before the address phase
+    int          resp;     // 0 OKAY, 1 ERROR
+    logic [31:0] rdata;
+  } transfer_t;
+
+  static function transfer_t ahb_op(input bit write, input logic [31:0] addr, input logic [31:0] wdata = 0,
+                                    input logic [2:0] size = 3'b010, input logic [1:0] trans = 2'b10,
+                                    input int gap = 0);
+    transfer_t op;
+    op.write = write;
+    op.addr = addr;
+    op.wdata = wdata;
+    op.size = size;
+    op.trans = trans;
+    op.gap = gap;
+    op.resp = -1;
+    op.rdata = '0;
+    return op;
+  endfunction
+
+  // REFERENCE ROUTE SET
+  // Routes are keyed by {length, prefix}. Commands wait in the pending list until the bench
+  // has seen them complete and no lookup in flight can still see the state before them.
+  static const int CODE_OK          = 0;
+  static const int CODE_BAD_OP      = 1;
+  static const int CODE_BAD_LENGTH  = 2;
+  static const int CODE_BAD_NEXTHOP = 3;
+  static const int CODE_NOT_FOUND   = 4;
+  static const int CODE_STORE_FULL  = 5;
+  static const int CODE_NO_GROUP    = 6;
+  static const int CODE_NO_RANGE    = 7;
+  static const int CODE_NO_SEED     = 8;
+  static const int CODE_DROPPED     = 99;   // lost to a reset or BIST, no effect and no result
+
+  typedef struct {
+    logic [1:0]  op;
+    logic [5:0]  length;
+    logic [31:0] prefix;
+    logic [11:0] hop;
+    int          code;
+  } command_t;
+
+  static logic [11:0] routes [logic [37:0]];
+  static command_t    pending [$];
+  static int          base_seq = 0;      // commands applied to routes
+  static int          done_seq = 0;      // commands seen complete
+  static int          pushed_seq = 0;    // commands written to CMD_OP
+  static int          count_base = 0;    // command number at which RESULT counts from 0
+  static int          route_peak = 0;    // most routes stored at once since the store was cleared
+
+  static function bit valid_length(input int length);
+    return (length <= 12) || (length == 24) || (length == 32);
+  endfunction
+
+  static function logic [31:0] prefix_mask(input int length);
+    return (length == 0) ? 32'h0 : ~(32'hFFFF_FFFF >> length);
+  endfunction
+
+  static function logic [37:0] route_key(input int length, input logic [31:0] prefix);
+    return {6'(length), prefix & prefix_mask(length)};
+  endfunction
+
+  static function bit covers(input int length, input logic [31:0] prefix, input logic [31:0] addr);
+    return ((prefix ^ addr) & prefix_mask(length)) == 32'h0;
+  endfunction
+
+  static function bit effective(input command_t command);
+    return command.code == CODE_OK;
+  endfunction
+
+  // Route state after the first seq commands, seq at least base_seq.
+  static function bit route_at(input logic [37:0] key, input int seq, output logic [11:0] hop);
+    for (int i = seq - base_seq - 1; i >= 0; i--) begin
+      if (effective(pending[i]) && route_key(pending[i].length, pending[i].prefix) == key) begin
+        hop = pending[i].hop;
+        return pending[i].op == 2'd1;
+      end
+    end
+    if (routes.exists(key)) begin
+      hop = routes[key];
+      return 1'b1;
+    end
+    hop = '0;
+    return 1'b0;
+  endfunction
+
+  // Lengths ever used since the last clear, to skip the empty ones.
+  static bit length_used [33] = '{default: 1'b0};
+
+  static function logic [11:0] lpm_at(input logic [31:0] addr, input int seq);
+    logic [11:0] hop;
+    if (length_used[32] && route_at(route_key(32, addr), seq, hop))
+      return hop;
+    if (length_used[24] && route_at(route_key(24, addr), seq, hop))
+      return hop;
+    for (int length = 12; length >= 0; length--)
+      if (length_used[length] && route_at(route_key(length, addr), seq, hop))
+        return hop;
+    return 12'h000;
+  endfunction
+
+  static function logic [11:0] lpm(input logic [31:0] addr);
+    return lpm_at(addr, pushed_seq);
+  endfunction
+
+  // Whether a command numbered lo to hi - 1 can change the result for addr.
+  static function bit touched(input logic [31:0] addr, input int lo, input int hi);
+    for (int seq = (lo > base_seq ? lo : base_seq); seq < hi; seq++) begin
+      if (effective(pending[seq - base_seq]) &&
+          covers(pending[seq - base_seq].length, pending[seq - base_seq].prefix, addr))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  static function bit result_allowed(input logic [31:0] addr, input int lo, input int hi,
+                                        input logic [11:0] index, output logic [11:0] expected);
+    expected = lpm_at(addr, lo);
+    if (index == expected)
+      return 1'b1;
+    if (!touched(addr, lo, hi))
+      return 1'b0;
+    for (int seq = lo + 1; seq <= hi; seq++)
+      if (lpm_at(addr, seq) == index)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  static function int route_count_at(input int seq);
+    int count = routes.num();
+    logic [11:0] hop;
+    for (int i = 0; i < seq - base_seq; i++) begin
+      command_t command = pending[i];
+      if (effective(command)) begin
+        logic [37:0] key = route_key(command.length, command.prefix);
+        bit present = route_at(key, base_seq + i, hop);
+        if (command.op == 2'd1 && !present)
+          count++;
+        if (command.op == 2'd2 && present)
+          count--;
+      end
+    end
+    return count;
+  endfunction
+
+  // Result code that the specification makes certain. Placement codes are given by the caller.
+  static function int predicted_code(input logic [1:0] op, input int length, input logic [31:0] prefix,
+                                        input logic [11:0] hop);
+    logic [11:0] old_hop;
+    bit present;
+    if (op == 2'd0 || op == 2'd3)
+      return CODE_BAD_OP;
+    if (!valid_length(length))
+      return CODE_BAD_LENGTH;
+    present = route_at(route_key(length, prefix), pushed_seq, old_hop);
+    if (op == 2'd1 && hop == 12'h000)
+      return CODE_BAD_NEXTHOP;
+    if (op == 2'd2 && !present)
+      return CODE_NOT_FOUND;
+    if (op == 2'd1 && !present && route_count_at(pushed_seq) >= 2048)
+      return CODE_STORE_FULL;
+    return CODE_OK;
+  endfunction
+
+  static function void apply_oldest();
+    command_t command = pending.pop_front();
+    if (effective(command)) begin
+      logic [37:0] key = route_key(command.length, command.prefix);
+      if (command.op == 2'd1)
+        routes[key] = command.hop;
+      else
+        routes.delete(key);
+    end
+    base_seq++;
+    if (routes.num() > route_peak)
+      route_peak = routes.num();
+  endfunction
+
+  // Every command not seen complete is lost, as at a core reset or at BIST entry.
+  static function void drop_outstanding();
+    for (int i = done_seq - base_seq; i < pending.size(); i++)
+      pending[i].code = CODE_DROPPED;
+    done_seq = pushed_seq;
+    count_base = pushed_seq;
+  endfunction
+
+  static function void clear_route_set();
+    drop_outstanding();
+    while (base_seq < done_seq)
+      apply_oldest();
+    routes.delete();
+    route_peak = 0;
+  endfunction
+
+  // Blocks that hold a /24 or /32 route, each a group.
+  static function int group_count();
+    bit blocks [logic [11:0]];
+    foreach (routes[key])
+      if (key[37:32] == 6'd24 || key[37:32] == 6'd32)
+        blocks[key[31:20]] = 1'b1;
+    return blocks.num();
+  endfunction
+
+  static function logic [11:0] short_hop(input logic [11:0] block);
+    logic [11:0] hop;
+    for (int length = 12; length >= 0; length--)
+      if (routes.exists(route_key(length, {block, 20'h0})))
+        return routes[route_key(length, {block, 20'h0})];
+    return 12'h000;
+  endfunction
+
+  // COMMAND ACCOUNTING
+  static bit reject_expected = 1'b0;
+
+  static function void record_push(input logic [1:0] op, input int length, input logic [31:0] prefix,
+                                   input logic [11:0] hop, input int code);
+    command_t command;
+    command.op = op;
+    command.length = 6'(length);
+    command.prefix = prefix;
+    command.hop = hop;
+    command.code = (code >= 0) ? code : predicted_code(op, length, prefix, hop);
+    if (command.code == CODE_OK) begin
+      add_probe(prefix, length);
+      length_used[length] = 1'b1;
+    end
+    pending.push_back(command);
+    pushed_seq++;
+  endfunction
+
+  // Accounts for the commands that a RESULT value shows complete.
+  static function void account_result(input logic [31:0] result);
+    int count = int'(result[31:16]);
+    int newly = (count - ((done_seq - count_base) & 16'hFFFF)) & 16'hFFFF;
+    if (result[15:4] !== '0)
+      fail($sformatf("RESULT reserved bits read %h", result));
+    if (done_seq + newly > pushed_seq) begin
+      fail($sformatf("RESULT counts %0d commands, only %0d issued", count, pushed_seq - count_base));
+      newly = pushed_seq - done_seq;
+    end
+    for (int i = 0; i < newly; i++) begin
+      int code = pending[done_seq - base_seq].code;
+      if (code != CODE_OK)
+        reject_expected = 1'b1;
+      done_seq++;
+      if (i == newly - 1 && int'(result[3:0]) != code && code != CODE_DROPPED)
+        fail($sformatf("command %0d ended with code %0d, expected %0d", done_seq - 1, result[3:0], code));
+    end
+  endfunction
+
+  // After a fabric reset the engine finishes the command it holds, the first not seen
+  // complete, and the queue behind it is lost.
+  static function void fabric_reset_resolve(input bit held);
+    for (int i = done_seq - base_seq; i < pending.size(); i++)
+      if (!(held && i == done_seq - base_seq))
+        pending[i].code = CODE_DROPPED;
+    done_seq = pushed_seq;
+    count_base = pushed_seq;
+  endfunction
+
+  // A command whose fate is read back from the store.
+  static function void settle_last(input bit took_effect);
+    if (!took_effect)
+      pending[pending.size() - 1].code = CODE_DROPPED;
+  endfunction
+
+  static function bit stored(input int length, input logic [31:0] prefix);
+    foreach (store_route[i])
+      if (store_route[i][38] && store_route[i][37:0] == route_key(length, prefix))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  static function logic [63:0] group_record(input int group);
+    return {store_link[4 * group + 3][15:0], store_link[4 * group + 2][15:0],
+            store_link[4 * group + 1][15:0], store_link[4 * group][15:0]};
+  endfunction
+
+  static function void catch_up();
+    while (base_seq < done_seq)
+      apply_oldest();
+  endfunction
+
+  // LOOKUP SCOREBOARD
+  static const int ACCEPT_MUST = 0;    // a result must come 12 cycles later
+  static const int ACCEPT_NONE = 1;    // no result may come
+  static const int ACCEPT_RISE = 2;    // pipe about to accept, once one result comes all must
+  static const int ACCEPT_FALL = 3;    // pipe about to stop, once one result is missing none may come
+
+  typedef struct {
+    logic [31:0] addr;
+    logic [15:0] handle;
+    longint      key_edge;  // rising edge of clk_core that samples the key
+    int          lo;        // commands known complete when the key was sent
+    int          mode;
+  } flight_t;
+
+  typedef struct {
+    logic [31:0] prefix;
+    int          length;
+  } probe_t;
+
+  static flight_t     flight [4][$];
+  static logic [31:0] directed [4][$];
+  static probe_t      probes [$];
+  static int          key_mode = ACCEPT_MUST;
+  static bit          index_checked = 1'b1;
+  static logic [15:0] next_handle [4] = '{16'h0000, 16'h4000, 16'h8000, 16'hC000};
+  static bit          rise_seen [4] = '{0, 0, 0, 0};
+  static bit          fall_seen [4] = '{0, 0, 0, 0};
+  static longint      first_accept_edge [4] = '{-1, -1, -1, -1};
+  static longint      results_total = 0;
+  static longint      results_counted = 0;
+  static bit          count_results = 1'b0;
+  static int          latency_min = 1000;
+  static int          latency_max = 0;
+
+  static function void add_probe(input logic [31:0] prefix, input int length);
+    probe_t probe;
+    probe.prefix = prefix & prefix_mask(length);
+    probe.length = length;
+    probes.push_back(probe);
+  endfunction
+
+  static function logic [31:0] pick_addr();
+    int choice = below(100);
+    if (probes.size() > 0 && choice < 85) begin
+      probe_t probe = probes[below(probes.size())];
+      logic [31:0] host = random32() & ~prefix_mask(probe.length);
+      if (probe.length < 24 && choice < 40)
+        host = host & 32'h000F_FFFF;
+      return probe.prefix | host;
+    end
+    return random32();
+  endfunction
+
+  // Keys in flight when the pipes stop are either completed or dropped, in key order.
+  static function void lookups_stopping();
+    key_mode = ACCEPT_FALL;
+    for (int p = 0; p < 4; p++) begin
+      fall_seen[p] = 1'b0;
+      foreach (flight[p][i])
+        flight[p][i].mode = ACCEPT_FALL;
+    end
+  endfunction
+
+  static function void lookups_starting();
+    key_mode = ACCEPT_RISE;
+    for (int p = 0; p < 4; p++) begin
+      rise_seen[p] = 1'b0;
+      first_accept_edge[p] = -1;
+    end
+  endfunction
+
+  static function int oldest_needed();
+    int oldest = done_seq;
+    for (int p = 0; p < 4; p++)
+      if (flight[p].size() > 0 && flight[p][0].lo < oldest)
+        oldest = flight[p][0].lo;
+    return oldest;
+  endfunction
+
+  static function void check_index(input int p, input flight_t key, input logic [11:0] index, input logic [15:0] handle);
+    logic [11:0] expected;
+    int latency = int'(core_cycle + 1 - key.key_edge);
+    if (latency < latency_min)
+      latency_min = latency;
+    if (latency > latency_max)
+      latency_max = latency;
+    if (handle !== key.handle)
+      fail($sformatf("pipe %0d result handle %h, expected %h", p, handle, key.handle));
+    if (index_checked && key.mode != ACCEPT_FALL && !result_allowed(key.addr, key.lo, pushed_seq, index, expected))
+      fail($sformatf("pipe %0d key %h gave next hop %h, expected %h (commands %0d to %0d)",
+                     p, key.addr, index, expected, key.lo, pushed_seq));
+  endfunction
+
+  // One pipe's outputs after rising edge core_cycle, as the next edge samples them. A key
+  // sampled at edge n is answered at edge n + 12, so its result is loaded at edge n + 11.
+  static function void check_pipe(input int p, input logic valid, input logic [11:0] index, input logic [15:0] handle);
+    bit due;
+    while (flight[p].size() > 0 && flight[p][0].key_edge + 11 < core_cycle)
+      void'(flight[p].pop_front());
+    due = flight[p].size() > 0 && flight[p][0].key_edge + 11 == core_cycle;
+
+    if (valid === 1'b1) begin
+      results_total++;
+      if (count_results)
+        results_counted++;
+      if (!due) begin
+        string sent = "";
+        foreach (flight[p][i])
+          if (flight[p][i].handle == handle)
+            sent = $sformatf(", sent for edge %0d", flight[p][i].key_edge);
+        fail($sformatf("pipe %0d result with handle %h and no key 12 cycles before%s", p, handle, sent));
+      end else begin
+        flight_t key = flight[p].pop_front();
+        if (key.mode == ACCEPT_NONE)
+          fail($sformatf("pipe %0d gave a result for key %h sent while it could not accept", p, key.addr));
+        if (key.mode == ACCEPT_FALL && fall_seen[p])
+          fail($sformatf("pipe %0d gave a result after dropping an earlier key", p));
+        if (key.mode == ACCEPT_RISE && !rise_seen[p]) begin
+          rise_seen[p] = 1'b1;
+          first_accept_edge[p] = key.key_edge;
+        end
+        check_index(p, key, index, handle);
+      end
+    end else begin
+      if (valid !== 1'b0)
+        fail($sformatf("pipe %0d nh_valid is %b", p, valid));
+      if (index !== 12'h000 || handle !== 16'h0000)
+        fail($sformatf("pipe %0d nh_index %h nh_handle %h with nh_valid low", p, index, handle));
+      if (due) begin
+        flight_t key = flight[p].pop_front();
+        if (key.mode == ACCEPT_MUST)
+          fail($sformatf("pipe %0d gave no result for key %h handle %h", p, key.addr, key.handle));
+        if (key.mode == ACCEPT_RISE && rise_seen[p])
+          fail($sformatf("pipe %0d dropped key %h after accepting an earlier one", p, key.addr));
+        if (key.mode == ACCEPT_FALL)
+          fall_seen[p] = 1'b1;
+      end
+    end
+  endfunction
+
+  static function void advance_base();
+    int oldest = oldest_needed();
+    while (base_seq < oldest)
+      apply_oldest();
+  endfunction
+
+  // The key a pipe sends at the coming edge, if any.
+  static function bit next_key(input int p, input bit slot, input bit directed_ok, input bit watched,
+                               output logic [31:0] addr, output logic [15:0] handle);
+    bit send = slot;
+    addr = random32();
+    handle = random32()[15:0];
+    if (directed[p].size() > 0 && directed_ok) begin
+      addr = directed[p].pop_front();
+      send = 1'b1;
+    end else if (send) begin
+      addr = pick_addr();
+    end
+    if (send) begin
+      flight_t key;
+      key.addr = addr;
+      key.handle = next_handle[p];
+      key.key_edge = core_cycle + 1;
+      key.lo = done_seq;
+      key.mode = key_mode;
+      handle = key.handle;
+      next_handle[p] = next_handle[p] + 16'd1;
+      if (watched)
+        flight[p].push_back(key);
+    end
+    return send;
+  endfunction
+
+  static function bit directed_empty();
+    return directed[0].size() == 0 && directed[1].size() == 0 && directed[2].size() == 0 && directed[3].size() == 0;
+  endfunction
+
+  static function void look_up_everywhere(input logic [31:0] addr);
+    for (int p = 0; p < 4; p++)
+      directed[p].push_back(addr);
+  endfunction
+
+  // Addresses at and around every route and probe.
+  static function void queue_route_probes();
+    foreach (routes[key]) begin
+      int length = key[37:32];
+      logic [31:0] prefix = key[31:0];
+      look_up_everywhere(prefix);
+      look_up_everywhere(prefix | (random32() & ~prefix_mask(length)));
+      if (length > 0)
+        look_up_everywhere(prefix ^ (32'h1 << (32 - length)));
+    end
+    foreach (probes[i])
+      look_up_everywhere(probes[i].prefix | (random32() & ~prefix_mask(probes[i].length)));
+  endfunction
+
+  // STORE IMAGE
+  // The store read back is held to the model in its valid routes, next hops, chains and group
+  // records, whatever indexes and ranges the engine chose.
+  static logic [38:0] store_route [$];
+  static logic [38:0] store_link [$];
+
+  static function int store_entries_to_read(input int entries);
+    int count = (entries >= 0) ? entries : route_peak + 8;
+    if (count < 4 * (group_count() + 2))
+      count = 4 * (group_count() + 2);
+    if (count > 2048)
+      count = 2048;
+    return (count + 3) & ~3;
+  endfunction
+
+  // Counted apart from the checks, since Verilator 5.046 folded counters kept in the check
+  // loops to their initial values.
+  static function int store_valid_count();
+    int count;
+    count = 0;
+    foreach (store_route[i])
+      if (store_route[i][38])
+        count++;
+    return count;
+  endfunction
+
+  static function int store_group_count();
+    int count;
+    count = 0;
+    for (int group = 0; group < store_link.size() / 4; group++)
+      if (store_link[4 * group + 2][2])
+        count++;
+    return count;
+  endfunction
+
+  static function void check_store_image();
+    int read_count = store_route.size();
+    int route_total;
+    bit word_used [256];
+    bit seen [logic [37:0]];
+
+    foreach (word_used[i])
+      word_used[i] = 1'b0;
+
+    // routes
+    for (int index = 0; index < read_count; index++) begin
+      if (store_route[index][38]) begin
+        int length = store_route[index][37:32];
+        logic [37:0] key = route_key(length, store_route[index][31:0]);
+        int next = int'(store_link[index][26:16]);
+        if (!valid_length(length) || (store_route[index][31:0] & ~prefix_mask(length)) != 0)
+          fail($sformatf("store %0d holds a malformed route %h", index, store_route[index]));
+        else if (!routes.exists(key))
+          fail($sformatf("store %0d holds %h/%0d, which is not in the route set", index, store_route[index][31:0], length));
+        else if (routes[key] !== store_link[index][38:27])
+          fail($sformatf("store %0d next hop %h, expected %h", index, store_link[index][38:27], routes[key]));
+        if (seen.exists(key))
+          fail($sformatf("store %0d holds %h/%0d twice", index, store_route[index][31:0], length));
+        seen[key] = 1'b1;
+        if (next >= read_count || !store_route[next][38])
+          fail($sformatf("store %0d chains to %0d, which holds no route", index, next));
+      end
+    end
+    route_total = routes.num();
+    if (store_valid_count() != route_total)
+      fail($sformatf("store holds %0d routes in its first %0d entries, the route set %0d", store_valid_count(), read_count, route_total));
+
+    // group records and their chains
+    for (int group = 0; group < read_count / 4; group++) begin
+      logic [63:0] record = {store_link[4 * group + 3][15:0], store_link[4 * group + 2][15:0],
+                             store_link[4 * group + 1][15:0], store_link[4 * group][15:0]};
+      if (record[34]) begin
+        int head = record[45:35];
+        int size = 1 << record[20:18];
+        int base = record[17:10];
+        int walked = 0;
+        int in_block = 0;
+        int index = head;
+        logic [11:0] block;
+        if (record[63:46] != 0 || record[33] || record[20:18] > 5 || (base % size) != 0)
+          fail($sformatf("group %0d record %h malformed", group, record));
+        for (int word = base; word < base + size && word < 256; word++) begin
+          if (word_used[word])
+            fail($sformatf("group %0d range overlaps another at word %0d", group, word));
+          word_used[word] = 1'b1;
+        end
+        if (head >= read_count || !store_route[head][38] ||
+            (store_route[head][37:32] != 24 && store_route[head][37:32] != 32)) begin
+          fail($sformatf("group %0d chain head %0d holds no /24 or /32 route", group, head));
+          continue;
+        end
+        block = store_route[head][31:20];
+        begin
+          int count24 = 0;
+          int count32 = 0;
+          foreach (routes[key]) begin
+            if (key[37:32] == 24 && key[31:20] == block)
+              count24++;
+            if (key[37:32] == 32 && key[31:20] == block)
+              count32++;
+          end
+          if (count24 > 4 * size || count32 > 4 * size)
+            fail($sformatf("group %0d has %0d and %0d leaves in %0d words", group, count24, count32, size));
+        end
+        if (record[32:21] !== short_hop(block))
+          fail($sformatf("group %0d (block %h) default next hop %h, expected %h", group, block, record[32:21], short_hop(block)));
+        forever begin
+          if (index >= read_count || !store_route[index][38] || store_route[index][31:20] != block ||
+              (store_route[index][37:32] != 24 && store_route[index][37:32] != 32)) begin
+            fail($sformatf("group %0d chain reaches entry %0d outside its block", group, index));
+            break;
+          end
+          walked++;
+          if (int'(store_link[index][26:16]) == index || walked > read_count)
+            break;
+          index = store_link[index][26:16];
+        end
+        foreach (routes[key])
+          if ((key[37:32] == 24 || key[37:32] == 32) && key[31:20] == block)
+            in_block++;
+        if (walked != in_block)
+          fail($sformatf("group %0d chain holds %0d routes, block %h has %0d", group, walked, block, in_block));
+      end else if (record != 0) begin
+        fail($sformatf("unused group %0d record is %h, not zero", group, record));
+      end
+    end
+    begin
+      int words = 0;
+      foreach (word_used[i])
+        words += word_used[i];
+      $display("store: %0d routes, %0d groups on %0d bucket words", store_valid_count(), store_group_count(), words);
+    end
+    if (store_group_count() != group_count())
+      fail($sformatf("store has %0d groups in use, the route set %0d", store_group_count(), group_count()));
+  endfunction
+
+endclass

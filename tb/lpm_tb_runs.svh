@@ -1,0 +1,1244 @@
+  // RESETS AND CLEARS
+  localparam int STORE_CLEAR_CYCLES = 2048;
+  localparam int TOP_MARCH_CYCLES   = 20480;
+
+  longint core_release_edge = 0;
+  int     window_generation = 0;
+  longint first_key_after_clear = -1;
+
+  // Keys stop at once and restart after the pipes' clear. The first key taken is found in a
+  // wide window and then held to the clear length.
+  int first_key_min = 258;
+  int first_key_max = 264;
+
+  task automatic lookup_window_after(input longint release_edge, input int generation);
+    while (tb::core_cycle + 1 < release_edge + 240)
+      @(negedge clk_core);
+    if (generation != window_generation)
+      return;
+    tb::lookups_starting();
+    while (tb::core_cycle + 1 < release_edge + 300)
+      @(negedge clk_core);
+    if (generation != window_generation)
+      return;
+    if (traffic != TRAFFIC_OFF) begin
+      first_key_after_clear = tb::first_accept_edge[0] - release_edge;
+      for (int p = 0; p < 4; p++) begin
+        if (!tb::rise_seen[p])
+          fail($sformatf("pipe %0d took no key in the 60 cycles after its clear", p));
+        else if (tb::first_accept_edge[p] != tb::first_accept_edge[0])
+          fail("pipes took their first keys in different cycles");
+      end
+      if (first_key_after_clear < first_key_min || first_key_after_clear > first_key_max)
+        fail($sformatf("first key taken %0d cycles after the release, expected %0d to %0d", first_key_after_clear,
+                       first_key_min, first_key_max));
+    end
+    tb::key_mode = tb::ACCEPT_MUST;
+  endtask
+
+  task automatic stop_lookups();
+    int generation = ++window_generation;
+    tb::lookups_stopping();
+    fork
+      begin
+        core_cycles(4);
+        if (generation == window_generation)
+          tb::key_mode = tb::ACCEPT_NONE;
+      end
+    join_none
+  endtask
+
+  task automatic restart_lookups(input longint release_edge);
+    int generation = ++window_generation;
+    tb::key_mode = tb::ACCEPT_NONE;
+    fork
+      lookup_window_after(release_edge, generation);
+    join_none
+  endtask
+
+  task automatic wait_lookups_running();
+    while (tb::key_mode != tb::ACCEPT_MUST)
+      @(negedge clk_core);
+  endtask
+
+  // A release is placed away from the clock edges, so that the cycle it falls in is certain.
+  task automatic between_core_edges();
+    @(posedge clk_core);
+    #(core_period * (0.2 + below(60) / 100.0));
+  endtask
+
+  task automatic between_fabric_edges();
+    @(posedge clk_fabric);
+    #(fabric_period * (0.2 + below(60) / 100.0));
+  endtask
+
+  task automatic assert_core_reset();
+    rst_core_n = 1'b0;
+    stop_lookups();
+    tb::clear_route_set();
+  endtask
+
+  task automatic release_core_reset();
+    rst_core_n = 1'b1;
+    core_release_edge = tb::core_cycle + 1;
+    first_key_min = 258;
+    first_key_max = 264;
+    restart_lookups(core_release_edge);
+  endtask
+
+  task automatic core_reset(input realtime length_ns = 10.0);
+    assert_core_reset();
+    #(length_ns);
+    release_core_reset();
+  endtask
+
+  // CORE_READY may rise only once the store is cleared, and must follow within a few cycles.
+  task automatic wait_core_ready_after_release();
+    logic [31:0] status;
+    longint ready_edge;
+    int tries = 0;
+    do begin
+      read_status(status);
+      if (++tries > 30000) begin
+        fail("CORE_READY never rose");
+        return;
+      end
+    end while (status[STATUS_CORE_READY] !== 1'b1);
+    ready_edge = tb::core_cycle;
+    if (ready_edge - core_release_edge < STORE_CLEAR_CYCLES)
+      fail($sformatf("CORE_READY rose %0d core cycles after the release, before the store clear", ready_edge - core_release_edge));
+    if (ready_edge - core_release_edge > STORE_CLEAR_CYCLES + 50)
+      fail($sformatf("CORE_READY rose %0d core cycles after the release", ready_edge - core_release_edge));
+    if (status[4:1] !== 4'b0010 && status[4:1] !== 4'b0110)
+      fail($sformatf("STATUS %h after the clear", status));
+  endtask
+
+  task automatic phase(input string name);
+    $display("%0.1f ns: %s", $realtime, name);
+  endtask
+
+  task automatic expect_reset_values(input bit fabric, input bit prefix_written = 1'b0);
+    logic [11:0] offsets [$] = '{REG_CMD_OP, REG_RESULT, REG_STORE_ROUTE, REG_STORE_ROUTE_HI,
+                                 REG_STORE_LINK, REG_STORE_LINK_HI};
+    if (fabric && !prefix_written)
+      offsets.push_back(REG_CMD_PREFIX);
+    if (fabric) begin
+      offsets.push_back(REG_CMD_NEXTHOP);
+      offsets.push_back(REG_IRQ_STATUS);
+      offsets.push_back(REG_IRQ_ENABLE);
+      offsets.push_back(REG_STORE_INDEX);
+    end
+    expect_reg(REG_ID, 32'h4C50_4D01);
+    foreach (offsets[i])
+      expect_reg(offsets[i], 32'h0);
+  endtask
+
+  // Power-up: every reset low with the clocks running, the fabric released, then the core.
+  // trst_n stays low and tck stopped, as in mission use. Outputs are judged from the fourth
+  // core cycle of the reset, once the synchronous resets have acted.
+  task automatic power_up(input bit with_traffic = 1'b1);
+    #0.5;
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    trst_n = 1'b0;
+    tb::key_mode = tb::ACCEPT_NONE;
+    if (with_traffic)
+      traffic = TRAFFIC_HALF;
+    core_cycles(4);
+    lookup_watch = 1'b1;
+    scan_watch = 1'b1;
+    tap_watch = 1'b1;
+    #(20.0 + below(20));
+    between_fabric_edges();
+    rst_fabric_n = 1'b1;
+    fabric_cycles(3);
+    ahb_watch = 1'b1;
+    #(below(10));
+    between_core_edges();
+    release_core_reset();
+    fabric_cycles(3);
+    expect_reg(REG_STATUS, 32'h4, 32'h17);
+    ahb_write(REG_CMD_OP, 32'h0000_1801, RESP_ERROR);
+    ahb_write(REG_STORE_INDEX, 32'h5, RESP_ERROR);
+    expect_reset_values(1'b1);
+    wait_core_ready_after_release();
+    if (with_traffic)
+      wait_lookups_running();
+  endtask
+
+  task automatic finish_run();
+    wait_lookups_drained();
+    traffic = TRAFFIC_OFF;
+    core_cycles(20);
+    if (lookup_watch && tb::results_total == 0)
+      fail("no lookup result was seen");
+    $display("results %0d, latency %0d to %0d cycles", tb::results_total, tb::latency_min, tb::latency_max);
+    if (tb::errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", tb::errors);
+    $finish;
+  endtask
+
+  // STORE READ-BACK
+  task automatic check_store(input int entries = -1);
+    int count;
+    logic [38:0] route;
+    logic [38:0] link;
+    wait_commands();
+    tb::catch_up();
+    count = tb::store_entries_to_read(entries);
+    tb::store_route.delete();
+    tb::store_link.delete();
+    for (int index = 0; index < count; index++) begin
+      store_read(index, route, link);
+      tb::store_route.push_back(route);
+      tb::store_link.push_back(link);
+    end
+    tb::check_store_image();
+  endtask
+
+  // ROUTE SETS
+  task automatic load_short_routes();
+    set_route(8, 32'h0A00_0000, 12'h008);
+    set_route(12, 32'h0A10_0000, 12'h00C);
+    set_route(11, 32'hAC00_0000, 12'h00B);
+    set_route(10, 32'hC0C0_0000, 12'h00A);
+  endtask
+
+  // Routes of one block, /24 and /32 mixed.
+  task automatic load_group(input logic [11:0] block, input int count, input logic [11:0] hop_base);
+    for (int i = 0; i < count; i++) begin
+      if (random32()[0])
+        set_route(24, {block, 20'(random32()) & 20'hFFF00}, hop_base + 12'(i));
+      else
+        set_route(32, {block, 20'(random32())}, hop_base + 12'(i));
+    end
+  endtask
+
+  // A random command on the live route set, kept well inside the capacity.
+  task automatic push_random_command(input logic [11:0] blocks [$]);
+    int kind = below(100);
+    logic [11:0] block = blocks[below(blocks.size())];
+    logic [37:0] keys [$];
+    foreach (tb::routes[key])
+      keys.push_back(key);
+    if (kind < 30 || keys.size() == 0) begin
+      if (random32()[0])
+        push_command(2'd1, 24, {block, 20'(random32()) & 20'hFFF00}, 12'(1 + below(4095)));
+      else
+        push_command(2'd1, 32, {block, 20'(random32())}, 12'(1 + below(4095)));
+    end else if (kind < 55) begin
+      logic [37:0] key = keys[below(keys.size())];
+      push_command(2'd1, key[37:32], key[31:0], 12'(1 + below(4095)));
+    end else if (kind < 80) begin
+      logic [37:0] key = keys[below(keys.size())];
+      if (key[37:32] == 24 || key[37:32] == 32)
+        push_command(2'd2, key[37:32], key[31:0], 12'h0);
+      else
+        push_command(2'd1, 32, {block, 20'(random32())}, 12'(1 + below(4095)));
+    end else if (kind < 90) begin
+      push_command(2'd1, 32, {12'(random32()), 20'(random32())}, 12'(1 + below(4095)));
+    end else begin
+      int length = 9 + below(4);
+      logic [31:0] prefix = {block, 20'h0};
+      if (random32()[0])
+        push_command(2'd1, length, prefix, 12'(1 + below(4095)));
+      else
+        push_command(2'd2, length, prefix, 12'h0);
+    end
+  endtask
+
+  // WORKLOAD
+  // All four pipes look up on 127 of every 128 cycles while commands keep the engine busy.
+  task automatic run_workload();
+    logic [11:0] blocks [$] = '{12'h0A1, 12'h0A2, 12'hAC0, 12'hC0C, 12'h0A5, 12'h641, 12'h0B0, 12'hC8A};
+    int commands = 0;
+    longint start_cycle;
+    longint frames;
+    realtime start_ns;
+    watchdog_ns = 600000;
+    power_up();
+    set_irq_enable(2'b01);
+    load_short_routes();
+    foreach (blocks[i])
+      load_group(blocks[i], 2 + below(5), 12'(16 * i + 16));
+    check_all_routes();
+
+    phase("power window, whole frames");
+    while ((tb::core_cycle + 1) % 128 != 0)
+      @(negedge clk_core);
+    frame_base = tb::core_cycle + 1;
+    traffic = TRAFFIC_FRAMES;
+    core_cycles(20);
+    while ((tb::core_cycle + 1 - frame_base) % 128 != 0)
+      @(negedge clk_core);
+    start_cycle = tb::core_cycle;
+    start_ns = $realtime;
+    tb::results_counted = 0;
+    tb::count_results = 1'b1;
+
+    phase("the largest group grows past its range, then the rest at random");
+    for (int i = 0; i < 6; i++)
+      push_command(2'd1, 32, {12'h0A2, 20'(random32())}, 12'(12'h700 + i));
+    while (commands < 30 && $realtime - start_ns < 60000.0) begin
+      poll_result();
+      if (tb::pushed_seq - tb::done_seq < 4) begin
+        push_random_command(blocks);
+        commands++;
+      end else begin
+        fabric_cycles(16);
+      end
+    end
+    wait_commands();
+    core_cycles(256);
+    while ((tb::core_cycle - start_cycle) % 128 != 0)
+      @(negedge clk_core);
+    tb::count_results = 1'b0;
+    frames = (tb::core_cycle - start_cycle) / 128;
+    $display("FIGURE lookups_per_kcycle %0.2f", tb::results_counted * 1000.0 / (frames * 128));
+    $display("FIGURE latency_cycles %0d", tb::latency_max);
+    $display("FIGURE workload_from_ns %0.1f", start_ns);
+    $display("FIGURE workload_to_ns %0.1f", $realtime);
+    $display("window %0d frames, %0d commands", frames, tb::pushed_seq);
+    if (tb::results_counted != frames * 127 * 4)
+      fail($sformatf("%0d results in %0d frames, expected %0d", tb::results_counted, frames, frames * 127 * 4));
+    if (tb::latency_min != 12 || tb::latency_max != 12)
+      fail($sformatf("latency %0d to %0d cycles", tb::latency_min, tb::latency_max));
+
+    traffic = TRAFFIC_HALF;
+    check_irq_status();
+    check_all_routes();
+    check_store();
+  endtask
+
+  // UPDATES
+  task automatic expect_lookup(input logic [31:0] addr, input logic [11:0] hop);
+    if (tb::lpm(addr) !== hop)
+      fail($sformatf("bench model gives %h for %h, the case needs %h", tb::lpm(addr), addr, hop));
+    look_up(addr);
+  endtask
+
+  task automatic run_updates();
+    logic [63:0] record;
+    logic [11:0] blocks [$] = '{12'h0A3, 12'h0A4, 12'h641, 12'hC8A, 12'h0D0, 12'h0D1};
+    watchdog_ns = 3.0e6;
+    power_up();
+    set_irq_enable(2'b11);
+
+    // Table writes must flow with every pipe idle.
+    phase("commands with every pipe idle");
+    traffic = TRAFFIC_OFF;
+    command_limit_us = 100;
+    set_route(32, 32'h0A30_0105, 12'h331);
+    set_route(12, 32'h0A50_0000, 12'h332);
+    delete_route(32, 32'h0A30_0105);
+    command_limit_us = 2000;
+    traffic = TRAFFIC_HALF;
+    expect_lookup(32'h0A30_0105, 12'h000);
+    expect_lookup(32'h0A50_0105, 12'h332);
+
+    phase("first group at word 0, second group number 1");
+    set_route(32, 32'h0A10_0105, 12'h321);
+    set_route(32, 32'h0A20_0105, 12'h322);
+    set_route(24, 32'h0A10_0100, 12'h324);
+    check_store(16);
+    record = tb::group_record(0);
+    if (record[34] !== 1'b1 || record[17:10] !== 8'd0 || record[20:18] !== 3'd0 || tb::store_route[record[45:35]][31:20] !== 12'h0A1)
+      fail($sformatf("first group record %h, expected block 0A1 at word 0 with one word", record));
+    record = tb::group_record(1);
+    if (record[34] !== 1'b1 || tb::store_route[record[45:35]][31:20] !== 12'h0A2)
+      fail($sformatf("second group record %h, expected block 0A2", record));
+
+    phase("a block without a group whose next hop aliases a seed address");
+    set_route(12, 32'h0B00_0000, 12'h123);
+    set_route(12, 32'h0C00_0000, 12'h001);
+    set_route(12, 32'h0E00_0000, 12'h000, tb::CODE_BAD_NEXTHOP);
+    expect_lookup(32'h0B00_0105, 12'h123);
+    expect_lookup(32'h0B00_01FF, 12'h123);
+    expect_lookup(32'h0C00_0105, 12'h001);
+    expect_lookup(32'h0A10_0105, 12'h321);
+    expect_lookup(32'h0A10_01FF, 12'h324);
+    expect_lookup(32'h0A20_0105, 12'h322);
+
+    phase("next-hop change, host bits, two commands on one route in queue order");
+    set_route(32, 32'h0A10_0105, 12'h3A1);
+    expect_lookup(32'h0A10_0105, 12'h3A1);
+    set_route(24, 32'h0A10_03FF, 12'h325);
+    expect_lookup(32'h0A10_0377, 12'h325);
+    push_command(2'd1, 32, 32'h0A10_0777, 12'h111);
+    push_command(2'd1, 32, 32'h0A10_0777, 12'h222);
+    push_command(2'd2, 32, 32'h0A10_0777, 12'h000);
+    push_command(2'd1, 32, 32'h0A10_0777, 12'h333);
+    wait_commands();
+    expect_lookup(32'h0A10_0777, 12'h333);
+    delete_route(24, 32'h0A10_C800, tb::CODE_NOT_FOUND);
+    delete_route(32, 32'h0A10_0100, tb::CODE_NOT_FOUND);
+    delete_route(5, 32'h0A10_0000, tb::CODE_NOT_FOUND);
+    clear_irq(2'b01);
+
+    phase("a group grown past its range, word by word, then shrunk");
+    for (int i = 0; i < 24; i++)
+      set_route(24, 32'h0A10_0500 + (i << 9), 12'h500 + 12'(i));
+    for (int i = 0; i < 10; i++)
+      set_route(32, {12'h0A1, 20'(random32())}, 12'h600 + 12'(i));
+    check_all_routes();
+    check_store();
+    for (int i = 0; i < 24; i += 2)
+      delete_route(24, 32'h0A10_0500 + (i << 9));
+    check_all_routes();
+    check_store();
+
+    // A /0 change scans all 1,024 first-stage words, so it is added once and left in place.
+    phase("short routes over live groups");
+    set_route(8, 32'h0A00_0000, 12'h008);
+    expect_lookup(32'h0A10_FF01, 12'h008);
+    set_route(12, 32'h0A10_0000, 12'h00C);
+    expect_lookup(32'h0A10_FF01, 12'h00C);
+    expect_lookup(32'h0A20_FF01, 12'h008);
+    begin
+      realtime start = $realtime;
+      set_route(0, 32'h0000_0000, 12'h0FF);
+      $display("FIGURE short_route_0_us %0.1f", ($realtime - start) / 1000.0);
+      if ($realtime - start > 750000.0)
+        fail($sformatf("a /0 route took %0.1f us, over the 0.75 ms stated", ($realtime - start) / 1000.0));
+    end
+    expect_lookup(32'h0A20_0105, 12'h322);
+    expect_lookup(32'h5A5A_5A5A, 12'h0FF);
+    check_store();
+    delete_route(12, 32'h0A10_0000);
+    expect_lookup(32'h0A10_FF01, 12'h008);
+    delete_route(8, 32'h0A00_0000);
+    expect_lookup(32'h0A10_FF01, 12'h0FF);
+    check_store();
+
+    phase("groups removed and numbers reused");
+    foreach (blocks[i])
+      load_group(blocks[i], 1 + below(6), 12'h800 + 12'(i * 16));
+    check_store();
+    delete_route(32, 32'h0A20_0105);
+    check_store();
+    set_route(32, 32'h0F00_0001, 12'h0F1);
+    check_store();
+    record = tb::group_record(1);
+    if (record[34] !== 1'b1 || tb::store_route[record[45:35]][31:20] !== 12'h0F0)
+      fail($sformatf("group 1 record %h, expected the new block 0F0 in the freed group", record));
+
+    phase("random commands queued back to back under traffic");
+    traffic = TRAFFIC_FRAMES;
+    for (int i = 0; i < 40; i++) begin
+      push_random_command(blocks);
+      if (i % 4 == 3)
+        wait_commands();
+    end
+    wait_commands();
+    traffic = TRAFFIC_HALF;
+    check_all_routes();
+    check_store();
+    check_irq_status();
+  endtask
+
+  // CAPACITY AND REJECTION
+  task automatic snapshot_store(ref logic [38:0] image [$]);
+    check_store();
+    image.delete();
+    foreach (tb::store_route[i]) begin
+      image.push_back(tb::store_route[i]);
+      image.push_back(tb::store_link[i]);
+    end
+  endtask
+
+  task automatic expect_store_unchanged(ref logic [38:0] image [$]);
+    logic [38:0] now [$];
+    snapshot_store(now);
+    if (now.size() != image.size())
+      fail("store read-back sizes differ");
+    foreach (image[i])
+      if (i < now.size() && now[i] !== image[i])
+        fail($sformatf("store word %0d changed from %h to %h after a rejected command", i, image[i], now[i]));
+  endtask
+
+  task automatic fill_with(input int length, input logic [31:0] first, input logic [31:0] step, input int count,
+                           input logic [11:0] hop_base);
+    for (int i = 0; i < count; i++) begin
+      push_command(2'd1, length, first + step * i, hop_base + 12'(i));
+      if (tb::pushed_seq - tb::done_seq >= 6)
+        wait_commands();
+    end
+    wait_commands();
+  endtask
+
+  task automatic run_capacity();
+    logic [38:0] image [$];
+    int lengths [$] = '{13, 16, 23, 25, 31, 33, 48, 63};
+    watchdog_ns = 3.0e6;
+    power_up();
+    set_irq_enable(2'b01);
+
+    phase("128 /24 routes of one /16 fill one group's /24 bank at 32 words");
+    fill_with(24, 32'h0A10_0000, 32'h100, 128, 12'h400);
+    check_all_routes();
+    snapshot_store(image);
+    set_route(24, 32'h0A10_8000, 12'h480, tb::CODE_NO_SEED);
+    fabric_cycles(2);
+    if (ahb_irq !== 1'b1)
+      fail("ahb_irq low after a rejected command with REJECT enabled");
+    check_irq_status();
+    expect_store_unchanged(image);
+    expect_lookup(32'h0A10_8001, 12'h000);
+    check_all_routes();
+    clear_irq(2'b01);
+    fabric_cycles(2);
+    if (ahb_irq !== 1'b0)
+      fail("ahb_irq high after REJECT was cleared");
+    phase("changes in place on the full group under traffic");
+    traffic = TRAFFIC_FRAMES;
+    set_route(24, 32'h0A10_0500, 12'h4F5);
+    delete_route(24, 32'h0A10_0600);
+    expect_lookup(32'h0A10_0601, 12'h000);
+    set_route(24, 32'h0A10_0600, 12'h4F6);
+    traffic = TRAFFIC_HALF;
+    check_all_routes();
+
+    phase("128 consecutive /32 routes fill the /32 bank of a second group");
+    fill_with(32, 32'h0A20_C800, 32'h1, 128, 12'h900);
+    check_all_routes();
+    snapshot_store(image);
+    set_route(32, 32'h0A20_C880, 12'h980, tb::CODE_NO_SEED);
+    expect_store_unchanged(image);
+    check_all_routes();
+    clear_irq(2'b01);
+
+    phase("commands rejected for their fields");
+    run_command(2'd0, 24, 32'h0A10_8000, 12'h001, tb::CODE_BAD_OP);
+    run_command(2'd3, 32, 32'h0A10_8000, 12'h001, tb::CODE_BAD_OP);
+    foreach (lengths[i])
+      run_command(2'd1, lengths[i], 32'h0A10_8000, 12'h001, tb::CODE_BAD_LENGTH);
+    run_command(2'd2, 20, 32'h0A10_0000, 12'h001, tb::CODE_BAD_LENGTH);
+    run_command(2'd1, 24, 32'h0A10_8000, 12'h000, tb::CODE_BAD_NEXTHOP);
+    run_command(2'd2, 24, 32'h0A10_8000, 12'h000, tb::CODE_NOT_FOUND);
+    run_command(2'd2, 12, 32'h0A10_0000, 12'h000, tb::CODE_NOT_FOUND);
+    check_irq_status();
+    clear_irq(2'b01);
+
+    // Two 32-word groups, and growth keeps one free 32-word range for copies, so 160
+    // one-word groups fill what is left.
+    phase("every bucket word open to growth taken by one-word groups, then one group more");
+    fill_with(32, 32'h1000_0000, 32'h0010_0000, 160, 12'hA00);
+    snapshot_store(image);
+    set_route(32, 32'h2000_0000, 12'hB00, tb::CODE_NO_RANGE);
+    expect_store_unchanged(image);
+    expect_lookup(32'h2000_0000, 12'h000);
+    set_route(32, 32'h0A10_0001, 12'hB01);
+    expect_lookup(32'h0A10_0001, 12'hB01);
+    check_all_routes();
+    check_irq_status();
+  endtask
+
+  // RESETS
+  // The first access after a fabric reset: the release is placed just after a rising edge,
+  // and the write's address phase is sampled at the given edge after it.
+  task automatic fabric_reset_then_write(input int edge_number, input logic [31:0] value);
+    @(posedge clk_fabric);
+    #(fabric_period * 0.3);
+    rst_fabric_n = 1'b0;
+    ahb_watch = 1'b0;
+    irq_enable_model = 2'b00;
+    #10.0;
+    @(posedge clk_fabric);
+    #(fabric_period * 0.3);
+    rst_fabric_n = 1'b1;
+    ahb_watch = 1'b1;
+    repeat (edge_number - 1) @(posedge clk_fabric);
+    ahb_write(REG_CMD_PREFIX, value);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    logic [63:0] captured;
+    logic [11:0] blocks [$] = '{12'h0A1, 12'h0A2, 12'hC0C};
+    watchdog_ns = 3.0e6;
+    power_up();
+    load_short_routes();
+    foreach (blocks[i])
+      load_group(blocks[i], 3 + below(4), 12'h100 + 12'(i * 16));
+    check_all_routes();
+
+    phase("core reset alone, in mid-traffic, fabric registers kept");
+    set_irq_enable(2'b10);
+    ahb_write(REG_CMD_PREFIX, 32'hC0DE_0001);
+    ahb_write(REG_CMD_NEXTHOP, 32'h0000_0ABC);
+    clear_irq(2'b11);
+    core_cycles(below(200));
+    between_core_edges();
+    core_reset(10.0 + below(10));
+    fabric_cycles(4);
+    expect_reg(REG_STATUS, 32'h04, 32'h1F & ~32'h08);
+    ahb_write(REG_CMD_OP, 32'h0000_1801, RESP_ERROR);
+    ahb_write(REG_STORE_INDEX, 32'h1, RESP_ERROR);
+    expect_reg(REG_RESULT, 32'h0);
+    expect_reg(REG_CMD_PREFIX, 32'hC0DE_0001);
+    expect_reg(REG_CMD_NEXTHOP, 32'h0000_0ABC);
+    expect_reg(REG_IRQ_ENABLE, 32'h2);
+    expect_reg(REG_STORE_ROUTE_HI, 32'h0);
+    wait_core_ready_after_release();
+    set_route(32, 32'h0A10_0001, 12'h0F0);
+    wait_lookups_running();
+    check_all_routes();
+    check_store(16);
+    check_irq_status();
+
+    phase("core reset in mid-rebuild leaves no result and an empty store");
+    foreach (blocks[i])
+      load_group(blocks[i], 4, 12'h200 + 12'(i * 16));
+    for (int i = 0; i < 6; i++)
+      push_command(2'd1, 32, {12'h0A2, 20'(random32())}, 12'h300 + 12'(i));
+    core_cycles(100 + below(400));
+    between_core_edges();
+    core_reset(10.0);
+    wait_core_ready_after_release();
+    expect_reg(REG_RESULT, 32'h0);
+    expect_reg(REG_STATUS, 32'h05, 32'h1F & ~32'h08);
+    check_store(32);
+    wait_lookups_running();
+    check_all_routes();
+
+    phase("fabric reset alone, in mid-traffic and mid-rebuild, with the first write at each edge");
+    load_group(12'h0A1, 4, 12'h400);
+    for (int edge_number = 1; edge_number <= 4; edge_number++) begin
+      set_irq_enable(2'b11);
+      push_command(2'd1, 24, {12'h0A1, 20'(random32()) & 20'hFFF00}, 12'h410 + 12'(edge_number));
+      push_command(2'd1, 32, {12'h0A1, 20'(random32())}, 12'h420 + 12'(edge_number));
+      push_command(2'd1, 32, {12'hC0C, 20'(random32())}, 12'h430 + 12'(edge_number));
+      core_cycles(40);
+      fabric_reset_then_write(edge_number, 32'h1234_0000 + edge_number);
+      expect_reg(REG_CMD_PREFIX, (edge_number >= 3) ? 32'h1234_0000 + edge_number : 32'h0);
+      expect_reset_values(1'b1, 1'b1);
+      store_read(0, captured[38:0], captured[38:0]);
+      tb::fabric_reset_resolve(1'b1);
+      expect_reg(REG_STATUS, 32'h05, 32'h17);
+      check_all_routes();
+      check_store();
+    end
+
+    phase("TAP reset alone with lookups and commands going on");
+    start_tck();
+    #(tck_period);
+    trst_n = 1'b1;
+    tap_instruction(IR_BYPASS);
+    push_command(2'd1, 32, 32'h0A10_0F0F, 12'h0F0);
+    trst_n = 1'b0;
+    #10.0;
+    trst_n = 1'b1;
+    tap_data(32, 64'h0, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE after trst_n reads %h", captured[31:0]));
+    wait_commands();
+    check_all_routes();
+
+    phase("all resets together at their minimum length");
+    for (int trial = 0; trial < 2; trial++) begin
+      push_command(2'd1, 32, {12'h0A1, 20'(random32())}, 12'h4F0);
+      core_cycles(below(600));
+      #(below(1000) / 1000.0);
+      trst_n = 1'b0;
+      rst_fabric_n = 1'b0;
+      ahb_watch = 1'b0;
+      irq_enable_model = 2'b00;
+      assert_core_reset();
+      #10.0;
+      trst_n = 1'b1;
+      rst_fabric_n = 1'b1;
+      release_core_reset();
+      fabric_cycles(3);
+      ahb_watch = 1'b1;
+      expect_reset_values(1'b1);
+      tap_data(32, 64'h0, captured);
+      if (captured[31:0] !== IDCODE_VALUE)
+        fail($sformatf("IDCODE after all resets reads %h", captured[31:0]));
+      wait_core_ready_after_release();
+      wait_lookups_running();
+      check_store(16);
+      load_group(12'h0A2, 3, 12'h4A0);
+      check_all_routes();
+    end
+    stop_tck();
+  endtask
+
+  // RESETS ACROSS A COMMAND PUSH
+  // The reset edge is swept in 1.3 ns steps from the CMD_OP address phase, across the data
+  // phase, the queue write, the pointer crossing and the engine's pop.
+  task automatic run_reset_sweep();
+    logic [38:0] route;
+    logic [38:0] link;
+    logic [31:0] prefix;
+    watchdog_ns = 3.0e6;
+    power_up();
+    load_group(12'h0A1, 3, 12'h100);
+    load_group(12'h0A2, 2, 12'h110);
+
+    for (int step = 0; step < 16; step++) begin
+      prefix = {12'h0A1, 20'(random32())};
+      fork
+        push_command(2'd1, 32, prefix, 12'h200 + 12'(step));
+        begin
+          @(cmd_op_presented);
+          #(step * 1.3 + below(100) / 1000.0);
+          rst_fabric_n = 1'b0;
+          ahb_watch = 1'b0;
+          irq_enable_model = 2'b00;
+          #10.0;
+          rst_fabric_n = 1'b1;
+        end
+      join
+      fabric_cycles(3);
+      ahb_watch = 1'b1;
+      expect_reset_values(1'b1);
+      store_read(0, route, link);
+      check_store_lenient(32, prefix);
+      expect_reg(REG_STATUS, 32'h05, 32'h17);
+      run_command(2'd1, 24, {12'h0A2, 20'(random32()) & 20'hFFF00}, 12'h300 + 12'(step));
+      expect_reg(REG_RESULT, 32'h0001_0000);
+      check_all_routes();
+    end
+
+    for (int step = 0; step < 12; step++) begin
+      prefix = {12'h0A1, 20'(random32())};
+      fork
+        push_command(2'd1, 32, prefix, 12'h400 + 12'(step));
+        begin
+          @(cmd_op_presented);
+          #(step * 1.3 + below(100) / 1000.0);
+          command_resp_free = 1'b1;
+          assert_core_reset();
+          #10.0;
+          release_core_reset();
+        end
+      join
+      command_resp_free = 1'b0;
+      wait_core_ready_after_release();
+      expect_reg(REG_RESULT, 32'h0);
+      check_store(16);
+      wait_lookups_running();
+      run_command(2'd1, 32, prefix, 12'h500 + 12'(step));
+      expect_reg(REG_RESULT, 32'h0001_0000);
+      load_group(12'h0A2, 2, 12'h510);
+      check_all_routes();
+    end
+  endtask
+
+  // The pushed command may have reached the engine before a fabric reset or not. The store
+  // says which, and everything else is then held exactly.
+  task automatic check_store_lenient(input int length, input logic [31:0] prefix);
+    logic [38:0] route;
+    logic [38:0] link;
+    int count = tb::store_entries_to_read(-1) + 4;
+    tb::store_route.delete();
+    tb::store_link.delete();
+    for (int index = 0; index < count; index++) begin
+      store_read(index, route, link);
+      tb::store_route.push_back(route);
+      tb::store_link.push_back(link);
+    end
+    tb::settle_last(tb::stored(length, prefix));
+    tb::done_seq = tb::pushed_seq;
+    tb::count_base = tb::pushed_seq;
+    tb::catch_up();
+    tb::check_store_image();
+  endtask
+
+  // AHB-LITE SLAVE
+  task automatic expect_job(input int index, input int resp, input logic [31:0] rdata = 0, input bit check_data = 1'b0);
+    if (ahb_jobs[index].resp != resp)
+      fail($sformatf("transfer %0d to %h got %s", index, ahb_jobs[index].addr, ahb_jobs[index].resp == RESP_OKAY ? "OKAY" : "ERROR"));
+    if (check_data && ahb_jobs[index].rdata !== rdata)
+      fail($sformatf("transfer %0d read %h from %h, expected %h", index, ahb_jobs[index].rdata, ahb_jobs[index].addr, rdata));
+  endtask
+
+  task automatic run_ahb();
+    logic [31:0] data;
+    logic [11:0] mapped [$] = '{REG_ID, REG_STATUS, REG_CMD_PREFIX, REG_CMD_NEXTHOP, REG_CMD_OP, REG_RESULT,
+                                REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_STORE_INDEX, REG_STORE_ROUTE,
+                                REG_STORE_ROUTE_HI, REG_STORE_LINK, REG_STORE_LINK_HI};
+    logic [11:0] unmapped [$] = '{12'h034, 12'h038, 12'h040, 12'h100, 12'h800, 12'hFFC};
+    logic [11:0] read_only [$] = '{REG_ID, REG_STATUS, REG_RESULT, REG_STORE_ROUTE, REG_STORE_ROUTE_HI,
+                                   REG_STORE_LINK, REG_STORE_LINK_HI};
+    watchdog_ns = 3.0e6;
+    power_up();
+
+    phase("register access with the upper address bits ignored");
+    expect_reg(REG_ID, 32'h4C50_4D01);
+    ahb_write(32'hFFFF_F008, 32'hDEAD_BEEF);
+    expect_reg(REG_CMD_PREFIX, 32'hDEAD_BEEF);
+    ahb_write(REG_CMD_PREFIX, 32'h0123_4567);
+    expect_reg(REG_CMD_PREFIX, 32'h0123_4567);
+    ahb_write(REG_CMD_NEXTHOP, 32'hFFFF_FABC);
+    expect_reg(REG_CMD_NEXTHOP, 32'h0000_0ABC);
+    ahb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFC);
+    expect_reg(REG_IRQ_ENABLE, 32'h0);
+    foreach (read_only[i]) begin
+      ahb_read(read_only[i], data);
+      ahb_write(read_only[i], ~data);
+      expect_reg(read_only[i], data, (read_only[i] == REG_STATUS) ? 32'h1B : 32'hFFFF_FFFF);
+    end
+    ahb_read(REG_CMD_OP, data);
+    if (data !== 32'h0)
+      fail($sformatf("CMD_OP reads %h", data));
+
+    phase("unaligned, wrong-size and unmapped transfers get ERROR and change nothing");
+    foreach (mapped[i]) begin
+      ahb_jobs.delete();
+      ahb_jobs.push_back(tb::ahb_op(1'b1, {20'h0, mapped[i]} | 32'h1, 32'hFFFF_FFFF));
+      ahb_jobs.push_back(tb::ahb_op(1'b0, {20'h0, mapped[i]} | 32'h2));
+      ahb_jobs.push_back(tb::ahb_op(1'b1, {20'h0, mapped[i]} | 32'h3, 32'hFFFF_FFFF));
+      ahb_jobs.push_back(tb::ahb_op(1'b1, mapped[i], 32'hFFFF_FFFF, 3'b000));
+      ahb_jobs.push_back(tb::ahb_op(1'b0, mapped[i], 0, 3'b001));
+      ahb_jobs.push_back(tb::ahb_op(1'b1, mapped[i], 32'hFFFF_FFFF, 3'b011));
+      ahb_jobs.push_back(tb::ahb_op(1'b0, mapped[i], 0, 3'(4 + below(4))));
+      ahb_start();
+      for (int j = 0; j < 7; j++)
+        expect_job(j, RESP_ERROR);
+    end
+    foreach (unmapped[i]) begin
+      ahb_jobs.delete();
+      ahb_jobs.push_back(tb::ahb_op(1'b1, {20'(random32()), unmapped[i]}, 32'hFFFF_FFFF));
+      ahb_jobs.push_back(tb::ahb_op(1'b0, {20'(random32()), unmapped[i]}));
+      ahb_start();
+      expect_job(0, RESP_ERROR);
+      expect_job(1, RESP_ERROR);
+    end
+    expect_reg(REG_CMD_PREFIX, 32'h0123_4567);
+    expect_reg(REG_CMD_NEXTHOP, 32'h0000_0ABC);
+    expect_reg(REG_IRQ_ENABLE, 32'h0);
+    expect_reg(REG_STORE_INDEX, 32'h0);
+    expect_reg(REG_RESULT, 32'h0);
+
+    phase("IDLE, BUSY, deselected and held transfers do nothing");
+    ahb_jobs.delete();
+    ahb_jobs.push_back(tb::ahb_op(1'b1, REG_CMD_PREFIX, 32'h5555_5555, 3'b010, HTRANS_IDLE));
+    ahb_jobs.push_back(tb::ahb_op(1'b1, REG_CMD_OP, 32'h0000_1801, 3'b010, HTRANS_BUSY));
+    ahb_jobs.push_back(tb::ahb_op(1'b1, REG_STORE_INDEX, 32'h0000_0007, 3'b010, HTRANS_IDLE));
+    ahb_jobs.push_back(tb::ahb_op(1'b0, 32'h0000_0003, 0, 3'b000, HTRANS_BUSY));
+    ahb_start();
+    for (int j = 0; j < 4; j++)
+      expect_job(j, RESP_OKAY);
+    @(negedge clk_fabric);
+    ahb_hsel = 1'b0;
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_hwrite = 1'b1;
+    ahb_haddr = REG_CMD_PREFIX;
+    ahb_hsize = 3'b010;
+    @(negedge clk_fabric);
+    ahb_hwdata = 32'h6666_6666;
+    ahb_hsel = 1'b1;
+    hready_hold = 1'b1;
+    @(negedge clk_fabric);
+    ahb_hsel = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
+    hready_hold = 1'b0;
+    @(negedge clk_fabric);
+    expect_reg(REG_CMD_PREFIX, 32'h0123_4567);
+    expect_reg(REG_STATUS, 32'h5, 32'h17);
+    expect_reg(REG_RESULT, 32'h0);
+
+    phase("back-to-back transfers, an error between them, a burst served as singles");
+    ahb_jobs.delete();
+    ahb_jobs.push_back(tb::ahb_op(1'b1, REG_CMD_PREFIX, 32'hA5A5_0001));
+    ahb_jobs.push_back(tb::ahb_op(1'b1, REG_CMD_NEXTHOP | 32'h1, 32'h0000_0777));
+    ahb_jobs.push_back(tb::ahb_op(1'b1, REG_CMD_NEXTHOP, 32'h0000_0321));
+    ahb_jobs.push_back(tb::ahb_op(1'b0, REG_ID));
+    ahb_jobs.push_back(tb::ahb_op(1'b0, 12'h044));
+    ahb_jobs.push_back(tb::ahb_op(1'b0, REG_CMD_PREFIX));
+    ahb_jobs.push_back(tb::ahb_op(1'b0, REG_CMD_NEXTHOP, 0, 3'b010, HTRANS_SEQ));
+    ahb_start();
+    expect_job(0, RESP_OKAY);
+    expect_job(1, RESP_ERROR);
+    expect_job(2, RESP_OKAY);
+    expect_job(3, RESP_OKAY, 32'h4C50_4D01, 1'b1);
+    expect_job(4, RESP_ERROR);
+    expect_job(5, RESP_OKAY, 32'hA5A5_0001, 1'b1);
+    expect_job(6, RESP_OKAY, 32'h0000_0321, 1'b1);
+
+    phase("a full queue behind a long command takes 16 and refuses the 17th");
+    set_irq_enable(2'b11);
+    set_route(32, 32'h0A10_0001, 12'h001);
+    push_command(2'd1, 4, 32'h5000_0000, 12'h0F4);
+    core_cycles(100);
+    clear_irq(2'b10);
+    for (int i = 0; i < 16; i++)
+      push_command(2'd1, 32, 32'h0A10_0100 + i, 12'h010 + 12'(i));
+    ahb_read(REG_STATUS, data);
+    if (data[STATUS_QUEUE_FULL] !== 1'b1 || data[STATUS_IDLE] !== 1'b0)
+      fail($sformatf("STATUS %h with 16 commands queued", data));
+    ahb_write(REG_CMD_PREFIX, 32'h0A10_0200);
+    ahb_write(REG_CMD_OP, 32'h0000_2001, RESP_ERROR);
+    ahb_read(REG_IRQ_STATUS, data);
+    if (data[1] !== 1'b0)
+      fail("IRQ_STATUS.IDLE set with commands queued");
+    wait_commands();
+    expect_reg(REG_RESULT, 32'(tb::pushed_seq - tb::count_base) << 16);
+    expect_reg(REG_STATUS, 32'h5, 32'h17);
+    look_up(32'h0A10_0200);
+    check_all_routes();
+
+    phase("interrupt status, clear and enable");
+    check_irq_status();
+    run_command(2'd2, 32, 32'h0A10_0999, 12'h0, tb::CODE_NOT_FOUND);
+    check_irq_status();
+    set_irq_enable(2'b00);
+    check_irq_status();
+    set_irq_enable(2'b01);
+    check_irq_status();
+    clear_irq(2'b10);
+    expect_reg(REG_IRQ_STATUS, 32'h1);
+    ahb_write(REG_IRQ_STATUS, 32'h0);
+    expect_reg(REG_IRQ_STATUS, 32'h1);
+    fabric_cycles(1);
+    if (ahb_irq !== 1'b1)
+      fail("ahb_irq low with REJECT set and enabled");
+    clear_irq(2'b01);
+    expect_reg(REG_IRQ_STATUS, 32'h0);
+    fabric_cycles(1);
+    if (ahb_irq !== 1'b0)
+      fail("ahb_irq high after the clear");
+    set_irq_enable(2'b10);
+    run_command(2'd1, 32, 32'h0A10_0AAA, 12'h0AA);
+    check_irq_status();
+    if (ahb_irq !== 1'b1)
+      fail("ahb_irq low with IDLE set and enabled");
+    clear_irq(2'b11);
+
+    check_store();
+
+    phase("commands refused while the core clears after a reset");
+    set_irq_enable(2'b00);
+    ahb_read(REG_STORE_INDEX, data);
+    core_reset(10.0);
+    fabric_cycles(4);
+    for (int i = 0; i < 4; i++) begin
+      ahb_write(REG_CMD_OP, 32'h0000_2001, RESP_ERROR);
+      ahb_write(REG_STORE_INDEX, 32'h0000_0003, RESP_ERROR);
+      expect_reg(REG_STATUS, 32'h04, 32'h17);
+      core_cycles(400);
+    end
+    wait_core_ready_after_release();
+    expect_reg(REG_STORE_INDEX, data);
+    set_route(24, 32'h0A10_0100, 12'h0C1);
+    wait_lookups_running();
+    check_all_routes();
+  endtask
+
+  // BIST THROUGH THE TAP
+  realtime bist_start_time = 0;
+
+  task automatic bist_enable(input bit enable);
+    logic [63:0] captured;
+    tap_instruction(IR_BIST_CTRL);
+    tap_data(1, 64'(enable), captured);
+    bist_start_time = last_update_dr;
+  endtask
+
+  task automatic bist_status(output logic [34:0] status);
+    logic [63:0] captured;
+    tap_instruction(IR_BIST_STATUS);
+    tap_data(35, 64'(random32()), captured);
+    status = captured[34:0];
+  endtask
+
+  // Entering BIST stops lookups and loses queued commands, and the tables are cleared after it.
+  task automatic enter_bist();
+    bist_enable(1'b1);
+    stop_lookups();
+    tb::clear_route_set();
+  endtask
+
+  // Polls the done bit alone until it rises, which must not happen before the top's March C-
+  // can end.
+  task automatic wait_bist_done();
+    logic [63:0] captured;
+    realtime done_time;
+    tap_instruction(IR_BIST_STATUS);
+    forever begin
+      tap_data(1, 64'h0, captured);
+      if (captured[0] === 1'b1)
+        break;
+      if ($realtime - bist_start_time > 40000.0) begin
+        fail("BIST done never rose");
+        return;
+      end
+    end
+    done_time = last_update_dr;
+    if ((done_time - bist_start_time) / core_period < TOP_MARCH_CYCLES)
+      fail($sformatf("BIST done after %0.0f core cycles, before the top's March C- can end", (done_time - bist_start_time) / core_period));
+    if ((done_time - bist_start_time) / core_period > TOP_MARCH_CYCLES + 600)
+      fail($sformatf("BIST done after %0.0f core cycles", (done_time - bist_start_time) / core_period));
+  endtask
+
+  // The enable falls in Update-DR, at the falling edge of tck or at the rising edge that
+  // leaves the state, and crosses into the core.
+  task automatic leave_bist();
+    bist_enable(1'b0);
+    leave_bist_at(last_update_edge + 1);
+  endtask
+
+  task automatic leave_bist_at(input longint release_edge);
+    core_release_edge = release_edge;
+    first_key_min = 258;
+    first_key_max = 268 + int'(tck_period / 2.0 / core_period);
+    restart_lookups(release_edge);
+  endtask
+
+  task automatic check_bist_passed();
+    logic [34:0] status;
+    for (int i = 0; i < 2; i++) begin
+      bist_status(status);
+      if (status !== 35'h1)
+        fail($sformatf("BIST_STATUS %h, expected done with no fail bit", status));
+    end
+  endtask
+
+  task automatic expect_bist_active();
+    logic [31:0] status;
+    read_status(status);
+    if (status[STATUS_BIST_ACTIVE] !== 1'b1 || status[STATUS_CORE_READY] !== 1'b0)
+      fail($sformatf("STATUS %h during BIST", status));
+    ahb_write(REG_CMD_OP, 32'h0000_2001, RESP_ERROR);
+    ahb_write(REG_STORE_INDEX, 32'h0000_0001, RESP_ERROR);
+  endtask
+
+  task automatic run_bist();
+    logic [34:0] status;
+    logic [63:0] captured;
+    watchdog_ns = 3.0e6;
+    power_up();
+    load_short_routes();
+    load_group(12'h0A1, 5, 12'h100);
+    start_tck();
+    #(tck_period);
+    trst_n = 1'b1;
+    bist_status(status);
+    if (status[0] !== 1'b0)
+      fail("BIST_STATUS done before any BIST");
+
+    phase("March C- on all 34 macros");
+    enter_bist();
+    core_cycles(4000);
+    expect_bist_active();
+    bist_status(status);
+    if (status[0] !== 1'b0)
+      fail("BIST done while the top's March C- still runs");
+    wait_bist_done();
+    check_bist_passed();
+    expect_bist_active();
+    tap_instruction(IR_BIST_CTRL);
+    tap_data(1, 64'h1, captured);
+    if (captured[0] !== 1'b1)
+      fail("BIST_CTRL does not capture its 1");
+    leave_bist();
+    wait_core_ready_after_release();
+    wait_lookups_running();
+    check_all_routes();
+    check_store(32);
+    load_short_routes();
+    load_group(12'h0A2, 5, 12'h200);
+    check_all_routes();
+
+    phase("an enable left high across a core reset starts nothing");
+    enter_bist();
+    core_cycles(2000);
+    between_core_edges();
+    core_reset(10.0);
+    wait_core_ready_after_release();
+    wait_lookups_running();
+    expect_reg(REG_STATUS, 32'h05, 32'h17);
+    tap_instruction(IR_BIST_CTRL);
+    tap_data(1, 64'h1, captured);
+    if (captured[0] !== 1'b1)
+      fail("BIST_CTRL lost its 1 in a core reset");
+    core_cycles(3000);
+    expect_reg(REG_STATUS, 32'h05, 32'h17);
+    load_group(12'h0A1, 3, 12'h300);
+    check_all_routes();
+    bist_enable(1'b0);
+    stop_tck();
+  endtask
+
+  // BIST entered while the engine rebuilds a group with more commands queued.
+  task automatic run_bist_midrebuild();
+    logic [63:0] captured;
+    watchdog_ns = 3.0e6;
+    power_up();
+    start_tck();
+    #(tck_period);
+    trst_n = 1'b1;
+    load_short_routes();
+    load_group(12'h0A1, 4, 12'h100);
+    load_group(12'h0A2, 4, 12'h110);
+    tap_instruction(IR_BIST_CTRL);
+    set_irq_enable(2'b11);
+    clear_irq(2'b11);
+
+    for (int i = 0; i < 8; i++)
+      push_command(2'd1, 32, {12'h0A1, 20'(random32())}, 12'h120 + 12'(i));
+    core_cycles(300);
+    tap_data(1, 64'h1, captured);
+    bist_start_time = last_update_dr;
+    stop_lookups();
+    tb::clear_route_set();
+    core_cycles(200);
+    expect_bist_active();
+    expect_reg(REG_RESULT, 32'h0);
+    wait_bist_done();
+    check_bist_passed();
+    leave_bist();
+    wait_core_ready_after_release();
+    expect_reg(REG_RESULT, 32'h0);
+    expect_reg(REG_STATUS, 32'h05, 32'h17);
+    wait_lookups_running();
+    check_all_routes();
+    check_store(40);
+
+    phase("reload and run");
+    load_short_routes();
+    load_group(12'h0A1, 6, 12'h140);
+    load_group(12'h0A2, 6, 12'h150);
+    check_all_routes();
+    check_store();
+
+    phase("a TAP reset ends BIST and clears the tables");
+    bist_enable(1'b1);
+    stop_lookups();
+    tb::clear_route_set();
+    core_cycles(3000);
+    expect_bist_active();
+    trst_n = 1'b0;
+    leave_bist_at(tb::core_cycle + 1);
+    #10.0;
+    trst_n = 1'b1;
+    wait_core_ready_after_release();
+    wait_lookups_running();
+    check_all_routes();
+    check_store(32);
+    tap_instruction(IR_BIST_CTRL);
+    tap_data(1, 64'h0, captured);
+    if (captured[0] !== 1'b0)
+      fail("BIST_CTRL not cleared by trst_n");
+    load_group(12'h0A1, 4, 12'h160);
+    check_all_routes();
+    stop_tck();
+  endtask
+
+  // TAP
+  task automatic expect_bypass(input logic [3:0] code);
+    logic [63:0] pattern = {random32(), random32()};
+    logic [63:0] captured;
+    tap_instruction(code);
+    tap_data(24, pattern, captured);
+    if (captured[23:0] !== {pattern[22:0], 1'b0})
+      fail($sformatf("instruction %b: shifted %h out of %h, expected a one-bit bypass", code, captured[23:0], pattern[23:0]));
+  endtask
+
+  task automatic run_tap_reset();
+    logic [63:0] captured;
+    logic [63:0] pattern;
+    logic [3:0] others [$] = '{4'b0000, 4'b0010, 4'b0011, 4'b0100, 4'b0111, 4'b1010, 4'b1100, 4'b1110, 4'b1111};
+    watchdog_ns = 3.0e6;
+
+    phase("tck stopped and trst_n low from power-up, with no BIST and normal lookups");
+    power_up();
+    load_short_routes();
+    load_group(12'h0A1, 6, 12'h100);
+    check_all_routes();
+    for (int i = 0; i < 4; i++) begin
+      expect_reg(REG_STATUS, 32'h05, 32'h17);
+      core_cycles(3000);
+    end
+    trst_n = 1'b1;
+    core_cycles(2000);
+    expect_reg(REG_STATUS, 32'h05, 32'h17);
+    check_all_routes();
+
+    phase("IDCODE straight from Test-Logic-Reset, 32 bits long");
+    start_tck();
+    pattern = {random32(), random32()};
+    tap_data(48, pattern, captured);
+    if (captured[31:0] !== IDCODE_VALUE || captured[47:32] !== pattern[15:0])
+      fail($sformatf("IDCODE scan gave %h, expected %h then %h", captured[47:0], IDCODE_VALUE, pattern[15:0]));
+
+    phase("instruction register of 4 bits capturing 0001");
+    tap_shift(1'b1, 8, 64'h1F, captured);
+    if (captured[7:0] !== 8'hF1)
+      fail($sformatf("8-bit instruction scan gave %h, expected F1", captured[7:0]));
+    tap_data(32, 64'h0, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE reads %h", captured[31:0]));
+
+    phase("BYPASS for its own code and every unused one");
+    foreach (others[i])
+      expect_bypass(others[i]);
+
+    phase("BIST enable captures 0 and a written 0 starts nothing, status is 35 bits");
+    tap_instruction(IR_BIST_CTRL);
+    tap_data(1, 64'h0, captured);
+    if (captured[0] !== 1'b0)
+      fail("BIST_CTRL captures 1 after reset");
+    pattern = {random32(), random32()};
+    tap_instruction(IR_BIST_STATUS);
+    tap_data(40, pattern, captured);
+    if (captured[0] !== 1'b0 || captured[39:35] !== pattern[4:0])
+      fail($sformatf("BIST_STATUS scan gave %h", captured[39:0]));
+    expect_reg(REG_STATUS, 32'h05, 32'h17);
+
+    phase("five TMS-high cycles reset the TAP, also from the middle of a shift");
+    expect_bypass(4'b1111);
+    tap_reset_by_tms();
+    tap_data(32, 64'h0, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE after five TMS-high cycles reads %h", captured[31:0]));
+    tap_instruction(4'b1111);
+    begin
+      logic unused;
+      tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b0, 1'b1, unused);
+      tap_reset_by_tms();
+    end
+    tap_data(32, 64'h0, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE after a reset from Shift-DR reads %h", captured[31:0]));
+
+    phase("trst_n in the middle of a BYPASS selection");
+    tap_instruction(4'b1111);
+    @(negedge tck);
+    trst_n = 1'b0;
+    #10.0;
+    trst_n = 1'b1;
+    tap_step(1'b0, 1'b0, captured[0]);
+    tap_data(32, 64'h0, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE after trst_n reads %h", captured[31:0]));
+
+    phase("a shift paused half way keeps its data");
+    begin
+      logic unused;
+      logic [31:0] shifted;
+      tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      for (int i = 0; i < 16; i++)
+        tap_step(i == 15, 1'b0, shifted[i]);
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      for (int i = 16; i < 32; i++)
+        tap_step(i == 31, 1'b0, shifted[i]);
+      tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      if (shifted !== IDCODE_VALUE)
+        fail($sformatf("IDCODE read with a pause gives %h", shifted));
+    end
+    check_all_routes();
+    stop_tck();
+  endtask
