@@ -41,3 +41,14 @@ are estimates, since those views are typical only.
      - 
      - 1,305
      - :doc:`pipe_place_1`
+   * - T1
+     - 72b83f8
+     - ``setebos_lpm``
+     - placement (provisional partition view)
+     - +98.6
+     - 0
+     - 5.2
+     - 
+     - 
+     - 3,315
+     - :doc:`top_place_1`
