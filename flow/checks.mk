@@ -33,3 +33,9 @@ top-signoff-early: $(top_base)/1_2_yosys.v
 # Local bench runs, as signoff builds them
 bench:
 	sh tb/run.sh
+
+# Rebuild engine's unit bench at two, four and eight seed lanes (not in CI:
+# three builds take about five minutes)
+.PHONY: engine-unit
+engine-unit:
+	sh tb/unit/run_engine.sh
