@@ -98,7 +98,7 @@ $(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb flow/$(1)/backe
     flow/$(1)/cts_repair.tcl flow/lib/clock_report.tcl flow/lib/wire_rc.tcl constraints/$(1)_func.sdc
 	$(call orfs,$(1)) do-4_1_cts do-4_cts
 
-$(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb
+$(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb flow/$(1)/grt_margins.tcl
 	$(call orfs,$(1)) do-5_1_grt
 
 $(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb

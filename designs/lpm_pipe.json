@@ -58,7 +58,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x34",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeram7_2048x39"
   ],
   "platform": "asap7",
   "flow": {

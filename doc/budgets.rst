@@ -113,8 +113,11 @@ scan flop and a BIST mux) and 70% local density, that is about 2 um for the side
 The height then follows from 52% utilization (cells, taps and macros over the core). The
 first synthesis gave 7,493 cells, and the RTL of this note 7,937 cells of 1,140 um2 beside
 the macros. Scan flops, port buffers and the repair before placement bring that to
-1,365 um2 with the taps, so the core is (6,368 + 1,365) / 0.52 / 99.9 = 148.8 um high,
-551 rows of 0.27 um. The plan's 120 by 160 um assumed 22,000 cells of about 3,200 um2.
+1,365 um2 with the taps, so the core is (6,368 + 1,365) / 0.52 / 99.9 = 148.8 um high.
+It is rounded down to 550 rows of 0.27 um (148.5 um), because with 551 rows the core's top
+edge, and with it every macro pin, sat 30 nm off the M4 track grid and detailed routing
+failed (DRT-0255). The die is 100.98 by 149.58 um. The plan's 120 by 160 um assumed 22,000
+cells of about 3,200 um2.
 The die is 0.54 um larger than the core on every side, so that the rails at the core's
 edge stay inside the die.
 

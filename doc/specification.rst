@@ -434,7 +434,7 @@ cycles at four lanes to 10,500 at two (the walks are short against the emission)
 
 The planned sizes are corrected to these figures. A partition holds about 8,300 placed
 cells, not 22,000: its 7,900 cells with 1,906 flops fill the pipeline, wrappers and write
-buffer, and nothing was left out of the plan's function. Its outline is 100.98 by 149.85 um,
+buffer, and nothing was left out of the plan's function. Its outline is 100.98 by 149.58 um,
 set by the north row of four macros with their channels and by 52% utilization. The top holds
 about 21,000 cells, and the die is 550 by 180 um, set by the store column's height and the
 row of four partitions.

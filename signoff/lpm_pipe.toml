@@ -73,3 +73,20 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, and scan_out is tied low in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch, which opens on the low clock phase so that the next segment's first flop holds in shift"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer or clock mux for test_mode to bypass; the port keeps the partition's pin list equal to the other levels'"
+
+# TOP'S BENCH
+# The power and drop checks run the top's testbench, which also holds the
+# store macros.
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]

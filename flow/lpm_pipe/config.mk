@@ -17,6 +17,14 @@ export ADDITIONAL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/, \
 export ADDITIONAL_LIBS = $(addprefix $(PLATFORM_DIR)/lib/NLDM/, \
   fakeram_256x64.lib fakeram7_256x34.lib fakeram_256x128.lib)
 
+# CORNERS
+# Repair sees setup at the slow corner and hold at both. The fakeram views are
+# typical only, so the same view stands in both corners.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_LIB_DIR)/wire_rc.tcl
+
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND    = slang
 export CORNER                = WC
@@ -27,11 +35,14 @@ export ABC_AREA              = 0
 export ABC_CLOCK_PERIOD_IN_PS = 833
 
 # FLOORPLAN
-# A core of 99.9 x 148.77 um (551 rows) in a die 0.54 um larger on every side,
+# A core of 99.9 x 148.5 um (550 rows) in a die 0.54 um larger on every side,
 # so that the edge rails stay inside the die. The sizes are derived in the
-# partition budgets note, section "Outline".
-export CORE_AREA = 0.54 0.54 100.44 149.31
-export DIE_AREA  = 0 0 100.98 149.85
+# partition budgets note, section "Outline". The core's top edge lies on the
+# M4 track grid (48 nm), so that the pins of the macros flush with it are on
+# tracks; one row more put every macro pin 30 nm off and left the router
+# without access to them.
+export CORE_AREA = 0.54 0.54 100.44 149.04
+export DIE_AREA  = 0 0 100.98 149.58
 
 export POST_FLOORPLAN_TCL  = $(BLOCK_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macro_place.tcl
@@ -53,3 +64,5 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_LIB_DIR)/connect_supplies.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+include $(BLOCK_DIR)/backend.mk

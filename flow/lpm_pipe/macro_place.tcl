@@ -20,11 +20,17 @@ if {[llength $first_stage] != 4 || [llength $seed_table] != 2 || [llength $banks
 set west [list [lindex $first_stage 0] [lindex $first_stage 1] [lindex $seed_table 0]]
 set east [list [lindex $first_stage 2] [lindex $first_stage 3] [lindex $seed_table 1]]
 
+# Stacked macros stand 0.48 um apart (ten M4 tracks). Abutted, the wire from
+# an upper macro's lowest pin broke M4 spacing to the obstruction of the macro
+# below it.
+set gap 0.48
+
 set top $core_top
 foreach inst $west {
   lassign [flow::macro_size $inst] width height
   set top [expr {$top - $height}]
   flow::place_macro_at $inst $core_left $top MY
+  set top [expr {$top - $gap}]
 }
 
 set top $core_top
@@ -32,6 +38,7 @@ foreach inst $east {
   lassign [flow::macro_size $inst] width height
   set top [expr {$top - $height}]
   flow::place_macro_at $inst [expr {$core_right - $width}] $top R0
+  set top [expr {$top - $gap}]
 }
 
 # BANKS

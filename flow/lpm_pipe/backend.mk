@@ -1,0 +1,21 @@
+# CLOCK TREE
+# Timing is repaired in the post-tree hook, after the port budgets have been
+# measured against the built tree.
+export PRE_CTS_TCL            = $(BLOCK_DIR)/cts_gates.tcl
+export POST_CTS_TCL           = $(BLOCK_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40
+export BLOCK_SDC              = $(PROJECT_DIR)/constraints/lpm_pipe_func.sdc
+export SRAM_CLOCK_LEAD        = 40
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 10
+
+# ROUTING
+# Repair at global route sees estimated wires. The routed and extracted
+# partition lost up to 13 ps of hold and went 3% over the scan enable's
+# slew limit, so both are repaired there with margin.
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_margins.tcl
+export SLEW_MARGIN          = 20
+export CAP_MARGIN           = 20
+
