@@ -41,9 +41,12 @@ set_output_delay {*}$fabric_ref -max 900 $ahb_outputs
 set_output_delay {*}$fabric_ref -min 0 $ahb_outputs
 
 # SCAN PORTS
-set scan_inputs [get_ports {scan_in* scan_enable test_mode}]
-set_input_delay {*}$core_ref -max [expr {0.4 * 833}] $scan_inputs
-set_input_delay {*}$core_ref -min 0 $scan_inputs
+# Every chain starts with the fabric flops of its top segment, so scan_in is timed against
+# clk_fabric.
+set_input_delay {*}$fabric_ref -max [expr {0.4 * 2000}] [get_ports scan_in*]
+set_input_delay {*}$fabric_ref -min 0 [get_ports scan_in*]
+set_input_delay {*}$core_ref -max [expr {0.4 * 833}] [get_ports {scan_enable test_mode}]
+set_input_delay {*}$core_ref -min 0 [get_ports {scan_enable test_mode}]
 set_output_delay {*}$core_ref -max [expr {0.4 * 833}] [get_ports scan_out*]
 set_output_delay {*}$core_ref -min 0 [get_ports scan_out*]
 

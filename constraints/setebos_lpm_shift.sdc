@@ -41,9 +41,12 @@ set_output_delay {*}$fabric_ref -max [expr {0.4 * 10000}] $ahb_outputs
 set_output_delay {*}$fabric_ref -min 0 $ahb_outputs
 
 # SCAN PORTS
-set scan_inputs [get_ports {scan_in* scan_enable test_mode}]
-set_input_delay {*}$core_ref -max [expr {0.4 * 10000}] $scan_inputs
-set_input_delay {*}$core_ref -min 0 $scan_inputs
+# Every chain starts with the fabric flops of its top segment, so scan_in is timed against
+# clk_fabric.
+set_input_delay {*}$fabric_ref -max [expr {0.4 * 10000}] [get_ports scan_in*]
+set_input_delay {*}$fabric_ref -min 0 [get_ports scan_in*]
+set_input_delay {*}$core_ref -max [expr {0.4 * 10000}] [get_ports {scan_enable test_mode}]
+set_input_delay {*}$core_ref -min 0 [get_ports {scan_enable test_mode}]
 set_output_delay {*}$core_ref -max [expr {0.4 * 10000}] [get_ports scan_out*]
 set_output_delay {*}$core_ref -min 0 [get_ports scan_out*]
 
@@ -78,3 +81,18 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
 set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks tck]
 # Asynchronous crossing from core to TAP has no hold relation.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]
+
+# CROSSINGS IN SHIFT
+# In shift every scan flop takes SI, and the synchronizers, which are not scanned, hold nothing
+# that a chain shifts. The functional crossings between clk_fabric and clk_core into data pins
+# therefore carry no test data, and only their hold check is cut. The scan path through the
+# lockup latches into SI stays checked both ways.
+set core_data [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "name == D"]
+set fabric_data [get_pins -of_objects [all_registers -clock clk_fabric -edge_triggered] -filter "name == D"]
+# Fabric to core data pins: no hold check in shift.
+set_false_path -hold -from [get_clocks clk_fabric] -to $core_data
+# Core to fabric data pins: no hold check in shift.
+set_false_path -hold -from [get_clocks clk_core] -to $fabric_data
+# Removal from the reset pins into the reset synchronizers, whose outputs test_mode bypasses, is
+# not checked in shift.
+set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}] -to [get_pins {u_reset_ctrl.*.stage*/RESETN}]

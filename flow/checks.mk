@@ -27,8 +27,24 @@ bench-signoff:
 pipe-signoff-early: check-lpm_pipe
 	$(SIGNOFF) run signoff/lpm_pipe.toml -j $(SIGNOFF_J) --early $(pipe_base)/3_place.odb
 
-top-signoff-early: $(top_base)/1_2_yosys.v
-	$(SIGNOFF) run signoff/setebos_lpm.toml -j $(SIGNOFF_J) --early $(top_base)/1_2_yosys.v
+# The top is synthesized in a folder of its own against a view of the placed
+# partition, since CI does not route the partition.
+early_views = build/lpm_pipe/views_placed
+early_base  = build/setebos_lpm_early/results/asap7/setebos_lpm/base
+
+$(early_views)/lpm_pipe_SS.lib: $(pipe_base)/3_place.odb constraints/lpm_pipe_func.sdc flow/lib/write_placed_views.tcl
+	$(call orfs,lpm_pipe) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/lib/write_placed_views.tcl RUN_LOG_NAME_STEM=views_placed \
+	  VIEW_ODB=$(CURDIR)/$(pipe_base)/3_place.odb VIEW_SDC=$(CURDIR)/constraints/lpm_pipe_func.sdc \
+	  VIEW_DIR=$(CURDIR)/$(early_views)
+	test -f $(early_views)/lpm_pipe.lef
+
+$(early_base)/1_2_yosys.v: $(early_views)/lpm_pipe_SS.lib $(setebos_lpm_RTL) flow/setebos_lpm/config.mk
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/setebos_lpm/config.mk \
+	  WORK_HOME=$(CURDIR)/build/setebos_lpm_early NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+	  PIPE_VIEWS=$(CURDIR)/$(early_views) do-yosys-canonicalize do-yosys
+
+top-signoff-early: $(early_base)/1_2_yosys.v
+	$(SIGNOFF) run signoff/setebos_lpm.toml -j $(SIGNOFF_J) --early $(early_base)/1_2_yosys.v
 
 # Local bench runs, as signoff builds them
 bench:

@@ -24,6 +24,235 @@ sdc = ["constraints/setebos_lpm_capture.sdc"]
 name = "bist"
 sdc = ["constraints/setebos_lpm_bist.sdc"]
 
+# POWER
+# 44 bumps, VDD and VSS alternating on one 50 um grid (22 each), each 20 um pad modelled as
+# five points on its net's M9 strap under it, as flow/setebos_lpm/bumps.tcl writes them.
+[power]
+sources.VDD = [
+  ["M9", 21.000, 7.000],
+  ["M9", 21.000, 11.000],
+  ["M9", 21.000, 15.000],
+  ["M9", 21.000, 19.000],
+  ["M9", 21.000, 23.000],
+  ["M9", 21.000, 107.000],
+  ["M9", 21.000, 111.000],
+  ["M9", 21.000, 115.000],
+  ["M9", 21.000, 119.000],
+  ["M9", 21.000, 123.000],
+  ["M9", 71.000, 57.000],
+  ["M9", 71.000, 61.000],
+  ["M9", 71.000, 65.000],
+  ["M9", 71.000, 69.000],
+  ["M9", 71.000, 73.000],
+  ["M9", 71.000, 157.000],
+  ["M9", 71.000, 161.000],
+  ["M9", 71.000, 165.000],
+  ["M9", 71.000, 169.000],
+  ["M9", 71.000, 173.000],
+  ["M9", 121.000, 7.000],
+  ["M9", 121.000, 11.000],
+  ["M9", 121.000, 15.000],
+  ["M9", 121.000, 19.000],
+  ["M9", 121.000, 23.000],
+  ["M9", 121.000, 107.000],
+  ["M9", 121.000, 111.000],
+  ["M9", 121.000, 115.000],
+  ["M9", 121.000, 119.000],
+  ["M9", 121.000, 123.000],
+  ["M9", 171.000, 57.000],
+  ["M9", 171.000, 61.000],
+  ["M9", 171.000, 65.000],
+  ["M9", 171.000, 69.000],
+  ["M9", 171.000, 73.000],
+  ["M9", 171.000, 157.000],
+  ["M9", 171.000, 161.000],
+  ["M9", 171.000, 165.000],
+  ["M9", 171.000, 169.000],
+  ["M9", 171.000, 173.000],
+  ["M9", 221.000, 7.000],
+  ["M9", 221.000, 11.000],
+  ["M9", 221.000, 15.000],
+  ["M9", 221.000, 19.000],
+  ["M9", 221.000, 23.000],
+  ["M9", 221.000, 107.000],
+  ["M9", 221.000, 111.000],
+  ["M9", 221.000, 115.000],
+  ["M9", 221.000, 119.000],
+  ["M9", 221.000, 123.000],
+  ["M9", 271.000, 57.000],
+  ["M9", 271.000, 61.000],
+  ["M9", 271.000, 65.000],
+  ["M9", 271.000, 69.000],
+  ["M9", 271.000, 73.000],
+  ["M9", 271.000, 157.000],
+  ["M9", 271.000, 161.000],
+  ["M9", 271.000, 165.000],
+  ["M9", 271.000, 169.000],
+  ["M9", 271.000, 173.000],
+  ["M9", 321.000, 7.000],
+  ["M9", 321.000, 11.000],
+  ["M9", 321.000, 15.000],
+  ["M9", 321.000, 19.000],
+  ["M9", 321.000, 23.000],
+  ["M9", 321.000, 107.000],
+  ["M9", 321.000, 111.000],
+  ["M9", 321.000, 115.000],
+  ["M9", 321.000, 119.000],
+  ["M9", 321.000, 123.000],
+  ["M9", 371.000, 57.000],
+  ["M9", 371.000, 61.000],
+  ["M9", 371.000, 65.000],
+  ["M9", 371.000, 69.000],
+  ["M9", 371.000, 73.000],
+  ["M9", 371.000, 157.000],
+  ["M9", 371.000, 161.000],
+  ["M9", 371.000, 165.000],
+  ["M9", 371.000, 169.000],
+  ["M9", 371.000, 173.000],
+  ["M9", 421.000, 7.000],
+  ["M9", 421.000, 11.000],
+  ["M9", 421.000, 15.000],
+  ["M9", 421.000, 19.000],
+  ["M9", 421.000, 23.000],
+  ["M9", 421.000, 107.000],
+  ["M9", 421.000, 111.000],
+  ["M9", 421.000, 115.000],
+  ["M9", 421.000, 119.000],
+  ["M9", 421.000, 123.000],
+  ["M9", 471.000, 57.000],
+  ["M9", 471.000, 61.000],
+  ["M9", 471.000, 65.000],
+  ["M9", 471.000, 69.000],
+  ["M9", 471.000, 73.000],
+  ["M9", 471.000, 157.000],
+  ["M9", 471.000, 161.000],
+  ["M9", 471.000, 165.000],
+  ["M9", 471.000, 169.000],
+  ["M9", 471.000, 173.000],
+  ["M9", 521.000, 7.000],
+  ["M9", 521.000, 11.000],
+  ["M9", 521.000, 15.000],
+  ["M9", 521.000, 19.000],
+  ["M9", 521.000, 23.000],
+  ["M9", 521.000, 107.000],
+  ["M9", 521.000, 111.000],
+  ["M9", 521.000, 115.000],
+  ["M9", 521.000, 119.000],
+  ["M9", 521.000, 123.000],
+]
+sources.VSS = [
+  ["M9", 29.000, 57.000],
+  ["M9", 29.000, 61.000],
+  ["M9", 29.000, 65.000],
+  ["M9", 29.000, 69.000],
+  ["M9", 29.000, 73.000],
+  ["M9", 29.000, 157.000],
+  ["M9", 29.000, 161.000],
+  ["M9", 29.000, 165.000],
+  ["M9", 29.000, 169.000],
+  ["M9", 29.000, 173.000],
+  ["M9", 79.000, 7.000],
+  ["M9", 79.000, 11.000],
+  ["M9", 79.000, 15.000],
+  ["M9", 79.000, 19.000],
+  ["M9", 79.000, 23.000],
+  ["M9", 79.000, 107.000],
+  ["M9", 79.000, 111.000],
+  ["M9", 79.000, 115.000],
+  ["M9", 79.000, 119.000],
+  ["M9", 79.000, 123.000],
+  ["M9", 129.000, 57.000],
+  ["M9", 129.000, 61.000],
+  ["M9", 129.000, 65.000],
+  ["M9", 129.000, 69.000],
+  ["M9", 129.000, 73.000],
+  ["M9", 129.000, 157.000],
+  ["M9", 129.000, 161.000],
+  ["M9", 129.000, 165.000],
+  ["M9", 129.000, 169.000],
+  ["M9", 129.000, 173.000],
+  ["M9", 179.000, 7.000],
+  ["M9", 179.000, 11.000],
+  ["M9", 179.000, 15.000],
+  ["M9", 179.000, 19.000],
+  ["M9", 179.000, 23.000],
+  ["M9", 179.000, 107.000],
+  ["M9", 179.000, 111.000],
+  ["M9", 179.000, 115.000],
+  ["M9", 179.000, 119.000],
+  ["M9", 179.000, 123.000],
+  ["M9", 229.000, 57.000],
+  ["M9", 229.000, 61.000],
+  ["M9", 229.000, 65.000],
+  ["M9", 229.000, 69.000],
+  ["M9", 229.000, 73.000],
+  ["M9", 229.000, 157.000],
+  ["M9", 229.000, 161.000],
+  ["M9", 229.000, 165.000],
+  ["M9", 229.000, 169.000],
+  ["M9", 229.000, 173.000],
+  ["M9", 279.000, 7.000],
+  ["M9", 279.000, 11.000],
+  ["M9", 279.000, 15.000],
+  ["M9", 279.000, 19.000],
+  ["M9", 279.000, 23.000],
+  ["M9", 279.000, 107.000],
+  ["M9", 279.000, 111.000],
+  ["M9", 279.000, 115.000],
+  ["M9", 279.000, 119.000],
+  ["M9", 279.000, 123.000],
+  ["M9", 329.000, 57.000],
+  ["M9", 329.000, 61.000],
+  ["M9", 329.000, 65.000],
+  ["M9", 329.000, 69.000],
+  ["M9", 329.000, 73.000],
+  ["M9", 329.000, 157.000],
+  ["M9", 329.000, 161.000],
+  ["M9", 329.000, 165.000],
+  ["M9", 329.000, 169.000],
+  ["M9", 329.000, 173.000],
+  ["M9", 379.000, 7.000],
+  ["M9", 379.000, 11.000],
+  ["M9", 379.000, 15.000],
+  ["M9", 379.000, 19.000],
+  ["M9", 379.000, 23.000],
+  ["M9", 379.000, 107.000],
+  ["M9", 379.000, 111.000],
+  ["M9", 379.000, 115.000],
+  ["M9", 379.000, 119.000],
+  ["M9", 379.000, 123.000],
+  ["M9", 429.000, 57.000],
+  ["M9", 429.000, 61.000],
+  ["M9", 429.000, 65.000],
+  ["M9", 429.000, 69.000],
+  ["M9", 429.000, 73.000],
+  ["M9", 429.000, 157.000],
+  ["M9", 429.000, 161.000],
+  ["M9", 429.000, 165.000],
+  ["M9", 429.000, 169.000],
+  ["M9", 429.000, 173.000],
+  ["M9", 479.000, 7.000],
+  ["M9", 479.000, 11.000],
+  ["M9", 479.000, 15.000],
+  ["M9", 479.000, 19.000],
+  ["M9", 479.000, 23.000],
+  ["M9", 479.000, 107.000],
+  ["M9", 479.000, 111.000],
+  ["M9", 479.000, 115.000],
+  ["M9", 479.000, 119.000],
+  ["M9", 479.000, 123.000],
+  ["M9", 529.000, 57.000],
+  ["M9", 529.000, 61.000],
+  ["M9", 529.000, 65.000],
+  ["M9", 529.000, 69.000],
+  ["M9", 529.000, 73.000],
+  ["M9", 529.000, 157.000],
+  ["M9", 529.000, 161.000],
+  ["M9", 529.000, 165.000],
+  ["M9", 529.000, 169.000],
+  ["M9", 529.000, 173.000],
+]
+
 # MACROS
 [[macro]]
 name = "fakeram7_2048x39"
@@ -45,7 +274,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "lpm_pipe"
 lef = "build/lpm_pipe/views/lpm_pipe.lef"
 gds = "build/lpm_pipe/results/asap7/lpm_pipe/base/6_final.gds"
-lib = { slow = "build/lpm_pipe/views/lpm_pipe_SS.lib", fast = "build/lpm_pipe/views/lpm_pipe_FF.lib" }
+lib = { slow = "build/lpm_pipe/views/lpm_pipe_SS.lib", typical = "build/lpm_pipe/views/lpm_pipe_TT.lib", fast = "build/lpm_pipe/views/lpm_pipe_FF.lib" }
 
 # SCAN
 [[inserted]]
@@ -53,3 +282,56 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, and scan_out is tied low in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_fabric_*", "scan_lockup_core_*"]
+reason = "lockup latches of the scan chains, where a top segment passes from the fabric to the core domain and before it leaves the top"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_fifo.write_gray", "u_cmd_fifo.read_gray", "u_cmd_fifo.read_bin[4]", "u_core_link.core_ready", "u_core_link.core_bist", "u_core_link.result_request", "u_core_link.store_ack", "u_ahb_slave.result_ack", "u_ahb_slave.store_request", "u_tap.bist_enable", "u_bist_ctrl.status_done"]
+reason = "the update queue's Gray pointers (synthesis merged the top bit of the read pointer with its binary count), the core's status levels, the request and acknowledge toggles of result and store reads, the BIST enable and the BIST done bit, each through an lpm_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bist"]
+from = ["rst_core_n", "rst_fabric_n"]
+reason = "each reset pin has its own reset synchronizer in the core and the fabric domain, in u_reset_ctrl"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_fifo.g_row[*].entry"]
+reason = "update queue words, read by the core only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.store_request_index"]
+reason = "the store read index, held from the request toggle until its acknowledge, and taken in the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_link.store_route", "u_core_link.store_link"]
+reason = "store read data, held in the core from the acknowledge toggle onwards, and taken on the fabric side on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_link.result_code_held"]
+reason = "the command result code, held in the core from the result toggle onwards, and taken on the fabric side on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_ctrl.u_march.fail", "u_broadcast.g_pipe[*].tap_bist_fail"]
+reason = "BIST fail bits, stable from done onwards, and captured into the TAP's data register only when the synchronized done bit is set"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n resets the TAP and its registers asynchronously, as the specification requires so that the TAP is in Test-Logic-Reset with tck stopped; IEEE 1149.1 holds tms high while trst_n rises, so the controller stays in Test-Logic-Reset across the release"
+
+[[crossing]]
+scheme = "static"
+modes = ["bist"]
+from = ["u_core_link.core_ready", "u_core_link.core_bist"]
+reason = "in BIST mode the BIST select is held at 1, so core_ready is 0 and core_bist is 1"

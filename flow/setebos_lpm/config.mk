@@ -20,6 +20,14 @@ PIPE_VIEWS ?= $(PROJECT_DIR)/build/lpm_pipe/views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PIPE_VIEWS)/lpm_pipe.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PIPE_VIEWS)/lpm_pipe_SS.lib
 
+# CORNERS
+# Repair sees setup at the slow corner and hold at both. The store macros have a typical view
+# only, so it stands in both corners; the partition has a view for each.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PIPE_VIEWS)/lpm_pipe_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PIPE_VIEWS)/lpm_pipe_FF.lib
+export LAYER_PARASITICS_FILE = $(FLOW_LIB_DIR)/wire_rc.tcl
+
 # SYNTHESIS
 # The partitions are black boxes through their Liberty view.
 export SYNTH_HDL_FRONTEND     = slang
@@ -57,3 +65,5 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_LIB_DIR)/connect_supplies.tcl
 # Signals up to M7; M8 and M9 carry only the supply mesh.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+include $(BLOCK_DIR)/backend.mk

@@ -7,7 +7,7 @@ set core_y0 [flow::microns [$core yMin]]
 set core_x1 [flow::microns [$core xMax]]
 
 # Macro origins go on this grid, so that the partitions' pins stay on the top's M4 and M5
-# tracks and the rows beside them keep whole sites.
+# tracks and the rows beside them keep whole sites. The partition pitch is rounded to it too.
 proc snap {value} {
   return [expr {round($value / 0.432) * 0.432}]
 }
@@ -23,7 +23,7 @@ if {[llength $pipes] != 4} {
   error "expected four lpm_pipe instances, found [llength $pipes]"
 }
 set pipe_width [lindex [flow::macro_size [lindex $pipes 0]] 0]
-set pitch [expr {$pipe_width + $channel}]
+set pitch [snap [expr {$pipe_width + $channel}]]
 set x [snap [expr {$core_x1 - $east_margin - 3 * $pitch - $pipe_width}]]
 set y [expr {round(($core_y0 + $south_band) / 2.16) * 2.16}]
 foreach pipe $pipes {
@@ -42,8 +42,11 @@ if {[llength $stores] != 2} {
   error "expected two fakeram7_2048x39 instances, found [llength $stores]"
 }
 set store_width [lindex [flow::macro_size [lindex $stores 0]] 0]
-flow::place_macro_at [lindex $stores 0] [snap [expr {$core_x0 + $ahb_strip}]] $core_y0 MY
-flow::place_macro_at [lindex $stores 1] [snap [expr {$pipe_west - $channel - $store_width}]] $core_y0 R0
+# The core edge is off the grid, and pins off the M4 tracks have no access, so the stores stand on
+# the first grid line above it.
+set store_y [expr {ceil($core_y0 / 0.432 - 1e-6) * 0.432}]
+flow::place_macro_at [lindex $stores 0] [snap [expr {$core_x0 + $ahb_strip}]] $store_y MY
+flow::place_macro_at [lindex $stores 1] [snap [expr {$pipe_west - $channel - $store_width}]] $store_y R0
 
 set engine_width [expr {$pipe_west - $channel - 2 * $store_width - $ahb_strip - $core_x0}]
 puts [format "engine area between the store macros: %.1f um wide" $engine_width]

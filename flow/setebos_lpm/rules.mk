@@ -1,11 +1,112 @@
-$(eval $(call block_flow,setebos_lpm))
+# TOP FLOW
+# The stages follow the partition's, with the top's own timing check and back end. A new
+# partition abstract reruns everything from synthesis.
+PIPE_VIEWS ?= $(CURDIR)/build/lpm_pipe/views
+PYTHON_EXE ?= python3
+top_results = $(call results,setebos_lpm)
+top_reports = $(call reports,setebos_lpm)
+top_orfs    = $(call orfs,setebos_lpm)
+top_views   = $(wildcard $(addprefix $(PIPE_VIEWS)/lpm_pipe,.lef _SS.lib _FF.lib))
+top_modes   = $(patsubst constraints/setebos_lpm_%.sdc,%,$(wildcard constraints/setebos_lpm_*.sdc))
+
+.PHONY: synth-setebos_lpm floorplan-setebos_lpm place-setebos_lpm cts-setebos_lpm route-setebos_lpm \
+  final-setebos_lpm gds-setebos_lpm figure-setebos_lpm check-cases-setebos_lpm cells-setebos_lpm
+
+synth-setebos_lpm: $(top_results)/1_synth.odb
+floorplan-setebos_lpm: $(top_results)/2_floorplan.odb
+place-setebos_lpm: $(top_reports)/place_timing.ok
+cts-setebos_lpm: $(top_reports)/cts_timing.ok
+route-setebos_lpm: $(top_results)/5_route.odb
+final-setebos_lpm: $(top_results)/6_final.odb
+gds-setebos_lpm: $(top_results)/6_final.gds
+
+$(top_results)/1_2_yosys.v: $(setebos_lpm_RTL) flow/setebos_lpm/rtl.mk flow/setebos_lpm/config.mk $(top_views)
+	$(top_orfs) do-yosys-canonicalize do-yosys
+
+$(top_results)/1_synth.odb: $(top_results)/1_2_yosys.v constraints/setebos_lpm_func.sdc
+	cp constraints/setebos_lpm_func.sdc $(top_results)/1_2_yosys.sdc
+	$(top_orfs) do-1_synth
+	$(top_orfs) do-synth-report
+
+$(top_results)/2_1_floorplan.odb: $(top_results)/1_synth.odb flow/setebos_lpm/scan_replace.tcl \
+    flow/setebos_lpm/clock_trace.tcl flow/lib/scan.tcl
+	$(top_orfs) do-2_1_floorplan
+
+$(top_results)/2_2_floorplan_macro.odb: $(top_results)/2_1_floorplan.odb flow/setebos_lpm/macro_place.tcl flow/lib/floorplan.tcl
+	$(top_orfs) do-2_2_floorplan_macro
+
+$(top_results)/2_floorplan.odb: $(top_results)/2_2_floorplan_macro.odb flow/setebos_lpm/pdn.tcl flow/setebos_lpm/bumps.tcl
+	$(top_orfs) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(top_results)/3_2_place_iop.odb: $(top_results)/2_floorplan.odb flow/setebos_lpm/pins.tcl
+	$(top_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop
+
+$(top_results)/3_3_place_gp.odb: $(top_results)/3_2_place_iop.odb flow/setebos_lpm/scan_stitch.tcl flow/lib/scan.tcl
+	$(top_orfs) do-3_3_place_gp
+
+$(top_results)/3_place.odb: $(top_results)/3_3_place_gp.odb flow/lib/connect_supplies.tcl
+	$(top_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# TIMING CHECKS
+# Every mode at placement with ideal clocks, and again on the built tree. The script leaves
+# its .ok file only when every SDC name matched and no endpoint is unconstrained other than
+# those behind a clock gate held open.
+define top_timing
+$(top_reports)/$(1)_timing.ok: $(top_results)/$(2).odb $(wildcard constraints/setebos_lpm_*.sdc) flow/setebos_lpm/timing_check.tcl
+	rm -f $$@
+	for mode in $(top_modes); do \
+	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/setebos_lpm/timing_check.tcl RUN_LOG_NAME_STEM=$(1)_timing_$$$$mode \
+	    TIMING_ODB=$(CURDIR)/$(top_results)/$(2).odb TIMING_MODE=$$$$mode TIMING_TREE=$(3) TIMING_STEM=$(1)_timing \
+	    TIMING_SDC=$(CURDIR)/constraints/setebos_lpm_$$$$mode.sdc TIMING_REPORTS=$(CURDIR)/$(top_reports) || exit 1; \
+	  test -f $(top_reports)/$(1)_timing_$$$$mode.ok || exit 1; \
+	done
+	touch $$@
+endef
+$(eval $(call top_timing,place,3_place,0))
+$(eval $(call top_timing,cts,4_cts,1))
+
+# The timing check must fail on each bad constraint in tests/cases.
+check-cases-setebos_lpm: $(top_results)/3_place.odb
+	for sdc in tests/cases/setebos_lpm_*.sdc; do \
+	  stem=case_$$(basename $$sdc .sdc); \
+	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/setebos_lpm/timing_check.tcl RUN_LOG_NAME_STEM=$$stem \
+	    TIMING_ODB=$(CURDIR)/$(top_results)/3_place.odb TIMING_MODE=case TIMING_TREE=0 TIMING_STEM=$$stem \
+	    TIMING_SDC=$(CURDIR)/$$sdc TIMING_REPORTS=$(CURDIR)/$(top_reports)/cases > /dev/null; \
+	  grep -q "^FAIL: " build/setebos_lpm/logs/asap7/setebos_lpm/base/$$stem.log || exit 1; \
+	  if test -f $(top_reports)/cases/$${stem}_case.ok; then echo "$$sdc passed the check"; exit 1; fi; \
+	  echo "$$sdc fails the timing check as it should"; \
+	done
+
+# BACK END
+# Clock tree with timing repair in the post-tree hook, then routing on M2 to M7.
+$(top_results)/4_cts.odb: $(top_reports)/place_timing.ok flow/setebos_lpm/backend.mk flow/setebos_lpm/cts_prepare.tcl \
+    flow/setebos_lpm/cts_repair.tcl flow/setebos_lpm/clock_build.tcl flow/lib/clock_report.tcl flow/lib/wire_rc.tcl \
+    constraints/setebos_lpm_func.sdc
+	$(top_orfs) do-4_1_cts do-4_cts
+
+$(top_results)/5_1_grt.odb: $(top_reports)/cts_timing.ok
+	$(top_orfs) do-5_1_grt
+
+$(top_results)/5_route.odb: $(top_results)/5_1_grt.odb
+	$(top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(top_results)/6_final.odb: $(top_results)/5_route.odb flow/setebos_lpm/final_report.tcl
+	$(top_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(top_results)/6_final.gds: $(top_results)/6_final.odb
+	$(top_orfs) do-gds
+
+# Picture of the routed top for the documents, from its GDS
+figure-setebos_lpm: $(top_results)/6_final.gds flow/setebos_lpm/routed_image.py
+	mkdir -p doc/figures
+	$(PYTHON_EXE) flow/setebos_lpm/routed_image.py $< doc/figures/setebos_lpm_routed.png
+	test -f doc/figures/setebos_lpm_routed.png
 
 # Cell counts by unit after synthesis and after placement
-.PHONY: cells-setebos_lpm
-cells-setebos_lpm: $(call results,setebos_lpm)/1_synth.odb
+cells-setebos_lpm: $(top_results)/1_synth.odb
 	for stage in 1_synth 3_place; do \
-	  if test -f $(call results,setebos_lpm)/$$stage.odb; then \
-	    $(call orfs,setebos_lpm) run RUN_SCRIPT=$(CURDIR)/flow/setebos_lpm/cells.tcl RUN_LOG_NAME_STEM=cells_$$stage \
-	      CELLS_ODB=$(CURDIR)/$(call results,setebos_lpm)/$$stage.odb || exit 1; \
+	  if test -f $(top_results)/$$stage.odb; then \
+	    $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/setebos_lpm/cells.tcl RUN_LOG_NAME_STEM=cells_$$stage \
+	      CELLS_ODB=$(CURDIR)/$(top_results)/$$stage.odb || exit 1; \
 	  fi; \
 	done

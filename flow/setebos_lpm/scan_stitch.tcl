@@ -1,36 +1,12 @@
 source $::env(FLOW_LIB_DIR)/floorplan.tcl
 source $::env(FLOW_LIB_DIR)/scan.tcl
+source $::env(BLOCK_DIR)/clock_trace.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set latch_cell [$db findMaster DLLx1_ASAP7_75t_L]
 set gate_cell [$db findMaster AND2x2_ASAP7_75t_L]
-
-# Clock port behind a register's clock pin, through buffers, inverters and clock gates
-proc clock_port {iterm} {
-  while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return "" }
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} { set driver $other }
-    }
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set iterm [$inst findITerm CLK]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      set iterm [$inst findITerm A]
-    } else {
-      return ""
-    }
-  }
-}
 
 # Flops cut into bands of equal count from south to north, one band a chain. A band is
 # walked west to east in 5 um columns, up one column and down the next. With out_and_back,
@@ -84,8 +60,7 @@ proc lockup {name clock_port data near} {
 }
 
 # SCAN DOMAINS
-# The TAP's own synchronizer flops run on tck, which is not a scan clock, so they shift
-# nothing: their scan input takes their data input.
+# Scan replacement left tck's flops plain, so every scan flop must be on a scan clock.
 set fabric {}
 set core {}
 foreach flop [flow::scan_flops] {
@@ -93,10 +68,7 @@ foreach flop [flow::scan_flops] {
   switch -- $port {
     clk_fabric { lappend fabric $flop }
     clk_core { lappend core $flop }
-    default {
-      [$flop findITerm SI] connect [[$flop findITerm D] getNet]
-      puts "scan: [$flop getName] on '$port' left out of the chains"
-    }
+    default { error "scan: [$flop getName] is clocked from '$port', not a scan clock" }
   }
 }
 
