@@ -389,9 +389,11 @@ Power
 -----
 
 The partition's grid ends on M6, where its supply pins are. The top joins them with M7
-straps, under an M8 and M9 mesh. VDD and VSS bumps alternate on one 50 um grid, so each
-rail's bumps are 50 um apart along a diagonal and a rail has half the sites of the array;
-signoff takes those positions as its sources. Static drop is linear in current, so the 3%
+straps, under an M8 and M9 mesh. VDD and VSS bumps alternate on one 50 um grid (44 bumps
+on the 550 by 180 um die, 22 a rail), so a rail's nearest bumps are 70.7 um apart on a
+diagonal and each rail has half the sites of the array. Each 20 um pad is modelled as five
+points on its net's M9 strap under it, and signoff takes those points as its sources. Each
+bump column carries a VDD and a VSS strap on M9, 4 um either side of its centre. Static drop is linear in current, so the 3%
 limit at 1.25 times the workload power is 2.4% at the workload power, shared as 1.6% for the
 top and 0.8% for a partition, at SS. The workload is all four pipes looking up on 127 of
 every 128 cycles while the engine rebuilds groups, with 3 mW for each SRAM.
