@@ -4,6 +4,7 @@
   localparam int TRAFFIC_HALF   = 2;  // about every other cycle
 
   int     traffic = TRAFFIC_OFF;
+  bit     traffic_pipe [4] = '{1'b1, 1'b1, 1'b1, 1'b1};  // pipes that take generated traffic
   bit     lookup_watch = 1'b0;
   longint frame_base = 0;
 
@@ -24,9 +25,9 @@
       if (tb::key_mode == tb::ACCEPT_RISE && traffic != TRAFFIC_OFF)
         slot = 1'b1;
       else if (traffic == TRAFFIC_FRAMES)
-        slot = ((tb::core_cycle + 1 - frame_base) % 128) != 127;
+        slot = traffic_pipe[p] && ((tb::core_cycle + 1 - frame_base) % 128) != 127;
       else if (traffic == TRAFFIC_HALF)
-        slot = random32()[0];
+        slot = traffic_pipe[p] && random32()[0];
       key_valid[p] <= tb::next_key(p, slot, slot || traffic == TRAFFIC_OFF, lookup_watch, addr, handle);
       key_addr[p] <= addr;
       key_handle[p] <= handle;
@@ -42,6 +43,19 @@
   task automatic check_all_routes();
     tb::queue_route_probes();
     wait_lookups_drained();
+  endtask
+
+  // One pipe at the full rate and the rest idle, so that only its credits run short.
+  task automatic slow_pipe_only(input int slow);
+    for (int p = 0; p < 4; p++)
+      traffic_pipe[p] = (p == slow);
+    traffic = TRAFFIC_FRAMES;
+  endtask
+
+  task automatic every_pipe_at_half();
+    for (int p = 0; p < 4; p++)
+      traffic_pipe[p] = 1'b1;
+    traffic = TRAFFIC_HALF;
   endtask
 
   task automatic look_up(input logic [31:0] addr);

@@ -313,6 +313,16 @@ class tb;
             store_link[4 * group + 1][15:0], store_link[4 * group][15:0]};
   endfunction
 
+  static function int group_of_block(input logic [11:0] block);
+    for (int group = 0; group < store_link.size() / 4; group++) begin
+      logic [63:0] record;
+      record = group_record(group);
+      if (record[34] && record[45:35] < store_route.size() && store_route[record[45:35]][31:20] == block)
+        return group;
+    end
+    return -1;
+  endfunction
+
   static function void catch_up();
     while (base_seq < done_seq)
       apply_oldest();
@@ -512,6 +522,131 @@ class tb;
     end
     foreach (probes[i])
       look_up_everywhere(probes[i].prefix | (random32() & ~prefix_mask(probes[i].length)));
+  endfunction
+
+  // HASH AND SEED CHOICE
+  // Bank 0 is /24 (key is address bits 19:8), bank 1 is /32 (bits 19:0).
+  static logic [19:0] rows [2][32][5];
+  static bit          rows_made = 1'b0;
+
+  static function logic [19:0] hash_row(input int bank, input int seed, input int i);
+    logic [31:0] x = 32'h9E37_79B9 * (32'd1 + 32'((bank << 12) | (seed << 4) | i));
+    logic [19:0] row;
+    for (int round = 0; round < 3; round++) begin
+      x = x ^ (x << 13);
+      x = x ^ (x >> 17);
+      x = x ^ (x << 5);
+    end
+    row = (bank == 0) ? 20'(x[11:0]) : x[19:0];
+    return (row == 20'h0) ? 20'h1 << i : row;
+  endfunction
+
+  static function int hash_offset(input int bank, input int seed, input logic [19:0] key);
+    logic [4:0] offset;
+    if (!rows_made) begin
+      for (int b = 0; b < 2; b++)
+        for (int s = 0; s < 32; s++)
+          for (int i = 0; i < 5; i++)
+            rows[b][s][i] = hash_row(b, s, i);
+      rows_made = 1'b1;
+    end
+    if (seed < 8)
+      return int'(5'(key >> ((bank == 0) ? seed : 2 * seed)));
+    for (int i = 0; i < 5; i++)
+      offset[i] = ^(key & rows[bank][seed][i]);
+    return int'(offset);
+  endfunction
+
+  static function bit seed_fits(input int bank, input int seed, input int size, input logic [19:0] keys [$]);
+    int count [32];
+    foreach (count[w])
+      count[w] = 0;
+    foreach (keys[k]) begin
+      int word;
+      word = hash_offset(bank, seed, keys[k]) & (size - 1);
+      count[word]++;
+      if (count[word] > 4)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  static function int lowest_seed(input int bank, input int size, input logic [19:0] keys [$]);
+    for (int seed = 0; seed < 32; seed++)
+      if (seed_fits(bank, seed, size, keys))
+        return seed;
+    return -1;
+  endfunction
+
+  // Seeds and size of a new group after its routes are added one by one in this order. A
+  // route fits in place when its word holds three leaves or fewer, else the group is rebuilt
+  // at the smallest size that can hold the larger bank, doubled until both banks have a seed.
+  static function void group_after_adds(input bit bank_of [$], input logic [19:0] key_of [$],
+                                        output int seed_24, output int seed_32, output int size);
+    logic [19:0] keys [2][$];
+    size = 0;
+    seed_24 = 0;
+    seed_32 = 0;
+    foreach (key_of[n]) begin
+      int bank;
+      int used;
+      bank = bank_of[n];
+      used = 0;
+      if (size > 0) begin
+        int seed;
+        int word;
+        seed = (bank == 0) ? seed_24 : seed_32;
+        word = hash_offset(bank, seed, key_of[n]) & (size - 1);
+        foreach (keys[bank][k])
+          if ((hash_offset(bank, seed, keys[bank][k]) & (size - 1)) == word)
+            used++;
+      end
+      keys[bank].push_back(key_of[n]);
+      if (size > 0 && used <= 3)
+        continue;
+      size = 1;
+      while (4 * size < keys[0].size() || 4 * size < keys[1].size())
+        size *= 2;
+      forever begin
+        seed_24 = lowest_seed(0, size, keys[0]);
+        seed_32 = lowest_seed(1, size, keys[1]);
+        if ((seed_24 >= 0 && seed_32 >= 0) || size >= 32)
+          break;
+        size *= 2;
+      end
+    end
+  endfunction
+
+  // Four keys in every word under the given seed, and at least five in some word under
+  // every lower seed, so that a rebuild of the full set must pick this seed.
+  static function void keys_for_seed(input int bank, input int seed, input int size, output logic [19:0] keys [$]);
+    forever begin
+      int count [32];
+      bit lower_fits;
+      lower_fits = 1'b0;
+      foreach (count[w])
+        count[w] = 0;
+      keys.delete();
+      while (keys.size() < 4 * size) begin
+        logic [19:0] key;
+        int word;
+        bit seen;
+        key = (bank == 0) ? 20'(random32()[11:0]) : random32()[19:0];
+        word = hash_offset(bank, seed, key) & (size - 1);
+        seen = 1'b0;
+        foreach (keys[k])
+          if (keys[k] == key)
+            seen = 1'b1;
+        if (!seen && count[word] < 4) begin
+          count[word]++;
+          keys.push_back(key);
+        end
+      end
+      for (int lower = 0; lower < seed && !lower_fits; lower++)
+        lower_fits = seed_fits(bank, lower, size, keys);
+      if (!lower_fits)
+        return;
+    end
   endfunction
 
   // STORE IMAGE

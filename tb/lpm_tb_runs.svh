@@ -436,6 +436,9 @@
     check_all_routes();
     check_store();
     check_irq_status();
+
+    phase("groups that fit only from a chosen seed on");
+    load_seed_groups();
   endtask
 
   // CAPACITY AND REJECTION
@@ -475,8 +478,18 @@
     power_up();
     set_irq_enable(2'b01);
 
+    // Group 0 takes the block, and an aligned run of n routes needs the smallest size S
+    // with 4S at least n. Each growth is emitted while one pipe returns its credits slowly.
     phase("128 /24 routes of one /16 fill one group's /24 bank at 32 words");
-    fill_with(24, 32'h0A10_0000, 32'h100, 128, 12'h400);
+    slow_pipe_only(3);
+    fill_with(24, 32'h0A10_0000, 32'h100, 48, 12'h400);
+    slow_pipe_only(2);
+    fill_with(24, 32'h0A10_3000, 32'h100, 16, 12'h430);
+    expect_group_seeds(0, 12'h0A1, 0, 0, 4);
+    fill_with(24, 32'h0A10_4000, 32'h100, 1, 12'h440);
+    expect_group_seeds(0, 12'h0A1, 0, 0, 5);
+    fill_with(24, 32'h0A10_4100, 32'h100, 63, 12'h441);
+    every_pipe_at_half();
     check_all_routes();
     snapshot_store(image);
     set_route(24, 32'h0A10_8000, 12'h480, tb::CODE_NO_SEED);
@@ -500,11 +513,18 @@
     traffic = TRAFFIC_HALF;
     check_all_routes();
 
-    phase("128 consecutive /32 routes fill the /32 bank of a second group");
-    fill_with(32, 32'h0A20_C800, 32'h1, 128, 12'h900);
+    // Spaced 16 apart, the run puts five routes in a word under /32 seeds 0 and 1 at every
+    // size, so it lands on seed 2 and uses every offset bit of that seed.
+    phase("128 /32 routes spaced 16 apart fill the /32 bank of a second group");
+    slow_pipe_only(1);
+    fill_with(32, 32'h0A20_C000, 32'h10, 48, 12'h900);
+    slow_pipe_only(0);
+    fill_with(32, 32'h0A20_C300, 32'h10, 80, 12'h930);
+    every_pipe_at_half();
     check_all_routes();
     snapshot_store(image);
-    set_route(32, 32'h0A20_C880, 12'h980, tb::CODE_NO_SEED);
+    expect_group_seeds(1, 12'h0A2, 0, 2, 5);
+    set_route(32, 32'h0A20_C008, 12'h980, tb::CODE_NO_SEED);
     expect_store_unchanged(image);
     check_all_routes();
     clear_irq(2'b01);
@@ -533,6 +553,79 @@
     expect_lookup(32'h0A10_0001, 12'hB01);
     check_all_routes();
     check_irq_status();
+
+    phase("a freed aligned pair takes a one-word group growing to two words");
+    grow_into_freed_pair();
+    check_all_routes();
+  endtask
+
+  // GROUP RECORDS
+  task automatic read_group_record(input int group, output logic [63:0] record);
+    logic [38:0] route;
+    logic [38:0] link;
+    for (int slice = 0; slice < 4; slice++) begin
+      store_read(4 * group + slice, route, link);
+      record[16 * slice +: 16] = link[15:0];
+    end
+  endtask
+
+  task automatic expect_group_record(input int group, input logic [11:0] block, input int seed_24, input int seed_32,
+                                     input int size_log2, input int base = -1);
+    logic [63:0] record;
+    logic [38:0] head;
+    logic [38:0] link;
+    read_group_record(group, record);
+    store_read(record[45:35], head, link);
+    if (record[34] !== 1'b1 || head[38] !== 1'b1 || head[31:20] !== block)
+      fail($sformatf("group %0d record %h does not hold block %h", group, record, block));
+    if (int'(record[20:18]) != size_log2)
+      fail($sformatf("group %0d (block %h) has %0d words, expected %0d", group, block, 1 << record[20:18], 1 << size_log2));
+    if (seed_24 >= 0 && (int'(record[4:0]) != seed_24 || int'(record[9:5]) != seed_32))
+      fail($sformatf("group %0d (block %h) seeds %0d and %0d, expected %0d and %0d", group, block, record[4:0],
+                     record[9:5], seed_24, seed_32));
+    if (base >= 0 && int'(record[17:10]) != base)
+      fail($sformatf("group %0d (block %h) range at word %0d, expected %0d", group, block, record[17:10], base));
+  endtask
+
+  task automatic expect_group_seeds(input int group, input logic [11:0] block, input int seed_24, input int seed_32,
+                                    input int size_log2);
+    expect_group_record(group, block, seed_24, seed_32, size_log2);
+  endtask
+
+  // Every word is used but the copy reserve, with one-word groups of blocks 100 to 19F. Two
+  // of them that hold an aligned pair of words are removed, and a third grows to two words.
+  // The pair is the only free range outside the last free 32-word range, so it must be taken.
+  task automatic grow_into_freed_pair();
+    int owner [256];
+    int pair_base = -1;
+    int grower = -1;
+    logic [11:0] grower_block;
+    foreach (owner[i])
+      owner[i] = -1;
+    for (int group = 0; group < tb::store_link.size() / 4; group++) begin
+      logic [63:0] record = tb::group_record(group);
+      int head = record[45:35];
+      if (record[34] && record[20:18] == 3'd0 && head < tb::store_route.size() &&
+          tb::store_route[head][31:28] == 4'h1 && tb::store_route[head][27:20] < 8'hA0)
+        owner[record[17:10]] = group;
+    end
+    for (int word = 0; word < 256 && pair_base < 0; word += 2)
+      if (owner[word] >= 0 && owner[word + 1] >= 0)
+        pair_base = word;
+    for (int word = 0; word < 256 && grower < 0; word++)
+      if (owner[word] >= 0 && word != pair_base && word != pair_base + 1)
+        grower = owner[word];
+    if (pair_base < 0 || grower < 0) begin
+      fail("no aligned pair of one-word groups to free");
+      return;
+    end
+    grower_block = tb::store_route[tb::group_record(grower)[45:35]][31:20];
+    $display("freeing words %0d and %0d, growing group %0d (block %h)", pair_base, pair_base + 1, grower, grower_block);
+    for (int i = 0; i < 2; i++)
+      delete_route(32, tb::store_route[tb::group_record(owner[pair_base + i])[45:35]][31:0]);
+    for (int i = 1; i <= 4; i++)
+      set_route(32, {grower_block, 20'(i)}, 12'hC00 + 12'(i));
+    expect_group_record(grower, grower_block, -1, -1, 1, pair_base);
   endtask
 
   // RESETS
@@ -1241,4 +1334,69 @@
     end
     check_all_routes();
     stop_tck();
+  endtask
+
+  // HASH SEEDS
+  // Each group holds a full route set that fits from a chosen seed on, in each bank, so that
+  // every pipe must look up through that seed's hash.
+  task automatic load_seed_group(input logic [11:0] block, input int seed_24, input int seed_32, input int size_log2);
+    logic [19:0] keys [2][$];
+    bit bank_of [$];
+    logic [19:0] key_of [$];
+    int got_24;
+    int got_32;
+    int got_size;
+    int tries = 0;
+    forever begin
+      if (tries % 16 == 0) begin
+        tb::keys_for_seed(0, seed_24, 1 << size_log2, keys[0]);
+        tb::keys_for_seed(1, seed_32, 1 << size_log2, keys[1]);
+      end
+      bank_of.delete();
+      key_of.delete();
+      for (int bank = 0; bank < 2; bank++)
+        foreach (keys[bank][k]) begin
+          int place;
+          place = below(bank_of.size() + 1);
+          bank_of.insert(place, bank[0]);
+          key_of.insert(place, keys[bank][k]);
+        end
+      tb::group_after_adds(bank_of, key_of, got_24, got_32, got_size);
+      if (got_24 == seed_24 && got_32 == seed_32 && got_size == 1 << size_log2)
+        break;
+      if (++tries > 200) begin
+        fail($sformatf("no order of routes gives seeds %0d and %0d at %0d words", seed_24, seed_32, 1 << size_log2));
+        return;
+      end
+    end
+
+    foreach (key_of[n]) begin
+      if (bank_of[n] == 1'b0)
+        push_command(2'd1, 24, {block, key_of[n][11:0], 8'h00}, 12'(1 + below(4095)));
+      else
+        push_command(2'd1, 32, {block, key_of[n]}, 12'(1 + below(4095)));
+      if (tb::pushed_seq - tb::done_seq >= 6)
+        wait_commands();
+    end
+  endtask
+
+  // One group at eight words, then two-word groups on every odd seed of both banks. Group
+  // numbers are found from the blocks, since earlier commands have used and freed some.
+  task automatic load_seed_groups();
+    int targets [$][3] = '{'{20, 20, 3}};
+    for (int seed = 1; seed < 32; seed += 2)
+      targets.push_back('{seed, seed, 1});
+    foreach (targets[t])
+      load_seed_group(12'h300 + 12'(t), targets[t][0], targets[t][1], targets[t][2]);
+    wait_commands();
+    check_all_routes();
+    check_store();
+    foreach (targets[t]) begin
+      int group;
+      group = tb::group_of_block(12'h300 + 12'(t));
+      if (group < 0)
+        fail($sformatf("no group record holds block %h", 12'h300 + 12'(t)));
+      else
+        expect_group_seeds(group, 12'h300 + 12'(t), targets[t][0], targets[t][1], targets[t][2]);
+    end
   endtask
