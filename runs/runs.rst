@@ -29,7 +29,7 @@ are estimates, since those views are typical only.
      - 
      - 
      - 
-     - :doc:`model_fill`
+     - model_fill.rst
    * - P1
      - fad3112
      - ``lpm_pipe``
@@ -40,7 +40,7 @@ are estimates, since those views are typical only.
      - 
      - 
      - 1,305
-     - :doc:`pipe_place_1`
+     - pipe_place_1.rst
    * - T1
      - 72b83f8
      - ``setebos_lpm``
@@ -51,4 +51,37 @@ are estimates, since those views are typical only.
      - 
      - 
      - 3,315
-     - :doc:`top_place_1`
+     - top_place_1.rst
+   * - B1
+     - 892e2b7
+     - ``setebos_lpm``
+     - bench and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench_mutants_1.rst
+   * - T2
+     - 7839088
+     - ``setebos_lpm``
+     - clock tree
+     - +37.2
+     - 0
+     - 9.5 (FF)
+     - 0 (previous pass)
+     - 
+     - 
+     - top_cts_1.rst
+   * - P2
+     - pending
+     - ``lpm_pipe``
+     - routed, hold ECO, GDS and views
+     - +0.1
+     - 0
+     - 5.1
+     - 
+     - 0
+     - 1,484
+     - pipe_route_1.rst
