@@ -15,30 +15,42 @@ partition abstract.*
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, constraints and the flow through
-placement exist for both levels; clock trees, routing, GDS and the sign-off runs are the
-next work. See "Open" below.
+The design is **not signed off**. RTL, testbench, reference model, constraints for four
+modes at both levels, and the flow exist. The partition is routed with its hand-off views;
+the top has reached its clock tree. No `signoff run` in full has passed at either level.
+What is open is listed below the table.
 
-| Target (requirements) | Measured | Commit, run |
+| Target (requirements) | Measured | Commit, run (runs/runs.rst) |
 |---|---|---|
-| Core clock 1.2 GHz (833 ps) at SS, 5% OCV, 25 ps uncertainty | partition placed WNS -7.3 ps (target at placement: -42 ps); top placed WNS +98.6 ps on a provisional partition view | fad3112 P1; 72b83f8 T1 |
-| Lookup latency at most 15 cycles | 12 cycles | bench `workload` (`FIGURE latency_cycles`) |
-| Lookups per 1,000 cycles at least 3,968 (127 of 128 slots, four pipes) | see bench | bench `workload` |
-| Partition utilization 52% | 52.0% at placement | fad3112 P1 |
-| Eight scan chains per level within 5% of the mean | partition 238 to 239 flops (0.3%); top 569 to 570 entries | fad3112 P1; T1 |
-| Cells: partition 22,000 planned, top 17,000 planned | partition 7,937 synthesized, 8,254 placed; top 20,824 at `SEED_LANES` = 2 (specification, "Derived sizes") | fad3112 P1; 72b83f8 |
-| Hash fill near 80% | random sets: 59% at 16 words, 49 to 50% at 32 (99% of sets); structured sets 100% | 0bf1fd8 M1 |
-| Static IR drop 3% at 1.25 x workload power | not run | |
-| Skew 100 ps through the hierarchy, hold buffers under 10%, SLVT at most 35% | SLVT 10.6% of partition cells at placement; the rest not run | fad3112 P1 |
-| March C- BIST on 34 SRAMs through the TAP, on the final netlists | passes on RTL (bench `bist`); netlists not run | |
+| Core clock 1.2 GHz (833 ps) at SS, 5% OCV, 25 ps uncertainty | partition routed: setup +0.1 ps, hold -1.3 ps at SS on three scan hops (signoff timing); top at clock tree: setup +37.2 ps, hold +9.5 ps at FF (flow, placement parasitics) | 06fa60e P2; 7839088 T2 |
+| Placed timing within 42 ps of the period (this milestone) | partition -7.3 ps, top -9.6 ps (both at placement, SS) | fad3112 P1; 7839088 T2 |
+| Lookup latency at most 15 cycles | 12 cycles | 892e2b7 B1 (bench `workload`) |
+| Lookups per 1,000 cycles at least 3,968 (127 of 128 slots) | 3,968.8 | 892e2b7 B1 |
+| Partition utilization 52% | 52.0% placed, 53.3% routed | fad3112 P1; 06fa60e P2 |
+| Eight scan chains per level within 5% of the mean | partition 238 to 239 flops; top 8 segments of 507 to 508 flops | fad3112 P1; 7839088 T2 |
+| Cells: partition 22,000 planned, top 17,000 planned | partition 7,937 synthesized; top 20,824 at `SEED_LANES` = 2 (specification, "Derived sizes") | fad3112; 72b83f8 T1 |
+| Skew 100 ps through the hierarchy | partition 32 ps (signoff); top registers spread 54 ps at SS, 61 at FF; flat figure not measured | 06fa60e P2; 7839088 T2 |
+| Partition port registers within 20 ps of the top's mean (R12) | -3.6 to +14.7 ps at SS, -5.8 to -18.3 ps at FF | 7839088 T2 |
+| Hold buffers under 10% of cell area, SLVT at most 35% | partition 9.5% and 8.6%; top not measured | 06fa60e P2 |
+| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | partition 0.70% at the workload (56.2 mW at SS); top not run | 06fa60e P2 |
+| Mutants: 85% of 30, 70% of 20 in control logic | 26 of 30, 17 of 20 | 892e2b7 B1 |
+| Hash fill near 80% | random sets 59% at 16 words, 49 to 50% at 32 (99% of sets); structured sets 100% | 0bf1fd8 M1 |
+| March C- BIST on 34 SRAMs through the TAP, on the final netlists | passes on RTL (bench `bist`); netlists not run | 892e2b7 B1 |
 
 ### Open
-- Clock trees, routing, GDS, hand-off views and the full `signoff run` at both levels.
-- Flat timing across the hierarchy, skew through the hierarchy, IR drop at the top with
-  bumps on one 50 um grid, and the scan shift simulation through every chip chain.
+- Full `signoff run` at both levels. The partition's last full run (before its hold fix)
+  failed slack (-1.3 ps hold), coverage (lines and branches of the March engine under 90%),
+  mutants and record; the top has no routed database yet.
+- Flat timing across the hierarchy, skew measured flat, top IR drop with the alternating
+  bumps, hold-buffer and SLVT shares at the top, the scan shift simulation through every
+  chip chain, and the four-state reset simulation: none of the project's own scripts for
+  these exist yet.
+- The partition's TT view, which the top's sign-off needs, is not written by the flow.
 - Bucket fill of random route sets is below the 80% that the requirements expect
   (doc/capacity.rst); only 224 groups with /24 or /32 routes can be live, and scattered free
   words are never joined (doc/design_review.rst, S1 and S2).
+- Seven mutants survive (runs/bench_mutants_1.rst lists them).
+- RTL freeze is not declared.
 
 ## Tools
 
@@ -53,8 +65,8 @@ is signed off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yo
 It runs the reference model's self-test, `signoff run --only lock,design,bench,mutants` at the
 top and `--only lock,design` for the partition, the partition's flow through global placement
 with its constraint, macro, supply and floorplan checks (`make ci-flow`), and `signoff run
---early` on the placed partition and on the top's synthesized netlist. CI calls it through
-`.ci/run`.
+--early` on the placed partition and on the top's netlist, synthesized against a view of the
+placed partition. CI calls it through `.ci/run`; it takes about 20 minutes on 15 cores.
 
 ## Layout
 
@@ -77,7 +89,9 @@ with its constraint, macro, supply and floorplan checks (`make ci-flow`), and `s
 | Target | Does |
 |---|---|
 | `make synth-lpm_pipe`, `floorplan-lpm_pipe`, `place-lpm_pipe` | partition stages, each keeping its database |
-| `make place-setebos_lpm` | top through placement (needs the partition views) |
+| `make cts-lpm_pipe`, `route-lpm_pipe`, `gds-lpm_pipe`, `views-lpm_pipe` | partition back end and hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC) |
+| `make place-setebos_lpm`, `cts-setebos_lpm`, `route-setebos_lpm`, `gds-setebos_lpm` | top stages (need the partition views) |
+| `make engine-unit` | the rebuild engine's unit bench at two, four and eight lanes |
 | `make ci-flow` | partition through placement with its checks |
 | `make check-cases` | the checks on their bad inputs, each expected to fail |
 | `make model`, `make bench` | model self-test; local bench runs |
