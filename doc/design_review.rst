@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete
 cases through it (area and pin counts, budgets across boundaries and corners, clock and
 power plans, and the design's own hazards). A second reading of the plan added S1 to S3.
-Each finding below was fixed in the plan or the specification; the last column names the
-test or run that covers it and its state at the commit that carries this table.
+Each finding below was fixed in the plan or the specification, except where the fix column
+says otherwise; the last column names the test or run that covers it and its state at the
+commit that carries this table. Bench runs named there pass on RTL (runs/runs.rst, B1);
+gate-level runs have not been made.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +52,7 @@ test or run that covers it and its state at the commit that carries this table.
      - A core reset while pipe 0 had taken a new seed entry and pipe 3 had not left the pipes inconsistent for good; tables hold garbage at power-up.
      - high
      - Every core reset ends with a hardware clear of the store and the tables; keys are ignored until it is done.
-     - Bench run ``resets``; gate-level runs from random and all-ones starts.
+     - Bench runs ``resets`` and ``reset_sweep`` (pass); gate-level runs from random and all-ones starts not run yet.
    * - R8
      - With ``tck`` stopped and ``trst_n`` low, a synchronized TAP reset never happens and BIST can start in mission mode.
      - high
@@ -65,22 +67,22 @@ test or run that covers it and its state at the commit that carries this table.
      - With all clocks asynchronous in shift, the fabric-to-core hop through the lockup latch was untimed.
      - medium
      - One scan clock drives both domains in shift, timed as a synchronous pair.
-     - Shift-mode timing with the latch paths reported; scan shift simulation through every chain.
+     - Shift-mode timing at the top's clock tree (+205.9 ps setup, +17.2 ps hold at SS, run T2); the scan shift simulation through every chain is not written yet.
    * - R11
      - The broadcast budgets added to 1.5 cycles (867 ps on an 808 ps path).
      - high
      - 380 ps outside and 400 ps inside (433 ps input delay on ``wr_*``); tap registers within 20 um, clocked against the partition's insertion delay; hold at FF.
-     - Flat timing across the hierarchy on the broadcast paths at SS and FF.
+     - Flat timing across the hierarchy on the broadcast paths at SS and FF: not run yet. The partition meets 433 ps on ``wr_*`` alone (run P2).
    * - R12
      - The port buffer detoured into a channel and a partition clocked 100 ps from the top's mean missed the 540 ps budget by 78 ps.
      - high
      - A 5 um band of top rows under the partitions; partition port registers within 20 ps of the top's mean arrival.
-     - Signoff port budgets at the top; flat timing.
+     - Port registers at the top's clock tree: -3.6 to +14.7 ps at SS, -5.8 to -18.3 ps at FF (run T2); signoff at the top and flat timing not run yet.
    * - R13
      - With ranges up to 256 words, each lane's counters came to 1,536 flops.
      - medium
      - Range cap of 32 words: about 200 counter flops a lane.
-     - Trial synthesis cell counts per level, ``SEED_LANES`` chosen from them.
+     - Trial synthesis: 23,651 top cells at four lanes, 20,824 at two, so ``SEED_LANES`` is 2 (specification, "Derived sizes").
    * - S1
      - Ranges never shrank: after deletes, seven 32-word groups held seven leaves in 224 words, and every new group or grown group was rejected.
      - high
@@ -95,4 +97,4 @@ test or run that covers it and its state at the commit that carries this table.
      - VSS bumps offset by 25 um from the VDD grid gave twice the bumps that a 50 um array holds, so static drop was judged with twice the real sources.
      - medium
      - VDD and VSS bumps alternate on one 50 um grid; those positions are signoff's sources.
-     - Top-level IR run with those sources.
+     - The sources are in the top's sign-off configuration; the top's IR run has not been made.
