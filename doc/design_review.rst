@@ -27,7 +27,7 @@ gate-level runs have not been made.
      - Every change built a new range before freeing the old one, so a large group could never change, not even by a delete.
      - high
      - The current seed and range are tried first; only the changed word is rewritten in place, and a new range is taken only when a word overflows.
-     - Bench run ``updates``: adds, modifies and deletes in a full 32-word group under lookups.
+     - Bench run ``capacity``: changes in place on a full 32-word group under traffic.
    * - R3
      - The store was written before the rebuild, so a route that could not be placed stayed in its chain and broke every later rebuild of its group.
      - high
@@ -37,17 +37,17 @@ gate-level runs have not been made.
      - The group record had 7 bits for a route count, which wraps at 256 routes, and needed 68 bits of 64.
      - high
      - The block number comes from the head route's prefix and counts are made during each chain walk.
-     - Bench run ``capacity`` with a 256-route group; model cross-check of leaf counts.
+     - Bench run ``capacity``: 128 /24 routes of one /16 in one group at 32 words, then 128 /32 routes in a second, with the records read back; the model's self-test checks leaf counts. A 256-route /24 group cannot exist, since a bank holds 128 leaves of a group.
    * - R5
      - Adding 10.0.0.0/8 under a live group of 10.1.2.0/24 left the group's default at 0, and a first-stage word could not be rebuilt without its neighbours.
      - medium
      - Short-route command: each affected first-stage word is rebuilt whole, seed entries first; the duration of a /0 change is stated.
-     - Bench run ``updates``: /0, /8 and /12 added and deleted over live groups.
+     - Bench run ``updates``: /8 and /12 added and deleted over live groups, and /0 added (its delete is left out for time; the engine's unit bench deletes it).
    * - R6
      - A block without a group, entry next hop 0x123, drove seed address 0x123, and group 291's matching leaf was returned.
      - medium
      - The first-stage group bit gates both hits and the seed and bank chip enables.
-     - Bench run ``updates``: the aliasing case exactly.
+     - Bench run ``updates``: a block without a group whose next hop is 0x123 (an empty seed entry) and one whose next hop is 0x001 (live group 1). Group 291 itself cannot exist, since at most 224 groups with routes are live.
    * - R7
      - A core reset while pipe 0 had taken a new seed entry and pipe 3 had not left the pipes inconsistent for good; tables hold garbage at power-up.
      - high
@@ -57,7 +57,7 @@ gate-level runs have not been made.
      - With ``tck`` stopped and ``trst_n`` low, a synchronized TAP reset never happens and BIST can start in mission mode.
      - high
      - TAP flops reset asynchronously on ``trst_n``; BIST starts on a rising edge of the synchronized bit, the edge detector resetting to 1.
-     - Bench run ``tap``: ``tck`` stopped from an all-ones start, no BIST, lookups normal.
+     - Bench run ``tap_reset``: ``tck`` stopped and ``trst_n`` low from power-up, no BIST, lookups normal; an all-ones start is left to the gate-level runs.
    * - R9
      - BIST started while the engine waited for credits hung the engine or let it write garbage afterwards.
      - medium
@@ -92,7 +92,7 @@ gate-level runs have not been made.
      - Every group takes at least one word of 256, so only 256 of the 512 groups can be used; the 257th /12 block with a route is rejected.
      - medium
      - Not fixed: sharing one word between groups needs a new entry format and tag gating. With the copy reserve, 224 groups with /24 or /32 routes can be live; the capacity note states it, and ``NO_GROUP`` cannot occur.
-     - Model run of the case.
+     - Model run of the case (225th one-word group refused); bench run ``capacity`` fills the bank with one-word groups and sees ``NO_RANGE``.
    * - S3
      - VSS bumps offset by 25 um from the VDD grid gave twice the bumps that a 50 um array holds, so static drop was judged with twice the real sources.
      - medium
