@@ -10,6 +10,7 @@ include $(wildcard flow/*/rtl.mk)
 orfs    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
           WORK_HOME=$(CURDIR)/build/$(1) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 results = build/$(1)/results/asap7/$(1)/base
+eco     = build/$(1)/results/asap7/$(1)/eco
 reports = build/$(1)/reports
 
 .PHONY: all ci-flow check-cases clean-flow
@@ -86,12 +87,13 @@ $(eval $(call block_flow,lpm_pipe))
 # live in flow/NAME/backend.mk, so that a change there reruns only the later
 # stages.
 define block_backend
-.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1) views-$(1) signoff-$(1)
+.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1) eco-$(1) views-$(1) signoff-$(1) figure-routed-$(1)
 
 cts-$(1): $(call results,$(1))/4_cts.odb
 route-$(1): $(call results,$(1))/5_route.odb
 final-$(1): $(call results,$(1))/6_final.odb
 gds-$(1): $(call results,$(1))/6_final.gds
+eco-$(1): $(call eco,$(1))/6_final.gds
 views-$(1): $(addprefix build/$(1)/views/$(1),.lef _SS.lib _FF.lib .v .spef $(addprefix _,$(patsubst constraints/$(1)_%,%,$(wildcard constraints/$(1)_*.sdc))))
 
 $(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb flow/$(1)/backend.mk flow/$(1)/cts_gates.tcl \
@@ -110,9 +112,27 @@ $(call results,$(1))/6_final.odb: $(call results,$(1))/5_route.odb
 $(call results,$(1))/6_final.gds: $(call results,$(1))/6_final.odb
 	$(call orfs,$(1)) do-gds
 
+# ECO
+# Delay cells go into the routed database in a flow variant of its own, so
+# that the routed database stays as it is and the stage can run again from it.
+# The final report and the GDS then run on the variant as on the routed one.
+$(call eco,$(1))/6_1_fill.odb: $(call results,$(1))/6_final.odb flow/$(1)/eco.tcl constraints/$(1)_func.sdc
+	rm -f $$@
+	$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  ECO_ODB=$(CURDIR)/$$<
+	test -f $$@
+	cp $(call results,$(1))/6_final.sdc $(call eco,$(1))/6_1_fill.sdc
+
+$(call eco,$(1))/6_final.odb: $(call eco,$(1))/6_1_fill.odb
+	cp $(call eco,$(1))/6_1_fill.sdc $(call eco,$(1))/6_final.sdc
+	$(call orfs,$(1)) FLOW_VARIANT=eco do-6_report
+
+$(call eco,$(1))/6_final.gds: $(call eco,$(1))/6_final.odb
+	$(call orfs,$(1)) FLOW_VARIANT=eco do-gds
+
 # Each Liberty view is written in a session with only its own corner loaded.
 # The slow session also extracts and writes the SPEF, LEF and netlist.
-build/$(1)/views/$(1)_SS.lib: $(call results,$(1))/6_final.odb constraints/$(1)_func.sdc flow/lib/write_views.tcl
+build/$(1)/views/$(1)_SS.lib: $(call eco,$(1))/6_final.odb constraints/$(1)_func.sdc flow/lib/write_views.tcl
 	mkdir -p build/$(1)/views
 	$(call orfs,$(1)) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_slow \
 	  VIEW_CORNER=SS VIEW_EXTRACT=1 VIEW_ODB=$(CURDIR)/$$< VIEW_SDC=$(CURDIR)/constraints/$(1)_func.sdc \
@@ -123,7 +143,7 @@ build/$(1)/views/$(1).lef build/$(1)/views/$(1).v build/$(1)/views/$(1).spef: bu
 
 build/$(1)/views/$(1)_FF.lib: build/$(1)/views/$(1)_SS.lib
 	$(call orfs,$(1)) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_fast \
-	  VIEW_CORNER=FF VIEW_EXTRACT=0 VIEW_ODB=$(CURDIR)/$(call results,$(1))/6_final.odb \
+	  VIEW_CORNER=FF VIEW_EXTRACT=0 VIEW_ODB=$(CURDIR)/$(call eco,$(1))/6_final.odb \
 	  VIEW_SDC=$(CURDIR)/constraints/$(1)_func.sdc VIEW_DIR=$(CURDIR)/build/$(1)/views
 	test -f $$@
 
@@ -131,8 +151,14 @@ build/$(1)/views/$(1)_%.sdc: constraints/$(1)_%.sdc
 	mkdir -p build/$(1)/views
 	cp $$< $$@
 
-signoff-$(1): $(call results,$(1))/6_final.gds views-$(1)
+signoff-$(1): $(call eco,$(1))/6_final.gds views-$(1)
 	signoff run signoff/$(1).toml -j $(NUM_CORES)
+
+# Picture of the routed partition for the documents
+figure-routed-$(1): $(call eco,$(1))/6_final.gds flow/lib/routed_image.py
+	mkdir -p doc/figures
+	$(PYTHON_EXE) flow/lib/routed_image.py $$< doc/figures/$(1)_routed.png 400 590
+	test -f doc/figures/$(1)_routed.png
 endef
 
 $(eval $(call block_backend,lpm_pipe))

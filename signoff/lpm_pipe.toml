@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/lpm_pipe/results/asap7/lpm_pipe/base/1_2_yosys.v"
-odb = "build/lpm_pipe/results/asap7/lpm_pipe/base/6_final.odb"
-gds = "build/lpm_pipe/results/asap7/lpm_pipe/base/6_final.gds"
+odb = "build/lpm_pipe/results/asap7/lpm_pipe/eco/6_final.odb"
+gds = "build/lpm_pipe/results/asap7/lpm_pipe/eco/6_final.gds"
 
 # MODES
 [[mode]]

@@ -273,7 +273,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "lpm_pipe"
 lef = "build/lpm_pipe/views/lpm_pipe.lef"
-gds = "build/lpm_pipe/results/asap7/lpm_pipe/base/6_final.gds"
+gds = "build/lpm_pipe/results/asap7/lpm_pipe/eco/6_final.gds"
 lib = { slow = "build/lpm_pipe/views/lpm_pipe_SS.lib", typical = "build/lpm_pipe/views/lpm_pipe_TT.lib", fast = "build/lpm_pipe/views/lpm_pipe_FF.lib" }
 
 # SCAN

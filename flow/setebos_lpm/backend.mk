@@ -20,6 +20,6 @@ export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report.tcl
 # GDS
 # The partitions' layout comes from their own flow. A run against a provisional abstract has none
 # to merge, and its GDS leaves the partitions empty.
-PIPE_GDS ?= $(PROJECT_DIR)/build/lpm_pipe/results/asap7/lpm_pipe/base/6_final.gds
+PIPE_GDS ?= $(PROJECT_DIR)/build/lpm_pipe/results/asap7/lpm_pipe/eco/6_final.gds
 export ADDITIONAL_GDS  = $(wildcard $(PIPE_GDS))
 export GDS_ALLOW_EMPTY = fakeram.*$(if $(wildcard $(PIPE_GDS)),,|lpm_pipe)

@@ -1,0 +1,107 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+
+# CONSTRAINTS
+# The functional mode with its own case analysis, as sign-off reads it. The
+# scan hops are timed for hold in every mode alike.
+unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# The tech LEF gives the cuts no resistance, so the extractor would take them
+# as shorts. They get the platform's values (setRC.tcl, in ohms here), as in
+# sign-off's extraction. The kit has one set of rules, so both corners read
+# the same SPEF.
+set corners $::env(CORNERS)
+set tech [ord::get_db_tech]
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [$tech findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/eco.spef
+write_spef $spef
+file delete $::env(DESIGN_NAME).totCap
+foreach corner $corners { read_spef -corner $corner $spef }
+
+proc worst_slack_at {corner path_delay} {
+  set path [lindex [find_timing_paths -path_delay $path_delay -corner $corner -group_path_count 1] 0]
+  return [get_property $path slack]
+}
+
+proc report_worst {title} {
+  puts "eco: $title"
+  foreach corner $::corners {
+    report_checks -path_delay min -corner $corner -group_path_count 3 -format full_clock_expanded -digits 1
+    report_checks -path_delay max -corner $corner -group_path_count 1 -digits 1
+    puts [format "eco: %s %s worst hold %.1f ps, worst setup %.1f ps" $title $corner \
+      [worst_slack_at $corner min] [worst_slack_at $corner max]]
+  }
+}
+
+report_worst "before"
+
+# HOLD ENDPOINTS
+# A scan hop is a bare wire from one flop to the next. The margin covers the
+# pin capacitance by which the swapped flops change their nets.
+set margin 5.0
+set scan_inputs {}
+foreach corner $corners {
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+                  -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {[get_property $pin lib_pin_name] ne "SI"} {
+      puts [format "eco: %s at %s has %.1f ps of hold, not a scan input, left alone" $name $corner [get_property $path slack]]
+      continue
+    }
+    if {$name ni $scan_inputs} { lappend scan_inputs $name }
+  }
+}
+puts "eco: [llength $scan_inputs] scan inputs under $margin ps of hold"
+if {[llength $scan_inputs] == 0} { error "eco: no endpoint to mend" }
+
+# LAUNCHING FLOPS TO RVT
+# A delay cell at each scan input needs new wires, and an incremental route of
+# this database from a fresh session rerouted every net and crashed. The
+# launching flop goes from LVT to RVT instead. Both flavours share one layout
+# apart from the implant, so the routing stays as it is.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set swapped {}
+set swaps {}
+foreach name $scan_inputs {
+  set driver [[[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput] getInst]
+  set master [[$driver getMaster] getName]
+  if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower]} {
+    error "eco: $name is driven by [$driver getName] ($master), which has no slower flavour"
+  }
+  if {[$driver getName] in $swapped} continue
+  if {![$driver swapMaster [$db findMaster $slower]]} { error "eco: [$driver getName] did not take $slower" }
+  puts "eco: [$driver getName] $master to $slower for $name"
+  lappend swapped [$driver getName]
+  dict set swaps [$driver getName] $slower
+}
+
+report_worst "after"
+foreach corner $corners {
+  if {[worst_slack_at $corner min] < 0 || [worst_slack_at $corner max] < 0} {
+    error "eco: timing at $corner misses after the swap"
+  }
+}
+
+# WRITE
+# Extraction re-encodes the wires in memory, and KLayout then drops short
+# segments of them from the GDS. The swaps go into a fresh copy of the routed
+# database, which is written in its place.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(ECO_ODB)
+set routed_block [[$routed getChip] getBlock]
+dict for {name master} $swaps {
+  if {![[$routed_block findInst $name] swapMaster [$routed findMaster $master]]} { error "eco: $name did not take $master" }
+}
+odb::write_db $routed $::env(RESULTS_DIR)/6_1_fill.odb
