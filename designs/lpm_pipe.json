@@ -49,7 +49,15 @@
     "seconds": 40,
     "instance": "dut.u_pipe0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=updates",
+      "+test=capacity",
+      "+test=resets +seed=1",
+      "+test=reset_sweep +seed=2",
+      "+test=ahb",
+      "+test=bist",
+      "+test=bist_midrebuild",
+      "+test=tap_reset"
     ],
     "timescale": "1ns/1ps"
   },
