@@ -94,7 +94,7 @@ route-$(1): $(call results,$(1))/5_route.odb
 final-$(1): $(call results,$(1))/6_final.odb
 gds-$(1): $(call results,$(1))/6_final.gds
 eco-$(1): $(call eco,$(1))/6_final.gds
-views-$(1): $(addprefix build/$(1)/views/$(1),.lef _SS.lib _FF.lib .v .spef $(addprefix _,$(patsubst constraints/$(1)_%,%,$(wildcard constraints/$(1)_*.sdc))))
+views-$(1): $(addprefix build/$(1)/views/$(1),.lef _SS.lib _FF.lib _TT.lib .v .spef $(addprefix _,$(patsubst constraints/$(1)_%,%,$(wildcard constraints/$(1)_*.sdc))))
 
 $(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb flow/$(1)/backend.mk flow/$(1)/cts_gates.tcl \
     flow/$(1)/cts_repair.tcl flow/lib/clock_report.tcl flow/lib/wire_rc.tcl constraints/$(1)_func.sdc
@@ -144,6 +144,15 @@ build/$(1)/views/$(1).lef build/$(1)/views/$(1).v build/$(1)/views/$(1).spef: bu
 build/$(1)/views/$(1)_FF.lib: build/$(1)/views/$(1)_SS.lib
 	$(call orfs,$(1)) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_fast \
 	  VIEW_CORNER=FF VIEW_EXTRACT=0 VIEW_ODB=$(CURDIR)/$(call eco,$(1))/6_final.odb \
+	  VIEW_SDC=$(CURDIR)/constraints/$(1)_func.sdc VIEW_DIR=$(CURDIR)/build/$(1)/views
+	test -f $$@
+
+# The typical view is for the top's power run; the platform's typical cell
+# libraries are named on the command line, so the block's own corners stay.
+build/$(1)/views/$(1)_TT.lib: build/$(1)/views/$(1)_SS.lib
+	$(call orfs,$(1)) run CORNERS=typical TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' \
+	  RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_typical \
+	  VIEW_CORNER=TT VIEW_EXTRACT=0 VIEW_ODB=$(CURDIR)/$(call eco,$(1))/6_final.odb \
 	  VIEW_SDC=$(CURDIR)/constraints/$(1)_func.sdc VIEW_DIR=$(CURDIR)/build/$(1)/views
 	test -f $$@
 

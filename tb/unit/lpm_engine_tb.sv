@@ -288,7 +288,7 @@ module lpm_engine_tb;
     for (int w = 0; w < 256; w++) if (dut.u_ranges.used[w] && !used_word[w]) fail($sformatf("bucket word %0d leaked", w));
   endtask
 
-  // HELPERS
+  // CHECK ROUTINES
   logic [3:0] code;
   longint cyc;
   int cnt_ok, cnt_rej;
