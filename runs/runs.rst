@@ -75,7 +75,7 @@ are estimates, since those views are typical only.
      - 
      - top_cts_1.rst
    * - P2
-     - pending
+     - eceb710
      - ``lpm_pipe``
      - routed, hold ECO, GDS and views
      - +0.1
@@ -85,3 +85,14 @@ are estimates, since those views are typical only.
      - 0
      - 1,484
      - pipe_route_1.rst
+   * - P3
+     - 8fc2070
+     - ``lpm_pipe``
+     - full sign-off (ECO database)
+     - +0.1
+     - 0
+     - 5.1
+     - 0
+     - 0
+     - 1,484
+     - pipe_signoff_1.rst
