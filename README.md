@@ -16,13 +16,14 @@ partition abstract.*
 ## Status
 
 The design is **not signed off**. RTL, testbench, reference model, constraints for four
-modes at both levels, and the flow exist. The partition is routed with its hand-off views;
-the top has reached its clock tree. No `signoff run` in full has passed at either level.
+modes at both levels, and the flow exist. The partition is routed, closed by a scripted ECO
+stage and has its hand-off views; its full `signoff run` passes 25 checks and is open on
+mutants alone (run P3). The top has reached its clock tree and has no full sign-off run yet.
 What is open is listed below the table.
 
 | Target (requirements) | Measured | Commit, run (runs/runs.rst) |
 |---|---|---|
-| Core clock 1.2 GHz (833 ps) at SS, 5% OCV, 25 ps uncertainty | partition routed: setup +0.1 ps, hold -1.3 ps at SS on three scan hops (signoff timing); top at clock tree: setup +37.2 ps, hold +9.5 ps at FF (flow, placement parasitics) | 06fa60e P2; 7839088 T2 |
+| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition (signoff, extracted): setup +0.1 ps, hold +5.1 ps at SS and +8.4 ps at FF, 72 of 72 slack items; top at clock tree: setup +37.2 ps, hold +9.5 ps at FF (flow, placement parasitics) | 8fc2070 P3; 7839088 T2 |
 | Placed timing within 42 ps of the period (this milestone) | partition -7.3 ps, top -9.6 ps (both at placement, SS) | fad3112 P1; 7839088 T2 |
 | Lookup latency at most 15 cycles | 12 cycles | 892e2b7 B1 (bench `workload`) |
 | Lookups per 1,000 cycles at least 3,968 (127 of 128 slots) | 3,968.8 | 892e2b7 B1 |
@@ -32,24 +33,24 @@ What is open is listed below the table.
 | Skew 100 ps through the hierarchy | partition 32 ps (signoff); top registers spread 54 ps at SS, 61 at FF; flat figure not measured | 06fa60e P2; 7839088 T2 |
 | Partition port registers within 20 ps of the top's mean (R12) | -3.6 to +14.7 ps at SS, -5.8 to -18.3 ps at FF | 7839088 T2 |
 | Hold buffers under 10% of cell area, SLVT at most 35% | partition 9.5% and 8.6%; top not measured | 06fa60e P2 |
-| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | partition 0.70% at the workload (56.2 mW at SS); top not run | 06fa60e P2 |
-| Mutants: 85% of 30, 70% of 20 in control logic | 26 of 30, 17 of 20 | 892e2b7 B1 |
+| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | partition within 0.8% (0.70% in run P2; 56.25 mW at SS); top not run | 8fc2070 P3 |
+| Mutants: 85% of 30, 70% of 20 in control logic | top 26 of 30 and 17 of 20 (pass); partition 21 of 30 (open), control passes | 892e2b7 B1; 8fc2070 P3 |
 | Hash fill near 80% | random sets 59% at 16 words, 49 to 50% at 32 (99% of sets); structured sets 100% | 0bf1fd8 M1 |
-| March C- BIST on 34 SRAMs through the TAP, on the final netlists | passes on RTL (bench `bist`); netlists not run | 892e2b7 B1 |
+| March C- BIST on 34 SRAMs through the TAP, on the final netlists | passes on RTL (bench `bist`) and in the partition's gate-level runs on its synthesized and final netlists; the top's netlists not run | 892e2b7 B1; 8fc2070 P3 |
 
 ### Open
-- Full `signoff run` at both levels. The partition's last full run (before its hold fix)
-  failed slack (-1.3 ps hold), coverage (lines and branches of the March engine under 90%),
-  mutants and record; the top has no routed database yet.
+- The top: routing, GDS and its full `signoff run` (with the `levels` check, which needs the
+  partition's run to pass, so it stays open while the partition's mutants do).
+- The partition's mutant score, 21 of 30 (signoff/pending gives the survivors).
 - Flat timing across the hierarchy, skew measured flat, top IR drop with the alternating
   bumps, hold-buffer and SLVT shares at the top, the scan shift simulation through every
-  chip chain, and the four-state reset simulation: none of the project's own scripts for
-  these exist yet.
-- The partition's TT view, which the top's sign-off needs, is not written by the flow.
+  chip chain, and the four-state reset simulation in Icarus (which cannot yet elaborate the
+  seed lane's packed counter array): none of the project's own scripts for these exist yet.
 - Bucket fill of random route sets is below the 80% that the requirements expect
   (doc/capacity.rst); only 224 groups with /24 or /32 routes can be live, and scattered free
   words are never joined (doc/design_review.rst, S1 and S2).
-- Seven mutants survive (runs/bench_mutants_1.rst lists them).
+- Seven mutants survive at the top (runs/bench_mutants_1.rst lists them).
+- The partition's setup margin is 0.1 ps on its `key_addr` port paths.
 - RTL freeze is not declared.
 
 ## Tools
@@ -66,7 +67,8 @@ It runs the reference model's self-test, `signoff run --only lock,design,bench,m
 top and `--only lock,design` for the partition, the partition's flow through global placement
 with its constraint, macro, supply and floorplan checks (`make ci-flow`), and `signoff run
 --early` on the placed partition and on the top's netlist, synthesized against a view of the
-placed partition. CI calls it through `.ci/run`; it takes about 20 minutes on 15 cores.
+placed partition. CI calls it through `.ci/run`; from a clean checkout it took 529 s on this machine (commit 892e2b7), with the
+bench beside the flow.
 
 ## Layout
 
