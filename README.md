@@ -27,12 +27,12 @@ What is open is listed below the table.
 | Placed timing within 42 ps of the period (this milestone) | partition -7.3 ps, top -9.6 ps (both at placement, SS) | fad3112 P1; 7839088 T2 |
 | Lookup latency at most 15 cycles | 12 cycles | 892e2b7 B1 (bench `workload`) |
 | Lookups per 1,000 cycles at least 3,968 (127 of 128 slots) | 3,968.8 | 892e2b7 B1 |
-| Partition utilization 52% | 52.0% placed, 53.3% routed | fad3112 P1; 06fa60e P2 |
+| Partition utilization 52% | 52.0% placed, 53.3% routed | fad3112 P1; eceb710 P2 |
 | Eight scan chains per level within 5% of the mean | partition 238 to 239 flops; top 8 segments of 507 to 508 flops | fad3112 P1; 7839088 T2 |
 | Cells: partition 22,000 planned, top 17,000 planned | partition 7,937 synthesized; top 20,824 at `SEED_LANES` = 2 (specification, "Derived sizes") | fad3112; 72b83f8 T1 |
-| Skew 100 ps through the hierarchy | partition 32 ps (signoff); top registers spread 54 ps at SS, 61 at FF; flat figure not measured | 06fa60e P2; 7839088 T2 |
+| Skew 100 ps through the hierarchy | partition 32 ps (signoff); top registers spread 54 ps at SS, 61 at FF; flat figure not measured | eceb710 P2; 7839088 T2 |
 | Partition port registers within 20 ps of the top's mean (R12) | -3.6 to +14.7 ps at SS, -5.8 to -18.3 ps at FF | 7839088 T2 |
-| Hold buffers under 10% of cell area, SLVT at most 35% | partition 9.5% and 8.6%; top not measured | 06fa60e P2 |
+| Hold buffers under 10% of cell area, SLVT at most 35% | partition 9.5% and 8.6%; top not measured | eceb710 P2 |
 | Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | partition within 0.8% (0.70% in run P2; 56.25 mW at SS); top not run | 8fc2070 P3 |
 | Mutants: 85% of 30, 70% of 20 in control logic | top 26 of 30 and 17 of 20 (pass); partition 21 of 30 (open), control passes | 892e2b7 B1; 8fc2070 P3 |
 | Hash fill near 80% | random sets 59% at 16 words, 49 to 50% at 32 (99% of sets); structured sets 100% | 0bf1fd8 M1 |
