@@ -96,3 +96,14 @@ are estimates, since those views are typical only.
      - 0
      - 1,484
      - pipe_signoff_1.rst
+   * - T3
+     - 8fc2070
+     - ``setebos_lpm``
+     - global route; detailed route unfinished
+     - +24.9 (clock tree)
+     - 0
+     - 7.4 (FF)
+     - 0
+     - 
+     - 
+     - top_route_1.rst
