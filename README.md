@@ -18,12 +18,13 @@ partition abstract.*
 The design is **not signed off**. RTL, testbench, reference model, constraints for four
 modes at both levels, and the flow exist. The partition is routed, closed by a scripted ECO
 stage and has its hand-off views; its full `signoff run` passes 25 checks and is open on
-mutants alone (run P3). The top has reached its clock tree and has no full sign-off run yet.
+mutants alone (run P3). The top has passed its clock tree and global route; its detailed route and full sign-off
+run are not done.
 What is open is listed below the table.
 
 | Target (requirements) | Measured | Commit, run (runs/runs.rst) |
 |---|---|---|
-| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition (signoff, extracted): setup +0.1 ps, hold +5.1 ps at SS and +8.4 ps at FF, 72 of 72 slack items; top at clock tree: setup +37.2 ps, hold +9.5 ps at FF (flow, placement parasitics) | 8fc2070 P3; 7839088 T2 |
+| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition (signoff, extracted): setup +0.1 ps, hold +5.1 ps at SS and +8.4 ps at FF, 72 of 72 slack items; top at clock tree: setup +24.9 ps at SS, hold +7.4 ps at FF, global route without overflow (flow, placement parasitics) | 8fc2070 P3; 8fc2070 T3 |
 | Placed timing within 42 ps of the period (this milestone) | partition -7.3 ps, top -9.6 ps (both at placement, SS) | fad3112 P1; 7839088 T2 |
 | Lookup latency at most 15 cycles | 12 cycles | 892e2b7 B1 (bench `workload`) |
 | Lookups per 1,000 cycles at least 3,968 (127 of 128 slots) | 3,968.8 | 892e2b7 B1 |
