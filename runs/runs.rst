@@ -99,7 +99,7 @@ are estimates, since those views are typical only.
    * - T3
      - 8fc2070
      - ``setebos_lpm``
-     - global route; detailed route unfinished
+     - global route; detailed route stopped (8,663 violations after pass 1)
      - +24.9 (clock tree)
      - 0
      - 7.4 (FF)

@@ -31,5 +31,8 @@ Global route: 0 overflow on M2 to M7 (7.08% of the resources), 240,103 um of wir
 ``u_engine.best_next_hop[45]`` (the flow repairs with the scan enable free) and ended at
 +2.8 ps.
 
-Detailed routing was still running when this record was written (3,488 violations at 60%
-of its first pass); no routed database, GDS or top-level sign-off run is part of this record.
+Detailed routing ended its first pass with 8,663 violations and had not finished its second
+pass after 13 minutes, when the run was stopped to keep to the session's time. No routed
+database, GDS or top-level sign-off run came of it. The violation count was not broken down
+by layer or region, so whether the channels, the south band or the store column crowd the
+router is not known yet; that is the first thing to read on the next run.
