@@ -203,3 +203,6 @@ clean-flow:
 
 include flow/setebos_lpm/rules.mk
 include flow/checks.mk
+include flow/final_checks.mk
+include flow/flat.mk
+include flow/gatesim.mk
