@@ -370,7 +370,7 @@ Floorplan
     west   | column |  | u_pipe0 | <=12 | u_pipe1 | <=12 | u_pipe2 | <=12 | u_pipe3 |                   |
     AHB,   | store, |  |         |  um  |         |      |         |      |         |                   |
     TAP,   | engine |  +---------+      +---------+      +---------+      +---------+                   |
-    scan   |        |  5 um band of top rows: lookup port buffers                                      |
+    scan   |        |  9.7 um band of top rows: lookup port buffers                                    |
            +--------+-----------------------------------------------------------------------------------+
     south            key0/nh0         key1/nh1         key2/nh2         key3/nh3
 
@@ -378,7 +378,9 @@ The partitions are placed R0 in a row, pipe 0 at the west end, with channels of 
 12 um. Their lookup pins are on the south edge, under which a band of top rows holds the
 top's port buffers. Their write and BIST pins are on the north edge, next to the tap
 registers in the north strip. The west column holds the two store macros, the engine and
-the AHB and TAP logic; its height sets the die's.
+the AHB and TAP logic; its height sets the die's. The row of partitions stands as high as
+keeps the north strip within 12 um (10.53 um, with 9.45 um of rows), and the band under it
+takes the rest (9.72 um of rows).
 
 In a partition the first-stage and seed macros stand along the west and east edges and the
 two bank macros in the north middle, flush with the core edges. Every fakeram has its pins
@@ -390,7 +392,7 @@ Power
 
 The partition's grid ends on M6, where its supply pins are. The top joins them with M7
 straps, under an M8 and M9 mesh. VDD and VSS bumps alternate on one 50 um grid (44 bumps
-on the 550 by 180 um die, 22 a rail), so a rail's nearest bumps are 70.7 um apart on a
+on the 550 by 170.91 um die, 22 a rail), so a rail's nearest bumps are 70.7 um apart on a
 diagonal and each rail has half the sites of the array. Each 20 um pad is modelled as five
 points on its net's M9 strap under it, and signoff takes those points as its sources. Each
 bump column carries a VDD and a VSS strap on M9, 4 um either side of its centre. Static drop is linear in current, so the 3%
@@ -438,5 +440,5 @@ The planned sizes are corrected to these figures. A partition holds about 8,300 
 cells, not 22,000: its 7,900 cells with 1,906 flops fill the pipeline, wrappers and write
 buffer, and nothing was left out of the plan's function. Its outline is 100.98 by 149.58 um,
 set by the north row of four macros with their channels and by 52% utilization. The top holds
-about 21,000 cells, and the die is 550 by 180 um, set by the store column's height and the
+about 21,000 cells, and the die is 550 by 170.91 um, set by the store column's height and the
 row of four partitions.

@@ -29,228 +29,228 @@ sdc = ["constraints/setebos_lpm_bist.sdc"]
 # five points on its net's M9 strap under it, as flow/setebos_lpm/bumps.tcl writes them.
 [power]
 sources.VDD = [
-  ["M9", 21.000, 7.000],
-  ["M9", 21.000, 11.000],
-  ["M9", 21.000, 15.000],
-  ["M9", 21.000, 19.000],
-  ["M9", 21.000, 23.000],
-  ["M9", 21.000, 107.000],
-  ["M9", 21.000, 111.000],
-  ["M9", 21.000, 115.000],
-  ["M9", 21.000, 119.000],
-  ["M9", 21.000, 123.000],
-  ["M9", 71.000, 57.000],
-  ["M9", 71.000, 61.000],
-  ["M9", 71.000, 65.000],
-  ["M9", 71.000, 69.000],
-  ["M9", 71.000, 73.000],
-  ["M9", 71.000, 157.000],
-  ["M9", 71.000, 161.000],
-  ["M9", 71.000, 165.000],
-  ["M9", 71.000, 169.000],
-  ["M9", 71.000, 173.000],
-  ["M9", 121.000, 7.000],
-  ["M9", 121.000, 11.000],
-  ["M9", 121.000, 15.000],
-  ["M9", 121.000, 19.000],
-  ["M9", 121.000, 23.000],
-  ["M9", 121.000, 107.000],
-  ["M9", 121.000, 111.000],
-  ["M9", 121.000, 115.000],
-  ["M9", 121.000, 119.000],
-  ["M9", 121.000, 123.000],
-  ["M9", 171.000, 57.000],
-  ["M9", 171.000, 61.000],
-  ["M9", 171.000, 65.000],
-  ["M9", 171.000, 69.000],
-  ["M9", 171.000, 73.000],
-  ["M9", 171.000, 157.000],
-  ["M9", 171.000, 161.000],
-  ["M9", 171.000, 165.000],
-  ["M9", 171.000, 169.000],
-  ["M9", 171.000, 173.000],
-  ["M9", 221.000, 7.000],
-  ["M9", 221.000, 11.000],
-  ["M9", 221.000, 15.000],
-  ["M9", 221.000, 19.000],
-  ["M9", 221.000, 23.000],
-  ["M9", 221.000, 107.000],
-  ["M9", 221.000, 111.000],
-  ["M9", 221.000, 115.000],
-  ["M9", 221.000, 119.000],
-  ["M9", 221.000, 123.000],
-  ["M9", 271.000, 57.000],
-  ["M9", 271.000, 61.000],
-  ["M9", 271.000, 65.000],
-  ["M9", 271.000, 69.000],
-  ["M9", 271.000, 73.000],
-  ["M9", 271.000, 157.000],
-  ["M9", 271.000, 161.000],
-  ["M9", 271.000, 165.000],
-  ["M9", 271.000, 169.000],
-  ["M9", 271.000, 173.000],
-  ["M9", 321.000, 7.000],
-  ["M9", 321.000, 11.000],
-  ["M9", 321.000, 15.000],
-  ["M9", 321.000, 19.000],
-  ["M9", 321.000, 23.000],
-  ["M9", 321.000, 107.000],
-  ["M9", 321.000, 111.000],
-  ["M9", 321.000, 115.000],
-  ["M9", 321.000, 119.000],
-  ["M9", 321.000, 123.000],
-  ["M9", 371.000, 57.000],
-  ["M9", 371.000, 61.000],
-  ["M9", 371.000, 65.000],
-  ["M9", 371.000, 69.000],
-  ["M9", 371.000, 73.000],
-  ["M9", 371.000, 157.000],
-  ["M9", 371.000, 161.000],
-  ["M9", 371.000, 165.000],
-  ["M9", 371.000, 169.000],
-  ["M9", 371.000, 173.000],
-  ["M9", 421.000, 7.000],
-  ["M9", 421.000, 11.000],
-  ["M9", 421.000, 15.000],
-  ["M9", 421.000, 19.000],
-  ["M9", 421.000, 23.000],
-  ["M9", 421.000, 107.000],
-  ["M9", 421.000, 111.000],
-  ["M9", 421.000, 115.000],
-  ["M9", 421.000, 119.000],
-  ["M9", 421.000, 123.000],
-  ["M9", 471.000, 57.000],
-  ["M9", 471.000, 61.000],
-  ["M9", 471.000, 65.000],
-  ["M9", 471.000, 69.000],
-  ["M9", 471.000, 73.000],
-  ["M9", 471.000, 157.000],
-  ["M9", 471.000, 161.000],
-  ["M9", 471.000, 165.000],
-  ["M9", 471.000, 169.000],
-  ["M9", 471.000, 173.000],
-  ["M9", 521.000, 7.000],
-  ["M9", 521.000, 11.000],
-  ["M9", 521.000, 15.000],
-  ["M9", 521.000, 19.000],
-  ["M9", 521.000, 23.000],
-  ["M9", 521.000, 107.000],
-  ["M9", 521.000, 111.000],
-  ["M9", 521.000, 115.000],
-  ["M9", 521.000, 119.000],
-  ["M9", 521.000, 123.000],
+  ["M9", 21.000, 2.455],
+  ["M9", 21.000, 6.455],
+  ["M9", 21.000, 10.455],
+  ["M9", 21.000, 14.455],
+  ["M9", 21.000, 18.455],
+  ["M9", 21.000, 102.455],
+  ["M9", 21.000, 106.455],
+  ["M9", 21.000, 110.455],
+  ["M9", 21.000, 114.455],
+  ["M9", 21.000, 118.455],
+  ["M9", 71.000, 52.455],
+  ["M9", 71.000, 56.455],
+  ["M9", 71.000, 60.455],
+  ["M9", 71.000, 64.455],
+  ["M9", 71.000, 68.455],
+  ["M9", 71.000, 152.455],
+  ["M9", 71.000, 156.455],
+  ["M9", 71.000, 160.455],
+  ["M9", 71.000, 164.455],
+  ["M9", 71.000, 168.455],
+  ["M9", 121.000, 2.455],
+  ["M9", 121.000, 6.455],
+  ["M9", 121.000, 10.455],
+  ["M9", 121.000, 14.455],
+  ["M9", 121.000, 18.455],
+  ["M9", 121.000, 102.455],
+  ["M9", 121.000, 106.455],
+  ["M9", 121.000, 110.455],
+  ["M9", 121.000, 114.455],
+  ["M9", 121.000, 118.455],
+  ["M9", 171.000, 52.455],
+  ["M9", 171.000, 56.455],
+  ["M9", 171.000, 60.455],
+  ["M9", 171.000, 64.455],
+  ["M9", 171.000, 68.455],
+  ["M9", 171.000, 152.455],
+  ["M9", 171.000, 156.455],
+  ["M9", 171.000, 160.455],
+  ["M9", 171.000, 164.455],
+  ["M9", 171.000, 168.455],
+  ["M9", 221.000, 2.455],
+  ["M9", 221.000, 6.455],
+  ["M9", 221.000, 10.455],
+  ["M9", 221.000, 14.455],
+  ["M9", 221.000, 18.455],
+  ["M9", 221.000, 102.455],
+  ["M9", 221.000, 106.455],
+  ["M9", 221.000, 110.455],
+  ["M9", 221.000, 114.455],
+  ["M9", 221.000, 118.455],
+  ["M9", 271.000, 52.455],
+  ["M9", 271.000, 56.455],
+  ["M9", 271.000, 60.455],
+  ["M9", 271.000, 64.455],
+  ["M9", 271.000, 68.455],
+  ["M9", 271.000, 152.455],
+  ["M9", 271.000, 156.455],
+  ["M9", 271.000, 160.455],
+  ["M9", 271.000, 164.455],
+  ["M9", 271.000, 168.455],
+  ["M9", 321.000, 2.455],
+  ["M9", 321.000, 6.455],
+  ["M9", 321.000, 10.455],
+  ["M9", 321.000, 14.455],
+  ["M9", 321.000, 18.455],
+  ["M9", 321.000, 102.455],
+  ["M9", 321.000, 106.455],
+  ["M9", 321.000, 110.455],
+  ["M9", 321.000, 114.455],
+  ["M9", 321.000, 118.455],
+  ["M9", 371.000, 52.455],
+  ["M9", 371.000, 56.455],
+  ["M9", 371.000, 60.455],
+  ["M9", 371.000, 64.455],
+  ["M9", 371.000, 68.455],
+  ["M9", 371.000, 152.455],
+  ["M9", 371.000, 156.455],
+  ["M9", 371.000, 160.455],
+  ["M9", 371.000, 164.455],
+  ["M9", 371.000, 168.455],
+  ["M9", 421.000, 2.455],
+  ["M9", 421.000, 6.455],
+  ["M9", 421.000, 10.455],
+  ["M9", 421.000, 14.455],
+  ["M9", 421.000, 18.455],
+  ["M9", 421.000, 102.455],
+  ["M9", 421.000, 106.455],
+  ["M9", 421.000, 110.455],
+  ["M9", 421.000, 114.455],
+  ["M9", 421.000, 118.455],
+  ["M9", 471.000, 52.455],
+  ["M9", 471.000, 56.455],
+  ["M9", 471.000, 60.455],
+  ["M9", 471.000, 64.455],
+  ["M9", 471.000, 68.455],
+  ["M9", 471.000, 152.455],
+  ["M9", 471.000, 156.455],
+  ["M9", 471.000, 160.455],
+  ["M9", 471.000, 164.455],
+  ["M9", 471.000, 168.455],
+  ["M9", 521.000, 2.455],
+  ["M9", 521.000, 6.455],
+  ["M9", 521.000, 10.455],
+  ["M9", 521.000, 14.455],
+  ["M9", 521.000, 18.455],
+  ["M9", 521.000, 102.455],
+  ["M9", 521.000, 106.455],
+  ["M9", 521.000, 110.455],
+  ["M9", 521.000, 114.455],
+  ["M9", 521.000, 118.455],
 ]
 sources.VSS = [
-  ["M9", 29.000, 57.000],
-  ["M9", 29.000, 61.000],
-  ["M9", 29.000, 65.000],
-  ["M9", 29.000, 69.000],
-  ["M9", 29.000, 73.000],
-  ["M9", 29.000, 157.000],
-  ["M9", 29.000, 161.000],
-  ["M9", 29.000, 165.000],
-  ["M9", 29.000, 169.000],
-  ["M9", 29.000, 173.000],
-  ["M9", 79.000, 7.000],
-  ["M9", 79.000, 11.000],
-  ["M9", 79.000, 15.000],
-  ["M9", 79.000, 19.000],
-  ["M9", 79.000, 23.000],
-  ["M9", 79.000, 107.000],
-  ["M9", 79.000, 111.000],
-  ["M9", 79.000, 115.000],
-  ["M9", 79.000, 119.000],
-  ["M9", 79.000, 123.000],
-  ["M9", 129.000, 57.000],
-  ["M9", 129.000, 61.000],
-  ["M9", 129.000, 65.000],
-  ["M9", 129.000, 69.000],
-  ["M9", 129.000, 73.000],
-  ["M9", 129.000, 157.000],
-  ["M9", 129.000, 161.000],
-  ["M9", 129.000, 165.000],
-  ["M9", 129.000, 169.000],
-  ["M9", 129.000, 173.000],
-  ["M9", 179.000, 7.000],
-  ["M9", 179.000, 11.000],
-  ["M9", 179.000, 15.000],
-  ["M9", 179.000, 19.000],
-  ["M9", 179.000, 23.000],
-  ["M9", 179.000, 107.000],
-  ["M9", 179.000, 111.000],
-  ["M9", 179.000, 115.000],
-  ["M9", 179.000, 119.000],
-  ["M9", 179.000, 123.000],
-  ["M9", 229.000, 57.000],
-  ["M9", 229.000, 61.000],
-  ["M9", 229.000, 65.000],
-  ["M9", 229.000, 69.000],
-  ["M9", 229.000, 73.000],
-  ["M9", 229.000, 157.000],
-  ["M9", 229.000, 161.000],
-  ["M9", 229.000, 165.000],
-  ["M9", 229.000, 169.000],
-  ["M9", 229.000, 173.000],
-  ["M9", 279.000, 7.000],
-  ["M9", 279.000, 11.000],
-  ["M9", 279.000, 15.000],
-  ["M9", 279.000, 19.000],
-  ["M9", 279.000, 23.000],
-  ["M9", 279.000, 107.000],
-  ["M9", 279.000, 111.000],
-  ["M9", 279.000, 115.000],
-  ["M9", 279.000, 119.000],
-  ["M9", 279.000, 123.000],
-  ["M9", 329.000, 57.000],
-  ["M9", 329.000, 61.000],
-  ["M9", 329.000, 65.000],
-  ["M9", 329.000, 69.000],
-  ["M9", 329.000, 73.000],
-  ["M9", 329.000, 157.000],
-  ["M9", 329.000, 161.000],
-  ["M9", 329.000, 165.000],
-  ["M9", 329.000, 169.000],
-  ["M9", 329.000, 173.000],
-  ["M9", 379.000, 7.000],
-  ["M9", 379.000, 11.000],
-  ["M9", 379.000, 15.000],
-  ["M9", 379.000, 19.000],
-  ["M9", 379.000, 23.000],
-  ["M9", 379.000, 107.000],
-  ["M9", 379.000, 111.000],
-  ["M9", 379.000, 115.000],
-  ["M9", 379.000, 119.000],
-  ["M9", 379.000, 123.000],
-  ["M9", 429.000, 57.000],
-  ["M9", 429.000, 61.000],
-  ["M9", 429.000, 65.000],
-  ["M9", 429.000, 69.000],
-  ["M9", 429.000, 73.000],
-  ["M9", 429.000, 157.000],
-  ["M9", 429.000, 161.000],
-  ["M9", 429.000, 165.000],
-  ["M9", 429.000, 169.000],
-  ["M9", 429.000, 173.000],
-  ["M9", 479.000, 7.000],
-  ["M9", 479.000, 11.000],
-  ["M9", 479.000, 15.000],
-  ["M9", 479.000, 19.000],
-  ["M9", 479.000, 23.000],
-  ["M9", 479.000, 107.000],
-  ["M9", 479.000, 111.000],
-  ["M9", 479.000, 115.000],
-  ["M9", 479.000, 119.000],
-  ["M9", 479.000, 123.000],
-  ["M9", 529.000, 57.000],
-  ["M9", 529.000, 61.000],
-  ["M9", 529.000, 65.000],
-  ["M9", 529.000, 69.000],
-  ["M9", 529.000, 73.000],
-  ["M9", 529.000, 157.000],
-  ["M9", 529.000, 161.000],
-  ["M9", 529.000, 165.000],
-  ["M9", 529.000, 169.000],
-  ["M9", 529.000, 173.000],
+  ["M9", 29.000, 52.455],
+  ["M9", 29.000, 56.455],
+  ["M9", 29.000, 60.455],
+  ["M9", 29.000, 64.455],
+  ["M9", 29.000, 68.455],
+  ["M9", 29.000, 152.455],
+  ["M9", 29.000, 156.455],
+  ["M9", 29.000, 160.455],
+  ["M9", 29.000, 164.455],
+  ["M9", 29.000, 168.455],
+  ["M9", 79.000, 2.455],
+  ["M9", 79.000, 6.455],
+  ["M9", 79.000, 10.455],
+  ["M9", 79.000, 14.455],
+  ["M9", 79.000, 18.455],
+  ["M9", 79.000, 102.455],
+  ["M9", 79.000, 106.455],
+  ["M9", 79.000, 110.455],
+  ["M9", 79.000, 114.455],
+  ["M9", 79.000, 118.455],
+  ["M9", 129.000, 52.455],
+  ["M9", 129.000, 56.455],
+  ["M9", 129.000, 60.455],
+  ["M9", 129.000, 64.455],
+  ["M9", 129.000, 68.455],
+  ["M9", 129.000, 152.455],
+  ["M9", 129.000, 156.455],
+  ["M9", 129.000, 160.455],
+  ["M9", 129.000, 164.455],
+  ["M9", 129.000, 168.455],
+  ["M9", 179.000, 2.455],
+  ["M9", 179.000, 6.455],
+  ["M9", 179.000, 10.455],
+  ["M9", 179.000, 14.455],
+  ["M9", 179.000, 18.455],
+  ["M9", 179.000, 102.455],
+  ["M9", 179.000, 106.455],
+  ["M9", 179.000, 110.455],
+  ["M9", 179.000, 114.455],
+  ["M9", 179.000, 118.455],
+  ["M9", 229.000, 52.455],
+  ["M9", 229.000, 56.455],
+  ["M9", 229.000, 60.455],
+  ["M9", 229.000, 64.455],
+  ["M9", 229.000, 68.455],
+  ["M9", 229.000, 152.455],
+  ["M9", 229.000, 156.455],
+  ["M9", 229.000, 160.455],
+  ["M9", 229.000, 164.455],
+  ["M9", 229.000, 168.455],
+  ["M9", 279.000, 2.455],
+  ["M9", 279.000, 6.455],
+  ["M9", 279.000, 10.455],
+  ["M9", 279.000, 14.455],
+  ["M9", 279.000, 18.455],
+  ["M9", 279.000, 102.455],
+  ["M9", 279.000, 106.455],
+  ["M9", 279.000, 110.455],
+  ["M9", 279.000, 114.455],
+  ["M9", 279.000, 118.455],
+  ["M9", 329.000, 52.455],
+  ["M9", 329.000, 56.455],
+  ["M9", 329.000, 60.455],
+  ["M9", 329.000, 64.455],
+  ["M9", 329.000, 68.455],
+  ["M9", 329.000, 152.455],
+  ["M9", 329.000, 156.455],
+  ["M9", 329.000, 160.455],
+  ["M9", 329.000, 164.455],
+  ["M9", 329.000, 168.455],
+  ["M9", 379.000, 2.455],
+  ["M9", 379.000, 6.455],
+  ["M9", 379.000, 10.455],
+  ["M9", 379.000, 14.455],
+  ["M9", 379.000, 18.455],
+  ["M9", 379.000, 102.455],
+  ["M9", 379.000, 106.455],
+  ["M9", 379.000, 110.455],
+  ["M9", 379.000, 114.455],
+  ["M9", 379.000, 118.455],
+  ["M9", 429.000, 52.455],
+  ["M9", 429.000, 56.455],
+  ["M9", 429.000, 60.455],
+  ["M9", 429.000, 64.455],
+  ["M9", 429.000, 68.455],
+  ["M9", 429.000, 152.455],
+  ["M9", 429.000, 156.455],
+  ["M9", 429.000, 160.455],
+  ["M9", 429.000, 164.455],
+  ["M9", 429.000, 168.455],
+  ["M9", 479.000, 2.455],
+  ["M9", 479.000, 6.455],
+  ["M9", 479.000, 10.455],
+  ["M9", 479.000, 14.455],
+  ["M9", 479.000, 18.455],
+  ["M9", 479.000, 102.455],
+  ["M9", 479.000, 106.455],
+  ["M9", 479.000, 110.455],
+  ["M9", 479.000, 114.455],
+  ["M9", 479.000, 118.455],
+  ["M9", 529.000, 52.455],
+  ["M9", 529.000, 56.455],
+  ["M9", 529.000, 60.455],
+  ["M9", 529.000, 64.455],
+  ["M9", 529.000, 68.455],
+  ["M9", 529.000, 152.455],
+  ["M9", 529.000, 156.455],
+  ["M9", 529.000, 160.455],
+  ["M9", 529.000, 164.455],
+  ["M9", 529.000, 168.455],
 ]
 
 # MACROS

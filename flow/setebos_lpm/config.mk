@@ -39,10 +39,10 @@ export ABC_AREA               = 0
 export ABC_CLOCK_PERIOD_IN_PS = 833
 
 # FLOORPLAN
-# Die 550 x 180 um, set by the store column's height and the row of four partitions. The core
-# is 658 rows high, 1.08 um inside the die.
-export DIE_AREA  = 0 0 550 180
-export CORE_AREA = 1.08 1.08 548.92 178.74
+# Die 550 x 170.91 um. The store column sets the core's height, 625 rows that hold the store
+# macros with their 1 um halos, 1.08 um inside the die.
+export DIE_AREA  = 0 0 550 170.91
+export CORE_AREA = 1.08 1.08 548.92 169.83
 
 export POST_FLOORPLAN_TCL  = $(BLOCK_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macro_place.tcl

@@ -20,3 +20,37 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins left off the tree"
+
+# WEST COLUMN ROOT
+# The west column's clock sinks hang on a root buffer of their own at the head of the channel
+# between the store column and u_pipe0. The tree builder otherwise joined the column to buffers
+# in the channel east of u_pipe0, and global routing took those nets round the partition on M2,
+# 150 to 200 ps late.
+set block [ord::get_db_block]
+set pipe_west inf
+set pipe_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lpm_pipe"} continue
+  set box [$inst getBBox]
+  set pipe_west [expr {min($pipe_west, [$box xMin])}]
+  set pipe_top [expr {max($pipe_top, [$box yMax])}]
+}
+set root_net [[$block findBTerm clk_core] getNet]
+set west_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clk_west_root]
+$west_root setLocation [expr {$pipe_west - 8640}] [expr {$pipe_top + 1080}]
+$west_root setPlacementStatus PLACED
+set west_net [odb::dbNet_create $block clk_core_west]
+$west_net setSigType CLOCK
+[$west_root findITerm Y] connect $west_net
+set moved 0
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  if {$x >= $pipe_west} continue
+  $iterm disconnect
+  $iterm connect $west_net
+  incr moved
+}
+[$west_root findITerm A] connect $root_net
+puts "cts: $moved clock sinks of the west column moved to clk_west_root"

@@ -5,6 +5,7 @@ set core [$block getCoreArea]
 set core_x0 [flow::microns [$core xMin]]
 set core_y0 [flow::microns [$core yMin]]
 set core_x1 [flow::microns [$core xMax]]
+set die_y1 [flow::microns [[$block getDieArea] yMax]]
 
 # Macro origins go on this grid, so that the partitions' pins stay on the top's M4 and M5
 # tracks and the rows beside them keep whole sites. The partition pitch is rounded to it too.
@@ -14,18 +15,20 @@ proc snap {value} {
 
 # PARTITIONS
 # Pipe 0 at the west end, the east edge of pipe 3 one margin inside the core, channels between.
+# The row stands as high as keeps the north strip within the channel limit, and the rows under
+# it hold the lookup port buffers.
 set channel 8.64          ;# between partitions, under the 12 um limit
 set east_margin 4.32      ;# routing from pipe 3's scan_out to the north strip
-set south_band 5.4        ;# top rows under the partitions for the lookup port buffers
+set north_strip 12.0      ;# die edge to the partitions' north edge, at most
 
 set pipes [flow::macros lpm_pipe]
 if {[llength $pipes] != 4} {
   error "expected four lpm_pipe instances, found [llength $pipes]"
 }
-set pipe_width [lindex [flow::macro_size [lindex $pipes 0]] 0]
+lassign [flow::macro_size [lindex $pipes 0]] pipe_width pipe_height
 set pitch [snap [expr {$pipe_width + $channel}]]
 set x [snap [expr {$core_x1 - $east_margin - 3 * $pitch - $pipe_width}]]
-set y [expr {round(($core_y0 + $south_band) / 2.16) * 2.16}]
+set y [expr {ceil(($die_y1 - $north_strip - $pipe_height) / 2.16 - 1e-6) * 2.16}]
 foreach pipe $pipes {
   flow::place_macro_at $pipe $x $y R0
   set x [expr {$x + $pitch}]

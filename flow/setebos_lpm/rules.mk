@@ -110,3 +110,31 @@ cells-setebos_lpm: $(top_results)/1_synth.odb
 	      CELLS_ODB=$(CURDIR)/$(top_results)/$$stage.odb || exit 1; \
 	  fi; \
 	done
+
+# HAND-OFF VIEWS
+# As for the partition: one corner a session, the slow one extracting and writing the SPEF,
+# LEF and netlist. TOP_FINAL names the database they come from, so that an ECO variant can
+# take the routed one's place.
+TOP_FINAL ?= $(top_results)/6_final.odb
+top_view_dir = build/setebos_lpm/views
+.PHONY: views-setebos_lpm
+views-setebos_lpm: $(addprefix $(top_view_dir)/setebos_lpm,.lef _SS.lib _FF.lib .v .spef $(addprefix _,$(addsuffix .sdc,$(top_modes))))
+
+$(top_view_dir)/setebos_lpm_SS.lib: $(TOP_FINAL) constraints/setebos_lpm_func.sdc flow/lib/write_views.tcl
+	mkdir -p $(top_view_dir)
+	$(top_orfs) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  VIEW_CORNER=SS VIEW_EXTRACT=1 VIEW_ODB=$(CURDIR)/$< VIEW_SDC=$(CURDIR)/constraints/setebos_lpm_func.sdc \
+	  VIEW_DIR=$(CURDIR)/$(top_view_dir)
+	test -f $@
+
+$(addprefix $(top_view_dir)/setebos_lpm,.lef .v .spef): $(top_view_dir)/setebos_lpm_SS.lib
+
+$(top_view_dir)/setebos_lpm_FF.lib: $(top_view_dir)/setebos_lpm_SS.lib
+	$(top_orfs) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  VIEW_CORNER=FF VIEW_EXTRACT=0 VIEW_ODB=$(CURDIR)/$(TOP_FINAL) \
+	  VIEW_SDC=$(CURDIR)/constraints/setebos_lpm_func.sdc VIEW_DIR=$(CURDIR)/$(top_view_dir)
+	test -f $@
+
+$(top_view_dir)/setebos_lpm_%.sdc: constraints/setebos_lpm_%.sdc
+	mkdir -p $(top_view_dir)
+	cp $< $@
