@@ -1400,3 +1400,93 @@
         expect_group_seeds(group, 12'h300 + 12'(t), targets[t][0], targets[t][1], targets[t][2]);
     end
   endtask
+
+  // GENERATED SEED CASES
+  // Each group's routes are added in the generated order, after which the rebuild engine
+  // must hold the seeds and range size that the reference model gave, so that every
+  // lookup goes through that seed's hash at that size.
+  task automatic run_seed_cases();
+    watchdog_ns = 3.0e6;
+    power_up(1'b0);
+    wait_lookups_running();
+
+    phase("groups that land on chosen seeds at 8 to 32 words");
+    for (int i = 0; i < SEED_CASE_ROUTES; i++) begin
+      logic [49:0] route;
+      route = seed_case_route[i];
+      push_command(2'd1, int'(route[49:44]), route[43:12], route[11:0], tb::CODE_OK);
+      if (tb::pushed_seq - tb::done_seq >= 6)
+        wait_commands();
+    end
+    wait_commands();
+
+    phase("every route, a host under it and its neighbour on all pipes");
+    check_all_routes();
+    check_store();
+    for (int g = 0; g < SEED_CASE_GROUPS; g++) begin
+      logic [11:0] block;
+      int group;
+      block = 12'(seed_case_group[g][0]);
+      group = tb::group_of_block(block);
+      if (group < 0)
+        fail($sformatf("no group record holds block %h", block));
+      else
+        expect_group_seeds(group, block, seed_case_group[g][1], seed_case_group[g][2], seed_case_group[g][3]);
+    end
+  endtask
+
+  // MARCH C- ON FAULTY MACROS
+  // The macro models take their faults from +sram_fault, each item led by the fail bit of
+  // its macro, and BIST_STATUS must name exactly those macros. The designs' run puts a stuck
+  // bit in a macro of every pipe and of the store, at low and high addresses, and a coupling
+  // fault whose aggressor lies above its victim at address 4 or 6, which only the first
+  // descending element reads in time. Pipe 0 also has one with the aggressor below the
+  // victim, which only the ascending elements find.
+  function automatic logic [34:0] faulty_macros(input string spec);
+    logic [34:0] status = 35'h1;
+    string item = "";
+    for (int i = 0; i <= spec.len(); i++) begin
+      if (i == spec.len() || spec.substr(i, i) == "+") begin
+        int macro;
+        if ($sscanf(item, "%d", macro) != 1 || macro < 1 || macro > 34)
+          fail($sformatf("sram_fault item '%s' names no macro", item));
+        else
+          status[macro] = 1'b1;
+        item = "";
+      end else begin
+        item = {item, (spec.substr(i, i) == ":") ? " " : spec.substr(i, i)};
+      end
+    end
+    return status;
+  endfunction
+
+  task automatic run_march_faults();
+    string spec;
+    logic [34:0] expected;
+    logic [34:0] status;
+    watchdog_ns = 3.0e6;
+    if (!$value$plusargs("sram_fault=%s", spec))
+      fail("no +sram_fault given");
+    expected = faulty_macros(spec);
+
+    // No routes are loaded and keys are directed only, since a planted fault can change a lookup.
+    power_up(1'b0);
+    start_tck();
+    #(tck_period);
+    trst_n = 1'b1;
+
+    phase("March C- with faults planted");
+    enter_bist();
+    wait_bist_done();
+    for (int i = 0; i < 2; i++) begin
+      bist_status(status);
+      if (status !== expected)
+        fail($sformatf("BIST_STATUS %h, expected %h", status, expected));
+    end
+    leave_bist();
+    wait_core_ready_after_release();
+    wait_lookups_running();
+    expect_lookup(32'h0A10_0105, 12'h000);
+    expect_lookup(32'hC0C0_0001, 12'h000);
+    stop_tck();
+  endtask

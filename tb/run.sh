@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 cd "$(dirname "$0")/.."
-out=build/tb
+out=${BENCH_OUT:-build/tb}
 mkdir -p "$out"
 
 RUNS="test=workload
@@ -12,7 +12,9 @@ test=reset_sweep,seed=2
 test=ahb
 test=bist
 test=bist_midrebuild
-test=tap_reset"
+test=tap_reset
+test=seed_cases
+test=march_faults,sram_fault=3:sa0:0:5+9:sa1:255:100+8:cf:200:7:4+10:cf:9:40:250+13:sa0:17:30+15:cf:104:12:6+23:sa0:64:8+25:cf:176:77:4+34:sa0:3:120+28:cf:250:33:6+1:sa0:2047:3+2:cf:1500:20:4"
 
 if [ "$1" != "--no-build" ]; then
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -29,12 +31,13 @@ status=0
 for run in $RUNS; do
   case "$run" in *"$only"*) ;; *) continue ;; esac
   args=$(echo "$run" | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' ')
-  log="$out/run.$run.log"
+  name=$(echo "$run" | sed 's/,sram_fault=.*//')
+  log="$out/run.$name.log"
   start=$(date +%s.%N)
   "$out/obj/bench" +verilator+seed+1 $args +period_ns=0.833 > "$log" 2>&1 || true
   end=$(date +%s.%N)
   verdict=$(grep -v '^- \|^FIGURE\|^$' "$log" | tail -1)
-  printf '%-28s %6.1f s  %s\n' "$run" "$(echo "$end - $start" | bc)" "$verdict"
+  printf '%-28s %6.1f s  %s\n' "$name" "$(echo "$end - $start" | bc)" "$verdict"
   grep -m3 'BENCH FAIL' "$log" || true
   [ "$verdict" = "BENCH PASS" ] || status=1
 done

@@ -177,6 +177,7 @@ module setebos_lpm_tb;
   `include "lpm_tb_lookup.svh"
   `include "lpm_tb_ahb.svh"
   `include "lpm_tb_tap.svh"
+  `include "lpm_tb_seed_cases.svh"
   `include "lpm_tb_runs.svh"
 
   // SCAN PORTS IN FUNCTIONAL USE
@@ -220,6 +221,8 @@ module setebos_lpm_tb;
       "bist":            run_bist();
       "bist_midrebuild": run_bist_midrebuild();
       "tap_reset":       run_tap_reset();
+      "seed_cases":      run_seed_cases();
+      "march_faults":    run_march_faults();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
