@@ -95,7 +95,9 @@ as the store holds routes. Three rules keep a live table below that:
   a group that grows (or a new group) may not take the last free aligned 32-word range; moves
   and shrinks may. So 224 words serve growth and at most 224 groups with /24 or /32 routes
   can be live. The 225th is rejected with ``NO_RANGE``, and ``NO_GROUP`` (all 512 groups in
-  use) cannot occur.
+  use) cannot occur. A new group takes the lowest free number, so no group above 223 is ever
+  made, and the second seed macro of each pipe (groups 256 to 511) is never written or read.
+  Its write select is therefore untestable from the top (two partition mutants survive on it).
 - Ranges are aligned to their size, so free words that are scattered do not make a range.
   Nothing joins them.
 

@@ -382,6 +382,15 @@ the AHB and TAP logic; its height sets the die's. The row of partitions stands a
 keeps the north strip within 12 um (10.53 um, with 9.45 um of rows), and the band under it
 takes the rest (9.72 um of rows).
 
+The ``clk_core`` pin is on the north edge over the pipes. The west column's registers and
+clock gates hang on a root buffer of their own at the head of the channel between the store
+column and ``u_pipe0``, reached along the north strip, so that no clock net crosses a
+partition. Global routing took such nets round ``u_pipe0`` on M2, 150 to 200 ps late. The
+partitions and the store macros leave the register tree and are fed from the pin by their
+own drivers and delay chains, so that each partition's port registers land within 20 ps of
+the top's mean register arrival and the store clock pins arrive 30 to 50 ps ahead of it
+(the fakeram views ask for 50 ps of hold).
+
 In a partition the first-stage and seed macros stand along the west and east edges and the
 two bank macros in the north middle, flush with the core edges. Every fakeram has its pins
 on its left edge, so macros on a west edge are mirrored to face the standard cells. The
