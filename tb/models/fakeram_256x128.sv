@@ -31,20 +31,24 @@ module fakeram_256x128 (
     return 1'b0;
   endfunction
 
-  // Fail bit numbering of the interface note, found from the wrapper's place.
+  // Fail bit numbering of the interface note, found from the wrapper's place. A netlist
+  // prefixes the generate scope (u_g_first[0] in place of g_first[0]), so the pipe and the
+  // wrapper are matched apart.
   function automatic int own_fail_bit(input string path);
     if (path_has(path, "u_store.u_route."))
       return 1;
     if (path_has(path, "u_store.u_link."))
       return 2;
     for (int p = 0; p < 4; p++) begin
+      if (!path_has(path, $sformatf("u_pipe%0d.", p)))
+        continue;
       for (int m = 0; m < 4; m++)
-        if (path_has(path, $sformatf("u_pipe%0d.g_first[%0d].", p, m)))
+        if (path_has(path, $sformatf("g_first[%0d].u_sram.", m)))
           return 3 + 8 * p + m;
       for (int m = 0; m < 2; m++) begin
-        if (path_has(path, $sformatf("u_pipe%0d.g_seed[%0d].", p, m)))
+        if (path_has(path, $sformatf("g_seed[%0d].u_sram.", m)))
           return 7 + 8 * p + m;
-        if (path_has(path, $sformatf("u_pipe%0d.g_bank[%0d].", p, m)))
+        if (path_has(path, $sformatf("g_bank[%0d].u_sram.", m)))
           return 9 + 8 * p + m;
       end
     end
