@@ -6,10 +6,14 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Functional mode: scan shift is off.
-set_case_analysis 0 [get_ports scan_enable]
-# Functional mode: the reset synchronizers are in use.
-set_case_analysis 0 [get_ports test_mode]
+# The flow sets FLOW_TEST_PINS_FREE so that the scan enable and test mode nets get their
+# buffer trees, and their ports are then timed like any input.
+if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
+  # Functional mode: scan shift is off.
+  set_case_analysis 0 [get_ports scan_enable]
+  # Functional mode: the reset synchronizers are in use.
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # DERATES
 set_timing_derate -early 0.95
@@ -49,6 +53,12 @@ set_input_delay {*}$core_ref -max [expr {0.4 * 833}] [get_ports {scan_enable tes
 set_input_delay {*}$core_ref -min 0 [get_ports {scan_enable test_mode}]
 set_output_delay {*}$core_ref -max [expr {0.4 * 833}] [get_ports scan_out*]
 set_output_delay {*}$core_ref -min 0 [get_ports scan_out*]
+# Flow only: the scan outputs are repaired against their shift window. A chain's last lockup
+# latch launches on the falling edge, and shift leaves a tenth of its 10 ns period from there
+# to the tester's strobe.
+if {[info exists ::env(FLOW_TEST_PINS_FREE)]} {
+  set_output_delay {*}$core_ref -max [expr {833 / 2.0 - 0.1 * 10000}] [get_ports scan_out*]
+}
 
 # TAP PORTS
 set tck_ref [at_mean_arrival tck]

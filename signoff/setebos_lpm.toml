@@ -288,6 +288,12 @@ what = "latch"
 names = ["scan_lockup_fabric_*", "scan_lockup_core_*"]
 reason = "lockup latches of the scan chains, where a top segment passes from the fabric to the core domain and before it leaves the top"
 
+# AHB-LITE INPUTS THAT THE SLAVE DOES NOT READ
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_htrans[0]"]
+reason = "the interface note's AHB-Lite port: only address bits 11:0 select a register, bursts are served as single transfers and HPROT is ignored, and HTRANS[1] alone tells an active transfer (NONSEQ or SEQ) from IDLE or BUSY"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -11,7 +11,8 @@ export BLOCK_SDC              = $(PROJECT_DIR)/constraints/setebos_lpm_func.sdc
 export PIPE_CLOCK_REPORT     ?= $(PROJECT_DIR)/build/lpm_pipe/reports/asap7/lpm_pipe/base/4_clock.rpt
 export SRAM_CLOCK_LEAD        = 42
 export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 10
+# Extraction of the routed top read hold 15 to 20 ps worse than the global-route estimate.
+export HOLD_SLACK_MARGIN      = 25
 
 # FINISH
 # M8 and M9 carry the bump mesh, and the platform gives them no resistance.

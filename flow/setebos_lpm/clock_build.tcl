@@ -73,16 +73,22 @@ proc delay_to_target {loads sinks targets corners name {limit 24}} {
 # A driver at the clock port for one group of macro pins, and a buffer at each pin, so that
 # their wires do not load the register tree. Repeaters every 80 um keep the slew of the long
 # wire from the port down.
-proc feed_macros {name pins} {
+proc feed_macros {name pins {source ""}} {
   set block [ord::get_db_block]
-  set port [$block findBTerm clk_core]
   set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] ${name}_root]
-  set box [$port getBBox]
-  $driver setLocation {*}[flow::inside_core [list [$box xMin] [$box yMin]] $driver]
+  if {$source eq ""} {
+    set port [$block findBTerm clk_core]
+    set box [$port getBBox]
+    set feed [$port getNet]
+    $driver setLocation {*}[flow::inside_core [list [$box xMin] [$box yMin]] $driver]
+  } else {
+    set feed [$source getNet]
+    $driver setLocation {*}[[$source getInst] getLocation]
+  }
   $driver setPlacementStatus PLACED
   [$driver findITerm VDD] connect [$block findNet VDD]
   [$driver findITerm VSS] connect [$block findNet VSS]
-  [$driver findITerm A] connect [$port getNet]
+  [$driver findITerm A] connect $feed
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$driver findITerm Y] connect $net

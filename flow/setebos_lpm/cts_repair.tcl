@@ -34,7 +34,9 @@ foreach pin $::macro_clock_pins {
   }
 }
 feed_macros pipe_clock $pipe_pins
-feed_macros store_clock $store_pins
+# The stores tap the west column's root, so that their feed and the column's registers share
+# the trunk along the north strip and keep their lead at both corners.
+feed_macros store_clock $store_pins [[$block findInst clk_west_root] findITerm A]
 proc sta_pin {pin} { return [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]] }
 
 # TREE INSERTION
