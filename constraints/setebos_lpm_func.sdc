@@ -7,12 +7,16 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
 # The flow sets FLOW_TEST_PINS_FREE so that the scan enable and test mode nets get their
-# buffer trees, and their ports are then timed like any input.
+# buffer trees.
 if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
   # Functional mode: scan shift is off.
   set_case_analysis 0 [get_ports scan_enable]
   # Functional mode: the reset synchronizers are in use.
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # Flow only: the test pins stand still while the core runs, so their trees are built for
+  # slew and capacitance, not for the core period
+  set_false_path -from [get_ports {scan_enable test_mode}]
 }
 
 # DERATES
