@@ -107,3 +107,25 @@ are estimates, since those views are typical only.
      - 
      - 
      - top_route_1.rst
+   * - P4
+     - d42f3dd
+     - ``lpm_pipe``
+     - full sign-off (ECO database), SIGNOFF PASS
+     - +0.1
+     - 0
+     - 5.1
+     - 0
+     - 0
+     - 1,484
+     - pipe_signoff_2.rst
+   * - T4
+     - 596f106 (signoff at d42f3dd)
+     - ``setebos_lpm``
+     - routed, GDS, full sign-off (FAIL)
+     - -44.4 (shift output, SS)
+     - 0
+     - -17.2 (SS), -14.9 (FF)
+     - 0
+     - 0
+     - 3,260
+     - top_route_2.rst
