@@ -67,17 +67,17 @@ gate-level runs have not been made.
      - With all clocks asynchronous in shift, the fabric-to-core hop through the lockup latch was untimed.
      - medium
      - One scan clock drives both domains in shift, timed as a synchronous pair.
-     - Shift-mode timing at the top's clock tree (+205.9 ps setup, +17.2 ps hold at SS, run T2); the scan shift simulation through every chain is not written yet.
+     - Shift-mode timing passes the lockup hops in the top's whole sign-off run (T4), whose only shift misses are the ``scan_out`` outputs and the functional hold misses; the scan shift simulation on both final netlists moves every bit of all eight chip chains (``make scan-shift``, run T4).
    * - R11
      - The broadcast budgets added to 1.5 cycles (867 ps on an 808 ps path).
      - high
      - 380 ps outside and 400 ps inside (433 ps input delay on ``wr_*``); tap registers within 20 um, clocked against the partition's insertion delay; hold at FF.
-     - Flat timing across the hierarchy on the broadcast paths at SS and FF: not run yet. The partition meets 433 ps on ``wr_*`` alone (run P2).
+     - Flat timing (``make flat-timing``, run T4): the broadcast paths into the partitions meet setup and hold at SS and FF; the sends into the pipe 0 taps inside the top miss hold by up to 17.2 ps.
    * - R12
      - The port buffer detoured into a channel and a partition clocked 100 ps from the top's mean missed the 540 ps budget by 78 ps.
      - high
      - A 5 um band of top rows under the partitions; partition port registers within 20 ps of the top's mean arrival.
-     - Port registers at the top's clock tree: -3.6 to +14.7 ps at SS, -5.8 to -18.3 ps at FF (run T2); signoff at the top and flat timing not run yet.
+     - Port registers -13.5 to -0.4 ps at SS and +2.8 to +7.4 ps at FF from the top's mean at the clock tree (run T4). Flat timing puts key setup at +4.0 ps at SS and the handles' hold at -13 ps at FF (run T4).
    * - R13
      - With ranges up to 256 words, each lane's counters came to 1,536 flops.
      - medium
@@ -97,4 +97,4 @@ gate-level runs have not been made.
      - VSS bumps offset by 25 um from the VDD grid gave twice the bumps that a 50 um array holds, so static drop was judged with twice the real sources.
      - medium
      - VDD and VSS bumps alternate on one 50 um grid; those positions are signoff's sources.
-     - The sources are in the top's sign-off configuration; the top's IR run has not been made.
+     - Top IR run (T4): VDD 1.49%, VSS 3.35% against 1.6%, worst in the north strip, which the M7 straps alone feed since the strip was narrowed to 10.5 um.

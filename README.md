@@ -8,51 +8,57 @@ a 16-entry update queue, the master route store (two 2048x39 SRAMs), the rebuild
 rehashes a group on each change and writes whole table words to all four pipes, an IEEE
 1149.1 TAP and March C- BIST for all 34 SRAMs.
 
-![Top level placed, 550 x 180 um, with the four partitions as macros](doc/figures/setebos_lpm_placed.png)
+![Top level routed, 550 x 170.91 um, with the four routed partitions merged](doc/figures/setebos_lpm_routed.png)
 
-*Top level after placement at commit 72b83f8 (run T1 in runs/runs.rst), with a provisional
-partition abstract.*
+*Top level routed and streamed with the partitions' GDS, at commit 596f106 (run T4 in
+runs/runs.rst).*
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, reference model, constraints for four
-modes at both levels, and the flow exist. The partition is routed, closed by a scripted ECO
-stage and has its hand-off views; its full `signoff run` passes 25 checks and is open on
-mutants alone (run P3). The top has passed its clock tree and global route; its detailed route and full sign-off
-run are not done.
-What is open is listed below the table.
+The design is **not signed off**. The partition `lpm_pipe` is: its whole `signoff run`
+ends in SIGNOFF PASS (run P4). The top `setebos_lpm` is routed with no DRC violation and
+streamed, and its whole sign-off run fails (run T4); the misses are listed under "Open" and
+in `signoff/pending`. RTL freeze is not declared, because the four-state reset simulation
+asks for one more RTL change (below).
 
 | Target (requirements) | Measured | Commit, run (runs/runs.rst) |
 |---|---|---|
-| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition (signoff, extracted): setup +0.1 ps, hold +5.1 ps at SS and +8.4 ps at FF, 72 of 72 slack items; top at clock tree: setup +24.9 ps at SS, hold +7.4 ps at FF, global route without overflow (flow, placement parasitics) | 8fc2070 P3; 8fc2070 T3 |
-| Placed timing within 42 ps of the period (this milestone) | partition -7.3 ps, top -9.6 ps (both at placement, SS) | fad3112 P1; 7839088 T2 |
-| Lookup latency at most 15 cycles | 12 cycles | 892e2b7 B1 (bench `workload`) |
-| Lookups per 1,000 cycles at least 3,968 (127 of 128 slots) | 3,968.8 | 892e2b7 B1 |
-| Partition utilization 52% | 52.0% placed, 53.3% routed | fad3112 P1; eceb710 P2 |
-| Eight scan chains per level within 5% of the mean | partition 238 to 239 flops; top 8 segments of 507 to 508 flops | fad3112 P1; 7839088 T2 |
-| Cells: partition 22,000 planned, top 17,000 planned | partition 7,937 synthesized; top 20,824 at `SEED_LANES` = 2 (specification, "Derived sizes") | fad3112; 72b83f8 T1 |
-| Skew 100 ps through the hierarchy | partition 32 ps (signoff); top registers spread 54 ps at SS, 61 at FF; flat figure not measured | eceb710 P2; 7839088 T2 |
-| Partition port registers within 20 ps of the top's mean (R12) | -3.6 to +14.7 ps at SS, -5.8 to -18.3 ps at FF | 7839088 T2 |
-| Hold buffers under 10% of cell area, SLVT at most 35% | partition 9.5% and 8.6%; top not measured | eceb710 P2 |
-| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | partition within 0.8% (0.70% in run P2; 56.25 mW at SS); top not run | 8fc2070 P3 |
-| Mutants: 85% of 30, 70% of 20 in control logic | top 26 of 30 and 17 of 20 (pass); partition 21 of 30 (open), control passes | 892e2b7 B1; 8fc2070 P3 |
-| Hash fill near 80% | random sets 59% at 16 words, 49 to 50% at 32 (99% of sets); structured sets 100% | 0bf1fd8 M1 |
-| March C- BIST on 34 SRAMs through the TAP, on the final netlists | passes on RTL (bench `bist`) and in the partition's gate-level runs on its synthesized and final netlists; the top's netlists not run | 892e2b7 B1; 8fc2070 P3 |
+| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition: setup +0.1 ps, hold +5.1 ps at SS and +8.4 ps at FF, 72 of 72 slack items (signoff). Top: 71 of 84 items; hold -17.2 ps at SS (2 endpoints) and -14.9 ps at FF (195), shift output setup -44.4 ps at SS on `scan_out` | d42f3dd P4; 596f106 T4 |
+| Flat timing across the hierarchy (own script, `make flat-timing`) | setup +4.0 ps at SS; hold -17.2 ps at SS, -13.2 ps at FF (190 endpoints); shift setup -37.0 ps | 596f106 T4 |
+| Lookup latency at most 15 cycles | 12 cycles | d42f3dd P4 (bench `workload`) |
+| Lookups per 1,000 cycles at least 3,968 (127 of 128 slots) | 3,968.8 | d42f3dd P4 |
+| Partition utilization 52% | 53.3% routed, within the partition budgets' 2 points | d42f3dd P4 |
+| Channels at most 12 um | 8.75 um between partitions, 8.61 um to the store column, 10.53 um north strip, 10.80 um south band (own check, `make check-final-setebos_lpm`) | 596f106 T4 |
+| Eight scan chains per level within 5% of the mean, lockup latches, chip chains | partition 238 to 239 flops, top segments 507 to 509; chip chains 1,459 to 1,465 flops, each shifted without a mismatch in the gate-level simulation of both final netlists (`make scan-shift`) | d42f3dd P4; 596f106 T4 |
+| Skew 100 ps through the hierarchy (own script, flat) | `clk_core` 126.1 ps at SS, 104.4 ps at FF; partition alone 32 ps | 596f106 T4; d42f3dd P4 |
+| Partition port registers within 20 ps of the top's mean (R12) | -13.5 to -0.4 ps at SS, +2.8 to +7.4 ps at FF (clock-tree stage); signoff's port skew 99 ps over all top ports | 596f106 T4 |
+| Hold buffers under 10% of cell area, SLVT at most 35% (own check) | partition 9.51% and 8.58%; top 5.32% and 5.78% | d42f3dd P4; 596f106 T4 |
+| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | partition 0.70%; top VDD 1.49%, VSS 3.35% in the north strip (fails) | d42f3dd P4; 596f106 T4 |
+| Power on the workload (SS) | partition 56.25 mW each; top 18.56 mW without the partitions | d42f3dd P4; 596f106 T4 |
+| Mutants: 85% of 30, 70% of 20 in control logic | partition 29 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | d42f3dd P4; 596f106 T4 |
+| Coverage 90% of lines and branches | partition 100% and 100%; top 97.2% and 95.4% | d42f3dd P4; 596f106 T4 |
+| March C- BIST on 34 SRAMs through the TAP, on the final netlists | passes in signoff's gate-level runs on both levels' synthesized and final netlists, with and without planted faults (bench `march_faults`) | d42f3dd P4; 596f106 T4 |
+| No control output unknown after reset (four-state, Icarus, own check `make reset-x`) | every top output known; the partitions' `wr_done` unknown | 596f106 T4 |
+| Hash fill near 80% | random sets 59% at 16 words, 49 to 50% at 32; structured sets 100% | 0bf1fd8 M1 |
+
+Figures named T4 come from the top's routed database of run T4; the flow at the current
+commit differs from it in the test pins, the hold margin and the store clock feed (run T5).
 
 ### Open
-- The top: routing, GDS and its full `signoff run` (with the `levels` check, which needs the
-  partition's run to pass, so it stays open while the partition's mutants do).
-- The partition's mutant score, 21 of 30 (signoff/pending gives the survivors).
-- Flat timing across the hierarchy, skew measured flat, top IR drop with the alternating
-  bumps, hold-buffer and SLVT shares at the top, the scan shift simulation through every
-  chip chain, and the four-state reset simulation in Icarus (which cannot yet elaborate the
-  seed lane's packed counter array): none of the project's own scripts for these exist yet.
+- Top sign-off misses (run T4, `signoff/pending`): scan-enable slew, hold at SS and FF,
+  shift output setup on `scan_out`, clock slew at TT on 45 north-strip registers, VSS drop
+  in the north strip, and `equiv`/`rtl` on the partition scan inputs, which signoff cannot
+  excuse (a `tool:` row; the scan shift simulation stands in).
+- Flat `clk_core` skew above 100 ps, from two long leaf nets in the north strip.
+- The partitions' `wr_done` is unknown in the four-state reset simulation: `token_table` in
+  `lpm_pipe` has no reset, and the gate netlist does not see that an empty token masks it.
+  A reset on those two flops is the RTL change that stands between this pass and RTL freeze.
+- The second seed macro of each pipe is never used (no group above 223 is made), so two
+  partition mutants on its write select cannot be caught from the top.
 - Bucket fill of random route sets is below the 80% that the requirements expect
   (doc/capacity.rst); only 224 groups with /24 or /32 routes can be live, and scattered free
   words are never joined (doc/design_review.rst, S1 and S2).
-- Seven mutants survive at the top (runs/bench_mutants_1.rst lists them).
 - The partition's setup margin is 0.1 ps on its `key_addr` port paths.
-- RTL freeze is not declared.
 
 ## Tools
 
@@ -68,19 +74,19 @@ It runs the reference model's self-test, `signoff run --only lock,design,bench,m
 top and `--only lock,design` for the partition, the partition's flow through global placement
 with its constraint, macro, supply and floorplan checks (`make ci-flow`), and `signoff run
 --early` on the placed partition and on the top's netlist, synthesized against a view of the
-placed partition. CI calls it through `.ci/run`; from a clean checkout it took 529 s on this machine (commit 892e2b7), with the
-bench beside the flow.
+placed partition. CI calls it through `.ci/run`; from a clean clone with an empty HOME it
+took 530 s on this machine (commit 001ae89), with the bench beside the flow.
 
 ## Layout
 
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking top-level testbench (`tb/run.sh` runs it as signoff does) and simulation models of the SRAMs and the clock-gate cell |
+| `tb/` | self-checking top-level testbench (`tb/run.sh` runs it as signoff does), SRAM models with fault injection, the clock-gate model, and `tb/scan` (scan shift and reset benches for the gate-level netlists) |
 | `model/` | reference model, fill measurement and review cases (Python) |
 | `constraints/` | one SDC per mode and level |
 | `flow/` | Tcl library (`flow/lib`), per-block setup, floorplan, clock and placement scripts, make rules |
-| `scripts/` | floorplan and scan target check on the placed partition |
+| `scripts/` | own checks: floorplan and final-layout targets, flat timing, chip chain map |
 | `signoff/` | sign-off configurations; `*.limits.toml` are the specification's limits |
 | `designs/` | design descriptions for signoff |
 | `doc/` | specification, interface note, budgets, capacity, design review |
@@ -94,6 +100,11 @@ bench beside the flow.
 | `make synth-lpm_pipe`, `floorplan-lpm_pipe`, `place-lpm_pipe` | partition stages, each keeping its database |
 | `make cts-lpm_pipe`, `route-lpm_pipe`, `gds-lpm_pipe`, `views-lpm_pipe` | partition back end and hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC) |
 | `make place-setebos_lpm`, `cts-setebos_lpm`, `route-setebos_lpm`, `gds-setebos_lpm` | top stages (need the partition views) |
+| `make views-setebos_lpm`, `figure-setebos_lpm` | the top's hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC); its routed picture |
+| `make check-final-lpm_pipe`, `check-final-setebos_lpm` | hold-buffer and SLVT shares, utilization, channels, chains and lockups on the routed databases |
+| `make flat-timing` | flat timing and skew of the top with the four partitions, every mode at SS and FF |
+| `make scan-shift`, `reset-x`, `chain-map` | chip chain map, scan shift through every chip chain, four-state reset simulation (Icarus, gate-level) |
+| `make check-final-cases`, `flat-timing-cases`, `gatesim-cases` | those checks on their bad inputs, each expected to fail |
 | `make engine-unit` | the rebuild engine's unit bench at two, four and eight lanes |
 | `make ci-flow` | partition through placement with its checks |
 | `make check-cases` | the checks on their bad inputs, each expected to fail |
