@@ -451,3 +451,31 @@ buffer, and nothing was left out of the plan's function. Its outline is 100.98 b
 set by the north row of four macros with their channels and by 52% utilization. The top holds
 about 21,000 cells, and the die is 550 by 170.91 um, set by the store column's height and the
 row of four partitions.
+
+.. list-table:: Final sizes of the first full pass
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Standard-cell area
+     - Macro area
+     - Placed cells
+     - Utilization
+     - Run
+   * - ``lpm_pipe``
+     - 100.98 x 149.58 um
+     - 1,484 um2
+     - 6,368 um2
+     - 10,416
+     - 53.3%
+     - P4
+   * - ``setebos_lpm``
+     - 550 x 170.91 um
+     - 3,260 um2
+     - 4 partitions, 2 store macros
+     - 23,068
+     - 76.5% with the partitions
+     - T4
+
+These outlines are the candidates for the limits at RTL freeze, which this pass does not
+declare (the README gives the reason).
