@@ -72,12 +72,12 @@ gate-level runs have not been made.
      - The broadcast budgets added to 1.5 cycles (867 ps on an 808 ps path).
      - high
      - 380 ps outside and 400 ps inside (433 ps input delay on ``wr_*``); tap registers within 20 um, clocked against the partition's insertion delay; hold at FF.
-     - Flat timing (``make flat-timing``, run T4): the broadcast paths into the partitions meet setup and hold at SS and FF; the sends into the pipe 0 taps inside the top miss hold by up to 17.2 ps.
+     - Flat timing (``make flat-timing``, run T5): the broadcast paths into the partitions and the sends into the taps meet setup and hold at SS and FF.
    * - R12
      - The port buffer detoured into a channel and a partition clocked 100 ps from the top's mean missed the 540 ps budget by 78 ps.
      - high
      - A 5 um band of top rows under the partitions; partition port registers within 20 ps of the top's mean arrival.
-     - Port registers -13.5 to -0.4 ps at SS and +2.8 to +7.4 ps at FF from the top's mean at the clock tree (run T4). Flat timing puts key setup at +4.0 ps at SS and the handles' hold at -13 ps at FF (run T4).
+     - Port registers -12.4 to +7.4 ps at SS and -5.1 to +12.7 ps at FF from the top's mean at the clock tree (run T5). Flat timing meets the lookup ports at SS and FF, with key setup at +1.8 ps at SS (run T5).
    * - R13
      - With ranges up to 256 words, each lane's counters came to 1,536 flops.
      - medium
@@ -97,4 +97,4 @@ gate-level runs have not been made.
      - VSS bumps offset by 25 um from the VDD grid gave twice the bumps that a 50 um array holds, so static drop was judged with twice the real sources.
      - medium
      - VDD and VSS bumps alternate on one 50 um grid; those positions are signoff's sources.
-     - Top IR run (T4): VDD 1.49%, VSS 3.35% against 1.6%, worst in the north strip, which the M7 straps alone feed since the strip was narrowed to 10.5 um.
+     - Top IR run (T5), with each partition counted at the 56.25 mW of its own run: VDD 5.51%, VSS 5.24% against 1.6%, worst at ``u_pipe3``. The bump positions are as planned; the straps over the partitions are too thin (run T5 record).

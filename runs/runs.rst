@@ -129,3 +129,14 @@ are estimates, since those views are typical only.
      - 0
      - 3,260
      - top_route_2.rst
+   * - T5
+     - 001ae89
+     - ``setebos_lpm``
+     - routed, GDS, views, full sign-off (FAIL)
+     - +1.8 (flat, SS)
+     - 0
+     - -20.3 (FF, shift)
+     - 0
+     - 0
+     - 3,537
+     - top_route_3.rst

@@ -10,49 +10,52 @@ rehashes a group on each change and writes whole table words to all four pipes, 
 
 ![Top level routed, 550 x 170.91 um, with the four routed partitions merged](doc/figures/setebos_lpm_routed.png)
 
-*Top level routed and streamed with the partitions' GDS, at commit 596f106 (run T4 in
+*Top level routed and streamed with the partitions' GDS, at commit 001ae89 (run T5 in
 runs/runs.rst).*
 
 ## Status
 
 The design is **not signed off**. The partition `lpm_pipe` is: its whole `signoff run`
 ends in SIGNOFF PASS (run P4). The top `setebos_lpm` is routed with no DRC violation and
-streamed, and its whole sign-off run fails (run T4); the misses are listed under "Open" and
-in `signoff/pending`. RTL freeze is not declared, because the four-state reset simulation
-asks for one more RTL change (below).
+streamed, and its whole sign-off run fails (run T5) on IR drop, clock slew, one slew pin,
+one shift-mode hold path, the scan outputs' port buffers, and the partition scan inputs that
+`equiv` and `rtl` cannot excuse; `signoff/pending` lists each with its figure. RTL freeze is
+not declared, because the four-state reset simulation asks for one more RTL change (below).
 
 | Target (requirements) | Measured | Commit, run (runs/runs.rst) |
 |---|---|---|
-| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition: setup +0.1 ps, hold +5.1 ps at SS and +8.4 ps at FF, 72 of 72 slack items (signoff). Top: 71 of 84 items; hold -17.2 ps at SS (2 endpoints) and -14.9 ps at FF (195), shift output setup -44.4 ps at SS on `scan_out` | d42f3dd P4; 596f106 T4 |
-| Flat timing across the hierarchy (own script, `make flat-timing`) | setup +4.0 ps at SS; hold -17.2 ps at SS, -13.2 ps at FF (190 endpoints); shift setup -37.0 ps | 596f106 T4 |
+| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition: setup +0.1 ps, hold +5.1 ps at SS and +8.4 ps at FF, 72 of 72 slack items. Top: 82 of 84 slack items; setup met in every mode; hold -20.3 ps at FF in shift on one path (`rst_fabric_n` to a core clock gate) | d42f3dd P4; 001ae89 T5 |
+| Flat timing across the hierarchy (own script, `make flat-timing`) | setup +1.8 ps at SS; hold met but for the same shift path (-20.3 ps at FF); broadcast and lookup port paths met at SS and FF | 001ae89 T5 |
 | Lookup latency at most 15 cycles | 12 cycles | d42f3dd P4 (bench `workload`) |
 | Lookups per 1,000 cycles at least 3,968 (127 of 128 slots) | 3,968.8 | d42f3dd P4 |
 | Partition utilization 52% | 53.3% routed, within the partition budgets' 2 points | d42f3dd P4 |
-| Channels at most 12 um | 8.75 um between partitions, 8.61 um to the store column, 10.53 um north strip, 10.80 um south band (own check, `make check-final-setebos_lpm`) | 596f106 T4 |
-| Eight scan chains per level within 5% of the mean, lockup latches, chip chains | partition 238 to 239 flops, top segments 507 to 509; chip chains 1,459 to 1,465 flops, each shifted without a mismatch in the gate-level simulation of both final netlists (`make scan-shift`) | d42f3dd P4; 596f106 T4 |
-| Skew 100 ps through the hierarchy (own script, flat) | `clk_core` 126.1 ps at SS, 104.4 ps at FF; partition alone 32 ps | 596f106 T4; d42f3dd P4 |
-| Partition port registers within 20 ps of the top's mean (R12) | -13.5 to -0.4 ps at SS, +2.8 to +7.4 ps at FF (clock-tree stage); signoff's port skew 99 ps over all top ports | 596f106 T4 |
-| Hold buffers under 10% of cell area, SLVT at most 35% (own check) | partition 9.51% and 8.58%; top 5.32% and 5.78% | d42f3dd P4; 596f106 T4 |
-| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | partition 0.70%; top VDD 1.49%, VSS 3.35% in the north strip (fails) | d42f3dd P4; 596f106 T4 |
-| Power on the workload (SS) | partition 56.25 mW each; top 18.56 mW without the partitions | d42f3dd P4; 596f106 T4 |
-| Mutants: 85% of 30, 70% of 20 in control logic | partition 29 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | d42f3dd P4; 596f106 T4 |
-| Coverage 90% of lines and branches | partition 100% and 100%; top 97.2% and 95.4% | d42f3dd P4; 596f106 T4 |
-| March C- BIST on 34 SRAMs through the TAP, on the final netlists | passes in signoff's gate-level runs on both levels' synthesized and final netlists, with and without planted faults (bench `march_faults`) | d42f3dd P4; 596f106 T4 |
-| No control output unknown after reset (four-state, Icarus, own check `make reset-x`) | every top output known; the partitions' `wr_done` unknown | 596f106 T4 |
+| Channels at most 12 um | 8.75 um between partitions, 8.61 um to the store column, 10.53 um north strip, 10.80 um south band (own check, `make check-final-setebos_lpm`) | 001ae89 T5 |
+| Eight scan chains per level within 5% of the mean, lockup latches, chip chains | partition 238 to 239 flops, top segments 507 to 509; chip chains 1,459 to 1,465 flops, each shifted without a mismatch in the gate-level simulation of both final netlists (`make scan-shift`) | d42f3dd P4; 001ae89 T5 |
+| Skew 100 ps through the hierarchy (own script, flat) | `clk_core` 122.3 ps at SS, 96.0 ps at FF; partition alone 32 ps | 001ae89 T5; d42f3dd P4 |
+| Partition port registers within 20 ps of the top's mean (R12) | -12.4 to +7.4 ps at SS, -5.1 to +12.7 ps at FF (clock-tree stage) | 001ae89 T5 |
+| Hold buffers under 10% of cell area, SLVT at most 35% (own check) | partition 9.51% and 8.58%; top 12.69% (fails) and 5.53% | d42f3dd P4; 001ae89 T5 |
+| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | partition 0.70%; top VDD 5.51%, VSS 5.24% at `u_pipe3` with the partitions' 225 mW (fails) | d42f3dd P4; 001ae89 T5 |
+| Power on the workload (SS) | partition 56.25 mW each; top 243.6 mW with the four partitions | d42f3dd P4; 001ae89 T5 |
+| Mutants: 85% of 30, 70% of 20 in control logic | partition 29 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | d42f3dd P4; 001ae89 T5 |
+| Coverage 90% of lines and branches | partition 100% and 100%; top 97.2% and 95.4% | d42f3dd P4; 001ae89 T5 |
+| March C- BIST on 34 SRAMs through the TAP, on the final netlists | passes in signoff's gate-level runs on both levels' synthesized and final netlists, with and without planted faults (bench `march_faults`) | d42f3dd P4; 001ae89 T5 |
+| No control output unknown after reset (four-state, Icarus, own check `make reset-x`) | every top output known; the partitions' `wr_done` unknown | 001ae89 T5 |
 | Hash fill near 80% | random sets 59% at 16 words, 49 to 50% at 32; structured sets 100% | 0bf1fd8 M1 |
 
-Figures named T4 come from the top's routed database of run T4; the flow at the current
-commit differs from it in the test pins, the hold margin and the store clock feed (run T5).
-
 ### Open
-- Top sign-off misses (run T4, `signoff/pending`): scan-enable slew, hold at SS and FF,
-  shift output setup on `scan_out`, clock slew at TT on 45 north-strip registers, VSS drop
-  in the north strip, and `equiv`/`rtl` on the partition scan inputs, which signoff cannot
-  excuse (a `tool:` row; the scan shift simulation stands in).
-- Flat `clk_core` skew above 100 ps, from two long leaf nets in the north strip.
+- Top sign-off misses (run T5, `signoff/pending`): static IR drop of 5.5% with the
+  partitions' power, since the top's M7 and M8 straps over the partitions are too thin;
+  clock slew at TT up to 167 ps on 43 north-strip registers and flat skew above 100 ps at
+  SS, from two leaf nets that span the strip; hold buffers at 12.7% of cell area, most of
+  them on scan hops between a tap's gated and ungated registers; one slew pin at 326 ps; one
+  shift-mode hold path from `rst_fabric_n`; no buffer between the scan-enable gates and the
+  `scan_out` ports; `equiv` and `rtl` on the partition scan inputs, which signoff cannot
+  excuse (`tool:` rows; the scan shift simulation stands in).
 - The partitions' `wr_done` is unknown in the four-state reset simulation: `token_table` in
   `lpm_pipe` has no reset, and the gate netlist does not see that an empty token masks it.
   A reset on those two flops is the RTL change that stands between this pass and RTL freeze.
+- The store clock pins come 53 to 61 ps ahead of the registers at SS and 27 to 35 ps at FF,
+  outside the plan's 30 to 50 ps at one corner each; timing passes at both.
 - The second seed macro of each pipe is never used (no group above 223 is made), so two
   partition mutants on its write select cannot be caught from the top.
 - Bucket fill of random route sets is below the 80% that the requirements expect
