@@ -59,3 +59,8 @@ over the partitions and M9 straps between the bump columns; the bumps stay as th
 ``electrical`` also counts the eight ``scan_out`` ports as driven by logic with no buffer
 between (the scan-enable gates), and ``structure`` asked for the pending row of the unread
 AHB inputs to be removed, since the new [[allow]] entry now covers them.
+
+A second whole run on the same database at commit a8ecb76, with ``signoff/pending`` brought
+to these figures, ended in SIGNOFF OPEN: 24 checks pass (``levels`` now reads run P4's
+PASS, and ``record`` matches the recorded figures), and equiv, rtl, ir, slack, clocks and
+electrical are open on their pending rows.

@@ -17,9 +17,10 @@ runs/runs.rst).*
 
 The design is **not signed off**. The partition `lpm_pipe` is: its whole `signoff run`
 ends in SIGNOFF PASS (run P4). The top `setebos_lpm` is routed and streamed (the kit's deck found
-nothing in the 198 of 990 windows that signoff ran it on), and its whole sign-off run fails (run T5) on IR drop, clock slew, one slew pin,
-one shift-mode hold path, the scan outputs' port buffers, and the partition scan inputs that
-`equiv` and `rtl` cannot excuse; `signoff/pending` lists each with its figure. RTL freeze is
+nothing in the 198 of 990 windows that signoff ran it on), and its whole sign-off run ends in SIGNOFF OPEN (run T5, repeated at commit a8ecb76
+with the pending list): 24 checks pass, and IR drop, clock slew, one slew pin, one
+shift-mode hold path, the scan outputs' port buffers, and the partition scan inputs that
+`equiv` and `rtl` cannot excuse stay open; `signoff/pending` lists each with its figure. RTL freeze is
 not declared, because the four-state reset simulation asks for one more RTL change (below).
 
 | Target (requirements) | Measured | Commit, run (runs/runs.rst) |
