@@ -505,8 +505,12 @@ module lpm_pipe (
     end
   end
 
+  // Reset, so that the gate netlist does not carry an unknown table into
+  // write_written before the first write token.
   always_ff @(posedge clk_core) begin
-    if (token_0)
+    if (!rst_n)
+      token_table <= TABLE_FIRST;
+    else if (token_0)
       token_table <= head_table;
   end
 

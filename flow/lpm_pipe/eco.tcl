@@ -63,7 +63,11 @@ foreach corner $corners {
   }
 }
 puts "eco: [llength $scan_inputs] scan inputs under $margin ps of hold"
-if {[llength $scan_inputs] == 0} { error "eco: no endpoint to mend" }
+# With nothing to mend the routed database is written unchanged, so that the
+# stage still gives the eco variant that the views and sign-off read.
+if {[llength $scan_inputs] == 0} {
+  puts "eco: no scan input under $margin ps of hold; the routed database is kept as it is"
+}
 
 # LAUNCHING FLOPS TO RVT
 # A delay cell at each scan input needs new wires, and an incremental route of
