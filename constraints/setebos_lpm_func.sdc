@@ -76,8 +76,18 @@ set reset_ports [get_ports {rst_core_n rst_fabric_n trst_n}]
 # The reset pins are asynchronous to every clock. Their paths to the synchronizers, and through
 # the test-mode bypass to the logic, are bounded by one core period.
 set_max_delay 833 -ignore_clock_latency -from $reset_ports
-# Asynchronous reset pins have no hold relation to any clock.
-set_false_path -hold -from $reset_ports
+if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
+  # Asynchronous reset pins have no hold relation to any clock.
+  set_false_path -hold -from $reset_ports
+} else {
+  # Flow only: in shift the tester drives rst_core_n and rst_fabric_n in step with the scan
+  # clock through the test-mode bypass, and shift times their hold. The same input delays here
+  # let the flow repair that hold too; paths into the reset synchronizers stay out, as in shift.
+  set_input_delay {*}$core_ref 0 [get_ports rst_core_n]
+  set_input_delay {*}$fabric_ref 0 [get_ports rst_fabric_n]
+  set_false_path -hold -from [get_ports trst_n]
+  set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}] -to [get_pins {u_reset_ctrl.*.stage*/RESETN}]
+}
 
 # CLOCK CROSSINGS
 # Core and fabric clocks are asynchronous. Every crossing goes through a synchronizer or a

@@ -354,7 +354,11 @@ Scan
 
 Each level has eight chains. Chip chain *i* runs from ``scan_in[i]`` through top segment *i*,
 then chain *i* of ``u_pipe0`` to ``u_pipe3`` in turn, and back along the north strip to
-``scan_out[i]``, which is gated by ``scan_enable``. Every partition chain ends in a lockup
+``scan_out[i]``. Both ends are gated by ``scan_enable``. The RTL has an AND gate in front of
+each of ``u_pipe0``'s scan inputs, so that the top segment's last flop, which toggles with
+functional data, leaves the partition's scan input low in mission mode, and stitching moves
+the gate's data input from ``scan_in[i]`` to the end of the top segment. A gate and a buffer
+drive each ``scan_out[i]`` port. Every partition chain ends in a lockup
 latch, and every top segment has one where it passes from the fabric domain to the core
 domain and before it leaves the top. Chains are stitched by placement after global
 placement and balanced within 5% of their level's mean length. No chain ends on a
@@ -402,12 +406,45 @@ Power
 The partition's grid ends on M6, where its supply pins are. The top joins them with M7
 straps, under an M8 and M9 mesh. VDD and VSS bumps alternate on one 50 um grid (44 bumps
 on the 550 by 170.91 um die, 22 a rail), so a rail's nearest bumps are 70.7 um apart on a
-diagonal and each rail has half the sites of the array. Each 20 um pad is modelled as five
-points on its net's M9 strap under it, and signoff takes those points as its sources. Each
-bump column carries a VDD and a VSS strap on M9, 4 um either side of its centre. Static drop is linear in current, so the 3%
-limit at 1.25 times the workload power is 2.4% at the workload power, shared as 1.6% for the
-top and 0.8% for a partition, at SS. The workload is all four pipes looking up on 127 of
-every 128 cycles while the engine rebuilds groups, with 3 mW for each SRAM.
+diagonal and each rail has half the sites of the array. Static drop is linear in current, so
+the 3% limit at 1.25 times the workload power is 2.4% at the workload power, shared as 1.6%
+for the top and 0.8% for a partition, at SS. The workload is all four pipes looking up on
+127 of every 128 cycles while the engine rebuilds groups, with 3 mW for each SRAM.
+
+The four partitions draw about 225 mW of the top's 245 mW, and the kit gives M7, M8 and M9
+the same sheet resistance (0.4 ohm per square), so the top layers are filled as far as
+their rules allow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Strap width (um)
+     - Pair pitch (um)
+     - Share of the layer for each rail
+   * - M7
+     - vertical
+     - 0.544
+     - 2.7
+     - 20%
+   * - M8
+     - horizontal
+     - 2.0 (the kit's maximum)
+     - 6.0
+     - 33%
+   * - M9
+     - vertical
+     - 2.0 (the kit's maximum)
+     - 6.25
+     - 32%
+
+Wires of M8 and M9 wider than 1 um need 1 um of spacing, which sets their pitch. M7 carries
+almost no signal wiring at the top and M8 and M9 carry none. A pair of M9 straps is centred
+on each bump column, so three straps of each rail lie under every 20 um pad. Each pad is
+modelled as five points on each of those straps, and signoff takes the points as its
+sources. The first grid, with 0.544 um M7 straps every 10.8 um and 1.6 um M8 and M9 straps
+every 10.8 um and 50 um, gave 5.5% of drop at the partitions in run T5.
 
 Derived sizes
 -------------

@@ -353,7 +353,17 @@ module setebos_lpm #(
   // LOOKUP PIPES
   // Chains run through the pipes in order. Scan insertion adds the top segments and the
   // gated return to scan_out.
-  assign pipe_scan[0] = scan_in;
+  // Each chain enters the first pipe through a gate that holds the pipe's scan input low
+  // outside shift, so that the top segment's last flop, which toggles with functional data,
+  // does not drive the partition's scan input net in mission mode. Scan insertion moves the
+  // gate's data input from the scan_in port to the end of the top segment.
+  for (genvar i = 0; i < 8; i++) begin : g_scan_in_gate
+    AND2x2_ASAP7_75t_R u_gate (
+      .A (scan_in[i]),
+      .B (scan_enable),
+      .Y (pipe_scan[0][i])
+    );
+  end
 
 
   lpm_pipe u_pipe0 (

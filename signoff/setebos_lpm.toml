@@ -26,231 +26,672 @@ sdc = ["constraints/setebos_lpm_bist.sdc"]
 
 # POWER
 # 44 bumps, VDD and VSS alternating on one 50 um grid (22 each), each 20 um pad modelled as
-# five points on its net's M9 strap under it, as flow/setebos_lpm/bumps.tcl writes them.
+# five points on each of the three M9 straps of its net under it, as flow/setebos_lpm/bumps.tcl
+# writes them.
 [power]
 sources.VDD = [
-  ["M9", 21.000, 2.455],
-  ["M9", 21.000, 6.455],
-  ["M9", 21.000, 10.455],
-  ["M9", 21.000, 14.455],
-  ["M9", 21.000, 18.455],
-  ["M9", 21.000, 102.455],
-  ["M9", 21.000, 106.455],
-  ["M9", 21.000, 110.455],
-  ["M9", 21.000, 114.455],
-  ["M9", 21.000, 118.455],
-  ["M9", 71.000, 52.455],
-  ["M9", 71.000, 56.455],
-  ["M9", 71.000, 60.455],
-  ["M9", 71.000, 64.455],
-  ["M9", 71.000, 68.455],
-  ["M9", 71.000, 152.455],
-  ["M9", 71.000, 156.455],
-  ["M9", 71.000, 160.455],
-  ["M9", 71.000, 164.455],
-  ["M9", 71.000, 168.455],
-  ["M9", 121.000, 2.455],
-  ["M9", 121.000, 6.455],
-  ["M9", 121.000, 10.455],
-  ["M9", 121.000, 14.455],
-  ["M9", 121.000, 18.455],
-  ["M9", 121.000, 102.455],
-  ["M9", 121.000, 106.455],
-  ["M9", 121.000, 110.455],
-  ["M9", 121.000, 114.455],
-  ["M9", 121.000, 118.455],
-  ["M9", 171.000, 52.455],
-  ["M9", 171.000, 56.455],
-  ["M9", 171.000, 60.455],
-  ["M9", 171.000, 64.455],
-  ["M9", 171.000, 68.455],
-  ["M9", 171.000, 152.455],
-  ["M9", 171.000, 156.455],
-  ["M9", 171.000, 160.455],
-  ["M9", 171.000, 164.455],
-  ["M9", 171.000, 168.455],
-  ["M9", 221.000, 2.455],
-  ["M9", 221.000, 6.455],
-  ["M9", 221.000, 10.455],
-  ["M9", 221.000, 14.455],
-  ["M9", 221.000, 18.455],
-  ["M9", 221.000, 102.455],
-  ["M9", 221.000, 106.455],
-  ["M9", 221.000, 110.455],
-  ["M9", 221.000, 114.455],
-  ["M9", 221.000, 118.455],
-  ["M9", 271.000, 52.455],
-  ["M9", 271.000, 56.455],
-  ["M9", 271.000, 60.455],
-  ["M9", 271.000, 64.455],
-  ["M9", 271.000, 68.455],
-  ["M9", 271.000, 152.455],
-  ["M9", 271.000, 156.455],
-  ["M9", 271.000, 160.455],
-  ["M9", 271.000, 164.455],
-  ["M9", 271.000, 168.455],
-  ["M9", 321.000, 2.455],
-  ["M9", 321.000, 6.455],
-  ["M9", 321.000, 10.455],
-  ["M9", 321.000, 14.455],
-  ["M9", 321.000, 18.455],
-  ["M9", 321.000, 102.455],
-  ["M9", 321.000, 106.455],
-  ["M9", 321.000, 110.455],
-  ["M9", 321.000, 114.455],
-  ["M9", 321.000, 118.455],
-  ["M9", 371.000, 52.455],
-  ["M9", 371.000, 56.455],
-  ["M9", 371.000, 60.455],
-  ["M9", 371.000, 64.455],
-  ["M9", 371.000, 68.455],
-  ["M9", 371.000, 152.455],
-  ["M9", 371.000, 156.455],
-  ["M9", 371.000, 160.455],
-  ["M9", 371.000, 164.455],
-  ["M9", 371.000, 168.455],
-  ["M9", 421.000, 2.455],
-  ["M9", 421.000, 6.455],
-  ["M9", 421.000, 10.455],
-  ["M9", 421.000, 14.455],
-  ["M9", 421.000, 18.455],
-  ["M9", 421.000, 102.455],
-  ["M9", 421.000, 106.455],
-  ["M9", 421.000, 110.455],
-  ["M9", 421.000, 114.455],
-  ["M9", 421.000, 118.455],
-  ["M9", 471.000, 52.455],
-  ["M9", 471.000, 56.455],
-  ["M9", 471.000, 60.455],
-  ["M9", 471.000, 64.455],
-  ["M9", 471.000, 68.455],
-  ["M9", 471.000, 152.455],
-  ["M9", 471.000, 156.455],
-  ["M9", 471.000, 160.455],
-  ["M9", 471.000, 164.455],
-  ["M9", 471.000, 168.455],
-  ["M9", 521.000, 2.455],
-  ["M9", 521.000, 6.455],
-  ["M9", 521.000, 10.455],
-  ["M9", 521.000, 14.455],
-  ["M9", 521.000, 18.455],
-  ["M9", 521.000, 102.455],
-  ["M9", 521.000, 106.455],
-  ["M9", 521.000, 110.455],
-  ["M9", 521.000, 114.455],
-  ["M9", 521.000, 118.455],
+  ["M9", 17.250, 2.455],
+  ["M9", 17.250, 6.455],
+  ["M9", 17.250, 10.455],
+  ["M9", 17.250, 14.455],
+  ["M9", 17.250, 18.455],
+  ["M9", 23.500, 2.455],
+  ["M9", 23.500, 6.455],
+  ["M9", 23.500, 10.455],
+  ["M9", 23.500, 14.455],
+  ["M9", 23.500, 18.455],
+  ["M9", 29.750, 2.455],
+  ["M9", 29.750, 6.455],
+  ["M9", 29.750, 10.455],
+  ["M9", 29.750, 14.455],
+  ["M9", 29.750, 18.455],
+  ["M9", 17.250, 102.455],
+  ["M9", 17.250, 106.455],
+  ["M9", 17.250, 110.455],
+  ["M9", 17.250, 114.455],
+  ["M9", 17.250, 118.455],
+  ["M9", 23.500, 102.455],
+  ["M9", 23.500, 106.455],
+  ["M9", 23.500, 110.455],
+  ["M9", 23.500, 114.455],
+  ["M9", 23.500, 118.455],
+  ["M9", 29.750, 102.455],
+  ["M9", 29.750, 106.455],
+  ["M9", 29.750, 110.455],
+  ["M9", 29.750, 114.455],
+  ["M9", 29.750, 118.455],
+  ["M9", 67.250, 52.455],
+  ["M9", 67.250, 56.455],
+  ["M9", 67.250, 60.455],
+  ["M9", 67.250, 64.455],
+  ["M9", 67.250, 68.455],
+  ["M9", 73.500, 52.455],
+  ["M9", 73.500, 56.455],
+  ["M9", 73.500, 60.455],
+  ["M9", 73.500, 64.455],
+  ["M9", 73.500, 68.455],
+  ["M9", 79.750, 52.455],
+  ["M9", 79.750, 56.455],
+  ["M9", 79.750, 60.455],
+  ["M9", 79.750, 64.455],
+  ["M9", 79.750, 68.455],
+  ["M9", 67.250, 152.455],
+  ["M9", 67.250, 156.455],
+  ["M9", 67.250, 160.455],
+  ["M9", 67.250, 164.455],
+  ["M9", 67.250, 168.455],
+  ["M9", 73.500, 152.455],
+  ["M9", 73.500, 156.455],
+  ["M9", 73.500, 160.455],
+  ["M9", 73.500, 164.455],
+  ["M9", 73.500, 168.455],
+  ["M9", 79.750, 152.455],
+  ["M9", 79.750, 156.455],
+  ["M9", 79.750, 160.455],
+  ["M9", 79.750, 164.455],
+  ["M9", 79.750, 168.455],
+  ["M9", 117.250, 2.455],
+  ["M9", 117.250, 6.455],
+  ["M9", 117.250, 10.455],
+  ["M9", 117.250, 14.455],
+  ["M9", 117.250, 18.455],
+  ["M9", 123.500, 2.455],
+  ["M9", 123.500, 6.455],
+  ["M9", 123.500, 10.455],
+  ["M9", 123.500, 14.455],
+  ["M9", 123.500, 18.455],
+  ["M9", 129.750, 2.455],
+  ["M9", 129.750, 6.455],
+  ["M9", 129.750, 10.455],
+  ["M9", 129.750, 14.455],
+  ["M9", 129.750, 18.455],
+  ["M9", 117.250, 102.455],
+  ["M9", 117.250, 106.455],
+  ["M9", 117.250, 110.455],
+  ["M9", 117.250, 114.455],
+  ["M9", 117.250, 118.455],
+  ["M9", 123.500, 102.455],
+  ["M9", 123.500, 106.455],
+  ["M9", 123.500, 110.455],
+  ["M9", 123.500, 114.455],
+  ["M9", 123.500, 118.455],
+  ["M9", 129.750, 102.455],
+  ["M9", 129.750, 106.455],
+  ["M9", 129.750, 110.455],
+  ["M9", 129.750, 114.455],
+  ["M9", 129.750, 118.455],
+  ["M9", 167.250, 52.455],
+  ["M9", 167.250, 56.455],
+  ["M9", 167.250, 60.455],
+  ["M9", 167.250, 64.455],
+  ["M9", 167.250, 68.455],
+  ["M9", 173.500, 52.455],
+  ["M9", 173.500, 56.455],
+  ["M9", 173.500, 60.455],
+  ["M9", 173.500, 64.455],
+  ["M9", 173.500, 68.455],
+  ["M9", 179.750, 52.455],
+  ["M9", 179.750, 56.455],
+  ["M9", 179.750, 60.455],
+  ["M9", 179.750, 64.455],
+  ["M9", 179.750, 68.455],
+  ["M9", 167.250, 152.455],
+  ["M9", 167.250, 156.455],
+  ["M9", 167.250, 160.455],
+  ["M9", 167.250, 164.455],
+  ["M9", 167.250, 168.455],
+  ["M9", 173.500, 152.455],
+  ["M9", 173.500, 156.455],
+  ["M9", 173.500, 160.455],
+  ["M9", 173.500, 164.455],
+  ["M9", 173.500, 168.455],
+  ["M9", 179.750, 152.455],
+  ["M9", 179.750, 156.455],
+  ["M9", 179.750, 160.455],
+  ["M9", 179.750, 164.455],
+  ["M9", 179.750, 168.455],
+  ["M9", 217.250, 2.455],
+  ["M9", 217.250, 6.455],
+  ["M9", 217.250, 10.455],
+  ["M9", 217.250, 14.455],
+  ["M9", 217.250, 18.455],
+  ["M9", 223.500, 2.455],
+  ["M9", 223.500, 6.455],
+  ["M9", 223.500, 10.455],
+  ["M9", 223.500, 14.455],
+  ["M9", 223.500, 18.455],
+  ["M9", 229.750, 2.455],
+  ["M9", 229.750, 6.455],
+  ["M9", 229.750, 10.455],
+  ["M9", 229.750, 14.455],
+  ["M9", 229.750, 18.455],
+  ["M9", 217.250, 102.455],
+  ["M9", 217.250, 106.455],
+  ["M9", 217.250, 110.455],
+  ["M9", 217.250, 114.455],
+  ["M9", 217.250, 118.455],
+  ["M9", 223.500, 102.455],
+  ["M9", 223.500, 106.455],
+  ["M9", 223.500, 110.455],
+  ["M9", 223.500, 114.455],
+  ["M9", 223.500, 118.455],
+  ["M9", 229.750, 102.455],
+  ["M9", 229.750, 106.455],
+  ["M9", 229.750, 110.455],
+  ["M9", 229.750, 114.455],
+  ["M9", 229.750, 118.455],
+  ["M9", 267.250, 52.455],
+  ["M9", 267.250, 56.455],
+  ["M9", 267.250, 60.455],
+  ["M9", 267.250, 64.455],
+  ["M9", 267.250, 68.455],
+  ["M9", 273.500, 52.455],
+  ["M9", 273.500, 56.455],
+  ["M9", 273.500, 60.455],
+  ["M9", 273.500, 64.455],
+  ["M9", 273.500, 68.455],
+  ["M9", 279.750, 52.455],
+  ["M9", 279.750, 56.455],
+  ["M9", 279.750, 60.455],
+  ["M9", 279.750, 64.455],
+  ["M9", 279.750, 68.455],
+  ["M9", 267.250, 152.455],
+  ["M9", 267.250, 156.455],
+  ["M9", 267.250, 160.455],
+  ["M9", 267.250, 164.455],
+  ["M9", 267.250, 168.455],
+  ["M9", 273.500, 152.455],
+  ["M9", 273.500, 156.455],
+  ["M9", 273.500, 160.455],
+  ["M9", 273.500, 164.455],
+  ["M9", 273.500, 168.455],
+  ["M9", 279.750, 152.455],
+  ["M9", 279.750, 156.455],
+  ["M9", 279.750, 160.455],
+  ["M9", 279.750, 164.455],
+  ["M9", 279.750, 168.455],
+  ["M9", 317.250, 2.455],
+  ["M9", 317.250, 6.455],
+  ["M9", 317.250, 10.455],
+  ["M9", 317.250, 14.455],
+  ["M9", 317.250, 18.455],
+  ["M9", 323.500, 2.455],
+  ["M9", 323.500, 6.455],
+  ["M9", 323.500, 10.455],
+  ["M9", 323.500, 14.455],
+  ["M9", 323.500, 18.455],
+  ["M9", 329.750, 2.455],
+  ["M9", 329.750, 6.455],
+  ["M9", 329.750, 10.455],
+  ["M9", 329.750, 14.455],
+  ["M9", 329.750, 18.455],
+  ["M9", 317.250, 102.455],
+  ["M9", 317.250, 106.455],
+  ["M9", 317.250, 110.455],
+  ["M9", 317.250, 114.455],
+  ["M9", 317.250, 118.455],
+  ["M9", 323.500, 102.455],
+  ["M9", 323.500, 106.455],
+  ["M9", 323.500, 110.455],
+  ["M9", 323.500, 114.455],
+  ["M9", 323.500, 118.455],
+  ["M9", 329.750, 102.455],
+  ["M9", 329.750, 106.455],
+  ["M9", 329.750, 110.455],
+  ["M9", 329.750, 114.455],
+  ["M9", 329.750, 118.455],
+  ["M9", 367.250, 52.455],
+  ["M9", 367.250, 56.455],
+  ["M9", 367.250, 60.455],
+  ["M9", 367.250, 64.455],
+  ["M9", 367.250, 68.455],
+  ["M9", 373.500, 52.455],
+  ["M9", 373.500, 56.455],
+  ["M9", 373.500, 60.455],
+  ["M9", 373.500, 64.455],
+  ["M9", 373.500, 68.455],
+  ["M9", 379.750, 52.455],
+  ["M9", 379.750, 56.455],
+  ["M9", 379.750, 60.455],
+  ["M9", 379.750, 64.455],
+  ["M9", 379.750, 68.455],
+  ["M9", 367.250, 152.455],
+  ["M9", 367.250, 156.455],
+  ["M9", 367.250, 160.455],
+  ["M9", 367.250, 164.455],
+  ["M9", 367.250, 168.455],
+  ["M9", 373.500, 152.455],
+  ["M9", 373.500, 156.455],
+  ["M9", 373.500, 160.455],
+  ["M9", 373.500, 164.455],
+  ["M9", 373.500, 168.455],
+  ["M9", 379.750, 152.455],
+  ["M9", 379.750, 156.455],
+  ["M9", 379.750, 160.455],
+  ["M9", 379.750, 164.455],
+  ["M9", 379.750, 168.455],
+  ["M9", 417.250, 2.455],
+  ["M9", 417.250, 6.455],
+  ["M9", 417.250, 10.455],
+  ["M9", 417.250, 14.455],
+  ["M9", 417.250, 18.455],
+  ["M9", 423.500, 2.455],
+  ["M9", 423.500, 6.455],
+  ["M9", 423.500, 10.455],
+  ["M9", 423.500, 14.455],
+  ["M9", 423.500, 18.455],
+  ["M9", 429.750, 2.455],
+  ["M9", 429.750, 6.455],
+  ["M9", 429.750, 10.455],
+  ["M9", 429.750, 14.455],
+  ["M9", 429.750, 18.455],
+  ["M9", 417.250, 102.455],
+  ["M9", 417.250, 106.455],
+  ["M9", 417.250, 110.455],
+  ["M9", 417.250, 114.455],
+  ["M9", 417.250, 118.455],
+  ["M9", 423.500, 102.455],
+  ["M9", 423.500, 106.455],
+  ["M9", 423.500, 110.455],
+  ["M9", 423.500, 114.455],
+  ["M9", 423.500, 118.455],
+  ["M9", 429.750, 102.455],
+  ["M9", 429.750, 106.455],
+  ["M9", 429.750, 110.455],
+  ["M9", 429.750, 114.455],
+  ["M9", 429.750, 118.455],
+  ["M9", 467.250, 52.455],
+  ["M9", 467.250, 56.455],
+  ["M9", 467.250, 60.455],
+  ["M9", 467.250, 64.455],
+  ["M9", 467.250, 68.455],
+  ["M9", 473.500, 52.455],
+  ["M9", 473.500, 56.455],
+  ["M9", 473.500, 60.455],
+  ["M9", 473.500, 64.455],
+  ["M9", 473.500, 68.455],
+  ["M9", 479.750, 52.455],
+  ["M9", 479.750, 56.455],
+  ["M9", 479.750, 60.455],
+  ["M9", 479.750, 64.455],
+  ["M9", 479.750, 68.455],
+  ["M9", 467.250, 152.455],
+  ["M9", 467.250, 156.455],
+  ["M9", 467.250, 160.455],
+  ["M9", 467.250, 164.455],
+  ["M9", 467.250, 168.455],
+  ["M9", 473.500, 152.455],
+  ["M9", 473.500, 156.455],
+  ["M9", 473.500, 160.455],
+  ["M9", 473.500, 164.455],
+  ["M9", 473.500, 168.455],
+  ["M9", 479.750, 152.455],
+  ["M9", 479.750, 156.455],
+  ["M9", 479.750, 160.455],
+  ["M9", 479.750, 164.455],
+  ["M9", 479.750, 168.455],
+  ["M9", 517.250, 2.455],
+  ["M9", 517.250, 6.455],
+  ["M9", 517.250, 10.455],
+  ["M9", 517.250, 14.455],
+  ["M9", 517.250, 18.455],
+  ["M9", 523.500, 2.455],
+  ["M9", 523.500, 6.455],
+  ["M9", 523.500, 10.455],
+  ["M9", 523.500, 14.455],
+  ["M9", 523.500, 18.455],
+  ["M9", 529.750, 2.455],
+  ["M9", 529.750, 6.455],
+  ["M9", 529.750, 10.455],
+  ["M9", 529.750, 14.455],
+  ["M9", 529.750, 18.455],
+  ["M9", 517.250, 102.455],
+  ["M9", 517.250, 106.455],
+  ["M9", 517.250, 110.455],
+  ["M9", 517.250, 114.455],
+  ["M9", 517.250, 118.455],
+  ["M9", 523.500, 102.455],
+  ["M9", 523.500, 106.455],
+  ["M9", 523.500, 110.455],
+  ["M9", 523.500, 114.455],
+  ["M9", 523.500, 118.455],
+  ["M9", 529.750, 102.455],
+  ["M9", 529.750, 106.455],
+  ["M9", 529.750, 110.455],
+  ["M9", 529.750, 114.455],
+  ["M9", 529.750, 118.455],
 ]
 sources.VSS = [
-  ["M9", 29.000, 52.455],
-  ["M9", 29.000, 56.455],
-  ["M9", 29.000, 60.455],
-  ["M9", 29.000, 64.455],
-  ["M9", 29.000, 68.455],
-  ["M9", 29.000, 152.455],
-  ["M9", 29.000, 156.455],
-  ["M9", 29.000, 160.455],
-  ["M9", 29.000, 164.455],
-  ["M9", 29.000, 168.455],
-  ["M9", 79.000, 2.455],
-  ["M9", 79.000, 6.455],
-  ["M9", 79.000, 10.455],
-  ["M9", 79.000, 14.455],
-  ["M9", 79.000, 18.455],
-  ["M9", 79.000, 102.455],
-  ["M9", 79.000, 106.455],
-  ["M9", 79.000, 110.455],
-  ["M9", 79.000, 114.455],
-  ["M9", 79.000, 118.455],
-  ["M9", 129.000, 52.455],
-  ["M9", 129.000, 56.455],
-  ["M9", 129.000, 60.455],
-  ["M9", 129.000, 64.455],
-  ["M9", 129.000, 68.455],
-  ["M9", 129.000, 152.455],
-  ["M9", 129.000, 156.455],
-  ["M9", 129.000, 160.455],
-  ["M9", 129.000, 164.455],
-  ["M9", 129.000, 168.455],
-  ["M9", 179.000, 2.455],
-  ["M9", 179.000, 6.455],
-  ["M9", 179.000, 10.455],
-  ["M9", 179.000, 14.455],
-  ["M9", 179.000, 18.455],
-  ["M9", 179.000, 102.455],
-  ["M9", 179.000, 106.455],
-  ["M9", 179.000, 110.455],
-  ["M9", 179.000, 114.455],
-  ["M9", 179.000, 118.455],
-  ["M9", 229.000, 52.455],
-  ["M9", 229.000, 56.455],
-  ["M9", 229.000, 60.455],
-  ["M9", 229.000, 64.455],
-  ["M9", 229.000, 68.455],
-  ["M9", 229.000, 152.455],
-  ["M9", 229.000, 156.455],
-  ["M9", 229.000, 160.455],
-  ["M9", 229.000, 164.455],
-  ["M9", 229.000, 168.455],
-  ["M9", 279.000, 2.455],
-  ["M9", 279.000, 6.455],
-  ["M9", 279.000, 10.455],
-  ["M9", 279.000, 14.455],
-  ["M9", 279.000, 18.455],
-  ["M9", 279.000, 102.455],
-  ["M9", 279.000, 106.455],
-  ["M9", 279.000, 110.455],
-  ["M9", 279.000, 114.455],
-  ["M9", 279.000, 118.455],
-  ["M9", 329.000, 52.455],
-  ["M9", 329.000, 56.455],
-  ["M9", 329.000, 60.455],
-  ["M9", 329.000, 64.455],
-  ["M9", 329.000, 68.455],
-  ["M9", 329.000, 152.455],
-  ["M9", 329.000, 156.455],
-  ["M9", 329.000, 160.455],
-  ["M9", 329.000, 164.455],
-  ["M9", 329.000, 168.455],
-  ["M9", 379.000, 2.455],
-  ["M9", 379.000, 6.455],
-  ["M9", 379.000, 10.455],
-  ["M9", 379.000, 14.455],
-  ["M9", 379.000, 18.455],
-  ["M9", 379.000, 102.455],
-  ["M9", 379.000, 106.455],
-  ["M9", 379.000, 110.455],
-  ["M9", 379.000, 114.455],
-  ["M9", 379.000, 118.455],
-  ["M9", 429.000, 52.455],
-  ["M9", 429.000, 56.455],
-  ["M9", 429.000, 60.455],
-  ["M9", 429.000, 64.455],
-  ["M9", 429.000, 68.455],
-  ["M9", 429.000, 152.455],
-  ["M9", 429.000, 156.455],
-  ["M9", 429.000, 160.455],
-  ["M9", 429.000, 164.455],
-  ["M9", 429.000, 168.455],
-  ["M9", 479.000, 2.455],
-  ["M9", 479.000, 6.455],
-  ["M9", 479.000, 10.455],
-  ["M9", 479.000, 14.455],
-  ["M9", 479.000, 18.455],
-  ["M9", 479.000, 102.455],
-  ["M9", 479.000, 106.455],
-  ["M9", 479.000, 110.455],
-  ["M9", 479.000, 114.455],
-  ["M9", 479.000, 118.455],
-  ["M9", 529.000, 52.455],
-  ["M9", 529.000, 56.455],
-  ["M9", 529.000, 60.455],
-  ["M9", 529.000, 64.455],
-  ["M9", 529.000, 68.455],
-  ["M9", 529.000, 152.455],
-  ["M9", 529.000, 156.455],
-  ["M9", 529.000, 160.455],
-  ["M9", 529.000, 164.455],
-  ["M9", 529.000, 168.455],
+  ["M9", 20.250, 52.455],
+  ["M9", 20.250, 56.455],
+  ["M9", 20.250, 60.455],
+  ["M9", 20.250, 64.455],
+  ["M9", 20.250, 68.455],
+  ["M9", 26.500, 52.455],
+  ["M9", 26.500, 56.455],
+  ["M9", 26.500, 60.455],
+  ["M9", 26.500, 64.455],
+  ["M9", 26.500, 68.455],
+  ["M9", 32.750, 52.455],
+  ["M9", 32.750, 56.455],
+  ["M9", 32.750, 60.455],
+  ["M9", 32.750, 64.455],
+  ["M9", 32.750, 68.455],
+  ["M9", 20.250, 152.455],
+  ["M9", 20.250, 156.455],
+  ["M9", 20.250, 160.455],
+  ["M9", 20.250, 164.455],
+  ["M9", 20.250, 168.455],
+  ["M9", 26.500, 152.455],
+  ["M9", 26.500, 156.455],
+  ["M9", 26.500, 160.455],
+  ["M9", 26.500, 164.455],
+  ["M9", 26.500, 168.455],
+  ["M9", 32.750, 152.455],
+  ["M9", 32.750, 156.455],
+  ["M9", 32.750, 160.455],
+  ["M9", 32.750, 164.455],
+  ["M9", 32.750, 168.455],
+  ["M9", 70.250, 2.455],
+  ["M9", 70.250, 6.455],
+  ["M9", 70.250, 10.455],
+  ["M9", 70.250, 14.455],
+  ["M9", 70.250, 18.455],
+  ["M9", 76.500, 2.455],
+  ["M9", 76.500, 6.455],
+  ["M9", 76.500, 10.455],
+  ["M9", 76.500, 14.455],
+  ["M9", 76.500, 18.455],
+  ["M9", 82.750, 2.455],
+  ["M9", 82.750, 6.455],
+  ["M9", 82.750, 10.455],
+  ["M9", 82.750, 14.455],
+  ["M9", 82.750, 18.455],
+  ["M9", 70.250, 102.455],
+  ["M9", 70.250, 106.455],
+  ["M9", 70.250, 110.455],
+  ["M9", 70.250, 114.455],
+  ["M9", 70.250, 118.455],
+  ["M9", 76.500, 102.455],
+  ["M9", 76.500, 106.455],
+  ["M9", 76.500, 110.455],
+  ["M9", 76.500, 114.455],
+  ["M9", 76.500, 118.455],
+  ["M9", 82.750, 102.455],
+  ["M9", 82.750, 106.455],
+  ["M9", 82.750, 110.455],
+  ["M9", 82.750, 114.455],
+  ["M9", 82.750, 118.455],
+  ["M9", 120.250, 52.455],
+  ["M9", 120.250, 56.455],
+  ["M9", 120.250, 60.455],
+  ["M9", 120.250, 64.455],
+  ["M9", 120.250, 68.455],
+  ["M9", 126.500, 52.455],
+  ["M9", 126.500, 56.455],
+  ["M9", 126.500, 60.455],
+  ["M9", 126.500, 64.455],
+  ["M9", 126.500, 68.455],
+  ["M9", 132.750, 52.455],
+  ["M9", 132.750, 56.455],
+  ["M9", 132.750, 60.455],
+  ["M9", 132.750, 64.455],
+  ["M9", 132.750, 68.455],
+  ["M9", 120.250, 152.455],
+  ["M9", 120.250, 156.455],
+  ["M9", 120.250, 160.455],
+  ["M9", 120.250, 164.455],
+  ["M9", 120.250, 168.455],
+  ["M9", 126.500, 152.455],
+  ["M9", 126.500, 156.455],
+  ["M9", 126.500, 160.455],
+  ["M9", 126.500, 164.455],
+  ["M9", 126.500, 168.455],
+  ["M9", 132.750, 152.455],
+  ["M9", 132.750, 156.455],
+  ["M9", 132.750, 160.455],
+  ["M9", 132.750, 164.455],
+  ["M9", 132.750, 168.455],
+  ["M9", 170.250, 2.455],
+  ["M9", 170.250, 6.455],
+  ["M9", 170.250, 10.455],
+  ["M9", 170.250, 14.455],
+  ["M9", 170.250, 18.455],
+  ["M9", 176.500, 2.455],
+  ["M9", 176.500, 6.455],
+  ["M9", 176.500, 10.455],
+  ["M9", 176.500, 14.455],
+  ["M9", 176.500, 18.455],
+  ["M9", 182.750, 2.455],
+  ["M9", 182.750, 6.455],
+  ["M9", 182.750, 10.455],
+  ["M9", 182.750, 14.455],
+  ["M9", 182.750, 18.455],
+  ["M9", 170.250, 102.455],
+  ["M9", 170.250, 106.455],
+  ["M9", 170.250, 110.455],
+  ["M9", 170.250, 114.455],
+  ["M9", 170.250, 118.455],
+  ["M9", 176.500, 102.455],
+  ["M9", 176.500, 106.455],
+  ["M9", 176.500, 110.455],
+  ["M9", 176.500, 114.455],
+  ["M9", 176.500, 118.455],
+  ["M9", 182.750, 102.455],
+  ["M9", 182.750, 106.455],
+  ["M9", 182.750, 110.455],
+  ["M9", 182.750, 114.455],
+  ["M9", 182.750, 118.455],
+  ["M9", 220.250, 52.455],
+  ["M9", 220.250, 56.455],
+  ["M9", 220.250, 60.455],
+  ["M9", 220.250, 64.455],
+  ["M9", 220.250, 68.455],
+  ["M9", 226.500, 52.455],
+  ["M9", 226.500, 56.455],
+  ["M9", 226.500, 60.455],
+  ["M9", 226.500, 64.455],
+  ["M9", 226.500, 68.455],
+  ["M9", 232.750, 52.455],
+  ["M9", 232.750, 56.455],
+  ["M9", 232.750, 60.455],
+  ["M9", 232.750, 64.455],
+  ["M9", 232.750, 68.455],
+  ["M9", 220.250, 152.455],
+  ["M9", 220.250, 156.455],
+  ["M9", 220.250, 160.455],
+  ["M9", 220.250, 164.455],
+  ["M9", 220.250, 168.455],
+  ["M9", 226.500, 152.455],
+  ["M9", 226.500, 156.455],
+  ["M9", 226.500, 160.455],
+  ["M9", 226.500, 164.455],
+  ["M9", 226.500, 168.455],
+  ["M9", 232.750, 152.455],
+  ["M9", 232.750, 156.455],
+  ["M9", 232.750, 160.455],
+  ["M9", 232.750, 164.455],
+  ["M9", 232.750, 168.455],
+  ["M9", 270.250, 2.455],
+  ["M9", 270.250, 6.455],
+  ["M9", 270.250, 10.455],
+  ["M9", 270.250, 14.455],
+  ["M9", 270.250, 18.455],
+  ["M9", 276.500, 2.455],
+  ["M9", 276.500, 6.455],
+  ["M9", 276.500, 10.455],
+  ["M9", 276.500, 14.455],
+  ["M9", 276.500, 18.455],
+  ["M9", 282.750, 2.455],
+  ["M9", 282.750, 6.455],
+  ["M9", 282.750, 10.455],
+  ["M9", 282.750, 14.455],
+  ["M9", 282.750, 18.455],
+  ["M9", 270.250, 102.455],
+  ["M9", 270.250, 106.455],
+  ["M9", 270.250, 110.455],
+  ["M9", 270.250, 114.455],
+  ["M9", 270.250, 118.455],
+  ["M9", 276.500, 102.455],
+  ["M9", 276.500, 106.455],
+  ["M9", 276.500, 110.455],
+  ["M9", 276.500, 114.455],
+  ["M9", 276.500, 118.455],
+  ["M9", 282.750, 102.455],
+  ["M9", 282.750, 106.455],
+  ["M9", 282.750, 110.455],
+  ["M9", 282.750, 114.455],
+  ["M9", 282.750, 118.455],
+  ["M9", 320.250, 52.455],
+  ["M9", 320.250, 56.455],
+  ["M9", 320.250, 60.455],
+  ["M9", 320.250, 64.455],
+  ["M9", 320.250, 68.455],
+  ["M9", 326.500, 52.455],
+  ["M9", 326.500, 56.455],
+  ["M9", 326.500, 60.455],
+  ["M9", 326.500, 64.455],
+  ["M9", 326.500, 68.455],
+  ["M9", 332.750, 52.455],
+  ["M9", 332.750, 56.455],
+  ["M9", 332.750, 60.455],
+  ["M9", 332.750, 64.455],
+  ["M9", 332.750, 68.455],
+  ["M9", 320.250, 152.455],
+  ["M9", 320.250, 156.455],
+  ["M9", 320.250, 160.455],
+  ["M9", 320.250, 164.455],
+  ["M9", 320.250, 168.455],
+  ["M9", 326.500, 152.455],
+  ["M9", 326.500, 156.455],
+  ["M9", 326.500, 160.455],
+  ["M9", 326.500, 164.455],
+  ["M9", 326.500, 168.455],
+  ["M9", 332.750, 152.455],
+  ["M9", 332.750, 156.455],
+  ["M9", 332.750, 160.455],
+  ["M9", 332.750, 164.455],
+  ["M9", 332.750, 168.455],
+  ["M9", 370.250, 2.455],
+  ["M9", 370.250, 6.455],
+  ["M9", 370.250, 10.455],
+  ["M9", 370.250, 14.455],
+  ["M9", 370.250, 18.455],
+  ["M9", 376.500, 2.455],
+  ["M9", 376.500, 6.455],
+  ["M9", 376.500, 10.455],
+  ["M9", 376.500, 14.455],
+  ["M9", 376.500, 18.455],
+  ["M9", 382.750, 2.455],
+  ["M9", 382.750, 6.455],
+  ["M9", 382.750, 10.455],
+  ["M9", 382.750, 14.455],
+  ["M9", 382.750, 18.455],
+  ["M9", 370.250, 102.455],
+  ["M9", 370.250, 106.455],
+  ["M9", 370.250, 110.455],
+  ["M9", 370.250, 114.455],
+  ["M9", 370.250, 118.455],
+  ["M9", 376.500, 102.455],
+  ["M9", 376.500, 106.455],
+  ["M9", 376.500, 110.455],
+  ["M9", 376.500, 114.455],
+  ["M9", 376.500, 118.455],
+  ["M9", 382.750, 102.455],
+  ["M9", 382.750, 106.455],
+  ["M9", 382.750, 110.455],
+  ["M9", 382.750, 114.455],
+  ["M9", 382.750, 118.455],
+  ["M9", 420.250, 52.455],
+  ["M9", 420.250, 56.455],
+  ["M9", 420.250, 60.455],
+  ["M9", 420.250, 64.455],
+  ["M9", 420.250, 68.455],
+  ["M9", 426.500, 52.455],
+  ["M9", 426.500, 56.455],
+  ["M9", 426.500, 60.455],
+  ["M9", 426.500, 64.455],
+  ["M9", 426.500, 68.455],
+  ["M9", 432.750, 52.455],
+  ["M9", 432.750, 56.455],
+  ["M9", 432.750, 60.455],
+  ["M9", 432.750, 64.455],
+  ["M9", 432.750, 68.455],
+  ["M9", 420.250, 152.455],
+  ["M9", 420.250, 156.455],
+  ["M9", 420.250, 160.455],
+  ["M9", 420.250, 164.455],
+  ["M9", 420.250, 168.455],
+  ["M9", 426.500, 152.455],
+  ["M9", 426.500, 156.455],
+  ["M9", 426.500, 160.455],
+  ["M9", 426.500, 164.455],
+  ["M9", 426.500, 168.455],
+  ["M9", 432.750, 152.455],
+  ["M9", 432.750, 156.455],
+  ["M9", 432.750, 160.455],
+  ["M9", 432.750, 164.455],
+  ["M9", 432.750, 168.455],
+  ["M9", 470.250, 2.455],
+  ["M9", 470.250, 6.455],
+  ["M9", 470.250, 10.455],
+  ["M9", 470.250, 14.455],
+  ["M9", 470.250, 18.455],
+  ["M9", 476.500, 2.455],
+  ["M9", 476.500, 6.455],
+  ["M9", 476.500, 10.455],
+  ["M9", 476.500, 14.455],
+  ["M9", 476.500, 18.455],
+  ["M9", 482.750, 2.455],
+  ["M9", 482.750, 6.455],
+  ["M9", 482.750, 10.455],
+  ["M9", 482.750, 14.455],
+  ["M9", 482.750, 18.455],
+  ["M9", 470.250, 102.455],
+  ["M9", 470.250, 106.455],
+  ["M9", 470.250, 110.455],
+  ["M9", 470.250, 114.455],
+  ["M9", 470.250, 118.455],
+  ["M9", 476.500, 102.455],
+  ["M9", 476.500, 106.455],
+  ["M9", 476.500, 110.455],
+  ["M9", 476.500, 114.455],
+  ["M9", 476.500, 118.455],
+  ["M9", 482.750, 102.455],
+  ["M9", 482.750, 106.455],
+  ["M9", 482.750, 110.455],
+  ["M9", 482.750, 114.455],
+  ["M9", 482.750, 118.455],
+  ["M9", 520.250, 52.455],
+  ["M9", 520.250, 56.455],
+  ["M9", 520.250, 60.455],
+  ["M9", 520.250, 64.455],
+  ["M9", 520.250, 68.455],
+  ["M9", 526.500, 52.455],
+  ["M9", 526.500, 56.455],
+  ["M9", 526.500, 60.455],
+  ["M9", 526.500, 64.455],
+  ["M9", 526.500, 68.455],
+  ["M9", 532.750, 52.455],
+  ["M9", 532.750, 56.455],
+  ["M9", 532.750, 60.455],
+  ["M9", 532.750, 64.455],
+  ["M9", 532.750, 68.455],
+  ["M9", 520.250, 152.455],
+  ["M9", 520.250, 156.455],
+  ["M9", 520.250, 160.455],
+  ["M9", 520.250, 164.455],
+  ["M9", 520.250, 168.455],
+  ["M9", 526.500, 152.455],
+  ["M9", 526.500, 156.455],
+  ["M9", 526.500, 160.455],
+  ["M9", 526.500, 164.455],
+  ["M9", 526.500, 168.455],
+  ["M9", 532.750, 152.455],
+  ["M9", 532.750, 156.455],
+  ["M9", 532.750, 160.455],
+  ["M9", 532.750, 164.455],
+  ["M9", 532.750, 168.455],
 ]
 
 # MACROS

@@ -13,6 +13,9 @@ export SRAM_CLOCK_LEAD        = 42
 export SETUP_SLACK_MARGIN     = 0
 # Extraction of the routed top read hold 15 to 20 ps worse than the global-route estimate.
 export HOLD_SLACK_MARGIN      = 25
+# Run T5 left one long net from a x1 flop 2% over the slew limit after extraction.
+export SLEW_MARGIN            = 10
+export CAP_MARGIN             = 10
 
 # FINISH
 # M8 and M9 carry the bump mesh, and the platform gives them no resistance.

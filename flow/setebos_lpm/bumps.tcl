@@ -2,22 +2,27 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # BUMP SOURCES
-# A pad is modelled as five points along the M9 strap of its net under it, for the sign-off IR
-# drop run. The list is written where the sign-off configuration can take it in.
+# A pad is modelled as five points along each M9 strap of its net that lies wholly under it, for
+# the sign-off IR drop run. The list is written where the sign-off configuration can take it in.
 set sources [dict create VDD {} VSS {}]
+set half_pair [expr {($::bump(strap_gap) + $::bump(strap_width)) / 2.0}]
 for {set column 0} {$column < $::bump(columns)} {incr column} {
   for {set row 0} {$row < $::bump(rows)} {incr row} {
     set x [expr {$::bump(x0) + $column * $::bump(pitch)}]
     set y [expr {$::bump(y0) + $row * $::bump(pitch)}]
     if {($column + $row) % 2 == 0} {
       set net VDD
-      set strap_x [expr {$x - ($::bump(strap_gap) + $::bump(strap_width)) / 2.0}]
+      set centre [expr {$x - $half_pair}]
     } else {
       set net VSS
-      set strap_x [expr {$x + ($::bump(strap_gap) + $::bump(strap_width)) / 2.0}]
+      set centre [expr {$x + $half_pair}]
     }
-    foreach dy {-8 -4 0 4 8} {
-      dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $dy}]]
+    for {set step -3} {$step <= 3} {incr step} {
+      set strap_x [expr {$centre + $step * $::bump(strap_pitch)}]
+      if {abs($strap_x - $x) + $::bump(strap_width) / 2.0 > $::bump(pad) / 2.0} continue
+      foreach dy {-8 -4 0 4 8} {
+        dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $dy}]]
+      }
     }
     lappend bumps [list $net $x $y]
   }

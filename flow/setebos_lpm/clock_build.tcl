@@ -118,6 +118,58 @@ proc feed_macros {name pins {source ""}} {
   estimate_parasitics -placement
 }
 
+# Half-perimeter of a list of {x y ...} points, in microns
+proc spread {points} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Nets that reach register clock pins over more than `span` um are split: their pins are cut
+# into groups west to east of at most `diameter` um, and each group gets a buffer of its own at
+# its centre. The builder left such nets along the north strip, where an H-tree branch point
+# lies far from the taps' registers that hang on it; the long leaf wire gave 167 ps of clock
+# slew at the typical corner and put those registers over 100 ps behind their neighbours.
+proc split_long_leaves {pins span diameter} {
+  set by_net {}
+  foreach pin $pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend by_net [$net getName] [concat [flow::pin_location $pin] [list $pin]]
+  }
+  set added 0
+  set split 0
+  dict for {name points} $by_net {
+    if {[llength $points] < 2 || [spread $points] <= $span} continue
+    set groups {}
+    set group {}
+    foreach point [lsort -real -index 0 $points] {
+      if {[llength $group] && [spread [concat $group [list $point]]] > $diameter} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $point
+    }
+    lappend groups $group
+    set index 0
+    foreach group $groups {
+      set x [flow::mean [lmap point $group { lindex $point 0 }]]
+      set y [flow::mean [lmap point $group { lindex $point 1 }]]
+      set buffer_name leaf_split_${split}_$index
+      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [lmap point $group { lindex $point 2 }] \
+        -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_net
+      set net [[[ord::get_db_block] findInst $buffer_name] findITerm Y]
+      [$net getNet] setSigType CLOCK
+      incr index
+      incr added
+    }
+    puts [format "cts: %s reached %d clock pins over %.0f um, split into %d groups" $name [llength $points] \
+      [spread $points] [llength $groups]]
+    incr split
+  }
+  estimate_parasitics -placement
+  return $added
+}
+
 # Leaves of a clock tree as {loads sinks}: a net that drives only the given register clock pins,
 # besides the builder's dummy loads, is delayed at its driver's input, and the registers on a net
 # that also drives the tree below are delayed at their own clock pins.

@@ -23,6 +23,10 @@ foreach clock {clk_core clk_fabric tck} {
 }
 set pipe_latency [partition_port_latency $::env(PIPE_CLOCK_REPORT) $corners]
 
+# LONG LEAVES
+set added [split_long_leaves [concat {*}[dict values $::register_pins]] 60.0 40.0]
+puts "cts: $added leaf buffers added where a leaf net spread too far"
+
 # PARTITIONS AND STORE MACROS
 set pipe_pins {}
 set store_pins {}

@@ -13,8 +13,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BUMP GRID
 # One 50 um array, centred on the die, with VDD and VSS bumps alternating in both directions.
-# Each bump column gets a VDD and a VSS strap on M9, 4 um either side of its centre, so that
-# both lie under every 20 um pad of that column.
+# M9 carries VDD and VSS straps in pairs every 6.25 um, a pair centred on each bump column, so
+# that three straps of each net lie under every 20 um pad.
 # The flow runs pdngen after this file and bumps.tcl after that, so the bump grid is kept in ::bump.
 set ::bump(pitch) 50.0
 set ::bump(pad) 20.0
@@ -22,31 +22,43 @@ set ::bump(columns) [expr {int(($die_w - $::bump(pad)) / $::bump(pitch)) + 1}]
 set ::bump(rows) [expr {int(($die_h - $::bump(pad)) / $::bump(pitch)) + 1}]
 set ::bump(x0) [expr {($die_w - ($::bump(columns) - 1) * $::bump(pitch)) / 2.0}]
 set ::bump(y0) [expr {($die_h - ($::bump(rows) - 1) * $::bump(pitch)) / 2.0}]
-set ::bump(strap_width) 1.6
-set ::bump(strap_gap) 6.4
-set m9_offset [expr {$::bump(x0) - ($::bump(strap_gap) + $::bump(strap_width)) / 2.0 - $core_x0}]
+set ::bump(strap_width) 2.0
+set ::bump(strap_gap) 1.0
+set ::bump(strap_pitch) 6.25
+set m9_first [expr {$::bump(x0) - ($::bump(strap_gap) + $::bump(strap_width)) / 2.0}]
+while {$m9_first - $::bump(strap_pitch) - $::bump(strap_width) >= $core_x0} {
+  set m9_first [expr {$m9_first - $::bump(strap_pitch)}]
+}
+set m9_offset [expr {$m9_first - $core_x0}]
 
 # TOP GRID
 # Rails and M5/M6 straps as in the stock grid for the top's own rows. M7 straps cross the
 # partitions and pick up their M6 supply pins. M8 and M9 form the mesh that the bumps feed.
+# The four partitions draw about 225 mW, and the kit gives M7 to M9 the same sheet resistance,
+# so these layers are filled as far as their rules allow: M7 at its 0.544 um strap width every
+# 2.7 um, and M8 and M9 at their 2 um maximum width with the 1 um spacing of wide wires. With
+# 0.544 um M7 and 1.6 um M8 and M9 straps every 10.8 um and 50 um the drop reached 5.5%. M7
+# carries almost no signal wiring at the top, and M8 and M9 carry none.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.6 -pitch 10.8 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0 -extend_to_boundary
-# The offset is to the centre line of the first (VDD) strap.
-add_pdn_stripe -grid top -layer M9 -width $::bump(strap_width) -spacing $::bump(strap_gap) -pitch $::bump(pitch) \
-  -offset $m9_offset -starts_with POWER -extend_to_boundary
+# Offsets are to the centre line of the first (VDD) strap.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $::bump(strap_width) -spacing $::bump(strap_gap) \
+  -pitch $::bump(strap_pitch) -offset $m9_offset -starts_with POWER -extend_to_boundary
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 # Default via arrays between these layers break the cut spacing rules of the kit's deck.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid top -layers {M7 M8}
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+# The mesh has some 8,000 crossings on each net. Arrays of at most 8 by 8 cuts keep their
+# resistance well below the straps' and the layout's cut count within reach of DRC.
+add_pdn_connect -grid top -layers {M7 M8} -max_rows 8 -max_columns 8
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114 -max_rows 8 -max_columns 8
 
 # PARTITIONS
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells lpm_pipe -halo {0.5 0.5 0.5 0.5}

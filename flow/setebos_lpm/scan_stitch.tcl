@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set latch_cell [$db findMaster DLLx1_ASAP7_75t_L]
 set gate_cell [$db findMaster AND2x2_ASAP7_75t_L]
+set port_buffer_cell [$db findMaster BUFx4_ASAP7_75t_L]
 
 # Flops cut into bands of equal count from south to north, one band a chain. A band is
 # walked west to east in 5 um columns, up one column and down the next. With out_and_back,
@@ -77,9 +78,25 @@ set pipes [lsort -dictionary -index 0 [lmap inst [flow::macros lpm_pipe] {list [
 set first_pipe [lindex $pipes 0 1]
 set last_pipe [lindex $pipes end 1]
 
+# The port that a net comes from, through buffers, and the cells passed on the way
+proc source_port {net} {
+  set path {}
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] { return [list [$bterm getName] $path] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    lappend path "[$inst getName] ([[$inst getMaster] getName])"
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list "" $path]
+}
+
 # STITCH
-# A chain starts on the net that reached the first partition's scan input, since the port
-# buffers are already in.
+# The RTL gives each chain a gate in front of the first partition's scan input that holds it
+# low outside shift. A chain starts on the net that reached that gate's data input, since the
+# port buffers are already in, and ends back on that input.
 # Chain i: scan_in[i], its share of fabric flops, a lockup latch into the core domain, its
 # share of core flops, a lockup latch before it leaves the top, then chain i of every
 # partition in turn, and from the last partition back to scan_out[i] through a gate that
@@ -92,8 +109,21 @@ set enable [flow::port_net scan_enable]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set position 0
   set pipe_in [$first_pipe findITerm "scan_in\[$chain\]"]
-  set previous [$pipe_in getNet]
-  $pipe_in disconnect
+  # Placement may have buffered the gate's output.
+  set gate_in [[[$pipe_in getNet] getFirstOutput] getInst]
+  while {[regexp {^(BUF|HB)} [[$gate_in getMaster] getName]]} {
+    set gate_in [[[[$gate_in findITerm A] getNet] getFirstOutput] getInst]
+  }
+  if {[[$gate_in getMaster] getName] ni {AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL}} {
+    error "scan: [$first_pipe getName]/scan_in\[$chain\] is driven by [$gate_in getName], not the scan input gate"
+  }
+  lassign [source_port [[$gate_in findITerm B] getNet]] port path
+  if {$port ne "scan_enable"} {
+    error "scan: the scan input gate [$gate_in getName] does not take scan_enable on B, but [join $path { from }]"
+  }
+  set gate_data [$gate_in findITerm A]
+  set previous [$gate_data getNet]
+  $gate_data disconnect
   puts $map "$chain\t$position\tscan_in\[$chain\]\tport"
 
   set segment [concat [lindex $fabric_bands $chain] [list fabric_lockup] [lindex $core_bands $chain] [list core_lockup]]
@@ -118,7 +148,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       puts $map "$chain\t$position\t[$item getName]\t[[$item getMaster] getName]"
     }
   }
-  $pipe_in connect $previous
+  $gate_data connect $previous
 
   foreach pair $pipes {
     incr position
@@ -139,12 +169,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set tail [odb::dbNet_create $block "scan_return_$chain"]
     [$last_pipe findITerm "scan_out\[$chain\]"] connect $tail
   }
+  # A buffer drives the port, so that the port meets no logic.
   set gate [odb::dbInst_create $block $gate_cell "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
   [$gate findITerm A] connect $tail
   [$gate findITerm B] connect $enable
-  [$gate findITerm Y] connect $out
-  $gate setLocation {*}[flow::inside_core [flow::port_location "scan_out\[$chain\]"] $gate]
-  $gate setPlacementStatus PLACED
+  [$gate findITerm Y] connect $gated
+  set port_buffer [odb::dbInst_create $block $port_buffer_cell "scan_out_buffer_$chain"]
+  [$port_buffer findITerm A] connect $gated
+  [$port_buffer findITerm Y] connect $out
+  foreach inst [list $gate $port_buffer] {
+    $inst setLocation {*}[flow::inside_core [flow::port_location "scan_out\[$chain\]"] $inst]
+    $inst setPlacementStatus PLACED
+  }
   incr position
   puts $map "$chain\t$position\tscan_out\[$chain\]\tport"
   puts "scan: chain $chain has [llength [lindex $fabric_bands $chain]] fabric and [llength [lindex $core_bands $chain]] core flops at the top"
