@@ -11,8 +11,11 @@ export BLOCK_SDC              = $(PROJECT_DIR)/constraints/setebos_lpm_func.sdc
 export PIPE_CLOCK_REPORT     ?= $(PROJECT_DIR)/build/lpm_pipe/reports/asap7/lpm_pipe/base/4_clock.rpt
 export SRAM_CLOCK_LEAD        = 42
 export SETUP_SLACK_MARGIN     = 0
-# Extraction of the routed top read hold 15 to 20 ps worse than the global-route estimate.
-export HOLD_SLACK_MARGIN      = 25
+# A hold margin of 25 ps at the tree step took 6,000 buffers, most of them on scan hops, so
+# the tree step keeps 10 ps and global route, which sees the routed clock nets' estimate, 15 ps.
+# Hold that extraction of the routed top still finds goes to the ECO stage.
+export HOLD_SLACK_MARGIN      = 10
+export PRE_GLOBAL_ROUTE_TCL   = $(BLOCK_DIR)/grt_margins.tcl
 # Run T5 left one long net from a x1 flop 2% over the slew limit after extraction.
 export SLEW_MARGIN            = 10
 export CAP_MARGIN             = 10

@@ -118,6 +118,23 @@ proc feed_macros {name pins {source ""}} {
   estimate_parasitics -placement
 }
 
+# The instance whose name matches `pattern` on the clock path of a register clock pin, found
+# through buffers, inverters and clock gates, or "" if there is none
+proc clock_root {pin pattern} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[string match $pattern [$inst getName]]} { return [$inst getName] }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # Half-perimeter of a list of {x y ...} points, in microns
 proc spread {points} {
   set xs [lmap point $points { lindex $point 0 }]
@@ -157,8 +174,7 @@ proc split_long_leaves {pins span diameter} {
       set buffer_name leaf_split_${split}_$index
       insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [lmap point $group { lindex $point 2 }] \
         -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_net
-      set net [[[ord::get_db_block] findInst $buffer_name] findITerm Y]
-      [$net getNet] setSigType CLOCK
+      [[sta::sta_to_db_pin [lindex $group 0 2]] getNet] setSigType CLOCK
       incr index
       incr added
     }

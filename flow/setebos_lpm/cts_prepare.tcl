@@ -54,3 +54,45 @@ foreach iterm [$root_net getITerms] {
 }
 [$west_root findITerm A] connect $root_net
 puts "cts: $moved clock sinks of the west column moved to clk_west_root"
+
+# EAST ROOTS
+# The core registers and clock gates over the partitions, most of them the broadcast taps in
+# the north strip, hang on one root buffer for each partition, placed in the strip over its
+# centre. With a single tree along the strip, the builder balanced the taps' clock gates
+# against a register tree that it had delayed to match the west column, and left the taps'
+# ungated registers 120 ps behind their gated neighbours.
+set pipes [lsort -real -index 0 [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lpm_pipe"} continue
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] $inst
+}]]
+set east_nets {}
+set index 0
+foreach pair $pipes {
+  set centre [lindex $pair 0]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clk_east_root_$index]
+  $root setLocation $centre [expr {$pipe_top + 1080}]
+  $root setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_core_east_$index]
+  $net setSigType CLOCK
+  [$root findITerm Y] connect $net
+  lappend east_nets [list $centre $net]
+  [$root findITerm A] connect $root_net
+  incr index
+}
+set moved 0
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock] || ![$iterm isInputSignal]} continue
+  if {[string match clk_*_root* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  if {$x < $pipe_west} continue
+  set nearest [lindex [lsort -real -index 0 [lmap entry $east_nets {
+    list [expr {abs($x - [lindex $entry 0])}] [lindex $entry 1]
+  }]] 0 1]
+  $iterm disconnect
+  $iterm connect $nearest
+  incr moved
+}
+puts "cts: $moved clock sinks over the partitions moved to [llength $east_nets] east roots"
+

@@ -54,6 +54,24 @@ foreach corner $corners {
   set earliest [tcl::mathfunc::max {*}[lmap pin $pipe_pins { flow::clock_arrival [sta_pin $pin] $corner }]]
   dict set targets $corner [expr {max([dict get $means $corner], $earliest + [dict get $pipe_latency $corner])}]
 }
+# The west root and the four east roots are first delayed as a whole, each with one chain at
+# its input, up to the target or to the latest root's mean, which the leaves can only follow.
+set root_sinks {}
+foreach pin [dict get $::register_pins clk_core] {
+  set root [clock_root $pin clk_*_root*]
+  if {$root ne ""} { dict lappend root_sinks $root $pin }
+}
+foreach root [dict keys $root_sinks] {
+  dict for {corner time} [arrivals $corners [dict get $root_sinks $root]] {
+    dict set targets $corner [expr {max([dict get $targets $corner], $time)}]
+  }
+}
+foreach root [lsort [dict keys $root_sinks]] {
+  lassign [delay_to_target [list [sta::find_pin $root/A]] [dict get $root_sinks $root] $targets $corners \
+    ${root}_delay] count found
+  puts [format "cts: %s %d registers, %d delay buffers, %.1f ps from the target at the slow corner" $root \
+    [llength [dict get $root_sinks $root]] $count [expr {[dict get $found slow] - [dict get $targets slow]}]]
+}
 lassign [raise_leaves [leaf_nets [dict get $::register_pins clk_core]] $targets $corners 16] count step
 set means [arrivals $corners clk_core]
 puts [format "cts: %d leaf delay buffers of %.1f ps at the slow corner, register mean %.1f ps for a target of %.1f" \

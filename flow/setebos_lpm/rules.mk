@@ -84,7 +84,7 @@ $(top_results)/4_cts.odb: $(top_reports)/place_timing.ok flow/setebos_lpm/backen
     constraints/setebos_lpm_func.sdc
 	$(top_orfs) do-4_1_cts do-4_cts
 
-$(top_results)/5_1_grt.odb: $(top_reports)/cts_timing.ok
+$(top_results)/5_1_grt.odb: $(top_reports)/cts_timing.ok flow/setebos_lpm/grt_margins.tcl
 	$(top_orfs) do-5_1_grt
 
 $(top_results)/5_route.odb: $(top_results)/5_1_grt.odb
