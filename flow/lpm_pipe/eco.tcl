@@ -91,6 +91,59 @@ foreach name $scan_inputs {
   dict set swaps [$driver getName] $slower
 }
 
+# SETUP ON THE PORT PATHS
+# The lookup inputs reach their first registers through hold buffers, with little setup to
+# spare, and sign-off's extraction reads them up to 2.5 ps slower than this one. A hold buffer
+# on a path under the margin goes from RVT to LVT, and stays so only while the path's
+# endpoint keeps its hold margin at the fast corner.
+set setup_margin 5.0
+set rejected {}
+proc endpoint_object {name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins]} { return $pins }
+  return [get_ports $name]
+}
+for {set round 0} {$round < 100} {incr round} {
+  set progress 0
+  # Paths are found again after each swap, since a swap invalidates those found before it.
+  set endpoints [lmap path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+                              -group_path_count 1000 -endpoint_path_count 1] {
+    get_full_name [get_property $path endpoint]
+  }]
+  foreach name $endpoints {
+    set path [lindex [find_timing_paths -path_delay max -corner slow -to [endpoint_object $name]] 0]
+    if {[get_property $path slack] >= $setup_margin} continue
+    set candidate ""
+    foreach point [get_property $path points] {
+      set db_pin [sta::sta_to_db_pin [get_property $point pin]]
+      if {$db_pin eq "NULL"} continue
+      set inst [$db_pin getInst]
+      set inst_name [$inst getName]
+      if {$inst_name in $swapped || $inst_name in $rejected} continue
+      if {[regexp {^BUF.*_ASAP7_75t_R$} [[$inst getMaster] getName]]} {
+        set candidate $inst
+        break
+      }
+    }
+    if {$candidate eq ""} continue
+    set master [[$candidate getMaster] getName]
+    regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} faster
+    $candidate swapMaster [$db findMaster $faster]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -to [endpoint_object $name]] 0] slack]
+    if {$hold < $margin} {
+      $candidate swapMaster [$db findMaster $master]
+      lappend rejected [$candidate getName]
+      puts [format "eco: %s kept as %s, hold at %s would fall to %.1f ps" [$candidate getName] $master $name $hold]
+    } else {
+      puts [format "eco: %s %s to %s for setup at %s" [$candidate getName] $master $faster $name]
+      lappend swapped [$candidate getName]
+      dict set swaps [$candidate getName] $faster
+      set progress 1
+    }
+  }
+  if {!$progress} break
+}
+
 report_worst "after"
 foreach corner $corners {
   if {[worst_slack_at $corner min] < 0 || [worst_slack_at $corner max] < 0} {
