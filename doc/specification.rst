@@ -390,10 +390,17 @@ The ``clk_core`` pin is on the north edge over the pipes. The west column's regi
 clock gates hang on a root buffer of their own at the head of the channel between the store
 column and ``u_pipe0``, reached along the north strip, so that no clock net crosses a
 partition. Global routing took such nets round ``u_pipe0`` on M2, 150 to 200 ps late. The
-partitions and the store macros leave the register tree and are fed from the pin by their
-own drivers and delay chains, so that each partition's port registers land within 20 ps of
-the top's mean register arrival and the store clock pins arrive 30 to 50 ps ahead of it
-(the fakeram views ask for 50 ps of hold).
+core registers and clock gates over the partitions, most of them the broadcast taps in the
+north strip, hang on one root for each partition, placed in the strip over its centre, so
+that a tap's gated and ungated registers share a local tree. With a single tree along the
+strip the tree builder left the taps' ungated registers 120 ps behind their gated
+neighbours, on leaf nets up to 210 um long. After the trees are built, each root gets one
+delay chain at its input that brings its registers' mean up to the common target, leaf
+nets that still spread over more than 60 um are split into groups of at most 40 um with a
+buffer each, and the leaves are then balanced. The partitions and the store macros leave the
+register tree and are fed from the pin by their own drivers and delay chains, so that each
+partition's port registers land within 20 ps of the top's mean register arrival and the
+store clock pins arrive 30 to 50 ps ahead of it (the fakeram views ask for 50 ps of hold).
 
 In a partition the first-stage and seed macros stand along the west and east edges and the
 two bank macros in the north middle, flush with the core edges. Every fakeram has its pins
