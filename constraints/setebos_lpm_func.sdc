@@ -95,12 +95,23 @@ if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
 # sampling cycle of each other.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # Asynchronous crossing from fabric to core has no hold relation.
-set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
+  set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+} else {
+  # Flow only: the cut starts at the fabric registers, so that rst_fabric_n, which shift
+  # times against the fabric clock, keeps its hold check into the core domain.
+  set_false_path -hold -from [all_registers -clock clk_fabric] -to [get_clocks clk_core]
+}
 # Core to fabric: synchronized status levels, the queue read pointer and the store read data,
 # bounded like the other direction.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # Asynchronous crossing from core to fabric has no hold relation.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+} else {
+  # Flow only: as above, for rst_core_n into the fabric domain.
+  set_false_path -hold -from [all_registers -clock clk_core] -to [get_clocks clk_fabric]
+}
 # The BIST enable crosses from the TAP to the core through a two-flop synchronizer.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
 # Asynchronous crossing from TAP to core has no hold relation.

@@ -140,3 +140,14 @@ are estimates, since those views are typical only.
      - 0
      - 3,537
      - top_route_3.rst
+   * - P5
+     - cf2377a (flow from synthesis at 1a34735)
+     - ``lpm_pipe``
+     - re-implemented from synthesis, ECO, full sign-off, SIGNOFF PASS
+     - +2.6
+     - 0
+     - 5.2 (FF)
+     - 0
+     - 0
+     - 1,491
+     - pipe_signoff_3.rst

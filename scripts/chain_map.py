@@ -128,6 +128,22 @@ def passing(cell):
     return None
 
 
+def comes_from(module, net, port):
+    """True if a net is the port's own net or is driven from it through buffers."""
+    if not hasattr(module, "buffer_inputs"):
+        module.buffer_inputs = {}
+        for cell, pins in module.instances.values():
+            if passing(cell) == "buffer" and "Y" in pins and "A" in pins:
+                module.buffer_inputs[pins["Y"][0]] = pins["A"][0]
+    for _ in range(32):
+        if net == port:
+            return True
+        if net not in module.buffer_inputs:
+            return False
+        net = module.buffer_inputs[net]
+    return False
+
+
 def next_element(module, net, scan_enable="scan_enable"):
     """Follow buffers and inverters from a net to the next chain element."""
     found = []
@@ -147,7 +163,9 @@ def next_element(module, net, scan_enable="scan_enable"):
                 found.append(("flop", instance, cell, inversions[current]))
             elif cell.startswith("DLL") and pin == "D":
                 found.append(("latch", instance, cell, inversions[current]))
-            elif cell.startswith("AND2") and pin == "A" and pins["B"] == [scan_enable]:
+            elif (cell.startswith("AND2") and pin in ("A", "B")
+                  and comes_from(module, pins["B" if pin == "A" else "A"][0], scan_enable)):
+                # The resizer may swap the inputs of a gate.
                 found.append(("gate", instance, cell, inversions[current]))
             elif cell == "lpm_pipe" and pin == "scan_in":
                 found.append(("pipe", instance, f"scan_in[{bit}]", inversions[current]))
@@ -225,7 +243,7 @@ def read_level_map(path):
 
 
 def compare(label, traced, mapped, notes):
-    traced_names = [element[1] for element in traced]
+    traced_names = [element[1] for element in traced if element[0] in ("flop", "latch")]
     mapped_names = [name for name, cell in mapped if cell.startswith(("SDFH", "DLL"))]
     if traced_names == mapped_names:
         return "same order"

@@ -29,8 +29,8 @@ proc report {target passed message} {
 
 # SCAN TRACING
 # A scan load is an SI pin, a lockup latch's D pin, a partition's scan_in pin,
-# a gate whose output reaches a scan_out port, or the scan_out port itself.
-# Buffers between them are followed.
+# a gate whose output reaches a scan_out port or a partition's scan_in pin, or
+# the scan_out port itself. Buffers between them are followed.
 proc buffer_output {inst} {
   if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return "" }
   set net [[$inst findITerm Y] getNet]
@@ -45,6 +45,17 @@ proc reaches_scan_out {net} {
     if {![$iterm isInputSignal]} continue
     set next [buffer_output [$iterm getInst]]
     if {$next ne "" && [reaches_scan_out $next]} { return 1 }
+  }
+  return 0
+}
+
+proc reaches_partition_scan_in {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} { return 1 }
+    set next [buffer_output $inst]
+    if {$next ne "" && [reaches_partition_scan_in $next]} { return 1 }
   }
   return 0
 }
@@ -71,7 +82,8 @@ proc scan_loads {net} {
       lappend found {*}[scan_loads $next]
     } else {
       foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_scan_out [$output getNet]]} {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        if {[reaches_scan_out [$output getNet]] || [reaches_partition_scan_in [$output getNet]]} {
           lappend found [list gate $inst]
         }
       }

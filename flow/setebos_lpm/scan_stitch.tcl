@@ -8,6 +8,8 @@ set chains $::env(SCAN_CHAINS)
 set latch_cell [$db findMaster DLLx1_ASAP7_75t_L]
 set gate_cell [$db findMaster AND2x2_ASAP7_75t_L]
 set port_buffer_cell [$db findMaster BUFx4_ASAP7_75t_L]
+set repeater_cell [$db findMaster BUFx4_ASAP7_75t_L]
+set repeater_step [flow::dbu 80]
 
 # Flops cut into bands of equal count from south to north, one band a chain. A band is
 # walked west to east in 5 um columns, up one column and down the next. With out_and_back,
@@ -77,6 +79,13 @@ foreach flop [flow::scan_flops] {
 set pipes [lsort -dictionary -index 0 [lmap inst [flow::macros lpm_pipe] {list [$inst getName] $inst}]]
 set first_pipe [lindex $pipes 0 1]
 set last_pipe [lindex $pipes end 1]
+set pipe_west inf
+set pipe_top 0
+foreach pair $pipes {
+  set box [[lindex $pair 1] getBBox]
+  set pipe_west [expr {min($pipe_west, [$box xMin])}]
+  set pipe_top [expr {max($pipe_top, [$box yMax])}]
+}
 
 # The port that a net comes from, through buffers, and the cells passed on the way
 proc source_port {net} {
@@ -169,6 +178,37 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set tail [odb::dbNet_create $block "scan_return_$chain"]
     [$last_pipe findITerm "scan_out\[$chain\]"] connect $tail
   }
+  # The return runs up the east margin, west along the north strip and across the west column
+  # to the port, with a repeater every 80 um on that path. Left to the resizer, the repeaters
+  # went where a straight line crosses the partitions, into the channels between them, and
+  # the wires between them went round the partitions, up to 398 ps of slew.
+  set pin_box [[$last_pipe findITerm "scan_out\[$chain\]"] getBBox]
+  set port_point [flow::port_location "scan_out\[$chain\]"]
+  set strip_y [expr {$pipe_top + [flow::dbu 4]}]
+  set corners [list [list [$pin_box xMax] [$pin_box yMin]] [list [$pin_box xMax] $strip_y] \
+    [list [expr {$pipe_west - [flow::dbu 4]}] $strip_y] $port_point]
+  set stop 0
+  set travelled 0
+  for {set leg 0} {$leg < [llength $corners] - 1} {incr leg} {
+    lassign [lindex $corners $leg] x0 y0
+    lassign [lindex $corners [expr {$leg + 1}]] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    while {$travelled + $repeater_step <= $length} {
+      set travelled [expr {$travelled + $repeater_step}]
+      set share [expr {double($travelled) / $length}]
+      set point [list [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]]
+      set repeater [odb::dbInst_create $block $repeater_cell "scan_return_buffer_${chain}_$stop"]
+      set next [odb::dbNet_create $block "scan_return_${chain}_$stop"]
+      [$repeater findITerm A] connect $tail
+      [$repeater findITerm Y] connect $next
+      $repeater setLocation {*}[flow::inside_core $point $repeater]
+      $repeater setPlacementStatus PLACED
+      set tail $next
+      incr stop
+    }
+    set travelled [expr {$travelled - $length}]
+  }
+
   # A buffer drives the port, so that the port meets no logic.
   set gate [odb::dbInst_create $block $gate_cell "scan_out_gate_$chain"]
   set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
