@@ -5,7 +5,7 @@
 # stage. A missing database or a script that stops leaves no .ok file, which
 # fails the target.
 FINAL_PIPE_ODB ?= build/lpm_pipe/results/asap7/lpm_pipe/eco/6_final.odb
-FINAL_TOP_ODB  ?= build/setebos_lpm/results/asap7/setebos_lpm/base/6_final.odb
+FINAL_TOP_ODB  ?= build/setebos_lpm/results/asap7/setebos_lpm/eco/6_final.odb
 final_work      = build/final_checks
 
 # $(1) level, $(2) log stem, $(3) database as an absolute path, $(4) edit sourced before the checks

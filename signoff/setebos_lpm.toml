@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/setebos_lpm/results/asap7/setebos_lpm/base/1_2_yosys.v"
-odb = "build/setebos_lpm/results/asap7/setebos_lpm/base/6_final.odb"
-gds = "build/setebos_lpm/results/asap7/setebos_lpm/base/6_final.gds"
+odb = "build/setebos_lpm/results/asap7/setebos_lpm/eco/6_final.odb"
+gds = "build/setebos_lpm/results/asap7/setebos_lpm/eco/6_final.gds"
 
 # MODES
 [[mode]]

@@ -96,8 +96,30 @@ $(top_results)/6_final.odb: $(top_results)/5_route.odb flow/setebos_lpm/final_re
 $(top_results)/6_final.gds: $(top_results)/6_final.odb
 	$(top_orfs) do-gds
 
+# ECO
+# Cells on paths under their margin in sign-off's functional mode change threshold flavour in
+# a flow variant of its own, so that the routed database stays as it is. The final report, the
+# GDS and the views then come from the variant.
+top_eco = build/setebos_lpm/results/asap7/setebos_lpm/eco
+.PHONY: eco-setebos_lpm
+eco-setebos_lpm: $(top_eco)/6_final.gds
+
+$(top_eco)/6_1_fill.odb: $(top_results)/6_final.odb flow/setebos_lpm/eco.tcl constraints/setebos_lpm_func.sdc
+	rm -f $@
+	$(top_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/setebos_lpm/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  ECO_ODB=$(CURDIR)/$<
+	test -f $@
+	cp $(top_results)/6_final.sdc $(top_eco)/6_1_fill.sdc
+
+$(top_eco)/6_final.odb: $(top_eco)/6_1_fill.odb
+	cp $(top_eco)/6_1_fill.sdc $(top_eco)/6_final.sdc
+	$(top_orfs) FLOW_VARIANT=eco do-6_report
+
+$(top_eco)/6_final.gds: $(top_eco)/6_final.odb
+	$(top_orfs) FLOW_VARIANT=eco do-gds
+
 # Picture of the routed top for the documents, from its GDS
-figure-setebos_lpm: $(top_results)/6_final.gds flow/setebos_lpm/routed_image.py
+figure-setebos_lpm: $(top_eco)/6_final.gds flow/setebos_lpm/routed_image.py
 	mkdir -p doc/figures
 	$(PYTHON_EXE) flow/setebos_lpm/routed_image.py $< doc/figures/setebos_lpm_routed.png
 	test -f doc/figures/setebos_lpm_routed.png
@@ -115,7 +137,7 @@ cells-setebos_lpm: $(top_results)/1_synth.odb
 # As for the partition: one corner a session, the slow one extracting and writing the SPEF,
 # LEF and netlist. TOP_FINAL names the database they come from, so that an ECO variant can
 # take the routed one's place.
-TOP_FINAL ?= $(top_results)/6_final.odb
+TOP_FINAL ?= $(top_eco)/6_final.odb
 top_view_dir = build/setebos_lpm/views
 .PHONY: views-setebos_lpm
 views-setebos_lpm: $(addprefix $(top_view_dir)/setebos_lpm,.lef _SS.lib _FF.lib .v .spef $(addprefix _,$(addsuffix .sdc,$(top_modes))))

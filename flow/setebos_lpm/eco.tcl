@@ -1,0 +1,145 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+
+# CONSTRAINTS
+# The functional mode with its own case analysis, as sign-off reads it. Capture and BIST
+# time the same paths.
+unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# Cuts get the platform's resistance and M8 and M9 the extraction rules', as in the final
+# report. The kit has one set of rules, so both corners read the same SPEF.
+set corners $::env(CORNERS)
+set tech [ord::get_db_tech]
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [$tech findLayer $layer] setResistance $ohms
+}
+source $::env(BLOCK_DIR)/final_report.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/eco.spef
+write_spef $spef
+file delete $::env(DESIGN_NAME).totCap
+foreach corner $corners { read_spef -corner $corner $spef }
+
+proc worst_slack {corner path_delay {to ""}} {
+  if {$to eq ""} {
+    set paths [find_timing_paths -path_delay $path_delay -corner $corner -group_path_count 1]
+  } else {
+    set paths [find_timing_paths -path_delay $path_delay -corner $corner -to $to]
+  }
+  if {![llength $paths]} { return inf }
+  return [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+}
+
+proc worst_through {corner path_delay inst} {
+  set pins [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  if {![llength $pins]} { return inf }
+  set paths [find_timing_paths -path_delay $path_delay -corner $corner -through $pins]
+  if {![llength $paths]} { return inf }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc endpoint_object {name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins]} { return $pins }
+  return [get_ports $name]
+}
+
+proc report_worst {title} {
+  puts "eco: $title"
+  foreach corner $::corners {
+    report_checks -path_delay min -corner $corner -group_path_count 2 -digits 1
+    report_checks -path_delay max -corner $corner -group_path_count 2 -digits 1
+    puts [format "eco: %s %s worst hold %.1f ps, worst setup %.1f ps" $title $corner \
+      [worst_slack $corner min] [worst_slack $corner max]]
+  }
+}
+
+# Same cell in the next threshold flavour, faster or slower, or "" if there is none. The
+# flavours share one layout apart from the implant, so the routing stays as it is.
+proc flavour {master direction} {
+  set order {SL L R}
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} { return "" }
+  set index [expr {[lsearch $order $vt] + ($direction eq "faster" ? -1 : 1)}]
+  if {$index < 0 || $index >= [llength $order]} { return "" }
+  return $stem[lindex $order $index]
+}
+
+report_worst "before"
+
+# SWAPS
+# A path under its margin gets one cell at a time in another flavour: slower for hold at the
+# fast corner, faster for setup at the slow one. Only combinational cells are taken, and a swap
+# stays only while every path through the cell keeps its margin on the other side. Paths are
+# found again after each swap, since a swap invalidates those found before it.
+set db [ord::get_db]
+set margin 5.0
+set swaps {}
+set rejected {}
+foreach {check corner other_check other_corner direction} {
+  min fast max slow slower
+  max slow min fast faster
+} {
+  for {set round 0} {$round < 50} {incr round} {
+    set progress 0
+    set endpoints [lmap path [find_timing_paths -path_delay $check -corner $corner -slack_max $margin \
+                                -group_path_count 200 -endpoint_path_count 1] {
+      get_full_name [get_property $path endpoint]
+    }]
+    foreach name $endpoints {
+      set path [lindex [find_timing_paths -path_delay $check -corner $corner -to [endpoint_object $name]] 0]
+      set before [get_property $path slack]
+      if {$before >= $margin} continue
+      set candidate ""
+      foreach point [lreverse [get_property $path points]] {
+        set db_pin [sta::sta_to_db_pin [get_property $point pin]]
+        if {$db_pin eq "NULL"} continue
+        set inst [$db_pin getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential]} continue
+        if {[string match ICG* [$master getName]] || [$inst getName] in $rejected} continue
+        if {[flavour [$master getName] $direction] eq ""} continue
+        set candidate $inst
+        break
+      }
+      if {$candidate eq ""} continue
+      set master [[$candidate getMaster] getName]
+      set other_before [worst_through $other_corner $other_check $candidate]
+      $candidate swapMaster [$db findMaster [flavour $master $direction]]
+      set after [worst_slack $corner $check [endpoint_object $name]]
+      set other_after [worst_through $other_corner $other_check $candidate]
+      if {$after <= $before || $other_after < min($margin, $other_before)} {
+        $candidate swapMaster [$db findMaster $master]
+        lappend rejected [$candidate getName]
+        puts [format "eco: %s kept as %s for %s at %s (%.1f to %.1f ps; other side %.1f to %.1f ps)" \
+          [$candidate getName] $master $check $name $before $after $other_before $other_after]
+      } else {
+        dict set swaps [$candidate getName] [[$candidate getMaster] getName]
+        puts [format "eco: %s %s to %s for %s at %s, %.1f to %.1f ps" [$candidate getName] $master \
+          [[$candidate getMaster] getName] $check $name $before $after]
+        set progress 1
+      }
+    }
+    if {!$progress} break
+  }
+}
+puts "eco: [dict size $swaps] cells swapped"
+
+report_worst "after"
+
+# WRITE
+# The swaps go into a fresh copy of the routed database, which is written in its place, since
+# extraction re-encodes the wires in memory.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(ECO_ODB)
+set routed_block [[$routed getChip] getBlock]
+dict for {name master} $swaps {
+  if {![[$routed_block findInst $name] swapMaster [$routed findMaster $master]]} { error "eco: $name did not take $master" }
+}
+odb::write_db $routed $::env(RESULTS_DIR)/6_1_fill.odb
