@@ -35,17 +35,18 @@ set m9_offset [expr {$m9_first - $core_x0}]
 # Rails and M5/M6 straps as in the stock grid for the top's own rows. M7 straps cross the
 # partitions and pick up their M6 supply pins. M8 and M9 form the mesh that the bumps feed.
 # The four partitions draw about 225 mW, and the kit gives M7 to M9 the same sheet resistance,
-# so these layers are filled as far as their rules allow: M7 at its 0.544 um strap width every
-# 2.7 um, and M8 and M9 at their 2 um maximum width with the 1 um spacing of wide wires. With
-# 0.544 um M7 and 1.6 um M8 and M9 straps every 10.8 um and 50 um the drop reached 5.5%. M7
-# carries almost no signal wiring at the top, and M8 and M9 carry none.
+# so these layers are filled as far as their rules allow: M7 at 0.608 um (19 tracks' width,
+# under its 0.64 um maximum) every 2.16 um, and M8 and M9 at their 2 um maximum width with the
+# 1 um spacing of wide wires. With 0.544 um M7 and 1.6 um M8 and M9 straps every 10.8 um and
+# 50 um the drop reached 5.5%, and with 0.544 um M7 every 2.7 um 1.9%. M7 carries almost no
+# signal wiring at the top, and M8 and M9 carry none.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # Offsets are to the centre line of the first (VDD) strap.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M7 -width 0.608 -spacing 0.472 -pitch 2.16 -offset 2.0 -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0 -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $::bump(strap_width) -spacing $::bump(strap_gap) \
   -pitch $::bump(strap_pitch) -offset $m9_offset -starts_with POWER -extend_to_boundary
@@ -61,7 +62,10 @@ add_pdn_connect -grid top -layers {M7 M8} -max_rows 8 -max_columns 8
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114 -max_rows 8 -max_columns 8
 
 # PARTITIONS
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells lpm_pipe -halo {0.5 0.5 0.5 0.5}
+# The grid stops 0.3 um above and below a partition. At 0.5 um the M5 straps ended short of the
+# rail of the first row beside it, 0.54 um away, which then took its supply along 100 um of M1
+# and M2 (33 mV of VSS drop over u_pipe2).
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells lpm_pipe -halo {0.5 0.3 0.5 0.3}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # STORE MACROS
