@@ -151,3 +151,14 @@ are estimates, since those views are typical only.
      - 0
      - 1,491
      - pipe_signoff_3.rst
+   * - T6
+     - 44f9453 (sign-off at 1e38d51)
+     - ``setebos_lpm``
+     - routed, GDS, views, full sign-off (FAIL)
+     - -1.5 (SS, ``key1_addr[21]``)
+     - -0.0
+     - -49.3 (FF, shift)
+     - 0
+     - 0
+     - 3,313
+     - top_route_4.rst
