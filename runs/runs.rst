@@ -156,7 +156,7 @@ are estimates, since those views are typical only.
      - ``setebos_lpm``
      - routed, GDS, views, full sign-off (FAIL)
      - -1.5 (SS, ``key1_addr[21]``)
-     - -0.0
+     - -1.5
      - -49.3 (FF, shift)
      - 0
      - 0
