@@ -94,7 +94,7 @@ route-$(1): $(call results,$(1))/5_route.odb
 final-$(1): $(call results,$(1))/6_final.odb
 gds-$(1): $(call results,$(1))/6_final.gds
 eco-$(1): $(call eco,$(1))/6_final.gds
-views-$(1): $(addprefix build/$(1)/views/$(1),.lef _SS.lib _FF.lib _TT.lib .v .spef $(addprefix _,$(patsubst constraints/$(1)_%,%,$(wildcard constraints/$(1)_*.sdc))))
+views-$(1): $(call eco,$(1))/6_final.gds $(addprefix build/$(1)/views/$(1),.lef _SS.lib _FF.lib _TT.lib .v .spef $(addprefix _,$(patsubst constraints/$(1)_%,%,$(wildcard constraints/$(1)_*.sdc))))
 
 $(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb flow/$(1)/backend.mk flow/$(1)/cts_gates.tcl \
     flow/$(1)/cts_repair.tcl flow/lib/clock_report.tcl flow/lib/wire_rc.tcl constraints/$(1)_func.sdc

@@ -140,7 +140,7 @@ cells-setebos_lpm: $(top_results)/1_synth.odb
 TOP_FINAL ?= $(top_eco)/6_final.odb
 top_view_dir = build/setebos_lpm/views
 .PHONY: views-setebos_lpm
-views-setebos_lpm: $(addprefix $(top_view_dir)/setebos_lpm,.lef _SS.lib _FF.lib .v .spef $(addprefix _,$(addsuffix .sdc,$(top_modes))))
+views-setebos_lpm: $(top_eco)/6_final.gds $(addprefix $(top_view_dir)/setebos_lpm,.lef _SS.lib _FF.lib .v .spef $(addprefix _,$(addsuffix .sdc,$(top_modes))))
 
 $(top_view_dir)/setebos_lpm_SS.lib: $(TOP_FINAL) constraints/setebos_lpm_func.sdc flow/lib/write_views.tcl
 	mkdir -p $(top_view_dir)
