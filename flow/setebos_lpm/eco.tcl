@@ -31,7 +31,7 @@ proc worst_slack {corner path_delay {to ""}} {
   if {$to eq ""} {
     set paths [find_timing_paths -path_delay $path_delay -corner $corner -group_path_count 1]
   } else {
-    set paths [find_timing_paths -path_delay $path_delay -corner $corner -to $to]
+    set paths [find_timing_paths -path_delay $path_delay -corner $corner -to $to -group_path_count 8]
   }
   if {![llength $paths]} { return inf }
   return [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
@@ -40,9 +40,18 @@ proc worst_slack {corner path_delay {to ""}} {
 proc worst_through {corner path_delay inst} {
   set pins [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"]
   if {![llength $pins]} { return inf }
-  set paths [find_timing_paths -path_delay $path_delay -corner $corner -through $pins]
+  set paths [find_timing_paths -path_delay $path_delay -corner $corner -through $pins -group_path_count 8]
   if {![llength $paths]} { return inf }
-  return [get_property [lindex $paths 0] slack]
+  return [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+}
+
+# The worst of an endpoint's paths, which may come from several clocks
+proc worst_path {check corner name} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $check -corner $corner -to [endpoint_object $name] -group_path_count 8] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} { set worst $path }
+  }
+  return $worst
 }
 
 proc endpoint_object {name} {
@@ -93,7 +102,8 @@ foreach {check corner other_check other_corner direction} {
       get_full_name [get_property $path endpoint]
     }]
     foreach name $endpoints {
-      set path [lindex [find_timing_paths -path_delay $check -corner $corner -to [endpoint_object $name]] 0]
+      set path [worst_path $check $corner $name]
+      if {$path eq ""} continue
       set before [get_property $path slack]
       if {$before >= $margin} continue
       set candidate ""
