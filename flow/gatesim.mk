@@ -48,6 +48,7 @@ $(GATESIM_DIR)/setebos_lpm.v: $(GATESIM_TOP_ODB)
 
 # CHAIN MAP
 $(GATESIM_DIR)/chip_chains.txt: $(GATESIM_TOP_NETLIST) $(GATESIM_PIPE_NETLIST) scripts/chain_map.py
+	mkdir -p $(@D)
 	python3 scripts/chain_map.py --top $(GATESIM_TOP_NETLIST) --pipe $(GATESIM_PIPE_NETLIST) \
 	  $(if $(wildcard $(GATESIM_TOP_MAP)),--top-map $(GATESIM_TOP_MAP)) \
 	  $(if $(wildcard $(GATESIM_PIPE_MAP)),--pipe-map $(GATESIM_PIPE_MAP)) \

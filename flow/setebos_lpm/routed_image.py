@@ -5,10 +5,9 @@ import klayout.lay as lay
 
 gds_file, image_file = sys.argv[1:]
 
-# Routing layers M2 to M7 and the die outline; the M8 and M9 mesh would cover everything.
-shown = {"M2": (20, 0), "M3": (30, 0), "M4": (40, 0), "M5": (50, 0), "M6": (60, 0), "M7": (70, 0), "die": (235, 0)}
-colours = {"M2": 0x4060c0, "M3": 0x40a040, "M4": 0xc08020, "M5": 0xa040a0, "M6": 0x20a0a0, "M7": 0xc04040,
-           "die": 0x000000}
+# Routing layers M2 to M6 and the die outline; the supply mesh on M7 to M9 would cover everything.
+shown = {"M2": (20, 0), "M3": (30, 0), "M4": (40, 0), "M5": (50, 0), "M6": (60, 0), "die": (235, 0)}
+colours = {"M2": 0x4060c0, "M3": 0x40a040, "M4": 0xc08020, "M5": 0xa040a0, "M6": 0x20a0a0, "die": 0x000000}
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

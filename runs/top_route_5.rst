@@ -1,0 +1,53 @@
+T7 and T8: scan returns, reset hold, grid and the ECO stage
+==========================================================
+
+Run T7 is ``make route-setebos_lpm NUM_CORES=8`` from synthesis at commit 1e38d51 in a second
+checkout, with the views of run P5 after its ECO. Against run T6 the scan returns from
+``u_pipe3`` get planned repeaters every 80 um up the east margin and along the north strip,
+and the flow's functional constraints cut hold between the core and fabric clocks at the
+registers only, so that the reset pins keep the hold check into the other domain that shift
+mode makes. Run T8 is the same at commit ab598d9 with the grid changes below, from
+synthesis, then ``make eco-setebos_lpm views-setebos_lpm`` and ``signoff run
+signoff/setebos_lpm.toml -j 8 --record``.
+
+Run T7's sign-off (without the ECO fix below) passed ``electrical`` (the repeaters met the
+slew limit), ``clocks``, ``exceptions`` and shift-mode hold, and missed setup by 23.1 ps on
+ten core paths from ``u_cmd_fifo.read_bin`` into ``u_engine.cmd_prefix``. The ECO stage
+found no setup path to mend, because it took the first path that reached an endpoint, and
+for these endpoints that was a positive path from the fabric clock. It now takes the worst
+path over every clock, and on run T7's database it brought setup from -23.1 to +5.4 ps
+with 16 threshold swaps.
+
+Run T6 had left 5.2% of VSS drop on the rail of the first row over ``u_pipe2``: the
+partition grid's 0.5 um halo ended the M5 straps short of that rail, 0.54 um from the
+partition, so it got no via stack there. Run T8 stops the grid 0.3 um above and below a
+partition, and widens M7 to 0.608 um every 2.16 um (from 0.544 um every 2.7 um), which is
+as far as the kit's M7 width rules go.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run T6
+     - Run T8
+   * - hold buffers (own check)
+     - 5.55%
+     - 5.53% (2,491 cells)
+   * - flat ``clk_core`` skew, SS / FF
+     - 75.5 / 56.1 ps
+     - 84.5 / 63.8 ps
+   * - ECO stage (flow extraction, functional mode)
+     - (not run)
+     - 3 swaps; setup +14.2 ps SS, hold +1.5 ps FF
+   * - detailed route
+     - 0 violations, 33.6 min
+     - 0 violations, 35.3 min
+
+The shift-mode hold from ``rst_fabric_n`` to the enable of ``u_core_link.u_read_gate`` is
+met in run T7 but not in run T8 (-76.8 ps at FF in the flow's own timing). The path ends on
+a clock-gating check, and the resizer's hold repair does not take such endpoints
+(OpenROAD's issue "repair_timing -hold ignores registers sampling clocks" describes the same
+gap for endpoints tied to clock pins), so whether it is met depends on the path's own delay.
+It needs about 80 ps, more than threshold swaps can give, and the flow has no routing ECO.
+The fix is a delay chain that the flow places in front of every clock gate's enable whose
+hold check misses, in the clock-tree step; it is not built yet.
