@@ -496,7 +496,7 @@ set by the north row of four macros with their channels and by 52% utilization. 
 about 21,000 cells, and the die is 550 by 170.91 um, set by the store column's height and the
 row of four partitions.
 
-.. list-table:: Final sizes of the first full pass
+.. list-table:: Final sizes at RTL freeze
    :header-rows: 1
 
    * - Level
@@ -508,18 +508,21 @@ row of four partitions.
      - Run
    * - ``lpm_pipe``
      - 100.98 x 149.58 um
-     - 1,484 um2
+     - 1,491 um2
      - 6,368 um2
-     - 10,416
-     - 53.3%
-     - P4
+     - 10,566
+     - 53.4%
+     - P5
    * - ``setebos_lpm``
      - 550 x 170.91 um
-     - 3,260 um2
+     - 3,283 um2
      - 4 partitions, 2 store macros
-     - 23,068
+     - 23,391
      - 76.5% with the partitions
-     - T4
+     - T8
 
-These outlines are the candidates for the limits at RTL freeze, which this pass does not
-declare (the README gives the reason).
+RTL freeze is declared at commit 9400b9b, the last change to ``rtl/``: the runs after it
+(P5 and T6 to T8) asked for no further RTL change. After it, an RTL change needs a reason
+from a report, a review or a failing test. At 52% utilization the partition's standard
+cells and macros (7,859 um2) ask for a core of 15,110 um2; the outline above gives 14,835
+um2 (53.4%), within the budget's 2 points, and is the one that joins the limits.

@@ -162,3 +162,25 @@ are estimates, since those views are typical only.
      - 0
      - 3,313
      - top_route_4.rst
+   * - T7
+     - 1e38d51 (second checkout)
+     - ``setebos_lpm``
+     - routed, ECO, sign-off stopped after 19 checks
+     - -23.1 (SS, ``u_cmd_fifo`` to ``u_engine``)
+     - -99.6
+     - met
+     - 0
+     - 0
+     - 
+     - top_route_5.rst
+   * - T8
+     - ab598d9 (ECO at 82d4542, sign-off at 79f428a)
+     - ``setebos_lpm``
+     - routed, ECO, GDS, views, full sign-off (SIGNOFF OPEN: IR drop, one shift hold path)
+     - +14.2
+     - 0
+     - -76.2 (FF, shift)
+     - 0
+     - 0
+     - 3,283
+     - top_route_5.rst

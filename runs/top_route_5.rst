@@ -51,3 +51,29 @@ gap for endpoints tied to clock pins), so whether it is met depends on the path'
 It needs about 80 ps, more than threshold swaps can give, and the flow has no routing ECO.
 The fix is a delay chain that the flow places in front of every clock gate's enable whose
 hold check misses, in the clock-tree step; it is not built yet.
+
+The whole sign-off run of run T8 at commit 79f428a ends in SIGNOFF OPEN: 27 checks pass,
+and ``ir`` and ``slack`` stay open on their rows in ``signoff/pending``. Setup is +14.2 ps
+at SS in every mode, hold is met in every mode at both corners but for the path below,
+power on the workload is 243.7 mW with the four partitions, mutants 27 of 30 and 18 of 20,
+coverage 97.2% of lines and 95.5% of branches, and DRC finds nothing judged in the 198 of
+990 windows that it ran on. IR drop is 1.68% on each rail at ``u_pipe3`` (run T6: 1.87% and
+5.22%). The worst hold path, from the shift-mode report at FF:
+
+.. code-block:: text
+
+    Startpoint: rst_fabric_n (input port clocked by clk_fabric)
+    Endpoint: u_core_link.u_read_gate.u_icg
+      0.1327 v rst_fabric_n (in)
+      0.1533 v input330/Y (BUFx2_ASAP7_75t_L)
+      0.1988 v _25452_/Y (AND3x1_ASAP7_75t_SL)
+      0.1990 v u_core_link.u_read_gate.u_icg/ENA (ICGx1_ASAP7_75t_L)
+      0.2767 ^ u_core_link.u_read_gate.u_icg/CLK (ICGx1_ASAP7_75t_L)
+     -0.0762   slack (VIOLATED)
+
+Own checks on the final databases and netlists: the final-layout check passes (hold buffers
+5.53%, SLVT 6.78%, channels, chains 507 to 509, lockups, synchronizer ends), and so do the
+chip chain map, the scan shift through all eight chip chains and the four-state reset run.
+Flat timing misses by -0.6 ps of setup (``key1_handle[7]`` into ``u_pipe1``) and -0.8 ps of
+hold (``u_broadcast.g_pipe[3].tap_data[85]`` into ``u_pipe3``) besides the shift path; the
+flat skew is 84.5 ps at SS and 63.8 ps at FF.

@@ -10,59 +10,62 @@ rehashes a group on each change and writes whole table words to all four pipes, 
 
 ![Top level routed, 550 x 170.91 um, with the four routed partitions merged](doc/figures/setebos_lpm_routed.png)
 
-*Top level routed and streamed with the partitions' GDS, at commit 001ae89 (run T5 in
-runs/runs.rst).*
+*Top level routed and streamed with the partitions' GDS, M2 to M6 shown (the supply mesh on
+M7 to M9 would cover the picture), run T8 at commit ab598d9 with its ECO stage at 82d4542
+(runs/runs.rst).*
 
 ## Status
 
-The design is **not signed off**. The partition `lpm_pipe` is: its whole `signoff run`
-ends in SIGNOFF PASS (run P4). The top `setebos_lpm` is routed and streamed (the kit's deck found
-nothing in the 198 of 990 windows that signoff ran it on), and its whole sign-off run ends in SIGNOFF OPEN (run T5, repeated at commit a8ecb76
-with the pending list): 24 checks pass, and IR drop, clock slew, one slew pin, one
-shift-mode hold path, the scan outputs' port buffers, and the partition scan inputs that
-`equiv` and `rtl` cannot excuse stay open; `signoff/pending` lists each with its figure. RTL freeze is
-not declared, because the four-state reset simulation asks for one more RTL change (below).
+The design is **not signed off**. The partition `lpm_pipe` is: its whole `signoff run` ends
+in SIGNOFF PASS (run P5). The top `setebos_lpm` is routed, streamed and through its ECO
+stage, and its whole sign-off run ends in SIGNOFF OPEN (run T8, sign-off at commit 79f428a): 27 checks
+pass and two stay open, which `signoff/pending` lists with their figures: one shift-mode hold path
+into a clock gate's enable (-76.2 ps at FF) and static IR drop 0.08 points over the top's
+1.6% share. RTL freeze is declared at commit 9400b9b (doc/specification.rst, Derived sizes).
 
 | Target (requirements) | Measured | Commit, run (runs/runs.rst) |
 |---|---|---|
-| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition: setup +0.1 ps, hold +5.1 ps at SS and +8.4 ps at FF, 72 of 72 slack items. Top: 82 of 84 slack items; setup met in every mode; hold -20.3 ps at FF in shift on one path (`rst_fabric_n` to a core clock gate) | d42f3dd P4; 001ae89 T5 |
-| Flat timing across the hierarchy (own script, `make flat-timing`) | setup +1.8 ps at SS; hold met but for the same shift path (-20.3 ps at FF); broadcast and lookup port paths met at SS and FF | 001ae89 T5 |
-| Lookup latency at most 15 cycles | 12 cycles | d42f3dd P4 (bench `workload`) |
-| Lookups per 1,000 cycles at least 3,968 (127 of 128 slots) | 3,968.8 | d42f3dd P4 |
-| Partition utilization 52% | 53.3% routed, within the partition budgets' 2 points | d42f3dd P4 |
-| Channels at most 12 um | 8.75 um between partitions, 8.61 um to the store column, 10.53 um north strip, 10.80 um south band (own check, `make check-final-setebos_lpm`) | 001ae89 T5 |
-| Eight scan chains per level within 5% of the mean, lockup latches, chip chains | partition 238 to 239 flops, top segments 507 to 509; chip chains 1,459 to 1,465 flops, each shifted without a mismatch in the gate-level simulation of both final netlists (`make scan-shift`) | d42f3dd P4; 001ae89 T5 |
-| Skew 100 ps through the hierarchy (own script, flat) | `clk_core` 122.3 ps at SS, 96.0 ps at FF; partition alone 32 ps | 001ae89 T5; d42f3dd P4 |
-| Partition port registers within 20 ps of the top's mean (R12) | -12.4 to +7.4 ps at SS, -5.1 to +12.7 ps at FF (clock-tree stage) | 001ae89 T5 |
-| Hold buffers under 10% of cell area, SLVT at most 35% (own check) | partition 9.51% and 8.58%; top 12.69% (fails) and 5.53% | d42f3dd P4; 001ae89 T5 |
-| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | partition 0.70%; top VDD 5.51%, VSS 5.24% at `u_pipe3` with the partitions' 225 mW (fails) | d42f3dd P4; 001ae89 T5 |
-| Power on the workload (SS) | partition 56.25 mW each; top 243.6 mW with the four partitions | d42f3dd P4; 001ae89 T5 |
-| Mutants: 85% of 30, 70% of 20 in control logic | partition 29 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | d42f3dd P4; 001ae89 T5 |
-| Coverage 90% of lines and branches | partition 100% and 100%; top 97.2% and 95.4% | d42f3dd P4; 001ae89 T5 |
-| March C- BIST on 34 SRAMs through the TAP, on the final netlists | passes in signoff's gate-level runs on both levels' synthesized and final netlists, with and without planted faults (bench `march_faults`) | d42f3dd P4; 001ae89 T5 |
-| No control output unknown after reset (four-state, Icarus, own check `make reset-x`) | every top output known; the partitions' `wr_done` unknown | 001ae89 T5 |
+| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition: setup +2.6 ps, hold +17.3 ps at SS and +5.2 ps at FF, 72 of 72 slack items. Top: 81 of 84 slack items; setup +14.2 ps at SS and hold met in every mode but one shift-mode path, -76.2 ps at FF (`rst_fabric_n` to the enable of a core clock gate) | cf2377a P5; ab598d9 T8 |
+| Flat timing across the hierarchy (own script, `make flat-timing`) | setup -0.6 ps at SS (`key1_handle[7]` into `u_pipe1`), hold -0.8 ps at FF (a broadcast tap into `u_pipe3`), and the shift path above (fails) | ab598d9 T8 |
+| Lookup latency at most 15 cycles | 12 cycles | cf2377a P5 (bench `workload`) |
+| Lookups per 1,000 cycles at least 3,968 (127 of 128 slots) | 3,968.8 | cf2377a P5 |
+| Partition utilization 52% | 53.4% routed, within the partition budgets' 2 points | cf2377a P5 |
+| Channels at most 12 um | 8.75 um between partitions, 8.61 um to the store column, 10.53 um north strip, 10.80 um south band (own check, `make check-final-setebos_lpm`) | ab598d9 T8 |
+| Eight scan chains per level within 5% of the mean, lockup latches, chip chains | partition 238 to 239 flops, top segments 507 to 509; chip chains 1,459 to 1,465 flops, each shifted without a mismatch in the gate-level simulation of both final netlists (`make scan-shift`) | cf2377a P5; ab598d9 T8 |
+| Skew 100 ps through the hierarchy (own script, flat) | `clk_core` 84.5 ps at SS, 63.8 ps at FF | ab598d9 T8 |
+| Partition port registers within 20 ps of the top's mean (R12) | -8.2 to +10.7 ps at SS, -6.5 to +11.4 ps at FF (clock-tree stage) | ab598d9 T8 |
+| Clock-pin slew within the kit limit at TT | met at both levels (signoff `clocks`) | cf2377a P5; ab598d9 T8 |
+| Hold buffers under 10% of cell area, SLVT at most 35% (own check) | partition 10.006% (fails by 0.006 points) and 9.03%; top 5.53% and 6.78% | cf2377a P5; ab598d9 T8 |
+| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | partition 0.70%; top VDD 1.68%, VSS 1.68% at `u_pipe3` (over the top's share by 0.08 points; the two levels add up to 2.38% of the 2.4%) | cf2377a P5; ab598d9 T8 |
+| Power on the workload (SS) | partition 56.28 mW each; top 243.7 mW with the four partitions | cf2377a P5; ab598d9 T8 |
+| Mutants: 85% of 30, 70% of 20 in control logic | partition 29 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | cf2377a P5; ab598d9 T8 |
+| Coverage 90% of lines and branches | partition 100% and 100%; top 97.2% and 95.5% | cf2377a P5; ab598d9 T8 |
+| March C- BIST on 34 SRAMs through the TAP, on the final netlists | passes in signoff's gate-level runs on both levels' synthesized and final netlists, with and without planted faults (bench `march_faults`) | cf2377a P5; ab598d9 T8 |
+| No control output unknown after reset (four-state, Icarus, own check `make reset-x`) | every top output and every partition output known after reset | ab598d9 T8 |
 | Hash fill near 80% | random sets 59% at 16 words, 49 to 50% at 32; structured sets 100% | 0bf1fd8 M1 |
 
 ### Open
-- Top sign-off misses (run T5, `signoff/pending`): static IR drop of 5.5% with the
-  partitions' power, since the top's M7 and M8 straps over the partitions are too thin;
-  clock slew at TT up to 167 ps on 43 north-strip registers and flat skew above 100 ps at
-  SS, from two leaf nets that span the strip; hold buffers at 12.7% of cell area, most of
-  them on scan hops between a tap's gated and ungated registers; one slew pin at 326 ps; one
-  shift-mode hold path from `rst_fabric_n`; no buffer between the scan-enable gates and the
-  `scan_out` ports; `equiv` and `rtl` on the partition scan inputs, which signoff cannot
-  excuse (`tool:` rows; the scan shift simulation stands in).
-- The partitions' `wr_done` is unknown in the four-state reset simulation: `token_table` in
-  `lpm_pipe` has no reset, and the gate netlist does not see that an empty token masks it.
-  A reset on those two flops is the RTL change that stands between this pass and RTL freeze.
-- The store clock pins come 53 to 61 ps ahead of the registers at SS and 27 to 35 ps at FF,
+- Shift-mode hold from `rst_fabric_n` to the enable of the clock gate `u_core_link.u_read_gate`,
+  -76.2 ps at FF (run T8; run T7 met it). The resizer's hold repair does not take
+  clock-gating checks, and the path needs about 80 ps, more than the ECO stage's threshold
+  swaps give. The flow should place a delay chain in front of such enables at the clock-tree
+  step; that is not built.
+- Top IR drop 1.68% on each rail against the top's 1.6% share, with the partition's 0.70%
+  inside the 2.4% sum that the requirements give. M7 to M9 are at their rule limits, so the
+  next step is denser bumps or M6 over the channels, not wider straps.
+- The partition's hold buffers are 10.006% of its cell area (limit under 10%) since its
+  re-implementation; taking any out needs a routing ECO, which the flow does not have.
+- Flat timing misses by under 1 ps on a lookup input into `u_pipe1` and a broadcast path into
+  `u_pipe3`, on paths that the top's sign-off, which reads the partitions' Liberty views,
+  passes.
+- The store clock pins come 51 to 60 ps ahead of the registers at SS and 25 to 33 ps at FF,
   outside the plan's 30 to 50 ps at one corner each; timing passes at both.
 - The second seed macro of each pipe is never used (no group above 223 is made), so two
   partition mutants on its write select cannot be caught from the top.
 - Bucket fill of random route sets is below the 80% that the requirements expect
   (doc/capacity.rst); only 224 groups with /24 or /32 routes can be live, and scattered free
   words are never joined (doc/design_review.rst, S1 and S2).
-- The partition's setup margin is 0.1 ps on its `key_addr` port paths.
+- signoff's DRC runs the kit's deck on 198 of the top's 990 windows.
 
 ## Tools
 
@@ -79,7 +82,7 @@ top and `--only lock,design` for the partition, the partition's flow through glo
 with its constraint, macro, supply and floorplan checks (`make ci-flow`), and `signoff run
 --early` on the placed partition and on the top's netlist, synthesized against a view of the
 placed partition. CI calls it through `.ci/run`; from a clean clone with an empty HOME it
-took 521 s on this machine (commit cc34f27), with the bench beside the flow.
+took 446 s on this machine (commit 82d4542), with the bench beside the flow.
 
 ## Layout
 
@@ -102,9 +105,9 @@ took 521 s on this machine (commit cc34f27), with the bench beside the flow.
 | Target | Does |
 |---|---|
 | `make synth-lpm_pipe`, `floorplan-lpm_pipe`, `place-lpm_pipe` | partition stages, each keeping its database |
-| `make cts-lpm_pipe`, `route-lpm_pipe`, `gds-lpm_pipe`, `views-lpm_pipe` | partition back end and hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC) |
+| `make cts-lpm_pipe`, `route-lpm_pipe`, `eco-lpm_pipe`, `views-lpm_pipe` | partition back end, its ECO stage and GDS, and hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC) |
 | `make place-setebos_lpm`, `cts-setebos_lpm`, `route-setebos_lpm`, `gds-setebos_lpm` | top stages (need the partition views) |
-| `make views-setebos_lpm`, `figure-setebos_lpm` | the top's hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC); its routed picture |
+| `make eco-setebos_lpm`, `views-setebos_lpm`, `figure-setebos_lpm` | the top's ECO stage and GDS, hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC) and routed picture |
 | `make check-final-lpm_pipe`, `check-final-setebos_lpm` | hold-buffer and SLVT shares, utilization, channels, chains and lockups on the routed databases |
 | `make flat-timing` | flat timing and skew of the top with the four partitions, every mode at SS and FF |
 | `make scan-shift`, `reset-x`, `chain-map` | chip chain map, scan shift through every chip chain, four-state reset simulation (Icarus, gate-level) |
