@@ -46,7 +46,7 @@ as far as the kit's M7 width rules go.
 The shift-mode hold from ``rst_fabric_n`` to the enable of ``u_core_link.u_read_gate`` is
 met in run T7 but not in run T8 (-76.8 ps at FF in the flow's own timing). The path ends on
 a clock-gating check, and the resizer's hold repair does not take such endpoints
-(OpenROAD's issue "repair_timing -hold ignores registers sampling clocks" describes the same
+(the OpenROAD bug report "repair_timing -hold ignores registers sampling clocks" describes the same
 gap for endpoints tied to clock pins), so whether it is met depends on the path's own delay.
 It needs about 80 ps, more than threshold swaps can give, and the flow has no routing ECO.
 The fix is a delay chain that the flow places in front of every clock gate's enable whose
