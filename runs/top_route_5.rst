@@ -49,8 +49,11 @@ a clock-gating check, and the resizer's hold repair does not take such endpoints
 (the OpenROAD bug report "repair_timing -hold ignores registers sampling clocks" describes the same
 gap for endpoints tied to clock pins), so whether it is met depends on the path's own delay.
 It needs about 80 ps, more than threshold swaps can give, and the flow has no routing ECO.
-The fix is a delay chain that the flow places in front of every clock gate's enable whose
-hold check misses, in the clock-tree step; it is not built yet.
+After run T8 the clock-tree step got that fix: a chain of buffers in front of every clock
+gate's enable that is under the hold margin plus 20 ps at the fast corner. Run on run T8's
+database before its repair (``4_1_pre_repair_hold_setup.odb``) it gave the enable of
+``u_core_link.u_read_gate`` four buffers and +14.4 ps of hold at the clock-tree step (with
+the margin of 10 ps then in use). No routed run has used it yet.
 
 The whole sign-off run of run T8 at commit 79f428a ends in SIGNOFF OPEN: 27 checks pass,
 and ``ir`` and ``slack`` stay open on their rows in ``signoff/pending``. Setup is +14.2 ps

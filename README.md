@@ -48,8 +48,9 @@ into a clock gate's enable (-76.2 ps at FF) and static IR drop 0.08 points over 
 - Shift-mode hold from `rst_fabric_n` to the enable of the clock gate `u_core_link.u_read_gate`,
   -76.2 ps at FF (run T8; run T7 met it). The resizer's hold repair does not take
   clock-gating checks, and the path needs about 80 ps, more than the ECO stage's threshold
-  swaps give. The flow should place a delay chain in front of such enables at the clock-tree
-  step; that is not built.
+  swaps give. The clock-tree step now puts a delay chain in front of such enables (committed
+  after run T8 and tried only at that step on run T8's database, where the enable got four
+  buffers); no routed run has used it yet.
 - Top IR drop 1.68% on each rail against the top's 1.6% share, with the partition's 0.70%
   inside the 2.4% sum that the requirements give. M7 to M9 are at their rule limits, so the
   next step is denser bumps or M6 over the channels, not wider straps.
