@@ -25,673 +25,674 @@ name = "bist"
 sdc = ["constraints/setebos_lpm_bist.sdc"]
 
 # POWER
-# 44 bumps, VDD and VSS alternating on one 50 um grid (22 each), each 20 um pad modelled as
-# five points on each of the three M9 straps of its net under it, as flow/setebos_lpm/bumps.tcl
-# writes them.
+# 44 bumps, VDD and VSS alternating on one 50 um grid (22 each), first column at x 32.8 um so
+# that the partitions' centres lie within 11.4 um of a column (flow/setebos_lpm/pdn.tcl), each
+# 20 um pad modelled as five points on each of the three M9 straps of its net under it, as
+# flow/setebos_lpm/bumps.tcl writes them.
 [power]
 sources.VDD = [
-  ["M9", 17.250, 2.455],
-  ["M9", 17.250, 6.455],
-  ["M9", 17.250, 10.455],
-  ["M9", 17.250, 14.455],
-  ["M9", 17.250, 18.455],
-  ["M9", 23.500, 2.455],
-  ["M9", 23.500, 6.455],
-  ["M9", 23.500, 10.455],
-  ["M9", 23.500, 14.455],
-  ["M9", 23.500, 18.455],
-  ["M9", 29.750, 2.455],
-  ["M9", 29.750, 6.455],
-  ["M9", 29.750, 10.455],
-  ["M9", 29.750, 14.455],
-  ["M9", 29.750, 18.455],
-  ["M9", 17.250, 102.455],
-  ["M9", 17.250, 106.455],
-  ["M9", 17.250, 110.455],
-  ["M9", 17.250, 114.455],
-  ["M9", 17.250, 118.455],
-  ["M9", 23.500, 102.455],
-  ["M9", 23.500, 106.455],
-  ["M9", 23.500, 110.455],
-  ["M9", 23.500, 114.455],
-  ["M9", 23.500, 118.455],
-  ["M9", 29.750, 102.455],
-  ["M9", 29.750, 106.455],
-  ["M9", 29.750, 110.455],
-  ["M9", 29.750, 114.455],
-  ["M9", 29.750, 118.455],
-  ["M9", 67.250, 52.455],
-  ["M9", 67.250, 56.455],
-  ["M9", 67.250, 60.455],
-  ["M9", 67.250, 64.455],
-  ["M9", 67.250, 68.455],
-  ["M9", 73.500, 52.455],
-  ["M9", 73.500, 56.455],
-  ["M9", 73.500, 60.455],
-  ["M9", 73.500, 64.455],
-  ["M9", 73.500, 68.455],
-  ["M9", 79.750, 52.455],
-  ["M9", 79.750, 56.455],
-  ["M9", 79.750, 60.455],
-  ["M9", 79.750, 64.455],
-  ["M9", 79.750, 68.455],
-  ["M9", 67.250, 152.455],
-  ["M9", 67.250, 156.455],
-  ["M9", 67.250, 160.455],
-  ["M9", 67.250, 164.455],
-  ["M9", 67.250, 168.455],
-  ["M9", 73.500, 152.455],
-  ["M9", 73.500, 156.455],
-  ["M9", 73.500, 160.455],
-  ["M9", 73.500, 164.455],
-  ["M9", 73.500, 168.455],
-  ["M9", 79.750, 152.455],
-  ["M9", 79.750, 156.455],
-  ["M9", 79.750, 160.455],
-  ["M9", 79.750, 164.455],
-  ["M9", 79.750, 168.455],
-  ["M9", 117.250, 2.455],
-  ["M9", 117.250, 6.455],
-  ["M9", 117.250, 10.455],
-  ["M9", 117.250, 14.455],
-  ["M9", 117.250, 18.455],
-  ["M9", 123.500, 2.455],
-  ["M9", 123.500, 6.455],
-  ["M9", 123.500, 10.455],
-  ["M9", 123.500, 14.455],
-  ["M9", 123.500, 18.455],
-  ["M9", 129.750, 2.455],
-  ["M9", 129.750, 6.455],
-  ["M9", 129.750, 10.455],
-  ["M9", 129.750, 14.455],
-  ["M9", 129.750, 18.455],
-  ["M9", 117.250, 102.455],
-  ["M9", 117.250, 106.455],
-  ["M9", 117.250, 110.455],
-  ["M9", 117.250, 114.455],
-  ["M9", 117.250, 118.455],
-  ["M9", 123.500, 102.455],
-  ["M9", 123.500, 106.455],
-  ["M9", 123.500, 110.455],
-  ["M9", 123.500, 114.455],
-  ["M9", 123.500, 118.455],
-  ["M9", 129.750, 102.455],
-  ["M9", 129.750, 106.455],
-  ["M9", 129.750, 110.455],
-  ["M9", 129.750, 114.455],
-  ["M9", 129.750, 118.455],
-  ["M9", 167.250, 52.455],
-  ["M9", 167.250, 56.455],
-  ["M9", 167.250, 60.455],
-  ["M9", 167.250, 64.455],
-  ["M9", 167.250, 68.455],
-  ["M9", 173.500, 52.455],
-  ["M9", 173.500, 56.455],
-  ["M9", 173.500, 60.455],
-  ["M9", 173.500, 64.455],
-  ["M9", 173.500, 68.455],
-  ["M9", 179.750, 52.455],
-  ["M9", 179.750, 56.455],
-  ["M9", 179.750, 60.455],
-  ["M9", 179.750, 64.455],
-  ["M9", 179.750, 68.455],
-  ["M9", 167.250, 152.455],
-  ["M9", 167.250, 156.455],
-  ["M9", 167.250, 160.455],
-  ["M9", 167.250, 164.455],
-  ["M9", 167.250, 168.455],
-  ["M9", 173.500, 152.455],
-  ["M9", 173.500, 156.455],
-  ["M9", 173.500, 160.455],
-  ["M9", 173.500, 164.455],
-  ["M9", 173.500, 168.455],
-  ["M9", 179.750, 152.455],
-  ["M9", 179.750, 156.455],
-  ["M9", 179.750, 160.455],
-  ["M9", 179.750, 164.455],
-  ["M9", 179.750, 168.455],
-  ["M9", 217.250, 2.455],
-  ["M9", 217.250, 6.455],
-  ["M9", 217.250, 10.455],
-  ["M9", 217.250, 14.455],
-  ["M9", 217.250, 18.455],
-  ["M9", 223.500, 2.455],
-  ["M9", 223.500, 6.455],
-  ["M9", 223.500, 10.455],
-  ["M9", 223.500, 14.455],
-  ["M9", 223.500, 18.455],
-  ["M9", 229.750, 2.455],
-  ["M9", 229.750, 6.455],
-  ["M9", 229.750, 10.455],
-  ["M9", 229.750, 14.455],
-  ["M9", 229.750, 18.455],
-  ["M9", 217.250, 102.455],
-  ["M9", 217.250, 106.455],
-  ["M9", 217.250, 110.455],
-  ["M9", 217.250, 114.455],
-  ["M9", 217.250, 118.455],
-  ["M9", 223.500, 102.455],
-  ["M9", 223.500, 106.455],
-  ["M9", 223.500, 110.455],
-  ["M9", 223.500, 114.455],
-  ["M9", 223.500, 118.455],
-  ["M9", 229.750, 102.455],
-  ["M9", 229.750, 106.455],
-  ["M9", 229.750, 110.455],
-  ["M9", 229.750, 114.455],
-  ["M9", 229.750, 118.455],
-  ["M9", 267.250, 52.455],
-  ["M9", 267.250, 56.455],
-  ["M9", 267.250, 60.455],
-  ["M9", 267.250, 64.455],
-  ["M9", 267.250, 68.455],
-  ["M9", 273.500, 52.455],
-  ["M9", 273.500, 56.455],
-  ["M9", 273.500, 60.455],
-  ["M9", 273.500, 64.455],
-  ["M9", 273.500, 68.455],
-  ["M9", 279.750, 52.455],
-  ["M9", 279.750, 56.455],
-  ["M9", 279.750, 60.455],
-  ["M9", 279.750, 64.455],
-  ["M9", 279.750, 68.455],
-  ["M9", 267.250, 152.455],
-  ["M9", 267.250, 156.455],
-  ["M9", 267.250, 160.455],
-  ["M9", 267.250, 164.455],
-  ["M9", 267.250, 168.455],
-  ["M9", 273.500, 152.455],
-  ["M9", 273.500, 156.455],
-  ["M9", 273.500, 160.455],
-  ["M9", 273.500, 164.455],
-  ["M9", 273.500, 168.455],
-  ["M9", 279.750, 152.455],
-  ["M9", 279.750, 156.455],
-  ["M9", 279.750, 160.455],
-  ["M9", 279.750, 164.455],
-  ["M9", 279.750, 168.455],
-  ["M9", 317.250, 2.455],
-  ["M9", 317.250, 6.455],
-  ["M9", 317.250, 10.455],
-  ["M9", 317.250, 14.455],
-  ["M9", 317.250, 18.455],
-  ["M9", 323.500, 2.455],
-  ["M9", 323.500, 6.455],
-  ["M9", 323.500, 10.455],
-  ["M9", 323.500, 14.455],
-  ["M9", 323.500, 18.455],
-  ["M9", 329.750, 2.455],
-  ["M9", 329.750, 6.455],
-  ["M9", 329.750, 10.455],
-  ["M9", 329.750, 14.455],
-  ["M9", 329.750, 18.455],
-  ["M9", 317.250, 102.455],
-  ["M9", 317.250, 106.455],
-  ["M9", 317.250, 110.455],
-  ["M9", 317.250, 114.455],
-  ["M9", 317.250, 118.455],
-  ["M9", 323.500, 102.455],
-  ["M9", 323.500, 106.455],
-  ["M9", 323.500, 110.455],
-  ["M9", 323.500, 114.455],
-  ["M9", 323.500, 118.455],
-  ["M9", 329.750, 102.455],
-  ["M9", 329.750, 106.455],
-  ["M9", 329.750, 110.455],
-  ["M9", 329.750, 114.455],
-  ["M9", 329.750, 118.455],
-  ["M9", 367.250, 52.455],
-  ["M9", 367.250, 56.455],
-  ["M9", 367.250, 60.455],
-  ["M9", 367.250, 64.455],
-  ["M9", 367.250, 68.455],
-  ["M9", 373.500, 52.455],
-  ["M9", 373.500, 56.455],
-  ["M9", 373.500, 60.455],
-  ["M9", 373.500, 64.455],
-  ["M9", 373.500, 68.455],
-  ["M9", 379.750, 52.455],
-  ["M9", 379.750, 56.455],
-  ["M9", 379.750, 60.455],
-  ["M9", 379.750, 64.455],
-  ["M9", 379.750, 68.455],
-  ["M9", 367.250, 152.455],
-  ["M9", 367.250, 156.455],
-  ["M9", 367.250, 160.455],
-  ["M9", 367.250, 164.455],
-  ["M9", 367.250, 168.455],
-  ["M9", 373.500, 152.455],
-  ["M9", 373.500, 156.455],
-  ["M9", 373.500, 160.455],
-  ["M9", 373.500, 164.455],
-  ["M9", 373.500, 168.455],
-  ["M9", 379.750, 152.455],
-  ["M9", 379.750, 156.455],
-  ["M9", 379.750, 160.455],
-  ["M9", 379.750, 164.455],
-  ["M9", 379.750, 168.455],
-  ["M9", 417.250, 2.455],
-  ["M9", 417.250, 6.455],
-  ["M9", 417.250, 10.455],
-  ["M9", 417.250, 14.455],
-  ["M9", 417.250, 18.455],
-  ["M9", 423.500, 2.455],
-  ["M9", 423.500, 6.455],
-  ["M9", 423.500, 10.455],
-  ["M9", 423.500, 14.455],
-  ["M9", 423.500, 18.455],
-  ["M9", 429.750, 2.455],
-  ["M9", 429.750, 6.455],
-  ["M9", 429.750, 10.455],
-  ["M9", 429.750, 14.455],
-  ["M9", 429.750, 18.455],
-  ["M9", 417.250, 102.455],
-  ["M9", 417.250, 106.455],
-  ["M9", 417.250, 110.455],
-  ["M9", 417.250, 114.455],
-  ["M9", 417.250, 118.455],
-  ["M9", 423.500, 102.455],
-  ["M9", 423.500, 106.455],
-  ["M9", 423.500, 110.455],
-  ["M9", 423.500, 114.455],
-  ["M9", 423.500, 118.455],
-  ["M9", 429.750, 102.455],
-  ["M9", 429.750, 106.455],
-  ["M9", 429.750, 110.455],
-  ["M9", 429.750, 114.455],
-  ["M9", 429.750, 118.455],
-  ["M9", 467.250, 52.455],
-  ["M9", 467.250, 56.455],
-  ["M9", 467.250, 60.455],
-  ["M9", 467.250, 64.455],
-  ["M9", 467.250, 68.455],
-  ["M9", 473.500, 52.455],
-  ["M9", 473.500, 56.455],
-  ["M9", 473.500, 60.455],
-  ["M9", 473.500, 64.455],
-  ["M9", 473.500, 68.455],
-  ["M9", 479.750, 52.455],
-  ["M9", 479.750, 56.455],
-  ["M9", 479.750, 60.455],
-  ["M9", 479.750, 64.455],
-  ["M9", 479.750, 68.455],
-  ["M9", 467.250, 152.455],
-  ["M9", 467.250, 156.455],
-  ["M9", 467.250, 160.455],
-  ["M9", 467.250, 164.455],
-  ["M9", 467.250, 168.455],
-  ["M9", 473.500, 152.455],
-  ["M9", 473.500, 156.455],
-  ["M9", 473.500, 160.455],
-  ["M9", 473.500, 164.455],
-  ["M9", 473.500, 168.455],
-  ["M9", 479.750, 152.455],
-  ["M9", 479.750, 156.455],
-  ["M9", 479.750, 160.455],
-  ["M9", 479.750, 164.455],
-  ["M9", 479.750, 168.455],
-  ["M9", 517.250, 2.455],
-  ["M9", 517.250, 6.455],
-  ["M9", 517.250, 10.455],
-  ["M9", 517.250, 14.455],
-  ["M9", 517.250, 18.455],
-  ["M9", 523.500, 2.455],
-  ["M9", 523.500, 6.455],
-  ["M9", 523.500, 10.455],
-  ["M9", 523.500, 14.455],
-  ["M9", 523.500, 18.455],
-  ["M9", 529.750, 2.455],
-  ["M9", 529.750, 6.455],
-  ["M9", 529.750, 10.455],
-  ["M9", 529.750, 14.455],
-  ["M9", 529.750, 18.455],
-  ["M9", 517.250, 102.455],
-  ["M9", 517.250, 106.455],
-  ["M9", 517.250, 110.455],
-  ["M9", 517.250, 114.455],
-  ["M9", 517.250, 118.455],
-  ["M9", 523.500, 102.455],
-  ["M9", 523.500, 106.455],
-  ["M9", 523.500, 110.455],
-  ["M9", 523.500, 114.455],
-  ["M9", 523.500, 118.455],
-  ["M9", 529.750, 102.455],
-  ["M9", 529.750, 106.455],
-  ["M9", 529.750, 110.455],
-  ["M9", 529.750, 114.455],
-  ["M9", 529.750, 118.455],
+  ["M9", 25.050, 2.455],
+  ["M9", 25.050, 6.455],
+  ["M9", 25.050, 10.455],
+  ["M9", 25.050, 14.455],
+  ["M9", 25.050, 18.455],
+  ["M9", 31.300, 2.455],
+  ["M9", 31.300, 6.455],
+  ["M9", 31.300, 10.455],
+  ["M9", 31.300, 14.455],
+  ["M9", 31.300, 18.455],
+  ["M9", 37.550, 2.455],
+  ["M9", 37.550, 6.455],
+  ["M9", 37.550, 10.455],
+  ["M9", 37.550, 14.455],
+  ["M9", 37.550, 18.455],
+  ["M9", 25.050, 102.455],
+  ["M9", 25.050, 106.455],
+  ["M9", 25.050, 110.455],
+  ["M9", 25.050, 114.455],
+  ["M9", 25.050, 118.455],
+  ["M9", 31.300, 102.455],
+  ["M9", 31.300, 106.455],
+  ["M9", 31.300, 110.455],
+  ["M9", 31.300, 114.455],
+  ["M9", 31.300, 118.455],
+  ["M9", 37.550, 102.455],
+  ["M9", 37.550, 106.455],
+  ["M9", 37.550, 110.455],
+  ["M9", 37.550, 114.455],
+  ["M9", 37.550, 118.455],
+  ["M9", 75.050, 52.455],
+  ["M9", 75.050, 56.455],
+  ["M9", 75.050, 60.455],
+  ["M9", 75.050, 64.455],
+  ["M9", 75.050, 68.455],
+  ["M9", 81.300, 52.455],
+  ["M9", 81.300, 56.455],
+  ["M9", 81.300, 60.455],
+  ["M9", 81.300, 64.455],
+  ["M9", 81.300, 68.455],
+  ["M9", 87.550, 52.455],
+  ["M9", 87.550, 56.455],
+  ["M9", 87.550, 60.455],
+  ["M9", 87.550, 64.455],
+  ["M9", 87.550, 68.455],
+  ["M9", 75.050, 152.455],
+  ["M9", 75.050, 156.455],
+  ["M9", 75.050, 160.455],
+  ["M9", 75.050, 164.455],
+  ["M9", 75.050, 168.455],
+  ["M9", 81.300, 152.455],
+  ["M9", 81.300, 156.455],
+  ["M9", 81.300, 160.455],
+  ["M9", 81.300, 164.455],
+  ["M9", 81.300, 168.455],
+  ["M9", 87.550, 152.455],
+  ["M9", 87.550, 156.455],
+  ["M9", 87.550, 160.455],
+  ["M9", 87.550, 164.455],
+  ["M9", 87.550, 168.455],
+  ["M9", 125.050, 2.455],
+  ["M9", 125.050, 6.455],
+  ["M9", 125.050, 10.455],
+  ["M9", 125.050, 14.455],
+  ["M9", 125.050, 18.455],
+  ["M9", 131.300, 2.455],
+  ["M9", 131.300, 6.455],
+  ["M9", 131.300, 10.455],
+  ["M9", 131.300, 14.455],
+  ["M9", 131.300, 18.455],
+  ["M9", 137.550, 2.455],
+  ["M9", 137.550, 6.455],
+  ["M9", 137.550, 10.455],
+  ["M9", 137.550, 14.455],
+  ["M9", 137.550, 18.455],
+  ["M9", 125.050, 102.455],
+  ["M9", 125.050, 106.455],
+  ["M9", 125.050, 110.455],
+  ["M9", 125.050, 114.455],
+  ["M9", 125.050, 118.455],
+  ["M9", 131.300, 102.455],
+  ["M9", 131.300, 106.455],
+  ["M9", 131.300, 110.455],
+  ["M9", 131.300, 114.455],
+  ["M9", 131.300, 118.455],
+  ["M9", 137.550, 102.455],
+  ["M9", 137.550, 106.455],
+  ["M9", 137.550, 110.455],
+  ["M9", 137.550, 114.455],
+  ["M9", 137.550, 118.455],
+  ["M9", 175.050, 52.455],
+  ["M9", 175.050, 56.455],
+  ["M9", 175.050, 60.455],
+  ["M9", 175.050, 64.455],
+  ["M9", 175.050, 68.455],
+  ["M9", 181.300, 52.455],
+  ["M9", 181.300, 56.455],
+  ["M9", 181.300, 60.455],
+  ["M9", 181.300, 64.455],
+  ["M9", 181.300, 68.455],
+  ["M9", 187.550, 52.455],
+  ["M9", 187.550, 56.455],
+  ["M9", 187.550, 60.455],
+  ["M9", 187.550, 64.455],
+  ["M9", 187.550, 68.455],
+  ["M9", 175.050, 152.455],
+  ["M9", 175.050, 156.455],
+  ["M9", 175.050, 160.455],
+  ["M9", 175.050, 164.455],
+  ["M9", 175.050, 168.455],
+  ["M9", 181.300, 152.455],
+  ["M9", 181.300, 156.455],
+  ["M9", 181.300, 160.455],
+  ["M9", 181.300, 164.455],
+  ["M9", 181.300, 168.455],
+  ["M9", 187.550, 152.455],
+  ["M9", 187.550, 156.455],
+  ["M9", 187.550, 160.455],
+  ["M9", 187.550, 164.455],
+  ["M9", 187.550, 168.455],
+  ["M9", 225.050, 2.455],
+  ["M9", 225.050, 6.455],
+  ["M9", 225.050, 10.455],
+  ["M9", 225.050, 14.455],
+  ["M9", 225.050, 18.455],
+  ["M9", 231.300, 2.455],
+  ["M9", 231.300, 6.455],
+  ["M9", 231.300, 10.455],
+  ["M9", 231.300, 14.455],
+  ["M9", 231.300, 18.455],
+  ["M9", 237.550, 2.455],
+  ["M9", 237.550, 6.455],
+  ["M9", 237.550, 10.455],
+  ["M9", 237.550, 14.455],
+  ["M9", 237.550, 18.455],
+  ["M9", 225.050, 102.455],
+  ["M9", 225.050, 106.455],
+  ["M9", 225.050, 110.455],
+  ["M9", 225.050, 114.455],
+  ["M9", 225.050, 118.455],
+  ["M9", 231.300, 102.455],
+  ["M9", 231.300, 106.455],
+  ["M9", 231.300, 110.455],
+  ["M9", 231.300, 114.455],
+  ["M9", 231.300, 118.455],
+  ["M9", 237.550, 102.455],
+  ["M9", 237.550, 106.455],
+  ["M9", 237.550, 110.455],
+  ["M9", 237.550, 114.455],
+  ["M9", 237.550, 118.455],
+  ["M9", 275.050, 52.455],
+  ["M9", 275.050, 56.455],
+  ["M9", 275.050, 60.455],
+  ["M9", 275.050, 64.455],
+  ["M9", 275.050, 68.455],
+  ["M9", 281.300, 52.455],
+  ["M9", 281.300, 56.455],
+  ["M9", 281.300, 60.455],
+  ["M9", 281.300, 64.455],
+  ["M9", 281.300, 68.455],
+  ["M9", 287.550, 52.455],
+  ["M9", 287.550, 56.455],
+  ["M9", 287.550, 60.455],
+  ["M9", 287.550, 64.455],
+  ["M9", 287.550, 68.455],
+  ["M9", 275.050, 152.455],
+  ["M9", 275.050, 156.455],
+  ["M9", 275.050, 160.455],
+  ["M9", 275.050, 164.455],
+  ["M9", 275.050, 168.455],
+  ["M9", 281.300, 152.455],
+  ["M9", 281.300, 156.455],
+  ["M9", 281.300, 160.455],
+  ["M9", 281.300, 164.455],
+  ["M9", 281.300, 168.455],
+  ["M9", 287.550, 152.455],
+  ["M9", 287.550, 156.455],
+  ["M9", 287.550, 160.455],
+  ["M9", 287.550, 164.455],
+  ["M9", 287.550, 168.455],
+  ["M9", 325.050, 2.455],
+  ["M9", 325.050, 6.455],
+  ["M9", 325.050, 10.455],
+  ["M9", 325.050, 14.455],
+  ["M9", 325.050, 18.455],
+  ["M9", 331.300, 2.455],
+  ["M9", 331.300, 6.455],
+  ["M9", 331.300, 10.455],
+  ["M9", 331.300, 14.455],
+  ["M9", 331.300, 18.455],
+  ["M9", 337.550, 2.455],
+  ["M9", 337.550, 6.455],
+  ["M9", 337.550, 10.455],
+  ["M9", 337.550, 14.455],
+  ["M9", 337.550, 18.455],
+  ["M9", 325.050, 102.455],
+  ["M9", 325.050, 106.455],
+  ["M9", 325.050, 110.455],
+  ["M9", 325.050, 114.455],
+  ["M9", 325.050, 118.455],
+  ["M9", 331.300, 102.455],
+  ["M9", 331.300, 106.455],
+  ["M9", 331.300, 110.455],
+  ["M9", 331.300, 114.455],
+  ["M9", 331.300, 118.455],
+  ["M9", 337.550, 102.455],
+  ["M9", 337.550, 106.455],
+  ["M9", 337.550, 110.455],
+  ["M9", 337.550, 114.455],
+  ["M9", 337.550, 118.455],
+  ["M9", 375.050, 52.455],
+  ["M9", 375.050, 56.455],
+  ["M9", 375.050, 60.455],
+  ["M9", 375.050, 64.455],
+  ["M9", 375.050, 68.455],
+  ["M9", 381.300, 52.455],
+  ["M9", 381.300, 56.455],
+  ["M9", 381.300, 60.455],
+  ["M9", 381.300, 64.455],
+  ["M9", 381.300, 68.455],
+  ["M9", 387.550, 52.455],
+  ["M9", 387.550, 56.455],
+  ["M9", 387.550, 60.455],
+  ["M9", 387.550, 64.455],
+  ["M9", 387.550, 68.455],
+  ["M9", 375.050, 152.455],
+  ["M9", 375.050, 156.455],
+  ["M9", 375.050, 160.455],
+  ["M9", 375.050, 164.455],
+  ["M9", 375.050, 168.455],
+  ["M9", 381.300, 152.455],
+  ["M9", 381.300, 156.455],
+  ["M9", 381.300, 160.455],
+  ["M9", 381.300, 164.455],
+  ["M9", 381.300, 168.455],
+  ["M9", 387.550, 152.455],
+  ["M9", 387.550, 156.455],
+  ["M9", 387.550, 160.455],
+  ["M9", 387.550, 164.455],
+  ["M9", 387.550, 168.455],
+  ["M9", 425.050, 2.455],
+  ["M9", 425.050, 6.455],
+  ["M9", 425.050, 10.455],
+  ["M9", 425.050, 14.455],
+  ["M9", 425.050, 18.455],
+  ["M9", 431.300, 2.455],
+  ["M9", 431.300, 6.455],
+  ["M9", 431.300, 10.455],
+  ["M9", 431.300, 14.455],
+  ["M9", 431.300, 18.455],
+  ["M9", 437.550, 2.455],
+  ["M9", 437.550, 6.455],
+  ["M9", 437.550, 10.455],
+  ["M9", 437.550, 14.455],
+  ["M9", 437.550, 18.455],
+  ["M9", 425.050, 102.455],
+  ["M9", 425.050, 106.455],
+  ["M9", 425.050, 110.455],
+  ["M9", 425.050, 114.455],
+  ["M9", 425.050, 118.455],
+  ["M9", 431.300, 102.455],
+  ["M9", 431.300, 106.455],
+  ["M9", 431.300, 110.455],
+  ["M9", 431.300, 114.455],
+  ["M9", 431.300, 118.455],
+  ["M9", 437.550, 102.455],
+  ["M9", 437.550, 106.455],
+  ["M9", 437.550, 110.455],
+  ["M9", 437.550, 114.455],
+  ["M9", 437.550, 118.455],
+  ["M9", 475.050, 52.455],
+  ["M9", 475.050, 56.455],
+  ["M9", 475.050, 60.455],
+  ["M9", 475.050, 64.455],
+  ["M9", 475.050, 68.455],
+  ["M9", 481.300, 52.455],
+  ["M9", 481.300, 56.455],
+  ["M9", 481.300, 60.455],
+  ["M9", 481.300, 64.455],
+  ["M9", 481.300, 68.455],
+  ["M9", 487.550, 52.455],
+  ["M9", 487.550, 56.455],
+  ["M9", 487.550, 60.455],
+  ["M9", 487.550, 64.455],
+  ["M9", 487.550, 68.455],
+  ["M9", 475.050, 152.455],
+  ["M9", 475.050, 156.455],
+  ["M9", 475.050, 160.455],
+  ["M9", 475.050, 164.455],
+  ["M9", 475.050, 168.455],
+  ["M9", 481.300, 152.455],
+  ["M9", 481.300, 156.455],
+  ["M9", 481.300, 160.455],
+  ["M9", 481.300, 164.455],
+  ["M9", 481.300, 168.455],
+  ["M9", 487.550, 152.455],
+  ["M9", 487.550, 156.455],
+  ["M9", 487.550, 160.455],
+  ["M9", 487.550, 164.455],
+  ["M9", 487.550, 168.455],
+  ["M9", 525.050, 2.455],
+  ["M9", 525.050, 6.455],
+  ["M9", 525.050, 10.455],
+  ["M9", 525.050, 14.455],
+  ["M9", 525.050, 18.455],
+  ["M9", 531.300, 2.455],
+  ["M9", 531.300, 6.455],
+  ["M9", 531.300, 10.455],
+  ["M9", 531.300, 14.455],
+  ["M9", 531.300, 18.455],
+  ["M9", 537.550, 2.455],
+  ["M9", 537.550, 6.455],
+  ["M9", 537.550, 10.455],
+  ["M9", 537.550, 14.455],
+  ["M9", 537.550, 18.455],
+  ["M9", 525.050, 102.455],
+  ["M9", 525.050, 106.455],
+  ["M9", 525.050, 110.455],
+  ["M9", 525.050, 114.455],
+  ["M9", 525.050, 118.455],
+  ["M9", 531.300, 102.455],
+  ["M9", 531.300, 106.455],
+  ["M9", 531.300, 110.455],
+  ["M9", 531.300, 114.455],
+  ["M9", 531.300, 118.455],
+  ["M9", 537.550, 102.455],
+  ["M9", 537.550, 106.455],
+  ["M9", 537.550, 110.455],
+  ["M9", 537.550, 114.455],
+  ["M9", 537.550, 118.455],
 ]
 sources.VSS = [
-  ["M9", 20.250, 52.455],
-  ["M9", 20.250, 56.455],
-  ["M9", 20.250, 60.455],
-  ["M9", 20.250, 64.455],
-  ["M9", 20.250, 68.455],
-  ["M9", 26.500, 52.455],
-  ["M9", 26.500, 56.455],
-  ["M9", 26.500, 60.455],
-  ["M9", 26.500, 64.455],
-  ["M9", 26.500, 68.455],
-  ["M9", 32.750, 52.455],
-  ["M9", 32.750, 56.455],
-  ["M9", 32.750, 60.455],
-  ["M9", 32.750, 64.455],
-  ["M9", 32.750, 68.455],
-  ["M9", 20.250, 152.455],
-  ["M9", 20.250, 156.455],
-  ["M9", 20.250, 160.455],
-  ["M9", 20.250, 164.455],
-  ["M9", 20.250, 168.455],
-  ["M9", 26.500, 152.455],
-  ["M9", 26.500, 156.455],
-  ["M9", 26.500, 160.455],
-  ["M9", 26.500, 164.455],
-  ["M9", 26.500, 168.455],
-  ["M9", 32.750, 152.455],
-  ["M9", 32.750, 156.455],
-  ["M9", 32.750, 160.455],
-  ["M9", 32.750, 164.455],
-  ["M9", 32.750, 168.455],
-  ["M9", 70.250, 2.455],
-  ["M9", 70.250, 6.455],
-  ["M9", 70.250, 10.455],
-  ["M9", 70.250, 14.455],
-  ["M9", 70.250, 18.455],
-  ["M9", 76.500, 2.455],
-  ["M9", 76.500, 6.455],
-  ["M9", 76.500, 10.455],
-  ["M9", 76.500, 14.455],
-  ["M9", 76.500, 18.455],
-  ["M9", 82.750, 2.455],
-  ["M9", 82.750, 6.455],
-  ["M9", 82.750, 10.455],
-  ["M9", 82.750, 14.455],
-  ["M9", 82.750, 18.455],
-  ["M9", 70.250, 102.455],
-  ["M9", 70.250, 106.455],
-  ["M9", 70.250, 110.455],
-  ["M9", 70.250, 114.455],
-  ["M9", 70.250, 118.455],
-  ["M9", 76.500, 102.455],
-  ["M9", 76.500, 106.455],
-  ["M9", 76.500, 110.455],
-  ["M9", 76.500, 114.455],
-  ["M9", 76.500, 118.455],
-  ["M9", 82.750, 102.455],
-  ["M9", 82.750, 106.455],
-  ["M9", 82.750, 110.455],
-  ["M9", 82.750, 114.455],
-  ["M9", 82.750, 118.455],
-  ["M9", 120.250, 52.455],
-  ["M9", 120.250, 56.455],
-  ["M9", 120.250, 60.455],
-  ["M9", 120.250, 64.455],
-  ["M9", 120.250, 68.455],
-  ["M9", 126.500, 52.455],
-  ["M9", 126.500, 56.455],
-  ["M9", 126.500, 60.455],
-  ["M9", 126.500, 64.455],
-  ["M9", 126.500, 68.455],
-  ["M9", 132.750, 52.455],
-  ["M9", 132.750, 56.455],
-  ["M9", 132.750, 60.455],
-  ["M9", 132.750, 64.455],
-  ["M9", 132.750, 68.455],
-  ["M9", 120.250, 152.455],
-  ["M9", 120.250, 156.455],
-  ["M9", 120.250, 160.455],
-  ["M9", 120.250, 164.455],
-  ["M9", 120.250, 168.455],
-  ["M9", 126.500, 152.455],
-  ["M9", 126.500, 156.455],
-  ["M9", 126.500, 160.455],
-  ["M9", 126.500, 164.455],
-  ["M9", 126.500, 168.455],
-  ["M9", 132.750, 152.455],
-  ["M9", 132.750, 156.455],
-  ["M9", 132.750, 160.455],
-  ["M9", 132.750, 164.455],
-  ["M9", 132.750, 168.455],
-  ["M9", 170.250, 2.455],
-  ["M9", 170.250, 6.455],
-  ["M9", 170.250, 10.455],
-  ["M9", 170.250, 14.455],
-  ["M9", 170.250, 18.455],
-  ["M9", 176.500, 2.455],
-  ["M9", 176.500, 6.455],
-  ["M9", 176.500, 10.455],
-  ["M9", 176.500, 14.455],
-  ["M9", 176.500, 18.455],
-  ["M9", 182.750, 2.455],
-  ["M9", 182.750, 6.455],
-  ["M9", 182.750, 10.455],
-  ["M9", 182.750, 14.455],
-  ["M9", 182.750, 18.455],
-  ["M9", 170.250, 102.455],
-  ["M9", 170.250, 106.455],
-  ["M9", 170.250, 110.455],
-  ["M9", 170.250, 114.455],
-  ["M9", 170.250, 118.455],
-  ["M9", 176.500, 102.455],
-  ["M9", 176.500, 106.455],
-  ["M9", 176.500, 110.455],
-  ["M9", 176.500, 114.455],
-  ["M9", 176.500, 118.455],
-  ["M9", 182.750, 102.455],
-  ["M9", 182.750, 106.455],
-  ["M9", 182.750, 110.455],
-  ["M9", 182.750, 114.455],
-  ["M9", 182.750, 118.455],
-  ["M9", 220.250, 52.455],
-  ["M9", 220.250, 56.455],
-  ["M9", 220.250, 60.455],
-  ["M9", 220.250, 64.455],
-  ["M9", 220.250, 68.455],
-  ["M9", 226.500, 52.455],
-  ["M9", 226.500, 56.455],
-  ["M9", 226.500, 60.455],
-  ["M9", 226.500, 64.455],
-  ["M9", 226.500, 68.455],
-  ["M9", 232.750, 52.455],
-  ["M9", 232.750, 56.455],
-  ["M9", 232.750, 60.455],
-  ["M9", 232.750, 64.455],
-  ["M9", 232.750, 68.455],
-  ["M9", 220.250, 152.455],
-  ["M9", 220.250, 156.455],
-  ["M9", 220.250, 160.455],
-  ["M9", 220.250, 164.455],
-  ["M9", 220.250, 168.455],
-  ["M9", 226.500, 152.455],
-  ["M9", 226.500, 156.455],
-  ["M9", 226.500, 160.455],
-  ["M9", 226.500, 164.455],
-  ["M9", 226.500, 168.455],
-  ["M9", 232.750, 152.455],
-  ["M9", 232.750, 156.455],
-  ["M9", 232.750, 160.455],
-  ["M9", 232.750, 164.455],
-  ["M9", 232.750, 168.455],
-  ["M9", 270.250, 2.455],
-  ["M9", 270.250, 6.455],
-  ["M9", 270.250, 10.455],
-  ["M9", 270.250, 14.455],
-  ["M9", 270.250, 18.455],
-  ["M9", 276.500, 2.455],
-  ["M9", 276.500, 6.455],
-  ["M9", 276.500, 10.455],
-  ["M9", 276.500, 14.455],
-  ["M9", 276.500, 18.455],
-  ["M9", 282.750, 2.455],
-  ["M9", 282.750, 6.455],
-  ["M9", 282.750, 10.455],
-  ["M9", 282.750, 14.455],
-  ["M9", 282.750, 18.455],
-  ["M9", 270.250, 102.455],
-  ["M9", 270.250, 106.455],
-  ["M9", 270.250, 110.455],
-  ["M9", 270.250, 114.455],
-  ["M9", 270.250, 118.455],
-  ["M9", 276.500, 102.455],
-  ["M9", 276.500, 106.455],
-  ["M9", 276.500, 110.455],
-  ["M9", 276.500, 114.455],
-  ["M9", 276.500, 118.455],
-  ["M9", 282.750, 102.455],
-  ["M9", 282.750, 106.455],
-  ["M9", 282.750, 110.455],
-  ["M9", 282.750, 114.455],
-  ["M9", 282.750, 118.455],
-  ["M9", 320.250, 52.455],
-  ["M9", 320.250, 56.455],
-  ["M9", 320.250, 60.455],
-  ["M9", 320.250, 64.455],
-  ["M9", 320.250, 68.455],
-  ["M9", 326.500, 52.455],
-  ["M9", 326.500, 56.455],
-  ["M9", 326.500, 60.455],
-  ["M9", 326.500, 64.455],
-  ["M9", 326.500, 68.455],
-  ["M9", 332.750, 52.455],
-  ["M9", 332.750, 56.455],
-  ["M9", 332.750, 60.455],
-  ["M9", 332.750, 64.455],
-  ["M9", 332.750, 68.455],
-  ["M9", 320.250, 152.455],
-  ["M9", 320.250, 156.455],
-  ["M9", 320.250, 160.455],
-  ["M9", 320.250, 164.455],
-  ["M9", 320.250, 168.455],
-  ["M9", 326.500, 152.455],
-  ["M9", 326.500, 156.455],
-  ["M9", 326.500, 160.455],
-  ["M9", 326.500, 164.455],
-  ["M9", 326.500, 168.455],
-  ["M9", 332.750, 152.455],
-  ["M9", 332.750, 156.455],
-  ["M9", 332.750, 160.455],
-  ["M9", 332.750, 164.455],
-  ["M9", 332.750, 168.455],
-  ["M9", 370.250, 2.455],
-  ["M9", 370.250, 6.455],
-  ["M9", 370.250, 10.455],
-  ["M9", 370.250, 14.455],
-  ["M9", 370.250, 18.455],
-  ["M9", 376.500, 2.455],
-  ["M9", 376.500, 6.455],
-  ["M9", 376.500, 10.455],
-  ["M9", 376.500, 14.455],
-  ["M9", 376.500, 18.455],
-  ["M9", 382.750, 2.455],
-  ["M9", 382.750, 6.455],
-  ["M9", 382.750, 10.455],
-  ["M9", 382.750, 14.455],
-  ["M9", 382.750, 18.455],
-  ["M9", 370.250, 102.455],
-  ["M9", 370.250, 106.455],
-  ["M9", 370.250, 110.455],
-  ["M9", 370.250, 114.455],
-  ["M9", 370.250, 118.455],
-  ["M9", 376.500, 102.455],
-  ["M9", 376.500, 106.455],
-  ["M9", 376.500, 110.455],
-  ["M9", 376.500, 114.455],
-  ["M9", 376.500, 118.455],
-  ["M9", 382.750, 102.455],
-  ["M9", 382.750, 106.455],
-  ["M9", 382.750, 110.455],
-  ["M9", 382.750, 114.455],
-  ["M9", 382.750, 118.455],
-  ["M9", 420.250, 52.455],
-  ["M9", 420.250, 56.455],
-  ["M9", 420.250, 60.455],
-  ["M9", 420.250, 64.455],
-  ["M9", 420.250, 68.455],
-  ["M9", 426.500, 52.455],
-  ["M9", 426.500, 56.455],
-  ["M9", 426.500, 60.455],
-  ["M9", 426.500, 64.455],
-  ["M9", 426.500, 68.455],
-  ["M9", 432.750, 52.455],
-  ["M9", 432.750, 56.455],
-  ["M9", 432.750, 60.455],
-  ["M9", 432.750, 64.455],
-  ["M9", 432.750, 68.455],
-  ["M9", 420.250, 152.455],
-  ["M9", 420.250, 156.455],
-  ["M9", 420.250, 160.455],
-  ["M9", 420.250, 164.455],
-  ["M9", 420.250, 168.455],
-  ["M9", 426.500, 152.455],
-  ["M9", 426.500, 156.455],
-  ["M9", 426.500, 160.455],
-  ["M9", 426.500, 164.455],
-  ["M9", 426.500, 168.455],
-  ["M9", 432.750, 152.455],
-  ["M9", 432.750, 156.455],
-  ["M9", 432.750, 160.455],
-  ["M9", 432.750, 164.455],
-  ["M9", 432.750, 168.455],
-  ["M9", 470.250, 2.455],
-  ["M9", 470.250, 6.455],
-  ["M9", 470.250, 10.455],
-  ["M9", 470.250, 14.455],
-  ["M9", 470.250, 18.455],
-  ["M9", 476.500, 2.455],
-  ["M9", 476.500, 6.455],
-  ["M9", 476.500, 10.455],
-  ["M9", 476.500, 14.455],
-  ["M9", 476.500, 18.455],
-  ["M9", 482.750, 2.455],
-  ["M9", 482.750, 6.455],
-  ["M9", 482.750, 10.455],
-  ["M9", 482.750, 14.455],
-  ["M9", 482.750, 18.455],
-  ["M9", 470.250, 102.455],
-  ["M9", 470.250, 106.455],
-  ["M9", 470.250, 110.455],
-  ["M9", 470.250, 114.455],
-  ["M9", 470.250, 118.455],
-  ["M9", 476.500, 102.455],
-  ["M9", 476.500, 106.455],
-  ["M9", 476.500, 110.455],
-  ["M9", 476.500, 114.455],
-  ["M9", 476.500, 118.455],
-  ["M9", 482.750, 102.455],
-  ["M9", 482.750, 106.455],
-  ["M9", 482.750, 110.455],
-  ["M9", 482.750, 114.455],
-  ["M9", 482.750, 118.455],
-  ["M9", 520.250, 52.455],
-  ["M9", 520.250, 56.455],
-  ["M9", 520.250, 60.455],
-  ["M9", 520.250, 64.455],
-  ["M9", 520.250, 68.455],
-  ["M9", 526.500, 52.455],
-  ["M9", 526.500, 56.455],
-  ["M9", 526.500, 60.455],
-  ["M9", 526.500, 64.455],
-  ["M9", 526.500, 68.455],
-  ["M9", 532.750, 52.455],
-  ["M9", 532.750, 56.455],
-  ["M9", 532.750, 60.455],
-  ["M9", 532.750, 64.455],
-  ["M9", 532.750, 68.455],
-  ["M9", 520.250, 152.455],
-  ["M9", 520.250, 156.455],
-  ["M9", 520.250, 160.455],
-  ["M9", 520.250, 164.455],
-  ["M9", 520.250, 168.455],
-  ["M9", 526.500, 152.455],
-  ["M9", 526.500, 156.455],
-  ["M9", 526.500, 160.455],
-  ["M9", 526.500, 164.455],
-  ["M9", 526.500, 168.455],
-  ["M9", 532.750, 152.455],
-  ["M9", 532.750, 156.455],
-  ["M9", 532.750, 160.455],
-  ["M9", 532.750, 164.455],
-  ["M9", 532.750, 168.455],
+  ["M9", 28.050, 52.455],
+  ["M9", 28.050, 56.455],
+  ["M9", 28.050, 60.455],
+  ["M9", 28.050, 64.455],
+  ["M9", 28.050, 68.455],
+  ["M9", 34.300, 52.455],
+  ["M9", 34.300, 56.455],
+  ["M9", 34.300, 60.455],
+  ["M9", 34.300, 64.455],
+  ["M9", 34.300, 68.455],
+  ["M9", 40.550, 52.455],
+  ["M9", 40.550, 56.455],
+  ["M9", 40.550, 60.455],
+  ["M9", 40.550, 64.455],
+  ["M9", 40.550, 68.455],
+  ["M9", 28.050, 152.455],
+  ["M9", 28.050, 156.455],
+  ["M9", 28.050, 160.455],
+  ["M9", 28.050, 164.455],
+  ["M9", 28.050, 168.455],
+  ["M9", 34.300, 152.455],
+  ["M9", 34.300, 156.455],
+  ["M9", 34.300, 160.455],
+  ["M9", 34.300, 164.455],
+  ["M9", 34.300, 168.455],
+  ["M9", 40.550, 152.455],
+  ["M9", 40.550, 156.455],
+  ["M9", 40.550, 160.455],
+  ["M9", 40.550, 164.455],
+  ["M9", 40.550, 168.455],
+  ["M9", 78.050, 2.455],
+  ["M9", 78.050, 6.455],
+  ["M9", 78.050, 10.455],
+  ["M9", 78.050, 14.455],
+  ["M9", 78.050, 18.455],
+  ["M9", 84.300, 2.455],
+  ["M9", 84.300, 6.455],
+  ["M9", 84.300, 10.455],
+  ["M9", 84.300, 14.455],
+  ["M9", 84.300, 18.455],
+  ["M9", 90.550, 2.455],
+  ["M9", 90.550, 6.455],
+  ["M9", 90.550, 10.455],
+  ["M9", 90.550, 14.455],
+  ["M9", 90.550, 18.455],
+  ["M9", 78.050, 102.455],
+  ["M9", 78.050, 106.455],
+  ["M9", 78.050, 110.455],
+  ["M9", 78.050, 114.455],
+  ["M9", 78.050, 118.455],
+  ["M9", 84.300, 102.455],
+  ["M9", 84.300, 106.455],
+  ["M9", 84.300, 110.455],
+  ["M9", 84.300, 114.455],
+  ["M9", 84.300, 118.455],
+  ["M9", 90.550, 102.455],
+  ["M9", 90.550, 106.455],
+  ["M9", 90.550, 110.455],
+  ["M9", 90.550, 114.455],
+  ["M9", 90.550, 118.455],
+  ["M9", 128.050, 52.455],
+  ["M9", 128.050, 56.455],
+  ["M9", 128.050, 60.455],
+  ["M9", 128.050, 64.455],
+  ["M9", 128.050, 68.455],
+  ["M9", 134.300, 52.455],
+  ["M9", 134.300, 56.455],
+  ["M9", 134.300, 60.455],
+  ["M9", 134.300, 64.455],
+  ["M9", 134.300, 68.455],
+  ["M9", 140.550, 52.455],
+  ["M9", 140.550, 56.455],
+  ["M9", 140.550, 60.455],
+  ["M9", 140.550, 64.455],
+  ["M9", 140.550, 68.455],
+  ["M9", 128.050, 152.455],
+  ["M9", 128.050, 156.455],
+  ["M9", 128.050, 160.455],
+  ["M9", 128.050, 164.455],
+  ["M9", 128.050, 168.455],
+  ["M9", 134.300, 152.455],
+  ["M9", 134.300, 156.455],
+  ["M9", 134.300, 160.455],
+  ["M9", 134.300, 164.455],
+  ["M9", 134.300, 168.455],
+  ["M9", 140.550, 152.455],
+  ["M9", 140.550, 156.455],
+  ["M9", 140.550, 160.455],
+  ["M9", 140.550, 164.455],
+  ["M9", 140.550, 168.455],
+  ["M9", 178.050, 2.455],
+  ["M9", 178.050, 6.455],
+  ["M9", 178.050, 10.455],
+  ["M9", 178.050, 14.455],
+  ["M9", 178.050, 18.455],
+  ["M9", 184.300, 2.455],
+  ["M9", 184.300, 6.455],
+  ["M9", 184.300, 10.455],
+  ["M9", 184.300, 14.455],
+  ["M9", 184.300, 18.455],
+  ["M9", 190.550, 2.455],
+  ["M9", 190.550, 6.455],
+  ["M9", 190.550, 10.455],
+  ["M9", 190.550, 14.455],
+  ["M9", 190.550, 18.455],
+  ["M9", 178.050, 102.455],
+  ["M9", 178.050, 106.455],
+  ["M9", 178.050, 110.455],
+  ["M9", 178.050, 114.455],
+  ["M9", 178.050, 118.455],
+  ["M9", 184.300, 102.455],
+  ["M9", 184.300, 106.455],
+  ["M9", 184.300, 110.455],
+  ["M9", 184.300, 114.455],
+  ["M9", 184.300, 118.455],
+  ["M9", 190.550, 102.455],
+  ["M9", 190.550, 106.455],
+  ["M9", 190.550, 110.455],
+  ["M9", 190.550, 114.455],
+  ["M9", 190.550, 118.455],
+  ["M9", 228.050, 52.455],
+  ["M9", 228.050, 56.455],
+  ["M9", 228.050, 60.455],
+  ["M9", 228.050, 64.455],
+  ["M9", 228.050, 68.455],
+  ["M9", 234.300, 52.455],
+  ["M9", 234.300, 56.455],
+  ["M9", 234.300, 60.455],
+  ["M9", 234.300, 64.455],
+  ["M9", 234.300, 68.455],
+  ["M9", 240.550, 52.455],
+  ["M9", 240.550, 56.455],
+  ["M9", 240.550, 60.455],
+  ["M9", 240.550, 64.455],
+  ["M9", 240.550, 68.455],
+  ["M9", 228.050, 152.455],
+  ["M9", 228.050, 156.455],
+  ["M9", 228.050, 160.455],
+  ["M9", 228.050, 164.455],
+  ["M9", 228.050, 168.455],
+  ["M9", 234.300, 152.455],
+  ["M9", 234.300, 156.455],
+  ["M9", 234.300, 160.455],
+  ["M9", 234.300, 164.455],
+  ["M9", 234.300, 168.455],
+  ["M9", 240.550, 152.455],
+  ["M9", 240.550, 156.455],
+  ["M9", 240.550, 160.455],
+  ["M9", 240.550, 164.455],
+  ["M9", 240.550, 168.455],
+  ["M9", 278.050, 2.455],
+  ["M9", 278.050, 6.455],
+  ["M9", 278.050, 10.455],
+  ["M9", 278.050, 14.455],
+  ["M9", 278.050, 18.455],
+  ["M9", 284.300, 2.455],
+  ["M9", 284.300, 6.455],
+  ["M9", 284.300, 10.455],
+  ["M9", 284.300, 14.455],
+  ["M9", 284.300, 18.455],
+  ["M9", 290.550, 2.455],
+  ["M9", 290.550, 6.455],
+  ["M9", 290.550, 10.455],
+  ["M9", 290.550, 14.455],
+  ["M9", 290.550, 18.455],
+  ["M9", 278.050, 102.455],
+  ["M9", 278.050, 106.455],
+  ["M9", 278.050, 110.455],
+  ["M9", 278.050, 114.455],
+  ["M9", 278.050, 118.455],
+  ["M9", 284.300, 102.455],
+  ["M9", 284.300, 106.455],
+  ["M9", 284.300, 110.455],
+  ["M9", 284.300, 114.455],
+  ["M9", 284.300, 118.455],
+  ["M9", 290.550, 102.455],
+  ["M9", 290.550, 106.455],
+  ["M9", 290.550, 110.455],
+  ["M9", 290.550, 114.455],
+  ["M9", 290.550, 118.455],
+  ["M9", 328.050, 52.455],
+  ["M9", 328.050, 56.455],
+  ["M9", 328.050, 60.455],
+  ["M9", 328.050, 64.455],
+  ["M9", 328.050, 68.455],
+  ["M9", 334.300, 52.455],
+  ["M9", 334.300, 56.455],
+  ["M9", 334.300, 60.455],
+  ["M9", 334.300, 64.455],
+  ["M9", 334.300, 68.455],
+  ["M9", 340.550, 52.455],
+  ["M9", 340.550, 56.455],
+  ["M9", 340.550, 60.455],
+  ["M9", 340.550, 64.455],
+  ["M9", 340.550, 68.455],
+  ["M9", 328.050, 152.455],
+  ["M9", 328.050, 156.455],
+  ["M9", 328.050, 160.455],
+  ["M9", 328.050, 164.455],
+  ["M9", 328.050, 168.455],
+  ["M9", 334.300, 152.455],
+  ["M9", 334.300, 156.455],
+  ["M9", 334.300, 160.455],
+  ["M9", 334.300, 164.455],
+  ["M9", 334.300, 168.455],
+  ["M9", 340.550, 152.455],
+  ["M9", 340.550, 156.455],
+  ["M9", 340.550, 160.455],
+  ["M9", 340.550, 164.455],
+  ["M9", 340.550, 168.455],
+  ["M9", 378.050, 2.455],
+  ["M9", 378.050, 6.455],
+  ["M9", 378.050, 10.455],
+  ["M9", 378.050, 14.455],
+  ["M9", 378.050, 18.455],
+  ["M9", 384.300, 2.455],
+  ["M9", 384.300, 6.455],
+  ["M9", 384.300, 10.455],
+  ["M9", 384.300, 14.455],
+  ["M9", 384.300, 18.455],
+  ["M9", 390.550, 2.455],
+  ["M9", 390.550, 6.455],
+  ["M9", 390.550, 10.455],
+  ["M9", 390.550, 14.455],
+  ["M9", 390.550, 18.455],
+  ["M9", 378.050, 102.455],
+  ["M9", 378.050, 106.455],
+  ["M9", 378.050, 110.455],
+  ["M9", 378.050, 114.455],
+  ["M9", 378.050, 118.455],
+  ["M9", 384.300, 102.455],
+  ["M9", 384.300, 106.455],
+  ["M9", 384.300, 110.455],
+  ["M9", 384.300, 114.455],
+  ["M9", 384.300, 118.455],
+  ["M9", 390.550, 102.455],
+  ["M9", 390.550, 106.455],
+  ["M9", 390.550, 110.455],
+  ["M9", 390.550, 114.455],
+  ["M9", 390.550, 118.455],
+  ["M9", 428.050, 52.455],
+  ["M9", 428.050, 56.455],
+  ["M9", 428.050, 60.455],
+  ["M9", 428.050, 64.455],
+  ["M9", 428.050, 68.455],
+  ["M9", 434.300, 52.455],
+  ["M9", 434.300, 56.455],
+  ["M9", 434.300, 60.455],
+  ["M9", 434.300, 64.455],
+  ["M9", 434.300, 68.455],
+  ["M9", 440.550, 52.455],
+  ["M9", 440.550, 56.455],
+  ["M9", 440.550, 60.455],
+  ["M9", 440.550, 64.455],
+  ["M9", 440.550, 68.455],
+  ["M9", 428.050, 152.455],
+  ["M9", 428.050, 156.455],
+  ["M9", 428.050, 160.455],
+  ["M9", 428.050, 164.455],
+  ["M9", 428.050, 168.455],
+  ["M9", 434.300, 152.455],
+  ["M9", 434.300, 156.455],
+  ["M9", 434.300, 160.455],
+  ["M9", 434.300, 164.455],
+  ["M9", 434.300, 168.455],
+  ["M9", 440.550, 152.455],
+  ["M9", 440.550, 156.455],
+  ["M9", 440.550, 160.455],
+  ["M9", 440.550, 164.455],
+  ["M9", 440.550, 168.455],
+  ["M9", 478.050, 2.455],
+  ["M9", 478.050, 6.455],
+  ["M9", 478.050, 10.455],
+  ["M9", 478.050, 14.455],
+  ["M9", 478.050, 18.455],
+  ["M9", 484.300, 2.455],
+  ["M9", 484.300, 6.455],
+  ["M9", 484.300, 10.455],
+  ["M9", 484.300, 14.455],
+  ["M9", 484.300, 18.455],
+  ["M9", 490.550, 2.455],
+  ["M9", 490.550, 6.455],
+  ["M9", 490.550, 10.455],
+  ["M9", 490.550, 14.455],
+  ["M9", 490.550, 18.455],
+  ["M9", 478.050, 102.455],
+  ["M9", 478.050, 106.455],
+  ["M9", 478.050, 110.455],
+  ["M9", 478.050, 114.455],
+  ["M9", 478.050, 118.455],
+  ["M9", 484.300, 102.455],
+  ["M9", 484.300, 106.455],
+  ["M9", 484.300, 110.455],
+  ["M9", 484.300, 114.455],
+  ["M9", 484.300, 118.455],
+  ["M9", 490.550, 102.455],
+  ["M9", 490.550, 106.455],
+  ["M9", 490.550, 110.455],
+  ["M9", 490.550, 114.455],
+  ["M9", 490.550, 118.455],
+  ["M9", 528.050, 52.455],
+  ["M9", 528.050, 56.455],
+  ["M9", 528.050, 60.455],
+  ["M9", 528.050, 64.455],
+  ["M9", 528.050, 68.455],
+  ["M9", 534.300, 52.455],
+  ["M9", 534.300, 56.455],
+  ["M9", 534.300, 60.455],
+  ["M9", 534.300, 64.455],
+  ["M9", 534.300, 68.455],
+  ["M9", 540.550, 52.455],
+  ["M9", 540.550, 56.455],
+  ["M9", 540.550, 60.455],
+  ["M9", 540.550, 64.455],
+  ["M9", 540.550, 68.455],
+  ["M9", 528.050, 152.455],
+  ["M9", 528.050, 156.455],
+  ["M9", 528.050, 160.455],
+  ["M9", 528.050, 164.455],
+  ["M9", 528.050, 168.455],
+  ["M9", 534.300, 152.455],
+  ["M9", 534.300, 156.455],
+  ["M9", 534.300, 160.455],
+  ["M9", 534.300, 164.455],
+  ["M9", 534.300, 168.455],
+  ["M9", 540.550, 152.455],
+  ["M9", 540.550, 156.455],
+  ["M9", 540.550, 160.455],
+  ["M9", 540.550, 164.455],
+  ["M9", 540.550, 168.455],
 ]
 
 # MACROS

@@ -17,7 +17,14 @@ proc snap {value} {
 # Pipe 0 at the west end, the east edge of pipe 3 one margin inside the core, channels between.
 # The row stands as high as keeps the north strip within the channel limit, and the rows under
 # it hold the lookup port buffers.
-set channel 8.64          ;# between partitions, under the 12 um limit
+# The channel between partitions is 6.48 um: the partition pitch then comes within 7.6 um of
+# twice the 50 um bump pitch, so that the four partitions' centres, where sign-off's drop analysis
+# draws each partition's current, all lie within 11.4 um of a bump column (pdn.tcl). At 8.64 um
+# they spread over 29 um of the bump pitch, and run T8's drop at u_pipe3, 19 um from a column,
+# was 1.68%. Narrower than 6.48 um, a channel could miss every M5 strap of the 5.4 um pitch,
+# which its rows' rails need.
+set channel 6.48          ;# between partitions, under the 12 um limit
+set store_channel 8.64    ;# between the east store macro and pipe 0
 set east_margin 4.32      ;# routing from pipe 3's scan_out to the north strip
 set north_strip 12.0      ;# die edge to the partitions' north edge, at most
 
@@ -49,7 +56,7 @@ set store_width [lindex [flow::macro_size [lindex $stores 0]] 0]
 # the first grid line above it.
 set store_y [expr {ceil($core_y0 / 0.432 - 1e-6) * 0.432}]
 flow::place_macro_at [lindex $stores 0] [snap [expr {$core_x0 + $ahb_strip}]] $store_y MY
-flow::place_macro_at [lindex $stores 1] [snap [expr {$pipe_west - $channel - $store_width}]] $store_y R0
+flow::place_macro_at [lindex $stores 1] [snap [expr {$pipe_west - $store_channel - $store_width}]] $store_y R0
 
-set engine_width [expr {$pipe_west - $channel - 2 * $store_width - $ahb_strip - $core_x0}]
+set engine_width [expr {$pipe_west - $store_channel - 2 * $store_width - $ahb_strip - $core_x0}]
 puts [format "engine area between the store macros: %.1f um wide" $engine_width]

@@ -12,7 +12,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BUMP GRID
-# One 50 um array, centred on the die, with VDD and VSS bumps alternating in both directions.
+# One 50 um array with VDD and VSS bumps alternating in both directions, centred on the die in y.
 # M9 carries VDD and VSS straps in pairs every 6.25 um, a pair centred on each bump column, so
 # that three straps of each net lie under every 20 um pad.
 # The flow runs pdngen after this file and bumps.tcl after that, so the bump grid is kept in ::bump.
@@ -20,8 +20,45 @@ set ::bump(pitch) 50.0
 set ::bump(pad) 20.0
 set ::bump(columns) [expr {int(($die_w - $::bump(pad)) / $::bump(pitch)) + 1}]
 set ::bump(rows) [expr {int(($die_h - $::bump(pad)) / $::bump(pitch)) + 1}]
-set ::bump(x0) [expr {($die_w - ($::bump(columns) - 1) * $::bump(pitch)) / 2.0}]
 set ::bump(y0) [expr {($die_h - ($::bump(rows) - 1) * $::bump(pitch)) / 2.0}]
+
+# In x the array keeps its pads inside the die and otherwise stands where the partition centre
+# farthest from a bump column is nearest to one. Sign-off's drop analysis draws a partition's
+# current at the middle of each of its M6 supply pins, which span its width, so the drop at a
+# partition grows with its centre's distance from the nearest column: run T8, with the array
+# centred on the die, read 1.68% at u_pipe3, whose centre was 19 um from a column, and 1.12% at
+# u_pipe1, 0.3 um from one. Of equal choices the one nearest the die's centre line is taken.
+set pipe_centres {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lpm_pipe"} continue
+  set box [$inst getBBox]
+  lappend pipe_centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+if {[llength $pipe_centres] != 4} {
+  error "bump grid: expected four lpm_pipe instances, found [llength $pipe_centres]"
+}
+set span [expr {($::bump(columns) - 1) * $::bump(pitch)}]
+set x0_low [expr {$::bump(pad) / 2.0}]
+set x0_high [expr {$die_w - $span - $::bump(pad) / 2.0}]
+set x0_centred [expr {($die_w - $span) / 2.0}]
+set best ""
+for {set step 0} {$x0_low + $step * 0.01 <= $x0_high} {incr step} {
+  set x0 [expr {$x0_low + $step * 0.01}]
+  set worst 0.0
+  foreach centre $pipe_centres {
+    set column [expr {round(($centre - $x0) / $::bump(pitch))}]
+    set column [expr {max(0, min($::bump(columns) - 1, $column))}]
+    set worst [expr {max($worst, abs($centre - $x0 - $column * $::bump(pitch)))}]
+  }
+  set cost [list [format %.2f $worst] [expr {abs($x0 - $x0_centred)}]]
+  if {$best eq "" || [lindex $cost 0] < [lindex $best 0] ||
+      ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
+    set best [list {*}$cost $x0]
+  }
+}
+set ::bump(x0) [expr {round([lindex $best 2] * 1000) / 1000.0}]
+puts [format "bump grid: first column at x %.3f um, partition centres at most %.2f um from a column" \
+  $::bump(x0) [lindex $best 0]]
 set ::bump(strap_width) 2.0
 set ::bump(strap_gap) 1.0
 set ::bump(strap_pitch) 6.25
