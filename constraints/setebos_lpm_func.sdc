@@ -81,10 +81,15 @@ if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
   set_false_path -hold -from $reset_ports
 } else {
   # Flow only: in shift the tester drives rst_core_n and rst_fabric_n in step with the scan
-  # clock through the test-mode bypass, and shift times their hold. The same input delays here
-  # let the flow repair that hold too; paths into the reset synchronizers stay out, as in shift.
-  set_input_delay {*}$core_ref 0 [get_ports rst_core_n]
-  set_input_delay {*}$fabric_ref 0 [get_ports rst_fabric_n]
+  # clock through the test-mode bypass, and shift times their hold. The same minimum input
+  # delays here let the flow repair that hold too; paths into the reset synchronizers stay out,
+  # as in shift. They get no maximum input delay, so the flow leaves their one-period bound
+  # above to sign-off, which found 755 ps to spare on it in run T8: counted from the registers'
+  # mean clock arrival, 270 to 550 ps after the edge, that bound left the flow no room for the
+  # delay that the hold needs (run T10), and a maximum from the ideal edge moved the minimum's
+  # reference too.
+  set_input_delay {*}$core_ref -min 0 [get_ports rst_core_n]
+  set_input_delay {*}$fabric_ref -min 0 [get_ports rst_fabric_n]
   set_false_path -hold -from [get_ports trst_n]
   set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}] -to [get_pins {u_reset_ctrl.*.stage*/RESETN}]
 }

@@ -16,6 +16,7 @@ export SETUP_SLACK_MARGIN     = 0
 # Hold that extraction of the routed top still finds goes to the ECO stage.
 export HOLD_SLACK_MARGIN      = 10
 export PRE_GLOBAL_ROUTE_TCL   = $(BLOCK_DIR)/grt_margins.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(BLOCK_DIR)/grt_gates.tcl
 # Run T5 left one long net from a x1 flop 2% over the slew limit after extraction.
 export SLEW_MARGIN            = 10
 export CAP_MARGIN             = 10

@@ -114,29 +114,10 @@ estimate_parasitics -placement
 repair_timing_helper
 
 # CLOCK-GATE ENABLES
-# Hold repair does not take clock-gating checks, and run T8 left the enable of
-# u_core_link.u_read_gate 77 ps short at the fast corner in shift mode, on a path from
-# rst_fabric_n. An enable under the hold margin gets a chain of buffers in front of it. The
-# repair at global route does not see these checks either, so the margin is 20 ps wider.
-set margin [expr {$::env(HOLD_SLACK_MARGIN) + 20}]
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set enable [sta::find_pin [$inst getName]/ENA]
-  set paths [find_timing_paths -path_delay min -corner fast -to $enable -group_path_count 8]
-  if {![llength $paths]} continue
-  set slack [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
-  if {$slack >= $margin} continue
-  set count 0
-  while {$slack < $margin && $count < 24} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $enable] -location [flow::pin_location $enable] \
-      -buffer_name enable_delay_${count}_[string map {. _ [ _ ] _ \\ {}} [$inst getName]]
-    incr count
-    estimate_parasitics -placement
-    set slack [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay min -corner fast -to $enable \
-      -group_path_count 8] { get_property $path slack }]]
-  }
-  puts [format "cts: %s/ENA gets %d delay buffers, hold %.1f ps at the fast corner" [$inst getName] $count $slack]
-}
+# The hold margin plus 20 ps, since the repair at global route does not see these checks either
+# (gate_enables.tcl); global route takes the enables again after its own repair.
+source $::env(BLOCK_DIR)/gate_enables.tcl
+flow::delay_gate_enables cts [expr {$::env(HOLD_SLACK_MARGIN) + 20}] 50.0 -placement
 
 detailed_placement
 check_placement -verbose

@@ -80,11 +80,12 @@ check-cases-setebos_lpm: $(top_results)/3_place.odb
 # BACK END
 # Clock tree with timing repair in the post-tree hook, then routing on M2 to M7.
 $(top_results)/4_cts.odb: $(top_reports)/place_timing.ok flow/setebos_lpm/backend.mk flow/setebos_lpm/cts_prepare.tcl \
-    flow/setebos_lpm/cts_repair.tcl flow/setebos_lpm/clock_build.tcl flow/lib/clock_report.tcl flow/lib/wire_rc.tcl \
+    flow/setebos_lpm/cts_repair.tcl flow/setebos_lpm/gate_enables.tcl flow/setebos_lpm/clock_build.tcl flow/lib/clock_report.tcl flow/lib/wire_rc.tcl \
     constraints/setebos_lpm_func.sdc
 	$(top_orfs) do-4_1_cts do-4_cts
 
-$(top_results)/5_1_grt.odb: $(top_reports)/cts_timing.ok flow/setebos_lpm/grt_margins.tcl
+$(top_results)/5_1_grt.odb: $(top_reports)/cts_timing.ok flow/setebos_lpm/grt_margins.tcl flow/setebos_lpm/grt_gates.tcl \
+    flow/setebos_lpm/gate_enables.tcl
 	$(top_orfs) do-5_1_grt
 
 $(top_results)/5_route.odb: $(top_results)/5_1_grt.odb
