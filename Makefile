@@ -116,10 +116,19 @@ $(call results,$(1))/6_final.gds: $(call results,$(1))/6_final.odb
 # Delay cells go into the routed database in a flow variant of its own, so
 # that the routed database stays as it is and the stage can run again from it.
 # The final report and the GDS then run on the variant as on the routed one.
-$(call eco,$(1))/6_1_fill.odb: $(call results,$(1))/6_final.odb flow/$(1)/eco.tcl constraints/$(1)_func.sdc
-	rm -f $$@
+# The threshold swaps come first; hold buffers with time to spare then come out
+# (flow/$(1)/eco_hold.tcl), in a session that picks them and one that routes.
+$(call eco,$(1))/6_1_fill.odb: $(call results,$(1))/6_final.odb flow/$(1)/eco.tcl flow/$(1)/eco_hold.tcl \
+    constraints/$(1)_func.sdc
+	rm -f $$@ $(call eco,$(1))/7_swap.odb $(call eco,$(1))/7_hold_removed.txt
 	$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  ECO_ODB=$(CURDIR)/$$<
+	mv $$@ $(call eco,$(1))/7_swap.odb
+	$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold_pick \
+	  ECO_ODB=$(CURDIR)/$(call eco,$(1))/7_swap.odb ECO_HOLD_STEP=pick
+	test -f $(call eco,$(1))/7_hold_removed.txt
+	$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold_route \
+	  ECO_ODB=$(CURDIR)/$(call eco,$(1))/7_swap.odb ECO_HOLD_STEP=remove
 	test -f $$@
 	cp $(call results,$(1))/6_final.sdc $(call eco,$(1))/6_1_fill.sdc
 
