@@ -11,6 +11,8 @@ orfs    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/f
           WORK_HOME=$(CURDIR)/build/$(1) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 results = build/$(1)/results/asap7/$(1)/base
 eco     = build/$(1)/results/asap7/$(1)/eco
+# Partition ECO: hold-buffer recovery after the threshold swaps (see the ECO rule)
+PIPE_HOLD_RECOVERY ?= 0
 reports = build/$(1)/reports
 
 .PHONY: all ci-flow check-cases clean-flow
@@ -116,19 +118,24 @@ $(call results,$(1))/6_final.gds: $(call results,$(1))/6_final.odb
 # Delay cells go into the routed database in a flow variant of its own, so
 # that the routed database stays as it is and the stage can run again from it.
 # The final report and the GDS then run on the variant as on the routed one.
-# The threshold swaps come first; hold buffers with time to spare then come out
-# (flow/$(1)/eco_hold.tcl), in a session that picks them and one that routes.
+# The threshold swaps come first. With PIPE_HOLD_RECOVERY=1, hold buffers with
+# time to spare then come out (flow/$(1)/eco_hold.tcl), in a session that picks
+# them and one that routes. It is off by default: the buffers it took out of run
+# P5 sit on port paths, so the partition's views then ask up to 13 ps more hold
+# of the top, and the top of run T11 was built against the views without it.
 $(call eco,$(1))/6_1_fill.odb: $(call results,$(1))/6_final.odb flow/$(1)/eco.tcl flow/$(1)/eco_hold.tcl \
     constraints/$(1)_func.sdc
 	rm -f $$@ $(call eco,$(1))/7_swap.odb $(call eco,$(1))/7_hold_removed.txt
 	$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  ECO_ODB=$(CURDIR)/$$<
-	mv $$@ $(call eco,$(1))/7_swap.odb
-	$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold_pick \
-	  ECO_ODB=$(CURDIR)/$(call eco,$(1))/7_swap.odb ECO_HOLD_STEP=pick
-	test -f $(call eco,$(1))/7_hold_removed.txt
-	$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold_route \
-	  ECO_ODB=$(CURDIR)/$(call eco,$(1))/7_swap.odb ECO_HOLD_STEP=remove
+	if [ "$(PIPE_HOLD_RECOVERY)" = 1 ]; then \
+	  mv $$@ $(call eco,$(1))/7_swap.odb && \
+	  $(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold_pick \
+	    ECO_ODB=$(CURDIR)/$(call eco,$(1))/7_swap.odb ECO_HOLD_STEP=pick && \
+	  test -f $(call eco,$(1))/7_hold_removed.txt && \
+	  $(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold_route \
+	    ECO_ODB=$(CURDIR)/$(call eco,$(1))/7_swap.odb ECO_HOLD_STEP=remove; \
+	fi
 	test -f $$@
 	cp $(call results,$(1))/6_final.sdc $(call eco,$(1))/6_1_fill.sdc
 
