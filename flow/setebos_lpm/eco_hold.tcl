@@ -1,0 +1,137 @@
+# HOLD ECO AT THE PARTITION INPUTS
+# Flat timing of run T11 (both netlists, both SPEFs) read hold at u_pipe3's write-port pins up to
+# 6.5 ps short on paths from the broadcast taps, where sign-off, which reads the partitions'
+# Liberty views, found +0.5 ps: the views read those paths about 7 ps more favourably than
+# flat timing. Threshold swaps cannot give that much. This stage puts a buffer in front of each
+# partition input pin that a top register reaches with less than the margin below, and routes
+# the new nets. It runs in two sessions on the swapped database:
+#   pick    extracts the wires as sign-off does, adds buffers one at a time with the timing
+#           brought up to date after each while the pin keeps its setup floor, and writes
+#           the pins and their buffer counts;
+#   insert  adds the same buffers to a fresh copy (extraction would re-encode its wires),
+#           places them beside their pins, routes and fills.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_LIB_DIR)/floorplan.tcl
+source $::env(FLOW_LIB_DIR)/clock_report.tcl
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+set list_file $::env(RESULTS_DIR)/7_hold_inserted.txt
+
+set margin 10.0        ;# ps of hold at the fast corner, in this stage's own extraction
+set setup_floor 20.0   ;# ps of setup at the slow corner that a pin keeps after a buffer
+set buffer_cell BUFx2_ASAP7_75t_R
+
+proc buffer_name {pin count} {
+  return eco_hold_${count}_[string map {/ _ . _ [ _ ] _ \\ {}} $pin]
+}
+
+if {$::env(ECO_HOLD_STEP) eq "pick"} {
+  unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
+  set ::clock_tree_built 1
+  read_sdc $::env(BLOCK_SDC)
+  set_propagated_clock [all_clocks]
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  source $::env(BLOCK_DIR)/final_report.tcl
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/7_hold.spef
+  write_spef $spef
+  file delete $::env(DESIGN_NAME).totCap
+  foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+
+  # Worst slack to a pin and the startpoint of that path; path objects are read at once.
+  proc worst_to {pin path_delay corner} {
+    set paths [find_timing_paths -path_delay $path_delay -corner $corner -to $pin -group_path_count 1]
+    if {![llength $paths]} { return {} }
+    set path [lindex $paths 0]
+    return [list [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+  }
+
+  set picks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lpm_pipe"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      set pin [sta::find_pin $name]
+      lassign [worst_to $pin min fast] hold start
+      if {$hold eq "" || $hold >= $margin} continue
+      # Lookup ports reach the partitions through their input buffers only; their hold is
+      # the ports' budget, which this stage does not move.
+      if {[llength [get_ports -quiet $start]]} continue
+      set count 0
+      lassign [worst_to $pin max slow] setup
+      while {$hold < $margin && $count < 4 && ($setup eq "" || $setup - 30.0 >= $setup_floor)} {
+        insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location [flow::pin_location $pin] \
+          -buffer_name [buffer_name $name $count]
+        incr count
+        lassign [worst_to $pin min fast] hold
+        lassign [worst_to $pin max slow] setup
+      }
+      puts [format "eco: %s gets %d buffers, hold %.1f ps at the fast corner from %s, setup %s" \
+        $name $count $hold $start $setup]
+      if {$count} { lappend picks [list $name $count] }
+    }
+  }
+  foreach corner $::env(CORNERS) {
+    foreach check {min max} {
+      set worst ""
+      foreach path [find_timing_paths -path_delay $check -corner $corner -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+      }
+      puts [format "eco: worst %s slack at %s %.1f ps after the buffers (new nets without parasitics)" \
+        $check $corner $worst]
+    }
+  }
+  set file [open $list_file w]
+  foreach pick $picks { puts $file $pick }
+  close $file
+  puts "eco: [llength $picks] partition input pins get buffers, listed in $list_file"
+} else {
+  set file [open $list_file]
+  set picks [split [string trim [read $file]] \n]
+  close $file
+  source $::env(FASTROUTE_TCL)
+  remove_fillers
+  global_route -start_incremental
+  set old {}
+  foreach inst [$block getInsts] {
+    dict set old [$inst getName] [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  set touched {}
+  foreach pick $picks {
+    if {$pick eq ""} continue
+    lassign $pick name count
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { error "eco: no pin $name" }
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend touched [[$iterm getNet] getName]
+    for {set k 0} {$k < $count} {incr k} {
+      insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location [flow::pin_location $pin] \
+        -buffer_name [buffer_name $name $k]
+    }
+  }
+  detailed_placement
+  dict for {name status} $old {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && $status eq "PLACED"} { $inst setPlacementStatus PLACED }
+  }
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_hold_route_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  puts "eco: [llength $picks] partition input pins got their buffers and the nets were routed again"
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}

@@ -1,0 +1,97 @@
+T9 to T11: bump array, channels and the clock-gate enable
+=========================================================
+
+Run T9: where the drop comes from
+---------------------------------
+
+Run T8 read 1.68% of static drop on each rail at ``u_pipe3`` against the top's 1.6% share.
+signoff's drop analysis draws a partition's current at the middle of each of its M6 supply
+pins, and those pins span the partition's width, so the current enters the top's grid along
+the partition's centre line. The segment currents in ``ir/VDD.current.csv`` show it: the
+largest M6 currents (3 to 3.5 mA) sit at x = 494.154 um, the centre of ``u_pipe3``. With the
+array centred on the die, the partition centres lay 10.0, 0.3, 9.4 and 19.2 um from the
+nearest bump column, and the drop at each followed that distance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - VDD drop (% of 0.63 V)
+     - ``u_pipe0``
+     - ``u_pipe1``
+     - ``u_pipe2``
+     - ``u_pipe3``
+   * - run T8, sources as built
+     - 1.35
+     - 1.12
+     - 1.23
+     - 1.68
+   * - sources one strap pitch (6.25 um) east
+     - 1.63
+     - 1.15
+     - 0.94
+     - 1.53
+   * - sources two strap pitches (12.5 um) east
+     - 1.77
+     - 1.44
+     - 0.92
+     - 1.20
+
+Run T9 is ``signoff run --only ir`` on run T8's ECO database with every source point moved
+east by one and by two M9 strap pitches (both land on straps of their own net), from scratch
+configurations that are not committed. No single shift of the array brings all four under
+1.6% with room to spare (about 1.56% at best, by interpolation), because the four centres
+spread over 29 um of the 50 um bump pitch with 8.64 um channels.
+
+The fix (commit ee1f060) narrows the channels between partitions to 6.48 um, which brings
+the partition pitch to 107.57 um and the spread of the centres to 22.7 um, and places the
+array's first column where the partition centre farthest from a column is nearest to one
+(x 32.8 um; every centre within 11.35 um). The channel between the east store macro and
+``u_pipe0`` stays at 8.64 um. Narrower channels than 6.48 um could miss every M5 strap of the
+5.4 um pitch, which their rows' rails need.
+
+Run T10: stopped at global route
+--------------------------------
+
+Run T10 started from the floorplan with that change and the clock-gate enable step of commit
+a55e332. At the tree step the enable of ``u_core_link.u_read_gate`` was 1.1 ps short of its
+30 ps margin and got no buffer, because its setup at the slow corner read -16.6 ps: the
+flow's constraints gave ``rst_core_n`` and ``rst_fabric_n`` an input delay counted from the
+registers' mean clock arrival (270 to 550 ps after the edge) under the one-period maximum
+delay of the reset pins, which sign-off counts from the pin (755 ps to spare in run T8). The
+run was stopped at global route. Commit 26e8026 gives the reset inputs minimum input delays
+only in the flow, keeps the enable step at the tree step, and adds it again after global
+route's repair, where it puts the chain after the input buffer of the port that starts the
+worst hold path. On run T10's clock-tree database that step gave the enable three buffers
+after the input buffer of ``rst_fabric_n`` and 27.7 ps of hold.
+
+Run T11: the top from synthesis
+-------------------------------
+
+Run T11 is ``make route-setebos_lpm NUM_CORES=8`` from synthesis at commit 26e8026 with the
+views of run P5 (45.8 minutes to the routed database), then ``make eco-setebos_lpm
+views-setebos_lpm`` (6.3 minutes) and ``signoff run signoff/setebos_lpm.toml -j 8 --record``.
+Global route had no overflow (8.96% of the resources used) and detailed routing ended with no
+violation after 29.1 minutes. With the reset inputs' maximum left to sign-off, the hold repair
+of the tree step buffered ``rst_fabric_n``'s paths, and neither the tree step nor global route
+found a clock-gate enable under its margin.
+
+Its whole sign-off passed every check but ``ir`` and ``slack``, and those two failed only
+because their pending rows had nothing left to excuse. Static drop is 1.46% on VDD and 1.37%
+on VSS, both at ``u_pipe3`` (1.42%, 1.15% and 0.94% on VDD at the other three), against the
+top's 1.6% share; with the partition's 0.70% the two levels add up to 2.16% of the 2.4%.
+Setup is +8.1 ps (shift, ``scan_out[0]``) and +22.7 ps in the functional mode at SS; hold
+is +0.5 ps at FF, from ``u_broadcast.g_pipe[3].tap_addr[9]`` into ``u_pipe3``. The
+shift-mode path from ``rst_fabric_n`` to ``u_core_link.u_read_gate`` is met.
+
+Flat timing of both final netlists (``make flat-timing``) did not pass: hold misses by up to
+6.5 ps at FF on 14 endpoints inside ``u_pipe3``'s write buffer, all from the broadcast taps of
+pipe 3, where sign-off reads +0.5 to +6 ps through the partition's Liberty view, and setup
+misses by 0.4 ps at SS from ``key0_addr[10]`` into ``u_pipe0``. Flat ``clk_core`` skew is
+59.8 ps at SS and 56.8 ps at FF.
+
+The flow's own extraction in the ECO stage read the lookup inputs of ``u_pipe3`` 8.1 ps short
+of hold at FF, where sign-off reads +5.5 ps. The cause is the port budgets' reference: global
+route's estimates put the core registers' mean clock arrival 29 ps (FF) to 53 ps (SS) later
+than extraction does, while the partitions' clock pins, fed by wide buffers, came out the same.
+Paths from the ports and the registers into the partitions therefore lose that much hold, and
+gain that much setup, between global route and sign-off.
