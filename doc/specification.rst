@@ -379,7 +379,8 @@ Floorplan
     south            key0/nh0         key1/nh1         key2/nh2         key3/nh3
 
 The partitions are placed R0 in a row, pipe 0 at the west end, with channels of at most
-12 um. Their lookup pins are on the south edge, under which a band of top rows holds the
+12 um (6.48 um between partitions and 8.64 um to the store column; the Power section gives
+the reason). Their lookup pins are on the south edge, under which a band of top rows holds the
 top's port buffers. Their write and BIST pins are on the north edge, next to the tap
 registers in the north strip. The west column holds the two store macros, the engine and
 the AHB and TAP logic; its height sets the die's. The row of partitions stands as high as
@@ -413,7 +414,14 @@ Power
 The partition's grid ends on M6, where its supply pins are. The top joins them with M7
 straps, under an M8 and M9 mesh. VDD and VSS bumps alternate on one 50 um grid (44 bumps
 on the 550 by 170.91 um die, 22 a rail), so a rail's nearest bumps are 70.7 um apart on a
-diagonal and each rail has half the sites of the array. Static drop is linear in current, so
+diagonal and each rail has half the sites of the array. The array is centred on the die in y.
+In x its first column stands at 32.8 um, where the partition centre farthest from a bump
+column is nearest to one (11.35 um): sign-off's drop analysis draws each partition's current
+at the middle of its M6 supply pins, which span its width, and the drop at a partition grows
+with its centre's distance from a column (run T8: 1.68% at ``u_pipe3``, 19 um from one, and
+1.12% at ``u_pipe1``, 0.3 um from one). The channels between partitions are 6.48 um for the
+same reason, since they set how far the four centres spread over the 50 um pitch; the channel
+between the east store macro and ``u_pipe0`` stays at 8.64 um. Static drop is linear in current, so
 the 3% limit at 1.25 times the workload power is 2.4% at the workload power, shared as 1.6%
 for the top and 0.8% for a partition, at SS. The workload is all four pipes looking up on
 127 of every 128 cycles while the engine rebuilds groups, with 3 mW for each SRAM.
@@ -432,9 +440,9 @@ their rules allow:
      - Share of the layer for each rail
    * - M7
      - vertical
-     - 0.544
-     - 2.7
-     - 20%
+     - 0.608 (under the kit's 0.64 um maximum)
+     - 2.16
+     - 28%
    * - M8
      - horizontal
      - 2.0 (the kit's maximum)
@@ -451,7 +459,9 @@ almost no signal wiring at the top and M8 and M9 carry none. A pair of M9 straps
 on each bump column, so three straps of each rail lie under every 20 um pad. Each pad is
 modelled as five points on each of those straps, and signoff takes the points as its
 sources. The first grid, with 0.544 um M7 straps every 10.8 um and 1.6 um M8 and M9 straps
-every 10.8 um and 50 um, gave 5.5% of drop at the partitions in run T5.
+every 10.8 um and 50 um, gave 5.5% of drop at the partitions in run T5; this grid with the
+array centred on the die gave 1.68% (run T8), and with the array and channels above 1.46% on
+VDD and 1.37% on VSS (run T11).
 
 Derived sizes
 -------------

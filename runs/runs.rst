@@ -184,3 +184,58 @@ are estimates, since those views are typical only.
      - 0
      - 3,283
      - top_route_5.rst
+   * - T9
+     - 0889187 (scratch configurations on run T8's ECO database)
+     - ``setebos_lpm``
+     - ``signoff run --only ir`` with the bump sources moved one and two M9 strap pitches east
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top_route_6.rst
+   * - T10
+     - ee1f060 with the first form of 26e8026
+     - ``setebos_lpm``
+     - floorplan to global route, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top_route_6.rst
+   * - T11
+     - 26e8026
+     - ``setebos_lpm``
+     - routed, ECO, GDS, views, full sign-off (every check passes but the two pending rows it asked to remove)
+     - +8.1
+     - 0
+     - 0.5 (FF)
+     - 0
+     - 0
+     - 3,274
+     - top_route_6.rst
+   * - P6
+     - c7ddc86 (second checkout, on run P5's routed database)
+     - ``lpm_pipe``
+     - ECO with hold-buffer recovery, views, full sign-off, SIGNOFF PASS (not used by the top)
+     - +4.4
+     - 0
+     - 5.2 (FF)
+     - 0
+     - 0
+     - 1,488
+     - pipe_signoff_4.rst
+   * - T12
+     - cb83b0c (ECO stage on run T11's routed database)
+     - ``setebos_lpm``
+     - ECO with hold buffers at partition inputs, GDS, views, full sign-off (SIGNOFF PASS, 29 checks)
+     - +8.7
+     - 0
+     - 3.2 (FF)
+     - 0
+     - 0
+     - 3,276
+     - top_route_6.rst

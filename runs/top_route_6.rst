@@ -95,3 +95,76 @@ route's estimates put the core registers' mean clock arrival 29 ps (FF) to 53 ps
 than extraction does, while the partitions' clock pins, fed by wide buffers, came out the same.
 Paths from the ports and the registers into the partitions therefore lose that much hold, and
 gain that much setup, between global route and sign-off.
+
+Run T12: hold buffers at the partition inputs
+---------------------------------------------
+
+The ECO stage got a second step (``flow/setebos_lpm/eco_hold.tcl``, commit cb83b0c). After
+the threshold swaps, one session extracts the wires as sign-off does and, for every partition
+input pin that a top register reaches with under 10 ps of hold at FF, puts a BUFx2 (RVT) in
+front of the pin, one at a time while the pin keeps 20 ps of setup at SS; a second session
+puts the same buffers into a fresh copy, legalizes them with every other cell locked, routes
+the changed nets incrementally and fills. Lookup inputs are left alone: their hold is the
+ports' budget, and this stage's extraction reads them some 13 ps worse than sign-off does.
+
+Run T12 is ``make eco-setebos_lpm views-setebos_lpm NUM_CORES=8`` at commit cb83b0c on run
+T11's routed database (29.2 minutes: 22 pins of ``u_pipe3``'s write port got 23 buffers, two of
+them at ``wr_addr[9]``; detailed routing went from 281 violations to none in four passes,
+23.7 minutes), then ``signoff run signoff/setebos_lpm.toml -j 8 --record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run T11
+     - Run T12
+   * - sign-off setup, worst (ps)
+     - +8.1 (shift, ``scan_out[0]``)
+     - +8.7 (shift, ``scan_out[0]``)
+   * - sign-off hold at FF, worst (ps)
+     - +0.5 (``tap_addr[9]`` into ``u_pipe3``)
+     - +3.2 (``send_data[76]`` into a tap register)
+   * - flat hold at FF (ps)
+     - -6.5 on 14 endpoints
+     - +3.2
+   * - flat setup at SS (ps)
+     - -0.4 on one lookup input
+     - -1.2 on three lookup inputs into ``u_pipe0``
+   * - flat ``clk_core`` skew, SS / FF (ps)
+     - 59.8 / 56.8
+     - 59.8 / 57.5
+   * - hold buffers, SLVT (own check)
+     - 
+     - 5.73%, 5.77%
+   * - static drop VDD / VSS
+     - 1.46% / 1.37%
+     - 1.46% / 1.37%
+
+Own checks on run T12: the final-layout check passes (channels 6.59 um between partitions and
+8.61 um to the store column, chains 507 to 509, lockups, synchronizer ends), and so do the
+chip chain map, the scan shift through all eight chip chains (1,459 to 1,465 flops, no
+mismatch) and the four-state reset run, each on the final netlists; their bad-input cases
+fail as they should. The case that widens a channel had been written for 8.64 um channels and
+passed the check on this database; it now moves ``u_pipe2`` 6 um instead of 4.
+
+The whole sign-off of run T12 ends in SIGNOFF PASS with 29 checks passed (31.0 minutes at
+``-j 8``): slack 84 of 84 items, IR drop 1.46% (VDD) and 1.37% (VSS), power 243.7 mW on the
+workload, mutants 27 of 30 and 18 of 20, coverage 97.2% of lines and 95.5% of branches, DRC
+with nothing judged in the 198 of 990 windows it ran on, LVS, equivalence, crossings, clocks,
+electrical and the gate-level bench on both netlists. Its worst setup path, from the shift
+report at SS:
+
+.. code-block:: text
+
+    Startpoint: u_pipe3 (falling edge-triggered flip-flop clocked by clk_core)
+    Endpoint: scan_out[0] (output port clocked by clk_core)
+                    0.0205    0.0015    5.4008 v u_pipe3/clk_core (lpm_pipe)
+     1   18.1906    0.0952    0.2909    5.6917 v u_pipe3/scan_out[0] (lpm_pipe)
+     1   10.9081    0.0465    0.1134    5.8051 v scan_return_buffer_0_0/Y (BUFx4_ASAP7_75t_L)
+     1    5.7171    0.0259    0.0719    6.4409 v scan_return_buffer_0_7/Y (BUFx4_ASAP7_75t_L)
+     1    0.5959    0.0108    0.0308    6.4717 v scan_out_gate_0/Y (AND2x2_ASAP7_75t_L)
+     1   10.1204    0.0329    0.0432    6.5148 v scan_out_buffer_0/Y (BUFx4_ASAP7_75t_L)
+                                        6.5157   data arrival time
+                             -4.0000    6.5244   output external delay
+                                        6.5244   data required time
+                                        0.0087   slack (MET)
