@@ -147,6 +147,14 @@ mismatch) and the four-state reset run, each on the final netlists; their bad-in
 fail as they should. The case that widens a channel had been written for 8.64 um channels and
 passed the check on this database; it now moves ``u_pipe2`` 6 um instead of 4.
 
+Flat setup misses by 1.2, 0.6 and 0.2 ps at SS on ``key0_addr[10]``, ``key0_handle[11]`` and
+``key0_handle[7]`` into ``u_pipe0`` (sign-off: +22.2 ps and more). The ECO stage's threshold
+swaps had taken these three inputs' buffers (``input134``, ``input167``, ``input178``) from
+SLVT to LVT and then to RVT for hold at FF: 279 of its 280 hold swaps in runs T11 and T12 are
+on lookup input buffers, where its extraction reads hold about 13 ps worse than sign-off does
+(``key3_handle[14]``: -8.1 ps there, +6.0 ps in sign-off). The stage should time port paths
+as sign-off does before it swaps for them; that is not done yet.
+
 The whole sign-off of run T12 ends in SIGNOFF PASS with 29 checks passed (31.0 minutes at
 ``-j 8``): slack 84 of 84 items, IR drop 1.46% (VDD) and 1.37% (VSS), power 243.7 mW on the
 workload, mutants 27 of 30 and 18 of 20, coverage 97.2% of lines and 95.5% of branches, DRC

@@ -50,7 +50,10 @@ sizes). Two targets that signoff does not measure stay open in `signoff/pending`
   both netlists reads paths into a partition up to 23 ps (setup) and about 7 ps (hold) less
   favourably. The top's ECO stage puts buffers in front of partition inputs that top
   registers reach with too little hold (22 pins in run T12), but it does not yet add margin
-  for setup on the lookup inputs.
+  for setup on the lookup inputs. Its threshold swaps made those three inputs' buffers RVT
+  from SLVT for hold: 279 of its 280 hold swaps are on lookup input buffers, where its own
+  extraction reads hold about 13 ps worse than sign-off does. Timing port paths in the ECO
+  stage as sign-off does is the next step.
 - The partition's hold buffers are 10.006% of its cell area (limit under 10%). The ECO
   stage's hold-buffer recovery (`PIPE_HOLD_RECOVERY=1`, run P6) takes out 36 and reaches
   9.84% with the partition's whole sign-off passing, but those buffers lie on port paths, so
