@@ -106,6 +106,14 @@ foreach {check corner other_check other_corner direction} {
       if {$path eq ""} continue
       set before [get_property $path slack]
       if {$before >= $margin} continue
+      # Hold from an input port is the port's budget, and this stage's extraction reads it
+      # about 13 ps worse than sign-off does (run T11: -8.1 ps here, +5.5 ps in sign-off at
+      # key3_handle[14]). Swapping the lookup inputs' buffers slower for it cost their setup
+      # in flat timing (run T12: 279 of 280 hold swaps, three inputs 1.2 ps short), so such
+      # paths are left to sign-off.
+      if {$check eq "min" && [llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
+        continue
+      }
       set candidate ""
       foreach point [lreverse [get_property $path points]] {
         set db_pin [sta::sta_to_db_pin [get_property $point pin]]
