@@ -239,3 +239,14 @@ are estimates, since those views are typical only.
      - 0
      - 3,276
      - top_route_6.rst
+   * - T13
+     - 2d356bd (ECO stage on run T11's routed database)
+     - ``setebos_lpm``
+     - ECO without hold swaps on port paths, GDS, views, full sign-off (SIGNOFF PASS, 29 checks); flat timing met
+     - +8.7
+     - 0
+     - 3.2 (FF)
+     - 0
+     - 0
+     - 3,276
+     - top_route_6.rst

@@ -29,7 +29,7 @@ setebos_lpm,exceptions,50
 setebos_lpm,hold_slack_ns,0.003188
 setebos_lpm,max_delays_ns,0.833
 setebos_lpm,period_ns,0.833
-setebos_lpm,power_mw,243.657
+setebos_lpm,power_mw,243.692
 setebos_lpm,setup_slack_ns,0.008693
 setebos_lpm,synth_cells,20699
 setebos_lpm,timed_endpoints,37540

@@ -176,3 +176,43 @@ report at SS:
                              -4.0000    6.5244   output external delay
                                         6.5244   data required time
                                         0.0087   slack (MET)
+
+Run T13: port paths left to sign-off
+------------------------------------
+
+Commit 2d356bd stops the ECO stage's threshold swaps for hold on paths that start at an input
+port. Run T13 is ``make eco-setebos_lpm views-setebos_lpm NUM_CORES=8`` at that commit on run
+T11's routed database (28.9 minutes; one swap instead of 176, the same 22 pins buffered,
+detailed routing from 281 violations to none), then ``signoff run signoff/setebos_lpm.toml -j 8
+--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run T12
+     - Run T13
+   * - sign-off setup, functional mode at SS (ps)
+     - +22.2 (``key0_addr[10]``)
+     - +30.9 (``key0_handle[5]``)
+   * - sign-off hold on the lookup inputs at FF (ps)
+     - +6.0 (``key3_handle[14]``)
+     - +4.1 (``key3_handle[14]``)
+   * - flat setup at SS (ps)
+     - -1.2 (three lookup inputs into ``u_pipe0``)
+     - +7.5
+   * - flat hold at FF (ps)
+     - +3.2
+     - +1.8 (``key3_handle[14]`` into ``u_pipe3``)
+   * - SLVT share (own check)
+     - 5.77%
+     - 6.27%
+
+Flat timing (``make flat-timing`` on both final netlists and sign-off's SPEF) now passes in
+every mode at both corners, and its bad-input case still fails. The final-layout check, the
+chip chain map, the scan shift through all eight chip chains and the four-state reset run pass
+on run T13's netlists.
+
+The whole sign-off of run T13 ends in SIGNOFF PASS with 29 checks passed (31.3 minutes at
+``-j 8``): slack 84 of 84 items (setup +8.7 ps, hold +3.2 ps at FF), IR drop 1.46% (VDD) and
+1.37% (VSS), power 243.7 mW, mutants 27 of 30 and 18 of 20, coverage 97.2% and 95.5%.

@@ -12,48 +12,47 @@ rehashes a group on each change and writes whole table words to all four pipes, 
 
 *Top level routed and streamed with the partitions' GDS, M2 to M6 shown (the supply mesh on
 M7 to M9 would cover the picture), run T12: run T11's routed database (commit 26e8026) through
-the ECO stage of commit cb83b0c (runs/runs.rst).*
+the ECO stage of commit cb83b0c (runs/runs.rst). Run T13 differs from it only by threshold
+flavours, which the picture does not show.*
 
 ## Status
 
 Both levels are signed off by the machine's `signoff` command. The partition `lpm_pipe`'s
 whole `signoff run` ends in SIGNOFF PASS (run P5), and so does the top `setebos_lpm`'s (run
-T12: run T11, routed from synthesis at commit 26e8026, through the ECO stage of commit cb83b0c;
+T13: run T11, routed from synthesis at commit 26e8026, through the ECO stage of commit 2d356bd;
 29 checks pass). RTL freeze is declared at commit 9400b9b (doc/specification.rst, Derived
-sizes). Two targets that signoff does not measure stay open in `signoff/pending`: flat timing
-(-1.2 ps of setup on three lookup inputs) and the partition's hold-buffer share (10.006%).
+sizes). One target that signoff does not measure stays open in `signoff/pending`: the
+partition's hold-buffer share (10.006%).
 
 | Target (requirements) | Measured | Commit, run (runs/runs.rst) |
 |---|---|---|
-| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition: setup +2.6 ps, hold +17.3 ps at SS and +5.2 ps at FF, 72 of 72 slack items. Top: 84 of 84 slack items; setup +8.7 ps (shift, `scan_out[0]`) and +22.2 ps in the functional mode at SS, hold +3.7 ps at SS and +3.2 ps at FF | cf2377a P5; cb83b0c T12 |
-| Flat timing across the hierarchy (own script, `make flat-timing`) | hold met in every mode at both corners (+3.2 ps at FF); setup -1.2 ps at SS on three lookup inputs into `u_pipe0` (`key0_addr[10]`, `key0_handle[11]`, `key0_handle[7]`), which sign-off passes by 22.2 ps through the partition's Liberty view (fails) | cb83b0c T12 |
+| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition: setup +2.6 ps, hold +17.3 ps at SS and +5.2 ps at FF, 72 of 72 slack items. Top: 84 of 84 slack items; setup +8.7 ps (shift, `scan_out[0]`) and +30.9 ps in the functional mode at SS, hold +3.7 ps at SS and +3.2 ps at FF | cf2377a P5; 2d356bd T13 |
+| Flat timing across the hierarchy (own script, `make flat-timing`) | met in every mode at both corners: setup +7.5 ps at SS, hold +1.8 ps at FF (`key3_handle[14]` into `u_pipe3`); run T12 missed setup by 1.2 ps on three lookup inputs | 2d356bd T13 |
 | Lookup latency at most 15 cycles | 12 cycles | cf2377a P5 (bench `workload`) |
-| Lookups per 1,000 cycles at least 3,968 (127 of 128 slots) | 3,968.8 | cf2377a P5; cb83b0c T12 |
+| Lookups per 1,000 cycles at least 3,968 (127 of 128 slots) | 3,968.8 | cf2377a P5; 2d356bd T13 |
 | Partition utilization 52% | 53.4% routed, within the partition budgets' 2 points | cf2377a P5 |
-| Channels at most 12 um | 6.59 um between partitions, 8.61 um to the store column, 10.53 um north strip, 10.80 um south band (own check, `make check-final-setebos_lpm`) | cb83b0c T12 |
-| Eight scan chains per level within 5% of the mean, lockup latches, chip chains | partition 238 to 239 flops, top segments 507 to 509; chip chains 1,459 to 1,465 flops, each shifted without a mismatch in the gate-level simulation of both final netlists (`make scan-shift`) | cf2377a P5; cb83b0c T12 |
-| Skew 100 ps through the hierarchy (own script, flat) | `clk_core` 59.8 ps at SS, 57.5 ps at FF | cb83b0c T12 |
+| Channels at most 12 um | 6.59 um between partitions, 8.61 um to the store column, 10.53 um north strip, 10.80 um south band (own check, `make check-final-setebos_lpm`) | 2d356bd T13 |
+| Eight scan chains per level within 5% of the mean, lockup latches, chip chains | partition 238 to 239 flops, top segments 507 to 509; chip chains 1,459 to 1,465 flops, each shifted without a mismatch in the gate-level simulation of both final netlists (`make scan-shift`) | cf2377a P5; 2d356bd T13 |
+| Skew 100 ps through the hierarchy (own script, flat) | `clk_core` 59.8 ps at SS, 57.5 ps at FF | 2d356bd T13 |
 | Partition port registers within 20 ps of the top's mean (R12) | -7.9 to +5.7 ps at SS, -1.8 to +2.5 ps at FF (clock-tree stage) | 26e8026 T11 |
-| Clock-pin slew within the kit limit at TT | met at both levels (signoff `clocks`) | cf2377a P5; cb83b0c T12 |
-| Hold buffers under 10% of cell area, SLVT at most 35% (own check) | partition 10.006% (fails by 0.006 points) and 9.03%; top 5.73% and 5.77% | cf2377a P5; cb83b0c T12 |
-| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | partition 0.70%; top VDD 1.46%, VSS 1.37% at `u_pipe3` (the two levels add up to 2.16% of the 2.4%) | cf2377a P5; cb83b0c T12 |
-| Power on the workload (SS) | partition 56.28 mW each; top 243.7 mW with the four partitions | cf2377a P5; cb83b0c T12 |
-| Mutants: 85% of 30, 70% of 20 in control logic | partition 29 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | cf2377a P5; cb83b0c T12 |
-| Coverage 90% of lines and branches | partition 100% and 100%; top 97.2% and 95.5% | cf2377a P5; cb83b0c T12 |
-| March C- BIST on 34 SRAMs through the TAP, on the final netlists | passes in signoff's gate-level runs on both levels' synthesized and final netlists, with and without planted faults (bench `march_faults`) | cf2377a P5; cb83b0c T12 |
-| No control output unknown after reset (four-state, Icarus, own check `make reset-x`) | every top output and every partition output known after reset | cb83b0c T12 |
+| Clock-pin slew within the kit limit at TT | met at both levels (signoff `clocks`) | cf2377a P5; 2d356bd T13 |
+| Hold buffers under 10% of cell area, SLVT at most 35% (own check) | partition 10.006% (fails by 0.006 points) and 9.03%; top 5.73% and 6.27% | cf2377a P5; 2d356bd T13 |
+| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | partition 0.70%; top VDD 1.46%, VSS 1.37% at `u_pipe3` (the two levels add up to 2.16% of the 2.4%) | cf2377a P5; 2d356bd T13 |
+| Power on the workload (SS) | partition 56.28 mW each; top 243.7 mW with the four partitions | cf2377a P5; 2d356bd T13 |
+| Mutants: 85% of 30, 70% of 20 in control logic | partition 29 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | cf2377a P5; 2d356bd T13 |
+| Coverage 90% of lines and branches | partition 100% and 100%; top 97.2% and 95.5% | cf2377a P5; 2d356bd T13 |
+| March C- BIST on 34 SRAMs through the TAP, on the final netlists | passes in signoff's gate-level runs on both levels' synthesized and final netlists, with and without planted faults (bench `march_faults`) | cf2377a P5; 2d356bd T13 |
+| No control output unknown after reset (four-state, Icarus, own check `make reset-x`) | every top output and every partition output known after reset | 2d356bd T13 |
 | Hash fill near 80% | random sets 59% at 16 words, 49 to 50% at 32; structured sets 100% | 0bf1fd8 M1 |
 
 ### Open
-- Flat timing misses setup by 1.2 ps at SS on three lookup inputs into `u_pipe0`. Sign-off
-  times these paths through the partition's Liberty view and finds 22.2 ps; flat timing of
-  both netlists reads paths into a partition up to 23 ps (setup) and about 7 ps (hold) less
-  favourably. The top's ECO stage puts buffers in front of partition inputs that top
-  registers reach with too little hold (22 pins in run T12), but it does not yet add margin
-  for setup on the lookup inputs. Its threshold swaps made those three inputs' buffers RVT
-  from SLVT for hold: 279 of its 280 hold swaps are on lookup input buffers, where its own
-  extraction reads hold about 13 ps worse than sign-off does. Timing port paths in the ECO
-  stage as sign-off does is the next step.
+- Flat timing passes, but with little to spare at the partitions' inputs: +1.8 ps of hold on
+  `u_pipe3`'s lookup inputs and +7.5 ps of setup. Flat timing of both netlists reads paths
+  into a partition up to 23 ps (setup) and about 7 ps (hold) less favourably than sign-off's
+  Liberty views, and the top's ECO stage times with the views; it puts buffers in front of
+  partition inputs that top registers reach with under 10 ps of hold (22 pins), and leaves
+  the lookup inputs' hold to sign-off, since its own extraction reads that hold about 13 ps
+  worse than sign-off does (not explained yet).
 - The partition's hold buffers are 10.006% of its cell area (limit under 10%). The ECO
   stage's hold-buffer recovery (`PIPE_HOLD_RECOVERY=1`, run P6) takes out 36 and reaches
   9.84% with the partition's whole sign-off passing, but those buffers lie on port paths, so
