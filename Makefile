@@ -124,14 +124,17 @@ $(call results,$(1))/6_final.gds: $(call results,$(1))/6_final.odb
 # P5 sit on port paths, so the partition's views then ask up to 13 ps more hold
 # of the top, and the top of run T11 was built against the views without it.
 $(call eco,$(1))/6_1_fill.odb: $(call results,$(1))/6_final.odb flow/$(1)/eco.tcl flow/$(1)/eco_hold.tcl \
-    constraints/$(1)_func.sdc
+    $(wildcard constraints/$(1)_*.sdc)
 	rm -f $$@ $(call eco,$(1))/7_swap.odb $(call eco,$(1))/7_hold_removed.txt
 	$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  ECO_ODB=$(CURDIR)/$$<
 	if [ "$(PIPE_HOLD_RECOVERY)" = 1 ]; then \
 	  mv $$@ $(call eco,$(1))/7_swap.odb && \
-	  $(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold_pick \
-	    ECO_ODB=$(CURDIR)/$(call eco,$(1))/7_swap.odb ECO_HOLD_STEP=pick && \
+	  for mode in func capture bist shift; do \
+	    $(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_hold.tcl \
+	      RUN_LOG_NAME_STEM=7_eco_hold_pick_$$$$mode ECO_ODB=$(CURDIR)/$(call eco,$(1))/7_swap.odb \
+	      ECO_HOLD_STEP=pick ECO_HOLD_MODE=$$$$mode || exit 1; \
+	  done && \
 	  test -f $(call eco,$(1))/7_hold_removed.txt && \
 	  $(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold_route \
 	    ECO_ODB=$(CURDIR)/$(call eco,$(1))/7_swap.odb ECO_HOLD_STEP=remove; \

@@ -1,12 +1,18 @@
 # HOLD-BUFFER RECOVERY
 # The partition's hold buffers came to 10.006% of its cell area in run P5, over the 10% limit.
-# Hold repair adds whole buffers, so an internal path often ends some 25 ps over its margin at
-# the fast corner. This stage takes out such buffers where the path keeps its margin without
-# them, and routes the joined nets again. It runs in two sessions on the swapped database:
-#   pick    extracts the wires as sign-off does, takes buffers out one at a time with the
-#           timing brought up to date after each, and writes the names it took out;
-#   remove  takes the same buffers out of a fresh copy (extraction would re-encode its wires),
-#           routes the joined nets, fills the gaps and writes the database.
+# Hold repair adds whole buffers, so a path often ends some 25 ps over its margin at the fast
+# corner. This stage takes out such buffers where the path keeps its margin without them, and
+# routes the joined nets again. It runs on the swapped database in these sessions:
+#   pick    (functional mode) extracts the wires as sign-off does, takes buffers out one at a
+#           time with the timing brought up to date after each, and writes the names it took out;
+#   pick    (capture, bist and shift, one session each, ECO_HOLD_MODE) reads the same wires,
+#           takes the listed buffers out in the same order under that mode's constraints, and
+#           keeps only those that still pass there;
+#   remove  takes the buffers left on the list out of a fresh copy (extraction would re-encode
+#           its wires), routes the joined nets, fills the gaps and writes the database.
+# A buffer on any path from an input port stays: such a buffer is part of the port's hold
+# requirement in the partition's timing views, which the top was built against (run P6 took
+# out 36 of those and its views asked up to 13 ps more hold of the top).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -14,13 +20,14 @@ read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 set list_file $::env(RESULTS_DIR)/7_hold_removed.txt
 
-# A buffer drives only flop data pins, away from the ports, and every hold path through it
-# keeps this much at the fast corner after it goes: about 13 ps of buffer delay comes off
+# Every hold path through a buffer keeps this much at the fast corner after it goes (the
+# constraints' 8 ps hold uncertainty comes on top): about 13 ps of buffer delay comes off
 # 25 ps, and flat timing reads hold inside a block a few picoseconds worse than the block alone.
-set margin 10.0        ;# ps at the fast corner, before the buffer's delay comes off
+set margin 10.0        ;# ps at the fast corner, after the buffer's delay comes off
 set buffer_fast 15.0   ;# ps, a BUFx2 at the fast corner with its wire, rounded up
 set buffer_slow 28.0   ;# ps, at the slow corner
-set limit 40
+set setup_floor 15.0   ;# ps of setup at the slow corner through the driver that takes the loads
+set limit 60
 
 proc take_out {block name} {
   set inst [$block findInst $name]
@@ -40,81 +47,118 @@ proc take_out {block name} {
 }
 
 if {$::env(ECO_HOLD_STEP) eq "pick"} {
+  set mode $::env(ECO_HOLD_MODE)
   unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
   set ::clock_tree_built 1
-  read_sdc $::env(BLOCK_SDC)
+  read_sdc $::env(PROJECT_DIR)/constraints/lpm_pipe_$mode.sdc
   set_propagated_clock [all_clocks]
   # As in the swap stage: the cuts get the platform's resistances, and both corners read one SPEF.
-  set tech [ord::get_db_tech]
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-    [$tech findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/7_hold.spef
-  write_spef $spef
-  file delete $::env(DESIGN_NAME).totCap
+  if {$mode eq "func"} {
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+      [$tech findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    file delete $::env(DESIGN_NAME).totCap
+  }
   foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+  set inputs [all_inputs -no_clocks]
 
-  proc worst_through {pin corner} {
-    set paths [find_timing_paths -path_delay min -corner $corner -through $pin -group_path_count 1]
+  proc worst_through {pin corner delay} {
+    set paths [find_timing_paths -path_delay $delay -corner $corner -through $pin -group_path_count 1]
     if {![llength $paths]} { return "" }
     return [get_property [lindex $paths 0] slack]
   }
   proc buffer_slacks {name} {
     set pin [sta::find_pin $name/Y]
-    return [list [worst_through $pin fast] [worst_through $pin slow]]
+    return [list [worst_through $pin fast min] [worst_through $pin slow min]]
   }
-  proc eligible {block inst} {
+  # The driver that takes the buffer's loads when it goes
+  proc driver_pin {block name} {
+    foreach iterm [[[[$block findInst $name] findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+    }
+    return ""
+  }
+  # A BUF with no port on either net, on no path from an input port, whose driver has setup to spare
+  proc eligible {block name} {
+    set inst [$block findInst $name]
     if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
     set in [[$inst findITerm A] getNet]
     set out [[$inst findITerm Y] getNet]
     if {[llength [$in getBTerms]] || [llength [$out getBTerms]]} { return 0 }
-    foreach iterm [$out getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      if {[[$iterm getMTerm] getName] ne "D"} { return 0 }
+    if {[llength [find_timing_paths -path_delay min_max -from $::inputs -through [sta::find_pin $name/Y] -group_path_count 1]]} {
+      return 0
     }
+    set driver [driver_pin $block $name]
+    if {$driver eq ""} { return 0 }
+    set setup [worst_through $driver slow max]
+    if {$setup ne "" && $setup < $::setup_floor} { return 0 }
     return 1
   }
-
-  set candidates {}
-  foreach inst [$block getInsts] {
-    if {![string match hold* [$inst getName]] || ![eligible $block $inst]} continue
-    lassign [buffer_slacks [$inst getName]] fast slow
-    if {$fast eq "" || $slow eq ""} continue
-    if {$fast >= $margin + $buffer_fast && $slow >= $margin + $buffer_slow} {
-      lappend candidates [list $fast $slow [$inst getName]]
-    }
-  }
-  set candidates [lsort -real -decreasing -index 0 $candidates]
-  puts "eco: [llength $candidates] hold buffers with [expr {$margin + $buffer_fast}] ps at the fast corner"
-
-  set removed {}
-  foreach candidate $candidates {
-    if {[llength $removed] >= $limit} break
-    set name [lindex $candidate 2]
-    # Timing is read again, since an earlier removal may sit on the same path.
+  # Timed in this mode: every hold path through it keeps the margin at both corners.
+  # Not timed in this mode (no path at all): nothing to keep here.
+  proc passes {name} {
     lassign [buffer_slacks $name] fast slow
-    if {$fast eq "" || $fast < $margin + $buffer_fast || $slow < $margin + $buffer_slow} continue
+    if {$fast eq "" && $slow eq ""} { return [expr {$::mode ne "func"}] }
+    if {$fast eq "" || $slow eq ""} { return 0 }
+    return [expr {$fast >= $::margin + $::buffer_fast && $slow >= $::margin + $::buffer_slow}]
+  }
+
+  if {$mode eq "func"} {
+    set candidates {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![string match hold* $name] || ![passes $name] || ![eligible $block $name]} continue
+      lappend candidates [list [lindex [buffer_slacks $name] 0] $name]
+    }
+    set candidates [lsort -real -decreasing -index 0 $candidates]
+    set names {}
+    foreach candidate $candidates { lappend names [lindex $candidate 1] }
+    puts "eco: $mode: [llength $names] hold buffers with [expr {$margin + $buffer_fast}] ps at the fast corner"
+  } else {
+    set file [open $list_file]
+    set names [split [string trim [read $file]] \n]
+    close $file
+  }
+
+  foreach corner $::env(CORNERS) {
+    set worst [get_property [lindex [find_timing_paths -path_delay min -corner $corner -group_path_count 1] 0] slack]
+    puts [format "eco: %s: worst hold at %s %.1f ps before the removals" $mode $corner $worst]
+  }
+  set removed {}
+  foreach name $names {
+    if {[llength $removed] >= $limit} break
+    if {$name eq ""} continue
+    if {[$block findInst $name] eq "NULL"} { error "eco: no instance $name" }
+    # Timing is read again, since an earlier removal may sit on the same path.
+    if {![passes $name] || ![eligible $block $name]} {
+      puts "eco: $mode: $name stays"
+      continue
+    }
+    lassign [buffer_slacks $name] fast slow
     set load ""
     foreach iterm [[[[$block findInst $name] findITerm Y] getNet] getITerms] {
-      if {![$iterm isOutputSignal]} { set load [$iterm getInst]; break }
+      if {![$iterm isOutputSignal]} { set load [[$iterm getInst] getName]/[[$iterm getMTerm] getName]; break }
     }
     take_out $block $name
-    set after [worst_through [sta::find_pin [$load getName]/D] fast]
-    puts [format "eco: %s out, hold through it %.1f ps at the fast corner and %.1f at the slow, then %.1f at %s/D" \
-      $name $fast $slow $after [$load getName]]
+    set after [worst_through [sta::find_pin $load] fast min]
+    puts [format "eco: %s: %s out, hold through it %s ps at the fast corner and %s at the slow, then %s at %s" \
+      $mode $name $fast $slow $after $load]
     lappend removed $name
   }
   foreach corner $::env(CORNERS) {
     set worst [get_property [lindex [find_timing_paths -path_delay min -corner $corner -group_path_count 1] 0] slack]
-    puts [format "eco: worst hold at %s %.1f ps after the removals (joined nets without parasitics)" $corner $worst]
-    if {$worst < 0} { error "eco: hold misses at $corner after the removals" }
+    puts [format "eco: %s: worst hold at %s %.1f ps after the removals (joined nets without parasitics)" $mode $corner $worst]
+    if {$worst < 0} { error "eco: $mode: hold misses at $corner after the removals" }
   }
   set file [open $list_file w]
   puts $file [join $removed \n]
   close $file
-  puts "eco: [llength $removed] hold buffers to take out, listed in $list_file"
+  puts "eco: $mode: [llength $removed] hold buffers to take out, listed in $list_file"
 } else {
   set file [open $list_file]
   set names [split [string trim [read $file]] \n]
