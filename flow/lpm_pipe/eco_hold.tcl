@@ -10,9 +10,10 @@
 #           keeps only those that still pass there;
 #   remove  takes the buffers left on the list out of a fresh copy (extraction would re-encode
 #           its wires), routes the joined nets, fills the gaps and writes the database.
-# A buffer on any path from an input port stays: such a buffer is part of the port's hold
-# requirement in the partition's timing views, which the top was built against (run P6 took
-# out 36 of those and its views asked up to 13 ps more hold of the top).
+# A buffer on any path from an input port or to an output port stays: such a buffer is part of
+# the port's timing in the partition's views, which the top was built against (run P6 took out
+# 36 on input paths, and its views asked up to 13 ps more hold of the top). The buffers that go
+# lie on register-to-register paths, whose slack does not depend on the port budgets' reference.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -66,6 +67,7 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
   }
   foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
   set inputs [all_inputs -no_clocks]
+  set outputs [all_outputs]
 
   proc worst_through {pin corner delay} {
     set paths [find_timing_paths -path_delay $delay -corner $corner -through $pin -group_path_count 1]
@@ -83,14 +85,17 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
     }
     return ""
   }
-  # A BUF with no port on either net, on no path from an input port, whose driver has setup to spare
+  # A BUF with no port on either net, on no path from an input port or to an output port, whose
+  # driver has setup to spare
   proc eligible {block name} {
     set inst [$block findInst $name]
     if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
     set in [[$inst findITerm A] getNet]
     set out [[$inst findITerm Y] getNet]
     if {[llength [$in getBTerms]] || [llength [$out getBTerms]]} { return 0 }
-    if {[llength [find_timing_paths -path_delay min_max -from $::inputs -through [sta::find_pin $name/Y] -group_path_count 1]]} {
+    set pin [sta::find_pin $name/Y]
+    if {[llength [find_timing_paths -path_delay min_max -from $::inputs -through $pin -group_path_count 1]]
+        || [llength [find_timing_paths -path_delay min_max -through $pin -to $::outputs -group_path_count 1]]} {
       return 0
     }
     set driver [driver_pin $block $name]

@@ -3,14 +3,6 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 
-# CONSTRAINTS
-# The functional mode with its own case analysis, as sign-off reads it. Capture and BIST
-# time the same paths.
-unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
-set ::clock_tree_built 1
-read_sdc $::env(BLOCK_SDC)
-set_propagated_clock [all_clocks]
-
 # PARASITICS
 # Cuts get the platform's resistance and M8 and M9 the extraction rules', as in the final
 # report. The kit has one set of rules, so both corners read the same SPEF.
@@ -26,6 +18,18 @@ set spef $::env(RESULTS_DIR)/eco.spef
 write_spef $spef
 file delete $::env(DESIGN_NAME).totCap
 foreach corner $corners { read_spef -corner $corner $spef }
+
+# CONSTRAINTS
+# The functional mode with its own case analysis, as sign-off reads it. Capture and BIST
+# time the same paths. The SDC comes after the wires, as in sign-off: its port budgets count
+# from the register that is nearest the mean clock arrival when it is read. Read before the
+# extraction, it picked one that the extracted tree clocks 14.5 ps early at FF, and hold from
+# the lookup inputs read that much worse than sign-off (key3_handle[14] -9.2 against +5.3 ps
+# on run T13's layout with sign-off's parasitics).
+unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
 
 proc worst_slack {corner path_delay {to ""}} {
   if {$to eq ""} {
@@ -106,11 +110,12 @@ foreach {check corner other_check other_corner direction} {
       if {$path eq ""} continue
       set before [get_property $path slack]
       if {$before >= $margin} continue
-      # Hold from an input port is the port's budget, and this stage's extraction reads it
-      # about 13 ps worse than sign-off does (run T11: -8.1 ps here, +5.5 ps in sign-off at
-      # key3_handle[14]). Swapping the lookup inputs' buffers slower for it cost their setup
-      # in flat timing (run T12: 279 of 280 hold swaps, three inputs 1.2 ps short), so such
-      # paths are left to sign-off.
+      # Hold from an input port is the port's budget. With the SDC read before the wires,
+      # this stage read it about 13 ps worse than sign-off (run T11: -8.1 ps here, +5.5 ps in
+      # sign-off at key3_handle[14]; see CONSTRAINTS), and swapping the lookup inputs'
+      # buffers slower for it cost their setup in flat timing (run T12: 279 of 280 hold
+      # swaps, three inputs 1.2 ps short). Flat timing reads setup into a partition up to
+      # 23 ps worse than the views, so such paths stay left to sign-off.
       if {$check eq "min" && [llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
         continue
       }

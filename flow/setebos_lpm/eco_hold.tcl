@@ -28,10 +28,6 @@ proc buffer_name {pin count} {
 }
 
 if {$::env(ECO_HOLD_STEP) eq "pick"} {
-  unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
-  set ::clock_tree_built 1
-  read_sdc $::env(BLOCK_SDC)
-  set_propagated_clock [all_clocks]
   set tech [ord::get_db_tech]
   foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
     [$tech findLayer $layer] setResistance $ohms
@@ -43,6 +39,12 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
   write_spef $spef
   file delete $::env(DESIGN_NAME).totCap
   foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+  # The SDC after the wires, as in the swap stage, so that the port budgets count from the
+  # register that sign-off takes.
+  unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
+  set ::clock_tree_built 1
+  read_sdc $::env(BLOCK_SDC)
+  set_propagated_clock [all_clocks]
 
   # Worst slack to a pin and the startpoint of that path; path objects are read at once.
   proc worst_to {pin path_delay corner} {

@@ -8,6 +8,8 @@ top_reports = $(call reports,setebos_lpm)
 top_orfs    = $(call orfs,setebos_lpm)
 top_views   = $(wildcard $(addprefix $(PIPE_VIEWS)/lpm_pipe,.lef _SS.lib _FF.lib))
 top_modes   = $(patsubst constraints/setebos_lpm_%.sdc,%,$(wildcard constraints/setebos_lpm_*.sdc))
+# The partitions' layout is merged into the top's GDS, so a new partition GDS streams the top again.
+top_pipe_gds = $(wildcard build/lpm_pipe/results/asap7/lpm_pipe/eco/6_final.gds)
 
 .PHONY: synth-setebos_lpm floorplan-setebos_lpm place-setebos_lpm cts-setebos_lpm route-setebos_lpm \
   final-setebos_lpm gds-setebos_lpm figure-setebos_lpm check-cases-setebos_lpm cells-setebos_lpm
@@ -94,7 +96,7 @@ $(top_results)/5_route.odb: $(top_results)/5_1_grt.odb
 $(top_results)/6_final.odb: $(top_results)/5_route.odb flow/setebos_lpm/final_report.tcl
 	$(top_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-$(top_results)/6_final.gds: $(top_results)/6_final.odb
+$(top_results)/6_final.gds: $(top_results)/6_final.odb $(top_pipe_gds)
 	$(top_orfs) do-gds
 
 # ECO
@@ -127,7 +129,7 @@ $(top_eco)/6_final.odb: $(top_eco)/6_1_fill.odb
 	cp $(top_eco)/6_1_fill.sdc $(top_eco)/6_final.sdc
 	$(top_orfs) FLOW_VARIANT=eco do-6_report
 
-$(top_eco)/6_final.gds: $(top_eco)/6_final.odb
+$(top_eco)/6_final.gds: $(top_eco)/6_final.odb $(top_pipe_gds)
 	$(top_orfs) FLOW_VARIANT=eco do-gds
 
 # Picture of the routed top for the documents, from its GDS
