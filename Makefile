@@ -12,7 +12,7 @@ orfs    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/f
 results = build/$(1)/results/asap7/$(1)/base
 eco     = build/$(1)/results/asap7/$(1)/eco
 # Partition ECO: hold-buffer recovery after the threshold swaps (see the ECO rule)
-PIPE_HOLD_RECOVERY ?= 0
+PIPE_HOLD_RECOVERY ?= 1
 reports = build/$(1)/reports
 
 .PHONY: all ci-flow check-cases clean-flow
@@ -118,11 +118,11 @@ $(call results,$(1))/6_final.gds: $(call results,$(1))/6_final.odb
 # Delay cells go into the routed database in a flow variant of its own, so
 # that the routed database stays as it is and the stage can run again from it.
 # The final report and the GDS then run on the variant as on the routed one.
-# The threshold swaps come first. With PIPE_HOLD_RECOVERY=1, hold buffers with
-# time to spare then come out (flow/$(1)/eco_hold.tcl), in a session that picks
-# them and one that routes. It is off by default: the buffers it took out of run
-# P5 sit on port paths, so the partition's views then ask up to 13 ps more hold
-# of the top, and the top of run T11 was built against the views without it.
+# The threshold swaps come first. With PIPE_HOLD_RECOVERY=1 (the default), hold
+# buffers with time to spare on register-to-register paths then come out
+# (flow/$(1)/eco_hold.tcl): one session picks them in the functional mode, one
+# for each test mode keeps those that still pass there, and one routes. Buffers
+# on port paths stay, so that the views' port timing stays as it was.
 $(call eco,$(1))/6_1_fill.odb: $(call results,$(1))/6_final.odb flow/$(1)/eco.tcl flow/$(1)/eco_hold.tcl \
     $(wildcard constraints/$(1)_*.sdc)
 	rm -f $$@ $(call eco,$(1))/7_swap.odb $(call eco,$(1))/7_hold_removed.txt
