@@ -3,8 +3,8 @@
 # 6.5 ps short on paths from the broadcast taps, where sign-off, which reads the partitions'
 # Liberty views, found +0.5 ps: the views read those paths about 7 ps more favourably than
 # flat timing. Threshold swaps cannot give that much. This stage puts a buffer in front of each
-# partition input pin that a top register reaches with less than the margin below, and routes
-# the new nets. It runs in two sessions on the swapped database:
+# partition input pin that a top register or an input port reaches with less than the margin
+# below, and routes the new nets. It runs in two sessions on the swapped database:
 #   pick    extracts the wires as sign-off does, adds buffers one at a time with the timing
 #           brought up to date after each while the pin keeps its setup floor, and writes
 #           the pins and their buffer counts;
@@ -21,6 +21,7 @@ set list_file $::env(RESULTS_DIR)/7_hold_inserted.txt
 
 set margin 10.0        ;# ps of hold at the fast corner, in this stage's own extraction
 set setup_floor 20.0   ;# ps of setup at the slow corner that a pin keeps after a buffer
+set port_setup_floor 45.0  ;# the same for a pin that an input port reaches: 20 and flat's 23, rounded up
 set buffer_cell BUFx2_ASAP7_75t_R
 
 proc buffer_name {pin count} {
@@ -63,12 +64,15 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
       set pin [sta::find_pin $name]
       lassign [worst_to $pin min fast] hold start
       if {$hold eq "" || $hold >= $margin} continue
-      # Lookup ports reach the partitions through their input buffers only; their hold is
-      # the ports' budget, which this stage does not move.
-      if {[llength [get_ports -quiet $start]]} continue
+      # Lookup ports reach the partitions through their input buffers. This stage reads their
+      # hold as sign-off does, now that the SDC comes after the wires (run T15's flow left
+      # key1_addr[0] -4.3 ps short at FF). Flat timing reads setup into a partition up to
+      # 23 ps worse than the views, so a pin that a port reaches keeps a higher setup floor.
+      set floor $setup_floor
+      if {[llength [get_ports -quiet $start]]} { set floor $port_setup_floor }
       set count 0
       lassign [worst_to $pin max slow] setup
-      while {$hold < $margin && $count < 4 && ($setup eq "" || $setup - 30.0 >= $setup_floor)} {
+      while {$hold < $margin && $count < 4 && ($setup eq "" || $setup - 30.0 >= $floor)} {
         insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location [flow::pin_location $pin] \
           -buffer_name [buffer_name $name $count]
         incr count
