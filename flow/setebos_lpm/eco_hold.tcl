@@ -21,11 +21,28 @@ set list_file $::env(RESULTS_DIR)/7_hold_inserted.txt
 
 set margin 10.0        ;# ps of hold at the fast corner, in this stage's own extraction
 set setup_floor 20.0   ;# ps of setup at the slow corner that a pin keeps after a buffer
-set port_setup_floor 45.0  ;# the same for a pin that an input port reaches: 20 and flat's 23, rounded up
+set port_setup_floor 43.0  ;# the same after the buffer for a pin that an input port reaches: 20 and flat's 23
 set buffer_cell BUFx2_ASAP7_75t_R
 
 proc buffer_name {pin count} {
   return eco_hold_${count}_[string map {/ _ . _ [ _ ] _ \\ {}} $pin]
+}
+
+# Takes a buffer out again and joins its loads to its input net
+proc take_out {block name} {
+  set inst [$block findInst $name]
+  set a [$inst findITerm A]
+  set y [$inst findITerm Y]
+  set in [$a getNet]
+  set out [$y getNet]
+  set loads {}
+  foreach iterm [$out getITerms] { if {![$iterm isOutputSignal]} { lappend loads $iterm } }
+  foreach iterm $loads { $iterm disconnect }
+  $a disconnect
+  $y disconnect
+  foreach iterm $loads { $iterm connect $in }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
 }
 
 if {$::env(ECO_HOLD_STEP) eq "pick"} {
@@ -67,12 +84,28 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
       # Lookup ports reach the partitions through their input buffers. This stage reads their
       # hold as sign-off does, now that the SDC comes after the wires (run T15's flow left
       # key1_addr[0] -4.3 ps short at FF). Flat timing reads setup into a partition up to
-      # 23 ps worse than the views, so a pin that a port reaches keeps a higher setup floor.
-      set floor $setup_floor
-      if {[llength [get_ports -quiet $start]]} { set floor $port_setup_floor }
+      # 23 ps worse than the views, so a pin that a port reaches keeps a higher setup floor,
+      # judged after the buffer: a buffer that leaves less comes out again.
       set count 0
       lassign [worst_to $pin max slow] setup
-      while {$hold < $margin && $count < 4 && ($setup eq "" || $setup - 30.0 >= $floor)} {
+      if {[llength [get_ports -quiet $start]]} {
+        while {$hold < $margin && $count < 4} {
+          set buffer [buffer_name $name $count]
+          insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location [flow::pin_location $pin] \
+            -buffer_name $buffer
+          lassign [worst_to $pin max slow] after
+          if {$after ne "" && $after < $port_setup_floor} {
+            take_out $block $buffer
+            puts [format "eco: %s keeps no buffer %d, setup would fall to %.1f ps" $name $count $after]
+            break
+          }
+          incr count
+          lassign [worst_to $pin min fast] hold
+          set setup $after
+        }
+      }
+      while {![llength [get_ports -quiet $start]] && $hold < $margin && $count < 4
+             && ($setup eq "" || $setup - 30.0 >= $setup_floor)} {
         insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location [flow::pin_location $pin] \
           -buffer_name [buffer_name $name $count]
         incr count
