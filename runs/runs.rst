@@ -250,3 +250,25 @@ are estimates, since those views are typical only.
      - 0
      - 3,276
      - top_route_6.rst
+   * - P7
+     - bca6613 (on run P5's routed database)
+     - ``lpm_pipe``
+     - ECO with hold-buffer recovery on register-to-register paths, views, full sign-off (SIGNOFF PASS, 27 checks); hold buffers 9.74%
+     - +2.6
+     - 0
+     - 5.2 (FF)
+     - 0
+     - 0
+     - 1,487
+     - pipe_signoff_5.rst
+   * - T14
+     - 7492630 (run T13's routed top, streamed again with run P7's partition)
+     - ``setebos_lpm``
+     - GDS, full sign-off (SIGNOFF PASS, 29 checks); flat timing met
+     - +8.7
+     - 0
+     - 3.2 (FF)
+     - 0
+     - 0
+     - 3,276
+     - top_route_7.rst

@@ -29,8 +29,8 @@ setebos_lpm,exceptions,50
 setebos_lpm,hold_slack_ns,0.003188
 setebos_lpm,max_delays_ns,0.833
 setebos_lpm,period_ns,0.833
-setebos_lpm,power_mw,243.692
-setebos_lpm,setup_slack_ns,0.008693
+setebos_lpm,power_mw,243.691
+setebos_lpm,setup_slack_ns,0.008656
 setebos_lpm,synth_cells,20699
 setebos_lpm,timed_endpoints,37540
 setebos_lpm,wire_length_um,197494

@@ -18,54 +18,58 @@ flavours, which the picture does not show.*
 ## Status
 
 Both levels are signed off by the machine's `signoff` command. The partition `lpm_pipe`'s
-whole `signoff run` ends in SIGNOFF PASS (run P5), and so does the top `setebos_lpm`'s (run
-T13: run T11, routed from synthesis at commit 26e8026, through the ECO stage of commit 2d356bd;
-29 checks pass). RTL freeze is declared at commit 9400b9b (doc/specification.rst, Derived
-sizes). One target that signoff does not measure stays open in `signoff/pending`: the
-partition's hold-buffer share (10.006%).
+whole `signoff run` ends in SIGNOFF PASS (run P7: run P5's routed database through the ECO
+stage of commit bca6613, which takes 60 hold buffers off register-to-register paths; 27
+checks pass), and so does the top `setebos_lpm`'s (run T14: run T13's routed top, that is
+run T11 routed from synthesis at commit 26e8026 through the ECO stage of commit 2d356bd,
+streamed again with run P7's partition at commit 7492630; 29 checks pass). RTL freeze is
+declared at commit 9400b9b (doc/specification.rst, Derived sizes). Two targets that signoff
+does not measure stay open in `signoff/pending`: the macro clock pins' lead over the
+registers, at both levels.
 
 | Target (requirements) | Measured | Commit, run (runs/runs.rst) |
 |---|---|---|
-| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition: setup +2.6 ps, hold +17.3 ps at SS and +5.2 ps at FF, 72 of 72 slack items. Top: 84 of 84 slack items; setup +8.7 ps (shift, `scan_out[0]`) and +30.9 ps in the functional mode at SS, hold +3.7 ps at SS and +3.2 ps at FF | cf2377a P5; 2d356bd T13 |
-| Flat timing across the hierarchy (own script, `make flat-timing`) | met in every mode at both corners: setup +7.5 ps at SS, hold +1.8 ps at FF (`key3_handle[14]` into `u_pipe3`); run T12 missed setup by 1.2 ps on three lookup inputs | 2d356bd T13 |
-| Lookup latency at most 15 cycles | 12 cycles | cf2377a P5 (bench `workload`) |
-| Lookups per 1,000 cycles at least 3,968 (127 of 128 slots) | 3,968.8 | cf2377a P5; 2d356bd T13 |
-| Partition utilization 52% | 53.4% routed, within the partition budgets' 2 points | cf2377a P5 |
+| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition: setup +2.6 ps, hold +17.0 ps at SS and +5.2 ps at FF, 72 of 72 slack items. Top: 84 of 84 slack items; setup +8.7 ps (shift, `scan_out[0]`) and +30.9 ps in the functional mode at SS, hold +3.7 ps at SS and +3.2 ps at FF | bca6613 P7; 7492630 T14 |
+| Flat timing across the hierarchy (own script, `make flat-timing`) | met in every mode at both corners: setup +8.5 ps at SS (`key0_handle[5]` into `u_pipe0`), hold +1.8 ps at FF (`key3_handle[14]` into `u_pipe3`); run T12 missed setup by 1.2 ps on three lookup inputs | 7492630 T14 |
+| Lookup latency at most 15 cycles | 12 cycles | bca6613 P7 (bench `workload`) |
+| Lookups per 1,000 cycles at least 3,968 (127 of 128 slots) | 3,968.8 | bca6613 P7; 7492630 T14 |
+| Partition utilization 52% | 53.4% routed, within the partition budgets' 2 points | bca6613 P7 |
 | Channels at most 12 um | 6.59 um between partitions, 8.61 um to the store column, 10.53 um north strip, 10.80 um south band (own check, `make check-final-setebos_lpm`) | 2d356bd T13 |
 | Eight scan chains per level within 5% of the mean, lockup latches, chip chains | partition 238 to 239 flops, top segments 507 to 509; chip chains 1,459 to 1,465 flops, each shifted without a mismatch in the gate-level simulation of both final netlists (`make scan-shift`) | cf2377a P5; 2d356bd T13 |
-| Skew 100 ps through the hierarchy (own script, flat) | `clk_core` 59.8 ps at SS, 57.5 ps at FF | 2d356bd T13 |
+| Skew 100 ps through the hierarchy (own script, flat) | `clk_core` 60.0 ps at SS, 57.5 ps at FF | 7492630 T14 |
 | Partition port registers within 20 ps of the top's mean (R12) | -7.9 to +5.7 ps at SS, -1.8 to +2.5 ps at FF (clock-tree stage) | 26e8026 T11 |
-| Clock-pin slew within the kit limit at TT | met at both levels (signoff `clocks`) | cf2377a P5; 2d356bd T13 |
-| Hold buffers under 10% of cell area, SLVT at most 35% (own check) | partition 10.006% (fails by 0.006 points) and 9.03%; top 5.73% and 6.27% | cf2377a P5; 2d356bd T13 |
-| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | partition 0.70%; top VDD 1.46%, VSS 1.37% at `u_pipe3` (the two levels add up to 2.16% of the 2.4%) | cf2377a P5; 2d356bd T13 |
-| Power on the workload (SS) | partition 56.28 mW each; top 243.7 mW with the four partitions | cf2377a P5; 2d356bd T13 |
-| Mutants: 85% of 30, 70% of 20 in control logic | partition 29 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | cf2377a P5; 2d356bd T13 |
-| Coverage 90% of lines and branches | partition 100% and 100%; top 97.2% and 95.5% | cf2377a P5; 2d356bd T13 |
-| March C- BIST on 34 SRAMs through the TAP, on the final netlists | passes in signoff's gate-level runs on both levels' synthesized and final netlists, with and without planted faults (bench `march_faults`) | cf2377a P5; 2d356bd T13 |
+| Macro clock pins 30 to 50 ps ahead of the register sinks (plan) | not met (`signoff/pending`): partition macros 21.9 to 41.7 ps at SS and 21.1 to 40.3 ps at FF; store macros 54.2 and 31.5 ps at SS, 29.3 and 17.4 ps at FF (own measurement from flat timing's clock arrivals) | 7492630 T14 |
+| Clock-pin slew within the kit limit at TT | met at both levels (signoff `clocks`) | bca6613 P7; 7492630 T14 |
+| Hold buffers under 10% of cell area, SLVT at most 35% (own check) | partition 9.74% (run P5: 10.006%) and 9.08%; top 5.73% and 6.27% | bca6613 P7; 2d356bd T13 |
+| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | partition 0.70%; top VDD 1.46%, VSS 1.37% at `u_pipe3` (the two levels add up to 2.16% of the 2.4%) | bca6613 P7; 7492630 T14 |
+| Power on the workload (SS) | partition 56.28 mW each; top 243.7 mW with the four partitions | bca6613 P7; 7492630 T14 |
+| Mutants: 85% of 30, 70% of 20 in control logic | partition 29 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | bca6613 P7; 7492630 T14 |
+| Coverage 90% of lines and branches | partition 100% and 100%; top 97.2% and 95.5% | bca6613 P7; 7492630 T14 |
+| March C- BIST on 34 SRAMs through the TAP, on the final netlists | passes in signoff's gate-level runs on both levels' synthesized and final netlists, with and without planted faults (bench `march_faults`) | bca6613 P7; 7492630 T14 |
 | No control output unknown after reset (four-state, Icarus, own check `make reset-x`) | every top output and every partition output known after reset | 2d356bd T13 |
 | Hash fill near 80% | random sets 59% at 16 words, 49 to 50% at 32; structured sets 100% | 0bf1fd8 M1 |
 
 ### Open
+- Macro clock lead (`signoff/pending`, own measurement from flat timing's clock arrivals,
+  run T14). The plan puts the fakeram clock pins 30 to 50 ps ahead of the register sinks.
+  In each partition they arrive 21.9 to 41.7 ps ahead at SS and 21.1 to 40.3 ps at FF
+  (`g_bank[1]`, `g_seed[0]` and `g_seed[1]` under 30 at both corners, `g_first[3]` at FF);
+  the tree step aims at 40 ps on placement estimates in whole buffer steps. A trial of
+  threshold swaps on each macro's own chain (no routing) brought six of eight into the
+  window at both corners; it is not applied. The store clock pins arrive 54.2 and 31.5 ps
+  ahead at SS and 29.3 and 17.4 ps at FF: the lead is cell delay, which shrinks by about
+  1.85 from SS to FF, so no chain of cells stays within 30 to 50 at both corners. Sign-off's
+  timing, which checks the macros' 50 ps hold, passes at both levels.
 - Flat timing passes, but with little to spare at the partitions' inputs: +1.8 ps of hold on
-  `u_pipe3`'s lookup inputs and +7.5 ps of setup. Flat timing of both netlists reads paths
-  into a partition up to 23 ps (setup) and about 7 ps (hold) less favourably than sign-off's
-  Liberty views, and the top's ECO stage times with the views; it puts buffers in front of
-  partition inputs that top registers reach with under 10 ps of hold (22 pins), and leaves
-  the lookup inputs' hold to sign-off, since its own extraction reads that hold about 13 ps
-  worse than sign-off does (not explained yet).
-- The partition's hold buffers are 10.006% of its cell area (limit under 10%). The ECO
-  stage's hold-buffer recovery (`PIPE_HOLD_RECOVERY=1`, run P6) takes out 36 and reaches
-  9.84% with the partition's whole sign-off passing, but those buffers lie on port paths, so
-  the views then ask up to 13 ps more hold of the top; it is off until a top run is built
-  against those views.
-- The port budgets count from the core registers' mean clock arrival, which global route's
-  estimates put 29 ps (FF) to 53 ps (SS) later than extraction does; paths from the ports
-  and registers into the partitions lose that much hold between global route and sign-off
-  (runs/top_route_6.rst). The ECO stage covers the register paths; nothing calibrates the
-  estimates yet.
-- The store clock pins come 49 to 64 ps ahead of the registers at SS and 27 to 32 ps at FF
-  (run T11's clock-tree stage), outside the plan's 30 to 50 ps at one corner each; timing
-  passes at both.
+  `u_pipe3`'s lookup inputs and +8.5 ps of setup on `u_pipe0`'s. Flat timing of both
+  netlists reads paths into a partition up to 23 ps (setup) and about 7 ps (hold) less
+  favourably than sign-off's Liberty views.
+- The port budgets count from the clock pin of the register nearest the mean clock arrival,
+  chosen when the SDC is read with the wires the session holds at that moment
+  (runs/top_route_7.rst). The flow's stages read the SDC before any wire estimate, and
+  global route's estimates put the core registers' mean arrival 29 ps (FF) to 53 ps (SS)
+  later than extraction does (runs/top_route_6.rst), so port paths move between the flow and
+  sign-off. The top's ECO stage now reads the SDC after its extraction, as sign-off does.
 - The second seed macro of each pipe is never used (no group above 223 is made), so two
   partition mutants on its write select cannot be caught from the top.
 - Bucket fill of random route sets is below the 80% that the requirements expect
@@ -111,7 +115,7 @@ took 421 s on this machine (commit 05c3b69), with the bench beside the flow.
 | Target | Does |
 |---|---|
 | `make synth-lpm_pipe`, `floorplan-lpm_pipe`, `place-lpm_pipe` | partition stages, each keeping its database |
-| `make cts-lpm_pipe`, `route-lpm_pipe`, `eco-lpm_pipe`, `views-lpm_pipe` | partition back end, its ECO stage (threshold swaps; with `PIPE_HOLD_RECOVERY=1` also hold-buffer recovery and an incremental route) and GDS, and hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC) |
+| `make cts-lpm_pipe`, `route-lpm_pipe`, `eco-lpm_pipe`, `views-lpm_pipe` | partition back end, its ECO stage (threshold swaps, then hold-buffer recovery on register-to-register paths and an incremental route; `PIPE_HOLD_RECOVERY=0` leaves the recovery out) and GDS, and hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC) |
 | `make place-setebos_lpm`, `cts-setebos_lpm`, `route-setebos_lpm`, `gds-setebos_lpm` | top stages (need the partition views) |
 | `make eco-setebos_lpm`, `views-setebos_lpm`, `figure-setebos_lpm` | the top's ECO stage (threshold swaps, then buffers in front of partition inputs short of hold and an incremental route) and GDS, hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC) and routed picture |
 | `make check-final-lpm_pipe`, `check-final-setebos_lpm` | hold-buffer and SLVT shares, utilization, channels, chains and lockups on the routed databases |
