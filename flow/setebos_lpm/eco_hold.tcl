@@ -29,8 +29,7 @@ proc buffer_name {pin count} {
 }
 
 # Takes a buffer out again and joins its loads to its input net
-proc take_out {block name} {
-  set inst [$block findInst $name]
+proc take_out {inst} {
   set a [$inst findITerm A]
   set y [$inst findITerm Y]
   set in [$a getNet]
@@ -90,12 +89,12 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
       lassign [worst_to $pin max slow] setup
       if {[llength [get_ports -quiet $start]]} {
         while {$hold < $margin && $count < 4} {
-          set buffer [buffer_name $name $count]
           insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location [flow::pin_location $pin] \
-            -buffer_name $buffer
+            -buffer_name [buffer_name $name $count]
           lassign [worst_to $pin max slow] after
           if {$after ne "" && $after < $port_setup_floor} {
-            take_out $block $buffer
+            # insert_buffer appends a number to the name: the buffer is the pin's new driver.
+            take_out [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
             puts [format "eco: %s keeps no buffer %d, setup would fall to %.1f ps" $name $count $after]
             break
           }
