@@ -21,7 +21,7 @@ set list_file $::env(RESULTS_DIR)/7_hold_inserted.txt
 
 set margin 10.0        ;# ps of hold at the fast corner, in this stage's own extraction
 set setup_floor 20.0   ;# ps of setup at the slow corner that a pin keeps after a buffer
-set port_setup_floor 43.0  ;# the same after the buffer for a pin that an input port reaches: 20 and flat's 23
+set port_setup_floor 40.0  ;# the same after the buffer for a pin that an input port reaches: flat reads up to 23 less
 set buffer_cell BUFx2_ASAP7_75t_R
 
 proc buffer_name {pin count} {
