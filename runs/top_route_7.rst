@@ -87,7 +87,10 @@ The whole sign-off of run T14 ends in SIGNOFF PASS with 29 checks passed (32.4 m
 Flat timing (``make flat-timing`` on run T13's signed-off top netlist and SPEF with run P7's
 partition netlist and SPEF, 3.7 minutes with two jobs) passes in every mode at both corners.
 The final-layout checks' bad inputs (``make check-final-cases``) each still fail on run P7's
-and run T13's databases, the hold-buffer case at 11.47%.
+and run T13's databases, the hold-buffer case at 11.47%. On run T14's netlists (the top's
+views netlist with run P7's partition netlist), the chip chain map, the scan shift through all
+eight chip chains (1,459 to 1,465 flops, no mismatch) and the four-state reset run pass
+(``make chain-map scan-shift reset-x``, 6.5 minutes).
 
 Macro clock lead
 ----------------

@@ -35,7 +35,7 @@ registers, at both levels.
 | Lookups per 1,000 cycles at least 3,968 (127 of 128 slots) | 3,968.8 | bca6613 P7; 7492630 T14 |
 | Partition utilization 52% | 53.4% routed, within the partition budgets' 2 points | bca6613 P7 |
 | Channels at most 12 um | 6.59 um between partitions, 8.61 um to the store column, 10.53 um north strip, 10.80 um south band (own check, `make check-final-setebos_lpm`) | 2d356bd T13 |
-| Eight scan chains per level within 5% of the mean, lockup latches, chip chains | partition 238 to 239 flops, top segments 507 to 509; chip chains 1,459 to 1,465 flops, each shifted without a mismatch in the gate-level simulation of both final netlists (`make scan-shift`) | cf2377a P5; 2d356bd T13 |
+| Eight scan chains per level within 5% of the mean, lockup latches, chip chains | partition 238 to 239 flops, top segments 507 to 509; chip chains 1,459 to 1,465 flops, each shifted without a mismatch in the gate-level simulation of both final netlists (`make scan-shift`) | bca6613 P7; 7492630 T14 |
 | Skew 100 ps through the hierarchy (own script, flat) | `clk_core` 60.0 ps at SS, 57.5 ps at FF | 7492630 T14 |
 | Partition port registers within 20 ps of the top's mean (R12) | -7.9 to +5.7 ps at SS, -1.8 to +2.5 ps at FF (clock-tree stage) | 26e8026 T11 |
 | Macro clock pins 30 to 50 ps ahead of the register sinks (plan) | not met (`signoff/pending`): partition macros 21.9 to 41.7 ps at SS and 21.1 to 40.3 ps at FF; store macros 54.2 and 31.5 ps at SS, 29.3 and 17.4 ps at FF (own measurement from flat timing's clock arrivals) | 7492630 T14 |
@@ -46,7 +46,7 @@ registers, at both levels.
 | Mutants: 85% of 30, 70% of 20 in control logic | partition 29 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | bca6613 P7; 7492630 T14 |
 | Coverage 90% of lines and branches | partition 100% and 100%; top 97.2% and 95.5% | bca6613 P7; 7492630 T14 |
 | March C- BIST on 34 SRAMs through the TAP, on the final netlists | passes in signoff's gate-level runs on both levels' synthesized and final netlists, with and without planted faults (bench `march_faults`) | bca6613 P7; 7492630 T14 |
-| No control output unknown after reset (four-state, Icarus, own check `make reset-x`) | every top output and every partition output known after reset | 2d356bd T13 |
+| No control output unknown after reset (four-state, Icarus, own check `make reset-x`) | every top output and every partition output known after reset | 7492630 T14 |
 | Hash fill near 80% | random sets 59% at 16 words, 49 to 50% at 32; structured sets 100% | 0bf1fd8 M1 |
 
 ### Open
