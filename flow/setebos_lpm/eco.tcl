@@ -131,6 +131,19 @@ foreach {check corner other_check other_corner direction} {
         set candidate $inst
         break
       }
+      # A scan hop is a bare wire from one flop's output to the next one's scan input, with no
+      # cell to swap: its launching flop goes slower instead (run T15: -0.07 ps at FF in
+      # sign-off from u_broadcast.send_addr[2] to u_engine.u_gather.match_leaf[21]).
+      if {$candidate eq "" && $check eq "min" && [get_property [get_property $path endpoint] lib_pin_name] eq "SI"} {
+        set db_pin [sta::sta_to_db_pin [get_property $path startpoint]]
+        if {$db_pin ne "NULL"} {
+          set inst [$db_pin getInst]
+          set master [$inst getMaster]
+          if {![$master isBlock] && [$inst getName] ni $rejected && [flavour [$master getName] $direction] ne ""} {
+            set candidate $inst
+          }
+        }
+      }
       if {$candidate eq ""} continue
       set master [[$candidate getMaster] getName]
       set other_before [worst_through $other_corner $other_check $candidate]
@@ -153,6 +166,50 @@ foreach {check corner other_check other_corner direction} {
   }
 }
 puts "eco: [dict size $swaps] cells swapped"
+
+# SLEW
+# Sign-off holds every pin to its Liberty limit at SS, 320 ps at a flop's data pin, and its
+# extraction reads long nets' far ends a little slower than this one (run T15: 331.5 ps at
+# u_broadcast.g_pipe[3].tap_data[44]'s D, at the end of a 400 um repeater chain). A signal pin
+# within 5% of that limit gets its net's driver one flavour faster, kept only while the pin's
+# slew falls and hold through the driver keeps the margin at the fast corner.
+set slew_limit 304.0
+set slew_swaps 0
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "" || $pin eq "NULL"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew; set worst_pin $pin }
+  }
+  if {$worst < $slew_limit || $driver eq ""} continue
+  set master [[$driver getMaster] getName]
+  set faster [flavour $master faster]
+  if {[[$driver getMaster] isBlock] || [string match ICG* $master] || $faster eq ""} {
+    puts [format "eco: %s at %.1f ps of slew, its driver %s has no faster flavour" [get_full_name $worst_pin] $worst $master]
+    continue
+  }
+  set hold_before [worst_through fast min $driver]
+  $driver swapMaster [$db findMaster $faster]
+  set slew_after [get_property $worst_pin slew_max]
+  set hold_after [worst_through fast min $driver]
+  if {$slew_after >= $worst || $hold_after < min($margin, $hold_before)} {
+    $driver swapMaster [$db findMaster $master]
+    puts [format "eco: %s kept as %s for slew at %s (%.1f to %.1f ps; hold %.1f to %.1f ps)" [$driver getName] $master \
+      [get_full_name $worst_pin] $worst $slew_after $hold_before $hold_after]
+  } else {
+    dict set swaps [$driver getName] $faster
+    incr slew_swaps
+    puts [format "eco: %s %s to %s for slew at %s, %.1f to %.1f ps" [$driver getName] $master $faster \
+      [get_full_name $worst_pin] $worst $slew_after]
+  }
+}
+puts "eco: $slew_swaps cells swapped for slew"
 
 report_worst "after"
 
