@@ -4,7 +4,8 @@
 # Liberty views, found +0.5 ps: the views read those paths about 7 ps more favourably than
 # flat timing. Threshold swaps cannot give that much. This stage puts a buffer in front of each
 # partition input pin that a top register or an input port reaches with less than the margin
-# below, and routes the new nets. It runs in two sessions on the swapped database:
+# below, and routes the new nets; a register clock pin whose slew is over the kit's limit gets a
+# clock buffer beside it the same way. It runs in two sessions on the swapped database:
 #   pick    extracts the wires as sign-off does, adds buffers one at a time with the timing
 #           brought up to date after each while the pin keeps its setup floor, and writes
 #           the pins and their buffer counts;
@@ -23,6 +24,8 @@ set margin 10.0        ;# ps of hold at the fast corner, in this stage's own ext
 set setup_floor 20.0   ;# ps of setup at the slow corner that a pin keeps after a buffer
 set port_setup_floor 40.0  ;# the same after the buffer for a pin that an input port reaches: flat reads up to 23 less
 set buffer_cell BUFx2_ASAP7_75t_R
+set clock_slew_limit 60.0  ;# ps at SS for a register's clock pin; the kit limit is 60 ps at TT, which reads about 5% less
+set clock_buffer_cell BUFx4_ASAP7_75t_L
 
 proc buffer_name {pin count} {
   return eco_hold_${count}_[string map {/ _ . _ [ _ ] _ \\ {}} $pin]
@@ -116,6 +119,36 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
       if {$count} { lappend picks [list $name $count] }
     }
   }
+  # CLOCK PINS
+  # The kit limits a register's clock-pin slew to 60 ps at the typical corner. A pin at the far
+  # end of a long leaf net can pass it on the wire alone (run T15: u_tap.u_done_sync.q, 23.7 ps
+  # at its leaf buffer, 70.3 ps at the pin at SS, 66.45 ps at TT). Such a pin, read at SS,
+  # gets a clock buffer of its own beside it, kept only while the register's data pins keep
+  # the hold margin at FF with its clock that much later.
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew < $clock_slew_limit} continue
+    set name [get_full_name $pin]
+    set data [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"]
+    set data [lsearch -all -inline -not -exact $data $pin]
+    insert_buffer -buffer_cell $clock_buffer_cell -load_pins [list $pin] -location [flow::pin_location $pin] \
+      -buffer_name [buffer_name $name 0]
+    set after [get_property $pin slew_max]
+    set hold ""
+    foreach d $data {
+      lassign [worst_to $d min fast] slack
+      if {$slack ne "" && ($hold eq "" || $slack < $hold)} { set hold $slack }
+    }
+    if {$hold ne "" && $hold < $margin} {
+      take_out [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+      puts [format "eco: %s keeps no clock buffer, hold at its data pins would fall to %.1f ps" $name $hold]
+      continue
+    }
+    puts [format "eco: %s gets a clock buffer, slew %.1f to %.1f ps at SS, hold at its data pins %s ps" \
+      $name $slew $after $hold]
+    lappend picks [list $name 1 $clock_buffer_cell]
+  }
+
   foreach corner $::env(CORNERS) {
     foreach check {min max} {
       set worst ""
@@ -130,7 +163,7 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
   set file [open $list_file w]
   foreach pick $picks { puts $file $pick }
   close $file
-  puts "eco: [llength $picks] partition input pins get buffers, listed in $list_file"
+  puts "eco: [llength $picks] partition input and clock pins get buffers, listed in $list_file"
 } else {
   set file [open $list_file]
   set picks [split [string trim [read $file]] \n]
@@ -146,13 +179,14 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
   set touched {}
   foreach pick $picks {
     if {$pick eq ""} continue
-    lassign $pick name count
+    lassign $pick name count cell
+    if {$cell eq ""} { set cell $buffer_cell }
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} { error "eco: no pin $name" }
     set iterm [sta::sta_to_db_pin $pin]
     lappend touched [[$iterm getNet] getName]
     for {set k 0} {$k < $count} {incr k} {
-      insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location [flow::pin_location $pin] \
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [flow::pin_location $pin] \
         -buffer_name [buffer_name $name $k]
     }
   }
