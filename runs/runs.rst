@@ -272,3 +272,36 @@ are estimates, since those views are typical only.
      - 0
      - 3,276
      - top_route_7.rst
+   * - T15
+     - 7492630 to route, ECO stage of 9b34faf (second checkout, run P7's views)
+     - ``setebos_lpm``
+     - synthesis to GDS and views, full sign-off: SIGNOFF FAIL (hold -0.07 ps on a scan hop, one data pin's slew, one clock pin's slew at TT)
+     - +13.9
+     - 0
+     - -0.07 (FF)
+     - 0
+     - 0
+     - 3,265
+     - top_route_7.rst
+   * - T16
+     - 91acedf (ECO stage on run T15's routed database, third checkout)
+     - ``setebos_lpm``
+     - ECO swap stage (four launching flops for scan-hop hold, two repeaters for slew), stopped during the incremental route for run T17
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top_route_7.rst
+   * - T17
+     - 1f01071 (ECO stage on run T15's routed database)
+     - ``setebos_lpm``
+     - ECO with hold buffers at port and register pins and a clock buffer, GDS, views, full sign-off (SIGNOFF PASS, 29 checks); flat timing met
+     - +13.9
+     - 0
+     - 1.6 (FF)
+     - 0
+     - 0
+     - 3,265
+     - top_route_7.rst
