@@ -277,7 +277,9 @@ partition, 3.7 minutes with two jobs) passes in every mode at both corners: setu
 SS (``key3_handle[12]`` into ``u_pipe3``), hold +0.7 ps at FF (``key0_handle[14]`` into
 ``u_pipe0``), ``clk_core`` skew 65.0 ps at SS and 67.0 ps at FF. The chip chain map, the scan
 shift through all eight chip chains (1,459 to 1,465 flops, no mismatch) and the four-state
-reset run pass on run T17's netlists (``make chain-map scan-shift reset-x``, 5.9 minutes).
+reset run pass on run T17's netlists (``make chain-map scan-shift reset-x``, 5.9 minutes), and
+flat timing's bad-input case (a partition clock made late) still fails on run T17's files
+(``make flat-timing-cases``: hold -186.5 ps, skew 246.0 ps).
 
 Run T17 is what a clean build at commit 1f01071 gives: the partition's flow is unchanged up
 to routing since run P5 (commit 1a34735), its ECO stage at this commit picks run P7's 60

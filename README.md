@@ -93,7 +93,7 @@ top and `--only lock,design` for the partition, the partition's flow through glo
 with its constraint, macro, supply and floorplan checks (`make ci-flow`), and `signoff run
 --early` on the placed partition and on the top's netlist, synthesized against a view of the
 placed partition. CI calls it through `.ci/run`; from a clean clone with an empty HOME it
-took 421 s on this machine (commit 05c3b69), with the bench beside the flow.
+took 400 s on this machine (commit 62d2c77), with the bench beside the flow.
 
 ## Layout
 
