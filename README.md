@@ -17,7 +17,8 @@ P7's partition views, through the ECO stage of commit 1f01071 (runs/runs.rst).*
 ## Status
 
 Both levels are signed off by the machine's `signoff` command, and both are what a clean
-build at commit 1f01071 gives. The partition `lpm_pipe`'s whole `signoff run` ends in SIGNOFF
+build at commit 1f01071 gives at the runs' thread counts (`NUM_CORES=4` for the partition,
+8 for the top; the flow repeats exactly only at a fixed count). The partition `lpm_pipe`'s whole `signoff run` ends in SIGNOFF
 PASS (run P7: the partition's routed database, whose flow is unchanged since run P5, through
 the ECO stage of commit bca6613, which takes 60 hold buffers off register-to-register paths;
 27 checks pass), and so does the top `setebos_lpm`'s (run T17: the top from synthesis at
