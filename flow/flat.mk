@@ -93,3 +93,33 @@ flat-timing-cases: $(FLAT_TOP_NETLIST) $(FLAT_PIPE_NETLIST) $(FLAT_TOP_SPEF_$(FL
 	  grep -E "^(hold|skew register clk_core|FAIL)" $$out/summary.txt; \
 	  echo "$$case fails the flat timing check as it should"; \
 	done
+
+# MACRO CLOCK LEAD
+# Each macro clock pin against its own level's register mean, from the functional runs' clock
+# arrivals at both corners.
+MACRO_LEAD_CORNERS = $(foreach corner,$(FLAT_CORNERS),$(corner)=$(FLAT_DIR)/func_$(corner)/clock_arrivals.txt)
+
+.PHONY: macro-lead macro-lead-cases
+# It reads the runs as they stand, and fails where one is missing.
+macro-lead:
+	$(PYTHON_EXE) scripts/macro_lead.py $(MACRO_LEAD_CORNERS) > $(FLAT_DIR)/macro_lead.txt; status=$$?; \
+	grep -E "^(FAIL|PASSED|FAILED)" $(FLAT_DIR)/macro_lead.txt; exit $$status
+
+# BAD INPUT
+# Each case edits the arrivals of both corners and must make the check fail at the pin that its
+# "# expect:" line names.
+macro-lead-cases:
+	for case in tests/cases/macro_lead_*.sed; do \
+	  out=$(FLAT_DIR)/cases/$$(basename $$case .sed); \
+	  rm -rf $$out; mkdir -p $$out; \
+	  for corner in $(FLAT_CORNERS); do \
+	    sed -f $$case $(FLAT_DIR)/func_$$corner/clock_arrivals.txt > $$out/$$corner.txt; \
+	  done; \
+	  if $(PYTHON_EXE) scripts/macro_lead.py $(foreach corner,$(FLAT_CORNERS),$(corner)=$$out/$(corner).txt) > $$out/macro_lead.txt; then \
+	    echo "$$case passed the macro lead check"; exit 1; fi; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "$$case names no expected failure"; exit 1; }; \
+	  grep -q "^FAIL: .*$$expect" $$out/macro_lead.txt || { echo "$$case: no failure at $$expect"; exit 1; }; \
+	  grep "^FAIL" $$out/macro_lead.txt; \
+	  echo "$$case fails the macro lead check as it should"; \
+	done
