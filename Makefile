@@ -118,27 +118,36 @@ $(call results,$(1))/6_final.gds: $(call results,$(1))/6_final.odb
 # Delay cells go into the routed database in a flow variant of its own, so
 # that the routed database stays as it is and the stage can run again from it.
 # The final report and the GDS then run on the variant as on the routed one.
-# The threshold swaps come first. With PIPE_HOLD_RECOVERY=1 (the default), hold
+# The threshold swaps come first, with the sizes and flavours of the fakerams' clock chains
+# (flow/lib/macro_clock.tcl). With PIPE_HOLD_RECOVERY=1 (the default), hold
 # buffers with time to spare on register-to-register paths then come out
 # (flow/$(1)/eco_hold.tcl): one session picks them in the functional mode, one
 # for each test mode keeps those that still pass there, and one routes. Buffers
-# on port paths stay, so that the views' port timing stays as it was.
+# on port paths stay, so that the views' port timing stays as it was. The
+# routing session also routes the resized clock cells' nets, and the last one
+# trims the clock chains' flavours on the routed result.
 $(call eco,$(1))/6_1_fill.odb: $(call results,$(1))/6_final.odb flow/$(1)/eco.tcl flow/$(1)/eco_hold.tcl \
-    $(wildcard constraints/$(1)_*.sdc)
-	rm -f $$@ $(call eco,$(1))/7_swap.odb $(call eco,$(1))/7_hold_removed.txt
+    flow/lib/macro_clock.tcl flow/$(1)/eco_macro_clock.tcl flow/lib/clock_report.tcl $(wildcard constraints/$(1)_*.sdc)
+	rm -f $$@ $(call eco,$(1))/7_swap.odb $(call eco,$(1))/7_hold_removed.txt $(call eco,$(1))/7_macro_resized.txt \
+	  $(call eco,$(1))/7_routed.odb
 	$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  ECO_ODB=$(CURDIR)/$$<
+	mv $$@ $(call eco,$(1))/7_swap.odb
 	if [ "$(PIPE_HOLD_RECOVERY)" = 1 ]; then \
-	  mv $$@ $(call eco,$(1))/7_swap.odb && \
 	  for mode in func capture bist shift; do \
 	    $(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_hold.tcl \
 	      RUN_LOG_NAME_STEM=7_eco_hold_pick_$$$$mode ECO_ODB=$(CURDIR)/$(call eco,$(1))/7_swap.odb \
 	      ECO_HOLD_STEP=pick ECO_HOLD_MODE=$$$$mode || exit 1; \
-	  done && \
-	  test -f $(call eco,$(1))/7_hold_removed.txt && \
-	  $(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold_route \
-	    ECO_ODB=$(CURDIR)/$(call eco,$(1))/7_swap.odb ECO_HOLD_STEP=remove; \
+	  done; \
+	else \
+	  : > $(call eco,$(1))/7_hold_removed.txt; \
 	fi
+	test -f $(call eco,$(1))/7_hold_removed.txt
+	$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold_route \
+	  ECO_ODB=$(CURDIR)/$(call eco,$(1))/7_swap.odb ECO_HOLD_STEP=remove
+	mv $$@ $(call eco,$(1))/7_routed.odb
+	$(call orfs,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_macro_clock.tcl \
+	  RUN_LOG_NAME_STEM=7_eco_macro_clock ECO_ODB=$(CURDIR)/$(call eco,$(1))/7_routed.odb
 	test -f $$@
 	cp $(call results,$(1))/6_final.sdc $(call eco,$(1))/6_1_fill.sdc
 

@@ -144,6 +144,24 @@ for {set round 0} {$round < 100} {incr round} {
   if {!$progress} break
 }
 
+# MACRO CLOCK LEAD
+# Sizes and flavours of the fakerams' clock chains (flow/lib/macro_clock.tcl). In run P7,
+# g_first[3] and g_seed[1] could not reach the window at both corners with the first cell of
+# their chain at its size, since most of their delay is the long wire from sram_clock_root. Such
+# a chain may resize that cell too, and sram_clock is then routed again. The nets of a resized
+# cell are routed again in the hold-recovery stage, and the flavours trimmed once more on the
+# routed result.
+source $::env(FLOW_LIB_DIR)/macro_clock.tcl
+set resized {}
+dict for {name change} [macro_clock::trim $block sram_clock_root [macro_clock::register_means clk_core] 2] {
+  lassign $change master size_changed
+  dict set swaps $name $master
+  if {$size_changed} { lappend resized $name }
+}
+set file [open $::env(RESULTS_DIR)/7_macro_resized.txt w]
+puts $file [join $resized \n]
+close $file
+
 report_worst "after"
 foreach corner $corners {
   if {[worst_slack_at $corner min] < 0 || [worst_slack_at $corner max] < 0} {

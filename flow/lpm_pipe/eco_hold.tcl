@@ -9,7 +9,8 @@
 #           takes the listed buffers out in the same order under that mode's constraints, and
 #           keeps only those that still pass there;
 #   remove  takes the buffers left on the list out of a fresh copy (extraction would re-encode
-#           its wires), routes the joined nets, fills the gaps and writes the database.
+#           its wires), routes the joined nets and those of the clock cells that the swap stage
+#           resized, fills the gaps and writes the database.
 # A buffer on any path from an input port or to an output port stays: such a buffer is part of
 # the port's timing in the partition's views, which the top was built against (run P6 took out
 # 36 on input paths, and its views asked up to 13 ps more hold of the top). The buffers that go
@@ -176,6 +177,22 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
     if {[$block findInst $name] eq "NULL"} { error "eco: no instance $name" }
     lappend joined [take_out $block $name]
   }
+  # The clock chain cells that the swap stage resized have their pins elsewhere now.
+  set resized_file $::env(RESULTS_DIR)/7_macro_resized.txt
+  set resized 0
+  if {[file exists $resized_file]} {
+    set file [open $resized_file]
+    foreach name [split [string trim [read $file]] \n] {
+      if {$name eq ""} continue
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { error "eco: no instance $name" }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} { lappend joined [$iterm getNet] }
+      }
+      incr resized
+    }
+    close $file
+  }
   foreach net [lsort -unique $joined] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
@@ -184,6 +201,6 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
-  puts "eco: [llength $names] hold buffers taken out and their nets routed again"
+  puts "eco: [llength $names] hold buffers taken out and their nets routed again, with the nets of $resized resized clock cells"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }

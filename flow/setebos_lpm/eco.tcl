@@ -211,6 +211,24 @@ foreach net [$block getNets] {
 }
 puts "eco: $slew_swaps cells swapped for slew"
 
+# MACRO CLOCK LEAD
+# Sizes and flavours of the store macros' clock chains (flow/lib/macro_clock.tcl). Run T17's
+# stores came 52.5 and 29.0 ps ahead at SS and 27.3 and 15.0 at FF: whole BUFx4 steps in LVT
+# scale with the corner more than the register tree does. The first cell of each chain keeps
+# its size, so the long feed from the west root is not routed again. The nets of the other
+# resized cells are routed with the hold buffers, and the flavours trimmed once more on the
+# routed result.
+source $::env(FLOW_LIB_DIR)/macro_clock.tcl
+set resized {}
+dict for {name change} [macro_clock::trim [ord::get_db_block] store_clock_root [macro_clock::register_means clk_core] 1] {
+  lassign $change master size_changed
+  dict set swaps $name $master
+  if {$size_changed} { lappend resized $name }
+}
+set file [open $::env(RESULTS_DIR)/7_macro_resized.txt w]
+puts $file [join $resized \n]
+close $file
+
 report_worst "after"
 
 # WRITE

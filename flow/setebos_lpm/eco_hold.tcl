@@ -10,7 +10,8 @@
 #           brought up to date after each while the pin keeps its setup floor, and writes
 #           the pins and their buffer counts;
 #   insert  adds the same buffers to a fresh copy (extraction would re-encode its wires),
-#           places them beside their pins, routes and fills.
+#           places them beside their pins, routes their nets and those of the clock cells that
+#           the swap stage resized, and fills.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -195,6 +196,22 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
     set inst [$block findInst $name]
     if {$inst ne "NULL" && $status eq "PLACED"} { $inst setPlacementStatus PLACED }
   }
+  # The clock chain cells that the swap stage resized have their pins elsewhere now.
+  set resized_file $::env(RESULTS_DIR)/7_macro_resized.txt
+  set resized 0
+  if {[file exists $resized_file]} {
+    set file [open $resized_file]
+    foreach name [split [string trim [read $file]] \n] {
+      if {$name eq ""} continue
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { error "eco: no instance $name" }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} { lappend touched [[$iterm getNet] getName] }
+      }
+      incr resized
+    }
+    close $file
+  }
   foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -204,6 +221,6 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
-  puts "eco: [llength $picks] partition input pins got their buffers and the nets were routed again"
+  puts "eco: [llength $picks] partition input pins got their buffers, and their nets and those of $resized resized clock cells were routed again"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }
