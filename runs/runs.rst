@@ -305,3 +305,14 @@ are estimates, since those views are typical only.
      - 0
      - 3,265
      - top_route_7.rst
+   * - P8
+     - 1b5669c (on run P5's routed database)
+     - ``lpm_pipe``
+     - ECO with the macro clock step and hold-buffer recovery, views, full sign-off (SIGNOFF PASS, 28 checks); fakeram clock leads 39.1 to 47.9 ps (SS) and 32.1 to 40.3 ps (FF) in the stage's own timing
+     - +2.6
+     - 0
+     - 5.1 (FF)
+     - 0
+     - 0
+     - 1,487
+     - pipe_signoff_6.rst

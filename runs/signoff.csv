@@ -4,14 +4,14 @@ lpm_pipe,bench_lookups_per_kcycle,3968.75
 lpm_pipe,bench_short_route_0_us,471
 lpm_pipe,bench_workload_from_ns,21004.1
 lpm_pipe,bench_workload_to_ns,44034.9
-lpm_pipe,cell_area_um2,1486.68
+lpm_pipe,cell_area_um2,1486.61
 lpm_pipe,core_area_um2,14835.1
 lpm_pipe,die_area_um2,15104.6
 lpm_pipe,excepted_endpoints,24
 lpm_pipe,exceptions,12
-lpm_pipe,hold_slack_ns,0.005151
+lpm_pipe,hold_slack_ns,0.005148
 lpm_pipe,period_ns,0.833
-lpm_pipe,power_mw,56.2805
+lpm_pipe,power_mw,56.285
 lpm_pipe,setup_slack_ns,0.002626
 lpm_pipe,synth_cells,7985
 lpm_pipe,timed_endpoints,17460
