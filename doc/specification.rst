@@ -402,6 +402,14 @@ buffer each, and the leaves are then balanced. The partitions and the store macr
 register tree and are fed from the pin by their own drivers and delay chains, so that each
 partition's port registers land within 20 ps of the top's mean register arrival and the
 store clock pins arrive 30 to 50 ps ahead of it (the fakeram views ask for 50 ps of hold).
+Inside a partition the fakerams hang on a driver of their own at the clock pin, with a chain
+of buffers at each macro, and arrive 30 to 50 ps ahead of the partition's registers.
+
+The tree steps set these chains on placement estimates at the slow corner. A chain of one
+buffer size and threshold flavour scales with the corner differently from the register tree,
+the more so where a long wire makes up much of its delay, so the ECO stage of each level sets
+the chains' sizes and flavours again on the routed and extracted database, for a lead within
+the window at both SS and FF.
 
 In a partition the first-stage and seed macros stand along the west and east edges and the
 two bank macros in the north middle, flush with the core edges. Every fakeram has its pins

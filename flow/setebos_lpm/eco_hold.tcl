@@ -5,13 +5,14 @@
 # flat timing. Threshold swaps cannot give that much. This stage puts a buffer in front of each
 # partition input pin that a top register or an input port reaches with less than the margin
 # below, and routes the new nets; a register clock pin whose slew is over the kit's limit gets a
-# clock buffer beside it the same way. It runs in two sessions on the swapped database:
+# clock buffer beside it the same way, and a long net over the slew limit gets repeaters. It
+# runs in two sessions on the swapped database:
 #   pick    extracts the wires as sign-off does, adds buffers one at a time with the timing
 #           brought up to date after each while the pin keeps its setup floor, and writes
 #           the pins and their buffer counts;
-#   insert  adds the same buffers to a fresh copy (extraction would re-encode its wires),
-#           places them beside their pins, routes their nets and those of the clock cells that
-#           the swap stage resized, and fills.
+#   insert  adds the same buffers and repeaters to a fresh copy (extraction would re-encode its
+#           wires), places them, routes their nets and those of the clock cells that the swap
+#           stage resized, and fills.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -27,6 +28,10 @@ set port_setup_floor 40.0  ;# the same after the buffer for a pin that an input 
 set buffer_cell BUFx2_ASAP7_75t_R
 set clock_slew_limit 60.0  ;# ps at SS for a register's clock pin; the kit limit is 60 ps at TT, which reads about 5% less
 set clock_buffer_cell BUFx4_ASAP7_75t_L
+set slew_limit 304.0       ;# ps at SS on a standard cell's signal pin, 95% of the kit's 320
+set repeater_cell BUFx12f_ASAP7_75t_L
+set repeater_span 80.0     ;# um of wire that a repeater drives before the next one
+set repeater_file $::env(RESULTS_DIR)/7_repeaters.txt
 
 proc buffer_name {pin count} {
   return eco_hold_${count}_[string map {/ _ . _ [ _ ] _ \\ {}} $pin]
@@ -150,6 +155,57 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
     lappend picks [list $name 1 $clock_buffer_cell]
   }
 
+  # LONG NETS
+  # A signal net whose standard-cell loads the swap stage left over the slew limit at SS, behind
+  # a driver with no faster flavour, gets repeaters along its loads (run T18: the four taps'
+  # bist_start, one BUFx12f 380 um from pipe 3's tap, 739.6 ps there). Loads are taken in order
+  # of distance from the driver; a load beyond the span gets a repeater at the span's end on the
+  # way to it, which drives every load from there on.
+  proc distance {a b} { expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])} }
+  set repeaters {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} { set worst $slew }
+      lappend loads $pin
+    }
+    if {$worst < $slew_limit} continue
+    set source [flow::pin_location [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    set order [lsort -real -index 0 [lmap pin $loads { list [distance $source [flow::pin_location $pin]] $pin }]]
+    set remaining [lmap entry $order { lindex $entry 1 }]
+    set count 0
+    while {[llength $remaining]} {
+      set next [flow::pin_location [lindex $remaining 0]]
+      set length [distance $source $next]
+      if {$length <= $repeater_span} {
+        set remaining [lrange $remaining 1 end]
+        continue
+      }
+      set share [expr {$repeater_span / $length}]
+      set source [lmap a $source b $next { expr {$a + ($b - $a) * $share} }]
+      set names [lmap pin $remaining { get_full_name $pin }]
+      insert_buffer -buffer_cell $repeater_cell -load_pins $remaining -location $source \
+        -buffer_name eco_repeater_[llength $repeaters]
+      lappend repeaters [list {*}[lmap value $source { format %.3f $value }] $repeater_cell {*}$names]
+      incr count
+    }
+    set after 0.0
+    foreach pin $loads { set after [expr {max($after, [get_property $pin slew_max])}] }
+    puts [format "eco: net %s gets %d repeaters, worst slew at SS %.1f ps, %.1f after (new nets without parasitics)" \
+      [$net getName] $count $worst $after]
+  }
+  set file [open $repeater_file w]
+  foreach repeater $repeaters { puts $file $repeater }
+  close $file
+  puts "eco: [llength $repeaters] repeaters on long nets, listed in $repeater_file"
+
   foreach corner $::env(CORNERS) {
     foreach check {min max} {
       set worst ""
@@ -191,6 +247,18 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
         -buffer_name [buffer_name $name $k]
     }
   }
+  set file [open $repeater_file]
+  set index 0
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} continue
+    set names [lrange $line 3 end]
+    set pins [lmap name $names { sta::find_pin $name }]
+    lappend touched [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getName]
+    insert_buffer -buffer_cell [lindex $line 2] -load_pins $pins -location [lrange $line 0 1] \
+      -buffer_name eco_repeater_$index
+    incr index
+  }
+  close $file
   detailed_placement
   dict for {name status} $old {
     set inst [$block findInst $name]
@@ -216,11 +284,47 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
+
+  # The router can stop with DRT-1231 on a pin of a net that this stage did not touch (run T18:
+  # u_cmd_fifo.g_row[13].entry[6]'s D, 24 minutes in, when it ripped that net up near other
+  # violations). Such a net's wires are taken off too, and the route starts again; the router
+  # writes nothing back when it stops. The nets it stopped on in earlier runs are listed in
+  # flow/setebos_lpm/eco_route_nets.txt and go from the start. The pin is read from this
+  # session's log, which the flow writes as it goes.
+  set route_nets [open $::env(BLOCK_DIR)/eco_route_nets.txt]
+  set listed {}
+  foreach line [split [read $route_nets] \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string index $name 0] eq "#"} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { puts "eco: listed net $name is not in this design"; continue }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend listed $name
+  }
+  close $route_nets
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/7_hold_route_drc.rpt -verbose 1
+  puts "eco: [llength $listed] listed nets routed again from the start"
+
+  set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_hold_route_drc.rpt -verbose 1} message]} break
+    after 5000
+    set file [open $log_file]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {$attempt >= 4 || ![llength $pins]} { error "eco: detailed route stopped: $message" }
+    set pin_name [lindex $pins end]
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} { error "eco: no pin $pin_name" }
+    set net [$iterm getNet]
+    puts "eco: route attempt $attempt stopped at $pin_name; net [$net getName] is routed again (add it to eco_route_nets.txt)"
+    global_route -start_incremental
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    global_route -end_incremental
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
-  puts "eco: [llength $picks] partition input pins got their buffers, and their nets and those of $resized resized clock cells were routed again"
+  puts "eco: [llength $picks] partition input and clock pins got their buffers and $index long-net repeaters went in; their nets and those of $resized resized clock cells were routed again"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }

@@ -113,8 +113,10 @@ eco-setebos_lpm: $(top_eco)/6_final.gds
 # cells' nets the routing session routes too, and the last session trims the chains' flavours on
 # the routed result.
 $(top_eco)/6_1_fill.odb: $(top_results)/6_final.odb flow/setebos_lpm/eco.tcl flow/setebos_lpm/eco_hold.tcl \
-    flow/setebos_lpm/eco_macro_clock.tcl flow/lib/macro_clock.tcl flow/lib/clock_report.tcl constraints/setebos_lpm_func.sdc
-	rm -f $@ $(top_eco)/7_swap.odb $(top_eco)/7_hold_inserted.txt $(top_eco)/7_macro_resized.txt $(top_eco)/7_routed.odb
+    flow/setebos_lpm/eco_macro_clock.tcl flow/setebos_lpm/eco_route_nets.txt flow/lib/macro_clock.tcl flow/lib/clock_report.tcl \
+    constraints/setebos_lpm_func.sdc
+	rm -f $@ $(top_eco)/7_swap.odb $(top_eco)/7_hold_inserted.txt $(top_eco)/7_macro_resized.txt $(top_eco)/7_routed.odb \
+	  $(top_eco)/7_repeaters.txt
 	$(top_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/setebos_lpm/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  ECO_ODB=$(CURDIR)/$<
 	mv $@ $(top_eco)/7_swap.odb
@@ -122,7 +124,9 @@ $(top_eco)/6_1_fill.odb: $(top_results)/6_final.odb flow/setebos_lpm/eco.tcl flo
 	  ECO_ODB=$(CURDIR)/$(top_eco)/7_swap.odb ECO_HOLD_STEP=pick
 	test -f $(top_eco)/7_hold_inserted.txt
 	test -f $(top_eco)/7_macro_resized.txt
-	if test -s $(top_eco)/7_hold_inserted.txt || test -s $(top_eco)/7_macro_resized.txt; then \
+	test -f $(top_eco)/7_repeaters.txt
+	if test -s $(top_eco)/7_hold_inserted.txt || test -s $(top_eco)/7_macro_resized.txt \
+	    || test -s $(top_eco)/7_repeaters.txt; then \
 	  $(top_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/setebos_lpm/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold_route \
 	    ECO_ODB=$(CURDIR)/$(top_eco)/7_swap.odb ECO_HOLD_STEP=insert; \
 	else cp $(top_eco)/7_swap.odb $@; fi
