@@ -38,8 +38,9 @@ puts "eco: $outside fakeram clock pins outside the window"
 
 foreach corner $::env(CORNERS) {
   foreach delay {min max} {
-    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] 0]
-    set slack [get_property $path slack]
+    # The worst over every path group
+    set slack [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay $delay -corner $corner \
+      -group_path_count 1] { get_property $path slack }]]
     puts [format "eco: worst %s slack at %s %.1f ps after the trim" $delay $corner $slack]
     if {$slack < 0} { error "eco: $delay timing at $corner misses after the macro clock trim" }
   }
