@@ -316,3 +316,14 @@ are estimates, since those views are typical only.
      - 0
      - 1,487
      - pipe_signoff_6.rst
+   * - T18
+     - 1b5669c to the swap stage, ECO routing session of 7ef5e76 (run P8's views)
+     - ``setebos_lpm``
+     - synthesis to GDS and views with the store clock step, long-net repeaters and one listed net in the ECO route; full sign-off (SIGNOFF PASS, 29 checks); flat timing met; every macro clock pin 30 to 50 ps ahead at both corners
+     - +22.0
+     - 0
+     - 3.6 (FF)
+     - 0
+     - 0
+     - 3,274
+     - top_route_8.rst

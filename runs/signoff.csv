@@ -21,16 +21,16 @@ setebos_lpm,bench_lookups_per_kcycle,3968.75
 setebos_lpm,bench_short_route_0_us,471
 setebos_lpm,bench_workload_from_ns,21004.1
 setebos_lpm,bench_workload_to_ns,44034.9
-setebos_lpm,cell_area_um2,3264.84
+setebos_lpm,cell_area_um2,3273.56
 setebos_lpm,core_area_um2,92446.3
 setebos_lpm,die_area_um2,94000.5
 setebos_lpm,excepted_endpoints,2030
 setebos_lpm,exceptions,50
-setebos_lpm,hold_slack_ns,0.001596
+setebos_lpm,hold_slack_ns,0.003585
 setebos_lpm,max_delays_ns,0.833
 setebos_lpm,period_ns,0.833
-setebos_lpm,power_mw,243.627
-setebos_lpm,setup_slack_ns,0.013913
+setebos_lpm,power_mw,243.726
+setebos_lpm,setup_slack_ns,0.021987
 setebos_lpm,synth_cells,20699
 setebos_lpm,timed_endpoints,37540
-setebos_lpm,wire_length_um,197091
+setebos_lpm,wire_length_um,197897
