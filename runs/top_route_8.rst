@@ -68,7 +68,11 @@ flavour.
 The top's ECO sessions after the swap stage (pick, route, trim) were started by hand with the
 rule's commands on the swap stage's database: that stage had finished before the repeater
 step was written, and its inputs did not change. The GDS and views then came from ``make
-views-setebos_lpm NUM_CORES=8``.
+views-setebos_lpm NUM_CORES=8``. To check that the rule gives the same result, a second
+checkout at commit 7c0dfe3 ran ``make .../eco/6_1_fill.odb NUM_CORES=8`` on a copy of run
+T18's routed database (36 minutes). Its swap and pick sessions printed the same decisions, the
+route went 355, 256, 259, then 0 violations without a stop, and its ``7_routed.odb`` and
+``6_1_fill.odb`` are byte-identical to run T18's.
 
 Sign-off and own checks
 -----------------------
@@ -148,8 +152,9 @@ Not done or not checked
 - The retry on a new DRT-1231 pin has not run. The partition's ECO routing has no retry and
   no list; run P8's routed without a stop.
 - The trim sessions' closing check read the first path group only, so the top's printed
-  309.1 ps of setup at SS after the trim was not the worst figure (commit c10e186 takes every
-  group). Sign-off's timing judged the result.
+  309.1 ps of setup at SS after the trim was not the worst figure. With commit c10e186, which
+  takes every group, the second checkout's session printed 21.0 ps. Sign-off's timing judged
+  the result.
 - Editing ``flow/lpm_pipe/eco_macro_clock.tcl`` (commit c10e186) while ``make
   views-setebos_lpm`` was running made that make start the partition's ECO again at
   ``NUM_CORES=8``. It was stopped in the hold-recovery pick sessions; run P8's final database,

@@ -24,9 +24,11 @@ sets the fakerams' clock chains and takes 60 hold buffers off register-to-regist
 checks pass), and so does the top `setebos_lpm`'s (run T18: the top from synthesis at commit
 1b5669c on run P8's views, with the ECO routing session of commit 7ef5e76; 29 checks pass).
 Both were made by the committed flow at the runs' thread counts (`NUM_CORES=4` for the
-partition, 8 for the top; the flow repeats exactly only at a fixed count), but run T18's ECO
-sessions after the swap stage were started by hand with the rule's commands
-(runs/top_route_8.rst), and no clean build of commit 7ef5e76 has been run. The previous pair,
+partition, 8 for the top; the flow repeats exactly only at a fixed count). Run T18's ECO
+sessions after the swap stage were started by hand with the rule's commands; the rule itself,
+run by make at commit 7c0dfe3 on run T18's routed database in a second checkout, gave a
+byte-identical database (runs/top_route_8.rst). No clean build from synthesis of that commit
+has been run. The previous pair,
 runs P7 and T17, also signed off. RTL freeze is declared at commit 9400b9b
 (doc/specification.rst, Derived sizes). `signoff/pending` is empty.
 
@@ -93,7 +95,7 @@ top and `--only lock,design` for the partition, the partition's flow through glo
 with its constraint, macro, supply and floorplan checks (`make ci-flow`), and `signoff run
 --early` on the placed partition and on the top's netlist, synthesized against a view of the
 placed partition. CI calls it through `.ci/run`; from a clean clone with an empty HOME it
-took 400 s on this machine (commit 62d2c77), with the bench beside the flow.
+took 444 s on this machine (commit 7c0dfe3), with the bench beside the flow.
 
 ## Layout
 
