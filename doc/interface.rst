@@ -316,13 +316,15 @@ queue order, one at a time. Each command ends with exactly one result, which inc
      - ``SET`` of the first /24 or /32 route of a /12 block with all 512 groups in use.
    * - 7
      - ``NO_RANGE``
-     - The group needs a bucket range and no free range of that size exists. A group that grows, or a new group, may not take the last free aligned 32-word range, which is kept for the copies of moves and shrinks.
+     - The group needs new room and none is left after joining free words (specification, "Joining free words"): no word with enough free slots for a shared word, or no aligned range of free words for a word range. One aligned 32-word range is always kept free for the copy of a 32-word group.
    * - 8
      - ``NO_SEED``
      - No seed places the group's routes at the largest range size (32 words).
 
-A command with a non-zero code changes neither the tables nor the store, and sets
-``IRQ_STATUS.REJECT``. ``IRQ_STATUS.IDLE`` is set when the completed count reaches the
+A command with a non-zero code leaves the route set in the store and every lookup result
+unchanged, and sets ``IRQ_STATUS.REJECT``. Only a ``NO_RANGE`` after joining free words can
+leave groups placed elsewhere, each with its group record brought up to date (specification,
+"Joining free words"). ``IRQ_STATUS.IDLE`` is set when the completed count reaches the
 issued count.
 
 Store reads
@@ -364,7 +366,8 @@ Store contents, for reads and for verification:
      - slice (index mod 4) of the group record of group index / 4
 
 A group record is 64 bits, slice 0 lowest: bits 33:0 the group's seed entry, bit 34 in use,
-bits 45:35 the chain head, bits 63:46 zero.
+bits 45:35 the chain head, bits 55:48 a copy of the base (seed entry bits 17:10), bit 56 a
+copy of the shared bit (seed entry bit 33), and the other bits zero.
 
 TAP
 ---

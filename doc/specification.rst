@@ -99,18 +99,37 @@ to a word in four 256x64 macros: entry *e* is in macro ``e[11:10]``, word ``e[9:
    * - 32:21
      - default next hop: the longest route of length 0 to 12 that covers the block, or 0
    * - 33
-     - reserved, zero
+     - shared word: the range is the one word at the base, and bits 3:0 and 8:5 are slot masks
 
-A bucket range is the same words in both banks. A bank word holds four leaves of 32 bits,
-leaf *j* in bits ``32j+31`` to ``32j``: a tag in bits 31:12 and a next hop in bits 11:0. A
-leaf with next hop 0 is empty. The /24 bank's tag is address bits 19:8 zero-extended to
-20 bits; the /32 bank's tag is address bits 19:0. A tag appears at most once in a range.
+A bank word holds four leaves of 32 bits, leaf *j* (slot *j*) in bits ``32j+31`` to
+``32j``: a tag in bits 31:12 and a next hop in bits 11:0. A leaf with next hop 0 is empty.
+The /24 bank's tag is address bits 19:8 zero-extended to 20 bits; the /32 bank's tag is
+address bits 19:0. A tag appears at most once in a group. A leaf hits when its tag equals the
+key's and its next hop is not 0.
+
+A group has one of two kinds of range:
+
+- A *word range* (bit 33 clear) is 2 to 32 words, the same words in both banks, aligned to
+  its size. Every slot of those words is the group's.
+- A *shared word* (bit 33 set, size field 0) is one word address, shared with other groups.
+  The group owns the slots of the /24 bank word that are set in bits 3:0, and the slots of
+  the /32 bank word that are set in bits 8:5; bits 4 and 9 are zero. A bank in which the
+  group has no leaf has an empty mask. A slot belongs to at most one group.
+
+A group rebuilt with at most four leaves in each bank gets a shared word, so a word range is
+never one word. A word range can still hold four leaves a bank or fewer after deletes, when
+its shrink found no room. Up to eight groups can share a word address, since the two banks'
+slots are allocated apart. Within a shared word, a group's leaves of one bank sit in the
+slots of its mask from the lowest up, in chain order.
 
 A lookup of address *a* reads first-stage entry ``a[31:20]``. If it is a next hop, that is
-the result. If it points to group *g*, the seed entry gives seeds, base and size; each bank
-reads word ``base | (hash & (size - 1))`` (the base is a multiple of the size, so this is
-the sum), compares the four tags, and the result is the
-/32 hit, else the /24 hit, else the group's default next hop.
+the result. If it points to group *g*, the seed entry gives seeds, base, size and masks;
+each bank reads word ``base | (hash & (size - 1))`` (the base is a multiple of the size, so
+this is the sum; a shared word has size 1), compares the four tags, and counts a hit only in
+a slot that the group owns: every slot for a word range, the slots of the bank's mask for a
+shared word. The result is the /32 hit, else the /24 hit, else the group's default next hop.
+Because a shared word's leaves are gated by the masks, a tag of another group in the same
+word never hits, also when it is equal to the key's.
 
 Hash
 ----
@@ -152,13 +171,13 @@ Lookup pipeline
    * - 6
      - seed entry registered; the 32 candidate offsets of each bank registered, computed from the key
    * - 7
-     - candidate selected by the seed, masked, ORed with the base, into both bank input registers
+     - candidate selected by the seed, masked, ORed with the base, into both bank input registers; slot enables of both banks registered
    * - 8
      - bank reads
    * - 9
      - bank words registered
    * - 10
-     - four tag compares in each bank, hit and next hop registered
+     - four tag compares in each bank, each gated by its slot enable and by a non-zero next hop; hit and next hop registered
    * - 11
      - /32 hit over /24 hit over the default or first-stage next hop; result registered at the south pins
 
@@ -194,7 +213,8 @@ Rebuild engine
 The engine runs one command at a time. It reads the store through the route and link
 macros' wrappers (three cycles from address to registered data) and writes the pipes
 through the broadcast. A command changes the store only after every table write for it is
-done, so a rejected command leaves store and tables unchanged. The one exception is a short
+done, so a rejected command leaves the route set and every lookup result unchanged; only the
+moves of a failed join stay, each with its group record. The one exception is a short
 route, whose group-record defaults are updated word by word with the seed entries; a short
 route can no longer be rejected once its first walk has passed, so the outcome is the same.
 
@@ -205,56 +225,126 @@ Every stored route has an index 0 to 2,047. Routes of one group form a chain thr
 link macro's next field, and routes of length 0 to 12 form the short chain, whose head is
 held in an engine register. A route whose next field points to itself ends its chain. New
 routes go at the head of their chain. The group record (interface note, "Store reads")
-holds the seed entry copy, the in-use bit and the chain head; the group's block number is
-taken from its head route's prefix, and leaf counts are made during each chain walk. The
-engine counts stored routes, so a full store is seen at once; the free index itself is
-found by a scan of the route macro's valid bits at commit.
+holds the seed entry copy, the in-use bit, the chain head and, in its last slice, a copy of
+the shared bit and the base, so that the groups of one shared word are found by reading one
+slice a group. The group's block number is taken from its head route's prefix, and leaf
+counts are made during each chain walk. The engine counts stored routes, so a full store is
+seen at once; the free index itself is found by a scan of the route macro's valid bits at
+commit.
 
 Steps
 ~~~~~
 
 - *Group scan* reads every record's in-use bit and head, and each used head's prefix, one
-  group a cycle (about 520 cycles). It finds the group of a block, the lowest free group,
-  and the groups of the other three blocks in the same first-stage word.
+  group a cycle (about 520 cycles). It finds the group of a block, the lowest free group
+  (0 to 511), and the groups of the other three blocks in the same first-stage word.
 - *Short walk* walks the short chain and finds, for the four blocks of one first-stage word,
   the longest covering route (three cycles a route).
-- *Chain walk* walks a group's chain with the command's edit applied: the edited route is
-  skipped, and a new or changed route is added after the last one.
+- *Chain walk* walks a group's chain with the command's edit applied, in the order that the
+  chain will have after the commit: a new route comes first, since it will be the head, a
+  changed route comes in its own place with its new next hop, and a deleted route is
+  skipped.
 - *Seed search* walks the edited chain once for each batch of ``SEED_LANES`` seeds
   (seeds ``k*SEED_LANES`` and on). Lane *i* counts, for its seed, the leaves that fall in
   each word of both banks, with 3-bit saturating counters. The /24 seed is the lowest seed
   whose /24 counts are all at most 4, and likewise for /32; the two are chosen apart. A bank
   with no leaves takes seed 0.
-- *Emission* writes every word of a new range, empty ones too: one chain walk a word gathers
-  that word's leaves in both banks, in chain order.
+- *Emission* writes every word of a new word range, empty ones too: one chain walk a word
+  gathers that word's leaves in both banks, in chain order.
+- *Shared emission* writes both bank words at one shared word address. A *resident scan*
+  reads the last record slice of every group (about 520 cycles) and walks the chain of each
+  other group whose shared word is that address, placing its leaves in its own slots; the
+  group being placed is walked with the edit applied and placed in its slots. Slots that no
+  group owns are written empty.
 
 In-place update
 ~~~~~~~~~~~~~~~
 
-For a /24 or /32 route the engine first tries the group's current seeds and range. A
-``DELETE`` or a next-hop change always fits. A new route fits when its word holds three
-leaves or fewer. The engine then rewrites only that word, which is atomic to lookups.
+For a /24 or /32 route in a group with a word range, the engine first tries the group's
+current seeds and range. A ``DELETE`` or a next-hop change always fits. A new route fits
+when its word holds three leaves or fewer. The engine then rewrites only that word, which is
+atomic to lookups.
+
+In a group with a shared word, a leaf's slot follows from its place among the group's leaves
+of its bank in the stored chain: the *k*-th such leaf from the head is in the *k*-th lowest
+set bit of the mask.
+
+- A next-hop change is rewritten in place: a shared emission at the group's own word, with
+  the leaf in its own slot and the new next hop. The bank word write is atomic to lookups.
+- A ``DELETE`` that leaves the group at least one leaf writes only the seed entry, with the
+  deleted leaf's slot taken out of its mask. The other leaves keep their slots, since they
+  keep their order in the chain. The slot is freed 16 cycles after every pipe has
+  acknowledged the seed entry; its stale leaf stays in the word, where no mask covers it.
+
+Neither needs new room, so a ``DELETE`` and a next-hop change are never rejected.
 
 Rebuild
 ~~~~~~~
 
-When a new route does not fit, or the route opens a new group, the engine searches seeds at
-the smallest range size *S* with ``4S`` at least the larger bank's leaf count, which may be
-below the group's current size. If one bank
-has no seed after all 32, *S* doubles; past 32 words the command is rejected with
-``NO_SEED``. It then takes the lowest free range of *S* words aligned to *S* (``NO_RANGE``
-if none). A group that grows beyond its current size, or a new group, may not take the last
-free aligned 32-word range, so that a move or a shrink always finds room for its copy; a
-move at the same size or a shrink may take it. The engine then emits the words, waits for
-every pipe's credits, writes the seed entry, waits again, and for a new group writes the
-first-stage word. The old range is freed 16 cycles
-after every pipe has acknowledged the seed entry.
+Any other change is a rebuild into new room, made before the old room is given up: the new
+leaves are written where no lookup reads them, the seed entry is switched, and the old room
+is freed 16 cycles after every pipe has acknowledged the switch. The room depends on the
+edited leaf set, with *n* the larger bank's leaf count:
 
-After a ``DELETE`` that leaves a group with at most *S* leaves in each bank, where *S* is its
-range size and larger than 1, the engine tries the same rebuild at *S*/2, so that ranges
-shrink as routes leave. Only *S*/2 is tried. If that fails, it rewrites in place. The last route of a group
-removes the group: the first-stage word returns to the block's default next hop, then the
-range is freed and the record cleared.
+- With *n* at most 4 (a new group, a new route in a shared word, or a ``DELETE`` that brings
+  a word range down to four leaves a bank), the group takes a shared word: exactly as many
+  slots in each bank as it has leaves there, at a word address other than its current one.
+  No seed search is needed.
+- Otherwise it searches seeds at the smallest word-range size *S* of at least two words with
+  ``4S`` at least *n*, which may be below the group's current size. If one bank has no seed
+  after all 32, *S* doubles; past 32 words the command is rejected with ``NO_SEED``. It then
+  takes the lowest aligned range of *S* free words, a word being free when none of its eight
+  slots is owned.
+
+Every rebuild must leave an aligned 32-word range entirely free, counting the room that it
+frees itself. A rebuild may therefore take room in the last such range only when its own old
+room is a whole 32-word range, which is freed after the switch. This keeps room for the copy
+of a 32-word group, which cannot be placed anywhere else, so a change to such a group is
+never rejected for want of room. A smaller group whose new room is not found outside the kept
+range gets ``NO_RANGE``. The engine then emits the words, waits for every pipe's credits,
+writes the seed entry, waits again, and for a new group writes the first-stage word.
+
+After a ``DELETE`` in a word-range group of *S* words, the engine tries one shrink, in this
+order: a shared word when *n* is at most 4, else a rebuild at *S*/2 words when *S* is 4 or
+more and *n* is at most *S*. If the shrink finds no room or no seed, it rewrites in place. The
+last route of a group removes the group: the first-stage word returns to the block's default
+next hop, then the range or the slots are freed and the record cleared.
+
+Room for a shared word
+~~~~~~~~~~~~~~~~~~~~~~
+
+The engine keeps one owned bit for each slot of each bank (1,024 a bank). A shared request
+for *n24* and *n32* slots takes the lowest word that already has an owned slot and has at
+least *n24* free slots in the /24 bank and *n32* in the /32 bank, and otherwise the lowest
+free word outside the kept 32-word range. In the chosen word it takes the lowest free slots
+of each bank. Filling words that are already in use first keeps whole words free for word
+ranges. Its current word is never chosen, so the old leaves stay readable until the switch.
+When no word has room, the command is rejected with ``NO_RANGE``.
+
+Joining free words
+~~~~~~~~~~~~~~~~~~
+
+Ranges are aligned, so free words that are scattered do not make a range. When a rebuild
+finds no aligned range of *S* free words outside the kept 32-word range, the engine joins
+free words before it gives up:
+
+1. It chooses the aligned *S*-word window with the fewest words in use (the lowest such
+   window on a tie), among the windows that hold at least one free word, hold no word range
+   of *S* words or more, and do not lie in an entirely free 32-word range. With no such
+   window, the command is rejected with ``NO_RANGE``.
+2. A group scan finds every group whose room lies in the window. Each one is moved, in group
+   order, with the rebuild steps above: its leaf set and seeds are kept, and its new room is
+   taken outside the window under the same reserve rule. A move commits its own group record
+   (seed entry copy and base) and owned bits before the next move starts, so the resident
+   scans and the short-route steps that follow read where each group now is. Its old room is
+   freed after the switch. Lookups stay correct during every move, since each is a copy and a
+   switch.
+3. The window is then free, and the command takes it.
+
+A move that finds no room ends the command with ``NO_RANGE``. The moves already made stay:
+each leaves the tables and its record consistent, and the route set and every lookup result
+are unchanged. Only one window is tried, so a join can fail where another window would have
+served. A core reset or BIST during a join ends it like any other command.
 
 Short routes
 ~~~~~~~~~~~~
@@ -263,9 +353,10 @@ A route of length *L* from 0 to 12 covers ``2^(12-L)`` blocks. For each first-st
 that holds an affected block, in increasing order, the engine runs a group scan and a short
 walk with the edit applied, writes the seed entry of every group in the word whose default
 changes, waits for the credits, and writes the whole first-stage word. A /0 change visits
-all 1,024 words; with 16 short routes stored that is about 1,024 x 580 cycles, plus one
-write slot for each written word (at most 1,536 writes, each up to 128 cycles under the
-full workload): about 0.75 ms at most.
+all 1,024 words; with *m* short routes stored that is about 1,024 x (520 + 3m) cycles, plus
+one write slot for each written word (at most 1,536 writes, each up to 128 cycles under the
+full workload). With 16 short routes that is about 0.75 ms; with the store full of short
+routes (2,047 besides the /0) it is about 5.8 ms.
 
 Resets
 ------
