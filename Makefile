@@ -32,8 +32,8 @@ check-$(1): $(call reports,$(1))/place_timing.ok $(call reports,$(1))/floorplan_
 $(call results,$(1))/1_2_yosys.v: $$($(1)_RTL) flow/$(1)/rtl.mk flow/$(1)/config.mk
 	$(call orfs,$(1)) do-yosys-canonicalize do-yosys
 
-$(call results,$(1))/1_synth.odb: $(call results,$(1))/1_2_yosys.v constraints/$(1)_func.sdc
-	cp constraints/$(1)_func.sdc $(call results,$(1))/1_2_yosys.sdc
+$(call results,$(1))/1_synth.odb: $(call results,$(1))/1_2_yosys.v constraints/$(1)_func.sdc flow/$(1)/flow.sdc
+	cp flow/$(1)/flow.sdc $(call results,$(1))/1_2_yosys.sdc
 	$(call orfs,$(1)) do-1_synth
 	$(call orfs,$(1)) do-synth-report
 
@@ -99,7 +99,7 @@ eco-$(1): $(call eco,$(1))/6_final.gds
 views-$(1): $(call eco,$(1))/6_final.gds $(addprefix build/$(1)/views/$(1),.lef _SS.lib _FF.lib _TT.lib .v .spef $(addprefix _,$(patsubst constraints/$(1)_%,%,$(wildcard constraints/$(1)_*.sdc))))
 
 $(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb flow/$(1)/backend.mk flow/$(1)/cts_gates.tcl \
-    flow/$(1)/cts_repair.tcl flow/lib/clock_report.tcl flow/lib/wire_rc.tcl constraints/$(1)_func.sdc
+    flow/$(1)/cts_repair.tcl flow/lib/clock_report.tcl flow/lib/wire_rc.tcl constraints/$(1)_func.sdc flow/$(1)/flow.sdc
 	$(call orfs,$(1)) do-4_1_cts do-4_cts
 
 $(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb flow/$(1)/grt_margins.tcl
@@ -159,11 +159,13 @@ $(call eco,$(1))/6_final.gds: $(call eco,$(1))/6_final.odb
 	$(call orfs,$(1)) FLOW_VARIANT=eco do-gds
 
 # Each Liberty view is written in a session with only its own corner loaded.
+# The views take the functional constraints with the test pins free, so that
+# they keep the scan arcs that the top times in shift and capture.
 # The slow session also extracts and writes the SPEF, LEF and netlist.
-build/$(1)/views/$(1)_SS.lib: $(call eco,$(1))/6_final.odb constraints/$(1)_func.sdc flow/lib/write_views.tcl
+build/$(1)/views/$(1)_SS.lib: $(call eco,$(1))/6_final.odb constraints/$(1)_func.sdc flow/$(1)/flow.sdc flow/lib/write_views.tcl
 	mkdir -p build/$(1)/views
 	$(call orfs,$(1)) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_slow \
-	  VIEW_CORNER=SS VIEW_EXTRACT=1 VIEW_ODB=$(CURDIR)/$$< VIEW_SDC=$(CURDIR)/constraints/$(1)_func.sdc \
+	  VIEW_CORNER=SS VIEW_EXTRACT=1 VIEW_ODB=$(CURDIR)/$$< VIEW_SDC=$(CURDIR)/flow/$(1)/flow.sdc \
 	  VIEW_DIR=$(CURDIR)/build/$(1)/views
 	test -f $$@
 
@@ -172,7 +174,7 @@ build/$(1)/views/$(1).lef build/$(1)/views/$(1).v build/$(1)/views/$(1).spef: bu
 build/$(1)/views/$(1)_FF.lib: build/$(1)/views/$(1)_SS.lib
 	$(call orfs,$(1)) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_fast \
 	  VIEW_CORNER=FF VIEW_EXTRACT=0 VIEW_ODB=$(CURDIR)/$(call eco,$(1))/6_final.odb \
-	  VIEW_SDC=$(CURDIR)/constraints/$(1)_func.sdc VIEW_DIR=$(CURDIR)/build/$(1)/views
+	  VIEW_SDC=$(CURDIR)/flow/$(1)/flow.sdc VIEW_DIR=$(CURDIR)/build/$(1)/views
 	test -f $$@
 
 # The typical view is for the top's power run; the platform's typical cell
@@ -181,7 +183,7 @@ build/$(1)/views/$(1)_TT.lib: build/$(1)/views/$(1)_SS.lib
 	$(call orfs,$(1)) run CORNERS=typical TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' \
 	  RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_typical \
 	  VIEW_CORNER=TT VIEW_EXTRACT=0 VIEW_ODB=$(CURDIR)/$(call eco,$(1))/6_final.odb \
-	  VIEW_SDC=$(CURDIR)/constraints/$(1)_func.sdc VIEW_DIR=$(CURDIR)/build/$(1)/views
+	  VIEW_SDC=$(CURDIR)/flow/$(1)/flow.sdc VIEW_DIR=$(CURDIR)/build/$(1)/views
 	test -f $$@
 
 build/$(1)/views/$(1)_%.sdc: constraints/$(1)_%.sdc

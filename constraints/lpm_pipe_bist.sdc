@@ -15,14 +15,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 
 # MODE
 # BIST runs with scan and test off.
-# The flow sets FLOW_TEST_PINS_FREE so that the scan enable gets its buffer
-# tree and the shift paths get hold repair.
-if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
-  # test_mode is constant in this mode
-  set_case_analysis 0 [get_ports test_mode]
-  # scan_enable is constant in this mode
-  set_case_analysis 0 [get_ports scan_enable]
-}
+# test_mode is constant in this mode
+set_case_analysis 0 [get_ports test_mode]
+# scan_enable is constant in this mode
+set_case_analysis 0 [get_ports scan_enable]
 
 # BIST holds the wrappers' BIST select, the OR of the bist_level and clearing
 # registers, at 1 through bist_level. The synthesized flop stores bist_level

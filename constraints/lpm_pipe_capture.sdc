@@ -15,14 +15,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 
 # MODE
 # Capture runs at speed with test mode on and shift off.
-# The flow sets FLOW_TEST_PINS_FREE so that the scan enable gets its buffer
-# tree and the shift paths get hold repair.
-if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
-  # test_mode is constant in this mode
-  set_case_analysis 1 [get_ports test_mode]
-  # scan_enable is constant in this mode
-  set_case_analysis 0 [get_ports scan_enable]
-}
+# test_mode is constant in this mode
+set_case_analysis 1 [get_ports test_mode]
+# scan_enable is constant in this mode
+set_case_analysis 0 [get_ports scan_enable]
 
 # INTEGRATION ENVIRONMENT
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

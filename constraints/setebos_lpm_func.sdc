@@ -6,18 +6,10 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# The flow sets FLOW_TEST_PINS_FREE so that the scan enable and test mode nets get their
-# buffer trees.
-if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
-  # Functional mode: scan shift is off.
-  set_case_analysis 0 [get_ports scan_enable]
-  # Functional mode: the reset synchronizers are in use.
-  set_case_analysis 0 [get_ports test_mode]
-} else {
-  # Flow only: the test pins stand still while the core runs, so their trees are built for
-  # slew and capacitance, not for the core period
-  set_false_path -from [get_ports {scan_enable test_mode}]
-}
+# Functional mode: scan shift is off.
+set_case_analysis 0 [get_ports scan_enable]
+# Functional mode: the reset synchronizers are in use.
+set_case_analysis 0 [get_ports test_mode]
 
 # DERATES
 set_timing_derate -early 0.95
@@ -57,12 +49,6 @@ set_input_delay {*}$core_ref -max [expr {0.4 * 833}] [get_ports {scan_enable tes
 set_input_delay {*}$core_ref -min 0 [get_ports {scan_enable test_mode}]
 set_output_delay {*}$core_ref -max [expr {0.4 * 833}] [get_ports scan_out*]
 set_output_delay {*}$core_ref -min 0 [get_ports scan_out*]
-# Flow only: the scan outputs are repaired against their shift window. A chain's last lockup
-# latch launches on the falling edge, and shift leaves a tenth of its 10 ns period from there
-# to the tester's strobe.
-if {[info exists ::env(FLOW_TEST_PINS_FREE)]} {
-  set_output_delay {*}$core_ref -max [expr {833 / 2.0 - 0.1 * 10000}] [get_ports scan_out*]
-}
 
 # TAP PORTS
 set tck_ref [at_mean_arrival tck]
@@ -76,23 +62,8 @@ set reset_ports [get_ports {rst_core_n rst_fabric_n trst_n}]
 # The reset pins are asynchronous to every clock. Their paths to the synchronizers, and through
 # the test-mode bypass to the logic, are bounded by one core period.
 set_max_delay 833 -ignore_clock_latency -from $reset_ports
-if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
-  # Asynchronous reset pins have no hold relation to any clock.
-  set_false_path -hold -from $reset_ports
-} else {
-  # Flow only: in shift the tester drives rst_core_n and rst_fabric_n in step with the scan
-  # clock through the test-mode bypass, and shift times their hold. The same minimum input
-  # delays here let the flow repair that hold too; paths into the reset synchronizers stay out,
-  # as in shift. They get no maximum input delay, so the flow leaves their one-period bound
-  # above to sign-off, which found 755 ps to spare on it in run T8: counted from the registers'
-  # mean clock arrival, 270 to 550 ps after the edge, that bound left the flow no room for the
-  # delay that the hold needs (run T10), and a maximum from the ideal edge moved the minimum's
-  # reference too.
-  set_input_delay {*}$core_ref -min 0 [get_ports rst_core_n]
-  set_input_delay {*}$fabric_ref -min 0 [get_ports rst_fabric_n]
-  set_false_path -hold -from [get_ports trst_n]
-  set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}] -to [get_pins {u_reset_ctrl.*.stage*/RESETN}]
-}
+# Asynchronous reset pins have no hold relation to any clock.
+set_false_path -hold -from $reset_ports
 
 # CLOCK CROSSINGS
 # Core and fabric clocks are asynchronous. Every crossing goes through a synchronizer or a
@@ -100,23 +71,12 @@ if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
 # sampling cycle of each other.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # Asynchronous crossing from fabric to core has no hold relation.
-if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
-  set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-} else {
-  # Flow only: the cut starts at the fabric registers, so that rst_fabric_n, which shift
-  # times against the fabric clock, keeps its hold check into the core domain.
-  set_false_path -hold -from [all_registers -clock clk_fabric] -to [get_clocks clk_core]
-}
+set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 # Core to fabric: synchronized status levels, the queue read pointer and the store read data,
 # bounded like the other direction.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # Asynchronous crossing from core to fabric has no hold relation.
-if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
-  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
-} else {
-  # Flow only: as above, for rst_core_n into the fabric domain.
-  set_false_path -hold -from [all_registers -clock clk_core] -to [get_clocks clk_fabric]
-}
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 # The BIST enable crosses from the TAP to the core through a two-flop synchronizer.
 set_max_delay 833 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
 # Asynchronous crossing from TAP to core has no hold relation.

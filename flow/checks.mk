@@ -39,9 +39,9 @@ pipe-signoff-early: check-lpm_pipe
 early_views = build/lpm_pipe/views_placed
 early_base  = build/setebos_lpm_early/results/asap7/setebos_lpm/base
 
-$(early_views)/lpm_pipe_SS.lib: $(pipe_base)/3_place.odb constraints/lpm_pipe_func.sdc flow/lib/write_placed_views.tcl
+$(early_views)/lpm_pipe_SS.lib: $(pipe_base)/3_place.odb constraints/lpm_pipe_func.sdc flow/lpm_pipe/flow.sdc flow/lib/write_placed_views.tcl
 	$(call orfs,lpm_pipe) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/lib/write_placed_views.tcl RUN_LOG_NAME_STEM=views_placed \
-	  VIEW_ODB=$(CURDIR)/$(pipe_base)/3_place.odb VIEW_SDC=$(CURDIR)/constraints/lpm_pipe_func.sdc \
+	  VIEW_ODB=$(CURDIR)/$(pipe_base)/3_place.odb VIEW_SDC=$(CURDIR)/flow/lpm_pipe/flow.sdc \
 	  VIEW_DIR=$(CURDIR)/$(early_views)
 	test -f $(early_views)/lpm_pipe.lef
 

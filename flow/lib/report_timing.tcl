@@ -10,7 +10,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 # SDC
 # The mode's own case analysis applies here, unlike in the flow.
-unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
 
 # Every warning while the mode's SDC is read counts as a failure, since the
 # usual one is a name that matches nothing.

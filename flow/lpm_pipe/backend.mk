@@ -7,6 +7,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_size 20 -sink_clustering_max_diameter 40
 export BLOCK_SDC              = $(PROJECT_DIR)/constraints/lpm_pipe_func.sdc
+export FLOW_SDC              = $(PROJECT_DIR)/flow/lpm_pipe/flow.sdc
 export SRAM_CLOCK_LEAD        = 40
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10

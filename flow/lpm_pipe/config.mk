@@ -9,8 +9,7 @@ export FLOW_LIB_DIR = $(PROJECT_DIR)/flow/lib
 
 include $(BLOCK_DIR)/rtl.mk
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/, $(lpm_pipe_RTL))
-export SDC_FILE      = $(PROJECT_DIR)/constraints/lpm_pipe_func.sdc
-export FLOW_TEST_PINS_FREE = 1
+export SDC_FILE      = $(PROJECT_DIR)/flow/lpm_pipe/flow.sdc
 
 export ADDITIONAL_LEFS = $(addprefix $(PLATFORM_DIR)/lef/, \
   fakeram_256x64.lef fakeram7_256x34.lef fakeram_256x128.lef)

@@ -6,7 +6,7 @@ source $::env(FLOW_LIB_DIR)/clock_report.tcl
 # The SDC measures its port delays from the registers' mean arrival, so it is
 # read again now that the tree exists.
 set ::clock_tree_built 1
-source $::env(BLOCK_SDC)
+source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

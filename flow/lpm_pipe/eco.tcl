@@ -6,7 +6,6 @@ read_db $::env(ECO_ODB)
 # CONSTRAINTS
 # The functional mode with its own case analysis, as sign-off reads it. The
 # scan hops are timed for hold in every mode alike.
-unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]

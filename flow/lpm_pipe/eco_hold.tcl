@@ -50,7 +50,6 @@ proc take_out {block name} {
 
 if {$::env(ECO_HOLD_STEP) eq "pick"} {
   set mode $::env(ECO_HOLD_MODE)
-  unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
   set ::clock_tree_built 1
   read_sdc $::env(PROJECT_DIR)/constraints/lpm_pipe_$mode.sdc
   set_propagated_clock [all_clocks]

@@ -8,7 +8,6 @@ read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 
 # CONSTRAINTS
-unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]

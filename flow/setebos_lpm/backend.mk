@@ -8,6 +8,7 @@ export CTS_SNAPSHOTS          = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_size 20 -sink_clustering_max_diameter 40
 export BLOCK_SDC              = $(PROJECT_DIR)/constraints/setebos_lpm_func.sdc
+export FLOW_SDC              = $(PROJECT_DIR)/flow/setebos_lpm/flow.sdc
 export PIPE_CLOCK_REPORT     ?= $(PROJECT_DIR)/build/lpm_pipe/reports/asap7/lpm_pipe/base/4_clock.rpt
 export SRAM_CLOCK_LEAD        = 42
 export SETUP_SLACK_MARGIN     = 0

@@ -10,8 +10,7 @@ export FLOW_LIB_DIR = $(PROJECT_DIR)/flow/lib
 include $(BLOCK_DIR)/rtl.mk
 export VERILOG_FILES      = $(addprefix $(PROJECT_DIR)/, $(setebos_lpm_RTL))
 export VERILOG_TOP_PARAMS = SEED_LANES $(SEED_LANES)
-export SDC_FILE           = $(PROJECT_DIR)/constraints/setebos_lpm_func.sdc
-export FLOW_TEST_PINS_FREE = 1
+export SDC_FILE           = $(PROJECT_DIR)/flow/setebos_lpm/flow.sdc
 SEED_LANES ?= 2
 
 # PARTITION ABSTRACT

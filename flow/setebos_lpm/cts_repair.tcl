@@ -107,7 +107,7 @@ global_connect
 # The SDC measures its port delays from the registers' mean arrival, so it is read again now that
 # the tree is final.
 set ::clock_tree_built 1
-source $::env(BLOCK_SDC)
+source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # REPAIR

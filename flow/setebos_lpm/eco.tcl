@@ -26,7 +26,6 @@ foreach corner $corners { read_spef -corner $corner $spef }
 # extraction, it picked one that the extracted tree clocks 14.5 ps early at FF, and hold from
 # the lookup inputs read that much worse than sign-off (key3_handle[14] -9.2 against +5.3 ps
 # on run T13's layout with sign-off's parasitics).
-unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]

@@ -67,7 +67,6 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
   foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
   # The SDC after the wires, as in the swap stage, so that the port budgets count from the
   # register that sign-off takes.
-  unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
   set ::clock_tree_built 1
   read_sdc $::env(BLOCK_SDC)
   set_propagated_clock [all_clocks]

@@ -24,7 +24,6 @@ foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
 
 # CONSTRAINTS
 # After the wires, as in the swap stage
-unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]

@@ -25,8 +25,8 @@ gds-setebos_lpm: $(top_results)/6_final.gds
 $(top_results)/1_2_yosys.v: $(setebos_lpm_RTL) flow/setebos_lpm/rtl.mk flow/setebos_lpm/config.mk $(top_views)
 	$(top_orfs) do-yosys-canonicalize do-yosys
 
-$(top_results)/1_synth.odb: $(top_results)/1_2_yosys.v constraints/setebos_lpm_func.sdc
-	cp constraints/setebos_lpm_func.sdc $(top_results)/1_2_yosys.sdc
+$(top_results)/1_synth.odb: $(top_results)/1_2_yosys.v constraints/setebos_lpm_func.sdc flow/setebos_lpm/flow.sdc
+	cp flow/setebos_lpm/flow.sdc $(top_results)/1_2_yosys.sdc
 	$(top_orfs) do-1_synth
 	$(top_orfs) do-synth-report
 
@@ -83,7 +83,7 @@ check-cases-setebos_lpm: $(top_results)/3_place.odb
 # Clock tree with timing repair in the post-tree hook, then routing on M2 to M7.
 $(top_results)/4_cts.odb: $(top_reports)/place_timing.ok flow/setebos_lpm/backend.mk flow/setebos_lpm/cts_prepare.tcl \
     flow/setebos_lpm/cts_repair.tcl flow/setebos_lpm/gate_enables.tcl flow/setebos_lpm/clock_build.tcl flow/lib/clock_report.tcl flow/lib/wire_rc.tcl \
-    constraints/setebos_lpm_func.sdc
+    constraints/setebos_lpm_func.sdc flow/setebos_lpm/flow.sdc
 	$(top_orfs) do-4_1_cts do-4_cts
 
 $(top_results)/5_1_grt.odb: $(top_reports)/cts_timing.ok flow/setebos_lpm/grt_margins.tcl flow/setebos_lpm/grt_gates.tcl \
@@ -168,10 +168,10 @@ top_view_dir = build/setebos_lpm/views
 .PHONY: views-setebos_lpm
 views-setebos_lpm: $(top_eco)/6_final.gds $(addprefix $(top_view_dir)/setebos_lpm,.lef _SS.lib _FF.lib .v .spef $(addprefix _,$(addsuffix .sdc,$(top_modes))))
 
-$(top_view_dir)/setebos_lpm_SS.lib: $(TOP_FINAL) constraints/setebos_lpm_func.sdc flow/lib/write_views.tcl
+$(top_view_dir)/setebos_lpm_SS.lib: $(TOP_FINAL) constraints/setebos_lpm_func.sdc flow/setebos_lpm/view.sdc flow/lib/write_views.tcl
 	mkdir -p $(top_view_dir)
 	$(top_orfs) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_slow \
-	  VIEW_CORNER=SS VIEW_EXTRACT=1 VIEW_ODB=$(CURDIR)/$< VIEW_SDC=$(CURDIR)/constraints/setebos_lpm_func.sdc \
+	  VIEW_CORNER=SS VIEW_EXTRACT=1 VIEW_ODB=$(CURDIR)/$< VIEW_SDC=$(CURDIR)/flow/setebos_lpm/view.sdc \
 	  VIEW_DIR=$(CURDIR)/$(top_view_dir)
 	test -f $@
 
@@ -180,7 +180,7 @@ $(addprefix $(top_view_dir)/setebos_lpm,.lef .v .spef): $(top_view_dir)/setebos_
 $(top_view_dir)/setebos_lpm_FF.lib: $(top_view_dir)/setebos_lpm_SS.lib
 	$(top_orfs) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_fast \
 	  VIEW_CORNER=FF VIEW_EXTRACT=0 VIEW_ODB=$(CURDIR)/$(TOP_FINAL) \
-	  VIEW_SDC=$(CURDIR)/constraints/setebos_lpm_func.sdc VIEW_DIR=$(CURDIR)/$(top_view_dir)
+	  VIEW_SDC=$(CURDIR)/flow/setebos_lpm/view.sdc VIEW_DIR=$(CURDIR)/$(top_view_dir)
 	test -f $@
 
 $(top_view_dir)/setebos_lpm_%.sdc: constraints/setebos_lpm_%.sdc

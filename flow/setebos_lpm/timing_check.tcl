@@ -12,7 +12,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # SDC
 # Every warning while the mode's SDC is read counts as a failure, since the usual one is a name
 # that matches nothing.
-unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 if {$::env(TIMING_TREE)} {
