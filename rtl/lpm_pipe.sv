@@ -166,6 +166,7 @@ module lpm_pipe (
   logic [9:4]  group;
   logic [6:4]  seed_macro;
   logic [11:0] fallback [4:10];      // first-stage next hop, then the group default
+  logic [3:0]  slot_enable [2][7:9]; // [bank], leaf slots that the group owns
 
   // STAGE 1: FIRST-STAGE REQUEST
   logic [63:0] first_rdata [4];
@@ -404,6 +405,12 @@ module lpm_pipe (
     fallback[7]      <= group[6] ? seed_entry[32:21] : fallback[6];
   end
 
+  // A shared word gives each bank's slots in the seed fields; a word range owns every slot.
+  always_ff @(posedge clk_core) begin
+    slot_enable[0][7] <= seed_entry[33] ? seed_entry[3:0] : 4'hF;
+    slot_enable[1][7] <= seed_entry[33] ? seed_entry[8:5] : 4'hF;
+  end
+
   // STAGES 8 AND 9: BANK READ
   always_ff @(posedge clk_core) begin
     if (!rst_n)
@@ -418,6 +425,8 @@ module lpm_pipe (
       local_address[k] <= local_address[k-1];
       group[k]         <= group[k-1];
       fallback[k]      <= fallback[k-1];
+      slot_enable[0][k] <= slot_enable[0][k-1];
+      slot_enable[1][k] <= slot_enable[1][k-1];
     end
   end
 
@@ -434,7 +443,7 @@ module lpm_pipe (
       bank_hit[side]      = 1'b0;
       bank_next_hop[side] = 12'd0;
       for (int leaf = 0; leaf < 4; leaf++) begin
-        if (bank_rdata[side][32*leaf+12 +: 20] == tag[side] && bank_rdata[side][32*leaf +: 12] != 12'd0) begin
+        if (slot_enable[side][9][leaf] && bank_rdata[side][32*leaf+12 +: 20] == tag[side] && bank_rdata[side][32*leaf +: 12] != 12'd0) begin
           bank_hit[side]      = group[9];
           bank_next_hop[side] = bank_next_hop[side] | bank_rdata[side][32*leaf +: 12];
         end
