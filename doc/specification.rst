@@ -341,6 +341,9 @@ free words before it gives up:
    switch.
 3. The window is then free, and the command takes it.
 
+A shrink after a ``DELETE`` never joins; it rewrites in place instead, so a ``DELETE`` is never
+rejected.
+
 A move that finds no room ends the command with ``NO_RANGE``. The moves already made stay:
 each leaves the tables and its record consistent, and the route set and every lookup result
 are unchanged. Only one window is tried, so a join can fail where another window would have
@@ -372,8 +375,8 @@ asynchronously on the TAP (10 ns minimum). The effect of each reset alone is tab
 interface note.
 
 After a core reset the top zeros both store macros (2,048 cycles) and each pipe its eight
-macros (256 cycles), and the engine starts with an empty short chain, a free range bitmap
-with every word free, and a store count of 0.
+macros (256 cycles), and the engine starts with an empty short chain, owned-slot bitmaps
+with every slot free, and a store count of 0.
 
 BIST and TAP
 ------------

@@ -121,6 +121,57 @@ def seed_fits(bank, seed, keys, size):
     return True
 
 
+# WIDE HASH
+# Only the measurement of range sizes that are not powers of two uses it. Rows 5 to 7 come
+# from the same generator, and the offset is the top of (hash * size).
+
+def _wide_tables(bank, seed):
+    rows = [hash_row(bank, seed, row) for row in range(8)]
+    tables = []
+    for byte in range(3):
+        table = []
+        for value in range(256):
+            key = value << (8 * byte)
+            offset = 0
+            for row in range(8):
+                offset |= _parity(key & rows[row]) << row
+            table.append(offset)
+        tables.append(table)
+    return tables
+
+
+WIDE_TABLES = {}
+
+
+def wide_offset(bank, seed, key):
+    if (bank, seed) not in WIDE_TABLES:
+        WIDE_TABLES[(bank, seed)] = _wide_tables(bank, seed)
+    low, mid, high = WIDE_TABLES[(bank, seed)]
+    return low[key & 0xFF] ^ mid[(key >> 8) & 0xFF] ^ high[(key >> 16) & 0xFF]
+
+
+def power_of_two(size):
+    return size & (size - 1) == 0
+
+
+def word_offset(bank, seed, key, size):
+    if power_of_two(size):
+        return hash_offset(bank, seed, key) & (size - 1)
+    return (wide_offset(bank, seed, key) * size) >> 8
+
+
+def size_fits(bank, seed, keys, size):
+    if power_of_two(size):
+        return seed_fits(bank, seed, keys, size)
+    counts = [0] * size
+    for key in keys:
+        word = word_offset(bank, seed, key, size)
+        counts[word] += 1
+        if counts[word] > LEAVES_PER_WORD:
+            return False
+    return True
+
+
 # TABLE FIELDS
 
 def mask_prefix(prefix, length):
@@ -129,16 +180,40 @@ def mask_prefix(prefix, length):
     return prefix & ((0xFFFFFFFF << (32 - length)) & 0xFFFFFFFF)
 
 
-def pack_seed_entry(seed24, seed32, base, log_size, default):
-    return seed24 | (seed32 << 5) | (base << 10) | (log_size << 18) | (default << 21)
+def size_code(size):
+    """Seed entry bits 20:18, and bit 34 for a size of three times a power of two (model only)."""
+    if power_of_two(size):
+        return size.bit_length() - 1
+    return (1 << 16) | ((size // 3).bit_length() - 1)
+
+
+def size_of_code(code):
+    if code >> 16:
+        return 3 << (code & 0x7)
+    return 1 << code
+
+
+def pack_seed_entry(seed24, seed32, base, log_size, default, shared=0):
+    code = (log_size & 0x7) | ((log_size >> 16) << 16)
+    return (seed24 | (seed32 << 5) | (base << 10) | ((code & 0x7) << 18) | (default << 21)
+            | (shared << 33) | ((code >> 16) << 34))
+
+
+def pack_shared_entry(base, mask24, mask32, default):
+    return pack_seed_entry(mask24, mask32, base, 0, default, shared=1)
 
 
 def unpack_seed_entry(entry):
+    code = ((entry >> 18) & 0x7) | (((entry >> 34) & 1) << 16)
     return {"seed24": entry & 0x1F,
             "seed32": (entry >> 5) & 0x1F,
+            "mask24": entry & 0xF,
+            "mask32": (entry >> 5) & 0xF,
             "base": (entry >> 10) & 0xFF,
             "log_size": (entry >> 18) & 0x7,
-            "default": (entry >> 21) & 0xFFF}
+            "size": size_of_code(code),
+            "default": (entry >> 21) & 0xFFF,
+            "shared": (entry >> 33) & 1}
 
 
 def pack_leaf(tag, next_hop):
@@ -146,7 +221,19 @@ def pack_leaf(tag, next_hop):
 
 
 def pack_record(seed_entry, in_use, head):
-    return seed_entry | (in_use << 34) | (head << 35)
+    # Slice 3 repeats the base and the shared bit for the resident scan.
+    base = (seed_entry >> 10) & 0xFF
+    shared = (seed_entry >> 33) & 1
+    return ((seed_entry & ((1 << 34) - 1)) | (in_use << 34) | (head << 35) | (base << 48)
+            | (shared << 56) | (((seed_entry >> 34) & 1) << 57))
+
+
+def mask_slots(mask):
+    return [slot for slot in range(LEAVES_PER_WORD) if mask >> slot & 1]
+
+
+def popcount(value):
+    return bin(value).count("1")
 
 
 class Tables:
@@ -157,11 +244,18 @@ class Tables:
         self.seed = [0] * GROUPS
         self.banks = [[0] * BANK_WORDS, [0] * BANK_WORDS]
 
+    def copy(self):
+        other = Tables()
+        other.first = list(self.first)
+        other.seed = list(self.seed)
+        other.banks = [list(self.banks[0]), list(self.banks[1])]
+        return other
+
     def write(self, table, address, data):
         if table == TABLE_FIRST:
             self.first[address] = data & ((1 << 64) - 1)
         elif table == TABLE_SEED:
-            self.seed[address] = data & ((1 << 34) - 1)
+            self.seed[address] = data & ((1 << 35) - 1)
         else:
             self.banks[table - TABLE_B24][address & 0xFF] = data & ((1 << 128) - 1)
 
@@ -173,15 +267,21 @@ class Tables:
         if not entry & 0x8000:
             return entry & 0xFFF
         fields = unpack_seed_entry(self.seed[entry & 0x1FF])
-        size = 1 << fields["log_size"]
         result = fields["default"]
-        for bank, length, seed in ((0, 24, fields["seed24"]), (1, 32, fields["seed32"])):
+        for bank, length in ((0, 24), (1, 32)):
             key = bank_key(address, length)
-            word = self.banks[bank][fields["base"] + (hash_offset(bank, seed, key) & (size - 1))]
+            if fields["shared"]:
+                word = fields["base"]
+                enables = fields["mask24"] if bank == 0 else fields["mask32"]
+            else:
+                seed = fields["seed24"] if bank == 0 else fields["seed32"]
+                word = (fields["base"] + word_offset(bank, seed, key, fields["size"])) & 0xFF
+                enables = 0xF
+            data = self.banks[bank][word]
             for slot in range(LEAVES_PER_WORD):
-                leaf = (word >> (32 * slot)) & 0xFFFFFFFF
+                leaf = (data >> (32 * slot)) & 0xFFFFFFFF
                 next_hop = leaf & 0xFFF
-                if next_hop and (leaf >> 12) == key:
+                if enables >> slot & 1 and next_hop and (leaf >> 12) == key:
                     result = next_hop
         return result
 
@@ -202,18 +302,35 @@ class Route:
         self.next = 0
 
 
-class Model:
-    """Master store, engine registers and the tables of one pipe."""
+POWER_SIZES = (2, 4, 8, 16, 32)
+THIRD_SIZES = (2, 3, 4, 6, 8, 12, 16, 24, 32)
 
-    def __init__(self, shrink=True, lanes=4):
+
+class Model:
+    """Master store, engine registers and the tables of one pipe.
+
+    shared=False, join=False gives the earlier design: one-word ranges, no slot masks.
+    sizes=THIRD_SIZES and reserve="largest" are measured only, the specification has neither.
+    """
+
+    def __init__(self, shrink=True, lanes=4, shared=True, join=True, sizes=None, reserve="fixed",
+                 shared_order="chain"):
         self.shrink = shrink
         self.lanes = lanes
+        self.shared = shared
+        self.join_enabled = join
+        if sizes is None:
+            sizes = POWER_SIZES if shared else (1,) + POWER_SIZES
+        self.sizes = tuple(sizes)
+        self.reserve = reserve
+        self.shared_order = shared_order
         self.tables = Tables()
         self.routes = [Route() for _ in range(STORE_ENTRIES)]
         self.records = [0] * GROUPS
         self.short_head = None
         self.route_count = 0
-        self.free = [True] * BANK_WORDS
+        self.owned = [[0] * BANK_WORDS, [0] * BANK_WORDS]
+        self.block_group = {}
         self.writes = []
         self.events = {}
 
@@ -231,19 +348,61 @@ class Model:
         slice_bits = (record >> (16 * (index & 3))) & 0xFFFF
         return (route.next_hop << 27) | (route.next << 16) | slice_bits
 
+    def store_snapshot(self):
+        return tuple((self.route_word(i), self.link_word(i)) for i in range(STORE_ENTRIES))
+
+    def route_snapshot(self):
+        return tuple((r.valid, r.length, r.prefix, r.next_hop, r.next) for r in self.routes)
+
     def snapshot(self):
-        store = tuple((self.route_word(i), self.link_word(i)) for i in range(STORE_ENTRIES))
-        return (self.tables.snapshot(), store, self.short_head, self.route_count, tuple(self.free))
+        return (self.tables.snapshot(), self.store_snapshot(), self.short_head, self.route_count,
+                tuple(self.owned[0]), tuple(self.owned[1]))
+
+    # Owned slots
+    def word_free(self, word):
+        return not (self.owned[0][word] or self.owned[1][word])
+
+    @property
+    def free(self):
+        return [self.word_free(word) for word in range(BANK_WORDS)]
+
+    def free_words(self):
+        return sum(1 for word in range(BANK_WORDS) if self.word_free(word))
+
+    def own_range(self, base, size, value):
+        for word in range(base, base + size):
+            self.owned[0][word] = 0xF if value else 0
+            self.owned[1][word] = 0xF if value else 0
+
+    def own_slots(self, word, mask24, mask32, value):
+        if value:
+            assert not (self.owned[0][word] & mask24 or self.owned[1][word] & mask32)
+            self.owned[0][word] |= mask24
+            self.owned[1][word] |= mask32
+        else:
+            self.owned[0][word] &= ~mask24 & 0xF
+            self.owned[1][word] &= ~mask32 & 0xF
+
+    def release(self, entry):
+        fields = unpack_seed_entry(entry)
+        if fields["shared"]:
+            self.own_slots(fields["base"], fields["mask24"], fields["mask32"], False)
+        else:
+            self.own_range(fields["base"], fields["size"], False)
 
     # Record fields
     def record_seed_entry(self, group):
-        return self.records[group] & ((1 << 34) - 1)
+        return self.records[group] & ((1 << 34) - 1) | (((self.records[group] >> 57) & 1) << 34)
 
     def record_in_use(self, group):
         return (self.records[group] >> 34) & 1
 
     def record_head(self, group):
         return (self.records[group] >> 35) & 0x7FF
+
+    def record_copy(self, group):
+        """Slice 3 of the record: shared bit and base."""
+        return (self.records[group] >> 56) & 1, (self.records[group] >> 48) & 0xFF
 
     # Chains
     def chain(self, head):
@@ -259,11 +418,7 @@ class Model:
             index = following
 
     def group_scan(self):
-        blocks = {}
-        for group in range(GROUPS):
-            if self.record_in_use(group):
-                blocks[self.routes[self.record_head(group)].prefix >> 20] = group
-        return blocks
+        return self.block_group
 
     def lowest_free_group(self):
         for group in range(GROUPS):
@@ -295,42 +450,137 @@ class Model:
                 best_hop = next_hop
         return best_hop
 
+    def stored_leaves(self, group):
+        leaves = []
+        for index in self.chain(self.record_head(group)):
+            route = self.routes[index]
+            leaves.append((route.prefix, route.length, route.next_hop))
+        return leaves
+
     def edited_leaves(self, group, edit):
         """Chain walk with the edit applied: (prefix, length, next_hop) in walk order."""
         leaves = []
-        head = self.record_head(group) if group is not None else None
         if group is not None:
-            for index in self.chain(head):
-                route = self.routes[index]
-                if edit and route.prefix == edit[0] and route.length == edit[1]:
+            for leaf in self.stored_leaves(group):
+                if edit and leaf[0] == edit[0] and leaf[1] == edit[1]:
                     continue
-                leaves.append((route.prefix, route.length, route.next_hop))
+                leaves.append(leaf)
         if edit and edit[2]:
             leaves.append(edit)
         return leaves
 
-    # Range allocation
-    def allocate(self, size, keep_reserve):
-        """Lowest free range of size words aligned to size. With keep_reserve, a range is
-        taken only if a free aligned range of the largest size is left beside it."""
-        largest = 1 << MAX_LOG_SIZE
-        for base in range(0, BANK_WORDS, size):
-            if not all(self.free[base:base + size]):
+    def committed_leaves(self, group, edit):
+        """The edited leaf set in the order of the chain after the commit: a new route at
+        the head, a changed route where it was."""
+        stored = self.stored_leaves(group) if group is not None else []
+        prefix, length, next_hop = edit
+        found = any(leaf[0] == prefix and leaf[1] == length for leaf in stored)
+        leaves = []
+        if next_hop and not found:
+            leaves.append(edit)
+        for leaf in stored:
+            if leaf[0] == prefix and leaf[1] == length:
+                if next_hop:
+                    leaves.append(edit)
                 continue
-            if keep_reserve:
-                spare = [block for block in range(0, BANK_WORDS, largest)
-                         if all(self.free[block:block + largest])
-                         and not block <= base < block + largest]
-                if not spare:
-                    continue
+            leaves.append(leaf)
+        return leaves
+
+    # Reserve
+    def reserve_size(self, extra=0):
+        if self.reserve == "fixed":
+            return 1 << MAX_LOG_SIZE
+        largest = max([extra, 1] + [unpack_seed_entry(self.record_seed_entry(g))["size"]
+                                    for g in range(GROUPS) if self.record_in_use(g)
+                                    and not unpack_seed_entry(self.record_seed_entry(g))["shared"]])
+        size = 1
+        while size < largest:
+            size *= 2
+        return size
+
+    def free_reserve_ranges(self, reserve):
+        return [block for block in range(0, BANK_WORDS, reserve)
+                if all(self.word_free(word) for word in range(block, block + reserve))]
+
+    def reserve_kept(self, base, size, reserve):
+        """True when a free aligned reserve range is left apart from words base to base+size-1."""
+        for block in self.free_reserve_ranges(reserve):
+            if base + size <= block or block + reserve <= base:
+                return True
+        return False
+
+    def alignment(self, size):
+        return size if power_of_two(size) else size // 3
+
+    # Room for a word range
+    def allocate(self, size, keep_reserve, outside=None, extra=0):
+        reserve = self.reserve_size(max(extra, size))
+        step = self.alignment(size)
+        for base in range(0, BANK_WORDS - size + 1, step):
+            if not all(self.word_free(word) for word in range(base, base + size)):
+                continue
+            if outside is not None and base < outside[1] and outside[0] < base + size:
+                continue
+            if keep_reserve and not self.reserve_kept(base, size, reserve):
+                continue
             return base
         return None
 
-    def set_range(self, base, size, value):
-        for word in range(base, base + size):
-            self.free[word] = value
+    # Room for a shared word
+    def find_shared_word(self, count24, count32, keep_reserve, avoid=None, outside=None):
+        def usable(word):
+            if word == avoid:
+                return False
+            if outside is not None and outside[0] <= word < outside[1]:
+                return False
+            return True
+
+        for word in range(BANK_WORDS):
+            if self.word_free(word) or not usable(word):
+                continue
+            if (4 - popcount(self.owned[0][word]) >= count24
+                    and 4 - popcount(self.owned[1][word]) >= count32):
+                return word
+        reserve = self.reserve_size()
+        for word in range(BANK_WORDS):
+            if not self.word_free(word) or not usable(word):
+                continue
+            if keep_reserve and not self.reserve_kept(word, 1, reserve):
+                continue
+            return word
+        return None
+
+    def lowest_free_slots(self, word, count24, count32):
+        masks = []
+        for bank, count in ((0, count24), (1, count32)):
+            mask = 0
+            for slot in range(LEAVES_PER_WORD):
+                if popcount(mask) == count:
+                    break
+                if not self.owned[bank][word] >> slot & 1:
+                    mask |= 1 << slot
+            masks.append(mask)
+        return masks
 
     # Emission
+    def emit(self, table, address, data):
+        self.tables.write(table, address, data)
+        self.writes.append((table, address, data))
+
+    def emit_range(self, leaves, seed24, seed32, base, size):
+        words = [[0] * size, [0] * size]
+        slots = [[0] * size, [0] * size]
+        for prefix, length, next_hop in leaves:
+            bank = bank_of(length)
+            key = bank_key(prefix, length)
+            offset = word_offset(bank, seed24 if bank == 0 else seed32, key, size)
+            words[bank][offset] |= pack_leaf(key, next_hop) << (32 * slots[bank][offset])
+            slots[bank][offset] += 1
+            assert slots[bank][offset] <= LEAVES_PER_WORD
+        for offset in range(size):
+            self.emit(TABLE_B24, base + offset, words[0][offset])
+            self.emit(TABLE_B32, base + offset, words[1][offset])
+
     def gather_word(self, leaves, bank, seed, base, size, word):
         data = 0
         slot = 0
@@ -338,15 +588,40 @@ class Model:
             if bank_of(length) != bank:
                 continue
             key = bank_key(prefix, length)
-            if base + (hash_offset(bank, seed, key) & (size - 1)) == word:
+            if base + word_offset(bank, seed, key, size) == word:
                 data |= pack_leaf(key, next_hop) << (32 * slot)
                 slot += 1
         assert slot <= LEAVES_PER_WORD
         return data
 
-    def emit(self, table, address, data):
-        self.tables.write(table, address, data)
-        self.writes.append((table, address, data))
+    def place_in_slots(self, data, leaves, bank, mask):
+        slots = mask_slots(mask)
+        keys = [(bank_key(p, l), h) for p, l, h in leaves if bank_of(l) == bank]
+        assert len(keys) == len(slots)
+        for slot, (key, next_hop) in zip(slots, keys):
+            data[bank][slot] = pack_leaf(key, next_hop)
+
+    def emit_shared(self, word, group, leaves, mask24, mask32):
+        """Both bank words at a shared address: every resident group's leaves in its own
+        slots, the placed group's leaves in its new slots, other slots empty."""
+        data = [[0] * LEAVES_PER_WORD, [0] * LEAVES_PER_WORD]
+        for other in range(GROUPS):
+            if other == group or not self.record_in_use(other):
+                continue
+            shared, base = self.record_copy(other)
+            if not shared or base != word:
+                continue
+            fields = unpack_seed_entry(self.record_seed_entry(other))
+            resident = self.stored_leaves(other)
+            self.place_in_slots(data, resident, 0, fields["mask24"])
+            self.place_in_slots(data, resident, 1, fields["mask32"])
+        self.place_in_slots(data, leaves, 0, mask24)
+        self.place_in_slots(data, leaves, 1, mask32)
+        for bank in (0, 1):
+            value = 0
+            for slot in range(LEAVES_PER_WORD):
+                value |= data[bank][slot] << (32 * slot)
+            self.emit(TABLE_B24 + bank, word, value)
 
     def first_word(self, word_index, blocks, edit=None):
         data = 0
@@ -359,6 +634,7 @@ class Model:
             data |= entry << (16 * slot)
         return data
 
+    # Seed search
     def search(self, leaves, sizes):
         keys = ([bank_key(p, l) for p, l, _ in leaves if l == 24],
                 [bank_key(p, l) for p, l, _ in leaves if l == 32])
@@ -368,27 +644,132 @@ class Model:
                 self.note("seed batch walks")
                 for seed in range(first, first + self.lanes):
                     for bank in (0, 1):
-                        if chosen[bank] is None and seed_fits(bank, seed, keys[bank], size):
+                        if chosen[bank] is None and size_fits(bank, seed, keys[bank], size):
                             chosen[bank] = seed
                 if None not in chosen:
                     return size, chosen[0], chosen[1]
         return None
 
-    def build_range(self, group, leaves, found, default, current_size=0):
-        """Allocates and emits a new range and writes the seed entry. None when no range is free.
-        A group that grows may not take the last free range of the largest size, which is
-        kept for the copies of moves and shrinks."""
-        size, seed24, seed32 = found
-        base = self.allocate(size, keep_reserve=size > current_size)
-        if base is None:
+    def sizes_from(self, counts):
+        return [size for size in self.sizes if LEAVES_PER_WORD * size >= max(counts)]
+
+    def smaller_size(self, size):
+        smaller = [s for s in self.sizes if s < size]
+        return smaller[-1] if smaller else None
+
+    # Placement of a whole group into new room
+    def place_shared(self, group, leaves, counts, default, grows, avoid, outside=None):
+        """Shared emission and the seed entry. Returns the new entry, or None when no word has room."""
+        word = self.find_shared_word(counts[0], counts[1], grows, avoid, outside)
+        if word is None:
             return None
-        self.set_range(base, size, False)
-        for word in range(base, base + size):
-            self.emit(TABLE_B24, word, self.gather_word(leaves, 0, seed24, base, size, word))
-            self.emit(TABLE_B32, word, self.gather_word(leaves, 1, seed32, base, size, word))
-        entry = pack_seed_entry(seed24, seed32, base, size.bit_length() - 1, default)
+        mask24, mask32 = self.lowest_free_slots(word, counts[0], counts[1])
+        self.emit_shared(word, group, leaves, mask24, mask32)
+        self.own_slots(word, mask24, mask32, True)
+        entry = pack_shared_entry(word, mask24, mask32, default)
+        self.emit(TABLE_SEED, group, entry)
+        self.note("shared placement")
+        return entry
+
+    def place_range(self, group, leaves, found, default, base):
+        size, seed24, seed32 = found
+        self.own_range(base, size, True)
+        self.emit_range(leaves, seed24, seed32, base, size)
+        entry = pack_seed_entry(seed24, seed32, base, size_code(size), default)
         self.emit(TABLE_SEED, group, entry)
         return entry
+
+    def current_room(self, group):
+        if group is None or not self.record_in_use(group):
+            return None
+        return unpack_seed_entry(self.record_seed_entry(group))
+
+    def keeps_reserve(self, room):
+        """Every rebuild leaves a free aligned reserve range, counting the room it frees: only a
+        group whose old room is a whole reserve range may build in the last one."""
+        return not (room is not None and not room["shared"] and room["size"] >= self.reserve_size())
+
+    def build(self, group, leaves, counts, default, may_join, sizes=None, slot_order=None):
+        """New room for the edited leaf set. Returns (code, entry). The old room, read from
+        the record at the end, is still held; a join may have moved it."""
+        room = self.current_room(group)
+        if self.shared and max(counts) <= LEAVES_PER_WORD and sizes is None:
+            avoid = room["base"] if room is not None and room["shared"] else None
+            entry = self.place_shared(group, slot_order or leaves, counts, default,
+                                      self.keeps_reserve(room), avoid)
+            return (OK, entry) if entry is not None else (NO_RANGE, None)
+        found = self.search(leaves, sizes if sizes is not None else self.sizes_from(counts))
+        if found is None:
+            return NO_SEED, None
+        size = found[0]
+        grows = self.keeps_reserve(room)
+        base = self.allocate(size, grows)
+        if base is None and may_join and self.join_enabled:
+            code, base = self.join(size, grows)
+            if code != OK:
+                return code, None
+        if base is None:
+            return NO_RANGE, None
+        entry = self.place_range(group, leaves, found, default, base)
+        self.note("rebuild to %d words" % size)
+        return OK, entry
+
+    # Joining free words
+    def join(self, size, grows):
+        reserve = self.reserve_size(size)
+        kept = self.free_reserve_ranges(reserve)
+
+        # Window with the fewest words in use
+        owner = [None] * BANK_WORDS
+        for group in range(GROUPS):
+            room = self.current_room(group)
+            if room is not None and not room["shared"]:
+                for word in range(room["base"], room["base"] + room["size"]):
+                    owner[word] = room["size"]
+        best = None
+        for base in range(0, BANK_WORDS - size + 1, self.alignment(size)):
+            if any(block <= base and base + size <= block + reserve for block in kept):
+                continue
+            if any(owner[word] is not None and owner[word] >= size for word in range(base, base + size)):
+                continue
+            used = sum(1 for word in range(base, base + size) if not self.word_free(word))
+            if used == size:
+                continue
+            if best is None or used < best[0]:
+                best = (used, base)
+        if best is None:
+            return NO_RANGE, None
+        window = (best[1], best[1] + size)
+        self.note("join")
+
+        # Moves in group order
+        for group in range(GROUPS):
+            room = self.current_room(group)
+            if room is None:
+                continue
+            top = room["base"] + (1 if room["shared"] else room["size"])
+            if not (room["base"] < window[1] and window[0] < top):
+                continue
+            leaves = self.stored_leaves(group)
+            if room["shared"]:
+                counts = (popcount(room["mask24"]), popcount(room["mask32"]))
+                entry = self.place_shared(group, leaves, counts, room["default"], True,
+                                          room["base"], window)
+            else:
+                base = self.allocate(room["size"], True, outside=window)
+                entry = None
+                if base is not None:
+                    entry = self.place_range(group, leaves, (room["size"], room["seed24"], room["seed32"]),
+                                             room["default"], base)
+            if entry is None:
+                self.note("move failed")
+                return NO_RANGE, None
+            old = self.record_seed_entry(group)
+            self.records[group] = pack_record(entry, 1, self.record_head(group))
+            self.release(old)
+            self.note("move")
+        assert all(self.word_free(word) for word in range(*window))
+        return OK, window[0]
 
     # Commands
     def command(self, op, prefix, length, next_hop):
@@ -489,28 +870,53 @@ class Model:
 
         entry = self.record_seed_entry(group)
         fields = unpack_seed_entry(entry)
-        size = 1 << fields["log_size"]
         counts = (sum(1 for l in leaves if l[1] == 24), sum(1 for l in leaves if l[1] == 32))
 
-        if op == OP_DELETE and self.shrink and size > 1 and max(counts) <= size:
-            found = self.search(leaves, [size // 2])
-            if found is not None:
-                new_entry = self.build_range(group, leaves, found, fields["default"], size)
-                if new_entry is not None:
-                    self.note("shrink")
-                    return self.switch(group, new_entry, fields, edit, existing)
+        if fields["shared"]:
+            if op == OP_DELETE:
+                return self.mask_delete(group, fields, edit, existing)
+            if existing is not None:
+                # A next-hop change keeps every leaf in its slot, so the word is rewritten in place.
+                self.emit_shared(fields["base"], group, self.committed_leaves(group, edit),
+                                 fields["mask24"], fields["mask32"])
+                self.note("shared in place")
+                self.commit_long(group, edit, existing, entry)
+                return OK
+            code, new_entry = self.build(group, leaves, counts, fields["default"], True,
+                                         slot_order=self.shared_leaves(group, edit, leaves))
+            if code != OK:
+                return code
+            return self.switch(group, new_entry, edit, existing)
+
+        size = fields["size"]
+        if op == OP_DELETE and self.shared and max(counts) <= LEAVES_PER_WORD:
+            code, new_entry = self.build(group, leaves, counts, fields["default"], False,
+                                         slot_order=self.shared_leaves(group, edit, leaves))
+            if code == OK:
+                self.note("delete to shared word")
+                return self.switch(group, new_entry, edit, existing)
+            self.note("delete to shared word failed")
+        elif op == OP_DELETE and self.shrink and self.smaller_size(size) and max(counts) <= 2 * self.smaller_size(size):
+            code, new_entry = self.build(group, leaves, counts, fields["default"], False,
+                                         sizes=[self.smaller_size(size)])
+            if code == OK:
+                self.note("shrink")
+                return self.switch(group, new_entry, edit, existing)
             self.note("shrink failed")
 
         bank = bank_of(length)
         seed = fields["seed24"] if bank == 0 else fields["seed32"]
         key = bank_key(prefix, length)
-        word = fields["base"] + (hash_offset(bank, seed, key) & (size - 1))
+        word = fields["base"] + word_offset(bank, seed, key, size)
         if op == OP_SET and existing is None:
             held = sum(1 for p, l, _ in leaves[:-1]
                        if bank_of(l) == bank
-                       and fields["base"] + (hash_offset(bank, seed, bank_key(p, l)) & (size - 1)) == word)
+                       and fields["base"] + word_offset(bank, seed, bank_key(p, l), size) == word)
             if held >= LEAVES_PER_WORD:
-                return self.rebuild(group, leaves, counts, fields, edit, existing)
+                code, new_entry = self.build(group, leaves, counts, fields["default"], True)
+                if code != OK:
+                    return code
+                return self.switch(group, new_entry, edit, existing)
 
         data = self.gather_word(leaves, bank, seed, fields["base"], size, word)
         self.emit(TABLE_B24 + bank, word, data)
@@ -518,33 +924,28 @@ class Model:
         self.commit_long(group, edit, existing, entry)
         return OK
 
-    def smallest_size(self, counts):
-        size = 1
-        while LEAVES_PER_WORD * size < max(counts):
-            size *= 2
-        return size
+    def shared_leaves(self, group, edit, leaves):
+        if self.shared_order == "chain":
+            return self.committed_leaves(group, edit)
+        return leaves
 
-    def sizes_from(self, counts):
-        sizes = []
-        size = self.smallest_size(counts)
-        while size <= 1 << MAX_LOG_SIZE:
-            sizes.append(size)
-            size *= 2
-        return sizes
+    def mask_delete(self, group, fields, edit, existing):
+        bank = bank_of(edit[1])
+        mask = fields["mask24"] if bank == 0 else fields["mask32"]
+        order = [(p, l) for p, l, _ in self.stored_leaves(group) if bank_of(l) == bank]
+        slot = mask_slots(mask)[order.index((edit[0], edit[1]))]
+        entry = self.record_seed_entry(group) & ~(1 << (slot + 5 * bank))
+        self.emit(TABLE_SEED, group, entry)
+        self.note("mask delete")
+        self.commit_long(group, edit, existing, entry)
 
-    def rebuild(self, group, leaves, counts, fields, edit, existing):
-        found = self.search(leaves, self.sizes_from(counts))
-        if found is None:
-            return NO_SEED
-        entry = self.build_range(group, leaves, found, fields["default"], 1 << fields["log_size"])
-        if entry is None:
-            return NO_RANGE
-        self.note("rebuild to %d words" % found[0])
-        return self.switch(group, entry, fields, edit, existing)
+        # The slot is free once every pipe has the new mask.
+        self.own_slots(fields["base"], 1 << slot if bank == 0 else 0, 1 << slot if bank == 1 else 0, False)
+        return OK
 
-    def switch(self, group, entry, old_fields, edit, existing):
-        # The old range is freed once every pipe has taken the new seed entry.
-        self.set_range(old_fields["base"], 1 << old_fields["log_size"], True)
+    def switch(self, group, entry, edit, existing):
+        # The old room is freed once every pipe has taken the new seed entry.
+        self.release(self.record_seed_entry(group))
         self.commit_long(group, edit, existing, entry)
         return OK
 
@@ -565,10 +966,17 @@ class Model:
             return NO_GROUP
         default = self.short_default(block)
         leaves = [edit]
-        found = self.search(leaves, [1])
-        entry = self.build_range(group, leaves, found, default)
-        if entry is None:
-            return NO_RANGE
+        counts = (1, 0) if edit[1] == 24 else (0, 1)
+        if self.shared:
+            code, entry = self.build(group, leaves, counts, default, True)
+            if code != OK:
+                return code
+        else:
+            found = self.search(leaves, [1])
+            base = self.allocate(1, True)
+            if base is None:
+                return NO_RANGE
+            entry = self.place_range(group, leaves, found, default, base)
         self.note("new group")
         blocks = dict(blocks)
         blocks[block] = group
@@ -576,6 +984,7 @@ class Model:
         prefix, length, next_hop = edit
         head = self.store_new(prefix, length, next_hop, None)
         self.records[group] = pack_record(entry, 1, head)
+        self.block_group[block] = group
         return OK
 
     def remove_group(self, blocks, block, group, existing):
@@ -583,10 +992,10 @@ class Model:
         blocks = dict(blocks)
         del blocks[block]
         self.emit(TABLE_FIRST, block >> 2, self.first_word(block >> 2, blocks))
-        fields = unpack_seed_entry(self.record_seed_entry(group))
-        self.set_range(fields["base"], 1 << fields["log_size"], True)
+        self.release(self.record_seed_entry(group))
         self.store_unlink(self.record_head(group), existing)
         self.records[group] = 0
+        del self.block_group[block]
         return OK
 
     # Convenience
@@ -599,13 +1008,17 @@ class Model:
     def lookup(self, address):
         return self.tables.lookup(address)
 
+    def rooms(self):
+        """Live groups and their seed-entry fields."""
+        return {group: self.current_room(group) for group in range(GROUPS) if self.record_in_use(group)}
+
     def group_sizes(self):
-        sizes = {}
-        for group in range(GROUPS):
-            if self.record_in_use(group):
-                fields = unpack_seed_entry(self.record_seed_entry(group))
-                sizes[group] = (fields["base"], 1 << fields["log_size"])
-        return sizes
+        """Base and size of every live group; a shared word counts as size 1."""
+        return {group: (room["base"], 1 if room["shared"] else room["size"])
+                for group, room in self.rooms().items()}
+
+    def leaves_held(self):
+        return sum(1 for route in self.routes if route.valid and route.length in LONG_LENGTHS)
 
 
 # ORACLE
@@ -657,26 +1070,54 @@ def check_hash(rng):
 
 def check_invariants(model):
     errors = []
-    used = [False] * BANK_WORDS
-    for group, (base, size) in model.group_sizes().items():
-        if base % size:
-            errors.append("group %d base %d not aligned to %d" % (group, base, size))
-        for word in range(base, base + size):
-            if used[word]:
-                errors.append("word %d in two ranges" % word)
-            used[word] = True
+    owned = [[0] * BANK_WORDS, [0] * BANK_WORDS]
+    for group, room in model.rooms().items():
+        record = model.records[group]
         if model.tables.seed[group] != model.record_seed_entry(group):
             errors.append("group %d seed entry differs from its record" % group)
-    for word in range(BANK_WORDS):
-        if used[word] == model.free[word]:
-            errors.append("free map wrong at word %d" % word)
+        if model.record_copy(group) != (room["shared"], room["base"]):
+            errors.append("group %d record slice 3 differs from its seed entry" % group)
+        leaves = model.stored_leaves(group)
+        counts = [sum(1 for _, l, _ in leaves if bank_of(l) == bank) for bank in (0, 1)]
+        if room["shared"]:
+            masks = (room["mask24"], room["mask32"])
+            if record & ((1 << 4) | (1 << 9)) or room["log_size"]:
+                errors.append("group %d shared entry has bit 4, bit 9 or a size set" % group)
+            for bank in (0, 1):
+                if popcount(masks[bank]) != counts[bank]:
+                    errors.append("group %d bank %d mask %x for %d leaves" % (group, bank, masks[bank], counts[bank]))
+                    continue
+                if owned[bank][room["base"]] & masks[bank]:
+                    errors.append("slot of word %d bank %d owned twice" % (room["base"], bank))
+                owned[bank][room["base"]] |= masks[bank]
+                data = model.tables.banks[bank][room["base"]]
+                keys = [(bank_key(p, l), h) for p, l, h in leaves if bank_of(l) == bank]
+                for slot, (key, hop) in zip(mask_slots(masks[bank]), keys):
+                    if (data >> (32 * slot)) & 0xFFFFFFFF != pack_leaf(key, hop):
+                        errors.append("group %d leaf %05x not in slot %d of word %d in chain order" % (
+                            group, key, slot, room["base"]))
+        else:
+            base, size = room["base"], room["size"]
+            if base % model.alignment(size):
+                errors.append("group %d base %d not aligned to %d" % (group, base, size))
+            if model.shared and size < 2:
+                errors.append("group %d has a one-word range" % group)
+            if model.shared and max(counts) <= LEAVES_PER_WORD:
+                model.note("word range of four leaves or fewer")
+            for word in range(base, base + size):
+                for bank in (0, 1):
+                    if owned[bank][word]:
+                        errors.append("word %d in two rooms" % word)
+                    owned[bank][word] = 0xF
+    if owned != model.owned:
+        errors.append("owned bitmaps differ from the live rooms")
     stored = sum(route.valid for route in model.routes)
     if stored != model.route_count:
         errors.append("route count %d, stored %d" % (model.route_count, stored))
     return errors
 
 
-def random_command(rng, oracle, blocks, sparse, delete_share):
+def random_command(rng, oracle, blocks, sparse, delete_share, sparse_share):
     roll = rng.random()
     if roll < 0.02:
         return rng.choice((0, 3)), rng.getrandbits(32), 24, 1 + rng.randrange(4095)
@@ -695,12 +1136,123 @@ def random_command(rng, oracle, blocks, sparse, delete_share):
         length = rng.choice((0, 1, 4, 8, 10, 11, 12, 12, 12))
         return OP_SET, rng.choice(blocks) << 20 | rng.getrandbits(20), length, 1 + rng.randrange(4095)
     length = rng.choice((24, 32))
-    block = rng.choice(blocks if rng.random() < 0.9 else sparse)
+    block = rng.choice(sparse if rng.random() < sparse_share else blocks)
     if rng.random() < 0.5:
         low = rng.getrandbits(20)
     else:
         low = (rng.randrange(64) << 8) | rng.randrange(8)
     return OP_SET, block << 20 | low, length, 1 + rng.randrange(4095)
+
+
+def lookup_errors(model, oracle, addresses):
+    return [(address, model.lookup(address), oracle.lookup(address)) for address in addresses
+            if model.lookup(address) != oracle.lookup(address)]
+
+
+def route_addresses(rng, routes):
+    addresses = []
+    for prefix, length in routes:
+        host = rng.getrandbits(32 - length) if length < 32 else 0
+        addresses.append(prefix | host)
+    return addresses
+
+
+# Random runs: model switches, hot blocks, sparse blocks, share of adds to sparse blocks,
+# and the events that each run must show.
+SPECIFIED_EVENTS = ["in place", "new group", "group removed", "group default changed", "rebuild to 32 words",
+                    "shared placement", "mask delete", "delete to shared word", "shrink"]
+RANDOM_RUNS = [
+    ("specified, few groups", {}, 6, 40, 0.1, SPECIFIED_EVENTS, False),
+    ("specified, full table", {}, 6, 100, 0.6, ["join", "move", "shared placement", "mask delete"], True),
+    ("specified, shrink off", {"shrink": False}, 6, 40, 0.1, SPECIFIED_EVENTS[:-1], False),
+    ("no shared words or joining", {"shared": False, "join": False}, 6, 40, 0.1,
+     ["in place", "new group", "group removed", "rebuild to 32 words", "shrink"], False),
+]
+
+
+def random_run(name, switches, hot_count, sparse_count, sparse_share, wanted, commands, rng, verbose,
+               preload=False):
+    failures = 0
+    model = Model(**switches)
+    oracle = Oracle()
+    # Block 0x0A0 is drawn most often, so that one group reaches 32 words.
+    blocks = [rng.getrandbits(12) for _ in range(hot_count)] + [0x0A0] * 6 + [0x0A1, 0x0A2, 0x0A3]
+    sparse = [rng.getrandbits(12) for _ in range(sparse_count)]
+
+    # A preloaded table is filled with random routes in the sparse blocks until the first rejection.
+    while preload:
+        length = rng.choice(LONG_LENGTHS)
+        prefix = mask_prefix(rng.choice(sparse) << 20 | rng.getrandbits(20), length)
+        if (prefix, length) in oracle.routes:
+            continue
+        next_hop = 1 + rng.randrange(4095)
+        if model.set(prefix, length, next_hop) != OK:
+            break
+        oracle.apply(OP_SET, prefix, length, next_hop)
+    codes = [0] * len(RESULT_NAMES)
+    lookups = 0
+    for step in range(commands):
+        # Alternate phases of growth and of deletion, so that ranges grow and shrink.
+        delete_share = 0.1 if (step // 750) % 2 == 0 else 0.7
+        op, prefix, length, next_hop = random_command(rng, oracle, blocks, sparse, delete_share, sparse_share)
+        before = model.snapshot()
+        routes_before = (model.route_snapshot(), model.short_head, model.route_count)
+        moves_before = model.events.get("move", 0)
+        allowed = allowed_codes(oracle, op, prefix, length, next_hop)
+        code = model.command(op, prefix, length, next_hop)
+        codes[code] += 1
+        if code not in allowed:
+            print("  step %d: code %s, expected %s" % (
+                step, RESULT_NAMES[code], "/".join(RESULT_NAMES[c] for c in allowed)))
+            failures += 1
+        if code == OK:
+            oracle.apply(op, prefix, length, next_hop)
+        elif model.events.get("move", 0) != moves_before:
+            # Moves made by a failed join stay; the route set may not change.
+            if (model.route_snapshot(), model.short_head, model.route_count) != routes_before:
+                print("  step %d: rejected %s after moves changed the routes" % (step, RESULT_NAMES[code]))
+                failures += 1
+        elif model.snapshot() != before:
+            print("  step %d: rejected %s changed the model" % (step, RESULT_NAMES[code]))
+            failures += 1
+        for message in check_invariants(model):
+            print("  step %d: %s" % (step, message))
+            failures += 1
+
+        # Lookups after every command, every stored route now and then
+        addresses = [prefix | (rng.getrandbits(32 - length) if length < 32 else 0), rng.getrandbits(32),
+                     rng.choice(blocks) << 20 | rng.getrandbits(20)]
+        sample = sorted(oracle.routes)
+        if step % 100 != 0:
+            sample = rng.sample(sample, min(12, len(sample)))
+        addresses += route_addresses(rng, sample)
+        lookups += len(addresses)
+        for address, got, want in lookup_errors(model, oracle, addresses):
+            failures += 1
+            if verbose or failures < 20:
+                print("  step %d: lookup %08x gives %d, oracle %d" % (step, address, got, want))
+    shared = sum(1 for room in model.rooms().values() if room["shared"])
+    print("random, %s: %d commands, %d lookups, codes %s, %d routes, %d shared words, ranges %s" % (
+        name, commands, lookups,
+        " ".join("%s=%d" % (RESULT_NAMES[i], n) for i, n in enumerate(codes) if n),
+        model.route_count, shared,
+        sorted(room["size"] for room in model.rooms().values() if not room["shared"])))
+    print("  events: %s" % ", ".join("%s %d" % item for item in sorted(model.events.items())))
+    missing = [event for event in wanted if event not in model.events]
+    missing += [RESULT_NAMES[c] for c in (BAD_OP, BAD_LENGTH, BAD_NEXTHOP, NOT_FOUND) if not codes[c]]
+    if missing:
+        print("  not exercised: %s" % ", ".join(missing))
+        failures += 1
+    return failures
+
+
+def one_route_groups(length, count, **switches):
+    model = Model(**switches)
+    codes = []
+    for index in range(count):
+        low = index << 8 if length == 24 else 0x12345
+        codes.append(model.set(((0x800 + index) & 0xFFF) << 20 | low, length, 1 + index % 4095))
+    return model, codes
 
 
 def selftest(commands, seed, verbose):
@@ -729,74 +1281,30 @@ def selftest(commands, seed, verbose):
                 print("directed: %08x gives %d, oracle %d" % (address, model.lookup(address), oracle.lookup(address)))
                 failures += 1
 
-    for shrink in (True, False):
-        model = Model(shrink=shrink)
-        oracle = Oracle()
-        # Block 0x0A0 is drawn most often, so that one group reaches 32 words.
-        blocks = [rng.getrandbits(12) for _ in range(6)] + [0x0A0] * 6 + [0x0A1, 0x0A2, 0x0A3]
-        sparse = [rng.getrandbits(12) for _ in range(40)]
-        codes = [0] * len(RESULT_NAMES)
-        lookups = 0
-        for step in range(commands):
-            # Alternate phases of growth and of deletion, so that ranges grow and shrink.
-            delete_share = 0.1 if (step // 750) % 2 == 0 else 0.7
-            op, prefix, length, next_hop = random_command(rng, oracle, blocks, sparse, delete_share)
-            before = model.snapshot()
-            allowed = allowed_codes(oracle, op, prefix, length, next_hop)
-            code = model.command(op, prefix, length, next_hop)
-            codes[code] += 1
-            if code not in allowed:
-                print("step %d: code %s, expected %s" % (
-                    step, RESULT_NAMES[code], "/".join(RESULT_NAMES[c] for c in allowed)))
-                failures += 1
-            if code == OK:
-                oracle.apply(op, prefix, length, next_hop)
-            elif model.snapshot() != before:
-                print("step %d: rejected %s changed the model" % (step, RESULT_NAMES[code]))
-                failures += 1
-            for message in check_invariants(model):
-                print("step %d: %s" % (step, message))
-                failures += 1
-            if step % 25 == 0 or step == commands - 1:
-                addresses = [rng.getrandbits(32) for _ in range(20)]
-                addresses += [rng.choice(blocks) << 20 | rng.getrandbits(20) for _ in range(40)]
-                for (route_prefix, route_length) in rng.sample(sorted(oracle.routes), min(40, len(oracle.routes))):
-                    host = rng.getrandbits(32 - route_length) if route_length < 32 else 0
-                    addresses.append(route_prefix | host)
-                for address in addresses:
-                    lookups += 1
-                    got = model.lookup(address)
-                    want = oracle.lookup(address)
-                    if got != want:
-                        failures += 1
-                        if verbose or failures < 20:
-                            print("step %d: lookup %08x gives %d, oracle %d" % (step, address, got, want))
-        print("random, shrink %s: %d commands, %d lookups, codes %s, %d routes, ranges %s" % (
-            "on" if shrink else "off", commands, lookups,
-            " ".join("%s=%d" % (RESULT_NAMES[i], n) for i, n in enumerate(codes) if n),
-            model.route_count, sorted(size for _, size in model.group_sizes().values())))
-        print("  events: %s" % ", ".join("%s %d" % item for item in sorted(model.events.items())))
-        wanted = ["in place", "new group", "group removed", "group default changed", "rebuild to 32 words"]
-        wanted += ["shrink"] if shrink else []
-        missing = [event for event in wanted if event not in model.events]
-        missing += [RESULT_NAMES[c] for c in (BAD_OP, BAD_LENGTH, BAD_NEXTHOP, NOT_FOUND) if not codes[c]]
-        if missing:
-            print("  not exercised: %s" % ", ".join(missing))
-            failures += 1
+    for name, switches, hot_count, sparse_count, sparse_share, wanted, preload in RANDOM_RUNS:
+        failures += random_run(name, switches, hot_count, sparse_count, sparse_share, wanted, commands, rng, verbose,
+                               preload)
 
-    # Range and seed exhaustion
-    model = Model()
-    # Growth keeps one free range of 32 words, so one-word groups stop at 224.
-    usable = BANK_WORDS - (1 << MAX_LOG_SIZE)
-    codes = [model.set((0x800 + block) << 20, 24, 1) for block in range(usable + 1)]
-    ok = codes[:-1] == [OK] * usable and codes[-1] == NO_RANGE
-    last_group = codes[-1]
+    # Group and seed exhaustion
+    ok = True
+    text = []
+    for length in LONG_LENGTHS:
+        model, codes = one_route_groups(length, GROUPS + 1)
+        ok &= codes[:-1] == [OK] * GROUPS and codes[-1] == NO_GROUP
+        ok &= not check_invariants(model)
+        addresses = [((0x800 + index) & 0xFFF) << 20 | (index << 8 if length == 24 else 0x12345)
+                     for index in range(GROUPS)]
+        ok &= all(model.lookup(address) == 1 + index for index, address in enumerate(addresses))
+        text.append("513th one-route /%d group %s" % (length, RESULT_NAMES[codes[-1]]))
+    model, codes = one_route_groups(24, 225, shared=False, join=False)
+    ok &= codes[:-1] == [OK] * 224 and codes[-1] == NO_RANGE
+    text.append("without shared words the 225th %s" % RESULT_NAMES[codes[-1]])
     model = Model()
     codes = [model.set(0x0A000000 | index << 8, 24, 1 + index) for index in range(129)]
     ok &= codes[:-1] == [OK] * 128 and codes[-1] == NO_SEED
     ok &= model.group_sizes()[0][1] == 32
-    print("exhaustion: 225th one-word group %s, 129th /24 of a group %s%s" % (
-        RESULT_NAMES[last_group], RESULT_NAMES[codes[-1]], "" if ok else ", WRONG"))
+    text.append("129th /24 of a group %s" % RESULT_NAMES[codes[-1]])
+    print("exhaustion: %s%s" % (", ".join(text), "" if ok else ", WRONG"))
     failures += 0 if ok else 1
 
     # Store full with short routes
