@@ -397,18 +397,28 @@ The TAP controller follows IEEE 1149.1. The instruction register is 4 bits and c
    * - Instruction
      - Code
      - Data register
+     - Length (bits)
+     - Captured in Capture-DR
    * - ``IDCODE``
      - ``4'b0001``
-     - 32 bits, 0x15E7_0001 (version 1, part 0x5E70, bit 0 set)
+     - Device identification, read only
+     - 32
+     - 0x15E7_0001 (version 1, part 0x5E70, bit 0 set)
    * - ``BIST_CTRL``
      - ``4'b1000``
-     - 1 bit: BIST enable. Capture loads the current value; Update-DR writes it.
+     - BIST enable; Update-DR writes it
+     - 1
+     - The current BIST enable
    * - ``BIST_STATUS``
      - ``4'b1001``
-     - 35 bits, read only: bit 0 done, bits 34:1 fail (below)
+     - BIST status, read only: bit 0 done, bits 34:1 fail (below)
+     - 35
+     - All zeros until the synchronized done bit is set, then bit 0 is 1 and bits 34:1 hold the fail bits
    * - ``BYPASS``
      - ``4'b1111`` and every other code
-     - 1 bit, captures 0
+     - Bypass
+     - 1
+     - 0
 
 Data registers shift least significant bit first. The block has no boundary-scan register,
 so ``SAMPLE/PRELOAD`` and ``EXTEST`` are not provided.
