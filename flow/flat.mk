@@ -123,3 +123,29 @@ macro-lead-cases:
 	  grep "^FAIL" $$out/macro_lead.txt; \
 	  echo "$$case fails the macro lead check as it should"; \
 	done
+
+# PARTITION PORT REGISTERS
+# Each partition's lookup port registers against the top's register mean, from the same
+# functional runs on the final extracted design.
+.PHONY: port-clock port-clock-cases
+port-clock:
+	$(PYTHON_EXE) scripts/port_clock.py $(MACRO_LEAD_CORNERS) > $(FLAT_DIR)/port_clock.txt; status=$$?; \
+	grep -E "^(ports|FAIL|PASSED|FAILED)" $(FLAT_DIR)/port_clock.txt; exit $$status
+
+# Each case edits the arrivals of both corners and must make the check fail at the register
+# that its "# expect:" line names.
+port-clock-cases:
+	for case in tests/cases/port_clock_*.sed; do \
+	  out=$(FLAT_DIR)/cases/$$(basename $$case .sed); \
+	  rm -rf $$out; mkdir -p $$out; \
+	  for corner in $(FLAT_CORNERS); do \
+	    sed -f $$case $(FLAT_DIR)/func_$$corner/clock_arrivals.txt > $$out/$$corner.txt; \
+	  done; \
+	  if $(PYTHON_EXE) scripts/port_clock.py $(foreach corner,$(FLAT_CORNERS),$(corner)=$$out/$(corner).txt) > $$out/port_clock.txt; then \
+	    echo "$$case passed the port clock check"; exit 1; fi; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  test -n "$$expect" || { echo "$$case names no expected failure"; exit 1; }; \
+	  grep -qF "$$expect" $$out/port_clock.txt || { echo "$$case: no failure at $$expect"; exit 1; }; \
+	  grep "^FAIL" $$out/port_clock.txt; \
+	  echo "$$case fails the port clock check as it should"; \
+	done
