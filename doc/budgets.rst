@@ -81,8 +81,8 @@ port takes 40% of the 10 ns period, as every port does at the top.
      - 333
      - 4,000
 
-Every input is driven by BUFx4_ASAP7_75t_R and every output carries 10 fF, as in the
-specification's integration environment.
+Every input is driven by BUFx4_ASAP7_75t_R and every output carries 10 fF, as the
+constraints of every mode set them.
 
 Each chain ends in a lockup latch that opens on the falling clock edge, so in an 833 ps
 mode ``scan_out`` would have 83 ps after the latch opens. That path is false outside

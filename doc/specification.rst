@@ -473,8 +473,8 @@ Floorplan
     south            key0/nh0         key1/nh1         key2/nh2         key3/nh3
 
 The partitions are placed R0 in a row, pipe 0 at the west end, with channels of at most
-12 um (6.48 um between partitions and 8.64 um to the store column; the Power section gives
-the reason). Their lookup pins are on the south edge, under which a band of top rows holds the
+12 um (set to 6.48 um between partitions and 8.64 um to the store column, which the
+placement grid makes 6.59 and 8.61 um; the Power section gives the reason). Their lookup pins are on the south edge, under which a band of top rows holds the
 top's port buffers. Their write and BIST pins are on the north edge, next to the tap
 registers in the north strip. The west column holds the two store macros, the engine and
 the AHB and TAP logic; its height sets the die's. The row of partitions stands as high as

@@ -1,10 +1,10 @@
 # GATE-LEVEL SIMULATION
-# Until the top is routed, its netlist is written from the global-route database. Pass
-# GATESIM_TOP_NETLIST or GATESIM_TOP_ODB for the final one.
+# The top's netlist is written from its final database. Pass GATESIM_TOP_NETLIST or
+# GATESIM_TOP_ODB for another.
 
 FLOW_HOME            ?= /opt/orfs/flow
 GATESIM_DIR          ?= build/gatesim
-GATESIM_TOP_ODB      ?= build/setebos_lpm/results/asap7/setebos_lpm/base/5_1_grt.odb
+GATESIM_TOP_ODB      ?= build/setebos_lpm/results/asap7/setebos_lpm/eco/6_final.odb
 GATESIM_TOP_NETLIST  ?= $(GATESIM_DIR)/setebos_lpm.v
 GATESIM_PIPE_NETLIST ?= build/lpm_pipe/results/asap7/lpm_pipe/eco/6_final.v
 GATESIM_TOP_MAP      ?= build/setebos_lpm/setebos_lpm_scan_chains.map
