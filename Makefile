@@ -236,3 +236,4 @@ include flow/checks.mk
 include flow/final_checks.mk
 include flow/flat.mk
 include flow/gatesim.mk
+include flow/exceptions.mk

@@ -458,6 +458,33 @@ domain and before it leaves the top. Chains are stitched by placement after glob
 placement and balanced within 5% of their level's mean length. No chain ends on a
 synchronizer's first stage. Clock gates take ``scan_enable`` as their test enable.
 
+Three exceptions inside one clock rest on this structure, and ``make exception-proofs``
+checks it on the final netlists of both levels. Yosys reads the kit's combinational cells
+with their Liberty functions, ties the mode's pins and propagates the constants; flops,
+latches, clock gates, macros and the partition stay as boxes, and a check passes only when no
+path is left.
+
+- The false setup path to a partition's ``scan_out`` outside shift. With ``scan_enable`` at 0
+  and ``test_mode`` at 0 or 1, every scan flop's SE is 0, a partition's ``scan_in`` reaches
+  only SI pins, and the top's ``scan_out`` is 0, so ``scan_out`` is never read.
+- The shift mode's hold cuts between ``clk_core`` and ``clk_fabric`` into data pins, and the
+  removal cut into the reset synchronizers. In shift every flop on either clock is a scan
+  flop with SE at 1 or an unscanned synchronizer stage, every chain input is driven by chain
+  elements only, and a reset synchronizer stage reaches nothing but its next stage.
+
+That the kit's scan flop ignores SI with SE low and D with SE high is proved from its
+Liberty next-state function, and ``make exception-proofs-cases`` shows each check failing on
+an edited netlist.
+
+The ``bist`` mode holds the wrappers' BIST select at 1 through ``bist_level`` in the
+partition and ``bist_active`` at the top. The select is that register (at the top) or its OR
+with the clear (in the partition, where the clear drives address and data), so a March
+access reaches a macro only in the state that the mode describes. The case analysis also
+hides no path: the functional mode sets no case analysis on either register and times every
+path through the wrappers at the same 833 ps. Note that a March engine left running when
+BIST ends early runs on with the select at 0, where its accesses reach no macro; the next
+start restarts it and clears its fail bits.
+
 Floorplan
 ---------
 
