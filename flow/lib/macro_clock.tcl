@@ -16,6 +16,10 @@ namespace eval macro_clock {
   variable slew_limit 66.0 ;# ps at the slow corner on the macro pin and the chain's inner pins
   variable sizes {BUFx2 BUFx3 BUFx4}
   variable flavours {R L SL}
+  # What a trim aims at: the masters it takes, their clock pin, the window, and a delay added
+  # behind the pin at each corner. The partitions take their port registers' latency here.
+  variable macros [dict create pattern fakeram* pin clk low $low high $high offsets {slow 0.0 fast 0.0}]
+  variable current $macros
 }
 
 # Mean clock arrival of the registers of one clock at each corner, clock gates and macros left out
@@ -37,7 +41,8 @@ proc macro_clock::register_means {clock} {
 # The chain's cells from the root's net down to the macro pin
 proc macro_clock::chain {inst root} {
   set cells {}
-  set iterm [$inst findITerm clk]
+  variable current
+  set iterm [$inst findITerm [dict get $current pin]]
   while 1 {
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} { error "macro clock: no $root above [$inst getName]" }
@@ -50,19 +55,25 @@ proc macro_clock::chain {inst root} {
 }
 
 proc macro_clock::leads {pin means} {
-  return [lmap corner {slow fast} { expr {[dict get $means $corner] - [flow::clock_arrival $pin $corner]} }]
+  variable current
+  set offsets [dict get $current offsets]
+  return [lmap corner {slow fast} {
+    expr {[dict get $means $corner] - [flow::clock_arrival $pin $corner] - [dict get $offsets $corner]}
+  }]
 }
 
 # Distance inside the window at the worse corner and side
 proc macro_clock::margin {leads} {
-  variable low
-  variable high
+  variable current
+  set low [dict get $current low]
+  set high [dict get $current high]
   lassign $leads slow fast
   return [expr {min($slow - $low, $high - $slow, $fast - $low, $high - $fast)}]
 }
 
 proc macro_clock::slew {cells inst} {
-  set worst [get_property [get_pins [$inst getName]/clk] slew_max]
+  variable current
+  set worst [get_property [get_pins [$inst getName]/[dict get $current pin]] slew_max]
   foreach cell [lrange $cells 1 end] {
     set worst [expr {max($worst, [get_property [get_pins [$cell getName]/A] slew_max])}]
   }
@@ -168,13 +179,16 @@ proc macro_clock::search {cells inst pin means present resize} {
 # A longer chain changes one cell at a time for as long as that helps, from its present masters
 # and from each master given to every cell. Returns a dict of cell
 # name to its new master and whether its size changed.
-proc macro_clock::trim {block root means resize} {
+proc macro_clock::trim {block root means resize {target {}}} {
+  variable current
+  variable macros
+  set current [dict merge $macros $target]
   set db [ord::get_db]
   set changes {}
   foreach inst [$block getInsts] {
-    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    if {![string match [dict get $current pattern] [[$inst getMaster] getName]]} continue
     set cells [chain $inst $root]
-    set pin [sta::find_pin [$inst getName]/clk]
+    set pin [sta::find_pin [$inst getName]/[dict get $current pin]]
     set present [lmap cell $cells { [$cell getMaster] getName }]
     set before [leads $pin $means]
     foreach level [expr {$resize == 2 ? {1 2} : [list $resize]}] {
@@ -193,19 +207,24 @@ proc macro_clock::trim {block root means resize} {
     puts [format "macro clock: %s %.1f/%.1f ps ahead at the slow/fast corner, now %.1f/%.1f with %s" \
       [$inst getName] {*}$before {*}[leads $pin $means] [join $best " "]]
   }
+  set current $macros
   return $changes
 }
 
 # The leads as they stand, and how many lie outside the window
-proc macro_clock::report {block means} {
+proc macro_clock::report {block means {target {}}} {
+  variable current
+  variable macros
+  set current [dict merge $macros $target]
   set outside 0
   foreach inst [$block getInsts] {
-    if {![string match fakeram* [[$inst getMaster] getName]]} continue
-    set found [leads [sta::find_pin [$inst getName]/clk] $means]
+    if {![string match [dict get $current pattern] [[$inst getMaster] getName]]} continue
+    set found [leads [sta::find_pin [$inst getName]/[dict get $current pin]] $means]
     set inside [expr {[margin $found] >= 0}]
     if {!$inside} { incr outside }
     puts [format "macro clock: %s %.1f ps ahead at the slow corner, %.1f at the fast%s" [$inst getName] {*}$found \
       [expr {$inside ? "" : ", outside the window"}]]
   }
+  set current $macros
   return $outside
 }

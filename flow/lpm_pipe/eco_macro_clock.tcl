@@ -45,6 +45,13 @@ foreach corner $::env(CORNERS) {
   }
 }
 
+# CLOCK REPORT
+# The port registers' latency on the routed and extracted partition, which the top's tree and
+# ECO stages read in place of the tree step's estimate.
+flow::clock_report $::env(REPORTS_DIR)/7_clock.rpt $::env(CORNERS) \
+  [get_ports {key_valid key_addr[*] key_handle[*] nh_valid nh_index[*] nh_handle[*]}]
+puts [exec cat $::env(REPORTS_DIR)/7_clock.rpt]
+
 # WRITE
 # The flavours go into a fresh copy, since extraction re-encodes the wires in memory.
 set routed [odb::dbDatabase_create]

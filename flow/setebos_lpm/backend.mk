@@ -9,7 +9,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx8_AS
   -sink_clustering_size 20 -sink_clustering_max_diameter 40
 export BLOCK_SDC              = $(PROJECT_DIR)/constraints/setebos_lpm_func.sdc
 export FLOW_SDC              = $(PROJECT_DIR)/flow/setebos_lpm/flow.sdc
-export PIPE_CLOCK_REPORT     ?= $(PROJECT_DIR)/build/lpm_pipe/reports/asap7/lpm_pipe/base/4_clock.rpt
+export PIPE_CLOCK_REPORT     ?= $(PROJECT_DIR)/build/lpm_pipe/reports/asap7/lpm_pipe/eco/7_clock.rpt
 export SRAM_CLOCK_LEAD        = 42
 export SETUP_SLACK_MARGIN     = 0
 # A hold margin of 25 ps at the tree step took 6,000 buffers, most of them on scan hops, so

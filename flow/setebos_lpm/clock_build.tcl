@@ -329,6 +329,24 @@ proc partition_port_latency {report corners} {
   return $found
 }
 
+# What the ECO stage's clock trim aims at for the partitions (flow/lib/macro_clock.tcl): the
+# port registers' mean latency behind each partition's pin, and the window for that mean that
+# keeps every port register within 20 ps of the top's register mean at both corners.
+proc partition_clock_target {report corners} {
+  set early 0.0
+  set late 0.0
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+lookup port registers\s+\d+\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> corner mean low high]} {
+      set early [expr {max($early, $mean - $low)}]
+      set late [expr {max($late, $high - $mean)}]
+    }
+  }
+  close $file
+  return [dict create pattern lpm_pipe pin clk_core low [expr {$late - 20.0}] high [expr {20.0 - $early}] \
+    offsets [partition_port_latency $report $corners]]
+}
+
 # Clock arrivals of the registers, the store macros and the partitions, the last with their
 # port registers' latency added
 proc top_clock_report {file corners pipe_latency} {

@@ -224,6 +224,21 @@ dict for {name change} [macro_clock::trim [ord::get_db_block] store_clock_root [
   dict set swaps $name $master
   if {$size_changed} { lappend resized $name }
 }
+
+# PARTITION CLOCKS
+# A partition's port registers sit their own latency behind its clock pin, as its ECO stage
+# measured it on the routed and extracted partition, and they must be clocked within 20 ps of
+# the top's register mean. Flat timing of run T18 found those of u_pipe0 and u_pipe3 up to
+# 23.6 ps early at SS, where the tree step had put them within 11.2 ps. Their chains are set
+# as the stores' are, with the window narrowed by the port registers' own spread.
+source $::env(BLOCK_DIR)/clock_build.tcl
+set pipe_target [partition_clock_target $::env(PIPE_CLOCK_REPORT) {slow fast}]
+dict for {name change} [macro_clock::trim [ord::get_db_block] pipe_clock_root [macro_clock::register_means clk_core] 1 \
+    $pipe_target] {
+  lassign $change master size_changed
+  dict set swaps $name $master
+  if {$size_changed} { lappend resized $name }
+}
 set file [open $::env(RESULTS_DIR)/7_macro_resized.txt w]
 puts $file [join $resized \n]
 close $file

@@ -38,6 +38,18 @@ puts "eco: macro clock leads after the trim"
 set outside [macro_clock::report $block $means]
 puts "eco: $outside store clock pins outside the window"
 
+source $::env(BLOCK_DIR)/clock_build.tcl
+set pipe_target [partition_clock_target $::env(PIPE_CLOCK_REPORT) {slow fast}]
+puts "eco: partition port registers against the register mean on the routed chains"
+# The partitions' chains are trimmed again only where routing moved one out of its window,
+# since their flavours also move the lookup and write paths into the partition.
+if {[macro_clock::report $block $means $pipe_target]} {
+  set swaps [dict merge $swaps [macro_clock::trim $block pipe_clock_root $means 0 $pipe_target]]
+  puts "eco: partition port registers after the trim"
+  set outside [macro_clock::report $block $means $pipe_target]
+  puts "eco: $outside partitions outside their window"
+}
+
 foreach corner $::env(CORNERS) {
   foreach delay {min max} {
     # The worst over every path group
