@@ -55,14 +55,28 @@ module lpm_engine
     ST_TARGET,
     ST_TARGET_LATCH,
     ST_FIND_WALK,
+    ST_ADJUST,
     ST_DECIDE,
     ST_DEFAULT_WALK,
     ST_SEARCH_WALK,
     ST_SEARCH_EVAL,
     ST_ALLOC,
+    ST_SHARED_ALLOC,
+    ST_JOIN_WINDOW,
+    ST_JOIN_SCAN,
+    ST_JOIN_RECORD,
+    ST_JOIN_MOVE,
+    ST_JOIN_TAKE,
     ST_EMIT_WALK,
     ST_EMIT_SEND_24,
     ST_EMIT_SEND_32,
+    ST_SHARED_EMIT,
+    ST_SHARED_SCAN,
+    ST_SHARED_RECORD,
+    ST_SHARED_RESIDENT,
+    ST_SHARED_SELF,
+    ST_SHARED_SEND_24,
+    ST_SHARED_SEND_32,
     ST_SEED_SEND,
     ST_FIRST_SEND,
     ST_HOLD,
@@ -85,6 +99,7 @@ module lpm_engine
     ST_COMMIT_REC_0,
     ST_COMMIT_REC_1,
     ST_COMMIT_REC_2,
+    ST_COMMIT_REC_3,
     ST_COMMIT_END
   } state_t;
 
@@ -92,6 +107,7 @@ module lpm_engine
     KIND_FIND,        // group chain: route search, leaf counts, target word
     KIND_SEARCH,      // group chain: seed lanes
     KIND_GATHER,      // group chain: one word of each bank
+    KIND_SLOT,        // group chain: leaves into the slots of a shared word
     KIND_COVER,       // short chain: defaults of the four blocks of a first-stage word
     KIND_SHORT_FIND   // short chain: route search
   } walk_kind_t;
@@ -140,8 +156,12 @@ module lpm_engine
   logic [8:0]  group;
   logic        new_group;
   logic        removal;
-  logic        rebuilt;
+  logic        rebuilt;      // the record takes the new seed entry
   logic        shrink;
+  logic        moving;       // a join moves another group out of its window
+  logic        joined;
+  logic        shared_in_place;
+  logic        slot_release; // a shared DELETE frees one slot
   logic [15:0] slice_0;
   logic [15:0] slice_1;
   logic [15:0] slice_2;
@@ -151,6 +171,10 @@ module lpm_engine
   logic [2:0]  cur_log2;
   logic [11:0] cur_default;
   logic [10:0] cur_head;
+  logic        cur_shared;
+  logic [3:0]  cur_mask_24;
+  logic [3:0]  cur_mask_32;
+  logic [33:0] cur_entry;
 
   // SEARCH AND PLACEMENT
   logic [7:0]  count_24;
@@ -166,9 +190,29 @@ module lpm_engine
   logic [4:0]  new_seed_32;
   logic [7:0]  new_base;
   logic [2:0]  new_log2;
+  logic        new_shared;
+  logic [2:0]  need_24;
+  logic [2:0]  need_32;
+  logic [2:0]  delete_position;
+  logic [3:0]  delete_slot;
   logic [4:0]  emit_word;
   logic [4:0]  size_last;
   logic [10:0] new_index;
+
+  // JOIN
+  logic [7:0]  window_base;
+  logic [2:0]  window_log2;
+  logic [9:0]  join_from;
+  logic [8:0]  saved_group;
+  logic [4:0]  saved_seed_24;
+  logic [4:0]  saved_seed_32;
+
+  // SHARED EMISSION
+  logic [9:0]  resident_from;
+  logic [8:0]  resident_group;
+  logic [3:0]  resident_mask_24;
+  logic [3:0]  resident_mask_32;
+  logic [10:0] resident_head;
 
   // SHORT COMMAND LOOP
   logic [9:0]  word_index;
@@ -184,6 +228,8 @@ module lpm_engine
   logic [10:0] walk_prev;
   logic        walk_first;
   logic        walk_inject;
+  logic        walk_edit;
+  logic        walk_self;
   logic [1:0]  walk_drain;
   logic        walk_end;
   logic        walk_ce;
@@ -241,8 +287,24 @@ module lpm_engine
   logic        scan_in_use;
   logic [11:0] scan_block;
 
+  // RECORD SCAN
+  logic        rscan_start;
+  logic        rscan_window;
+  logic [9:0]  rscan_from;
+  logic        rscan_running;
+  logic [9:0]  rscan_issue;
+  logic [2:0]  rscan_valid;
+  logic [2:0][8:0] rscan_group;
+  logic        rscan_ce;
+  logic        rscan_match;
+  logic        rscan_done;
+  logic        rscan_hit;
+  logic [8:0]  rscan_hit_group;
+
   // RECORD READ
   logic        record_start;
+  logic        record_resident;
+  logic [8:0]  record_group;
   logic        record_running;
   logic [2:0]  record_step;
   logic        record_done;
@@ -291,17 +353,32 @@ module lpm_engine
   logic [4:0]  gather_offset;
   logic [127:0] word_24;
   logic [127:0] word_32;
-  logic        gather_over_24;
-  logic        gather_over_32;
+  logic        gather_full_24;
+  logic        gather_full_32;
+  logic        gather_word_clear;
+  logic        gather_slot_load;
+  logic [3:0]  gather_mask_24;
+  logic [3:0]  gather_mask_32;
+  logic        gather_prepend;
 
-  // RANGES
-  logic        range_search;
+  // ROOM
+  logic        room_search;
+  logic [1:0]  room_mode;
+  logic        room_old_32;
+  logic        room_exclude;
+  logic [7:0]  room_exclude_base;
+  logic [2:0]  room_exclude_log2;
   logic        range_done;
   logic        range_found;
   logic [7:0]  range_base;
-  logic        range_mark;
-  logic        range_release;
-  logic        range_reserve;
+  logic [3:0]  range_mask_24;
+  logic [3:0]  range_mask_32;
+  logic        update_mark;
+  logic        update_release;
+  logic [7:0]  update_base;
+  logic [2:0]  update_log2;
+  logic [3:0]  update_mask_24;
+  logic [3:0]  update_mask_32;
 
   // BROADCAST
   logic [1:0]  bc_source;
@@ -310,7 +387,8 @@ module lpm_engine
   // DERIVED VALUES
   logic [33:0] new_seed_entry;
   logic [11:0] entry_default;
-  logic [47:0] new_record;
+  logic [63:0] new_record;
+  logic [33:0] record_entry;
   logic [10:0] new_head;
   logic [10:0] pred_next;
   logic [10:0] link_next_new;
@@ -323,10 +401,9 @@ module lpm_engine
     return ~(12'hFFF >> len);
   endfunction
 
+  // A word range has at least two words.
   function automatic logic [2:0] start_log2(input logic [7:0] leaves);
-    if (leaves <= 8'd4)
-      return 3'd0;
-    else if (leaves <= 8'd8)
+    if (leaves <= 8'd8)
       return 3'd1;
     else if (leaves <= 8'd16)
       return 3'd2;
@@ -338,6 +415,22 @@ module lpm_engine
       return 3'd5;
     else
       return 3'd7;
+  endfunction
+
+  function automatic logic [2:0] slot_count(input logic [3:0] mask);
+    return 3'(mask[0]) + 3'(mask[1]) + 3'(mask[2]) + 3'(mask[3]);
+  endfunction
+
+  function automatic logic [3:0] nth_slot(input logic [3:0] mask, input logic [2:0] position);
+    logic [2:0] seen;
+    seen = '0;
+    nth_slot = '0;
+    for (int index = 0; index < 4; index++)
+      if (mask[index]) begin
+        if (seen == position)
+          nth_slot[index] = 1'b1;
+        seen = seen + 3'd1;
+      end
   endfunction
 
   // COMMAND DECODE
@@ -361,30 +454,40 @@ module lpm_engine
   assign cur_log2    = slice_1[4:2];
   assign cur_default = {slice_2[0], slice_1[15:5]};
   assign cur_head    = slice_2[13:3];
+  assign cur_shared  = slice_2[1];
+  assign cur_mask_24 = slice_0[3:0];
+  assign cur_mask_32 = slice_0[8:5];
+  assign cur_entry   = {slice_2[1:0], slice_1, slice_0};
 
   assign route_new     = cmd_set && !found;
   assign count_max     = (count_24 > count_32) ? count_24 : count_32;
   assign size_last     = ~(5'h1F << new_log2);
   assign entry_default = new_group ? best_next_hop[cmd_block[1:0]] : cur_default;
-  assign new_seed_entry = {1'b0, entry_default, new_log2, new_base, new_seed_32, new_seed_24};
-  assign short_seed_entry = {1'b0, best_next_hop[slot[1:0]], cur_log2, cur_base, cur_seed_32, cur_seed_24};
+  assign new_seed_entry   = {new_shared, entry_default, new_log2, new_base, new_seed_32, new_seed_24};
+  assign short_seed_entry = {cur_shared, best_next_hop[slot[1:0]], cur_log2, cur_base, cur_seed_32, cur_seed_24};
+  assign delete_slot      = nth_slot(cmd_bank ? cur_mask_32 : cur_mask_24, delete_position);
 
   assign link_next_new = cmd_short ? (short_valid ? short_head : new_index) :
                                      (new_group ? new_index : cur_head);
   assign entry_index   = route_new ? new_index : found_index;
   assign pred_next     = (found_next == found_index) ? found_pred : found_next;
 
+  // GROUP RECORD
+  // Slice 3 repeats the shared bit and the base, for the resident and join scans.
   always_comb begin
-    if (route_new)
+    if (moving)
+      new_head = cur_head;
+    else if (route_new)
       new_head = new_index;
     else if (!cmd_set && found_first)
       new_head = found_next;
     else
       new_head = cur_head;
+    record_entry = rebuilt ? new_seed_entry : cur_entry;
     if (removal)
       new_record = '0;
     else
-      new_record = {2'd0, new_head, 1'b1, rebuilt ? new_seed_entry : {slice_2[1:0], slice_1, slice_0}};
+      new_record = {7'd0, record_entry[33], record_entry[17:10], 2'd0, new_head, 1'b1, record_entry};
   end
 
   // FIRST-STAGE WORD
@@ -472,41 +575,63 @@ module lpm_engine
     .lane_offset   (lane_offset),
     .clear         (gather_clear),
     .target        (gather_target),
-    .leaf_valid    (e2_valid && (walk_kind == KIND_FIND || walk_kind == KIND_GATHER)),
+    .slot_mode     (walk_kind == KIND_SLOT),
+    .slot_load     (gather_slot_load),
+    .slot_mask_24  (gather_mask_24),
+    .slot_mask_32  (gather_mask_32),
+    .word_clear    (gather_word_clear),
+    .prepend       (gather_prepend),
+    .prepend_bank  (cmd_bank),
+    .prepend_leaf  ({cmd_key, cmd_next_hop}),
+    .leaf_valid    (e2_valid && (walk_kind == KIND_FIND || walk_kind == KIND_GATHER || walk_kind == KIND_SLOT)),
     .leaf_bank     (e2_bank),
     .leaf_key      (e2_key),
     .leaf_next_hop (e2_next_hop),
     .offset        (gather_offset),
     .word_24       (word_24),
     .word_32       (word_32),
-    .over_24       (gather_over_24),
-    .over_32       (gather_over_32)
+    .full_24       (gather_full_24),
+    .full_32       (gather_full_32)
   );
 
-  // RANGES
-  assign range_mark    = (state == ST_ALLOC) && range_done && range_found;
-  assign range_release = (state == ST_HOLD) && (hold_count == 5'd16);
+  assign gather_slot_load  = walk_start && walk_kind == KIND_SLOT;
+  assign gather_mask_24    = walk_self ? new_seed_24[3:0] : resident_mask_24;
+  assign gather_mask_32    = walk_self ? new_seed_32[3:0] : resident_mask_32;
+  assign gather_word_clear = (state == ST_SHARED_EMIT);
+  assign gather_prepend    = (state == ST_ADJUST) && route_new;
+
+  // ROOM
+  // Only a group whose old room is a whole 32-word range may take room in the last free
+  // chunk. A move keeps out of its window, and a shared word never takes the group's own.
+  assign room_old_32       = !new_group && !moving && !cur_shared && cur_log2 == 3'd5;
+  assign room_exclude      = moving || (!new_group && cur_shared);
+  assign room_exclude_base = moving ? window_base : cur_base;
+  assign room_exclude_log2 = moving ? window_log2 : 3'd0;
 
   lpm_engine_ranges u_ranges (
     .clk            (clk),
     .rst_n          (rst_n),
-    .search         (range_search),
+    .search         (room_search),
+    .search_mode    (room_mode),
     .search_log2    (search_log2),
-    .search_reserve (range_reserve),
+    .search_need_24 (need_24),
+    .search_need_32 (need_32),
+    .search_old_32  (room_old_32),
+    .exclude_valid  (room_exclude),
+    .exclude_base   (room_exclude_base),
+    .exclude_log2   (room_exclude_log2),
     .search_done    (range_done),
     .search_found   (range_found),
     .search_base    (range_base),
-    .mark           (range_mark),
-    .release_range  (range_release),
-    .update_base    (range_mark ? range_base : cur_base),
-    .update_log2    (range_mark ? search_log2 : cur_log2)
+    .search_mask_24 (range_mask_24),
+    .search_mask_32 (range_mask_32),
+    .mark           (update_mark),
+    .release_room   (update_release),
+    .update_base    (update_base),
+    .update_log2    (update_log2),
+    .update_mask_24 (update_mask_24),
+    .update_mask_32 (update_mask_32)
   );
-
-  assign range_search = (state == ST_ALLOC) && !launched;
-
-  // A new group or a group that grows must leave a free 32-word chunk behind, so that a
-  // move or a shrink always finds room for its copy.
-  assign range_reserve = new_group || search_log2 > cur_log2;
 
   // CHAIN WALK
   // One route every three cycles: the next index comes straight from the link macro's
@@ -528,10 +653,10 @@ module lpm_engine
           walk_drain <= '0;
           if (walk_start) begin
             walk_first <= 1'b1;
-            if (walk_nonempty)
-              walk_state <= WALK_ISSUE;
-            else if (walk_inject)
+            if (walk_inject)
               walk_state <= WALK_INJECT;
+            else if (walk_nonempty)
+              walk_state <= WALK_ISSUE;
             else
               walk_state <= WALK_DRAIN;
           end
@@ -543,12 +668,10 @@ module lpm_engine
           walk_first <= 1'b0;
           if (link_next != walk_index)
             walk_state <= WALK_WAIT_1;
-          else if (walk_inject)
-            walk_state <= WALK_INJECT;
           else
             walk_state <= WALK_DRAIN;
         end
-        WALK_INJECT: walk_state <= WALK_DRAIN;
+        WALK_INJECT: walk_state <= walk_nonempty ? WALK_ISSUE : WALK_DRAIN;
         WALK_DRAIN: begin
           walk_drain <= walk_drain + 2'd1;
           if (walk_drain == 2'd3)
@@ -594,15 +717,16 @@ module lpm_engine
     end
   end
 
-  // The edited route is dropped from every walk. A new or changed route comes back as the
-  // injected element at the end.
-  assign e1_match = e1_valid && !e1_virtual && e1_len == cmd_len && e1_prefix == cmd_prefix;
+  // Walks of the command's chain see it as it will be after the commit: a new route is
+  // injected ahead of the head, a changed route keeps its place with the new next hop, and
+  // a deleted route is dropped.
+  assign e1_match = walk_edit && e1_valid && !e1_virtual && e1_len == cmd_len && e1_prefix == cmd_prefix;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       e2_valid <= 1'b0;
     else
-      e2_valid <= e1_valid && !e1_match;
+      e2_valid <= e1_valid && !(e1_match && !cmd_set);
   end
 
   // The command's own key is put through the hash once, before the find walk, to give its
@@ -618,7 +742,7 @@ module lpm_engine
     e2_len      <= e1_len[3:0];
     e2_block    <= e1_prefix[31:20];
     e2_mask_12  <= mask_12(e1_len);
-    e2_next_hop <= e1_next_hop;
+    e2_next_hop <= e1_match ? cmd_next_hop : e1_next_hop;
   end
 
   // ROUTE SEARCH AND LEAF COUNTS
@@ -650,7 +774,22 @@ module lpm_engine
         count_32 <= count_32 + 8'd1;
       else
         count_24 <= count_24 + 8'd1;
+    end else if (state == ST_ADJUST && route_new) begin
+      if (cmd_bank)
+        count_32 <= count_32 + 8'd1;
+      else
+        count_24 <= count_24 + 8'd1;
     end
+  end
+
+  // A leaf's slot in a shared word is its place among the bank's leaves of the stored
+  // chain, so the find walk counts the command's bank up to the matching route.
+  always_ff @(posedge clk) begin
+    if (!rst_n || (walk_start && walk_kind == KIND_FIND))
+      delete_position <= '0;
+    else if (walk_kind == KIND_FIND && e1_valid && !e1_virtual && !e1_match && !found &&
+             e1_len[5] == cmd_bank && delete_position != 3'd7)
+      delete_position <= delete_position + 3'd1;
   end
 
   // BLOCK DEFAULTS
@@ -731,8 +870,56 @@ module lpm_engine
     end
   end
 
+  // RECORD SCAN
+  // Slice 3 of every record from rscan_from on, one a cycle. The scan stops at the first
+  // group that shares the emitted word, or whose room lies in the join window.
+  assign rscan_ce = rscan_running && !rscan_issue[9];
+
+  always_comb begin
+    if (rscan_window)
+      rscan_match = ((link_rdata[7:0] ^ window_base) & (8'hFF << window_log2)) == 8'd0;
+    else
+      rscan_match = link_rdata[8] && link_rdata[7:0] == new_base && rscan_group[2] != group;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rscan_running <= 1'b0;
+      rscan_issue   <= '0;
+      rscan_valid   <= '0;
+      rscan_done    <= 1'b0;
+      rscan_hit     <= 1'b0;
+    end else begin
+      rscan_done  <= 1'b0;
+      rscan_valid <= rscan_start ? 3'd0 : {rscan_valid[1:0], rscan_ce};
+      if (rscan_start) begin
+        rscan_running <= 1'b1;
+        rscan_issue   <= rscan_from;
+        rscan_hit     <= 1'b0;
+      end else if (rscan_running) begin
+        if (rscan_valid[2] && rscan_match) begin
+          rscan_running <= 1'b0;
+          rscan_done    <= 1'b1;
+          rscan_hit     <= 1'b1;
+        end else if (rscan_issue[9] && rscan_valid == 3'd0) begin
+          rscan_running <= 1'b0;
+          rscan_done    <= 1'b1;
+        end else if (rscan_ce) begin
+          rscan_issue <= rscan_issue + 10'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rscan_group <= {rscan_group[1:0], rscan_issue[8:0]};
+    if (rscan_running && rscan_valid[2] && rscan_match)
+      rscan_hit_group <= rscan_group[2];
+  end
+
   // RECORD READ
-  assign record_ce   = record_running && record_step < 3'd3;
+  assign record_group = record_resident ? resident_group : group;
+  assign record_ce    = record_running && record_step < 3'd3;
   assign record_done = record_running && record_step == 3'd5;
 
   always_ff @(posedge clk) begin
@@ -750,12 +937,27 @@ module lpm_engine
   end
 
   always_ff @(posedge clk) begin
-    if (record_running && record_step == 3'd3)
-      slice_0 <= link_rdata[15:0];
-    if (record_running && record_step == 3'd4)
-      slice_1 <= link_rdata[15:0];
-    if (record_running && record_step == 3'd5)
-      slice_2 <= link_rdata[15:0];
+    if (state == ST_GROUP_CHECK) begin
+      slice_0 <= '0;
+      slice_1 <= '0;
+      slice_2 <= '0;
+    end else if (!record_resident) begin
+      if (record_running && record_step == 3'd3)
+        slice_0 <= link_rdata[15:0];
+      if (record_running && record_step == 3'd4)
+        slice_1 <= link_rdata[15:0];
+      if (record_running && record_step == 3'd5)
+        slice_2 <= link_rdata[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_resident && record_running && record_step == 3'd3) begin
+      resident_mask_24 <= link_rdata[3:0];
+      resident_mask_32 <= link_rdata[8:5];
+    end
+    if (record_resident && record_running && record_step == 3'd5)
+      resident_head <= link_rdata[13:3];
   end
 
   // LINK READ-MODIFY-WRITE
@@ -813,6 +1015,11 @@ module lpm_engine
         rmw_addr  = {group, 2'd2};
         rmw_mask  = {23'd0, 16'hFFFF};
         rmw_value = {23'd0, new_record[47:32]};
+      end
+      ST_COMMIT_REC_3: begin
+        rmw_addr  = {group, 2'd3};
+        rmw_mask  = {23'd0, 16'hFFFF};
+        rmw_value = {23'd0, new_record[63:48]};
       end
       ST_SHORT_REC_1: begin
         rmw_addr  = {group, 2'd1};
@@ -891,9 +1098,13 @@ module lpm_engine
         route_ce   = 1'b1;
         route_addr = link_rdata[13:3];
       end
+      if (rscan_ce) begin
+        link_ce   = 1'b1;
+        link_addr = {rscan_issue[8:0], 2'd3};
+      end
       if (record_ce) begin
         link_ce   = 1'b1;
-        link_addr = {group, record_step[1:0]};
+        link_addr = {record_group, record_step[1:0]};
       end
       if (rmw_read || rmw_write) begin
         link_ce    = 1'b1;
@@ -953,12 +1164,23 @@ module lpm_engine
       walk_kind    <= KIND_FIND;
       scan_start   <= 1'b0;
       record_start <= 1'b0;
+      record_resident <= 1'b0;
+      rscan_start  <= 1'b0;
+      rscan_window <= 1'b0;
       rmw_start    <= 1'b0;
       free_start   <= 1'b0;
+      room_search  <= 1'b0;
+      room_mode    <= ROOM_RANGE;
+      update_mark  <= 1'b0;
+      update_release <= 1'b0;
       new_group    <= 1'b0;
       removal      <= 1'b0;
       rebuilt      <= 1'b0;
       shrink       <= 1'b0;
+      moving       <= 1'b0;
+      joined       <= 1'b0;
+      shared_in_place <= 1'b0;
+      slot_release <= 1'b0;
       found_24     <= 1'b0;
       found_32     <= 1'b0;
       search_base  <= '0;
@@ -970,8 +1192,12 @@ module lpm_engine
       walk_start   <= 1'b0;
       scan_start   <= 1'b0;
       record_start <= 1'b0;
+      rscan_start  <= 1'b0;
       rmw_start    <= 1'b0;
       free_start   <= 1'b0;
+      room_search  <= 1'b0;
+      update_mark  <= 1'b0;
+      update_release <= 1'b0;
 
       case (state)
         // STORE CLEAR
@@ -1012,6 +1238,10 @@ module lpm_engine
           removal    <= 1'b0;
           rebuilt    <= 1'b0;
           shrink     <= 1'b0;
+          moving     <= 1'b0;
+          joined     <= 1'b0;
+          shared_in_place <= 1'b0;
+          slot_release <= 1'b0;
           launched   <= 1'b0;
           word_index <= cmd_block[11:2];
           if (cmd_op != OP_SET && cmd_op != OP_DELETE) begin
@@ -1056,25 +1286,26 @@ module lpm_engine
           end else if (!scan_free_found) begin
             finish(RES_NO_GROUP);
           end else begin
-            group       <= scan_free_group;
-            new_group   <= 1'b1;
-            rebuilt     <= 1'b1;
-            search_log2  <= '0;
-            search_base  <= '0;
-            search_batch <= '0;
-            found_24     <= 1'b0;
-            found_32     <= 1'b0;
-            state        <= ST_DEFAULT_WALK;
+            group     <= scan_free_group;
+            new_group <= 1'b1;
+            rebuilt   <= 1'b1;
+            need_24   <= cmd_bank ? 3'd0 : 3'd1;
+            need_32   <= cmd_bank ? 3'd1 : 3'd0;
+            state     <= ST_DEFAULT_WALK;
           end
         end
 
         ST_RECORD: begin
           if (!launched) begin
-            record_start <= 1'b1;
-            launched     <= 1'b1;
+            read_record(1'b0);
           end else if (record_done) begin
             launched <= 1'b0;
-            state    <= cmd_short ? ST_SHORT_COMPARE : ST_TARGET;
+            if (joined)
+              state <= ST_EMIT_WALK;
+            else if (cmd_short)
+              state <= ST_SHORT_COMPARE;
+            else
+              state <= ST_TARGET;
           end
         end
 
@@ -1097,15 +1328,20 @@ module lpm_engine
             start_group_walk(KIND_FIND);
           end else if (walk_end) begin
             launched <= 1'b0;
-            state    <= ST_DECIDE;
+            state    <= ST_ADJUST;
           end
         end
+
+        // A new route goes ahead of the others in its word, as at the head of the chain.
+        ST_ADJUST: state <= ST_DECIDE;
 
         ST_DECIDE: begin
           search_base  <= '0;
           search_batch <= '0;
           found_24     <= 1'b0;
           found_32     <= 1'b0;
+          need_24      <= count_24[2:0];
+          need_32      <= count_32[2:0];
           if (!cmd_set && !found) begin
             finish(RES_NOT_FOUND);
           end else if (route_new && route_count[11]) begin
@@ -1113,12 +1349,41 @@ module lpm_engine
           end else if (!cmd_set && count_24 == 8'd0 && count_32 == 8'd0) begin
             removal <= 1'b1;
             state   <= ST_DEFAULT_WALK;
-          end else if (!cmd_set && cur_log2 != 3'd0 &&
-                       count_24 <= (8'd1 << cur_log2) && count_32 <= (8'd1 << cur_log2)) begin
-            shrink      <= 1'b1;
-            search_log2 <= cur_log2 - 3'd1;
-            state       <= ST_SEARCH_WALK;
-          end else if (route_new && (cmd_bank ? gather_over_32 : gather_over_24)) begin
+          end else if (cur_shared) begin
+            new_shared  <= 1'b1;
+            new_base    <= cur_base;
+            new_log2    <= '0;
+            new_seed_24 <= cur_seed_24;
+            new_seed_32 <= cur_seed_32;
+            if (cmd_set && found) begin
+              shared_in_place <= 1'b1;
+              state           <= ST_SHARED_EMIT;
+            end else if (!cmd_set) begin
+              if (!cmd_bank)
+                new_seed_24 <= cur_seed_24 & ~{1'b0, delete_slot};
+              else
+                new_seed_32 <= cur_seed_32 & ~{1'b0, delete_slot};
+              rebuilt      <= 1'b1;
+              slot_release <= 1'b1;
+              state        <= ST_SEED_SEND;
+            end else if (count_max <= 8'd4) begin
+              state <= ST_SHARED_ALLOC;
+            end else begin
+              search_log2 <= start_log2(count_max);
+              state       <= ST_SEARCH_WALK;
+            end
+          end else if (!cmd_set) begin
+            if (count_max <= 8'd4) begin
+              shrink <= 1'b1;
+              state  <= ST_SHARED_ALLOC;
+            end else if (cur_log2 >= 3'd2 && count_max <= (8'd1 << cur_log2)) begin
+              shrink      <= 1'b1;
+              search_log2 <= cur_log2 - 3'd1;
+              state       <= ST_SEARCH_WALK;
+            end else begin
+              state <= ST_PLACE_SEND;
+            end
+          end else if (route_new && (cmd_bank ? gather_full_32 : gather_full_24)) begin
             if (start_log2(count_max) == 3'd7) begin
               finish(RES_NO_SEED);
             end else begin
@@ -1135,7 +1400,7 @@ module lpm_engine
             start_short_walk(KIND_COVER, 1'b0);
           end else if (walk_end) begin
             launched <= 1'b0;
-            state    <= removal ? ST_FIRST_SEND : ST_SEARCH_WALK;
+            state    <= removal ? ST_FIRST_SEND : ST_SHARED_ALLOC;
           end
         end
 
@@ -1178,24 +1443,134 @@ module lpm_engine
           end
         end
 
-        // RANGE
+        // WORD RANGE
         ST_ALLOC: begin
           if (!launched) begin
-            launched <= 1'b1;
+            find_room(ROOM_RANGE);
           end else if (range_done) begin
             launched <= 1'b0;
             if (range_found) begin
-              rebuilt   <= 1'b1;
-              new_base  <= range_base;
-              new_log2  <= search_log2;
-              emit_word <= '0;
-              state     <= ST_EMIT_WALK;
+              rebuilt    <= 1'b1;
+              new_shared <= 1'b0;
+              new_base   <= range_base;
+              new_log2   <= search_log2;
+              emit_word  <= '0;
+              take_room(range_base, search_log2, 4'hF, 4'hF);
+              state      <= ST_EMIT_WALK;
             end else if (shrink) begin
               state <= ST_PLACE_WALK;
+            end else if (moving) begin
+              finish(RES_NO_RANGE);
+            end else begin
+              state <= ST_JOIN_WINDOW;
+            end
+          end
+        end
+
+        // SHARED WORD
+        ST_SHARED_ALLOC: begin
+          if (!launched) begin
+            find_room(ROOM_SHARED);
+          end else if (range_done) begin
+            launched <= 1'b0;
+            if (range_found) begin
+              rebuilt     <= 1'b1;
+              new_shared  <= 1'b1;
+              new_base    <= range_base;
+              new_log2    <= '0;
+              new_seed_24 <= {1'b0, range_mask_24};
+              new_seed_32 <= {1'b0, range_mask_32};
+              take_room(range_base, 3'd0, range_mask_24, range_mask_32);
+              state       <= ST_SHARED_EMIT;
+            end else if (shrink) begin
+              state <= ST_PLACE_SEND;
             end else begin
               finish(RES_NO_RANGE);
             end
           end
+        end
+
+        // JOIN
+        // The window's groups are moved out one by one, each committing its record before
+        // the next scan, and the command then takes the window.
+        ST_JOIN_WINDOW: begin
+          if (!launched) begin
+            find_room(ROOM_WINDOW);
+          end else if (range_done) begin
+            launched <= 1'b0;
+            if (range_found) begin
+              window_base   <= range_base;
+              window_log2   <= search_log2;
+              saved_group   <= group;
+              saved_seed_24 <= new_seed_24;
+              saved_seed_32 <= new_seed_32;
+              moving        <= 1'b1;
+              join_from     <= '0;
+              state         <= ST_JOIN_SCAN;
+            end else begin
+              finish(RES_NO_RANGE);
+            end
+          end
+        end
+
+        ST_JOIN_SCAN: begin
+          if (!launched) begin
+            rscan_start  <= 1'b1;
+            rscan_window <= 1'b1;
+            rscan_from   <= join_from;
+            launched     <= 1'b1;
+          end else if (rscan_done) begin
+            launched <= 1'b0;
+            if (rscan_hit) begin
+              group     <= rscan_hit_group;
+              join_from <= {1'b0, rscan_hit_group} + 10'd1;
+              state     <= ST_JOIN_RECORD;
+            end else begin
+              state <= ST_JOIN_TAKE;
+            end
+          end
+        end
+
+        ST_JOIN_RECORD: begin
+          if (!launched) begin
+            read_record(1'b0);
+          end else if (record_done) begin
+            launched <= 1'b0;
+            state    <= ST_JOIN_MOVE;
+          end
+        end
+
+        // A record of a free group reads as a word range at base 0, so the in-use bit
+        // decides.
+        ST_JOIN_MOVE: begin
+          if (!slice_2[2]) begin
+            state <= ST_JOIN_SCAN;
+          end else if (cur_shared) begin
+            need_24 <= slot_count(cur_mask_24);
+            need_32 <= slot_count(cur_mask_32);
+            state   <= ST_SHARED_ALLOC;
+          end else begin
+            new_seed_24 <= cur_seed_24;
+            new_seed_32 <= cur_seed_32;
+            search_log2 <= cur_log2;
+            state       <= ST_ALLOC;
+          end
+        end
+
+        ST_JOIN_TAKE: begin
+          group       <= saved_group;
+          new_seed_24 <= saved_seed_24;
+          new_seed_32 <= saved_seed_32;
+          search_log2 <= window_log2;
+          new_log2    <= window_log2;
+          new_base    <= window_base;
+          new_shared  <= 1'b0;
+          rebuilt     <= 1'b1;
+          moving      <= 1'b0;
+          joined      <= 1'b1;
+          emit_word   <= '0;
+          take_room(window_base, window_log2, 4'hF, 4'hF);
+          state       <= ST_RECORD;
         end
 
         // EMISSION
@@ -1225,6 +1600,71 @@ module lpm_engine
           end
         end
 
+        // SHARED EMISSION
+        // Every other group of the word is found by the resident scan and walked into its
+        // own slots, then the placed group itself. Slots that no group owns stay empty.
+        ST_SHARED_EMIT: begin
+          resident_from <= '0;
+          state         <= ST_SHARED_SCAN;
+        end
+
+        ST_SHARED_SCAN: begin
+          if (!launched) begin
+            rscan_start  <= 1'b1;
+            rscan_window <= 1'b0;
+            rscan_from   <= resident_from;
+            launched     <= 1'b1;
+          end else if (rscan_done) begin
+            launched <= 1'b0;
+            if (rscan_hit) begin
+              resident_group <= rscan_hit_group;
+              resident_from  <= {1'b0, rscan_hit_group} + 10'd1;
+              state          <= ST_SHARED_RECORD;
+            end else begin
+              state <= ST_SHARED_SELF;
+            end
+          end
+        end
+
+        ST_SHARED_RECORD: begin
+          if (!launched) begin
+            read_record(1'b1);
+          end else if (record_done) begin
+            launched <= 1'b0;
+            state    <= ST_SHARED_RESIDENT;
+          end
+        end
+
+        ST_SHARED_RESIDENT: begin
+          if (!launched) begin
+            start_walk(KIND_SLOT, resident_head, 1'b1, 1'b0, 1'b0, 1'b0);
+          end else if (walk_end) begin
+            launched <= 1'b0;
+            state    <= ST_SHARED_SCAN;
+          end
+        end
+
+        ST_SHARED_SELF: begin
+          if (!launched) begin
+            start_walk(KIND_SLOT, cur_head, !new_group, route_new && !moving, !moving, 1'b1);
+          end else if (walk_end) begin
+            launched <= 1'b0;
+            state    <= ST_SHARED_SEND_24;
+          end
+        end
+
+        ST_SHARED_SEND_24: begin
+          send(TABLE_B24, {2'd0, new_base}, 2'd0, ST_SHARED_SEND_32);
+        end
+
+        ST_SHARED_SEND_32: begin
+          send(TABLE_B32, {2'd0, new_base}, 2'd1, ST_WAIT_IDLE);
+          if (launched && bc_ready) begin
+            wait_return <= shared_in_place ? ST_FREE_SCAN : ST_SEED_SEND;
+            wait_count  <= '0;
+          end
+        end
+
         ST_SEED_SEND: begin
           if (!launched)
             misc_word <= {30'd0, new_seed_entry};
@@ -1245,13 +1685,26 @@ module lpm_engine
           end
         end
 
-        // The old range stays taken for 16 cycles after the pipes acknowledged the switch,
+        // The old room stays taken for 16 cycles after the pipes acknowledged the switch,
         // so that a lookup already past its seed entry still reads the old words.
         ST_HOLD: begin
           hold_count <= hold_count + 5'd1;
           if (hold_count == 5'd16) begin
-            hold_count <= '0;
-            state      <= ST_FREE_SCAN;
+            hold_count     <= '0;
+            update_release <= 1'b1;
+            update_base    <= cur_base;
+            update_log2    <= cur_log2;
+            if (slot_release) begin
+              update_mask_24 <= cmd_bank ? 4'd0 : delete_slot;
+              update_mask_32 <= cmd_bank ? delete_slot : 4'd0;
+            end else if (cur_shared) begin
+              update_mask_24 <= cur_mask_24;
+              update_mask_32 <= cur_mask_32;
+            end else begin
+              update_mask_24 <= 4'hF;
+              update_mask_32 <= 4'hF;
+            end
+            state <= moving ? ST_COMMIT_REC_0 : ST_FREE_SCAN;
           end
         end
 
@@ -1307,7 +1760,7 @@ module lpm_engine
 
         ST_COVER_WALK: begin
           if (!launched) begin
-            start_short_walk(KIND_COVER, cmd_set);
+            start_short_walk(KIND_COVER, route_new);
           end else if (walk_end) begin
             launched <= 1'b0;
             slot     <= '0;
@@ -1391,7 +1844,9 @@ module lpm_engine
 
         ST_COMMIT_REC_1: modify(ST_COMMIT_REC_2);
 
-        ST_COMMIT_REC_2: modify(ST_COMMIT_END);
+        ST_COMMIT_REC_2: modify(ST_COMMIT_REC_3);
+
+        ST_COMMIT_REC_3: modify(moving ? ST_JOIN_SCAN : ST_COMMIT_END);
 
         ST_COMMIT_END: begin
           if (route_new)
@@ -1434,22 +1889,47 @@ module lpm_engine
     state        <= ST_RESULT;
   endtask
 
-  task automatic start_group_walk(input walk_kind_t kind);
+  task automatic start_walk(input walk_kind_t kind, input logic [10:0] head, input logic nonempty,
+                            input logic inject, input logic edit, input logic self);
     walk_start    <= 1'b1;
     walk_kind     <= kind;
-    walk_head     <= cur_head;
-    walk_nonempty <= !new_group;
-    walk_inject   <= cmd_set;
+    walk_head     <= head;
+    walk_nonempty <= nonempty;
+    walk_inject   <= inject;
+    walk_edit     <= edit;
+    walk_self     <= self;
     launched      <= 1'b1;
   endtask
 
+  // The find walk reads the stored chain, since whether the route is new is only known
+  // after it. A move walks the moved group's chain unedited.
+  task automatic start_group_walk(input walk_kind_t kind);
+    start_walk(kind, cur_head, !new_group, kind != KIND_FIND && route_new && !moving, !moving, 1'b1);
+  endtask
+
   task automatic start_short_walk(input walk_kind_t kind, input logic inject);
-    walk_start    <= 1'b1;
-    walk_kind     <= kind;
-    walk_head     <= short_head;
-    walk_nonempty <= short_valid;
-    walk_inject   <= inject;
-    launched      <= 1'b1;
+    start_walk(kind, short_head, short_valid, inject, 1'b1, 1'b1);
+  endtask
+
+  task automatic read_record(input logic resident);
+    record_start    <= 1'b1;
+    record_resident <= resident;
+    launched        <= 1'b1;
+  endtask
+
+  task automatic find_room(input logic [1:0] mode);
+    room_search <= 1'b1;
+    room_mode   <= mode;
+    launched    <= 1'b1;
+  endtask
+
+  task automatic take_room(input logic [7:0] base, input logic [2:0] log2, input logic [3:0] mask_24,
+                           input logic [3:0] mask_32);
+    update_mark    <= 1'b1;
+    update_base    <= base;
+    update_log2    <= log2;
+    update_mask_24 <= mask_24;
+    update_mask_32 <= mask_32;
   endtask
 
   task automatic send(input logic [1:0] table_select, input logic [9:0] address,

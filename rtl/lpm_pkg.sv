@@ -27,6 +27,11 @@ package lpm_pkg;
   // SEED ENTRY FIELDS
   localparam int SEED_W = 34;
 
+  // ROOM SEARCHES
+  localparam logic [1:0] ROOM_RANGE  = 2'd0;  // aligned word range
+  localparam logic [1:0] ROOM_SHARED = 2'd1;  // slots of one shared word
+  localparam logic [1:0] ROOM_WINDOW = 2'd2;  // join window
+
   // HASH ROWS
   // Offset bit i is the parity of the key masked by row i of the seed. Bank 0 is /24
   // (12-bit key), bank 1 is /32 (20-bit key). Seeds 0 to 7 select key bits.
