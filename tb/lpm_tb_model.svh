@@ -67,6 +67,7 @@ class tb;
   static const int CODE_NO_GROUP    = 6;
   static const int CODE_NO_RANGE    = 7;
   static const int CODE_NO_SEED     = 8;
+  static const int CODE_OK_OR_ROOM  = 98;   // OK or NO_RANGE, settled by the result read back
   static const int CODE_DROPPED     = 99;   // lost to a reset or BIST, no effect and no result
 
   typedef struct {
@@ -101,8 +102,10 @@ class tb;
     return ((prefix ^ addr) & prefix_mask(length)) == 32'h0;
   endfunction
 
+  // A command whose placement is not known yet counts as made, so that lookups in its time
+  // may see either route set.
   static function bit effective(input command_t command);
-    return command.code == CODE_OK;
+    return command.code == CODE_OK || command.code == CODE_OK_OR_ROOM;
   endfunction
 
   // Route state after the first seq commands, seq at least base_seq.
@@ -248,6 +251,7 @@ class tb;
 
   // COMMAND ACCOUNTING
   static bit reject_expected = 1'b0;
+  static int last_code = CODE_OK;    // settled code of the last open placement
 
   static function void record_push(input logic [1:0] op, input int length, input logic [31:0] prefix,
                                    input logic [11:0] hop, input int code);
@@ -257,7 +261,7 @@ class tb;
     command.prefix = prefix;
     command.hop = hop;
     command.code = (code >= 0) ? code : predicted_code(op, length, prefix, hop);
-    if (command.code == CODE_OK) begin
+    if (effective(command)) begin
       add_probe(prefix, length);
       length_used[length] = 1'b1;
     end
@@ -277,6 +281,13 @@ class tb;
     end
     for (int i = 0; i < newly; i++) begin
       int code = pending[done_seq - base_seq].code;
+      if (code == CODE_OK_OR_ROOM && i == newly - 1 && (int'(result[3:0]) == CODE_OK || int'(result[3:0]) == CODE_NO_RANGE)) begin
+        code = int'(result[3:0]);
+        pending[done_seq - base_seq].code = code;
+        last_code = code;
+      end else if (code == CODE_OK_OR_ROOM) begin
+        fail($sformatf("command %0d ended with code %0d, expected OK or NO_RANGE", done_seq, result[3:0]));
+      end
       if (code != CODE_OK)
         reject_expected = 1'b1;
       done_seq++;
@@ -369,8 +380,21 @@ class tb;
     probes.push_back(probe);
   endfunction
 
+  static probe_t focus [$];   // prefixes that generated keys aim at while a case runs
+
+  static function void add_focus(input logic [31:0] prefix, input int length);
+    probe_t probe;
+    probe.prefix = prefix & prefix_mask(length);
+    probe.length = length;
+    focus.push_back(probe);
+  endfunction
+
   static function logic [31:0] pick_addr();
     int choice = below(100);
+    if (focus.size() > 0 && choice < 90) begin
+      probe_t probe = focus[below(focus.size())];
+      return probe.prefix | (random32() & ~prefix_mask(probe.length));
+    end
     if (probes.size() > 0 && choice < 85) begin
       probe_t probe = probes[below(probes.size())];
       logic [31:0] host = random32() & ~prefix_mask(probe.length);
@@ -578,9 +602,11 @@ class tb;
     return -1;
   endfunction
 
-  // Seeds and size of a new group after its routes are added one by one in this order. A
-  // route fits in place when its word holds three leaves or fewer, else the group is rebuilt
-  // at the smallest size that can hold the larger bank, doubled until both banks have a seed.
+  // Seeds and size of a new group after its routes are added one by one in this order. Up to
+  // four leaves a bank the group sits in a shared word (size 1 here, no seeds). In a word
+  // range a route fits in place when its word holds three leaves or fewer, else the group is
+  // rebuilt at the smallest size of two words or more that holds the larger bank, doubled
+  // until both banks have a seed.
   static function void group_after_adds(input bit bank_of [$], input logic [19:0] key_of [$],
                                         output int seed_24, output int seed_32, output int size);
     logic [19:0] keys [2][$];
@@ -592,7 +618,7 @@ class tb;
       int used;
       bank = bank_of[n];
       used = 0;
-      if (size > 0) begin
+      if (size >= 2) begin
         int seed;
         int word;
         seed = (bank == 0) ? seed_24 : seed_32;
@@ -602,9 +628,15 @@ class tb;
             used++;
       end
       keys[bank].push_back(key_of[n]);
-      if (size > 0 && used <= 3)
+      if (size >= 2 && used <= 3)
         continue;
-      size = 1;
+      if (keys[0].size() <= 4 && keys[1].size() <= 4) begin
+        size = 1;
+        seed_24 = 0;
+        seed_32 = 0;
+        continue;
+      end
+      size = 2;
       while (4 * size < keys[0].size() || 4 * size < keys[1].size())
         size *= 2;
       forever begin
@@ -684,14 +716,47 @@ class tb;
     return count;
   endfunction
 
+  // Slots owned in each bank, counted per word: a word range owns all eight of a word.
+  static bit slot_owned [2][256][4];
+
+  static function int ones4(input logic [3:0] mask);
+    return int'(mask[0]) + int'(mask[1]) + int'(mask[2]) + int'(mask[3]);
+  endfunction
+
+  static function bit word_free(input int word);
+    for (int bank = 0; bank < 2; bank++)
+      for (int slot = 0; slot < 4; slot++)
+        if (slot_owned[bank][word][slot])
+          return 1'b0;
+    return 1'b1;
+  endfunction
+
+  static function int free_ranges_32();
+    int count = 0;
+    for (int base = 0; base < 256; base += 32) begin
+      bit free = 1'b1;
+      for (int word = base; word < base + 32; word++)
+        free &= word_free(word);
+      count += free;
+    end
+    return count;
+  endfunction
+
+  static function void own_slot(input int group, input int bank, input int word, input int slot);
+    if (slot_owned[bank][word][slot])
+      fail($sformatf("group %0d takes %s slot %0d of word %0d, which another group owns", group,
+                     bank == 0 ? "/24" : "/32", slot, word));
+    slot_owned[bank][word][slot] = 1'b1;
+  endfunction
+
   static function void check_store_image();
     int read_count = store_route.size();
     int route_total;
-    bit word_used [256];
+    int shared_groups = 0;
     bit seen [logic [37:0]];
 
-    foreach (word_used[i])
-      word_used[i] = 1'b0;
+    foreach (slot_owned[bank, word, slot])
+      slot_owned[bank][word][slot] = 1'b0;
 
     // routes
     for (int index = 0; index < read_count; index++) begin
@@ -724,16 +789,33 @@ class tb;
         int head = record[45:35];
         int size = 1 << record[20:18];
         int base = record[17:10];
+        bit shared = record[33];
         int walked = 0;
         int in_block = 0;
+        int count24 = 0;
+        int count32 = 0;
         int index = head;
         logic [11:0] block;
-        if (record[63:46] != 0 || record[33] || record[20:18] > 5 || (base % size) != 0)
-          fail($sformatf("group %0d record %h malformed", group, record));
-        for (int word = base; word < base + size && word < 256; word++) begin
-          if (word_used[word])
-            fail($sformatf("group %0d range overlaps another at word %0d", group, word));
-          word_used[word] = 1'b1;
+        if (record[63:57] != 0 || record[47:46] != 0 || record[55:48] !== record[17:10] || record[56] !== record[33])
+          fail($sformatf("group %0d record %h: spare bits set or slice 3 copies differ from the seed entry", group, record));
+        if (shared && (record[20:18] != 0 || record[4] || record[9]))
+          fail($sformatf("group %0d shared-word record %h has a size or a mask bit 4 or 9", group, record));
+        if (!shared && (record[20:18] == 0 || record[20:18] > 5 || (base % size) != 0))
+          fail($sformatf("group %0d word range record %h is not 2 to 32 aligned words", group, record));
+        if (shared) begin
+          shared_groups++;
+          for (int slot = 0; slot < 4; slot++) begin
+            if (record[slot])
+              own_slot(group, 0, base, slot);
+            if (record[5 + slot])
+              own_slot(group, 1, base, slot);
+          end
+        end else begin
+          for (int word = base; word < base + size && word < 256; word++)
+            for (int slot = 0; slot < 4; slot++) begin
+              own_slot(group, 0, word, slot);
+              own_slot(group, 1, word, slot);
+            end
         end
         if (head >= read_count || !store_route[head][38] ||
             (store_route[head][37:32] != 24 && store_route[head][37:32] != 32)) begin
@@ -741,18 +823,17 @@ class tb;
           continue;
         end
         block = store_route[head][31:20];
-        begin
-          int count24 = 0;
-          int count32 = 0;
-          foreach (routes[key]) begin
-            if (key[37:32] == 24 && key[31:20] == block)
-              count24++;
-            if (key[37:32] == 32 && key[31:20] == block)
-              count32++;
-          end
-          if (count24 > 4 * size || count32 > 4 * size)
-            fail($sformatf("group %0d has %0d and %0d leaves in %0d words", group, count24, count32, size));
+        foreach (routes[key]) begin
+          if (key[37:32] == 24 && key[31:20] == block)
+            count24++;
+          if (key[37:32] == 32 && key[31:20] == block)
+            count32++;
         end
+        if (shared && (ones4(record[3:0]) != count24 || ones4(record[8:5]) != count32))
+          fail($sformatf("group %0d (block %h) masks %b and %b for %0d and %0d leaves", group, block, record[3:0],
+                         record[8:5], count24, count32));
+        if (!shared && (count24 > 4 * size || count32 > 4 * size))
+          fail($sformatf("group %0d has %0d and %0d leaves in %0d words", group, count24, count32, size));
         if (record[32:21] !== short_hop(block))
           fail($sformatf("group %0d (block %h) default next hop %h, expected %h", group, block, record[32:21], short_hop(block)));
         forever begin
@@ -777,10 +858,13 @@ class tb;
     end
     begin
       int words = 0;
-      foreach (word_used[i])
-        words += word_used[i];
-      $display("store: %0d routes, %0d groups on %0d bucket words", store_valid_count(), store_group_count(), words);
+      for (int word = 0; word < 256; word++)
+        words += !word_free(word);
+      $display("store: %0d routes, %0d groups (%0d in shared words) on %0d bucket words, %0d free 32-word ranges",
+               store_valid_count(), store_group_count(), shared_groups, words, free_ranges_32());
     end
+    if (store_group_count() == group_count() && free_ranges_32() == 0)
+      fail("no aligned 32-word range is left free");
     if (store_group_count() != group_count())
       fail($sformatf("store has %0d groups in use, the route set %0d", store_group_count(), group_count()));
   endfunction

@@ -338,17 +338,28 @@
     expect_lookup(32'h0A30_0105, 12'h000);
     expect_lookup(32'h0A50_0105, 12'h332);
 
-    phase("first group at word 0, second group number 1");
+    // The first two groups share word 0. The first one's /24 then moves it to the lowest free
+    // word, since a group never takes its own word again.
+    phase("first group at word 0, second group number 1 beside it, then a move");
     set_route(32, 32'h0A10_0105, 12'h321);
     set_route(32, 32'h0A20_0105, 12'h322);
+    check_store(16);
+    record = tb::group_record(0);
+    if (record[34] !== 1'b1 || record[33] !== 1'b1 || record[17:10] !== 8'd0 || record[8:0] !== 9'b0001_0_0000 ||
+        tb::store_route[record[45:35]][31:20] !== 12'h0A1)
+      fail($sformatf("first group record %h, expected block 0A1 in /32 slot 0 of shared word 0", record));
+    record = tb::group_record(1);
+    if (record[34] !== 1'b1 || record[33] !== 1'b1 || record[17:10] !== 8'd0 || record[8:0] !== 9'b0010_0_0000 ||
+        tb::store_route[record[45:35]][31:20] !== 12'h0A2)
+      fail($sformatf("second group record %h, expected block 0A2 in /32 slot 1 of shared word 0", record));
     set_route(24, 32'h0A10_0100, 12'h324);
     check_store(16);
     record = tb::group_record(0);
-    if (record[34] !== 1'b1 || record[17:10] !== 8'd0 || record[20:18] !== 3'd0 || tb::store_route[record[45:35]][31:20] !== 12'h0A1)
-      fail($sformatf("first group record %h, expected block 0A1 at word 0 with one word", record));
+    if (record[33] !== 1'b1 || record[17:10] !== 8'd1 || record[8:0] !== 9'b0001_0_0001)
+      fail($sformatf("first group record %h, expected slot 0 of both banks in shared word 1", record));
     record = tb::group_record(1);
-    if (record[34] !== 1'b1 || tb::store_route[record[45:35]][31:20] !== 12'h0A2)
-      fail($sformatf("second group record %h, expected block 0A2", record));
+    if (record[17:10] !== 8'd0 || record[8:0] !== 9'b0010_0_0000)
+      fail($sformatf("second group record %h changed by its neighbour's move", record));
 
     phase("a block without a group whose next hop aliases a seed address");
     set_route(12, 32'h0B00_0000, 12'h123);
@@ -541,22 +552,76 @@
     check_irq_status();
     clear_irq(2'b01);
 
-    // Two 32-word groups, and growth keeps one free 32-word range for copies, so 160
-    // one-word groups fill what is left.
-    phase("every bucket word open to growth taken by one-word groups, then one group more");
-    fill_with(32, 32'h1000_0000, 32'h0010_0000, 160, 12'hA00);
+    // Four more 32-word groups and a 16-word group of aligned runs, and 128 one-route groups
+    // in the last 16 words, take every range but the one kept free, so a new group finds no
+    // free slot. A growing group cannot fill the last hole itself, since the only window for
+    // it would hold its own room.
+    phase("six 32-word groups, a 16-word group and 128 one-route groups, then one group more");
+    for (int g = 0; g < 4; g++)
+      fill_with(24, {12'h100 + 12'(g), 20'h0}, 32'h100, 65, 12'hA00 + 12'(80 * g));
+    fill_with(24, 32'h1040_0000, 32'h100, 33, 12'hD00);
+    fill_with(24, 32'h4000_0000, 32'h0020_0000, 64, 12'hE00);
+    fill_with(32, 32'h4010_0001, 32'h0020_0000, 64, 12'hE40);
     snapshot_store(image);
+    if (tb::free_ranges_32() != 1)
+      fail($sformatf("%0d free 32-word ranges with every other range taken", tb::free_ranges_32()));
     set_route(32, 32'h2000_0000, 12'hB00, tb::CODE_NO_RANGE);
     expect_store_unchanged(image);
     expect_lookup(32'h2000_0000, 12'h000);
-    set_route(32, 32'h0A10_0001, 12'hB01);
-    expect_lookup(32'h0A10_0001, 12'hB01);
     check_all_routes();
     check_irq_status();
+    clear_irq(2'b01);
 
-    phase("a freed aligned pair takes a one-word group growing to two words");
-    grow_into_freed_pair();
+    phase("a 32-word group rebuilt into the kept range, changes and deletes in a full table");
+    rebuild_into_kept_range();
+    traffic = TRAFFIC_FRAMES;
+    set_route(24, 32'h1010_0500, 12'hB21);
+    delete_route(24, 32'h1010_4000);
+    delete_route(24, 32'h0A10_0700);
+    set_route(32, 32'h0A20_C010, 12'hB22);
+    set_route(24, 32'h1040_0700, 12'hB23);
+    traffic = TRAFFIC_HALF;
     check_all_routes();
+    check_store();
+  endtask
+
+  // Block 100 holds tags 0 to 64 at 32 words under seed 0, three of them in word 0. Tag 96
+  // makes four there in place, and tag 128 a fifth, so seed 1 rebuilds all 67 at 32 words.
+  // The old range is a whole 32-word range, so the copy may go to the kept one, and the old
+  // range is kept free afterwards.
+  task automatic rebuild_into_kept_range();
+    int group;
+    int kept = -1;
+    int old_base;
+    logic [63:0] record;
+    check_store();
+    for (int base = 0; base < 256 && kept < 0; base += 32) begin
+      bit free = 1'b1;
+      for (int word = base; word < base + 32; word++)
+        free &= tb::word_free(word);
+      if (free)
+        kept = base;
+    end
+    group = tb::group_of_block(12'h100);
+    if (group < 0 || kept < 0) begin
+      fail("no group for block 100 or no free 32-word range");
+      return;
+    end
+    old_base = tb::group_record(group)[17:10];
+    set_route(24, 32'h1000_6000, 12'hB11);
+    expect_group_record(group, 12'h100, 0, 0, 5, old_base);
+    traffic = TRAFFIC_FRAMES;
+    tb::add_focus(32'h1000_0000, 12);
+    set_route(24, 32'h1000_8000, 12'hB12);
+    tb::focus.delete();
+    traffic = TRAFFIC_HALF;
+    expect_group_record(group, 12'h100, 1, 0, 5, kept);
+    check_store();
+    for (int word = old_base; word < old_base + 32; word++)
+      if (!tb::word_free(word)) begin
+        fail($sformatf("word %0d of the old 32-word range still owned after the rebuild", word));
+        break;
+      end
   endtask
 
   // GROUP RECORDS
@@ -590,42 +655,6 @@
   task automatic expect_group_seeds(input int group, input logic [11:0] block, input int seed_24, input int seed_32,
                                     input int size_log2);
     expect_group_record(group, block, seed_24, seed_32, size_log2);
-  endtask
-
-  // Every word is used but the copy reserve, with one-word groups of blocks 100 to 19F. Two
-  // of them that hold an aligned pair of words are removed, and a third grows to two words.
-  // The pair is the only free range outside the last free 32-word range, so it must be taken.
-  task automatic grow_into_freed_pair();
-    int owner [256];
-    int pair_base = -1;
-    int grower = -1;
-    logic [11:0] grower_block;
-    foreach (owner[i])
-      owner[i] = -1;
-    for (int group = 0; group < tb::store_link.size() / 4; group++) begin
-      logic [63:0] record = tb::group_record(group);
-      int head = record[45:35];
-      if (record[34] && record[20:18] == 3'd0 && head < tb::store_route.size() &&
-          tb::store_route[head][31:28] == 4'h1 && tb::store_route[head][27:20] < 8'hA0)
-        owner[record[17:10]] = group;
-    end
-    for (int word = 0; word < 256 && pair_base < 0; word += 2)
-      if (owner[word] >= 0 && owner[word + 1] >= 0)
-        pair_base = word;
-    for (int word = 0; word < 256 && grower < 0; word++)
-      if (owner[word] >= 0 && word != pair_base && word != pair_base + 1)
-        grower = owner[word];
-    if (pair_base < 0 || grower < 0) begin
-      fail("no aligned pair of one-word groups to free");
-      return;
-    end
-    grower_block = tb::store_route[tb::group_record(grower)[45:35]][31:20];
-    $display("freeing words %0d and %0d, growing group %0d (block %h)", pair_base, pair_base + 1, grower, grower_block);
-    for (int i = 0; i < 2; i++)
-      delete_route(32, tb::store_route[tb::group_record(owner[pair_base + i])[45:35]][31:0]);
-    for (int i = 1; i <= 4; i++)
-      set_route(32, {grower_block, 20'(i)}, 12'hC00 + 12'(i));
-    expect_group_record(grower, grower_block, -1, -1, 1, pair_base);
   endtask
 
   // RESETS

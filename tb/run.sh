@@ -14,13 +14,21 @@ test=bist
 test=bist_midrebuild
 test=tap_reset
 test=seed_cases
+test=groups
+test=shared
+test=join
+test=join_abort,abort=reset
+test=join_abort,abort=bist,seed=3
 test=march_faults,sram_fault=3:sa0:0:5+9:sa1:255:100+8:cf:200:7:4+10:cf:9:40:250+13:sa0:17:30+15:cf:104:12:6+23:sa0:64:8+25:cf:176:77:4+34:sa0:3:120+28:cf:250:33:6+1:sa0:2047:3+2:cf:1500:20:4"
+
+# The top instantiates a few kit cells by name.
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 if [ "$1" != "--no-build" ]; then
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -Itb --top-module setebos_lpm_tb \
     --Mdir "$out/obj" -o bench -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0" \
-    rtl/lpm_pkg.sv $(ls rtl/*.sv | grep -v lpm_pkg.sv) tb/models/*.sv tb/setebos_lpm_tb.sv \
+    rtl/lpm_pkg.sv $(ls rtl/*.sv | grep -v lpm_pkg.sv) tb/models/*.sv -v "$cells" tb/setebos_lpm_tb.sv \
     > "$out/build.log" 2>&1 || { grep -m5 '%Error' "$out/build.log"; exit 1; }
 else
   shift

@@ -179,6 +179,7 @@ module setebos_lpm_tb;
   `include "lpm_tb_tap.svh"
   `include "lpm_tb_seed_cases.svh"
   `include "lpm_tb_runs.svh"
+  `include "lpm_tb_shared.svh"
 
   // SCAN PORTS IN FUNCTIONAL USE
   bit scan_watch = 1'b0;
@@ -223,6 +224,10 @@ module setebos_lpm_tb;
       "tap_reset":       run_tap_reset();
       "seed_cases":      run_seed_cases();
       "march_faults":    run_march_faults();
+      "groups":          run_groups();
+      "shared":          run_shared();
+      "join":            run_join();
+      "join_abort":      run_join_abort();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 

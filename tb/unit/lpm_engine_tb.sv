@@ -81,6 +81,7 @@ module lpm_engine_tb;
         apply_write(pend[0]);
         void'(pend.pop_front());
         c++;
+        check_watch();
       end
       credits <= c;
     end
@@ -95,16 +96,18 @@ module lpm_engine_tb;
 
   // TABLE LOOKUP
   function automatic logic [11:0] table_lookup(logic [31:0] a);
-    logic [15:0] e; logic [33:0] se; logic [8:0] g; logic [4:0] m; logic [7:0] w24, w32;
+    logic [15:0] e; logic [33:0] se; logic [8:0] g; logic [4:0] m; logic [7:0] w24, w32; logic [3:0] en24, en32;
     e = first_tab[a[31:20]];
     if (!e[15]) return e[11:0];
     g = e[8:0];
     se = seed_tab[g];
-    m = 5'((1 << se[20:18]) - 1);
+    m = se[33] ? 5'd0 : 5'((1 << se[20:18]) - 1);
+    en24 = se[33] ? se[3:0] : 4'hF;
+    en32 = se[33] ? se[8:5] : 4'hF;
     w24 = se[17:10] + 8'(hsh(0, se[4:0], {8'd0, a[19:8]}) & m);
     w32 = se[17:10] + 8'(hsh(1, se[9:5], a[19:0]) & m);
-    for (int j = 0; j < 4; j++) if (b32[w32][32*j +: 12] != 0 && b32[w32][32*j+12 +: 20] == a[19:0]) return b32[w32][32*j +: 12];
-    for (int j = 0; j < 4; j++) if (b24[w24][32*j +: 12] != 0 && b24[w24][32*j+12 +: 20] == {8'd0, a[19:8]}) return b24[w24][32*j +: 12];
+    for (int j = 0; j < 4; j++) if (en32[j] && b32[w32][32*j +: 12] != 0 && b32[w32][32*j+12 +: 20] == a[19:0]) return b32[w32][32*j +: 12];
+    for (int j = 0; j < 4; j++) if (en24[j] && b24[w24][32*j +: 12] != 0 && b24[w24][32*j+12 +: 20] == {8'd0, a[19:8]}) return b24[w24][32*j +: 12];
     return se[32:21];
   endfunction
 
@@ -143,6 +146,22 @@ module lpm_engine_tb;
     if (errors > 20) begin $display("BENCH FAIL"); $finish; end
   endtask
 
+  // Addresses held to the old or new route set after every table write of a command.
+  logic [31:0] watch_addr [$];
+  logic [11:0] watch_old [$];
+  logic [11:0] watch_new [$];
+  bit watch_on = 0;
+
+  task automatic check_watch();
+    if (!watch_on) return;
+    foreach (watch_addr[i]) begin
+      logic [11:0] t;
+      t = table_lookup(watch_addr[i]);
+      if (t != watch_old[i] && t != watch_new[i])
+        fail($sformatf("after a table write, lookup %h gave %h, old %h new %h", watch_addr[i], t, watch_old[i], watch_new[i]));
+    end
+  endtask
+
   // COMMAND DRIVER
   logic [31:0] probe [6];
   logic [11:0] probe_old [6];
@@ -168,17 +187,27 @@ module lpm_engine_tb;
       else probe[i] = $urandom;
       probe_old[i] = ref_lookup(probe[i]);
     end
+    watch_addr.delete();
+    watch_old.delete();
+    watch_new.delete();
+    foreach (ref_nh[k])
+      if (ref_nh.num() <= 160 || $urandom_range(0, ref_nh.num() - 1) < 64 || ((k >> 20) & 12'hFFF) == prefix[31:20])
+        watch_addr.push_back(k[31:0] | ($urandom & ~pmask(int'(k >> 32))));
+    for (int i = 0; i < 6; i++) watch_addr.push_back(probe[i]);
+    foreach (watch_addr[i]) watch_old.push_back(ref_lookup(watch_addr[i]));
     had = ref_nh.exists(rkey(len, pm));
     if (had) old_nh = ref_nh[rkey(len, pm)];
     if (op == OP_SET && nh != 0 && (len <= 12 || len == 24 || len == 32)) ref_nh[rkey(len, pm)] = nh;
     else if (op == OP_DELETE && had) ref_nh.delete(rkey(len, pm));
     for (int i = 0; i < 6; i++) probe_new[i] = ref_lookup(probe[i]);
+    foreach (watch_addr[i]) watch_new.push_back(ref_lookup(watch_addr[i]));
     if (had) ref_nh[rkey(len, pm)] = old_nh; else if (ref_nh.exists(rkey(len, pm))) ref_nh.delete(rkey(len, pm));
 
     @(negedge clk);
     cmd_valid = 1;
     cmd_data = {op, 6'(len), prefix, nh};
     start = cycle;
+    watch_on = busy_check;
     do begin
       @(negedge clk);
       if (busy_check) for (int i = 0; i < 6; i++) begin
@@ -197,6 +226,7 @@ module lpm_engine_tb;
     end
     // pipes finish their writes before lookups are compared
     while (credits != 2) @(negedge clk);
+    watch_on = 0;
   endtask
 
   // CHECKS
@@ -218,8 +248,8 @@ module lpm_engine_tb;
   task automatic check_store();
     int n;
     int chained;
-    bit used_word [256];
     n = 0;
+    foreach (owned[b, w, j]) owned[b][w][j] = 0;
     for (int i = 0; i < 2048; i++) begin
       logic [38:0] r, k;
       r = u_route.g_2048x39.u_macro.mem[i];
@@ -240,19 +270,29 @@ module lpm_engine_tb;
         logic [10:0] idx;
         logic [11:0] blk;
         int len;
-        if (rec[63:46] != 0 || rec[33] != 0) fail("record spare bits");
+        if (rec[63:57] != 0 || rec[47:46] != 0 || rec[55:48] != rec[17:10] || rec[56] != rec[33])
+          fail($sformatf("group %0d record %h: spare bits or slice 3 copies wrong", g, rec));
+        if (rec[33] && (rec[20:18] != 0 || rec[4] || rec[9])) fail($sformatf("shared record %0d has a size or mask bit 4 or 9", g));
+        if (!rec[33] && rec[20:18] == 0) fail($sformatf("group %0d has a one-word range", g));
         idx = rec[45:35];
         blk = u_route.g_2048x39.u_macro.mem[idx][31:20];
         if (first_tab[blk] != {1'b1, 6'd0, 9'(g)}) fail($sformatf("first stage of block %h is %h, group %0d", blk, first_tab[blk], g));
         if (seed_tab[g] != rec[33:0]) fail($sformatf("seed entry of group %0d differs from its record", g));
         if (seed_tab[g][32:21] != ref_short(blk)) fail($sformatf("default of group %0d is %h, expected %h", g, seed_tab[g][32:21], ref_short(blk)));
-        for (int w = 0; w < (1 << rec[20:18]); w++) begin
-          int word;
-          word = rec[17:10] + w;
-          if (used_word[word]) fail($sformatf("bucket word %0d in two ranges", word));
-          used_word[word] = 1;
-          if (!dut.u_ranges.used[word]) fail($sformatf("live bucket word %0d marked free", word));
+        if (rec[33]) begin
+          int n24, n32;
+          n24 = 0; n32 = 0;
+          foreach (ref_nh[k]) if (((k >> 20) & 12'hFFF) == blk) begin if ((k >> 32) == 24) n24++; if ((k >> 32) == 32) n32++; end
+          if ($countones(rec[3:0]) != n24 || $countones(rec[8:5]) != n32)
+            fail($sformatf("group %0d masks %b %b for %0d and %0d leaves", g, rec[3:0], rec[8:5], n24, n32));
         end
+        for (int w = 0; w < (1 << rec[20:18]); w++)
+          for (int j = 0; j < 4; j++)
+            for (int b = 0; b < 2; b++)
+              if (!rec[33] || rec[5 * b + j]) begin
+                if (owned[b][rec[17:10] + w][j]) fail($sformatf("slot %0d of bank %0d word %0d owned twice", j, b, rec[17:10] + w));
+                owned[b][rec[17:10] + w][j] = 1;
+              end
         len = 0;
         forever begin
           logic [38:0] r;
@@ -285,8 +325,33 @@ module lpm_engine_tb;
         break;
       end
     if (chained != n) fail($sformatf("chains hold %0d routes of %0d", chained, n));
-    for (int w = 0; w < 256; w++) if (dut.u_ranges.used[w] && !used_word[w]) fail($sformatf("bucket word %0d leaked", w));
+    if (free_ranges() == 0) fail("no aligned 32-word range left free");
   endtask
+
+  bit owned [2][256][4];
+
+  function automatic bit word_free(int w);
+    for (int b = 0; b < 2; b++) for (int j = 0; j < 4; j++) if (owned[b][w][j]) return 0;
+    return 1;
+  endfunction
+
+  function automatic int free_ranges();
+    int count;
+    count = 0;
+    for (int base = 0; base < 256; base += 32) begin
+      bit free;
+      free = 1;
+      for (int w = base; w < base + 32; w++) free &= word_free(w);
+      count += free;
+    end
+    return count;
+  endfunction
+
+  function automatic logic [63:0] record_of(logic [11:0] blk);
+    logic [63:0] rec;
+    for (int s = 0; s < 4; s++) rec[16*s +: 16] = u_link.g_2048x39.u_macro.mem[4*first_tab[blk][8:0]+s][15:0];
+    return first_tab[blk][15] ? rec : 64'h0;
+  endfunction
 
   // CHECK ROUTINES
   logic [3:0] code;
@@ -321,6 +386,13 @@ module lpm_engine_tb;
     check_tables(200);
   endtask
 
+  task automatic expect_shared(input logic [11:0] blk, input int base, input logic [3:0] m24, input logic [3:0] m32);
+    logic [63:0] rec;
+    rec = record_of(blk);
+    if (!rec[34] || !rec[33] || rec[17:10] != 8'(base) || rec[3:0] != m24 || rec[8:5] != m32)
+      fail($sformatf("block %h record %h, expected shared word %0d with masks %b %b", blk, rec, base, m24, m32));
+  endtask
+
   // STORE READ
   task automatic store_read(input logic [10:0] idx);
     @(negedge clk);
@@ -335,7 +407,6 @@ module lpm_engine_tb;
   longint inplace_cycles [$];
   longint rebuild32_cycles [$];
   longint rebuild_cycles [$];
-  int pair_keys [5] = '{0, 2, 4, 6, 1};
 
   initial begin
     int seed;
@@ -482,93 +553,105 @@ module lpm_engine_tb;
     cmd_valid = 0;
     do_reset();
     for (int i = 0; i < 2048; i++) if (u_route.g_2048x39.u_macro.mem[i] != 0 || u_link.g_2048x39.u_macro.mem[i] != 0) begin fail("store not cleared after reset"); break; end
-    if (dut.u_ranges.used != 0) fail("bitmap not free after reset");
     check_store();
 
     // GROUP LIMIT
-    // Every group holds at least one bucket word and a new group may not take the last free
-    // 32-word chunk, so the 225th group finds no range.
+    // One-route groups share words, so all 512 groups fit and the 513th block is refused.
     busy_check = 0;
-    for (int b = 0; b < 224; b++) begin
-      run_cmd(OP_SET, 24, {12'(b * 7 + 1), 12'd5, 8'd0}, 12'(b + 1), code, cyc);
+    for (int b = 0; b < 512; b++) begin
+      run_cmd(OP_SET, (b % 2) ? 32 : 24, {12'(b * 7 + 1), 12'(b % 3), 8'(b % 5)}, 12'(b + 1), code, cyc);
       if (code != RES_OK) fail($sformatf("group %0d code %0d", b, code));
     end
     check_store();
-    if ($countones(dut.u_ranges.used) != 224) fail("224 one-word groups do not fill seven chunks");
-    fill_check_unchanged(OP_SET, 32, 32'hFFF00001, 12'h9, RES_NO_RANGE);
-    // a one-word group may not grow into the reserve either
-    for (int k = 6; k < 9; k++) expect_code(OP_SET, 24, {12'(1), 12'(k), 8'd0}, 12'h99, RES_OK);
-    fill_check_unchanged(OP_SET, 24, {12'(1), 12'd9, 8'd0}, 12'h9, RES_NO_RANGE);
+    check_tables(200);
+    fill_check_unchanged(OP_SET, 32, 32'hFFF00001, 12'h9, RES_NO_GROUP);
+    expect_code(OP_SET, 24, {12'(511 * 7 + 1), 12'd9, 8'd0}, 12'h99, RES_OK);
+    expect_code(OP_DELETE, 24, {12'(300 * 7 + 1), 12'(300 % 3), 8'd0}, 12'h0, RES_OK);
+    expect_code(OP_SET, 32, 32'hFFF00001, 12'h9, RES_OK);
+    if (first_tab[12'hFFF] != {1'b1, 6'd0, 9'd300}) fail($sformatf("block FFF took %h, expected the freed group 300", first_tab[12'hFFF]));
+    busy_check = 1;
     check_store();
+    check_tables(200);
 
-    // NO_RANGE AND NO_SEED
-    // Six 32-word groups, a 16-word group, a two-word group and 14 one-word groups fill
-    // seven chunks, and the eighth is the reserve.
+    // SHARED WORDS
+    // B's second route moves it to word 1, where A's first route takes /24 slot 2 beside B's
+    // equal tag 7. A's SET, SET, DELETE then leaves a stale tag-7 leaf outside every mask.
     do_reset();
+    expect_code(OP_SET, 24, 32'h0A200200, 12'h202, RES_OK);
+    expect_code(OP_SET, 24, 32'h0A200700, 12'h207, RES_OK);
+    expect_code(OP_SET, 24, 32'h0A100700, 12'h107, RES_OK);
+    expect_shared(12'h0A2, 1, 4'b0011, 4'b0000);
+    expect_shared(12'h0A1, 1, 4'b0100, 4'b0000);
+    expect_code(OP_SET, 32, 32'h0A300005, 12'h305, RES_OK);
+    expect_code(OP_SET, 32, 32'h0A400005, 12'h405, RES_OK);
+    expect_shared(12'h0A3, 1, 4'b0000, 4'b0001);
+    expect_shared(12'h0A4, 1, 4'b0000, 4'b0010);
+    expect_code(OP_SET, 24, 32'h0A100100, 12'h101, RES_OK);
+    expect_shared(12'h0A1, 0, 4'b0011, 4'b0000);
+    expect_code(OP_SET, 32, 32'h0A100009, 12'h109, RES_OK);
+    expect_shared(12'h0A1, 1, 4'b1100, 4'b0100);
+    expect_code(OP_DELETE, 24, 32'h0A100700, 12'h0, RES_OK);
+    expect_shared(12'h0A1, 1, 4'b0100, 4'b0100);
+    if (b24[1][32*3 +: 32] != {20'h00007, 12'h107}) fail($sformatf("word 1 slot 3 holds %h, expected the stale tag-7 leaf", b24[1][32*3 +: 32]));
+    expect_code(OP_SET, 24, 32'h0A100100, 12'h1A1, RES_OK);
+    expect_shared(12'h0A1, 1, 4'b0100, 4'b0100);
+    expect_code(OP_DELETE, 24, 32'h0A100100, 12'h0, RES_OK);
+    expect_shared(12'h0A1, 1, 4'b0000, 4'b0100);
+    for (int i = 1; i <= 5; i++) expect_code(OP_SET, 24, 32'h0A100000 | (i << 12), 12'h110 + 12'(i), RES_OK);
+    if (record_of(12'h0A1)[33] || record_of(12'h0A1)[20:18] != 3'd1) fail($sformatf("five /24 leaves give record %h, not two words", record_of(12'h0A1)));
+    if (table_lookup(32'h0A100000) != 0 || table_lookup(32'h0A100077) != 0) fail("a key on the zero tag hit an empty leaf");
+    expect_code(OP_DELETE, 24, 32'h0A105000, 12'h0, RES_OK);
+    if (!record_of(12'h0A1)[33]) fail("a DELETE to four leaves did not return the group to a shared word");
+    for (int i = 1; i <= 4; i++) expect_code(OP_DELETE, 24, 32'h0A100000 | (i << 12), 12'h0, RES_OK);
+    expect_code(OP_DELETE, 32, 32'h0A100009, 12'h0, RES_OK);
+    if (first_tab[12'h0A1] != 0) fail("a removed group still has its first-stage entry");
+    check_store();
+    check_tables(500);
+
+    // RESERVE AND NO_RANGE
+    // Six 32-word groups and a 16-word group of aligned /24 runs, and 128 one-route groups in
+    // the last 16 words, take seven ranges, so a new group finds no slot. A growing group cannot
+    // fill the last hole itself, since the only window for it would hold its own room. Tag 96 fits block 300 in place and tag 128 needs seed 1, so the 32-word
+    // group is rebuilt into the kept range and its old range is kept instead.
+    do_reset();
+    busy_check = 0;
     for (int g = 0; g < 7; g++)
-      for (int k = 0; k < ((g == 6) ? 64 : 128); k++) begin
-        run_cmd(OP_SET, 32, {12'(g + 100), 20'(k)}, 12'(k + 1), code, cyc);
+      for (int k = 0; k < ((g < 6) ? 65 : 33); k++) begin
+        run_cmd(OP_SET, 24, {12'(g + 'h300), 12'(k), 8'd0}, 12'(k + 1), code, cyc);
         if (code != RES_OK) fail($sformatf("range fill group %0d route %0d code %0d", g, k, code));
       end
-    foreach (pair_keys[i]) begin
-      run_cmd(OP_SET, 24, {12'd300, 12'(pair_keys[i]), 8'd0}, 12'h4, code, cyc);
-      if (code != RES_OK) fail($sformatf("two-word group key %0d code %0d", pair_keys[i], code));
+    for (int g = 0; g < 128; g++) begin
+      run_cmd(OP_SET, (g % 2) ? 32 : 24, {12'(g + 'h400), 20'(g * 256)}, 12'(g + 1), code, cyc);
+      if (code != RES_OK) fail($sformatf("one-route group %0d code %0d", g, code));
     end
-    for (int g = 0; g < 14; g++) begin
-      run_cmd(OP_SET, 24, {12'(g + 200), 20'h00100}, 12'h3, code, cyc);
-      if (code != RES_OK) fail($sformatf("small group %0d code %0d", g, code));
-    end
+    busy_check = 1;
     check_store();
     check_tables(100);
-    if ($countones(dut.u_ranges.used) != 224) fail("range fill does not leave exactly one chunk free");
+    if (free_ranges() != 1) fail($sformatf("%0d free 32-word ranges after the fill", free_ranges()));
     fill_check_unchanged(OP_SET, 24, 32'h55500000, 12'h9, RES_NO_RANGE);
-    fill_check_unchanged(OP_SET, 32, {12'(106), 20'(64)}, 12'h9, RES_NO_RANGE);
-    fill_check_unchanged(OP_SET, 32, {12'(100), 20'(128)}, 12'h9, RES_NO_SEED);
-    // key 8 overflows word 0 under seed 0, and seed 1 places the six leaves in two words:
-    // a move at the same size, which may take the reserve
-    expect_code(OP_SET, 24, {12'd300, 12'd8, 8'd0}, 12'h4, RES_OK);
-    if (seed_tab[first_tab[12'd300][8:0]][17:10] < 8'd224 || seed_tab[first_tab[12'd300][8:0]][20:18] != 3'd1)
-      fail($sformatf("same-size move placed at %0d", seed_tab[first_tab[12'd300][8:0]][17:10]));
-    expect_code(OP_DELETE, 32, {12'(103), 20'(5)}, 12'h0, RES_OK);
-    expect_code(OP_SET, 32, {12'(103), 20'(5)}, 12'h5, RES_OK);
-    check_store();
-    check_tables(100);
-
-    // COPY RESERVE
-    // Six groups grow to 32 words and 32 one-word groups fill a seventh chunk. Deleting all
-    // but one route of each large group shrinks it a step at a time, the first 16-word copy
-    // into the reserve, and a one-word group can grow again afterwards.
-    do_reset();
-    for (int g = 0; g < 6; g++)
-      for (int k = 0; k < 65; k++) begin
-        run_cmd(OP_SET, 24, {12'(g + 'h300), 12'(k), 8'd0}, 12'(k + 1), code, cyc);
-        if (code != RES_OK) fail($sformatf("large group %0d route %0d code %0d", g, k, code));
+    fill_check_unchanged(OP_SET, 32, 32'h66600001, 12'h9, RES_NO_RANGE);
+    begin
+      int kept, old_base;
+      kept = -1;
+      for (int base = 0; base < 256; base += 32) if (kept < 0) begin
+        bit free;
+        free = 1;
+        for (int w = base; w < base + 32; w++) free &= word_free(w);
+        if (free) kept = base;
       end
-    for (int g = 0; g < 32; g++) begin
-      run_cmd(OP_SET, 24, {12'(g + 'h400), 12'd0, 8'd0}, 12'h6, code, cyc);
-      if (code != RES_OK) fail($sformatf("one-word group %0d code %0d", g, code));
+      old_base = record_of(12'h300)[17:10];
+      expect_code(OP_SET, 24, {12'h300, 12'd96, 8'd0}, 12'h61, RES_OK);
+      if (record_of(12'h300)[17:10] != old_base) fail("tag 96 moved block 300");
+      expect_code(OP_SET, 24, {12'h300, 12'd128, 8'd0}, 12'h81, RES_OK);
+      if (record_of(12'h300)[17:10] != kept || record_of(12'h300)[4:0] != 5'd1 || record_of(12'h300)[20:18] != 3'd5)
+        fail($sformatf("block 300 rebuilt to %h, expected seed 1 at 32 words at word %0d", record_of(12'h300), kept));
+      check_store();
+      for (int w = old_base; w < old_base + 32; w++) if (!word_free(w)) begin fail("old 32-word range not freed"); break; end
     end
-    for (int k = 1; k < 4; k++) expect_code(OP_SET, 24, {12'h400, 12'(k), 8'd0}, 12'h7, RES_OK);
-    check_store();
-    check_tables(100);
-    for (int g = 0; g < 6; g++)
-      if (seed_tab[first_tab[12'(g + 'h300)][8:0]][20:18] != 3'd5) fail($sformatf("large group %0d is not at 32 words", g));
-    if ($countones(dut.u_ranges.used) != 224) fail("reserve fill does not leave exactly one chunk free");
-    fill_check_unchanged(OP_SET, 24, {12'h400, 12'd4, 8'd0}, 12'h9, RES_NO_RANGE);
-    fill_check_unchanged(OP_SET, 24, {12'h420, 12'd0, 8'd0}, 12'h9, RES_NO_RANGE);
-    for (int g = 0; g < 6; g++)
-      for (int k = 64; k > 0; k--) begin
-        run_cmd(OP_DELETE, 24, {12'(g + 'h300), 12'(k), 8'd0}, 12'h0, code, cyc);
-        if (code != RES_OK) fail($sformatf("large group %0d delete %0d code %0d", g, k, code));
-        if (g == 0 && k == 32 && seed_tab[first_tab[12'h300][8:0]][17:10] < 8'd224)
-          fail("first shrink to 16 words did not use the reserve");
-      end
-    check_store();
-    check_tables(100);
-    for (int g = 0; g < 6; g++)
-      if (seed_tab[first_tab[12'(g + 'h300)][8:0]][20:18] != 3'd0) fail($sformatf("large group %0d did not shrink to one word", g));
-    expect_code(OP_SET, 24, {12'h400, 12'd4, 8'd0}, 12'h9, RES_OK);
-    if (seed_tab[first_tab[12'h400][8:0]][20:18] != 3'd1) fail("grown group is not at two words");
+    expect_code(OP_DELETE, 24, {12'h301, 12'd64, 8'd0}, 12'h0, RES_OK);
+    expect_code(OP_SET, 24, {12'h306, 12'd5, 8'd0}, 12'h77, RES_OK);
+    for (int k = 63; k >= 32; k--) expect_code(OP_DELETE, 24, {12'h301, 12'(k), 8'd0}, 12'h0, RES_OK);
+    if (record_of(12'h301)[20:18] != 3'd4) fail($sformatf("block 301 with 32 leaves did not shrink to 16 words: %h", record_of(12'h301)));
     check_store();
     check_tables(100);
 
