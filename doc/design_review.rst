@@ -3,11 +3,13 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working concrete
 cases through it (area and pin counts, budgets across boundaries and corners, clock and
-power plans, and the design's own hazards). A second reading of the plan added S1 to S3.
+power plans, and the design's own hazards). A second reading of the plan added S1 to S3, and
+a review of the shared words and joining, given the requirements and the changed parts of the
+specification, added C1 to C11.
 Each finding below was fixed in the plan or the specification, except where the fix column
 says otherwise; the last column names the test or run that covers it and its state at the
-commit that carries this table. Bench runs named there pass on RTL (runs/runs.rst, B1);
-gate-level runs have not been made.
+commit that carries this table. Bench runs named there pass on RTL; the signoff runs of
+each level also run the bench on the synthesized and final netlists (runs/runs.rst).
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +49,7 @@ gate-level runs have not been made.
      - A block without a group, entry next hop 0x123, drove seed address 0x123, and group 291's matching leaf was returned.
      - medium
      - The first-stage group bit gates both hits and the seed and bank chip enables.
-     - Bench run ``updates``: a block without a group whose next hop is 0x123 (an empty seed entry) and one whose next hop is 0x001 (live group 1). Group 291 itself cannot exist, since at most 224 groups with routes are live.
+     - Bench run ``updates``: a block without a group whose next hop is 0x123 (an empty seed entry) and one whose next hop is 0x001 (live group 1). With shared words group 291 can be live; the bench has not run the case with it live and a matching tag.
    * - R7
      - A core reset while pipe 0 had taken a new seed entry and pipe 3 had not left the pipes inconsistent for good; tables hold garbage at power-up.
      - high
@@ -86,15 +88,70 @@ gate-level runs have not been made.
    * - S1
      - Ranges never shrank: after deletes, seven 32-word groups held seven leaves in 224 words, and every new group or grown group was rejected.
      - high
-     - A delete that leaves a group at a quarter of its range or less rebuilds it at half the size, and growth may not take the last free aligned 32-word range, which is kept for the copies of moves and shrinks. Joining scattered free words (compaction) is not built, so scattered free words still refuse growth.
-     - Model run of the case (capacity note, "Exhaustion cases"); bench run ``updates`` shrinks a group.
+     - A delete that leaves a group at a quarter of its range or less rebuilds it at half the size, or in a shared word. When no aligned range is free, the engine joins free words by moving the groups of one window (specification, "Joining free words").
+     - Model run of the case (capacity note, "Exhaustion cases"); bench run ``updates`` shrinks a group; bench run ``join`` builds the scattered free words and is accepted by a join.
    * - S2
      - Every group takes at least one word of 256, so only 256 of the 512 groups can be used; the 257th /12 block with a route is rejected.
      - medium
-     - Not fixed: sharing one word between groups needs a new entry format and tag gating. With the copy reserve, 224 groups with /24 or /32 routes can be live; the capacity note states it, and ``NO_GROUP`` cannot occur.
-     - Model run of the case (225th one-word group refused); bench run ``capacity`` fills the bank with one-word groups and sees ``NO_RANGE``.
+     - A group of up to four leaves a bank takes exactly those slots of a word shared with other groups (seed entry bit 33 and slot masks, gated at stage 10), so all 512 groups can be live.
+     - Model cases of 512 one-route groups; bench run ``groups``: 512 one-route /24 and then /32 groups looked up on all four pipes, the 513th block ``NO_GROUP``.
    * - S3
      - VSS bumps offset by 25 um from the VDD grid gave twice the bumps that a 50 um array holds, so static drop was judged with twice the real sources.
      - medium
      - VDD and VSS bumps alternate on one 50 um grid; those positions are signoff's sources.
      - Top IR run (T5), with each partition counted at the 56.25 mW of its own run: VDD 5.51%, VSS 5.24% against 1.6%, worst at ``u_pipe3``. The bump positions are as planned; the straps over the partitions are too thin (run T5 record).
+   * - C1
+     - The chain walk placed a new route last while the store puts it at the head, so a shared ``DELETE``, which finds a leaf's slot from its place in the stored chain, cleared the wrong slot: after SET A, SET B and DELETE B, A was lost and B still answered.
+     - high
+     - Every walk goes in the committed order: a new route first, a changed route in its own place.
+     - Bench run ``shared`` (SET, SET, DELETE; next-hop change then DELETE); model case ``shared``, which also shows the failure with the old order.
+   * - C2
+     - The moves of a join did not commit their records, so a second move into the same word wrote the first one's new slot empty, and a later short route rewrote a moved group's seed entry from its stale record and returned another group's next hop.
+     - high
+     - Each move commits its group record and owned bits before the next one starts; the interface note says that a ``NO_RANGE`` after a join leaves the moved groups at their new place.
+     - Bench run ``join`` (records of the moved group read back through AHB); model self-test's full-table run, with lookups after every command.
+   * - C3
+     - The join's trigger counted the kept 32-word range as free, so either no join ran for a growing group or the join chose a window in the kept range and took it.
+     - medium
+     - A join is tried when no range is found outside the kept range, and a window never lies in an entirely free 32-word range.
+     - Bench run ``capacity`` (only the kept range free: a new group gets ``NO_RANGE``, a 32-word group is rebuilt into it).
+   * - C4
+     - A same-size rebuild could take the last free 32-word range, after which every next-hop change and re-added route in a full table was rejected.
+     - medium
+     - A shared next-hop change is rewritten in place, a ``DELETE`` never needs room, and every rebuild must leave an aligned 32-word range free; only a 32-word group may build in the last one.
+     - Bench run ``capacity`` (``DELETE`` and next-hop changes in the full table); the bench's store check holds one aligned 32-word range free after every command.
+   * - C5
+     - The shrink rule and the shared-word rule disagreed for a 2-word group down to four leaves, and for a 4-word group of four and four.
+     - medium
+     - One ordered rule: a shared word when the larger bank has at most four leaves, else half the size; a word range can keep four or fewer leaves when the shrink finds no room.
+     - Bench run ``shared`` (a ``DELETE`` back to a shared word); model self-test.
+   * - C6
+     - The join chose its window without asking whether its groups could move, so a command could fail where another window would have served.
+     - low
+     - Not fixed: a trial placement of every window's groups costs a full search per window. The specification says that only one window is tried.
+     - Churn figures in the capacity note count such failures.
+   * - C7
+     - The hit rule did not exclude empty leaves, so a key whose tag is 0 could hit an empty slot.
+     - low
+     - A leaf hits only with a non-zero next hop, as stage 10 already required.
+     - Bench run ``shared`` (keys on the zero tag of empty slots).
+   * - C8
+     - The capacity note and this table still described the earlier design (224 groups, no join).
+     - low
+     - Rewritten from the model's new figures.
+     - Capacity note, made by ``model/churn.py`` and ``model/cases.py``.
+   * - C9
+     - The owned-slot bits (2,048 flops) and their searches were left out of the top's derived size.
+     - low
+     - Trial synthesis repeated; the derived sizes give the new count.
+     - Specification, "Derived sizes".
+   * - C10
+     - The /0 time held only for 16 short routes; with the store full of short routes it is about eight times longer.
+     - low
+     - The specification gives the time as a function of the short-route count and its worst case.
+     - Specification, "Short routes".
+   * - C11
+     - The derived rebuild time at two and four lanes was stated the wrong way round.
+     - low
+     - The derived sizes give the unit bench's measured times.
+     - Engine unit bench at two, four and eight lanes.

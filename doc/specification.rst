@@ -252,7 +252,8 @@ Steps
 - *Emission* writes every word of a new word range, empty ones too: one chain walk a word
   gathers that word's leaves in both banks, in chain order.
 - *Shared emission* writes both bank words at one shared word address. A *resident scan*
-  reads the last record slice of every group (about 520 cycles) and walks the chain of each
+  reads the last record slice of every group (about 520 cycles, and a few more for each
+  resident, since the scan resumes after each one's walk) and walks the chain of each
   other group whose shared word is that address, placing its leaves in its own slots; the
   group being placed is walked with the edit applied and placed in its slots. Slots that no
   group owns are written empty.
@@ -296,9 +297,9 @@ edited leaf set, with *n* the larger bank's leaf count:
   takes the lowest aligned range of *S* free words, a word being free when none of its eight
   slots is owned.
 
-Every rebuild must leave an aligned 32-word range entirely free, counting the room that it
-frees itself. A rebuild may therefore take room in the last such range only when its own old
-room is a whole 32-word range, which is freed after the switch. This keeps room for the copy
+Every rebuild must leave an aligned 32-word range entirely free. A rebuild may take room in
+the last such range only when its own old room is a whole 32-word range, which becomes the
+free range after the switch. This keeps room for the copy
 of a 32-word group, which cannot be placed anywhere else, so a change to such a group is
 never rejected for want of room. A smaller group whose new room is not found outside the kept
 range gets ``NO_RANGE``. The engine then emits the words, waits for every pipe's credits,
