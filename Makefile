@@ -166,7 +166,7 @@ build/$(1)/views/$(1)_SS.lib: $(call eco,$(1))/6_final.odb constraints/$(1)_func
 	mkdir -p build/$(1)/views
 	$(call orfs,$(1)) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_slow \
 	  VIEW_CORNER=SS VIEW_EXTRACT=1 VIEW_ODB=$(CURDIR)/$$< VIEW_SDC=$(CURDIR)/flow/$(1)/flow.sdc \
-	  VIEW_DIR=$(CURDIR)/build/$(1)/views
+	  VIEW_DIR=$(CURDIR)/build/$(1)/views VIEW_OBS_LAYERS='M1 M2 M3 M4 M5 M6' VIEW_SUPPLY_LAYERS=M6
 	test -f $$@
 
 build/$(1)/views/$(1).lef build/$(1)/views/$(1).v build/$(1)/views/$(1).spef: build/$(1)/views/$(1)_SS.lib

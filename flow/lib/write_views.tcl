@@ -31,11 +31,74 @@ if {$::env(VIEW_EXTRACT)} {
 }
 read_spef $spef
 
+# ABSTRACT
+# The abstract writer obstructs every occupied layer, implants included, and gives the supplies
+# as their pins at the die edge. The next level needs obstructions on the routing layers that
+# this level uses and the supply straps where it connects to them, so both are rewritten.
+proc rewrite_abstract {file obs_layers supply_layers} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set ports {}
+  foreach name {VDD VSS} {
+    set rects {}
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ni $supply_layers} continue
+        dict lappend rects [[$box getTechLayer] getName] [format "%.3f %.3f %.3f %.3f" [expr {double([$box xMin]) / $dbu}] \
+          [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+      }
+    }
+    if {[dict size $rects] == 0} { error "views: no $name strap on $supply_layers" }
+    set text "    PORT\n"
+    dict for {layer boxes} $rects {
+      append text "      LAYER $layer ;\n"
+      foreach box [lsort -unique $boxes] { append text "        RECT  $box ;\n" }
+    }
+    dict set ports $name "${text}    END\n"
+  }
+
+  set in [open $file]
+  set lines [split [read $in] \n]
+  close $in
+  set out {}
+  set pin ""
+  set section ""
+  set keep 1
+  foreach line $lines {
+    if {[regexp {^  PIN (\S+)} $line -> name]} { set pin $name }
+    if {[regexp {^  END (\S+)} $line -> name] && $name eq $pin} { set pin "" }
+    if {$pin in {VDD VSS}} {
+      if {[string trim $line] eq "PORT"} {
+        if {$section ne "$pin port"} { append out [dict get $ports $pin] }
+        set section "$pin port"
+        set keep 0
+        continue
+      }
+      if {!$keep} {
+        if {[string trim $line] eq "END"} { set keep 1 }
+        continue
+      }
+    }
+    if {[string trim $line] eq "OBS"} { set section obs }
+    if {$section eq "obs"} {
+      if {[regexp {^    LAYER (\S+) ;} $line -> layer]} { set keep [expr {$layer in $obs_layers}] }
+      if {[string trim $line] eq "END"} { set section ""; set keep 1 }
+      if {!$keep} continue
+    }
+    append out $line \n
+  }
+  set handle [open $file w]
+  puts -nonewline $handle [string trimright $out \n]
+  puts $handle ""
+  close $handle
+}
+
 # VIEWS
 write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner -cell_name $::env(DESIGN_NAME) \
   $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
 if {$::env(VIEW_EXTRACT)} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+  rewrite_abstract $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef $::env(VIEW_OBS_LAYERS) $::env(VIEW_SUPPLY_LAYERS)
   write_verilog -remove_cells [find_physical_only_masters] $::env(VIEW_DIR)/$::env(DESIGN_NAME).v
 }
 report_checks -path_delay min_max -digits 1

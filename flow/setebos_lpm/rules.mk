@@ -172,7 +172,7 @@ $(top_view_dir)/setebos_lpm_SS.lib: $(TOP_FINAL) constraints/setebos_lpm_func.sd
 	mkdir -p $(top_view_dir)
 	$(top_orfs) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_slow \
 	  VIEW_CORNER=SS VIEW_EXTRACT=1 VIEW_ODB=$(CURDIR)/$< VIEW_SDC=$(CURDIR)/flow/setebos_lpm/view.sdc \
-	  VIEW_DIR=$(CURDIR)/$(top_view_dir)
+	  VIEW_DIR=$(CURDIR)/$(top_view_dir) VIEW_OBS_LAYERS='M1 M2 M3 M4 M5 M6 M7' VIEW_SUPPLY_LAYERS='M8 M9'
 	test -f $@
 
 $(addprefix $(top_view_dir)/setebos_lpm,.lef .v .spef): $(top_view_dir)/setebos_lpm_SS.lib
