@@ -3,13 +3,6 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 
-# CONSTRAINTS
-# The functional mode with its own case analysis, as sign-off reads it. The
-# scan hops are timed for hold in every mode alike.
-set ::clock_tree_built 1
-read_sdc $::env(BLOCK_SDC)
-set_propagated_clock [all_clocks]
-
 # PARASITICS
 # The tech LEF gives the cuts no resistance, so the extractor would take them
 # as shorts. They get the platform's values (setRC.tcl, in ohms here), as in
@@ -26,6 +19,33 @@ set spef $::env(RESULTS_DIR)/eco.spef
 write_spef $spef
 file delete $::env(DESIGN_NAME).totCap
 foreach corner $corners { read_spef -corner $corner $spef }
+
+# CONSTRAINTS
+# The functional mode with its own case analysis, as sign-off reads it. The
+# scan hops are timed for hold in every mode alike. The SDC comes after the
+# wires, as in sign-off: its port budgets count from the register nearest the
+# registers' mean arrival, and read before the wires it picked another one, so
+# that run P9's port path key_handle[13] had 5 ps of setup here and missed by
+# 0.43 ps in sign-off.
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+proc worst_through {corner path_delay inst} {
+  set pins [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  if {![llength $pins]} { return inf }
+  set paths [find_timing_paths -path_delay $path_delay -corner $corner -through $pins -group_path_count 8]
+  if {![llength $paths]} { return inf }
+  return [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+}
+
+proc flavour {master direction} {
+  set order {SL L R}
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} { return "" }
+  set index [expr {[lsearch $order $vt] + ($direction eq "faster" ? -1 : 1)}]
+  if {$index < 0 || $index >= [llength $order]} { return "" }
+  return $stem[lindex $order $index]
+}
 
 proc worst_slack_at {corner path_delay} {
   set path [lindex [find_timing_paths -path_delay $path_delay -corner $corner -group_path_count 1] 0]
@@ -142,6 +162,49 @@ for {set round 0} {$round < 100} {incr round} {
   }
   if {!$progress} break
 }
+
+# SLEW
+# Sign-off holds every pin to its Liberty limit, 320 ps at a flop's pins, at every corner. Run
+# P9's scan enable leaves reached 332 ps at SS and 352 ps at FF at the candidate registers'
+# SE pins. A pin within 5% of the limit at either corner gets its net's driver one flavour
+# faster, kept only while the pin's slew falls and hold through the driver keeps its margin
+# at the fast corner.
+set slew_limit 304.0
+set slew_swaps 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "" || $pin eq "NULL"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew; set worst_pin $pin }
+  }
+  if {$worst < $slew_limit || $driver eq ""} continue
+  set master [[$driver getMaster] getName]
+  set faster [flavour $master faster]
+  if {[[$driver getMaster] isBlock] || [string match ICG* $master] || $faster eq ""} {
+    puts [format "eco: %s at %.1f ps of slew, its driver %s has no faster flavour" [get_full_name $worst_pin] $worst $master]
+    continue
+  }
+  set hold_before [worst_through fast min $driver]
+  $driver swapMaster [$db findMaster $faster]
+  set slew_after [get_property $worst_pin slew_max]
+  set hold_after [worst_through fast min $driver]
+  if {$slew_after >= $worst || $hold_after < min($margin, $hold_before)} {
+    $driver swapMaster [$db findMaster $master]
+    puts [format "eco: %s kept as %s for slew at %s (%.1f to %.1f ps; hold %.1f to %.1f ps)" [$driver getName] $master \
+      [get_full_name $worst_pin] $worst $slew_after $hold_before $hold_after]
+  } else {
+    dict set swaps [$driver getName] $faster
+    incr slew_swaps
+    puts [format "eco: %s %s to %s for slew at %s, %.1f to %.1f ps" [$driver getName] $master $faster \
+      [get_full_name $worst_pin] $worst $slew_after]
+  }
+}
+puts "eco: $slew_swaps cells swapped for slew"
 
 # MACRO CLOCK LEAD
 # Sizes and flavours of the fakerams' clock chains (flow/lib/macro_clock.tcl). In run P7,

@@ -50,9 +50,6 @@ proc take_out {block name} {
 
 if {$::env(ECO_HOLD_STEP) eq "pick"} {
   set mode $::env(ECO_HOLD_MODE)
-  set ::clock_tree_built 1
-  read_sdc $::env(PROJECT_DIR)/constraints/lpm_pipe_$mode.sdc
-  set_propagated_clock [all_clocks]
   # As in the swap stage: the cuts get the platform's resistances, and both corners read one SPEF.
   set spef $::env(RESULTS_DIR)/7_hold.spef
   if {$mode eq "func"} {
@@ -66,6 +63,10 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
     file delete $::env(DESIGN_NAME).totCap
   }
   foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+  # The SDC after the wires, as in the swap stage
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_DIR)/constraints/lpm_pipe_$mode.sdc
+  set_propagated_clock [all_clocks]
   set inputs [all_inputs -no_clocks]
   set outputs [all_outputs]
 

@@ -7,11 +7,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 
-# CONSTRAINTS
-set ::clock_tree_built 1
-read_sdc $::env(BLOCK_SDC)
-set_propagated_clock [all_clocks]
-
 # PARASITICS
 # As in the swap stage: the cuts get the platform's resistances, and both corners read one SPEF.
 set tech [ord::get_db_tech]
@@ -24,6 +19,12 @@ set spef $::env(RESULTS_DIR)/7_macro_clock.spef
 write_spef $spef
 file delete $::env(DESIGN_NAME).totCap
 foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+
+# CONSTRAINTS
+# After the wires, as in the swap stage
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
 
 # TRIM
 source $::env(FLOW_LIB_DIR)/macro_clock.tcl
