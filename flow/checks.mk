@@ -23,10 +23,10 @@ model:
 	python3 model/lpm_model.py --selftest
 	python3 model/fill.py --quick
 
-# Lock, design description, bench and mutants at the top; the partition is
+# Lock, design description, bench, mutants and coverage at the top; the partition is
 # tested where it stands by the top's bench.
 bench-signoff:
-	$(SIGNOFF) run signoff/setebos_lpm.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants --out build/signoff/ci_setebos_lpm
+	$(SIGNOFF) run signoff/setebos_lpm.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants,coverage --out build/signoff/ci_setebos_lpm
 	$(SIGNOFF) run signoff/lpm_pipe.toml -j $(SIGNOFF_J) --only lock,design --out build/signoff/ci_lpm_pipe
 
 # Constraints and taps before routing, on the placed partition and on the
