@@ -1,6 +1,11 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 
+# Thread count of each level's flow. Placement and routing repeat exactly only
+# at a fixed count, so each level keeps the one its signed-off runs used.
+lpm_pipe_CORES    ?= 4
+setebos_lpm_CORES ?= 8
+
 # DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS unless
 # it comes from make's command line.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -8,15 +13,19 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 include $(wildcard flow/*/rtl.mk)
 
 orfs    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-          WORK_HOME=$(CURDIR)/build/$(1) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+          WORK_HOME=$(CURDIR)/build/$(1) NUM_CORES=$($(1)_CORES) DONT_USE_CELLS='$(DONT_USE)'
 results = build/$(1)/results/asap7/$(1)/base
 eco     = build/$(1)/results/asap7/$(1)/eco
 # Partition ECO: hold-buffer recovery after the threshold swaps (see the ECO rule)
 PIPE_HOLD_RECOVERY ?= 1
 reports = build/$(1)/reports
 
-.PHONY: all ci-flow check-cases clean-flow
+.PHONY: all ci-flow check-cases clean-flow views
 all: place-lpm_pipe
+
+# Hand-off views of both levels: GDS, LEF abstract, Liberty at SS and FF, final
+# netlist, SPEF and the SDC of each mode
+views: views-lpm_pipe views-setebos_lpm
 
 # BLOCK FLOW
 # Each stage keeps its database, and a stage runs again only when its own
