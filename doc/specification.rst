@@ -623,11 +623,22 @@ as a black box at the top) gave:
      - 2
      - 20,824
      - 18,535
+   * - ``setebos_lpm``, shared words and joining
+     - 2
+     - 32,110
+     - 28,873
 
 ``SEED_LANES`` is therefore 2, the setting nearest 17,000. The third and fourth lanes added
-2,100 and 700 cells in these runs; each lane has about 200 counter flops. Seed search walks each group's chain
-once for every two seeds, which lengthens a rebuild at 32 words from a mean of 11,300
-cycles at four lanes to 10,500 at two (the walks are short against the emission).
+2,100 and 700 cells in these runs; each lane has about 200 counter flops. Seed search walks
+each group's chain once for every two seeds. The engine unit bench (``make engine-unit``,
+with a different random command set at each setting) measured a mean rebuild at 32 words of
+13,400 cycles at two lanes, 11,300 at four and 9,900 at eight.
+
+Shared words and joining added about 11,300 cells to the top. The owned-slot bitmaps are
+2,048 flops with their write multiplexers, about 6,100 cells, and their chunked reads about
+1,300; the searches for a shared word and a join window, the window count and the new engine
+states make the rest. The top stays within its size limit (twice the planned 17,000, and
+1.5 times that for the synthesized netlist).
 
 The planned sizes are corrected to these figures. A partition holds about 8,300 placed
 cells, not 22,000: its 7,900 cells with 1,906 flops fill the pipeline, wrappers and write
