@@ -195,6 +195,19 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
       lappend repeaters [list {*}[lmap value $source { format %.3f $value }] $repeater_cell {*}$names]
       incr count
     }
+    # A net over the limit with every load within the span is too heavy rather than too long
+    # (run T19: a BUFx10 at placement with 113 loads, 334.8 ps). Its farther half of loads gets
+    # a repeater of its own at their centre.
+    if {$count == 0 && [llength $loads] > 1} {
+      set half [lrange [lmap entry $order { lindex $entry 1 }] [expr {[llength $loads] / 2}] end]
+      set centre {0.0 0.0}
+      foreach pin $half { set centre [lmap a $centre b [flow::pin_location $pin] { expr {$a + $b / [llength $half]} }] }
+      set names [lmap pin $half { get_full_name $pin }]
+      insert_buffer -buffer_cell $repeater_cell -load_pins $half -location $centre \
+        -buffer_name eco_repeater_[llength $repeaters]
+      lappend repeaters [list {*}[lmap value $centre { format %.3f $value }] $repeater_cell {*}$names]
+      incr count
+    }
     set after 0.0
     foreach pin $loads { set after [expr {max($after, [get_property $pin slew_max])}] }
     puts [format "eco: net %s gets %d repeaters, worst slew at SS %.1f ps, %.1f after (new nets without parasitics)" \
