@@ -53,11 +53,8 @@
       "+test=updates",
       "+test=capacity",
       "+test=resets +seed=1",
-      "+test=reset_sweep +seed=2",
-      "+test=ahb",
+      "+test=tap_ahb",
       "+test=bist",
-      "+test=bist_midrebuild",
-      "+test=tap_reset",
       "+test=seed_cases",
       "+test=groups",
       "+test=shared",

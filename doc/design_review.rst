@@ -54,17 +54,17 @@ each level also run the bench on the synthesized and final netlists (runs/runs.r
      - A core reset while pipe 0 had taken a new seed entry and pipe 3 had not left the pipes inconsistent for good; tables hold garbage at power-up.
      - high
      - Every core reset ends with a hardware clear of the store and the tables; keys are ignored until it is done.
-     - Bench runs ``resets`` and ``reset_sweep`` (pass); gate-level runs from random and all-ones starts not run yet.
+     - Bench run ``resets`` (its ``resets`` and ``reset_sweep`` tests); signoff's gate-level runs start from three random states and from all ones.
    * - R8
      - With ``tck`` stopped and ``trst_n`` low, a synchronized TAP reset never happens and BIST can start in mission mode.
      - high
      - TAP flops reset asynchronously on ``trst_n``; BIST starts on a rising edge of the synchronized bit, the edge detector resetting to 1.
-     - Bench run ``tap_reset``: ``tck`` stopped and ``trst_n`` low from power-up, no BIST, lookups normal; an all-ones start is left to the gate-level runs.
+     - Bench run ``tap_ahb``, its ``tap_reset`` test: ``tck`` stopped and ``trst_n`` low from power-up, no BIST, lookups normal; signoff's gate-level runs add the all-ones start.
    * - R9
      - BIST started while the engine waited for credits hung the engine or let it write garbage afterwards.
      - medium
      - BIST entry aborts the engine and empties the queue; BIST exit runs the core-reset clear.
-     - Bench run ``bist_midrebuild``.
+     - Bench run ``bist``, its ``bist_midrebuild`` test.
    * - R10
      - With all clocks asynchronous in shift, the fabric-to-core hop through the lockup latch was untimed.
      - medium

@@ -166,12 +166,53 @@
       wait_lookups_running();
   endtask
 
-  task automatic finish_run();
+  // TESTS IN SEQUENCE
+  realtime test_start = 0;        // watchdog_ns counts from here
+  longint  test_results_base = 0;
+
+  task automatic start_test(input string name);
+    tb::test_name = name;
+    test_start = $realtime;
+    test_results_base = tb::results_total;
+    phase($sformatf("test %s", name));
+  endtask
+
+  task automatic drain_test();
     wait_lookups_drained();
     traffic = TRAFFIC_OFF;
     core_cycles(20);
-    if (lookup_watch && tb::results_total == 0)
+    if (lookup_watch && tb::results_total == test_results_base)
       fail("no lookup result was seen");
+  endtask
+
+  // Every test begins with power_up(), which resets the design but not the bench. The route
+  // set, the lookup window and the watchers are put back as at time zero, and the outputs go
+  // unwatched until power_up() has held the resets for four cycles.
+  task automatic end_test();
+    drain_test();
+    if (tck_running)
+      stop_tck();
+
+    lookup_watch = 1'b0;
+    scan_watch = 1'b0;
+    tap_watch = 1'b0;
+    ahb_watch = 1'b0;
+    assert_core_reset();
+    rst_fabric_n = 1'b0;
+    trst_n = 1'b0;
+    core_cycles(8);
+
+    irq_enable_model = 2'b00;
+    command_resp_free = 1'b0;
+    for (int p = 0; p < 4; p++)
+      traffic_pipe[p] = 1'b1;
+    tb::focus.delete();
+    tb::reject_expected = 1'b0;
+    tb::last_code = tb::CODE_OK;
+  endtask
+
+  task automatic finish_run();
+    drain_test();
     $display("results %0d, latency %0d to %0d cycles", tb::results_total, tb::latency_min, tb::latency_max);
     if (tb::errors == 0)
       $display("BENCH PASS");

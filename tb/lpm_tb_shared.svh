@@ -330,13 +330,11 @@
 
   // A core reset or BIST entry while a join moves groups. The join has to be running when it
   // is cut, which the result count shows just before.
-  task automatic run_join_abort();
-    string abort = "reset";
+  task automatic run_join_abort(input string abort);
     logic [31:0] result;
     logic [63:0] captured;
     int delay;
     watchdog_ns = 4.0e6;
-    void'($value$plusargs("abort=%s", abort));
     power_up();
     if (abort == "bist") begin
       start_tck();

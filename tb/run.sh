@@ -8,17 +8,13 @@ RUNS="test=workload
 test=updates
 test=capacity
 test=resets,seed=1
-test=reset_sweep,seed=2
-test=ahb
+test=tap_ahb
 test=bist
-test=bist_midrebuild
-test=tap_reset
 test=seed_cases
 test=groups
 test=shared
 test=join
-test=join_abort,abort=reset
-test=join_abort,abort=bist,seed=3
+test=join_abort
 test=march_faults,sram_fault=3:sa0:0:5+9:sa1:255:100+8:cf:200:7:4+10:cf:9:40:250+13:sa0:17:30+15:cf:104:12:6+23:sa0:64:8+25:cf:176:77:4+34:sa0:3:120+28:cf:250:33:6+1:sa0:2047:3+2:cf:1500:20:4"
 
 # The top instantiates a few kit cells by name.

@@ -196,8 +196,8 @@ module setebos_lpm_tb;
   initial begin
     forever begin
       #1000;
-      if ($realtime > watchdog_ns) begin
-        $display("BENCH FAIL watchdog expired after %0.0f ns", watchdog_ns);
+      if ($realtime - test_start > watchdog_ns) begin
+        $display("BENCH FAIL watchdog expired %0.0f ns into test %s", watchdog_ns, tb::test_name);
         $finish;
       end
     end
@@ -212,23 +212,45 @@ module setebos_lpm_tb;
     void'(random32());
     $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
 
+    // A run of several tests puts the bench back to time zero with end_test() between them.
     case (test_name)
-      "workload":        run_workload();
-      "updates":         run_updates();
-      "capacity":        run_capacity();
-      "resets":          run_resets();
-      "reset_sweep":     run_reset_sweep();
-      "ahb":             run_ahb();
-      "bist":            run_bist();
-      "bist_midrebuild": run_bist_midrebuild();
-      "tap_reset":       run_tap_reset();
-      "seed_cases":      run_seed_cases();
-      "march_faults":    run_march_faults();
-      "groups":          run_groups();
-      "shared":          run_shared();
-      "join":            run_join();
-      "join_abort":      run_join_abort();
-      default:           fail($sformatf("unknown test %s", test_name));
+      "workload":     run_workload();
+      "updates":      run_updates();
+      "capacity":     run_capacity();
+      "seed_cases":   run_seed_cases();
+      "march_faults": run_march_faults();
+      "groups":       run_groups();
+      "shared":       run_shared();
+      "resets": begin
+        start_test("resets");
+        run_resets();
+        end_test();
+        start_test("reset_sweep");
+        run_reset_sweep();
+      end
+      "tap_ahb": begin
+        start_test("tap_reset");
+        run_tap_reset();
+        end_test();
+        start_test("ahb");
+        run_ahb();
+      end
+      "bist": begin
+        start_test("bist");
+        run_bist();
+        end_test();
+        start_test("bist_midrebuild");
+        run_bist_midrebuild();
+      end
+      "join":         run_join();
+      "join_abort": begin
+        start_test("join_abort reset");
+        run_join_abort("reset");
+        end_test();
+        start_test("join_abort bist");
+        run_join_abort("bist");
+      end
+      default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     finish_run();
