@@ -739,8 +739,8 @@ reason = "the interface note's AHB-Lite port: only address bits 11:0 select a re
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cmd_fifo.write_gray", "u_cmd_fifo.read_gray", "u_cmd_fifo.read_bin[4]", "u_core_link.core_ready", "u_core_link.core_bist", "u_core_link.result_request", "u_core_link.store_ack", "u_ahb_slave.result_ack", "u_ahb_slave.store_request", "u_tap.bist_enable", "u_bist_ctrl.status_done"]
-reason = "the update queue's Gray pointers (synthesis merged the top bit of the read pointer with its binary count), the core's status levels, the request and acknowledge toggles of result and store reads, the BIST enable and the BIST done bit, each through an lpm_sync"
+from = ["u_cmd_fifo.write_gray", "u_cmd_fifo.read_gray", "u_core_link.core_ready", "u_core_link.core_bist", "u_core_link.result_request", "u_core_link.store_ack", "u_ahb_slave.result_ack", "u_ahb_slave.store_request", "u_tap.bist_enable", "u_bist_ctrl.status_done"]
+reason = "the update queue's Gray pointers, the core's status levels, the request and acknowledge toggles of result and store reads, the BIST enable and the BIST done bit, each through an lpm_sync"
 
 [[crossing]]
 scheme = "reset"
