@@ -75,8 +75,33 @@ foreach pipe $pipes {
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 
 # CONSTRAINTS
+# The top's port budgets count from the mean clock arrival of the top's own registers, which is
+# what sign-off measures with the partitions as blocks. In the flat netlist the partitions'
+# registers, about 33 ps later on average at SS, would join that mean and move every lookup
+# port's reference register with it (run T19: 487.9 ps against the top's 454.6 ps), so they are
+# left out of it once the SDC has loaded the measuring procedures.
+set sdc_file [open $::env(FLAT_SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+set loader "source /opt/signoff/sdc.tcl\n"
+set at [string first $loader $sdc_text]
+if {$at < 0} { error "$::env(FLAT_SDC) does not load /opt/signoff/sdc.tcl" }
+set override {
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [::clock_arrival::all_latencies $skip] {
+      dict for {pin corners} $pins {
+        if {![string match u_pipe*/* [sta::get_full_name $pin]]} { dict set found $clock $pin $corners }
+      }
+    }
+    return $found
+  }
+}
 set ::clock_tree_built 1
-source $::env(FLAT_SDC)
+eval [string range $sdc_text 0 [expr {$at + [string length $loader] - 1}]]
+eval $override
+eval [string range $sdc_text [expr {$at + [string length $loader]}] end]
 
 # The top's SDC derates only the store macros. The partitions' SRAMs have the same typical-only
 # views, so they get the same 10% here, as the partition's own SDC gives them.
