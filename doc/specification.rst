@@ -658,22 +658,25 @@ row of four partitions.
      - Utilization
      - Run
    * - ``lpm_pipe``
-     - 100.98 x 149.58 um
-     - 1,491 um2
+     - 100.98 x 149.58 um (15,105 um2)
+     - 1,530 um2
      - 6,368 um2
-     - 10,566
-     - 53.4%
-     - P5
+     - 10,853
+     - 53.65%
+     - P12
    * - ``setebos_lpm``
-     - 550 x 170.91 um
-     - 3,283 um2
+     - 550 x 170.91 um (94,000 um2)
+     - 5,030 um2
      - 4 partitions, 2 store macros
-     - 23,391
-     - 76.5% with the partitions
-     - T8
+     - 34,387
+     - 78% with the partitions
+     - T19
 
-RTL freeze is declared at commit 9400b9b, the last change to ``rtl/``: the runs after it
-(P5 and T6 to T8) asked for no further RTL change. After it, an RTL change needs a reason
-from a report, a review or a failing test. At 52% utilization the partition's standard
-cells and macros (7,859 um2) ask for a core of 15,110 um2; the outline above gives 14,835
-um2 (53.4%), within the budget's 2 points, and is the one that joins the limits.
+RTL freeze is declared again at commit 4d2af7c, the last change to ``rtl/``, which completes
+the shared words and joining (the partition's part is commit afb11ee). The first freeze, at
+commit 9400b9b, held through runs P5 to P8 and T6 to T18. The runs after the new freeze (P9 to
+P12 and T19) asked for no RTL change. After it, an RTL change needs a reason from a report, a
+review or a failing test. At 52% utilization the partition's standard cells and macros
+(7,898 um2) ask for a core of 15,190 um2; the outline gives 14,835 um2 (53.65%), within the
+budget's 2 points. The outlines are the limits' goals: at most 15,400 um2 for the partition
+and 95,000 um2 for the top.

@@ -327,3 +327,69 @@ are estimates, since those views are typical only.
      - 0
      - 3,274
      - top_route_8.rst
+   * - M2
+     - 3e80e89
+     - model
+     - table fill under live updates, five placement rules (43 to 66% for random mixed tables with the specified rule, best 73%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - model_fill_2.rst
+   * - P9
+     - synthesis at 4d2af7c's content, flow of afb11ee
+     - ``lpm_pipe``
+     - synthesis to views on the final RTL; sign-off failed: setup -0.43 ps on one port path, scan enable slew 351.6 ps at FF, clock-pin slew 64.7 ps at TT
+     - -0.4
+     - -0.4
+     - 7.3 (FF)
+     - 0
+     - 0
+     - 1,503
+     - pipe_signoff_7.rst
+   * - P10
+     - ECO stage of ddad4c9 on run P9's routed database
+     - ``lpm_pipe``
+     - ECO with the SDC read after the wires: port setup mended; slews unchanged
+     - +5.2
+     - 0
+     - 7.3 (FF)
+     - 0
+     - 0
+     - 
+     - pipe_signoff_7.rst
+   * - P11
+     - clock tree to views at d862d22 on run P9's placement
+     - ``lpm_pipe``
+     - 30 um leaf clusters and 40% slew margin: clock slew 52.5 ps at TT, every fakeram clock pin inside its window; scan enable 378 ps at FF
+     - +4.0
+     - 0
+     - 11.2 (FF)
+     - 0
+     - 0
+     - 
+     - pipe_signoff_7.rst
+   * - P12
+     - global route to views at 2f6d823 on run P11's clock tree
+     - ``lpm_pipe``
+     - fanout of 24 at global route; sign-off SIGNOFF PASS, 28 checks
+     - +3.9
+     - 0
+     - 9.4 (FF)
+     - 0
+     - 0
+     - 1,530
+     - pipe_signoff_7.rst
+   * - T19
+     - synthesis at 4d2af7c's content through route (run P9's views), ECO stage of eafe493 on run P12's views
+     - ``setebos_lpm``
+     - synthesis to route (run P9's views), ECO and views on run P12's views with partition clock trim and a split of one heavy net; own checks pass except flat timing (setup -9.7 ps on 18 lookup inputs); full sign-off in progress
+     - +9.0 (stage)
+     - 0
+     - 6.0 (FF, stage)
+     - 0
+     - 0
+     - 5,030
+     - top_route_9.rst
