@@ -385,10 +385,10 @@ are estimates, since those views are typical only.
    * - T19
      - synthesis at 4d2af7c's content through route (run P9's views), ECO stage of eafe493 on run P12's views
      - ``setebos_lpm``
-     - synthesis to route (run P9's views), ECO and views on run P12's views with partition clock trim and a split of one heavy net; own checks pass except flat timing (setup -9.7 ps on 18 lookup inputs); full sign-off in progress
-     - +9.0 (stage)
+     - synthesis to route (run P9's views), ECO and views on run P12's views with partition clock trim and a split of one heavy net; full sign-off (SIGNOFF PASS, 29 checks); own checks pass except flat timing (setup -9.7 ps on 18 lookup inputs)
+     - +9.3
      - 0
-     - 6.0 (FF, stage)
+     - 6.0 (FF)
      - 0
      - 0
      - 5,030

@@ -100,3 +100,53 @@ synthesis to global route are now that new run's, on run P12's views; the routed
 final databases of run T19 were not touched. Sign-off's ``equiv`` check compares run T19's
 final netlist with that new synthesized netlist, from the same RTL. The gate-level runs were
 then started with ``-o`` on the top's final database.
+
+Sign-off
+--------
+
+``signoff run signoff/setebos_lpm.toml -j 8 --record`` after run P12's whole run (60 minutes
+beside other work)::
+
+   PASS  slack        84 of 84 items passed
+   PASS  electrical   25 of 25 items passed
+   PASS  clocks       35 of 35 items passed
+   PASS  crossings    15 of 15 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF PASS setebos_lpm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run T18 (before the change)
+     - Run T19
+   * - Setup, worst (SS)
+     - +22.0 ps
+     - +9.3 ps
+   * - Hold, worst (SS / FF)
+     - +9.9 / +3.6 ps
+     - +18.5 / +6.0 ps
+   * - Static IR drop, VDD / VSS
+     - 1.46% / 1.37%
+     - 1.46% / 1.37%
+   * - Power on the workload (SS)
+     - 243.7 mW
+     - 248.2 mW
+   * - Clock-pin slew at TT
+     - 48.6 ps
+     - 58.0 ps
+   * - Standard-cell area
+     - 3,274 um2
+     - 5,030 um2
+   * - Mutants (all, control)
+     - 27 of 30, 18 of 20
+     - 27 of 30, 20 of 20
+   * - Coverage (lines, branches)
+     - 97.2%, 95.5%
+     - 97.4%, 96.1%
+
+The three surviving mutants are equivalent at the top's ports: a one-word range search that
+no command makes (every word range is at least two words), a state decode whose value the
+preceding state already loaded, and a read register of a seed macro that a write reloads but
+no reader takes before the next read reloads it.

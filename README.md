@@ -24,7 +24,7 @@ signs off: run P12's whole `signoff run` ends in SIGNOFF PASS with 28 checks (sy
 found and mended a port setup miss, a scan-enable slew miss and a clock slew miss,
 runs/pipe_signoff_7.rst). The top `setebos_lpm`, run T19, went from synthesis to route on run
 P9's partition views and through its ECO stage and views on run P12's (runs/top_route_9.rst);
-its whole `signoff run` is not yet complete. A first run passed every check it reached except crossings, which failed on a stale register name in the crossing list, which commit f3b25b7 mends; the second run had passed slack, electrical, equivalence and layout checks when this was written. Until it ends in SIGNOFF PASS the top is not signed off.
+its whole `signoff run` ends in SIGNOFF PASS with 29 checks (commit f3b25b7's configuration; a first run had failed the crossings check on a stale register name in the crossing list). Both levels are therefore signed off by the machine's `signoff` command at the new RTL freeze.
 
 Two items stay open and stand in `signoff/pending`: flat timing across the hierarchy misses
 setup by 9.7 ps on 18 lookup inputs of `u_pipe0` and `u_pipe3`, and the bucket fill under live
@@ -33,7 +33,7 @@ made.
 
 | Target (requirements) | Measured | Commit, run (runs/runs.rst) |
 |---|---|---|
-| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition: 72 of 72 slack items, setup +3.9 ps, hold +13.5 ps at SS and +9.4 ps at FF. Top: 84 of 84 slack items (sign-off run in progress, see Status) | 2f6d823 P12; eafe493 T19 |
+| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition: 72 of 72 slack items, setup +3.9 ps, hold +13.5 ps at SS and +9.4 ps at FF. Top: 84 of 84 slack items, setup +9.3 ps at SS, hold +18.5 ps at SS and +6.0 ps at FF | 2f6d823 P12; eafe493 T19 |
 | Flat timing across the hierarchy (own script, `make flat-timing`) | **not met**: setup -9.7 ps at SS in func, capture and bist on 18 lookup inputs of `u_pipe0` and `u_pipe3` (pipes 1 and 2 +21.8 and +22.3 ps); hold +6.0 ps at FF; shift met | eafe493 T19 |
 | Lookup latency at most 15 cycles | 12 cycles | 4d2af7c (bench `workload`) |
 | Lookups per 1,000 cycles at least 3,968 (127 of 128 slots) | 3,968.8 | 2f6d823 P12; eafe493 T19 |
@@ -44,13 +44,13 @@ made.
 | Skew 100 ps through the hierarchy (own script, flat) | `clk_core` 97.2 ps at SS, 51.6 ps at FF | eafe493 T19 |
 | Partition port registers within 20 ps of the top's mean (R12) | -6.9 to +1.9 ps at SS, -6.5 to -0.7 ps at FF, on the final extracted design (own check `make port-clock`; run T18 had 23.6 ps) | eafe493 T19 |
 | Macro clock pins 30 to 50 ps ahead of the register sinks (plan) | partition fakerams 37.9 to 47.6 ps at SS and 33.3 to 43.7 ps at FF; store macros 40.5 and 40.3 ps at SS, 39.0 ps at FF (own check `make macro-lead`) | eafe493 T19 |
-| Clock-pin slew within the kit limit at TT | partition met (signoff `clocks`, 52.5 ps at TT at the write buffer leaf, run P9 had 64.7 ps); top in the sign-off run in progress | 2f6d823 P12; eafe493 T19 |
+| Clock-pin slew within the kit limit at TT | met at both levels (signoff `clocks`; top 58.0 ps at `u_tap.state[3]`; the partition's write buffer leaf had 64.7 ps in run P9, mended by 30 um clusters) | 2f6d823 P12; eafe493 T19 |
 | Hold buffers under 10% of cell area, SLVT at most 35% (own check) | partition 9.68% and 7.01%; top 3.75% and 5.80% | 2f6d823 P12; eafe493 T19 |
-| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | partition 0.68%; top in the sign-off run in progress | 2f6d823 P12; eafe493 T19 |
-| Power on the workload (SS) | partition 56.42 mW each; top in the sign-off run in progress with the four partitions | 2f6d823 P12; eafe493 T19 |
-| Mutants: 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20; top 27 of 30 and 20 of 20 (signoff run of bench, mutants and coverage at 4d2af7c); every survivor is equivalent at the top's ports (runs/pipe_signoff_7.rst, top_route_9.rst) | 2f6d823 P12; eafe493 T19 |
-| Coverage 90% of lines and branches | partition 100% and 100%; top passes the 90% bar (signoff coverage at 4d2af7c) | 2f6d823 P12; eafe493 T19 |
-| March C- BIST on 34 SRAMs through the TAP, on the final netlists | passes in the partition's sign-off gate-level runs on its synthesized and final netlists (run P12); the top's in the sign-off run in progress | 2f6d823 P12; eafe493 T19 |
+| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | partition 0.68%; top VDD 1.46%, VSS 1.37% at `u_pipe3` (the two levels add up to 2.14% of the 2.4%) | 2f6d823 P12; eafe493 T19 |
+| Power on the workload (SS) | partition 56.42 mW each; top 248.2 mW with the four partitions | 2f6d823 P12; eafe493 T19 |
+| Mutants: 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20; top 27 of 30 and 20 of 20; every survivor is equivalent at the top's ports (runs/pipe_signoff_7.rst, top_route_9.rst) | 2f6d823 P12; eafe493 T19 |
+| Coverage 90% of lines and branches | partition 100% and 100%; top 97.4% and 96.1% | 2f6d823 P12; eafe493 T19 |
+| March C- BIST on 34 SRAMs through the TAP, on the final netlists | passes in signoff's gate-level runs on both levels' synthesized and final netlists, with and without planted faults | 2f6d823 P12; eafe493 T19 |
 | No control output unknown after reset (four-state, Icarus, own check `make reset-x`) | every top output and every partition output known after reset (RESET X PASS on run T19's and P12's final netlists) | eafe493 T19 |
 | Exceptions inside one clock proved (own check `make exception-proofs`) | the partition's `scan_out` false path and the shift hold cuts: 35 checks on the partition's and 44 on the top's final netlist pass | 2f6d823 P12; eafe493 T19 |
 | 512 groups live | 512 one-route /24 and /32 groups accepted and looked up on all four pipes, the 513th `NO_GROUP` (bench `groups`) | 4d2af7c |
@@ -79,7 +79,7 @@ made.
 - The top's ECO routing session's retry on DRT-1231 has still not run; the partition's ECO
   routing has no such retry.
 - The release run from a clean checkout (`make signoff`) has not been made.
-- signoff's DRC runs the kit's deck on a sample of windows (36 of the partition's 165).
+- signoff's DRC runs the kit's deck on a sample of windows (36 of the partition's 165, 198 of the top's 990).
 
 ## Hand-off views
 
