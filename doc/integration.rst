@@ -7,11 +7,10 @@ column at the west end with the two 2048x39 store macros, the engine, the AHB-Li
 the TAP, and a north strip with the write broadcast. Signals route on M2 to M7, and M8 and M9
 carry only the supply mesh.
 
-The figures in these notes come from the signed-off pair of runs P8 (partition, commit
-1b5669c) and T18 (top, commit 1b5669c with the ECO routing session of 7ef5e76). Since then
-``lpm_pipe`` has gained the slot enables of the shared-word scheme (specification, "Tables"),
-so views built from the present checkout have not been through layout or sign-off. New runs
-will follow the capacity change, and these notes will take their figures then.
+The hand-off is the signed-off pair of runs P12 (partition) and T19 (top) at the RTL freeze of
+commit 4d2af7c, which has the shared words. Where a figure below names an earlier run (P8 or
+T18, before the shared words), it has not yet been measured again on runs P12 and T19; the
+run records give the new runs' figures.
 
 Pin map
 -------
@@ -214,10 +213,10 @@ for the top and 0.8% for a partition.
    ===============================  =====  ======================================  ====
    Figure                           Limit  Measured                                Run
    ===============================  =====  ======================================  ====
-   Drop in a partition, VDD / VSS   0.8%   0.71% / 0.61%                           P8
-   Drop in the top, VDD / VSS       1.6%   1.46% / 1.37%, worst at ``u_pipe3``     T18
-   Power of a partition                    56.28 mW                                P8
-   Power of the block                      243.7 mW                                T18
+   Drop in a partition              0.8%   0.68%                                   P12
+   Drop in the top, VDD / VSS       1.6%   1.46% / 1.37%, worst at ``u_pipe3``     T19
+   Power of a partition                    56.42 mW                                P12
+   Power of the block                      248.2 mW                                T19
    ===============================  =====  ======================================  ====
 
 The two levels add up to 2.17% of the 2.4%. The block's 243.7 mW is about 0.39 A at 0.63 V,
