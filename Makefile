@@ -200,7 +200,9 @@ build/$(1)/views/$(1)_%.sdc: constraints/$(1)_%.sdc
 	cp $$< $$@
 
 signoff-$(1): $(call eco,$(1))/6_final.gds views-$(1)
-	signoff run signoff/$(1).toml -j $(NUM_CORES)
+	mkdir -p $(RELEASE_DIR)
+	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(RELEASE_DIR)/signoff_$(1).log; \
+	  grep -qx 'SIGNOFF PASS' $(RELEASE_DIR)/signoff_$(1).log
 
 # Picture of the routed partition for the documents
 figure-routed-$(1): $(call eco,$(1))/6_final.gds flow/lib/routed_image.py
@@ -246,3 +248,4 @@ include flow/final_checks.mk
 include flow/flat.mk
 include flow/gatesim.mk
 include flow/exceptions.mk
+include flow/release.mk
