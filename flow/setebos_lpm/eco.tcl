@@ -85,6 +85,39 @@ proc flavour {master direction} {
 
 report_worst "before"
 
+# MACRO CLOCK LEAD
+# The clock chains are set before the threshold swaps, so that the swaps see the clocks as
+# they stay. Run T19 trimmed u_pipe0 27 ps earlier after its swaps, and left 12 lookup inputs
+# up to 6.4 ps short of setup that the swaps had not seen.
+set swaps {}
+# Sizes and flavours of the store macros' clock chains (flow/lib/macro_clock.tcl). Run T17's
+# stores came 52.5 and 29.0 ps ahead at SS and 27.3 and 15.0 at FF: whole BUFx4 steps in LVT
+# scale with the corner more than the register tree does. The first cell of each chain keeps
+# its size, so the long feed from the west root is not routed again. The nets of the other
+# resized cells are routed with the hold buffers, and the flavours trimmed once more on the
+# routed result.
+source $::env(FLOW_LIB_DIR)/macro_clock.tcl
+set resized {}
+dict for {name change} [macro_clock::trim [ord::get_db_block] store_clock_root [macro_clock::register_means clk_core] 1] {
+  lassign $change master size_changed
+  dict set swaps $name $master
+  if {$size_changed} { lappend resized $name }
+}
+
+# PARTITION CLOCKS
+# A partition's port registers sit their own latency behind its clock pin, as its ECO stage
+# measured it on the routed and extracted partition, and they must be clocked within 20 ps of
+# the top's register mean. Flat timing of run T18 found those of u_pipe0 and u_pipe3 up to
+# 23.6 ps early at SS, where the tree step had put them within 11.2 ps. Their chains are set
+# as the stores' are, with the window narrowed by the port registers' own spread.
+source $::env(BLOCK_DIR)/clock_build.tcl
+set pipe_target [partition_clock_target $::env(PIPE_CLOCK_REPORT) {slow fast}]
+dict for {name change} [macro_clock::trim [ord::get_db_block] pipe_clock_root [macro_clock::register_means clk_core] 1 \
+    $pipe_target] {
+  lassign $change master size_changed
+  dict set swaps $name $master
+  if {$size_changed} { lappend resized $name }
+}
 # SWAPS
 # A path under its margin gets one cell at a time in another flavour: slower for hold at the
 # fast corner, faster for setup at the slow one. Only combinational cells are taken, and a swap
@@ -92,7 +125,6 @@ report_worst "before"
 # found again after each swap, since a swap invalidates those found before it.
 set db [ord::get_db]
 set margin 5.0
-set swaps {}
 set rejected {}
 foreach {check corner other_check other_corner direction} {
   min fast max slow slower
@@ -210,35 +242,6 @@ foreach net [$block getNets] {
 }
 puts "eco: $slew_swaps cells swapped for slew"
 
-# MACRO CLOCK LEAD
-# Sizes and flavours of the store macros' clock chains (flow/lib/macro_clock.tcl). Run T17's
-# stores came 52.5 and 29.0 ps ahead at SS and 27.3 and 15.0 at FF: whole BUFx4 steps in LVT
-# scale with the corner more than the register tree does. The first cell of each chain keeps
-# its size, so the long feed from the west root is not routed again. The nets of the other
-# resized cells are routed with the hold buffers, and the flavours trimmed once more on the
-# routed result.
-source $::env(FLOW_LIB_DIR)/macro_clock.tcl
-set resized {}
-dict for {name change} [macro_clock::trim [ord::get_db_block] store_clock_root [macro_clock::register_means clk_core] 1] {
-  lassign $change master size_changed
-  dict set swaps $name $master
-  if {$size_changed} { lappend resized $name }
-}
-
-# PARTITION CLOCKS
-# A partition's port registers sit their own latency behind its clock pin, as its ECO stage
-# measured it on the routed and extracted partition, and they must be clocked within 20 ps of
-# the top's register mean. Flat timing of run T18 found those of u_pipe0 and u_pipe3 up to
-# 23.6 ps early at SS, where the tree step had put them within 11.2 ps. Their chains are set
-# as the stores' are, with the window narrowed by the port registers' own spread.
-source $::env(BLOCK_DIR)/clock_build.tcl
-set pipe_target [partition_clock_target $::env(PIPE_CLOCK_REPORT) {slow fast}]
-dict for {name change} [macro_clock::trim [ord::get_db_block] pipe_clock_root [macro_clock::register_means clk_core] 1 \
-    $pipe_target] {
-  lassign $change master size_changed
-  dict set swaps $name $master
-  if {$size_changed} { lappend resized $name }
-}
 set file [open $::env(RESULTS_DIR)/7_macro_resized.txt w]
 puts $file [join $resized \n]
 close $file
