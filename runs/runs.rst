@@ -393,3 +393,14 @@ are estimates, since those views are typical only.
      - 0
      - 5,030
      - top_route_9.rst
+   * - T20
+     - 87cf6fb and 02bdf34 on run T19's routed database
+     - ``setebos_lpm``
+     - experiment: partition views with their derates (sign-off's timing of run T19 then -6.1 ps setup on 12 lookup inputs, as flat timing read), and the ECO's swap session with the clock chains set first (stopped after that session)
+     - +5.6 (ECO session)
+     - 0
+     - 5.8 (FF)
+     - 
+     - 
+     - 
+     - top_route_10.rst
