@@ -177,6 +177,14 @@ written without a driving cell on the inputs, since the chip drives the pins wit
 cells. The slow session extracts once and writes the SPEF, the LEF abstract and the netlist,
 and the fast session reads the same SPEF.
 
+The timing model leaves out the SDC's derates, so each view's setup and hold values at the
+inputs would hold the block's own clock tree and input paths at nominal delay. The view
+session therefore measures every input's worst setup and hold slack with the 5% derates on
+and off, and adds the difference, less the change at the input itself, to that input's
+values. On the partition this adds 12.9 to 25.3 ps at SS and 8.0 to 18.2 ps at FF. The
+delay arcs from the clock to the outputs stay as the timing model writes them, since the
+chip's derate applies to them as to any cell.
+
 Inside the block the lookup budget leaves 268 ps between the port and the partition register.
 The partition is signed off against 610 ps outside on ``key_*`` and ``nh_*``, and against
 433 ps on the broadcast, BIST and ``rst_n`` ports that face the tap registers on the north
@@ -359,10 +367,8 @@ Known limits
   256 groups and about 1,350 for 512 small groups (Bucket fill and route capacity, "Where
   the fill is lost"). The store holds 2,048 routes.
 - These figures are for the shared-word scheme, with all 512 groups live and free words
-  joined (specification, "Tables" and "Joining free words"). They come from the model only.
-  The pipe's slot gating is in the RTL, the engine's part is being written, and the bench,
-  layout and sign-off runs on the changed design are still to come. Runs P8 and T18 predate
-  it, so no timing, area or power figure of the changed design has been measured.
+  joined (specification, "Tables" and "Joining free words"), and come from the model. The
+  RTL, the bench and the layouts carry the same scheme.
 - Every figure on a path that starts or ends at an SRAM, the macro clock leads, and the SRAM
   share of power and drop rest on the typical-only fakeram views or the counted 3 mW, and are
   estimates. The views carry a 10% derate in place of 5%.
