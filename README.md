@@ -85,7 +85,9 @@ made.
 
 `make views` builds both levels' views (`make views-lpm_pipe`, `make views-setebos_lpm` for
 one level). Each Liberty view is written in a session with only its own corner loaded, from
-the functional constraints with the test pins free.
+the functional constraints with the test pins free. The timing model leaves the SDC's derates
+out, so the view session adds each input's own 5% derate to its setup and hold values (12.9
+to 25.3 ps at SS on the partition, run T20, runs/top_route_10.rst).
 
 | View | `lpm_pipe` | `setebos_lpm` |
 |---|---|---|
