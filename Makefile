@@ -98,7 +98,7 @@ $(eval $(call block_flow,lpm_pipe))
 # live in flow/NAME/backend.mk, so that a change there reruns only the later
 # stages.
 define block_backend
-.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1) eco-$(1) views-$(1) signoff-$(1) figure-routed-$(1)
+.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1) eco-$(1) views-$(1) figure-routed-$(1)
 
 cts-$(1): $(call results,$(1))/4_cts.odb
 route-$(1): $(call results,$(1))/5_route.odb
@@ -198,11 +198,6 @@ build/$(1)/views/$(1)_TT.lib: build/$(1)/views/$(1)_SS.lib
 build/$(1)/views/$(1)_%.sdc: constraints/$(1)_%.sdc
 	mkdir -p build/$(1)/views
 	cp $$< $$@
-
-signoff-$(1): $(call eco,$(1))/6_final.gds views-$(1)
-	mkdir -p $(RELEASE_DIR)
-	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(RELEASE_DIR)/signoff_$(1).log; \
-	  grep -qx 'SIGNOFF PASS' $(RELEASE_DIR)/signoff_$(1).log
 
 # Picture of the routed partition for the documents
 figure-routed-$(1): $(call eco,$(1))/6_final.gds flow/lib/routed_image.py

@@ -6,6 +6,7 @@
 # its end; the target fails if any sign-off verdict is not SIGNOFF PASS or any own check
 # fails. Each level's verdict and figures go to build/release/ and runs/signoff.csv.
 SIGNOFF_CORES ?= 6
+SIGNOFF_FLAGS ?= --record
 RELEASE_DIR   ?= build/release
 OWN_CHECKS    ?= check-final-lpm_pipe check-final-setebos_lpm flat-timing macro-lead port-clock \
                  exception-proofs chain-map scan-shift reset-x
@@ -18,33 +19,50 @@ release_flat   = FLAT_DIR=$(RELEASE_DIR)/flat FLAT_JOBS=3 \
   FLAT_PIPE_SPEF_SS=build/signoff/lpm_pipe/parasitics/SS.spef \
   FLAT_PIPE_SPEF_FF=build/signoff/lpm_pipe/parasitics/FF.spef
 
-.PHONY: signoff own-checks release release-lpm_pipe release-setebos_lpm
+.PHONY: signoff own-checks signoff-lpm_pipe signoff-setebos_lpm release release-lpm_pipe release-setebos_lpm
 
 signoff:
 	mkdir -p $(RELEASE_DIR)
-	date -u '+start %F %T UTC' > $(RELEASE_DIR)/times.txt
+	date -u '+start %F %T UTC' >> $(RELEASE_DIR)/times.txt
 	$(MAKE) --no-print-directory views-lpm_pipe
 	date -u '+partition views %F %T UTC' >> $(RELEASE_DIR)/times.txt
-	$(MAKE) --no-print-directory -k -j2 signoff-lpm_pipe signoff-setebos_lpm SIGNOFF_FLAGS=--record; \
+	$(MAKE) --no-print-directory -k -j2 signoff-lpm_pipe signoff-setebos_lpm; \
 	  date -u '+sign-off %F %T UTC' >> $(RELEASE_DIR)/times.txt; \
 	  $(MAKE) --no-print-directory -k own-checks $(release_flat) > $(RELEASE_DIR)/own_checks.log 2>&1; own=$$?; \
 	  date -u '+own checks %F %T UTC' >> $(RELEASE_DIR)/times.txt; \
 	  grep -E '^(mode|setup|hold|skew|FAIL|PASSED|FAILED|PASS|CELL CHECK|SCAN SHIFT|RESET X|final check|exception proofs|make.*Error)' \
 	    $(RELEASE_DIR)/own_checks.log; \
 	  for level in lpm_pipe setebos_lpm; do \
-	    verdict=$$(tail -n 1 $(RELEASE_DIR)/signoff_$$level.log 2>/dev/null); \
+	    verdict=$$(tail -n 1 $(RELEASE_DIR)/signoff_$$level.out 2>/dev/null); \
 	    echo "$$level: $${verdict:-no verdict}"; \
 	  done; \
 	  echo "own checks: exit $$own"; \
-	  grep -qx 'SIGNOFF PASS' $(RELEASE_DIR)/signoff_lpm_pipe.log && \
-	  grep -qx 'SIGNOFF PASS' $(RELEASE_DIR)/signoff_setebos_lpm.log && test $$own -eq 0
+	  test -f $(RELEASE_DIR)/signoff_lpm_pipe.log && test -f $(RELEASE_DIR)/signoff_setebos_lpm.log && test $$own -eq 0
 
 own-checks: $(OWN_CHECKS)
+
+# SIGN-OFF
+# A level's sign-off runs again only when its GDS or views are newer than its last passing
+# run. The whole output goes to signoff_LEVEL.out, and signoff_LEVEL.log stands only for a
+# SIGNOFF PASS.
+signoff-lpm_pipe: $(RELEASE_DIR)/signoff_lpm_pipe.log
+signoff-setebos_lpm: $(RELEASE_DIR)/signoff_setebos_lpm.log
+
+$(RELEASE_DIR)/signoff_lpm_pipe.log: $(call eco,lpm_pipe)/6_final.gds $(addprefix build/lpm_pipe/views/lpm_pipe,.lef _SS.lib _FF.lib _TT.lib .v)
+$(RELEASE_DIR)/signoff_setebos_lpm.log: $(top_eco)/6_final.gds $(addprefix $(top_view_dir)/setebos_lpm,.lef _SS.lib _FF.lib .v)
+
+$(RELEASE_DIR)/signoff_%.log:
+	mkdir -p $(RELEASE_DIR)
+	rm -f $@
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(RELEASE_DIR)/signoff_$*.out 2>&1; \
+	  tail -n 1 $(RELEASE_DIR)/signoff_$*.out
+	grep -qx 'SIGNOFF PASS' $(RELEASE_DIR)/signoff_$*.out
+	cp $(RELEASE_DIR)/signoff_$*.out $@
 
 # The release bars at both levels, on what the sign-off target built, each in a folder of its own.
 release: release-lpm_pipe release-setebos_lpm
 
-release-%:
+release-lpm_pipe release-setebos_lpm: release-%:
 	mkdir -p $(RELEASE_DIR)
 	signoff run signoff/$*.toml --release -j $(SIGNOFF_CORES) --out $(RELEASE_DIR)/$* \
 	  > $(RELEASE_DIR)/release_$*.log 2>&1; tail -n 1 $(RELEASE_DIR)/release_$*.log
