@@ -61,7 +61,7 @@ $(call results,$(1))/3_2_place_iop.odb: $(call results,$(1))/2_floorplan.odb flo
 $(call results,$(1))/3_3_place_gp.odb: $(call results,$(1))/3_2_place_iop.odb flow/$(1)/scan_stitch.tcl flow/lib/scan.tcl
 	$(call orfs,$(1)) do-3_3_place_gp
 
-$(call results,$(1))/3_place.odb: $(call results,$(1))/3_3_place_gp.odb flow/lib/connect_supplies.tcl
+$(call results,$(1))/3_place.odb: $(call results,$(1))/3_3_place_gp.odb flow/lib/connect_supplies.tcl flow/$(1)/backend.mk
 	$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Timing at placement in every mode. The script leaves its .ok file only when

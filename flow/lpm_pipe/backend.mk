@@ -18,8 +18,11 @@ export HOLD_SLACK_MARGIN      = 10
 # Repair at global route sees estimated wires. The routed and extracted
 # partition lost up to 13 ps of hold and went over the scan enable's slew
 # limit (3% with no margin, and in run P9 10% at FF with 20% of margin, on a
-# long leaf net of the scan enable), so both are repaired there with margin.
+# long leaf net of the scan enable), so both are repaired there with margin,
+# set in grt_margins.tcl. Placement keeps 20% of slew margin: with 40% there,
+# a build from an empty folder placed the partition differently from run P9,
+# and its write buffer leaf reached 61.4 ps of clock slew at TT.
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_margins.tcl
-export SLEW_MARGIN          = 40
+export SLEW_MARGIN          = 20
 export CAP_MARGIN           = 20
 

@@ -1,6 +1,7 @@
 # A hold margin of 16 ps at the tree step took more than 2,100 buffers, so
 # only this repair, which sees the routed clock nets' estimate, keeps it.
 set ::env(HOLD_SLACK_MARGIN) 16
+set ::env(SLEW_MARGIN) 40
 
 # No net drives more than 24 pins after this repair. With 40% of slew margin
 # here, run P11's scan enable still reached 378 ps at FF at its leaves on the

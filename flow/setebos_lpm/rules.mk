@@ -46,7 +46,7 @@ $(top_results)/3_2_place_iop.odb: $(top_results)/2_floorplan.odb flow/setebos_lp
 $(top_results)/3_3_place_gp.odb: $(top_results)/3_2_place_iop.odb flow/setebos_lpm/scan_stitch.tcl flow/lib/scan.tcl
 	$(top_orfs) do-3_3_place_gp
 
-$(top_results)/3_place.odb: $(top_results)/3_3_place_gp.odb flow/lib/connect_supplies.tcl
+$(top_results)/3_place.odb: $(top_results)/3_3_place_gp.odb flow/lib/connect_supplies.tcl flow/setebos_lpm/backend.mk
 	$(top_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # TIMING CHECKS
