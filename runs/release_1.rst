@@ -1,0 +1,46 @@
+Release 1.0 runs
+================
+
+A release run builds both levels from a clean checkout with an empty build folder by ``make
+signoff``, then runs ``signoff run`` at both levels and every own check, and ``make release``
+applies the release bars. Each attempt below ran in a fresh clone, with ``build/`` a link to
+an empty folder, at the pinned thread counts (partition 4, top 8).
+
+R1: commit 02bdf34
+------------------
+
+``make signoff`` built the partition from synthesis to views in 35 minutes, and then ran no
+sign-off: the top had no sign-off target, and the partition's sign-off rule sat inside the
+block rules, which are expanded before the release settings are read, so its output folder
+and thread count were empty::
+
+   make[1]: *** No rule to make target 'signoff-setebos_lpm'.
+   mkdir: missing operand
+   make[1]: *** [Makefile:214: signoff-lpm_pipe] Error 1
+
+Commit 9f775fa gives each level a sign-off target whose output file stands only for a SIGNOFF
+PASS. It changes no flow stage, so the same build was signed off with ``make signoff-lpm_pipe``
+at 9f775fa. The partition failed one check::
+
+   FAIL  clocks       17 of 20 items passed
+         fail slew/func/TT: 61.374 ps (at most 60), u_write_buffer.g_slot[0].table_q[0]$_DFF_P_/CLK; 2 of 1938 pins over
+   SIGNOFF FAIL lpm_pipe (not signed off): 26 passed; failed: clocks
+
+Run P12 had passed this check on the same RTL and flow. The clean build differed from it
+from placement on. Commit d862d22 had raised the slew margin from 20% to 40% for global route,
+but the setting is exported to every stage, and the placement rule did not depend on the
+settings file, so run P12 kept run P9's placement, made with 20%. The clean build placed with
+40% (detailed-placement HPWL 69,862 um against run P9's 69,028 um), and its write buffer leaf
+came out 1.4 ps over the kit's clock slew limit at TT. The synthesized netlists differ only in
+their source paths, and the floorplan and global placement databases were byte-identical.
+Repeating run P9's placement step with 20% gave a placed database byte-identical to run P9's.
+
+Commit 1e35347 keeps 20% at placement, sets 40% in the global-route hook, and makes placement
+of both levels depend on their settings files. The partition's own final check on R1's build
+passed (hold buffers 9.70%, SLVT 7.14%, utilization 53.67%, chains 241 to 242 flops). The
+top's flow had been started by the own checks' make, whose scan simulation needs the top's
+final database, and was stopped after detailed routing, once the partition had to be built
+again.
+
+Not run on R1: the top's sign-off, the release bars, and every own check other than the
+partition's final check.
