@@ -12,7 +12,9 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 include $(wildcard flow/*/rtl.mk)
 
-orfs    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+# The flow's own make takes its goals one at a time: they are not ordered by prerequisites,
+# and under make -j a later stage starts before the one it reads has written its database.
+orfs    = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
           WORK_HOME=$(CURDIR)/build/$(1) NUM_CORES=$($(1)_CORES) DONT_USE_CELLS='$(DONT_USE)'
 results = build/$(1)/results/asap7/$(1)/base
 eco     = build/$(1)/results/asap7/$(1)/eco

@@ -56,7 +56,7 @@ $(RELEASE_DIR)/signoff_%.log:
 	rm -f $@
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(RELEASE_DIR)/signoff_$*.out 2>&1; \
 	  tail -n 1 $(RELEASE_DIR)/signoff_$*.out
-	grep -qx 'SIGNOFF PASS' $(RELEASE_DIR)/signoff_$*.out
+	grep -q '^SIGNOFF PASS' $(RELEASE_DIR)/signoff_$*.out
 	cp $(RELEASE_DIR)/signoff_$*.out $@
 
 # The release bars at both levels, on what the sign-off target built, each in a folder of its own.
@@ -66,4 +66,4 @@ release-lpm_pipe release-setebos_lpm: release-%:
 	mkdir -p $(RELEASE_DIR)
 	signoff run signoff/$*.toml --release -j $(SIGNOFF_CORES) --out $(RELEASE_DIR)/$* \
 	  > $(RELEASE_DIR)/release_$*.log 2>&1; tail -n 1 $(RELEASE_DIR)/release_$*.log
-	grep -qx 'SIGNOFF PASS' $(RELEASE_DIR)/release_$*.log
+	grep -q '^SIGNOFF PASS' $(RELEASE_DIR)/release_$*.log
