@@ -44,3 +44,22 @@ again.
 
 Not run on R1: the top's sign-off, the release bars, and every own check other than the
 partition's final check.
+
+R2: commit 1e35347
+------------------
+
+``make signoff`` started from an empty build folder at 21:23 UTC. The partition reached its
+views at 21:57, and every database from placement to the final one, and the SS, FF and TT
+Liberty views, came out byte-identical to run P12's (the views with the derates written from
+run P12 at commit 87cf6fb). Its sign-off passed with run P12's figures (setup +3.9 ps, hold
++9.4 ps at FF, 56.42 mW)::
+
+   SIGNOFF PASS lpm_pipe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The recipe still had two faults. It required the verdict to be the whole last line, which
+carries the check counts after it, so the partition's passing run left no mark; and under the
+two-level ``make -j2``, the flow's own make started the top's fill step while detailed routing
+was still writing its database, so the top's routing stage failed. Commit c440de0 mends both
+and changes no flow stage. The partition's sign-off output was taken as its pass mark by hand,
+as the mended recipe would have done, and ``make signoff`` at c440de0 went on from the top's
+global route at 23:08.

@@ -17,23 +17,27 @@ M7 to M9 would cover the picture), run T19 (runs/runs.rst).*
 
 ## Status
 
-The RTL is frozen at commit 4d2af7c, which completes the shared words and joining. Both
-levels were rebuilt on it by make at their pinned thread counts. The partition `lpm_pipe`
-signs off: run P12's whole `signoff run` ends in SIGNOFF PASS with 28 checks (synthesis at
-4d2af7c's content, clock tree of commit d862d22, global route onward at 2f6d823; runs P9 to P11
-found and mended a port setup miss, a scan-enable slew miss and a clock slew miss,
-runs/pipe_signoff_7.rst). The top `setebos_lpm`, run T19, went from synthesis to route on run
-P9's partition views and through its ECO stage and views on run P12's (runs/top_route_9.rst);
-its whole `signoff run` ends in SIGNOFF PASS with 29 checks (commit f3b25b7's configuration; a first run had failed the crossings check on a stale register name in the crossing list). Both levels are therefore signed off by the machine's `signoff` command at the new RTL freeze.
+The RTL is frozen at commit 4d2af7c, which completes the shared words and joining. The
+partition `lpm_pipe` signs off: run P12's whole `signoff run` ends in SIGNOFF PASS with 28
+checks (runs/pipe_signoff_7.rst), and the release run R2 rebuilt it from an empty build folder
+at commit 1e35347 by `make signoff` with byte-identical placed, routed and final databases and
+Liberty views, and SIGNOFF PASS again (27 checks passed, runs/release_1.rst).
 
-Two items stay open and stand in `signoff/pending`: flat timing across the hierarchy misses
-setup by 9.7 ps on 18 lookup inputs of `u_pipe0` and `u_pipe3`, and the bucket fill under live
-updates stays below 80%. The release run from a clean checkout (`make signoff`) has not been
-made.
+The top `setebos_lpm` is not signed off at present. Run T19's SIGNOFF PASS (29 checks,
+runs/top_route_9.rst) rested on partition views whose input checks left out the partition's
+own 5% derates, which the timing model drops. With views that carry them, sign-off's timing of
+run T19 misses setup by 6.1 ps on 12 lookup inputs of `u_pipe0`, as flat timing had found
+(run T20, runs/top_route_10.rst). The views now carry the derates (commit 87cf6fb), and the
+top's ECO sets its clock chains before its threshold swaps (commit 02bdf34), which brought
+those inputs to +5.6 ps on run T19's routed database. Release run R2 is building the top from
+synthesis on the new views; its sign-off and own checks have not finished.
+
+Open items in `signoff/pending`: flat timing across the hierarchy (to be measured again on
+run R2), and the bucket fill under live updates, which stays below 80%.
 
 | Target (requirements) | Measured | Commit, run (runs/runs.rst) |
 |---|---|---|
-| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition: 72 of 72 slack items, setup +3.9 ps, hold +13.5 ps at SS and +9.4 ps at FF. Top: 84 of 84 slack items, setup +9.3 ps at SS, hold +18.5 ps at SS and +6.0 ps at FF | 2f6d823 P12; eafe493 T19 |
+| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition: 72 of 72 slack items, setup +3.9 ps, hold +13.5 ps at SS and +9.4 ps at FF. Top: **not met**: run T19 passed 84 of 84 slack items (setup +9.3 ps) on views without the partition's derates; with them, setup -6.1 ps at SS on 12 lookup inputs, hold +5.8 ps at FF | 2f6d823 P12, 1e35347 R2; eafe493 T19, 87cf6fb T20 |
 | Flat timing across the hierarchy (own script, `make flat-timing`) | **not met**: setup -9.7 ps at SS in func, capture and bist on 18 lookup inputs of `u_pipe0` and `u_pipe3` (pipes 1 and 2 +21.8 and +22.3 ps); hold +6.0 ps at FF; shift met | eafe493 T19 |
 | Lookup latency at most 15 cycles | 12 cycles | 4d2af7c (bench `workload`) |
 | Lookups per 1,000 cycles at least 3,968 (127 of 128 slots) | 3,968.8 | 2f6d823 P12; eafe493 T19 |
@@ -58,11 +62,12 @@ made.
 
 ### Open
 
-- Flat timing misses setup by 9.7 ps at SS on 18 lookup inputs of `u_pipe0` and `u_pipe3`
-  (`signoff/pending`). The path keeps the partition's four input hold buffers and one of the
-  top's flow, which FF hold needs (+9.6 ps on pipe 0), while 5% of derate on trees of about
-  450 ps reads the capture clock 45 ps before the launch reference. Sign-off with the
-  partitions' views passes.
+- The top has no SIGNOFF PASS on views that carry the partition's derates. Run T19 misses setup
+  by 6.1 ps on them, and flat timing missed by 9.7 ps on 18 lookup inputs of `u_pipe0` and
+  `u_pipe3` (`signoff/pending`). Both come from the lookup inputs' short window: the port
+  budget of 540 ps, the partition's four input hold buffers and one of the top's, and 5% of
+  derate on clock trees of about 460 ps. Release run R2 rebuilds the top with the mended views
+  and ECO order.
 - The bucket fill under live updates stays at 43 to 66% for random mixed tables
   (`signoff/pending`, doc/capacity.rst): hash fill of large random groups, ranges sized for the
   larger bank and doubled, and the 32-word copy reserve. A join tries one window only (design
@@ -72,13 +77,13 @@ made.
   partition: a master swap there clears every placement estimate, so each trial needs a full
   estimate of about 1.2 s, and a flavour-only trial gave leads we could not reconcile with the
   tree step's own figures. It was left out.
-- Run T19's top went from synthesis to route on run P9's partition views and through its ECO
-  stage on run P12's. A later make began the top again from synthesis on run P12's views and
-  was stopped at detailed route (top_route_9.rst); no top run from synthesis on run P12's views
-  has completed.
+- The top's clock tree reaches its registers about 460 ps after the clock port at SS. A
+  shallower tree would widen the lookup inputs' window by the derate on the difference.
 - The top's ECO routing session's retry on DRT-1231 has still not run; the partition's ECO
   routing has no such retry.
-- The release run from a clean checkout (`make signoff`) has not been made.
+- Release run R2 (`make signoff` from a clean checkout, runs/release_1.rst) has signed off the
+  partition; the top's sign-off, the own checks and the release bars (`make release`) are
+  still running.
 - signoff's DRC runs the kit's deck on a sample of windows (36 of the partition's 165, 198 of the top's 990).
 
 ## Hand-off views
