@@ -49,9 +49,10 @@ R2: commit 1e35347
 ------------------
 
 ``make signoff`` started from an empty build folder at 21:23 UTC. The partition reached its
-views at 21:57, and every database from placement to the final one, and the SS, FF and TT
-Liberty views, came out byte-identical to run P12's (the views with the derates written from
-run P12 at commit 87cf6fb). Its sign-off passed with run P12's figures (setup +3.9 ps, hold
+views at 21:57. Every database of the main flow from placement to the final one came out
+byte-identical to run P12's. The ECO's routed database differs in its bytes, but the netlist,
+LEF and SS, FF and TT Liberty views written from it are byte-identical to those written from
+run P12 at commit 87cf6fb, and the SPEF differs only in its date line. Its sign-off passed with run P12's figures (setup +3.9 ps, hold
 +9.4 ps at FF, 56.42 mW)::
 
    SIGNOFF PASS lpm_pipe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record

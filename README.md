@@ -20,8 +20,9 @@ M7 to M9 would cover the picture), run T19 (runs/runs.rst).*
 The RTL is frozen at commit 4d2af7c, which completes the shared words and joining. The
 partition `lpm_pipe` signs off: run P12's whole `signoff run` ends in SIGNOFF PASS with 28
 checks (runs/pipe_signoff_7.rst), and the release run R2 rebuilt it from an empty build folder
-at commit 1e35347 by `make signoff` with byte-identical placed, routed and final databases and
-Liberty views, and SIGNOFF PASS again (27 checks passed, runs/release_1.rst).
+at commit 1e35347 by `make signoff`, with placed, routed and final databases, netlist, LEF
+and Liberty views byte-identical to run P12's, and SIGNOFF PASS again (27 checks passed,
+runs/release_1.rst).
 
 The top `setebos_lpm` is not signed off at present. Run T19's SIGNOFF PASS (29 checks,
 runs/top_route_9.rst) rested on partition views whose input checks left out the partition's
