@@ -404,3 +404,14 @@ are estimates, since those views are typical only.
      - 
      - 
      - top_route_10.rst
+   * - R1
+     - 02bdf34 (sign-off recipe of 9f775fa on the same build)
+     - both
+     - release attempt from an empty build folder: partition to views, its sign-off FAIL on clock slew at TT (61.4 ps, placement with 40% of slew margin); no sign-off of the top
+     - +3.9
+     - 0
+     - 
+     - 0
+     - 0
+     - 
+     - release_1.rst
