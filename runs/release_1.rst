@@ -64,3 +64,41 @@ was still writing its database, so the top's routing stage failed. Commit c440de
 and changes no flow stage. The partition's sign-off output was taken as its pass mark by hand,
 as the mended recipe would have done, and ``make signoff`` at c440de0 went on from the top's
 global route at 23:08.
+
+The top went from global route through detailed routing (no violation), its ECO stage and
+views, and signed off::
+
+   SIGNOFF PASS setebos_lpm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, run R2
+     - Figure
+   * - Setup, worst (SS)
+     - +8.3 ps, ``u_cmd_fifo.read_bin[0]`` to ``u_engine.cmd_prefix[15]``
+   * - Hold, worst (FF)
+     - +4.2 ps, ``key0_addr[17]`` into ``u_pipe0``
+   * - Clock-pin slew at TT
+     - 57.8 ps (limit 60)
+   * - IR drop
+     - VDD 1.46%, VSS 1.37% at ``u_pipe3``
+   * - Power on the workload
+     - 248.2 mW
+   * - Mutants, coverage
+     - 27 of 30 and 20 of 20; lines 97.4%, branches 96.1%
+
+The ECO's swap session, now with the clock chains set first, ended at +8.5 ps setup and
++5.1 ps hold and took no lookup input: the top's repair from the tree step on had already
+timed them against the mended views. The own checks on R2's final databases, run by make
+with sign-off's extracted netlists and parasitics, passed: final layout of both levels (top
+hold buffers 3.87%, SLVT 5.83%, chains 782 to 784 flops), flat timing in every mode at both
+corners (setup +4.9 ps at SS, hold +5.3 ps at FF, ``clk_core`` skew 88.7 and 51.0 ps),
+macro lead (partition fakerams 37.9 to 47.6 ps at SS, stores 40.0 to 40.7 ps), port clocks
+(-5.9 to +0.6 ps at SS) and exception proofs (35 and 44 checks). ``signoff run --release``
+on the partition ended in SIGNOFF PASS with 28 checks. The lock is N/A in the release clone,
+which has no specification lock beside it; ``signoff lock`` from the project's root gives
+LOCK PASS.
+
+Still running when this record was written: the scan shift and four-state reset simulations
+of the own checks, and ``signoff run --release`` on the top.

@@ -415,3 +415,14 @@ are estimates, since those views are typical only.
      - 0
      - 
      - release_1.rst
+   * - R2
+     - 1e35347, finished at c440de0 (sign-off recipes only)
+     - both
+     - release run from an empty build folder: partition byte-identical to run P12, SIGNOFF PASS (27 checks, release bars 28); top from synthesis on the mended views, SIGNOFF PASS (28 checks); flat timing, macro lead, port clocks, final layout and exception proofs pass
+     - +8.3
+     - 0
+     - 4.2 (FF)
+     - 0
+     - 0
+     - 5,042
+     - release_1.rst

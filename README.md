@@ -13,62 +13,50 @@ engine joins scattered free words by moving groups before it refuses a route.
 ![Top level routed, 550 x 170.91 um, with the four routed partitions merged](doc/figures/setebos_lpm_routed.png)
 
 *Top level routed and streamed with the partitions' GDS, M2 to M6 shown (the supply mesh on
-M7 to M9 would cover the picture), run T19 (runs/runs.rst).*
+M7 to M9 would cover the picture), release run R2 (runs/runs.rst).*
 
 ## Status
 
-The RTL is frozen at commit 4d2af7c, which completes the shared words and joining. The
-partition `lpm_pipe` signs off: run P12's whole `signoff run` ends in SIGNOFF PASS with 28
-checks (runs/pipe_signoff_7.rst), and the release run R2 rebuilt it from an empty build folder
-at commit 1e35347 by `make signoff`, with placed, routed and final databases, netlist, LEF
-and Liberty views byte-identical to run P12's, and SIGNOFF PASS again (27 checks passed,
-runs/release_1.rst).
+The RTL is frozen at commit 4d2af7c, which completes the shared words and joining. Release
+run R2 (runs/release_1.rst) built both levels from an empty build folder with `make signoff`
+at commit 1e35347, and finished at c440de0, whose changes touch only the sign-off recipes.
+Both levels end in SIGNOFF PASS: the partition `lpm_pipe` with 27 checks (its databases and
+views are byte-identical to run P12's), and the top `setebos_lpm` with 28 checks, from
+synthesis on partition views that now carry the partition's own derates. `signoff run
+--release` passes on the partition (28 checks). Flat timing, macro lead, port clocks, final
+layout and exception proofs pass on R2's final databases.
 
-The top `setebos_lpm` is not signed off at present. Run T19's SIGNOFF PASS (29 checks,
-runs/top_route_9.rst) rested on partition views whose input checks left out the partition's
-own 5% derates, which the timing model drops. With views that carry them, sign-off's timing of
-run T19 misses setup by 6.1 ps on 12 lookup inputs of `u_pipe0`, as flat timing had found
-(run T20, runs/top_route_10.rst). The views now carry the derates (commit 87cf6fb), and the
-top's ECO sets its clock chains before its threshold swaps (commit 02bdf34), which brought
-those inputs to +5.6 ps on run T19's routed database. Release run R2 is building the top from
-synthesis on the new views; its sign-off and own checks have not finished.
-
-Open items in `signoff/pending`: flat timing across the hierarchy (to be measured again on
-run R2), and the bucket fill under live updates, which stays below 80%.
+Run T19's earlier SIGNOFF PASS rested on partition views without the partition's derates,
+and sign-off of T19 misses setup by 6.1 ps with mended views (run T20, runs/top_route_10.rst).
+It no longer counts. The bucket fill under live updates stays below 80% (`signoff/pending`).
 
 | Target (requirements) | Measured | Commit, run (runs/runs.rst) |
 |---|---|---|
-| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition: 72 of 72 slack items, setup +3.9 ps, hold +13.5 ps at SS and +9.4 ps at FF. Top: **not met**: run T19 passed 84 of 84 slack items (setup +9.3 ps) on views without the partition's derates; with them, setup -6.1 ps at SS on 12 lookup inputs, hold +5.8 ps at FF | 2f6d823 P12, 1e35347 R2; eafe493 T19, 87cf6fb T20 |
-| Flat timing across the hierarchy (own script, `make flat-timing`) | **not met**: setup -9.7 ps at SS in func, capture and bist on 18 lookup inputs of `u_pipe0` and `u_pipe3` (pipes 1 and 2 +21.8 and +22.3 ps); hold +6.0 ps at FF; shift met | eafe493 T19 |
+| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition: 72 of 72 slack items, setup +3.9 ps, hold +9.4 ps at FF. Top: 84 of 84 slack items, setup +8.3 ps at SS, hold +4.2 ps at FF (`key0_addr[17]` into `u_pipe0`) | 1e35347/c440de0 R2 |
+| Flat timing across the hierarchy (own script, `make flat-timing`) | setup +4.9 ps at SS, hold +5.3 ps at FF, in func, capture and bist; shift met (run T19 had -9.7 ps) | 1e35347/c440de0 R2 |
 | Lookup latency at most 15 cycles | 12 cycles | 4d2af7c (bench `workload`) |
-| Lookups per 1,000 cycles at least 3,968 (127 of 128 slots) | 3,968.8 | 2f6d823 P12; eafe493 T19 |
-| Partition utilization 52% | 53.65% routed, within the partition budgets' 2 points | 2f6d823 P12 |
-| Outline (specification's goals) | partition 15,105 um2 (at most 15,400), top 94,000 um2 (at most 95,000) | 2f6d823 P12; eafe493 T19 |
-| Channels at most 12 um | 6.59 um between partitions, 8.61 um to the store column, 10.53 um north strip, 10.80 um south band (own check, `make check-final-setebos_lpm`) | eafe493 T19 |
+| Lookups per 1,000 cycles at least 3,968 (127 of 128 slots) | 3,968.8 | 1e35347/c440de0 R2 |
+| Partition utilization 52% | 53.65% routed, within the partition budgets' 2 points | 1e35347/c440de0 R2 |
+| Outline (specification's goals) | partition 15,105 um2 (at most 15,400), top 94,000 um2 (at most 95,000) | 1e35347/c440de0 R2 |
+| Channels at most 12 um | 6.59 um between partitions, 8.61 um to the store column, 10.53 um north strip, 10.80 um south band (own check, `make check-final-setebos_lpm`) | 1e35347/c440de0 R2 |
 | Eight scan chains per level within 5% of the mean, lockup latches, chip chains | partition 241 to 242 flops, top segments 782 to 784; chip chains 1,746 to 1,752 flops with six lockup latches each, each shifted without a mismatch in the gate-level simulation of both final netlists (`make scan-shift`) | 2f6d823 P12; eafe493 T19 |
-| Skew 100 ps through the hierarchy (own script, flat) | `clk_core` 97.2 ps at SS, 51.6 ps at FF | eafe493 T19 |
-| Partition port registers within 20 ps of the top's mean (R12) | -6.9 to +1.9 ps at SS, -6.5 to -0.7 ps at FF, on the final extracted design (own check `make port-clock`; run T18 had 23.6 ps) | eafe493 T19 |
-| Macro clock pins 30 to 50 ps ahead of the register sinks (plan) | partition fakerams 37.9 to 47.6 ps at SS and 33.3 to 43.7 ps at FF; store macros 40.5 and 40.3 ps at SS, 39.0 ps at FF (own check `make macro-lead`) | eafe493 T19 |
-| Clock-pin slew within the kit limit at TT | met at both levels (signoff `clocks`; top 58.0 ps at `u_tap.state[3]`; the partition's write buffer leaf had 64.7 ps in run P9, mended by 30 um clusters) | 2f6d823 P12; eafe493 T19 |
-| Hold buffers under 10% of cell area, SLVT at most 35% (own check) | partition 9.68% and 7.01%; top 3.75% and 5.80% | 2f6d823 P12; eafe493 T19 |
-| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | partition 0.68%; top VDD 1.46%, VSS 1.37% at `u_pipe3` (the two levels add up to 2.14% of the 2.4%) | 2f6d823 P12; eafe493 T19 |
-| Power on the workload (SS) | partition 56.42 mW each; top 248.2 mW with the four partitions | 2f6d823 P12; eafe493 T19 |
-| Mutants: 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20; top 27 of 30 and 20 of 20; every survivor is equivalent at the top's ports (runs/pipe_signoff_7.rst, top_route_9.rst) | 2f6d823 P12; eafe493 T19 |
-| Coverage 90% of lines and branches | partition 100% and 100%; top 97.4% and 96.1% | 2f6d823 P12; eafe493 T19 |
+| Skew 100 ps through the hierarchy (own script, flat) | `clk_core` 88.7 ps at SS, 51.0 ps at FF | 1e35347/c440de0 R2 |
+| Partition port registers within 20 ps of the top's mean (R12) | -5.9 to +0.6 ps at SS, -4.1 to -0.3 ps at FF, on the final extracted design (own check `make port-clock`) | 1e35347/c440de0 R2 |
+| Macro clock pins 30 to 50 ps ahead of the register sinks (plan) | partition fakerams 37.9 to 47.6 ps at SS and 33.4 to 43.7 ps at FF; store macros 40.3 and 40.0 ps at SS, 39.8 and 40.7 ps at FF (own check `make macro-lead`) | 1e35347/c440de0 R2 |
+| Clock-pin slew within the kit limit at TT | met at both levels (signoff `clocks`; top 57.8 ps at `u_tap.instruction[0]`) | 1e35347/c440de0 R2 |
+| Hold buffers under 10% of cell area, SLVT at most 35% (own check) | partition 9.68% and 7.01%; top 3.87% and 5.83% | 1e35347/c440de0 R2 |
+| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | partition 0.68%; top VDD 1.46%, VSS 1.37% at `u_pipe3` | 2f6d823 P12; 1e35347/c440de0 R2 |
+| Power on the workload (SS) | partition 56.42 mW each; top 248.2 mW with the four partitions | 1e35347/c440de0 R2 |
+| Mutants: 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20; top 27 of 30 and 20 of 20; every survivor is equivalent at the top's ports (runs/pipe_signoff_7.rst, top_route_9.rst) | 1e35347/c440de0 R2 |
+| Coverage 90% of lines and branches | partition 100% and 100%; top 97.4% and 96.1% | 1e35347/c440de0 R2 |
 | March C- BIST on 34 SRAMs through the TAP, on the final netlists | passes in signoff's gate-level runs on both levels' synthesized and final netlists, with and without planted faults | 2f6d823 P12; eafe493 T19 |
 | No control output unknown after reset (four-state, Icarus, own check `make reset-x`) | every top output and every partition output known after reset (RESET X PASS on run T19's and P12's final netlists) | eafe493 T19 |
-| Exceptions inside one clock proved (own check `make exception-proofs`) | the partition's `scan_out` false path and the shift hold cuts: 35 checks on the partition's and 44 on the top's final netlist pass | 2f6d823 P12; eafe493 T19 |
+| Exceptions inside one clock proved (own check `make exception-proofs`) | the partition's `scan_out` false path and the shift hold cuts: 35 checks on the partition's and 44 on the top's final netlist pass | 1e35347/c440de0 R2 |
 | 512 groups live | 512 one-route /24 and /32 groups accepted and looked up on all four pipes, the 513th `NO_GROUP` (bench `groups`) | 4d2af7c |
 | Bucket fill near 80% | **not met**: under live updates 43 to 66% of the leaf slots for random mixed tables over 32 to 512 blocks, best of five measured rules 73% (capacity note) | 3e80e89 M2 |
 
 ### Open
 
-- The top has no SIGNOFF PASS on views that carry the partition's derates. Run T19 misses setup
-  by 6.1 ps on them, and flat timing missed by 9.7 ps on 18 lookup inputs of `u_pipe0` and
-  `u_pipe3` (`signoff/pending`). Both come from the lookup inputs' short window: the port
-  budget of 540 ps, the partition's four input hold buffers and one of the top's, and 5% of
-  derate on clock trees of about 460 ps. Release run R2 rebuilds the top with the mended views
-  and ECO order.
 - The bucket fill under live updates stays at 43 to 66% for random mixed tables
   (`signoff/pending`, doc/capacity.rst): hash fill of large random groups, ranges sized for the
   larger bank and doubled, and the 32-word copy reserve. A join tries one window only (design
@@ -78,13 +66,15 @@ run R2), and the bucket fill under live updates, which stays below 80%.
   partition: a master swap there clears every placement estimate, so each trial needs a full
   estimate of about 1.2 s, and a flavour-only trial gave leads we could not reconcile with the
   tree step's own figures. It was left out.
-- The top's clock tree reaches its registers about 460 ps after the clock port at SS. A
+- The top's clock tree reaches its registers about 475 ps after the clock port at SS. A
   shallower tree would widen the lookup inputs' window by the derate on the difference.
 - The top's ECO routing session's retry on DRT-1231 has still not run; the partition's ECO
   routing has no such retry.
-- Release run R2 (`make signoff` from a clean checkout, runs/release_1.rst) has signed off the
-  partition; the top's sign-off, the own checks and the release bars (`make release`) are
-  still running.
+- Release run R2's scan shift and four-state reset simulations on the final netlists, and the
+  top's release bars (`make release-setebos_lpm`), were still running when this README was
+  written; runs/release_1.rst has what finished.
+- The top's lookup inputs keep a short window at FF (hold +4.2 ps in sign-off, +5.3 ps flat),
+  because of the clock tree's depth (about 475 ps at SS).
 - signoff's DRC runs the kit's deck on a sample of windows (36 of the partition's 165, 198 of the top's 990).
 
 ## Hand-off views
