@@ -100,5 +100,10 @@ on the partition ended in SIGNOFF PASS with 28 checks. The lock is N/A in the re
 which has no specification lock beside it; ``signoff lock`` from the project's root gives
 LOCK PASS.
 
-Still running when this record was written: the scan shift and four-state reset simulations
-of the own checks, and ``signoff run --release`` on the top.
+``signoff run --release`` on the top ended in SIGNOFF PASS with 29 checks::
+
+   SIGNOFF PASS setebos_lpm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The chip chain map was generated again from R2's final netlists (1,746 to 1,752 flops a chain,
+and, unlike run T19's, no difference from the stitching maps). Still running when this record
+was written: the scan shift and four-state reset simulations of ``make signoff``'s own checks.

@@ -23,7 +23,7 @@ at commit 1e35347, and finished at c440de0, whose changes touch only the sign-of
 Both levels end in SIGNOFF PASS: the partition `lpm_pipe` with 27 checks (its databases and
 views are byte-identical to run P12's), and the top `setebos_lpm` with 28 checks, from
 synthesis on partition views that now carry the partition's own derates. `signoff run
---release` passes on the partition (28 checks). Flat timing, macro lead, port clocks, final
+--release` passes on both levels (28 and 29 checks). Flat timing, macro lead, port clocks, final
 layout and exception proofs pass on R2's final databases.
 
 Run T19's earlier SIGNOFF PASS rested on partition views without the partition's derates,
@@ -70,9 +70,8 @@ It no longer counts. The bucket fill under live updates stays below 80% (`signof
   shallower tree would widen the lookup inputs' window by the derate on the difference.
 - The top's ECO routing session's retry on DRT-1231 has still not run; the partition's ECO
   routing has no such retry.
-- Release run R2's scan shift and four-state reset simulations on the final netlists, and the
-  top's release bars (`make release-setebos_lpm`), were still running when this README was
-  written; runs/release_1.rst has what finished.
+- Release run R2's scan shift and four-state reset simulations on the final netlists were
+  still running when this README was written; runs/release_1.rst has what finished.
 - The top's lookup inputs keep a short window at FF (hold +4.2 ps in sign-off, +5.3 ps flat),
   because of the clock tree's depth (about 475 ps at SS).
 - signoff's DRC runs the kit's deck on a sample of windows (36 of the partition's 165, 198 of the top's 990).
