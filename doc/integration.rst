@@ -374,11 +374,15 @@ Known limits
   estimates. The views carry a 10% derate in place of 5%.
 - Sign-off's DRC runs the kit's deck on 198 of the top's 990 windows, so most of the top's
   layout has not been checked for DRC.
-- Hold on the lookup inputs is thin in flat timing, +1.7 ps at FF (``key1_handle[14]`` into
-  ``u_pipe1``, run T18). Flat setup is +6.3 ps at SS, on a fabric-to-core crossing.
-- The macro clock chains are set in the ECO stages on the routed databases. The partition's
-  ``g_seed[1]`` keeps the least room, 2.2 ps at FF.
+- Hold on the lookup inputs is thin, +4.2 ps at FF in sign-off (``key0_addr[17]`` into
+  ``u_pipe0``) and +5.3 ps in flat timing, and flat setup is +4.9 ps at SS (release run R2).
+  The clock tree reaches the top's registers about 475 ps after the clock port at SS, and the
+  5% derate on that depth takes most of the lookup inputs' window.
+- The macro clock chains are set in the ECO stages on the routed databases. Every fakeram
+  leads its partition's registers by 33.4 to 47.6 ps, and the store macros by 39.8 to 40.7 ps
+  (release run R2).
 - In capture, paths between the core and fabric domains are not timed at speed, and we have
   not yet written a rule for pattern generation on them.
-- No clean build from synthesis of the signed-off commit has been run. The ECO rule of the
-  top, run by make on run T18's routed database, gave a byte-identical database.
+- Release run R2 built both levels from an empty build folder by ``make signoff``. The
+  partition's databases and views came out byte-identical to run P12's; a second build of the
+  top has not been compared with R2's.
