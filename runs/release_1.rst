@@ -105,5 +105,20 @@ LOCK PASS.
    SIGNOFF PASS setebos_lpm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The chip chain map was generated again from R2's final netlists (1,746 to 1,752 flops a chain,
-and, unlike run T19's, no difference from the stitching maps). Still running when this record
-was written: the scan shift and four-state reset simulations of ``make signoff``'s own checks.
+and, unlike run T19's, no difference from the stitching maps). ``make signoff`` ended at
+02:26 UTC with every own check passing, the scan shift and four-state reset simulations
+included::
+
+   SCAN SHIFT PASS
+   RESET X PASS
+   lpm_pipe: SIGNOFF PASS lpm_pipe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   setebos_lpm: SIGNOFF PASS setebos_lpm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   own checks: exit 0
+
+The first own-check pass ran once more beside the sign-off to save time. Its scan shift wrote
+the same log as the recipe's own, so it was stopped, and only the recipe's results count.
+
+R2 is not one uninterrupted run. Three recipe faults were mended while it ran, none in a flow
+stage, and the partition's passing sign-off output was marked by hand. Release 1.0 waits for
+one uninterrupted ``make signoff`` and ``make release`` at the current commit. By R2's
+byte-identical partition, that run should reproduce R2.
