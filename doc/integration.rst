@@ -375,14 +375,14 @@ Known limits
 - Sign-off's DRC runs the kit's deck on 198 of the top's 990 windows, so most of the top's
   layout has not been checked for DRC.
 - Hold on the lookup inputs is thin, +4.2 ps at FF in sign-off (``key0_addr[17]`` into
-  ``u_pipe0``) and +5.3 ps in flat timing, and flat setup is +4.9 ps at SS (release run R2).
+  ``u_pipe0``) and +5.3 ps in flat timing, and flat setup is +4.9 ps at SS (release run R3).
   The clock tree reaches the top's registers about 475 ps after the clock port at SS, and the
   5% derate on that depth takes most of the lookup inputs' window.
 - The macro clock chains are set in the ECO stages on the routed databases. Every fakeram
   leads its partition's registers by 33.4 to 47.6 ps, and the store macros by 39.8 to 40.7 ps
-  (release run R2).
+  (release run R3).
 - In capture, paths between the core and fabric domains are not timed at speed, and we have
   not yet written a rule for pattern generation on them.
-- Release run R2 built both levels from an empty build folder by ``make signoff``. The
-  partition's databases and views came out byte-identical to run P12's; a second build of the
-  top has not been compared with R2's.
+- Release 1.0 is at commit 60dabba, by release run R3: one uninterrupted ``make signoff``
+  from an empty build folder. Every database and view it built is byte-identical to those of
+  the earlier release run R2, at both levels.

@@ -1,6 +1,8 @@
 Release 1.0 runs
 ================
 
+Release 1.0 is at commit 60dabba, by release run R3 below.
+
 A release run builds both levels from a clean checkout with an empty build folder by ``make
 signoff``, then runs ``signoff run`` at both levels and every own check, and ``make release``
 applies the release bars. Each attempt below ran in a fresh clone, with ``build/`` a link to
@@ -122,3 +124,124 @@ R2 is not one uninterrupted run. Three recipe faults were mended while it ran, n
 stage, and the partition's passing sign-off output was marked by hand. Release 1.0 waits for
 one uninterrupted ``make signoff`` and ``make release`` at the current commit. By R2's
 byte-identical partition, that run should reproduce R2.
+
+R3: commit 60dabba (Release 1.0)
+--------------------------------
+
+One uninterrupted ``make signoff`` in a fresh clone of commit 60dabba, with ``build/`` a link
+to an empty folder, started at 03:14:56 UTC and ended at 08:08:28 UTC. Nothing was changed,
+marked or restarted by hand while it ran. ``make release-lpm_pipe`` and ``make
+release-setebos_lpm`` were started in the same clone once each level's views existed, beside
+the sign-off runs, each with its own output folder. Times from ``build/release/times.txt``::
+
+   start 2026-12-27 03:14:56 UTC
+   partition views 2026-12-27 03:51:07 UTC
+   sign-off 2026-12-27 07:49:07 UTC
+   own checks 2026-12-27 08:08:28 UTC
+
+Every database and view came out byte-identical to run R2's: the partition's from synthesis
+to its views, the top's floorplan to final databases, its ECO database and its LEF, SS and
+FF Liberty and netlist views (the synthesized netlists differ only in their source paths).
+Sign-off's figures equal R2's at both levels, save the simulators' run times.
+
+Partition::
+
+   SIGNOFF PASS lpm_pipe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Top::
+
+   SIGNOFF PASS setebos_lpm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run R3
+     - Partition ``lpm_pipe``
+     - Top ``setebos_lpm``
+   * - Setup, worst (SS)
+     - +3.9 ps
+     - +8.3 ps, ``u_cmd_fifo.read_bin[0]`` to ``u_engine.cmd_prefix[15]``
+   * - Hold, worst (FF)
+     - +9.4 ps
+     - +4.2 ps, ``key0_addr[17]`` into ``u_pipe0``
+   * - Slack items
+     - 72 of 72
+     - 84 of 84
+   * - Clock-pin slew at TT
+     - within 60 ps
+     - 57.8 ps at ``u_tap.instruction[0]``
+   * - IR drop
+     - 0.68%
+     - VDD 1.46%, VSS 1.37% at ``u_pipe3``
+   * - Power on the workload (SS)
+     - 56.42 mW
+     - 248.2 mW with the four partitions
+   * - Die, cell area
+     - 15,105 um2, 1,530.1 um2 (utilization 53.65%)
+     - 94,000 um2, 5,042.0 um2
+   * - Mutants
+     - 30 of 30, control 18 of 20
+     - 27 of 30, control 20 of 20
+   * - Coverage, lines and branches
+     - 100%, 100%
+     - 97.4%, 96.1%
+   * - Lookups per 1,000 cycles, latency
+     - 3,968.8, 12 cycles
+     - 3,968.8, 12 cycles
+
+Own checks, run by the recipe on sign-off's extracted netlists and parasitics
+(excerpt of ``build/release/own_checks.log``; the flat runs of shift, capture and
+bist and the chains between those shown read alike; the two PASSED lines are the macro lead
+and the port clock checks)::
+
+   PASS hold: hold buffers 9.68% of standard-cell area (2032 cells, 148.1 of 1530.1 um2), limit under 10%
+   PASS slvt: SLVT 7.01% of standard cells (761 of 10853, taps, fill and decap not counted), limit 35%
+   PASS utilization: utilization 53.65% (7959 of 14835 um2), target 52% within 2 points
+   PASS chains: 8 of 8 chains whole, 1930 of 1930 scan flops stitched
+   PASS hold: hold buffers 3.87% of standard-cell area (2680 cells, 195.4 of 5042.0 um2), limit under 10%
+   PASS slvt: SLVT 5.83% of standard cells (2014 of 34537, taps, fill and decap not counted), limit 35%
+   PASS channels: widest 8.61 um between macros, limit 12 um, 4 partitions, 0 overlaps (u_pipe0 to u_store.u_route.g_2048x39.u_macro 8.61, u_pipe0 to u_pipe1 6.59, u_pipe1 to u_pipe2 6.59, u_pipe2 to ...
+   PASS chains: 8 of 8 chains whole, 6263 of 6263 scan flops stitched
+   PASS lockups: 16 lockup latches in 8 whole chains, 8 chains: clk_fabric flops, clk_fabric latch, clk_core flops, clk_core latch, u_pipe0, u_pipe1, u_pipe2, u_pipe3
+   mode func corner SS
+   setup  wns 4.9 tns 0.0 violating_endpoints 0
+   hold   wns 17.6 tns 0.0 violating_endpoints 0
+   skew register clk_core   88.7 pins 13005 mean 474.9 min 444.9 u_broadcast.send_data[51]$_DFF_P_/CLK max 533.6 u_broadcast.g_pipe[2].tap_valid$_DFF_P_/CLK
+   mode func corner FF
+   setup  wns 133.3 tns 0.0 violating_endpoints 0
+   hold   wns 5.3 tns 0.0 violating_endpoints 0
+   skew register clk_core   51.0 pins 13005 mean 292.5 min 267.2 u_broadcast.g_pipe[1].tap_data[71]$_DFF_P_/CLK max 318.3 u_pipe0/g_bank[0].u_sram.wdata_q[46]$_DFF_P_/CLK
+   PASSED
+   PASSED
+   exception proofs: lpm_pipe, 35 checks, 0 failures
+   exception proofs: setebos_lpm, 44 checks, 0 failures
+   chain 0: top 782, pipes [241, 241, 241, 241], length 1746, latches 6, non-inverting
+   chain 7: top 784, pipes [242, 242, 242, 242], length 1752, latches 6, non-inverting
+   chain 0: length 1746, ones arrived after 1746, non-inverting, 5518 bits compared, 0 mismatches
+   chain 7: length 1752, ones arrived after 1752, non-inverting, 5512 bits compared, 0 mismatches
+   7264 shift cycles on 8 chains in 72.6 us of simulated time
+   SCAN SHIFT PASS
+   RESET X PASS
+
+The release bars::
+
+   SIGNOFF PASS lpm_pipe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS setebos_lpm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock is N/A in the release clone, which has no specification lock beside it; ``signoff
+lock`` from the project's root at commit 60dabba gives LOCK PASS. The fill under live updates
+was measured in the same clone by ``python3 model/churn.py --seeds 5 --steps 3000 --jobs 4``
+(47 s on four processes), with the capacity note's table unchanged: 43 to 66% of the leaf
+slots for random mixed tables as specified, below the requirements' 80%, and it stays in
+``signoff/pending``.
+
+After the run, ``make figure-setebos_lpm`` in the same clone drew the routed picture again,
+and it is byte-identical to the committed one, as is the chip chain map that the own checks
+generated. The records of sign-off figures (``runs/signoff.csv``) came out unchanged.
+
+R3 took 4 hours 54 minutes from the empty build folder to the end of the own checks, on
+15 cores, with the release bars of each level running beside the other work. Release 1.0 is
+declared at commit 60dabba on this run. What stays open is listed in the README: the bucket
+fill below 80%, the macro clock chains set in the ECO stages rather than in the tree steps, the
+top clock tree's depth and the thin hold on the lookup inputs that follows from it, the
+top's ECO routing retry that has never run, and DRC on a sample of the windows.

@@ -426,3 +426,14 @@ are estimates, since those views are typical only.
      - 0
      - 5,042
      - release_1.rst
+   * - R3
+     - 60dabba
+     - both
+     - Release 1.0: one uninterrupted ``make signoff`` and ``make release`` from an empty build folder; every database and view byte-identical to run R2's; SIGNOFF PASS at both levels (27 and 28 checks, release bars 28 and 29); every own check passes
+     - +8.3
+     - 0
+     - 4.2 (FF)
+     - 0
+     - 0
+     - 5,042
+     - release_1.rst

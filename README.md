@@ -13,52 +13,46 @@ engine joins scattered free words by moving groups before it refuses a route.
 ![Top level routed, 550 x 170.91 um, with the four routed partitions merged](doc/figures/setebos_lpm_routed.png)
 
 *Top level routed and streamed with the partitions' GDS, M2 to M6 shown (the supply mesh on
-M7 to M9 would cover the picture), release run R2 (runs/runs.rst).*
+M7 to M9 would cover the picture), release run R3 at commit 60dabba (runs/runs.rst).*
 
 ## Status
 
-The RTL is frozen at commit 4d2af7c, which completes the shared words and joining. Release
-run R2 (runs/release_1.rst) built both levels from an empty build folder with `make signoff`
-at commit 1e35347, and finished at c440de0, whose changes touch only the sign-off recipes.
-Both levels end in SIGNOFF PASS: the partition `lpm_pipe` with 27 checks (its databases and
-views are byte-identical to run P12's), and the top `setebos_lpm` with 28 checks, from
-synthesis on partition views that now carry the partition's own derates. `signoff run
---release` passes on both levels (28 and 29 checks). Every own check passes on R2's final
-databases: flat timing, macro lead, port clocks, final layout, exception proofs, the chip chain
-map, scan shift through every chip chain and the four-state reset. R2 was not one
-uninterrupted run: three faults in the sign-off recipes were mended while it ran (no flow stage
-changed), and the partition's passing sign-off output was marked by hand. Release 1.0 is
-therefore not declared yet; it waits for one uninterrupted `make signoff` at the current
-commit.
+**Release 1.0 is at commit 60dabba**, by release run R3 (runs/release_1.rst): one
+uninterrupted `make signoff` in a fresh clone with an empty build folder, then `make release`.
+Both levels end in SIGNOFF PASS: the partition `lpm_pipe` with 27 checks and the top
+`setebos_lpm` with 28 checks. `signoff run --release` passes on both levels (28 and 29 checks),
+and every own check passes on R3's final databases: final layout, flat timing, macro lead,
+port clocks, exception proofs, the chip chain map, scan shift through every chip chain and the
+four-state reset. Every database and view of R3 is byte-identical to those of the earlier
+release run R2, which was not one uninterrupted run. The RTL is unchanged since commit 4d2af7c.
 
-Run T19's earlier SIGNOFF PASS rested on partition views without the partition's derates,
-and sign-off of T19 misses setup by 6.1 ps with mended views (run T20, runs/top_route_10.rst).
-It no longer counts. The bucket fill under live updates stays below 80% (`signoff/pending`).
+One requirement is not met: the bucket fill under live updates stays below 80% (measured again
+at 60dabba in R3's clone; `signoff/pending`). What else is open is listed below.
 
 | Target (requirements) | Measured | Commit, run (runs/runs.rst) |
 |---|---|---|
-| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition: 72 of 72 slack items, setup +3.9 ps, hold +9.4 ps at FF. Top: 84 of 84 slack items, setup +8.3 ps at SS, hold +4.2 ps at FF (`key0_addr[17]` into `u_pipe0`) | 1e35347/c440de0 R2 |
-| Flat timing across the hierarchy (own script, `make flat-timing`) | setup +4.9 ps at SS, hold +5.3 ps at FF, in func, capture and bist; shift met (run T19 had -9.7 ps) | 1e35347/c440de0 R2 |
-| Lookup latency at most 15 cycles | 12 cycles | 4d2af7c (bench `workload`) |
-| Lookups per 1,000 cycles at least 3,968 (127 of 128 slots) | 3,968.8 | 1e35347/c440de0 R2 |
-| Partition utilization 52% | 53.65% routed, within the partition budgets' 2 points | 1e35347/c440de0 R2 |
-| Outline (specification's goals) | partition 15,105 um2 (at most 15,400), top 94,000 um2 (at most 95,000) | 1e35347/c440de0 R2 |
-| Channels at most 12 um | 6.59 um between partitions, 8.61 um to the store column, 10.53 um north strip, 10.80 um south band (own check, `make check-final-setebos_lpm`) | 1e35347/c440de0 R2 |
-| Eight scan chains per level within 5% of the mean, lockup latches, chip chains | partition 241 to 242 flops, top segments 782 to 784; chip chains 1,746 to 1,752 flops with six lockup latches each, each shifted without a mismatch in the gate-level simulation of both final netlists (`make scan-shift`) | 1e35347/c440de0 R2 |
-| Skew 100 ps through the hierarchy (own script, flat) | `clk_core` 88.7 ps at SS, 51.0 ps at FF | 1e35347/c440de0 R2 |
-| Partition port registers within 20 ps of the top's mean (R12) | -5.9 to +0.6 ps at SS, -4.1 to -0.3 ps at FF, on the final extracted design (own check `make port-clock`) | 1e35347/c440de0 R2 |
-| Macro clock pins 30 to 50 ps ahead of the register sinks (plan) | partition fakerams 37.9 to 47.6 ps at SS and 33.4 to 43.7 ps at FF; store macros 40.3 and 40.0 ps at SS, 39.8 and 40.7 ps at FF (own check `make macro-lead`) | 1e35347/c440de0 R2 |
-| Clock-pin slew within the kit limit at TT | met at both levels (signoff `clocks`; top 57.8 ps at `u_tap.instruction[0]`) | 1e35347/c440de0 R2 |
-| Hold buffers under 10% of cell area, SLVT at most 35% (own check) | partition 9.68% and 7.01%; top 3.87% and 5.83% | 1e35347/c440de0 R2 |
-| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | partition 0.68%; top VDD 1.46%, VSS 1.37% at `u_pipe3` | 2f6d823 P12; 1e35347/c440de0 R2 |
-| Power on the workload (SS) | partition 56.42 mW each; top 248.2 mW with the four partitions | 1e35347/c440de0 R2 |
-| Mutants: 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20; top 27 of 30 and 20 of 20; every survivor is equivalent at the top's ports (runs/pipe_signoff_7.rst, top_route_9.rst) | 1e35347/c440de0 R2 |
-| Coverage 90% of lines and branches | partition 100% and 100%; top 97.4% and 96.1% | 1e35347/c440de0 R2 |
-| March C- BIST on 34 SRAMs through the TAP, on the final netlists | passes in signoff's gate-level runs on both levels' synthesized and final netlists, with and without planted faults | 1e35347/c440de0 R2 |
-| No control output unknown after reset (four-state, Icarus, own check `make reset-x`) | every top output and every partition output known after reset (RESET X PASS on R2's final netlists) | 1e35347/c440de0 R2 |
-| Exceptions inside one clock proved (own check `make exception-proofs`) | the partition's `scan_out` false path and the shift hold cuts: 35 checks on the partition's and 44 on the top's final netlist pass | 1e35347/c440de0 R2 |
-| 512 groups live | 512 one-route /24 and /32 groups accepted and looked up on all four pipes, the 513th `NO_GROUP` (bench `groups`) | 4d2af7c |
-| Bucket fill near 80% | **not met**: under live updates 43 to 66% of the leaf slots for random mixed tables over 32 to 512 blocks, best of five measured rules 73% (capacity note) | 3e80e89 M2 |
+| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition: 72 of 72 slack items, setup +3.9 ps, hold +9.4 ps at FF. Top: 84 of 84 slack items, setup +8.3 ps at SS, hold +4.2 ps at FF (`key0_addr[17]` into `u_pipe0`) | 60dabba R3 |
+| Flat timing across the hierarchy (own script, `make flat-timing`) | setup +4.9 ps at SS, hold +5.3 ps at FF, in func, capture and bist; shift met | 60dabba R3 |
+| Lookup latency at most 15 cycles | 12 cycles (bench `workload` in sign-off) | 60dabba R3 |
+| Lookups per 1,000 cycles at least 3,968 (127 of 128 slots) | 3,968.8 | 60dabba R3 |
+| Partition utilization 52% | 53.65% routed, within the partition budgets' 2 points | 60dabba R3 |
+| Outline (specification's goals) | partition 15,105 um2 (at most 15,400), top 94,000 um2 (at most 95,000) | 60dabba R3 |
+| Channels at most 12 um | 6.59 um between partitions, 8.61 um to the store column, 10.53 um north strip, 10.80 um south band (own check, `make check-final-setebos_lpm`) | 60dabba R3 |
+| Eight scan chains per level within 5% of the mean, lockup latches, chip chains | partition 241 to 242 flops, top segments 782 to 784; chip chains 1,746 to 1,752 flops with six lockup latches each, each shifted without a mismatch in the gate-level simulation of both final netlists (`make scan-shift`) | 60dabba R3 |
+| Skew 100 ps through the hierarchy (own script, flat) | `clk_core` 88.7 ps at SS, 51.0 ps at FF | 60dabba R3 |
+| Partition port registers within 20 ps of the top's mean (R12) | -5.9 to +0.6 ps at SS, -4.1 to -0.3 ps at FF, on the final extracted design (own check `make port-clock`) | 60dabba R3 |
+| Macro clock pins 30 to 50 ps ahead of the register sinks (plan) | partition fakerams 37.9 to 47.6 ps at SS and 33.4 to 43.7 ps at FF; store macros 40.3 and 40.0 ps at SS, 39.8 and 40.7 ps at FF (own check `make macro-lead`) | 60dabba R3 |
+| Clock-pin slew within the kit limit at TT | met at both levels (signoff `clocks`; top 57.8 ps at `u_tap.instruction[0]`) | 60dabba R3 |
+| Hold buffers under 10% of cell area, SLVT at most 35% (own check) | partition 9.68% and 7.01%; top 3.87% and 5.83% | 60dabba R3 |
+| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | partition 0.68%; top VDD 1.46%, VSS 1.37% at `u_pipe3` | 60dabba R3 |
+| Power on the workload (SS) | partition 56.42 mW each; top 248.2 mW with the four partitions | 60dabba R3 |
+| Mutants: 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20; top 27 of 30 and 20 of 20; every survivor is equivalent at the top's ports (runs/pipe_signoff_7.rst, top_route_9.rst) | 60dabba R3 |
+| Coverage 90% of lines and branches | partition 100% and 100%; top 97.4% and 96.1% | 60dabba R3 |
+| March C- BIST on 34 SRAMs through the TAP, on the final netlists | passes in signoff's gate-level runs on both levels' synthesized and final netlists, with and without planted faults | 60dabba R3 |
+| No control output unknown after reset (four-state, Icarus, own check `make reset-x`) | every top output and every partition output known after reset (RESET X PASS on R3's final netlists) | 60dabba R3 |
+| Exceptions inside one clock proved (own check `make exception-proofs`) | the partition's `scan_out` false path and the shift hold cuts: 35 checks on the partition's and 44 on the top's final netlist pass | 60dabba R3 |
+| 512 groups live | 512 one-route /24 and /32 groups accepted and looked up on all four pipes, the 513th `NO_GROUP` (bench `groups` in sign-off) | 60dabba R3 |
+| Bucket fill near 80% | **not met**: under live updates 43 to 66% of the leaf slots for random mixed tables over 32 to 512 blocks, best of five measured rules 73% (capacity note; `model/churn.py` in R3's clone) | 60dabba R3 |
 
 ### Open
 
@@ -75,8 +69,6 @@ It no longer counts. The bucket fill under live updates stays below 80% (`signof
   shallower tree would widen the lookup inputs' window by the derate on the difference.
 - The top's ECO routing session's retry on DRT-1231 has still not run; the partition's ECO
   routing has no such retry.
-- Release 1.0: one uninterrupted `make signoff` and `make release` from an empty build folder at
-  the current commit (runs/release_1.rst).
 - The top's lookup inputs keep a short window at FF (hold +4.2 ps in sign-off, +5.3 ps flat),
   because of the clock tree's depth (about 475 ps at SS).
 - signoff's DRC runs the kit's deck on a sample of windows (36 of the partition's 165, 198 of the top's 990).
