@@ -24,6 +24,7 @@ release_flat   = FLAT_DIR=$(RELEASE_DIR)/flat FLAT_JOBS=3 \
 signoff:
 	mkdir -p $(RELEASE_DIR)
 	date -u '+start %F %T UTC' >> $(RELEASE_DIR)/times.txt
+	signoff --version >> $(RELEASE_DIR)/times.txt
 	$(MAKE) --no-print-directory views-lpm_pipe
 	date -u '+partition views %F %T UTC' >> $(RELEASE_DIR)/times.txt
 	$(MAKE) --no-print-directory -k -j2 signoff-lpm_pipe signoff-setebos_lpm; \
