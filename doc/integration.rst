@@ -383,6 +383,9 @@ Known limits
   (release run R3).
 - In capture, paths between the core and fabric domains are not timed at speed, and we have
   not yet written a rule for pattern generation on them.
-- Release 1.0 is at commit 60dabba, by release run R3: one uninterrupted ``make signoff``
-  from an empty build folder. Every database and view it built is byte-identical to those of
-  the earlier release run R2, at both levels.
+- Release 1.0 was declared at commit 60dabba on release run R3: one uninterrupted ``make
+  signoff`` from an empty build folder. Every database and view it built is byte-identical to
+  those of the earlier release run R2, at both levels. A later clean run of the same content
+  (run C1) ended in SIGNOFF FAIL at the top on signoff's ``rtl`` check, which passed alone on
+  the same build, so the top's sign-off from a clean build is not yet reproducible; the
+  partition's is (release record, C1).

@@ -1,7 +1,9 @@
 Release 1.0 runs
 ================
 
-Release 1.0 is at commit 60dabba, by release run R3 below.
+Release 1.0 was declared at commit 60dabba on release run R3 below. A later clean run of the
+same content, C1, ended in SIGNOFF FAIL at the top on the ``rtl`` check, so R3's top verdict
+is not reproducible as it stands; see C1 and "The rtl check in a whole run".
 
 A release run builds both levels from a clean checkout with an empty build folder by ``make
 signoff``, then runs ``signoff run`` at both levels and every own check, and ``make release``
@@ -245,3 +247,49 @@ declared at commit 60dabba on this run. What stays open is listed in the README:
 fill below 80%, the macro clock chains set in the ECO stages rather than in the tree steps, the
 top clock tree's depth and the thin hold on the lookup inputs that follows from it, the
 top's ECO routing retry that has never run, and DRC on a sample of the windows.
+
+C1: a clean ``make signoff`` of commit 5b4e729
+----------------------------------------------
+
+After release 1.0 was declared, a second clean ``make signoff`` was made of commit 5b4e729
+(the flow, RTL and constraints of 60dabba; the later commits touch only the README, the
+integration notes and ``runs/``), in a fresh clone with ``build/`` linked to an empty folder
+and the specification's lock beside the clone, on 15 cores, from 08:57 UTC on 2026-12-27
+(signoff 1.6d). Its logs and databases were on another machine and are not kept here; the
+figures below are those reported with the run.
+
+- Partition: SIGNOFF PASS with 28 checks (the lock judged too), every figure equal to R3's.
+- Top: SIGNOFF FAIL, 28 checks passed and ``rtl`` failed, while every other figure equalled
+  R3's (setup +8.306 ps, hold +4.169 ps, 248.23 mW, ``equiv`` 6 of 6, gate-level runs 24 of
+  24). SHA-256 of the top's ``eco/6_final.odb``: 924092cad0252e27c8cbb13addb1d114a48b9855bacf9ab21b9a92bfcb3070e0.
+
+::
+
+   FAIL  rtl          4 of 6 items passed, 5393 s
+         fail outputs: 1 of 152 outputs differ from the RTL: ahb_hrdata[1]
+         fail registers: 264 of 6342 registers' next states differ from the RTL: u_engine.g_lane[1].u_lane.offset, ...
+         note: 32 registers of the RTL have no partner: u_engine.g_lane[1].u_lane.offset[3], ...
+
+The check's ``points.txt`` held 263 unmatched registers, 8 undecided points and one differing
+register (lane 1's ``offset``). The RTL registers without a partner are lane 1's
+``batch_24_q``, ``batch_32_q``, ``size_log2_q``, ``hit_bank``, ``hit_valid`` and others, which
+synthesis merged into lane 0's; every register downstream of lane 1's ``offset`` then failed
+with them. The check's folder shows the RTL read at 12:35, a second read at 13:32 and the
+solver at 14:04, while the rest of the top's sign-off ran around it at ``-j 6``.
+
+``signoff run signoff/setebos_lpm.toml --only rtl``, run again alone on the same build with
+its own output folder, passed in 208 s, with two points of lane 1's ``offset`` resting on the
+random runs and the same merged registers paired. So one netlist received two verdicts, and
+the top's SIGNOFF PASS of R3 was not reproduced by this clean run.
+
+The rtl check in a whole run
+----------------------------
+
+What the failing run shows: the same check, on the same database, passed alone in 208 s and
+failed inside the whole sign-off after 5,393 s, where its steps stretched by an hour. signoff
+multiplies every tool's time-out by the configuration's ``patience`` ('signoff help
+overview'); the top's was 4. The reading taken here is that a step of the check ran out of its
+time under the load of the other checks, so that lane 1's merged registers went unpaired and
+every register behind them was then compared against free inputs. The top's ``patience`` was
+raised to 16 at commit be39d0b, which changes no database. This reading is not yet shown; the
+runs that test it, and the clean run at be39d0b, are recorded below as they finish.

@@ -437,3 +437,14 @@ are estimates, since those views are typical only.
      - 0
      - 5,042
      - release_1.rst
+   * - C1
+     - 5b4e729 (content of 60dabba)
+     - both
+     - second clean ``make signoff`` after release 1.0: partition SIGNOFF PASS (28 checks, lock judged), equal to R3; top SIGNOFF FAIL on ``rtl`` alone (lane 1's merged registers unpaired after 5,393 s), every other figure equal to R3's; ``rtl`` alone on the same build passed in 208 s; every own check passes
+     - +8.3
+     - 0
+     - 4.2 (FF)
+     - 0
+     - 0
+     - 5,042
+     - release_1.rst

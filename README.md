@@ -17,10 +17,16 @@ M7 to M9 would cover the picture), release run R3 at commit 60dabba (runs/runs.r
 
 ## Status
 
-**Release 1.0 is at commit 60dabba**, by release run R3 (runs/release_1.rst): one
+**Release 1.0 was declared at commit 60dabba** on release run R3 (runs/release_1.rst): one
 uninterrupted `make signoff` in a fresh clone with an empty build folder, then `make release`.
-Both levels end in SIGNOFF PASS: the partition `lpm_pipe` with 27 checks and the top
-`setebos_lpm` with 28 checks. `signoff run --release` passes on both levels (28 and 29 checks),
+**A later clean `make signoff` of the same content, run C1, did not reproduce the top's
+verdict:** the partition gave SIGNOFF PASS (28 checks) with R3's figures, and the top gave
+SIGNOFF FAIL on signoff's `rtl` check alone, which left lane 1's merged engine registers
+without a partner after 5,393 s, while the same check alone on C1's build passed in 208 s.
+Until a clean run gives SIGNOFF PASS again, the top is not signed off from a clean build;
+the top's `patience` is raised to 16 for that run (release record, "The rtl check in a whole
+run"). In R3, both levels ended in SIGNOFF PASS: the partition `lpm_pipe` with 27 checks and
+the top `setebos_lpm` with 28 checks. `signoff run --release` passes on both levels (28 and 29 checks),
 and every own check passes on R3's final databases: final layout, flat timing, macro lead,
 port clocks, exception proofs, the chip chain map, scan shift through every chip chain and the
 four-state reset. Every database and view of R3 is byte-identical to those of the earlier
@@ -56,6 +62,10 @@ at 60dabba in R3's clone; `signoff/pending`). What else is open is listed below.
 
 ### Open
 
+- The top's sign-off from a clean build: run C1 ended in SIGNOFF FAIL on `rtl`, which passed
+  alone on the same database (release record, C1). The cause taken here is the check's time
+  limits under the load of a whole sign-off; it is being tested, and a clean run at the raised
+  `patience` is under way.
 - The bucket fill under live updates stays at 43 to 66% for random mixed tables
   (`signoff/pending`, doc/capacity.rst): hash fill of large random groups, ranges sized for the
   larger bank and doubled, and the 32-word copy reserve. A join tries one window only (design
