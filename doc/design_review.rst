@@ -5,11 +5,15 @@ The plan was reviewed against the requirements before design work, by working co
 cases through it (area and pin counts, budgets across boundaries and corners, clock and
 power plans, and the design's own hazards). A second reading of the plan added S1 to S3, and
 a review of the shared words and joining, given the requirements and the changed parts of the
-specification, added C1 to C11.
+specification, added C1 to C11. The plan of ECO 1 (specification, "ECO 1: table occupancy")
+was reviewed by one reviewer given only the requirements, the specification and the plan, and
+the plan was changed for every finding (E1 to E7).
 Each finding below was fixed in the plan or the specification, except where the fix column
 says otherwise; the last column names the test or run that covers it and its state at the
 commit that carries this table. Bench runs named there pass on RTL; the signoff runs of
-each level also run the bench on the synthesized and final netlists (runs/runs.rst).
+each level also run the bench on the synthesized and final netlists (runs/runs.rst). The
+tests and checks named for E1 to E7 are those that the ECO's plan sets out, and none of them
+has run yet.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +159,38 @@ each level also run the bench on the synthesized and final netlists (runs/runs.r
      - low
      - The derived sizes give the unit bench's measured times.
      - Engine unit bench at two, four and eight lanes.
+   * - E1
+     - The new flops of a unit, hung on the nearest existing clock leaf, add 30 to 45 fF to it. Its registers arrive later at SS, where ``clk_core`` skew has 11.3 ps of margin, hold into them at FF gets worse, and the leaf stretches.
+     - high
+     - Each cluster of new flops (core link, engine and ranges, AHB slave) gets its own leaf buffer, the cell of the nearest ungated leaf on that leaf's parent net, trimmed by a delay cell to within 3 ps of it at SS and FF. An existing leaf takes at most two new sinks. Before routing the stage fails when an existing register moves by more than 2 ps, when skew exceeds 100 ps, or when a store macro's lead leaves 30 to 50 ps.
+     - The ECO stage's clock checks before routing. ``make flat-timing``, ``make macro-lead`` and ``make port-clock`` on the ECO's database, and the ``setebos_lpm-eco1`` sign-off.
+   * - E2
+     - The nearest leaf may be gated. ``group_count`` on a leaf whose gate is shut in ``ST_COMMIT_END`` misses its update, and scan shift, with every gate open, does not show it.
+     - medium
+     - New clock pins go only on leaves driven from the root buffer tree with no clock gate between leaf and root.
+     - The ECO stage's check of every new clock pin before routing. Bench run ``seed_cases`` (generated churn, counts after every command) in the gate-level runs of ``setebos_lpm-eco1`` on its final netlist.
+   * - E3
+     - Resets were not swept over the result transfer: no core reset in the core cycle of ``result_send``, no fabric reset in the ``clk_fabric`` cycle of ``result_arrival``, no BIST ended by ``trst_n``. The completion sweep met 3 of the 12 relative phases of the clocks, which repeat every 10 ns (12 core and 5 fabric cycles).
+     - medium
+     - Core and fabric resets, alone and together, at 10 ns and from a random route set and command, in each core cycle from ``result_valid`` to the acknowledge's return, each checking ``OCCUPANCY`` and the next completion against the model. A BIST ended by ``trst_n``. The completion sweep over 12 core cycles.
+     - Bench runs ``resets`` (the reset sweep over the transfer), ``bist`` (BIST ended by ``trst_n``) and ``updates`` (completion sweep over 12 core cycles) on the patched copy.
+   * - E4
+     - ``occupancy_held``, reset by ``core_crossing_rst_n``, changed without a send, so a core reset just before the fabric's load could leave ``OCCUPANCY`` half cleared.
+     - low
+     - ``occupancy_held`` has no reset, since it is loaded only on a send and read only after one. The interface note says that a read of ``RESULT`` or ``OCCUPANCY`` in the ``clk_fabric`` cycle in which a core reset asserts is undefined, and the bench skips that cycle.
+     - Bench run ``resets``, whose sweep asserts the core reset in every core cycle of the transfer and reads ``OCCUPANCY`` as 0 or the whole old value.
+   * - E5
+     - Cells added after the release's global connection (new logic, leaf buffers, hold buffers, fillers) have no VDD or VSS connection.
+     - low
+     - The stage runs the block's global connection rules again after each step that adds cells and fails before routing when any instance has an unconnected supply pin.
+     - The ECO stage's supply check, and LVS and the power-grid checks of the ``setebos_lpm-eco1`` sign-off.
+   * - E6
+     - The generated case file was planned in ``tb/``, although the project's own test inputs belong in ``tests/cases/``.
+     - low
+     - The commands and the model's counts go in ``tests/cases/occupancy_churn.svh``, committed and generated by ``model/occupancy_cases.py`` of ``eco/eco1/model.patch``. The patched bench includes it from there.
+     - ``make eco1-source`` generates the file again and fails when it differs. Bench run ``seed_cases`` plays it.
+   * - E7
+     - ``ID`` and ``IDCODE`` were unchanged, so a driver could tell release 1.0 from 1.1 only by a bus ERROR at 0x034.
+     - low
+     - ``ID`` reads 0x4C50_4D02 from release 1.1 on, and ``IDCODE`` is unchanged.
+     - The reset-value check after every power-up in each bench run of the patched copy, and bench run ``tap_ahb`` (``IDCODE`` still 0x15E7_0001).

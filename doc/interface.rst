@@ -167,8 +167,8 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x4C50_4D01
-     - Block identifier.
+     - 0x4C50_4D02
+     - Block identifier. Release 1.0 reads 0x4C50_4D01.
    * - 0x004
      - ``STATUS``
      - RO
@@ -229,6 +229,16 @@ Register map
      - RO
      - 0
      - Link macro bits 38:32.
+   * - 0x034
+     - ``OCCUPANCY``
+     - RO
+     - 0
+     - From release 1.1 (ECO 1) on. Routes, groups in use and free bucket words after the last completed command ("Table occupancy").
+
+``OCCUPANCY`` exists from release 1.1 (ECO 1) on. Release 1.0 does not map offset 0x034, so
+a read or write there gets the two-cycle ERROR response and has no effect, as at 0x038 and
+0x03C in both releases. A driver tells the releases apart by ``ID``, which reads 0x4C50_4D01
+in release 1.0 and 0x4C50_4D02 from release 1.1 on. ``IDCODE`` is the same in both releases.
 
 ``STATUS`` bits:
 
@@ -259,7 +269,7 @@ Register map
 
 ``STATUS`` bits 0 and 4 are synchronized from the core domain and lag it by up to three
 ``clk_fabric`` cycles. While ``CORE_READY`` is low, the issued and completed counts (and so
-``RESULT[31:16]``) are held at 0.
+``RESULT[31:16]``) are held at 0, and so is ``OCCUPANCY`` from release 1.1 on.
 
 Commands
 ~~~~~~~~
@@ -368,6 +378,93 @@ Store contents, for reads and for verification:
 A group record is 64 bits, slice 0 lowest: bits 33:0 the group's seed entry, bit 34 in use,
 bits 45:35 the chain head, bits 55:48 a copy of the base (seed entry bits 17:10), bit 56 a
 copy of the shared bit (seed entry bit 33), and the other bits zero.
+
+Table occupancy
+~~~~~~~~~~~~~~~
+
+From release 1.1 (ECO 1) on, ``OCCUPANCY`` gives three counts of the state that the last
+completed command left. They are taken in the core when the command's result is handed to
+the fabric, and ``OCCUPANCY`` is loaded on the same ``clk_fabric`` edge as ``RESULT`` and the
+completed count. A read therefore returns the three counts of one command. The states inside
+a command, such as both copies of a group during a rebuild or a join half done, are never
+shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Range
+     - Count
+   * - 11:0
+     - ``ROUTES``
+     - 0 to 2,048
+     - Valid entries of the master store, routes of every length.
+   * - 21:12
+     - ``GROUPS``
+     - 0 to 512
+     - Group records with the in-use bit set, which is the number of /12 blocks that hold a /24 or /32 route.
+   * - 30:22
+     - ``FREE_WORDS``
+     - 0 to 256
+     - Bucket word addresses none of whose eight slots (four in each bank) a group owns. Every word of a word range is in use, and a shared word is in use while any group owns a slot in it.
+   * - 31
+     - reserved
+     -
+     - Reads 0.
+
+How a completed command moves the counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - ``ROUTES``
+     - ``GROUPS``
+     - ``FREE_WORDS``
+   * - ``OK``, ``SET`` of a new route
+     - +1
+     - +1 for the first /24 or /32 route of a block, else unchanged
+     - Follows the room taken and freed, up or down. Unchanged for lengths 0 to 12.
+   * - ``OK``, ``SET`` of a stored route (next-hop change)
+     - unchanged
+     - unchanged
+     - unchanged
+   * - ``OK``, ``DELETE``
+     - -1
+     - -1 when the block's last /24 or /32 route goes, else unchanged
+     - Unchanged or higher
+   * - ``NO_RANGE``
+     - unchanged
+     - unchanged
+     - Changed when the join moved groups before it gave up, since the moves stay
+   * - Every other non-zero code
+     - unchanged
+     - unchanged
+     - unchanged
+
+``OCCUPANCY`` reads 0 until a command completes after the last reset of either domain, after
+BIST, or after ``CORE_READY`` was last low. No real state reads 0, because an empty store has
+256 free words and one aligned 32-word range is always kept free, so ``FREE_WORDS`` is 32 or
+more after every completed command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``OCCUPANCY``
+   * - ``rst_core_n`` alone
+     - Undefined in the ``clk_fabric`` cycle in which the reset asserts, as ``RESULT`` is ("Ordering"). 0 from the next cycle on, and held at 0 through the clear. The first command completed afterwards gives the counts of the routes loaded since.
+   * - ``rst_fabric_n`` alone
+     - 0. The core keeps its counts, including the effect of a command whose result the reset dropped, and the next completed command gives the counts of the whole store. A command with operation 0 reports them without a change to the tables, and completes with ``BAD_OP`` (so it sets ``IRQ_STATUS.REJECT``).
+   * - ``trst_n`` alone
+     - No effect, unless it ends BIST.
+   * - BIST
+     - 0 while ``CORE_READY`` is low, through BIST and the clear that follows it, until a command completes after BIST.
+   * - ``CORE_READY`` low
+     - Held at 0, cleared one ``clk_fabric`` cycle after the synchronized ``CORE_READY`` falls, as the completed count is. A result that arrives while it is low does not load ``OCCUPANCY``.
+   * - Write
+     - Ignored, OKAY response.
 
 TAP
 ---
@@ -548,7 +645,7 @@ Resets
    * - Reset alone
      - Effect
    * - ``rst_core_n``
-     - Pipes flushed (results of keys in flight are dropped), engine aborted without a result, update queue emptied from both sides, pending store read dropped, issued and completed counts cleared. Then the hardware clear: the store is zeroed (2,048 cycles) and each pipe zeros its tables (256 cycles). AHB registers in the fabric domain keep their values except ``RESULT``, ``STATUS`` and the store data registers, which are cleared. BIST is left and does not restart.
+     - Pipes flushed (results of keys in flight are dropped), engine aborted without a result, update queue emptied from both sides, pending store read dropped, issued and completed counts cleared. Then the hardware clear: the store is zeroed (2,048 cycles) and each pipe zeros its tables (256 cycles). AHB registers in the fabric domain keep their values except ``RESULT``, ``STATUS``, the store data registers and, from release 1.1, ``OCCUPANCY``, which are cleared. BIST is left and does not restart.
    * - ``rst_fabric_n``
      - Every AHB register cleared, update queue emptied from both sides, pending store read dropped. The engine finishes the command it holds and drops its result. Lookups and tables are unaffected.
    * - ``trst_n``
@@ -585,6 +682,14 @@ Requests that can meet on one address or resource, and what happens:
      - The read is served after the command; order against later queued commands is free.
    * - A read of ``RESULT`` or ``IRQ_STATUS`` in the cycle that a result arrives
      - Returns the old or new value (free). A write of 1 to an ``IRQ_STATUS`` bit in the cycle that the bit is set leaves it set.
+   * - A read of ``OCCUPANCY`` in the cycle that a result arrives (release 1.1)
+     - Returns the whole old value or the whole new value (free), never fields of two commands. ``OCCUPANCY``, ``RESULT`` and the completed count change on one ``clk_fabric`` edge, so when two reads of ``RESULT`` around a read of ``OCCUPANCY`` give the same count, ``OCCUPANCY`` holds the counts after that command.
+   * - A read of ``OCCUPANCY`` during a command (release 1.1)
+     - Returns the counts after the previous completed command.
+   * - A read of ``OCCUPANCY`` as the core enters BIST (release 1.1)
+     - Returns the last counts or 0 (free) up to the cycle in which ``STATUS`` first reads ``CORE_READY`` at 0, and 0 from the next cycle on while ``CORE_READY`` is low.
+   * - A read of ``RESULT``, or of ``OCCUPANCY`` (release 1.1), in the ``clk_fabric`` cycle in which a core reset asserts
+     - Undefined, because the reset reaches the fabric end of the result crossing at once, asynchronously to ``clk_fabric``. From the next cycle on ``OCCUPANCY`` reads 0.
    * - Two commands on one route
      - Executed in queue order.
    * - BIST started during a command

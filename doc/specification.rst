@@ -680,3 +680,240 @@ review or a failing test. At 52% utilization the partition's standard cells and 
 (7,898 um2) ask for a core of 15,190 um2; the outline gives 14,835 um2 (53.65%), within the
 budget's 2 points. The outlines are the limits' goals: at most 15,400 um2 for the partition
 and 95,000 um2 for the top.
+
+ECO 1: table occupancy
+----------------------
+
+Release 1.1 adds one read-only AHB register, ``OCCUPANCY`` at offset 0x034. One read gives
+the routes in the store, the groups in use and the free bucket words, as the last completed
+command left them (interface note, "Table occupancy"). ``ID`` becomes 0x4C50_4D02, so that a
+driver can tell the releases apart without a bus error at 0x034, and ``IDCODE`` stays.
+
+It is a functional ECO on release 1.0, whose RTL, scripts and databases stay as they are:
+patches applied to a copy of the sources, and a stage that adds the new cells to the release's
+final routed database. No port, partition, constraint or limit changes, and the model's churn
+table (capacity note, "Fill under live updates") must come out of the patched copy unchanged.
+
+Counts
+~~~~~~
+
+==============  ==================================================  ==========================
+Field           Register                                            Changes
+==============  ==================================================  ==========================
+``ROUTES``      ``route_count[11:0]`` in ``lpm_engine``             in ``ST_COMMIT_END``, +1 on a ``SET`` of a new route, -1 on a ``DELETE``
+``GROUPS``      ``group_count[9:0]`` in ``lpm_engine``, new         in ``ST_COMMIT_END``, +1 with ``new_group``, -1 with ``removal``
+``FREE_WORDS``  ``free_words[8:0]`` in ``lpm_engine_ranges``, new   on every write of the owned-slot bitmaps
+==============  ==================================================  ==========================
+
+``ST_COMMIT_END`` is the last state of every command that ends with ``OK``, and it raises
+``result_valid`` on the edge that updates both counters. Rejected commands never reach it, nor
+do the moves of a join, which commit their records but return to the join scan. The in-use bit
+of a record is set only by a new group's commit and cleared only by a removal's, and every
+engine reset (core reset, BIST entry) clears ``group_count`` and is followed by the store
+clear, so the counter always equals the number of records in use.
+
+A bitmap update reads the base word of its room in update step 2 (``pick_24``, ``pick_32``)
+and writes one value (``write_24``, ``write_32``) to every word of the room one cycle after
+step 3. In that cycle ``free_words`` falls by the room's size (``1 << write_log2``) when the
+base word had no owned slot and gets one, rises by it in the opposite case, and otherwise
+stays. For a word range this rests on every word being in its base word's state, which holds
+because a range is taken only on free words and released whole. The counter resets to 256,
+and a flag (``update_write``), set only in the cycle after step 3, keeps the reset's zero
+write of the bitmaps out of the count.
+
+The last bitmap write of a command lands about 30 cycles before ``result_valid`` rises. Two
+assertions in the patch check that the range rule holds at every update and that no update
+is in flight while ``result_valid`` is high. The moves of a join that ends in ``NO_RANGE``
+stay, so ``FREE_WORDS`` can change on that code while the other two fields do not. The
+reference model computes each field from its tables (valid store entries, records in use,
+and 256 less the words that live seed entries cover), and its invariant check compares them
+with ``route_count`` and the owned bitmaps after every command.
+
+Capture and crossing
+~~~~~~~~~~~~~~~~~~~~
+
+The counts ride the result handshake, so ``OCCUPANCY``, ``RESULT`` and the completed count
+change on one ``clk_fabric`` edge:
+
+- The engine drives ``occupancy[30:0]`` = {``free_words``, ``group_count``, ``route_count``},
+  steady in ``ST_RESULT``, where it neither serves a store read nor updates a bitmap.
+- ``lpm_core_link`` loads ``occupancy_held[30:0]`` on ``result_send``, with
+  ``result_code_held``. It has no reset. It is loaded only on a send and read only after one,
+  so no reset can change it while the fabric loads it.
+- ``lpm_ahb_slave`` loads ``occupancy_last[30:0]`` on ``result_arrival``, with
+  ``result_last``. It is cleared by ``fabric_crossing_rst_n`` and while ``core_ready_sync``
+  is low, which wins over an arrival.
+
+As for ``result_code_held``, the data is stable from the toggle of ``result_request`` until
+the fabric has taken it, at least two ``clk_fabric`` edges later. A core reset reaches the
+fabric end of the crossing at once, so a read of ``OCCUPANCY`` in the ``clk_fabric`` cycle in
+which it asserts is undefined, as for ``RESULT``, and reads 0 from the next cycle on. In
+``signoff/setebos_lpm_eco1.toml``, ``u_core_link.occupancy_held`` joins ``result_code_held`` in
+the ``qualified`` entry of the result handshake, and the existing core-to-fabric bound
+(``set_max_delay 833 -ignore_clock_latency``) covers the new paths. The new registers use
+plain enables, because a gated branch added to a built tree would need balancing by hand.
+
+Added logic and timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ==================================  =====  ======================
+Unit                   New registers                       Flops  Other cells (estimate)
+=====================  ==================================  =====  ======================
+``lpm_engine``         ``group_count``                     10     45: counter, ``ST_COMMIT_END`` decode
+``lpm_engine_ranges``  ``free_words``, ``update_write``    10     60: two OR trees, size decode, adder
+``lpm_core_link``      ``occupancy_held``                  31     35: enable on ``result_send``
+``lpm_ahb_slave``      ``occupancy_last``                  31     100: load and clear, read data, decode
+clock tree                                                        6: three leaf buffers, three delay cells
+Total                                                      82     about 250
+=====================  ==================================  =====  ======================
+
+That is about 330 cells and 50 um2 before hold buffers, 1% of the top's standard-cell area,
+all in the west column, with 51 flops on ``clk_core`` and 31 on ``clk_fabric``. Three cones of
+the AHB slave change: the read data gains one AO21 a bit for 0x034, bits 1:0 of an ``ID`` read
+go from 01 to 10, and the decode at the D inputs of ``data_write``, ``data_read`` and
+``error_first`` maps 0x034 (``in_map`` becomes ``number <= 13``).
+
+The deepest new core path, about 12 levels into ``free_words``, is shallower than the ranges
+module's window count (a 32-bit population count), which meets 833 ps at SS today. The AHB
+read data gains one AO21 and the decode two gates, on port paths of 1,075 ps each way, whose
+slack in the release is read from its reports before the stage runs. Hold at FF on new paths
+inside one clock is repaired with buffers on new nets only.
+
+Scan chains
+~~~~~~~~~~~
+
+The 82 flops are scan flops (``SDFHx1``) and join the top segments, 10 a chain and 12 on
+chain 0, so every chip chain gains an even number of flops and keeps its polarity. A new flop
+goes into its own domain's part of a segment (fabric flops ahead of the fabric-to-core lockup
+latch, core flops after it), between its two nearest neighbours, in the nearest band's chain
+that still lacks part of its share. Lockup latches and partition chains stay.
+
+==========  ===========  =========  ===========  ==========
+Chain       Fabric part  Core part  Top segment  Chip chain
+==========  ===========  =========  ===========  ==========
+0           129 + 4      653 + 8    794          1,758
+1, 2, 5, 6  130 + 4      653 + 6    793          1,757
+3           130 + 4      653 + 6    793          1,761
+4           129 + 4      653 + 6    792          1,756
+7           130 + 3      654 + 7    794          1,762
+==========  ===========  =========  ===========  ==========
+
+The top segments stay within 0.14% of their mean (793.1 flops). The chip chain map, the scan
+shift simulation and the timing-exception proofs run on the ECO's final netlist, since the
+shift hold cuts rest on every flop being a scan flop.
+
+Stage
+~~~~~
+
+The stage (``flow/setebos_lpm/eco1.tcl``, flow variant ``eco1``) works on a copy of
+``build/setebos_lpm/results/asap7/setebos_lpm/eco/6_final.odb``, written by release 1.0's own
+ECO stage, and stops at the first failed check:
+
+1. Record the clock arrival at every register and macro clock pin at SS and FF, report the
+   free area near the four units that gain logic, take out the fillers and lock every placed
+   instance.
+2. Add the mapped cells on the release registers' nets by name, swap the new flops for scan
+   flops, and place the new cells by detailed placement with nothing else free, each cluster
+   of new flops within 40 um.
+3. Build the new clock leaves (below), stitch the chains and change the AHB cones.
+4. Run the block's global connection rules again, check that no instance has an unconnected
+   supply pin, and make the clock checks below.
+5. Route the new and touched nets as the release's ECO stage does, with its DRT-1231 retry.
+6. Repair hold, connect and check the supplies again, route the hold buffers, fill, connect
+   and check the supplies once more, and write the database, GDS and views of release 1.1.
+
+The new flops form three clusters: the core link's 31 and the engine's and ranges' 20 on
+``clk_core``, and the AHB slave's 31 on ``clk_fabric``. Each gets a leaf buffer of its own,
+copied from the nearest ungated leaf (the model leaf), which is one driven from the root
+buffer tree with no clock gate in between. The new buffer is the model leaf's cell on its
+parent net, behind a delay cell whose size and flavour bring the cluster within 3 ps of the
+model leaf's mean sink arrival at SS and FF. A flop away from its cluster may join an
+existing ungated leaf, at most two new sinks on any one. Before routing the stage fails when
+at SS or FF:
+
+- a new clock pin reaches its root through a clock gate,
+- a new flop lies more than 3 ps from its model leaf's mean,
+- an existing register's arrival has moved by more than 2 ps from step 1,
+- a store macro's clock pin is not 30 to 50 ps ahead of the top's register mean, or
+- the skew of ``clk_core`` or ``clk_fabric`` exceeds 100 ps.
+
+With these bounds the skew grows by at most 6 ps, so the flat ``clk_core`` skew stays within
+94.7 ps at SS (88.7 ps in the release). The own checks measure skew, macro lead and port
+clocks again on the routed database.
+
+Verification
+~~~~~~~~~~~~
+
+The bench keeps its twelve runs, and the checks go into those that already make the traffic.
+Mutants and coverage run on the patched copy with the same bars, and the gate-level runs, scan
+shift and the four-state reset on its netlists.
+
+- Generated churn (``seed_cases``). ``model/occupancy_cases.py`` writes
+  ``tests/cases/occupancy_churn.svh``, commands over a few dozen blocks with rebuilds, shrinks,
+  removals, shared ``DELETE`` slot releases, joins and a ``NO_RANGE`` after moves, each with
+  its code and the model's counts. The run plays it under lookup traffic and checks ``RESULT``
+  and every field of ``OCCUPANCY`` after each command.
+- Every run. ``ROUTES`` and ``GROUPS`` must match the bench's route set after every result,
+  and ``FREE_WORDS`` the words that the records cover (at least 32) wherever the store is read
+  back. The reset values after each power-up include ``ID`` 0x4C50_4D02 and ``OCCUPANCY`` 0.
+- Resets (``resets``). Each reset alone in mid-traffic and mid-rebuild, with ``OCCUPANCY`` 0
+  in the first cycle after it ends and through the clear. A sweep then asserts the core reset,
+  the fabric reset and both, for 10 ns, in each core cycle from ``result_valid`` to the
+  acknowledge's return (the cycles of ``result_send`` and ``result_arrival`` included), each
+  from a random route set and command. ``OCCUPANCY`` must read 0 or the whole old value, except
+  in the ``clk_fabric`` cycle in which a core reset asserts, which the bench skips. The next
+  completion must give the model's counts, after a fabric reset including a dropped result.
+- BIST (``bist``). Reads during BIST and the clear return 0, and a first /24 route loaded
+  after BIST reads 1 route, 1 group and 255 free words. One BIST is ended by ``trst_n``
+  instead of a ``BIST_CTRL`` write.
+- Completion (``updates``). ``OCCUPANCY`` is read in every ``clk_fabric`` cycle across a
+  completion, moved one core cycle at a time over 12 core cycles, which meets every phase of
+  the clocks (they repeat every 10 ns, 12 core and 5 fabric cycles). Every read must be the
+  whole old or the whole new value, and a ``RESULT``, ``OCCUPANCY``, ``RESULT`` triple with
+  equal counts must give that command's counts.
+- AHB (``tap_ahb``). 0x034 leaves the unmapped list and joins the read-only registers, 0x038
+  and 0x03C still get ERROR, and ``IDCODE`` still reads 0x15E7_0001.
+- The engine unit bench compares the new output after every command with counts from its own
+  route set and table images.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+- ``eco/eco1/rtl.patch`` (``lpm_engine.sv``, ``lpm_engine_ranges.sv``, ``lpm_core_link.sv``,
+  ``lpm_ahb_slave.sv``, ``setebos_lpm.sv``), ``eco/eco1/tb.patch`` (the bench and the engine
+  unit bench) and ``eco/eco1/model.patch`` (the model and ``occupancy_cases.py``) are unified
+  diffs with paths from the repository root, applied with ``patch -p1``.
+- ``make eco1-source`` copies ``rtl/``, ``tb/`` and ``model/`` to
+  ``build/setebos_lpm_eco1/src/`` and applies the patches there. It fails on a hunk that does
+  not apply, and when the patched generator's output differs from the committed
+  ``tests/cases/occupancy_churn.svh``, which the patched bench includes.
+- ``designs/setebos_lpm_eco1.json`` describes the patched copy and its bench. The copy is
+  synthesized with the release's settings, and its netlist is the reference for ``equiv`` and
+  the gate-level runs. A second Yosys run maps only the new registers and their input cones
+  back to release registers, for the stage.
+- ``signoff/setebos_lpm_eco1.toml`` (name ``setebos_lpm-eco1``) includes the same locked
+  limits and the top's modes, power sources, macros, scan and crossing entries. Its
+  ``[frozen]`` table keeps ``placement``, ``ports``, ``pins``, ``pin_order`` and ``outline``
+  of the release database, with the removed fillers under ``except`` and that reason, but not
+  logic, netlist or clock tree, to which the ECO adds. Its own goal is at most 500 added cells.
+- For release 1.1, ``make signoff`` builds release 1.0 and then ECO 1, and signs off the
+  partition and ``setebos_lpm-eco1``. The base top's own sign-off may be left out of that run,
+  since release run R3 stands for it. The own checks (final layout, flat timing, macro lead,
+  port clocks, exception proofs, chain map, scan shift, four-state reset) run on the ECO's
+  database, and a miss stands in ``signoff/pending`` under ``setebos_lpm-eco1``.
+
+Risks
+~~~~~
+
+- A cluster hung on an existing leaf would add 30 to 45 fF to it, moving its registers late
+  at SS (11.3 ps of ``clk_core`` skew margin), worsening hold into them at FF and stretching
+  the leaf. On a gated leaf a counter would miss its update whenever the gate is shut in
+  ``ST_COMMIT_END``, unseen in scan shift, where every gate is open. Hence own, ungated
+  leaves, and the clock checks before routing.
+- The west column must have free sites near the four units that gain logic, which the stage
+  reports first.
+- The generated churn is the first command-by-command comparison of the RTL's placement with
+  the model's. A difference there is a release 1.0 finding, and the record-based check tells a
+  counter fault from a placement difference.
+- The top's ``rtl`` check failed once inside a whole sign-off and passed alone (release
+  record, C1). The ECO's sign-off runs the same check on a larger netlist.
