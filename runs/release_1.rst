@@ -285,11 +285,52 @@ the top's SIGNOFF PASS of R3 was not reproduced by this clean run.
 The rtl check in a whole run
 ----------------------------
 
-What the failing run shows: the same check, on the same database, passed alone in 208 s and
-failed inside the whole sign-off after 5,393 s, where its steps stretched by an hour. signoff
-multiplies every tool's time-out by the configuration's ``patience`` ('signoff help
-overview'); the top's was 4. The reading taken here is that a step of the check ran out of its
-time under the load of the other checks, so that lane 1's merged registers went unpaired and
-every register behind them was then compared against free inputs. The top's ``patience`` was
-raised to 16 at commit be39d0b, which changes no database. This reading is not yet shown; the
-runs that test it, and the clean run at be39d0b, are recorded below as they finish.
+The failing run suggested a time limit: the same check on the same database passed alone in
+208 s and failed inside the whole sign-off after 5,393 s. signoff multiplies every tool's
+time-out by the configuration's ``patience`` ('signoff help overview'), which was 4 at the
+top. We raised it to 16 at commit be39d0b and started run R4 with it, and then tested the
+reading on the top's placed database of R4 (``3_place.odb``, scan stitched, the same RTL),
+with ``signoff run --only rtl -j 1`` and a copy of the configuration that differed only in
+``patience`` and the database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patience
+     - Machine
+     - Verdict
+     - Time (s)
+   * - 4
+     - one core, beside R4's flow (load about 8)
+     - PASS, 7 of 7
+     - 224
+   * - 16
+     - the same, on another core
+     - PASS, 7 of 7
+     - 223
+   * - 1, 0.25, 0.05
+     - one core each, beside R4's flow
+     - PASS, 7 of 7
+     - 226, 226, 231
+   * - 4 and 16
+     - one core each, shared with nine busy loops
+     - both reached the final solver round with the same solver input as the runs above
+       (12 minutes), then were stopped by hand in the random runs after 37 minutes, to free
+       memory after the kill below
+     - 
+
+Every finished run left exactly the same ``points.txt``: lane 1's ``offset[0]`` and
+``offset[4]`` undecided and resting on the random runs, and the eight fabric lockup latches.
+The solver's conflict limits are fixed in its command line (``&fraig -x -C 3000``), not set
+by time. A twentieth of the old patience gave the same points as four times it, so the
+check's time-outs do not decide its pairing of registers, and ``patience`` is not the cause.
+It was set back to 4.
+
+While these runs and other work shared the machine with R4, the kernel ran out of memory at
+16:52 and killed R4's detailed routing of the top (19.3 GB): a whole run here needs about
+20 GB for the router alone, and the diagnostic runs, two gate-level builds and R4's
+partition sign-off took the rest of the 47 GB. A sampled log of memory over the rest of R4
+reached 44.2 GB used at 17:42. Run C1's sign-off shared its machine with nothing but its own
+checks, so whether memory ran short there, and whether a killed helper process of a check
+could leave registers unpaired instead of failing the check, is not known: C1's kernel log
+is not available here.

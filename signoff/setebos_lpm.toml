@@ -1,9 +1,6 @@
 include = "signoff/setebos_lpm.limits.toml"
 design = "designs/setebos_lpm.json"
-# Every tool's time-out is multiplied by 16. In a whole sign-off the rtl check shares the
-# machine with the other checks; in one clean run at 4 it took 5,393 s, against 208 s alone,
-# and left lane 1's merged registers without a partner (release record, "The rtl check in a whole run").
-patience = 16
+patience = 4
 
 [files]
 synth = "build/setebos_lpm/results/asap7/setebos_lpm/base/1_2_yosys.v"

@@ -23,9 +23,8 @@ uninterrupted `make signoff` in a fresh clone with an empty build folder, then `
 verdict:** the partition gave SIGNOFF PASS (28 checks) with R3's figures, and the top gave
 SIGNOFF FAIL on signoff's `rtl` check alone, which left lane 1's merged engine registers
 without a partner after 5,393 s, while the same check alone on C1's build passed in 208 s.
-Until a clean run gives SIGNOFF PASS again, the top is not signed off from a clean build;
-the top's `patience` is raised to 16 for that run (release record, "The rtl check in a whole
-run"). In R3, both levels ended in SIGNOFF PASS: the partition `lpm_pipe` with 27 checks and
+Until a clean run gives SIGNOFF PASS again, the top is not signed off from a clean build
+(release record, "The rtl check in a whole run"). In R3, both levels ended in SIGNOFF PASS: the partition `lpm_pipe` with 27 checks and
 the top `setebos_lpm` with 28 checks. `signoff run --release` passes on both levels (28 and 29 checks),
 and every own check passes on R3's final databases: final layout, flat timing, macro lead,
 port clocks, exception proofs, the chip chain map, scan shift through every chip chain and the
@@ -63,9 +62,8 @@ at 60dabba in R3's clone; `signoff/pending`). What else is open is listed below.
 ### Open
 
 - The top's sign-off from a clean build: run C1 ended in SIGNOFF FAIL on `rtl`, which passed
-  alone on the same database (release record, C1). The cause taken here is the check's time
-  limits under the load of a whole sign-off; it is being tested, and a clean run at the raised
-  `patience` is under way.
+  alone on the same database (release record, C1). Its cause is being looked for (release
+  record, "The rtl check in a whole run").
 - The bucket fill under live updates stays at 43 to 66% for random mixed tables
   (`signoff/pending`, doc/capacity.rst): hash fill of large random groups, ranges sized for the
   larger bank and doubled, and the 32-word copy reserve. A join tries one window only (design
