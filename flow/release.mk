@@ -9,7 +9,7 @@ SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?= --record
 RELEASE_DIR   ?= build/release
 OWN_CHECKS    ?= check-final-lpm_pipe check-final-setebos_lpm flat-timing macro-lead port-clock \
-                 exception-proofs chain-map scan-shift reset-x
+                 exception-proofs chain-map scan-shift reset-x lane-lockstep
 # Flat timing reads the netlists and parasitics that sign-off extracted at both levels.
 release_flat   = FLAT_DIR=$(RELEASE_DIR)/flat FLAT_JOBS=3 \
   FLAT_TOP_NETLIST=build/signoff/setebos_lpm/layout/final.v \
@@ -31,7 +31,7 @@ signoff:
 	  date -u '+sign-off %F %T UTC' >> $(RELEASE_DIR)/times.txt; \
 	  $(MAKE) --no-print-directory -k own-checks $(release_flat) > $(RELEASE_DIR)/own_checks.log 2>&1; own=$$?; \
 	  date -u '+own checks %F %T UTC' >> $(RELEASE_DIR)/times.txt; \
-	  grep -E '^(mode|setup|hold|skew|FAIL|PASSED|FAILED|PASS|CELL CHECK|SCAN SHIFT|RESET X|final check|exception proofs|make.*Error)' \
+	  grep -E '^(mode|setup|hold|skew|FAIL|PASSED|FAILED|PASS|CELL CHECK|SCAN SHIFT|RESET X|LANE LOCKSTEP|final check|exception proofs|make.*Error)' \
 	    $(RELEASE_DIR)/own_checks.log; \
 	  for level in lpm_pipe setebos_lpm; do \
 	    verdict=$$(tail -n 1 $(RELEASE_DIR)/signoff_$$level.out 2>/dev/null); \
