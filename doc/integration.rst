@@ -387,5 +387,8 @@ Known limits
   signoff`` from an empty build folder. Every database and view it built is byte-identical to
   those of the earlier release run R2, at both levels. A later clean run of the same content
   (run C1) ended in SIGNOFF FAIL at the top on signoff's ``rtl`` check, which passed alone on
-  the same build, so the top's sign-off from a clean build is not yet reproducible; the
-  partition's is (release record, C1).
+  the same build. Run R4 rebuilt the same top database byte for byte, and its whole
+  sign-off passed ``rtl`` and gave SIGNOFF PASS. The command thus gave two verdicts on one
+  database; we list that as a fault of the command in ``signoff/pending``, with our own
+  gate-level lockstep simulation of the RTL and the final netlist (``make lane-lockstep``)
+  standing in (release record, "The rtl check in a whole run").

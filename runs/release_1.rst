@@ -334,3 +334,59 @@ reached 44.2 GB used at 17:42. Run C1's sign-off shared its machine with nothing
 checks, so whether memory ran short there, and whether a killed helper process of a check
 could leave registers unpaired instead of failing the check, is not known: C1's kernel log
 is not available here.
+
+R4: a clean ``make signoff`` at be39d0b
+---------------------------------------
+
+R4 ran in a fresh clone with ``build/`` linked to an empty folder and the specification's lock
+beside the clone, from 15:31:29 UTC (signoff 1.6d, written into the run's times by the make
+target from this run on). It was meant as the clean run after C1, but it was not one
+uninterrupted run:
+
+- The partition went to its views in 37 minutes and gave SIGNOFF PASS with 28 checks, the
+  lock judged too, every figure equal to R3's and C1's (setup +3.944 ps, hold +9.386 ps,
+  56.423 mW).
+- At 16:52 the kernel ran out of memory and killed the top's detailed routing (19.3 GB),
+  because the rtl diagnostics above and other work were running beside it. ``make -k`` went
+  on, and the own-check targets, which need the top's final database, ran the top's routing
+  and ECO stages again from the global route (16:55 to 18:39). The own checks then failed for
+  want of the top's sign-off outputs, and the make ended at 18:42 with exit status 1.
+- The top's final database (``eco/6_final.odb``) has SHA-256
+  924092cad0252e27c8cbb13addb1d114a48b9855bacf9ab21b9a92bfcb3070e0, the same as C1's, so the
+  stages run again gave the same bytes.
+- A second ``make signoff`` in the same clone, at commit 42692fb (``patience`` back to 4),
+  found the partition's views and sign-off up to date, wrote the top's views and ran the
+  top's sign-off and the own checks.
+
+The top's ``rtl`` check passed in the whole sign-off, in 2,807 s, with the same points as in
+every other run. Its folder shows where the time went: the first solver round was written at
+18:48:39 and ran at 19:19:54, the second waited until 19:28, and the last ran at 19:30, while
+the timing checks ran beside it. So in a whole run the check's steps wait for tens of minutes,
+as in C1, and still gave PASS here.
+
+Whether lane 1's offset really differs from the RTL was tested by simulation, since the check
+leaves two of its bits to random runs on every run. ``make lane-lockstep`` (commit 8950078)
+builds one Verilator simulation in which the top bench drives the RTL top and R4's final
+netlist of the top together, and compares lane 1's and lane 0's ``offset`` registers and
+every top output at each core cycle. Over the twelve bench runs it compared 11,657,955 core
+cycles and found no difference. Every bit of lane 1's offset rose and fell between 9,073
+(bit 4) and 103,266 (bit 0) times, and the lane reached all 32 values in the ``capacity``
+and ``seed_cases`` runs, which are the only runs that drive bits 3 and 4. The same harness
+passes on the placed and synthesized netlists. With one XNOR of the hash in front of lane 1's
+``offset[0]`` turned into an XOR (``make lane-lockstep-cases``), the run ``updates`` stops at
+core cycle 21,814::
+
+   LOCKSTEP FAIL: u_engine.g_lane[1].u_lane.offset[0] is 0 in the netlist and 1 in the RTL at core cycle 21814 (18171.062 ns), 21808 cycles compared
+
+Its own sequential cell models (the kit's table primitives run several hundred times slower in
+Verilator) are checked against the kit's in Icarus over 20,000 random steps. Verilator is two
+valued, so unknown states are left to the four-state reset check.
+
+So the netlist and the RTL agree wherever the bench takes them, and the failing verdict of C1
+is not explained by a difference in the design. We list it as a fault of the command
+(``signoff/pending``, row ``setebos_lpm:rtl``), with ``make lane-lockstep`` standing in, and
+the README says that the top is not signed off by the command's ``rtl`` check. What we have
+not found is why one run of the check left lane 1's merged registers unpaired. Runs alone,
+on a loaded core and at patience 0.05 to 16 do not reproduce it, and neither did the whole
+sign-offs of R3 and R4. Whether a helper process of the check was killed for lack of memory
+in C1, as R4's router was here, is not known.

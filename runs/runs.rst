@@ -448,3 +448,14 @@ are estimates, since those views are typical only.
      - 0
      - 5,042
      - release_1.rst
+   * - R4
+     - be39d0b, top sign-off and own checks at 42692fb
+     - both
+     - clean ``make signoff`` stopped by the kernel's kill of the top's detailed routing (out of memory, beside diagnostic runs), finished by a second ``make signoff`` in the same clone; partition SIGNOFF PASS (28 checks, lock judged), top database byte-identical to C1's, top SIGNOFF PASS (29 checks, ``rtl`` passing in 2,807 s); not one uninterrupted run
+     - +8.3
+     - 0
+     - 4.2 (FF)
+     - 0
+     - 0
+     - 5,042
+     - release_1.rst

@@ -19,17 +19,24 @@ M7 to M9 would cover the picture), release run R3 at commit 60dabba (runs/runs.r
 
 **Release 1.0 was declared at commit 60dabba** on release run R3 (runs/release_1.rst): one
 uninterrupted `make signoff` in a fresh clone with an empty build folder, then `make release`.
-**A later clean `make signoff` of the same content, run C1, did not reproduce the top's
-verdict:** the partition gave SIGNOFF PASS (28 checks) with R3's figures, and the top gave
-SIGNOFF FAIL on signoff's `rtl` check alone, which left lane 1's merged engine registers
-without a partner after 5,393 s, while the same check alone on C1's build passed in 208 s.
-Until a clean run gives SIGNOFF PASS again, the top is not signed off from a clean build
-(release record, "The rtl check in a whole run"). In R3, both levels ended in SIGNOFF PASS: the partition `lpm_pipe` with 27 checks and
-the top `setebos_lpm` with 28 checks. `signoff run --release` passes on both levels (28 and 29 checks),
-and every own check passes on R3's final databases: final layout, flat timing, macro lead,
-port clocks, exception proofs, the chip chain map, scan shift through every chip chain and the
-four-state reset. Every database and view of R3 is byte-identical to those of the earlier
-release run R2, which was not one uninterrupted run. The RTL is unchanged since commit 4d2af7c.
+In R3 both levels ended in SIGNOFF PASS, the partition `lpm_pipe` with 27 checks and the top
+`setebos_lpm` with 28, the release bars passed on both (28 and 29 checks), and every own check
+passed on R3's final databases.
+
+**The top is not signed off by signoff's `rtl` check.** A later clean `make signoff` of the
+same content, run C1, gave SIGNOFF PASS at the partition and SIGNOFF FAIL at the top on `rtl`
+alone (lane 1's merged engine registers left without a partner), while the same check alone
+on C1's build passed. Run R4 rebuilt the same top database, byte for byte (SHA-256 924092ca...),
+and its whole sign-off gave SIGNOFF PASS with 29 checks, `rtl` included; `rtl` also passed in
+every run alone, on a loaded core and at patience 0.05 to 16, each time with the same two
+undecided points of lane 1's offset. So the command gave two verdicts on one database, and
+the cause is not found. The item stands in `signoff/pending` as a fault of the command, and
+our own check `make lane-lockstep` stands in for it: the top bench drives the RTL and the
+final netlist together, and lane 1's offset and every top output are equal in each of 11.66
+million core cycles over the twelve bench runs (release record, "The rtl check in a whole run").
+R4 was not one uninterrupted run: the kernel killed its top routing for lack of memory and a
+second `make signoff` finished it. A clean uninterrupted run at the current commit has not
+been made since. Every figure below was equal in R4 (commit 42692fb for the top's sign-off).
 
 One requirement is not met: the bucket fill under live updates stays below 80% (measured again
 at 60dabba in R3's clone; `signoff/pending`). What else is open is listed below.
@@ -54,6 +61,7 @@ at 60dabba in R3's clone; `signoff/pending`). What else is open is listed below.
 | Mutants: 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20; top 27 of 30 and 20 of 20; every survivor is equivalent at the top's ports (runs/pipe_signoff_7.rst, top_route_9.rst) | 60dabba R3 |
 | Coverage 90% of lines and branches | partition 100% and 100%; top 97.4% and 96.1% | 60dabba R3 |
 | March C- BIST on 34 SRAMs through the TAP, on the final netlists | passes in signoff's gate-level runs on both levels' synthesized and final netlists, with and without planted faults | 60dabba R3 |
+| The top's final netlist behaves as the RTL where signoff's `rtl` check is unstable (own check `make lane-lockstep`) | lane 1's offset and every top output equal in 11,657,955 core cycles over the twelve bench runs, each offset bit rising and falling 9,073 to 103,266 times | 8950078 on R4's final netlist |
 | No control output unknown after reset (four-state, Icarus, own check `make reset-x`) | every top output and every partition output known after reset (RESET X PASS on R3's final netlists) | 60dabba R3 |
 | Exceptions inside one clock proved (own check `make exception-proofs`) | the partition's `scan_out` false path and the shift hold cuts: 35 checks on the partition's and 44 on the top's final netlist pass | 60dabba R3 |
 | 512 groups live | 512 one-route /24 and /32 groups accepted and looked up on all four pipes, the 513th `NO_GROUP` (bench `groups` in sign-off) | 60dabba R3 |
@@ -61,9 +69,14 @@ at 60dabba in R3's clone; `signoff/pending`). What else is open is listed below.
 
 ### Open
 
-- The top's sign-off from a clean build: run C1 ended in SIGNOFF FAIL on `rtl`, which passed
-  alone on the same database (release record, C1). Its cause is being looked for (release
-  record, "The rtl check in a whole run").
+- signoff's `rtl` check gave FAIL in one whole run (C1) and PASS in every other run of the
+  same top database; the cause is not found (`signoff/pending`, a fault of the command, with
+  `make lane-lockstep` standing in). No clean uninterrupted `make signoff` has been made at
+  the current commit.
+- ECO 1 (the `OCCUPANCY` register, release 1.1) is under way: its plan and review are in the
+  specification ("ECO 1: table occupancy") and the design review (E1 to E7), and its RTL,
+  model and bench patches are in `eco/eco1/` (`make eco1-source`). The ECO stage on the routed
+  top, its sign-off and release 1.1 are not done.
 - The bucket fill under live updates stays at 43 to 66% for random mixed tables
   (`signoff/pending`, doc/capacity.rst): hash fill of large random groups, ranges sized for the
   larger bank and doubled, and the 32-word copy reserve. A join tries one window only (design
@@ -152,6 +165,7 @@ sign-off runs sharing the machine).
 | `make port-clock` | each partition's lookup port registers against the top's register mean (20 ps), from the same runs |
 | `make exception-proofs` | proofs on both final netlists of the timing exceptions inside one clock (the partition's `scan_out` setup false path, the shift hold cuts) |
 | `make scan-shift`, `reset-x`, `chain-map` | chip chain map, scan shift through every chip chain, four-state reset simulation (Icarus, gate-level) |
+| `make lane-lockstep` | the top bench on the RTL and the top's final netlist together, lane 1's and lane 0's offset registers and every top output compared each core cycle (Verilator; `lane-lockstep-cases` must fail on a netlist with one hash gate swapped) |
 | `make check-final-cases`, `flat-timing-cases`, `macro-lead-cases`, `port-clock-cases`, `exception-proofs-cases`, `gatesim-cases` | those checks on their bad inputs, each expected to fail |
 | `make engine-unit` | the rebuild engine's unit bench at two, four and eight lanes |
 | `make ci-flow` | partition through placement with its checks |
