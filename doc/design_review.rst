@@ -11,9 +11,10 @@ the plan was changed for every finding (E1 to E7).
 Each finding below was fixed in the plan or the specification, except where the fix column
 says otherwise; the last column names the test or run that covers it and its state at the
 commit that carries this table. Bench runs named there pass on RTL; the signoff runs of
-each level also run the bench on the synthesized and final netlists (runs/runs.rst). The
-tests and checks named for E1 to E7 are those that the ECO's plan sets out, and none of them
-has run yet.
+each level also run the bench on the synthesized and final netlists (runs/runs.rst). The bench
+runs named for E3, E4, E6 and E7 pass on the ECO's patched copy (``signoff run
+signoff/setebos_lpm_eco1.toml --only design,bench``); the ECO stage's checks named for E1, E2
+and E5, and the sign-off of ``setebos_lpm-eco1``, do not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +173,7 @@ has run yet.
    * - E3
      - Resets were not swept over the result transfer: no core reset in the core cycle of ``result_send``, no fabric reset in the ``clk_fabric`` cycle of ``result_arrival``, no BIST ended by ``trst_n``. The completion sweep met 3 of the 12 relative phases of the clocks, which repeat every 10 ns (12 core and 5 fabric cycles).
      - medium
-     - Core and fabric resets, alone and together, at 10 ns and from a random route set and command, in each core cycle from ``result_valid`` to the acknowledge's return, each checking ``OCCUPANCY`` and the next completion against the model. A BIST ended by ``trst_n``. The completion sweep over 12 core cycles.
+     - Core and fabric resets, alone and together, at 10 ns, from a random route set drawn for the run and a command that changes all three counts, in each core cycle from ``result_valid`` to the acknowledge's return, each checking ``OCCUPANCY`` and the next completion against the model. A BIST ended by ``trst_n``. The completion sweep over 12 core cycles.
      - Bench runs ``resets`` (the reset sweep over the transfer), ``bist`` (BIST ended by ``trst_n``) and ``updates`` (completion sweep over 12 core cycles) on the patched copy.
    * - E4
      - ``occupancy_held``, reset by ``core_crossing_rst_n``, changed without a send, so a core reset just before the fabric's load could leave ``OCCUPANCY`` half cleared.

@@ -767,7 +767,10 @@ clock tree                                                        6: three leaf 
 Total                                                      82     about 250
 =====================  ==================================  =====  ======================
 
-That is about 330 cells and 50 um2 before hold buffers, 1% of the top's standard-cell area,
+That is about 330 cells and 50 um2 before hold buffers by this estimate; a trial synthesis of
+the patched copy traced 496 cells in the new registers' cones and about 35 in the changed
+ones, because every new flop is mapped with an output inverter and every plain enable with a
+mux. Either way it is about 1% of the top's standard-cell area,
 all in the west column, with 51 flops on ``clk_core`` and 31 on ``clk_fabric``. Three cones of
 the AHB slave change: the read data gains one AO21 a bit for 0x034, bits 1:0 of an ``ID`` read
 go from 01 to 10, and the decode at the D inputs of ``data_write``, ``data_read`` and
@@ -859,8 +862,9 @@ shift and the four-state reset on its netlists.
 - Resets (``resets``). Each reset alone in mid-traffic and mid-rebuild, with ``OCCUPANCY`` 0
   in the first cycle after it ends and through the clear. A sweep then asserts the core reset,
   the fabric reset and both, for 10 ns, in each core cycle from ``result_valid`` to the
-  acknowledge's return (the cycles of ``result_send`` and ``result_arrival`` included), each
-  from a random route set and command. ``OCCUPANCY`` must read 0 or the whole old value, except
+  acknowledge's return (the cycles of ``result_send`` and ``result_arrival`` included), from
+  a random route set drawn once for the run, since each step must meet the same handshake
+  timing, and a command that changes all three fields. ``OCCUPANCY`` must read 0 or the whole old value, except
   in the ``clk_fabric`` cycle in which a core reset asserts, which the bench skips. The next
   completion must give the model's counts, after a fabric reset including a dropped result.
 - BIST (``bist``). Reads during BIST and the clear return 0, and a first /24 route loaded
@@ -895,7 +899,7 @@ Build and sign-off
   limits and the top's modes, power sources, macros, scan and crossing entries. Its
   ``[frozen]`` table keeps ``placement``, ``ports``, ``pins``, ``pin_order`` and ``outline``
   of the release database, with the removed fillers under ``except`` and that reason, but not
-  logic, netlist or clock tree, to which the ECO adds. Its own goal is at most 500 added cells.
+  logic, netlist or clock tree, to which the ECO adds. Its own goal is at most 700 added cells, the traced cones with room for the leaf buffers and hold buffers.
 - For release 1.1, ``make signoff`` builds release 1.0 and then ECO 1, and signs off the
   partition and ``setebos_lpm-eco1``. The base top's own sign-off may be left out of that run,
   since release run R3 stands for it. The own checks (final layout, flat timing, macro lead,

@@ -9,11 +9,12 @@ top_base  = build/setebos_lpm/results/asap7/setebos_lpm/base
 
 .PHONY: ci model bench-signoff pipe-signoff-early top-signoff-early bench
 
-# The bench runs beside the flow; the flow's stages stay in order, since they
-# call the flow scripts' own make targets one after another.
+# The bench runs beside the flow, followed by ECO 1's design and bench on its
+# patched copy; the flow's stages stay in order, since they call the flow
+# scripts' own make targets one after another.
 ci:
 	mkdir -p build; \
-	$(MAKE) --no-print-directory bench-signoff > build/ci_bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory bench-signoff eco1-signoff > build/ci_bench.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory model ci-flow pipe-signoff-early top-signoff-early; flow=$$?; \
 	wait $$bench; status=$$?; cat build/ci_bench.log; \
 	test $$flow -eq 0 && test $$status -eq 0

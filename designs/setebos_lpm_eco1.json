@@ -1,0 +1,113 @@
+{
+  "top": "setebos_lpm",
+  "files": [
+    "build/setebos_lpm_eco1/src/rtl/lpm_pkg.sv",
+    "build/setebos_lpm_eco1/src/rtl/lpm_ahb_slave.sv",
+    "build/setebos_lpm_eco1/src/rtl/lpm_bist_ctrl.sv",
+    "build/setebos_lpm_eco1/src/rtl/lpm_broadcast.sv",
+    "build/setebos_lpm_eco1/src/rtl/lpm_clock_gate.sv",
+    "build/setebos_lpm_eco1/src/rtl/lpm_cmd_fifo.sv",
+    "build/setebos_lpm_eco1/src/rtl/lpm_core_link.sv",
+    "build/setebos_lpm_eco1/src/rtl/lpm_engine.sv",
+    "build/setebos_lpm_eco1/src/rtl/lpm_engine_gather.sv",
+    "build/setebos_lpm_eco1/src/rtl/lpm_engine_ranges.sv",
+    "build/setebos_lpm_eco1/src/rtl/lpm_hash.sv",
+    "build/setebos_lpm_eco1/src/rtl/lpm_march.sv",
+    "build/setebos_lpm_eco1/src/rtl/lpm_pipe.sv",
+    "build/setebos_lpm_eco1/src/rtl/lpm_pipe_write_buffer.sv",
+    "build/setebos_lpm_eco1/src/rtl/lpm_reset_ctrl.sv",
+    "build/setebos_lpm_eco1/src/rtl/lpm_reset_sync.sv",
+    "build/setebos_lpm_eco1/src/rtl/lpm_seed_lane.sv",
+    "build/setebos_lpm_eco1/src/rtl/lpm_sram.sv",
+    "build/setebos_lpm_eco1/src/rtl/lpm_store.sv",
+    "build/setebos_lpm_eco1/src/rtl/lpm_sync.sv",
+    "build/setebos_lpm_eco1/src/rtl/lpm_tap.sv",
+    "build/setebos_lpm_eco1/src/rtl/setebos_lpm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "setebos_lpm_tb",
+    "files": [
+      "build/setebos_lpm_eco1/src/tb/setebos_lpm_tb.sv"
+    ],
+    "inc": [
+      "build/setebos_lpm_eco1/src/tb",
+      "tests/cases"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=updates",
+      "+test=capacity",
+      "+test=resets +seed=1",
+      "+test=tap_ahb",
+      "+test=bist",
+      "+test=seed_cases",
+      "+test=groups",
+      "+test=shared",
+      "+test=join",
+      "+test=join_abort",
+      "+test=march_faults +sram_fault=3:sa0:0:5+9:sa1:255:100+8:cf:200:7:4+10:cf:9:40:250+13:sa0:17:30+15:cf:104:12:6+23:sa0:64:8+25:cf:176:77:4+34:sa0:3:120+28:cf:250:33:6+1:sa0:2047:3+2:cf:1500:20:4"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/setebos_lpm_eco1/src/model/lpm_model.py",
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram_256x64",
+    "fakeram7_256x34",
+    "fakeram_256x128",
+    "lpm_pipe"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/setebos_lpm/config.mk",
+    "sdc": [
+      "constraints/setebos_lpm_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
