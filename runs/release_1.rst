@@ -364,6 +364,21 @@ every other run. Its folder shows where the time went: the first solver round wa
 the timing checks ran beside it. So in a whole run the check's steps wait for tens of minutes,
 as in C1, and still gave PASS here.
 
+The second make ended with every part passing (excerpt of its summary)::
+
+   exception proofs: setebos_lpm, 44 checks, 0 failures
+   SCAN SHIFT PASS
+   RESET X PASS
+   lpm_pipe: SIGNOFF PASS lpm_pipe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setebos_lpm: SIGNOFF PASS setebos_lpm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   own checks: exit 0
+
+Every sign-off figure of the top (setup +8.306 ps, hold +4.169 ps, 248.23 mW, 5,042 um2 of
+cells, 273,250 um of wire, mutants 27 of 30 and 20 of 20) and every own-check figure (final
+layout of both levels, flat setup +4.9 ps and hold +5.3 ps, skew 88.7 and 51.0 ps, macro lead
+and port clocks, exception proofs 35 and 44, chip chains 1,746 to 1,752, scan shift, four-state
+reset) equals R3's. The release bars were not run on R4, for want of time.
+
 Whether lane 1's offset really differs from the RTL was tested by simulation, since the check
 leaves two of its bits to random runs on every run. ``make lane-lockstep`` (commit 8950078)
 builds one Verilator simulation in which the top bench drives the RTL top and R4's final
