@@ -397,6 +397,18 @@ Its own sequential cell models (the kit's table primitives run several hundred t
 Verilator) are checked against the kit's in Icarus over 20,000 random steps. Verilator is two
 valued, so unknown states are left to the four-state reset check.
 
+A second whole sign-off of the top ran from 19:22 in the project folder on copies of R4's
+databases, at ``-j 6`` and with a copy of the configuration at patience 16, beside R4's own
+top sign-off, the ECO's mutant runs and the lockstep builds. Its ``rtl`` check took 4,524 s
+and passed with the same two undecided points, but by another way: after 53 minutes of
+solver rounds on the RTL as written it read the RTL a second time, optimised by Yosys
+(``synth -run coarse:fine``, a folder ``read_slang-optimised``), and settled on that reading
+with 20,208 compare points instead of 20,179. C1's folder also showed a second read of the
+RTL about an hour after the first, and that run failed. R4's check, under less load, never
+took the second reading. So the check chooses its way by the time its rounds take, patience
+16 did not stop it from changing way, and the way it took in C1 left lane 1's merged registers
+unpaired. That is as far as we could follow it from the check's own folders.
+
 So the netlist and the RTL agree wherever the bench takes them, and the failing verdict of C1
 is not explained by a difference in the design. We list it as a fault of the command
 (``signoff/pending``, row ``setebos_lpm:rtl``), with ``make lane-lockstep`` standing in, and
