@@ -405,9 +405,9 @@ solver rounds on the RTL as written it read the RTL a second time, optimised by 
 (``synth -run coarse:fine``, a folder ``read_slang-optimised``), and settled on that reading
 with 20,208 compare points instead of 20,179. C1's folder also showed a second read of the
 RTL about an hour after the first, and that run failed. R4's check, under less load, never
-took the second reading. So the check chooses its way by the time its rounds take, patience
-16 did not stop it from changing way, and the way it took in C1 left lane 1's merged registers
-unpaired. That is as far as we could follow it from the check's own folders.
+took the second reading. So the check takes different ways through one database from run to
+run, patience 16 did not keep it on the first, and the second way ended in FAIL in C1 and in
+PASS here. What decides the way could not be seen from the check's folders.
 
 So the netlist and the RTL agree wherever the bench takes them, and the failing verdict of C1
 is not explained by a difference in the design. We list it as a fault of the command
