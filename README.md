@@ -28,15 +28,16 @@ same content, run C1, gave SIGNOFF PASS at the partition and SIGNOFF FAIL at the
 alone (lane 1's merged engine registers left without a partner), while the same check alone
 on C1's build passed. Run R4 rebuilt the same top database, byte for byte (SHA-256 924092ca...),
 and its whole sign-off gave SIGNOFF PASS with 29 checks, `rtl` included; `rtl` also passed in
-every run alone, on a loaded core and at patience 0.05 to 16, each time with the same two
+every run alone, on a loaded core and at patience 0.05 to 16, and in a second whole sign-off
+at patience 16 that took another way through the check, each time with the same two
 undecided points of lane 1's offset. So the command gave two verdicts on one database, and
 the cause is not found. The item stands in `signoff/pending` as a fault of the command, and
 our own check `make lane-lockstep` stands in for it: the top bench drives the RTL and the
 final netlist together, and lane 1's offset and every top output are equal in each of 11.66
 million core cycles over the twelve bench runs (release record, "The rtl check in a whole run").
 R4 was not one uninterrupted run: the kernel killed its top routing for lack of memory and a
-second `make signoff` finished it. A clean uninterrupted run at the current commit has not
-been made since. Every figure below was equal in R4 (commit 42692fb for the top's sign-off).
+second `make signoff` finished it. No clean uninterrupted run has been made at the current
+commit. Every figure below was equal in R4 (commit 42692fb for the top's sign-off).
 
 One requirement is not met: the bucket fill under live updates stays below 80% (measured again
 at 60dabba in R3's clone; `signoff/pending`). What else is open is listed below.
