@@ -128,12 +128,14 @@ is signed off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yo
     make ci
 
 It runs the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage`
-at the top and `--only lock,design` for the partition, the partition's flow through global placement
+at the top and `--only lock,design` for the partition, `--only design,bench` of ECO 1 on its
+patched copy (`signoff/setebos_lpm_eco1.toml` after `make eco1-source`), the partition's flow through global placement
 with its constraint, macro, supply and floorplan checks (`make ci-flow`), and `signoff run
 --early` on the placed partition and on the top's netlist, synthesized against a view of the
 placed partition. CI calls it through `.ci/run`; from a clean clone with an empty HOME it
-took 21 minutes on this machine (commit 00fdf94, with the bench beside the flow and both levels'
-sign-off runs sharing the machine).
+took 21 minutes on this machine at commit 00fdf94, and 47 minutes at commit bd82359, where
+ECO 1's bench ran after the top's and the machine was shared with two whole sign-off runs.
+ECO 1's bench now runs beside the top's.
 
 ## Layout
 
