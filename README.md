@@ -134,7 +134,7 @@ with its constraint, macro, supply and floorplan checks (`make ci-flow`), and `s
 --early` on the placed partition and on the top's netlist, synthesized against a view of the
 placed partition. CI calls it through `.ci/run`; from a clean clone with an empty HOME it
 took 21 minutes on this machine at commit 00fdf94, and 47 minutes at commit bd82359, where
-ECO 1's bench ran after the top's and the machine was shared with two whole sign-off runs.
+ECO 1's bench ran after the top's and the machine was shared with a second whole sign-off of the top and R4's own checks.
 ECO 1's bench now runs beside the top's.
 
 ## Layout
