@@ -1,10 +1,7 @@
 name = "setebos_lpm-eco1"
 include = "signoff/setebos_lpm.limits.toml"
 design = "designs/setebos_lpm_eco1.json"
-# Every tool's time-out is multiplied by 16. In a whole sign-off the rtl check shares the
-# machine with the other checks; in one clean run at 4 it took 5,393 s, against 208 s alone,
-# and left lane 1's merged registers without a partner (release record, "The rtl check in a whole run").
-patience = 16
+patience = 4
 
 [files]
 synth = "build/setebos_lpm_eco1/results/asap7/setebos_lpm/eco1/1_2_yosys.v"
@@ -12,10 +9,36 @@ odb = "build/setebos_lpm_eco1/results/asap7/setebos_lpm/eco1/6_final.odb"
 gds = "build/setebos_lpm_eco1/results/asap7/setebos_lpm/eco1/6_final.gds"
 
 # FROZEN
+# The except list names the filler cells, which the stage takes out and puts back around the new
+# cells, and the start cells that the patch leaves without a load: the old read-data multiplexer
+# and address decode of the AHB slave. make checks the list against the stage's list of removed
+# cells (7_eco1_removed.txt) before the sign-off.
 [frozen]
 start = "build/setebos_lpm/results/asap7/setebos_lpm/eco/6_final.odb"
 keep = ["placement", "ports", "pins", "pin_order", "outline"]
-reason = "ECO 1 adds the occupancy registers and their logic to the final routed database of release 1.0 and moves no placed cell, port or pin. Logic, netlist and clock tree are not kept, because the ECO adds cells and clock sinks."
+except = [
+  "FILLER_*",
+  "_35418_", "_35439_", "_35440_", "_35441_", "_35445_", "_35450_", "_35453_", "_35454_",
+  "_35455_", "_35456_", "_35457_", "_35458_", "_35459_", "_35460_", "_35461_", "_35462_",
+  "_35464_", "_35465_", "_35466_", "_35467_", "_35468_", "_35469_", "_35471_", "_35472_",
+  "_35473_", "_35474_", "_35475_", "_35476_", "_35478_", "_35479_", "_35480_", "_35481_",
+  "_35482_", "_35483_", "_35484_", "_35485_", "_35486_", "_35487_", "_35488_", "_35489_",
+  "_35490_", "_35491_", "_35492_", "_35494_", "_35495_", "_35496_", "_35497_", "_35498_",
+  "_35500_", "_35501_", "_35502_", "_35503_", "_35504_", "_35505_", "_35506_", "_35509_",
+  "_35510_", "_35511_", "_35512_", "_35513_", "_35517_", "_35518_", "_35519_", "_35520_",
+  "_35521_", "_35522_", "_35524_", "_35525_", "_35526_", "_35527_", "_35528_", "_35529_",
+  "_35530_", "_35531_", "_35532_", "_35533_", "_35534_", "_35535_", "_35536_", "_35539_",
+  "_35540_", "_35541_", "_35543_", "_35544_", "_35545_", "_35546_", "_35547_", "_35548_",
+  "_35549_", "_35550_", "_35552_", "_35553_", "_35554_", "_35556_", "_35557_", "_35558_",
+  "_35559_", "_35560_", "_35561_", "_35562_", "_35563_", "_35564_", "_35565_", "_35566_",
+  "_35567_", "_35590_", "_35591_", "_35626_", "_35627_", "_35628_", "_35629_", "_35630_",
+  "_35631_", "_35632_", "_35633_", "_35634_", "_35635_", "_35636_", "_35637_", "_35638_",
+  "_35639_", "_35640_", "_35641_", "_35642_", "_35643_", "_35644_", "_35645_", "_35646_",
+  "_35647_", "_35648_", "_35649_", "_35650_", "_35651_", "_35652_", "_35653_", "_51630_",
+  "_51632_", "_51637_", "_51649_", "_51650_", "_51655_", "_51656_", "_51658_", "_51659_",
+  "_51660_", "_51661_", "place4256",
+]
+reason = "ECO 1 adds the occupancy registers and their logic to the final routed database of release 1.0 and moves no placed cell, port or pin. Fillers are taken out and put back around the new cells, and the cells of the read-data multiplexer and address decode that the new ones replace are removed. Logic, netlist and clock tree are not kept, because the ECO adds cells and clock sinks."
 
 # ADDED CELLS
 # A trial synthesis of the patched copy traced 496 cells in the new registers' input cones and

@@ -1,0 +1,2 @@
+# One removed cell left out of the [frozen] except list
+s/ "place4256",//
