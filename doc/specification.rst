@@ -785,64 +785,52 @@ inside one clock is repaired with buffers on new nets only.
 Scan chains
 ~~~~~~~~~~~
 
-The 82 flops are scan flops (``SDFHx1``) and join the top segments, 10 a chain and 12 on
-chain 0, so every chip chain gains an even number of flops and keeps its polarity. A new flop
-goes into its own domain's part of a segment (fabric flops ahead of the fabric-to-core lockup
-latch, core flops after it), between its two nearest neighbours, in the nearest band's chain
-that still lacks part of its share. Lockup latches and partition chains stay.
-
-==========  ===========  =========  ===========  ==========
-Chain       Fabric part  Core part  Top segment  Chip chain
-==========  ===========  =========  ===========  ==========
-0           129 + 4      653 + 8    794          1,758
-1, 2, 5, 6  130 + 4      653 + 6    793          1,757
-3           130 + 4      653 + 6    793          1,761
-4           129 + 4      653 + 6    792          1,756
-7           130 + 3      654 + 7    794          1,762
-==========  ===========  =========  ===========  ==========
-
-The top segments stay within 0.14% of their mean (793.1 flops). The chip chain map, the scan
-shift simulation and the timing-exception proofs run on the ECO's final netlist, since the
-shift hold cuts rest on every flop being a scan flop.
+The 82 flops become scan flops (``SDFHx1``, as scan replacement made the rest) and join the
+top segments in their own domain's part (fabric flops ahead of the fabric-to-core lockup
+latch, core flops after it). Each goes between the two consecutive flops of its domain where
+it adds the least scan wire, and no chain takes more than 12, so the chip chains stay within
+1% of each other, far inside the 5% bar. Lockup latches and partition chains stay. A new
+flop changes the polarity of the chain behind it, which the chain map, generated again from
+the ECO's netlist, gives to the scan shift simulation. The stage writes the top's chain map
+for the chip map in place of the release's.
 
 Stage
 ~~~~~
 
-The stage (``flow/setebos_lpm/eco1.tcl``, flow variant ``eco1``) works on a copy of
-``build/setebos_lpm/results/asap7/setebos_lpm/eco/6_final.odb``, written by release 1.0's own
-ECO stage, and stops at the first failed check:
+``make eco1-gds`` runs the stage on a copy of release 1.0's
+``build/setebos_lpm/results/asap7/setebos_lpm/eco/6_final.odb`` in flow variant ``eco1``
+(``flow/eco1.mk``). No step is run by hand, and every step stops at its first failed check.
 
-1. Record the clock arrival at every register and macro clock pin at SS and FF, report the
-   free area near the four units that gain logic, take out the fillers and lock every placed
-   instance.
-2. Add the mapped cells on the release registers' nets by name, swap the new flops for scan
-   flops, and place the new cells by detailed placement with nothing else free, each cluster
-   of new flops within 40 um.
-3. Build the new clock leaves (below), stitch the chains and change the AHB cones.
-4. Run the block's global connection rules again, check that no instance has an unconnected
-   supply pin, and make the clock checks below.
-5. Route the new and touched nets as the release's ECO stage does, with its DRT-1231 retry.
-6. Repair hold, connect and check the supplies again, route the hold buffers, fill, connect
-   and check the supplies once more, and write the database, GDS and views of release 1.1.
+1. The patched copy is synthesized with the top's own settings.
+2. ``scripts/eco_patch.py`` compares the start's netlist with that synthesis at every
+   register, macro and output endpoint, with registers, macros and ports as cut points
+   matched by name. An endpoint whose function changed, or a new register, gets its fan-in
+   cone copied from the synthesis, down to any existing net of the same function, which is
+   reused. Start cells left without a load are swept. Random simulation (458,752 patterns,
+   some of them biased) proposes the changes and the reuses, and ABC proves every endpoint
+   called equal and every reused net. Random simulation alone missed the change at
+   ``error_first`` (19 literals) and proposed one wrong reuse. The patch is checked again on
+   the patched netlist with a fresh seed and a proof of every endpoint.
+3. ``flow/setebos_lpm/eco1.tcl`` takes out the fillers, locks every start cell, adds the
+   patch's cells and nets, swaps the new flops for scan flops, rewires the changed endpoints
+   and removes the swept cells. Each new cell starts at the mean of the placed pins on its
+   nets, and detailed placement legalises only the new cells. It then builds the clock
+   leaves (below), stitches the chains, runs the global connection rules and checks that
+   every new cell has both supplies, and routes the changed nets with the release's
+   DRT-1231 retry.
+4. ``flow/setebos_lpm/eco1_hold.tcl`` extracts the routed result as sign-off does and, in
+   the functional and shift modes, puts buffers in front of any new data or scan pin, or
+   rewired endpoint, whose hold at FF is under 10 ps, while its setup at SS keeps 20 ps. A
+   second session adds the picked buffers, routes their nets and fills.
+5. The final report, the GDS and the views follow as for the release.
 
-The new flops form three clusters: the core link's 31 and the engine's and ranges' 20 on
-``clk_core``, and the AHB slave's 31 on ``clk_fabric``. Each gets a leaf buffer of its own,
-copied from the nearest ungated leaf (the model leaf), which is one driven from the root
-buffer tree with no clock gate in between. The new buffer is the model leaf's cell on its
-parent net, behind a delay cell whose size and flavour bring the cluster within 3 ps of the
-model leaf's mean sink arrival at SS and FF. A flop away from its cluster may join an
-existing ungated leaf, at most two new sinks on any one. Before routing the stage fails when
-at SS or FF:
-
-- a new clock pin reaches its root through a clock gate,
-- a new flop lies more than 3 ps from its model leaf's mean,
-- an existing register's arrival has moved by more than 2 ps from step 1,
-- a store macro's clock pin is not 30 to 50 ps ahead of the top's register mean, or
-- the skew of ``clk_core`` or ``clk_fabric`` exceeds 100 ps.
-
-With these bounds the skew grows by at most 6 ps, so the flat ``clk_core`` skew stays within
-94.7 ps at SS (88.7 ps in the release). The own checks measure skew, macro lead and port
-clocks again on the routed database.
+The new flops form three groups by unit and clock: the AHB slave's 31 on ``clk_fabric``, and
+the core link's 31 and the engine's and ranges' 20 on ``clk_core``. Each group gets a leaf
+buffer of its own, a copy of the leaf that drives the nearest start flop of that clock with no
+clock gate above it (its mate), on the same parent net, so no start leaf gains a load. In the
+functional pick of step 4 the stage fails when, at SS or FF, a start register's clock arrival
+has moved more than 2 ps from the start's, or a new flop's clock lies more than 3 ps from its
+mate's. The own checks measure skew, macro lead and port clocks again on the final database.
 
 Verification
 ~~~~~~~~~~~~
@@ -893,13 +881,14 @@ Build and sign-off
   ``tests/cases/occupancy_churn.svh``, which the patched bench includes.
 - ``designs/setebos_lpm_eco1.json`` describes the patched copy and its bench. The copy is
   synthesized with the release's settings, and its netlist is the reference for ``equiv`` and
-  the gate-level runs. A second Yosys run maps only the new registers and their input cones
-  back to release registers, for the stage.
+  the stage's patch.
 - ``signoff/setebos_lpm_eco1.toml`` (name ``setebos_lpm-eco1``) includes the same locked
   limits and the top's modes, power sources, macros, scan and crossing entries. Its
   ``[frozen]`` table keeps ``placement``, ``ports``, ``pins``, ``pin_order`` and ``outline``
-  of the release database, with the removed fillers under ``except`` and that reason, but not
-  logic, netlist or clock tree, to which the ECO adds. Its own goal is at most 700 added cells, the traced cones with room for the leaf buffers and hold buffers.
+  of the release database. Its ``except`` list names the fillers and the 147 start cells that
+  the patch sweeps, and ``make eco1-frozen-list`` checks it against the stage's list of
+  removed cells. Logic, netlist and clock tree are not kept, since the ECO adds to them. Its
+  own goal is at most 700 added cells, the patch's 538 with room for leaf and hold buffers.
 - For release 1.1, ``make signoff`` builds release 1.0 and then ECO 1, and signs off the
   partition and ``setebos_lpm-eco1``. The base top's own sign-off may be left out of that run,
   since release run R3 stands for it. The own checks (final layout, flat timing, macro lead,
@@ -913,9 +902,7 @@ Risks
   at SS (11.3 ps of ``clk_core`` skew margin), worsening hold into them at FF and stretching
   the leaf. On a gated leaf a counter would miss its update whenever the gate is shut in
   ``ST_COMMIT_END``, unseen in scan shift, where every gate is open. Hence own, ungated
-  leaves, and the clock checks before routing.
-- The west column must have free sites near the four units that gain logic, which the stage
-  reports first.
+  leaves, and the clock checks on the routed result.
 - The generated churn is the first command-by-command comparison of the RTL's placement with
   the model's. A difference there is a release 1.0 finding, and the record-based check tells a
   counter fault from a placement difference.

@@ -90,7 +90,7 @@ $(eco1_results)/7_eco1_patch.json: $(eco1_results)/7_eco1_start.v $(eco1_results
 	mv $@.tmp $@
 
 $(eco1_results)/7_eco1_routed.odb: $(eco1_results)/7_eco1_patch.json $(eco1_start) $(eco1_start_map) \
-    flow/setebos_lpm/eco1.tcl flow/setebos_lpm/clock_trace.tcl flow/lib/scan.tcl
+    flow/setebos_lpm/eco1.tcl flow/setebos_lpm/eco1_route_pins.txt flow/setebos_lpm/clock_trace.tcl flow/lib/scan.tcl
 	rm -f $@
 	$(eco1_orfs) run RUN_SCRIPT=$(CURDIR)/flow/setebos_lpm/eco1.tcl RUN_LOG_NAME_STEM=7_eco1 \
 	  ECO_ODB=$(CURDIR)/$(eco1_start) ECO1_PATCH=$(CURDIR)/$< ECO1_CHAIN_MAP_IN=$(CURDIR)/$(eco1_start_map) \

@@ -358,6 +358,15 @@ dict for {name status} $start_status {
   set inst [$block findInst $name]
   if {$inst ne "NULL" && $status eq "PLACED"} { $inst setPlacementStatus PLACED }
 }
+set file [open $::env(BLOCK_DIR)/eco1_route_pins.txt]
+foreach line [split [read $file] \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string index $name 0] eq "#"} continue
+  set owner [$block findInst [file dirname $name]]
+  if {$owner eq "NULL"} { error "eco1: listed pin $name is not in this design" }
+  touch [[$owner findITerm [file tail $name]] getNet]
+}
+close $file
 set names [lsort [dict keys $touched]]
 foreach name $names {
   set net [$block findNet $name]
@@ -382,7 +391,10 @@ global_route -end_incremental
 puts "eco1: [llength $names] nets routed again"
 
 # The router can stop with DRT-1231 on a pin of a net that the stage did not touch. That net's
-# wires go too and the route starts again, as in the hold stage of the release.
+# wires go too and the route starts again, as in the hold stage of the release; the pins it
+# stopped on before are listed in eco1_route_pins.txt and their nets go from the start. Like
+# the release's own ECO route, this one ends with about 260 of the router's M1 and M2 spacing
+# markers that sign-off's rule deck does not confirm.
 set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco1_route_drc.rpt -verbose 1} message]} break
