@@ -108,13 +108,13 @@ $(eco1_results)/7_eco1_start_arrivals.txt: $(eco1_start) flow/setebos_lpm/eco1_h
 # A mode with no picks leaves an empty list; with none in any mode the routed edit is the result.
 $(eco1_results)/6_1_fill.odb: $(eco1_results)/7_eco1_routed.odb $(eco1_results)/7_eco1_start_arrivals.txt \
     flow/setebos_lpm/eco1_hold.tcl
-	rm -f $@ $(addprefix $(eco1_results)/7_eco1_picks_,$(addsuffix .txt,$(eco1_modes)))
+	rm -f $@ $(foreach kind,picks swaps,$(addprefix $(eco1_results)/7_eco1_$(kind)_,$(addsuffix .txt,$(eco1_modes))))
 	for mode in $(eco1_modes); do \
 	  $(eco1_orfs) run RUN_SCRIPT=$(CURDIR)/flow/setebos_lpm/eco1_hold.tcl RUN_LOG_NAME_STEM=7_eco1_hold_$$mode \
 	    ECO_ODB=$(CURDIR)/$< ECO1_HOLD_STEP=pick ECO1_MODE=$$mode || exit 1; \
 	  test -f $(eco1_results)/7_eco1_picks_$$mode.txt || exit 1; \
 	done
-	if test -n "$$(cat $(addprefix $(eco1_results)/7_eco1_picks_,$(addsuffix .txt,$(eco1_modes))))"; then \
+	if test -n "$$(cat $(foreach kind,picks swaps,$(addprefix $(eco1_results)/7_eco1_$(kind)_,$(addsuffix .txt,$(eco1_modes)))))"; then \
 	  $(eco1_orfs) run RUN_SCRIPT=$(CURDIR)/flow/setebos_lpm/eco1_hold.tcl RUN_LOG_NAME_STEM=7_eco1_hold_insert \
 	    ECO_ODB=$(CURDIR)/$< ECO1_HOLD_STEP=insert ECO1_MODES='$(eco1_modes)'; \
 	else cp $< $@; fi
@@ -160,7 +160,7 @@ $(eco1_view_dir)/setebos_lpm_%.sdc: constraints/setebos_lpm_%.sdc
 # checks are the release's, on the ECO's database, netlists, chain map and sign-off parasitics,
 # each in folders of their own.
 eco1_signoff_dir = build/signoff/setebos_lpm-eco1
-ECO1_OWN_CHECKS ?= check-final-setebos_lpm flat-timing macro-lead port-clock exception-proofs chain-map \
+ECO1_OWN_CHECKS ?= eco1-clock-check check-final-setebos_lpm flat-timing macro-lead port-clock exception-proofs chain-map \
                    scan-shift reset-x
 eco1_own = FINAL_TOP_ODB=$(eco1_results)/6_final.odb final_work=build/final_checks_eco1 \
   GATESIM_DIR=build/gatesim_eco1 GATESIM_TOP_ODB=$(eco1_results)/6_final.odb \
@@ -228,3 +228,9 @@ eco1-patch-cases:
 	    --verify-only $(eco_patch_cases)/decode_missed.json > build/eco_patch_cases/decode_missed.log 2>&1; then \
 	  echo "decode_missed.json passed the patch check"; exit 1; fi
 	echo "decode_missed.json fails the patch check as it should"
+
+# The clock checks of the functional pick (design review, E1)
+.PHONY: eco1-clock-check
+eco1-clock-check:
+	cat $(eco1_reports)/7_eco1_clock.rpt
+	test -f $(eco1_results)/7_eco1_clock.ok

@@ -67,7 +67,6 @@ proc patch_net {ref} {
   if {[dict exists $ref old]} {
     set net [find_object Net [dict get $ref old]]
     if {$net eq "NULL"} { error "eco1: no net [dict get $ref old] in the start database" }
-    touch $net
     return $net
   }
   return [dict get $created [dict get $ref new]]
@@ -159,33 +158,41 @@ foreach name [dict get $patch remove] {
 puts "eco1: [llength $new_insts] cells added ([llength $new_flops] flops), [llength [dict get $patch rewire]] pins rewired, [llength $removed] cells removed"
 
 # FIRST PLACES
-# Each new cell starts at the mean of the placed pins on its nets, passed on from cell to cell
-# through the new logic, and the legaliser then finds it a free site nearby.
+# Each new cell starts at the mean of its drivers and loads, placed start pins or new cells
+# placed before it, passed on from cell to cell through the new logic. A start net counts by
+# its driver alone where the new cell reads it, since its loads may span the die. The
+# legaliser then finds each a free site nearby.
 proc pin_point {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc neighbour_points {inst} {
+  global point start_status
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[[$iterm getMTerm] getName] in {CLK SI SE}} continue
+    foreach other [$net getITerms] {
+      set owner [$other getInst]
+      if {$owner eq $inst} continue
+      if {[$iterm isInputSignal] && ![$other isOutputSignal]} continue
+      if {[dict exists $point [$owner getName]]} {
+        lappend points [dict get $point [$owner getName]]
+      } elseif {[dict exists $start_status [$owner getName]]} {
+        lappend points [pin_point $other]
+      }
+    }
+    foreach bterm [$net getBTerms] { lappend points [flow::port_location [$bterm getName]] }
+  }
+  return $points
 }
 set point {}
 for {set pass 0} {$pass < 8} {incr pass} {
   set moved 0
   foreach inst $new_insts {
     if {[dict exists $point [$inst getName]]} continue
-    set points {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm getMTerm] eq ""} continue
-      if {[[$iterm getMTerm] getName] in {CLK SI SE}} continue
-      foreach other [$net getITerms] {
-        set owner [$other getInst]
-        if {$owner eq $inst} continue
-        if {[dict exists $point [$owner getName]]} {
-          lappend points [dict get $point [$owner getName]]
-        } elseif {[dict exists $start_status [$owner getName]]} {
-          lappend points [pin_point $other]
-        }
-      }
-      foreach bterm [$net getBTerms] { lappend points [flow::port_location [$bterm getName]] }
-    }
+    set points [neighbour_points $inst]
     if {![llength $points]} continue
     set x 0.0
     set y 0.0
@@ -195,6 +202,50 @@ for {set pass 0} {$pass < 8} {incr pass} {
   }
   if {!$moved} break
 }
+
+# BUFFERED COPIES
+# The patch names the first net of a start buffer tree. A new cell reads instead the copy in
+# that tree, through non-inverting buffers only, whose driver is nearest its first place, so
+# that it does not hang a long wire on the root (in the first trial, group_count read the
+# engine reset at its root and missed setup by 45 ps). Nets with a port stay out.
+proc tree_copies {net depth} {
+  set copies [list $net]
+  if {$depth >= 6} { return $copies }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set owner [$iterm getInst]
+    if {![regexp {^BUF} [[$owner getMaster] getName]]} continue
+    set out [[$owner findITerm Y] getNet]
+    if {$out eq "NULL" || [llength [$out getBTerms]] || [$out getSigType] ne "SIGNAL"} continue
+    lappend copies {*}[tree_copies $out [expr {$depth + 1}]]
+  }
+  return $copies
+}
+set moved_reads 0
+foreach inst $new_insts {
+  if {![dict exists $point [$inst getName]]} continue
+  set here [dict get $point [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SI SE}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![dict exists $start_status [[$driver getInst] getName]]} continue
+    set best $net
+    set best_distance [distance $here [pin_point $driver]]
+    foreach copy [lrange [tree_copies $net 0] 1 end] {
+      set d [distance $here [pin_point [$copy getFirstOutput]]]
+      if {$d < $best_distance} { set best $copy; set best_distance $d }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved_reads
+    }
+  }
+}
+puts "eco1: $moved_reads new pins read a nearer copy in a start buffer tree"
+
 foreach inst $new_insts {
   if {![dict exists $point [$inst getName]]} { error "eco1: [$inst getName] has no placed neighbour" }
   $inst setLocation {*}[flow::inside_core [dict get $point [$inst getName]] $inst]
@@ -330,6 +381,53 @@ dict for {chain items} $chains {
 }
 close $file
 dict for {chain count} $chain_added { puts "eco1: chain $chain takes $count new flops" }
+
+# TIMING OF THE NEW LOGIC
+# The copied cells come at their synthesis sizes. With every start cell, the new flops and
+# clock leaves, and every net without a new cell marked don't-touch, repair may size and swap
+# the flavour of the new logic only. It does not buffer, since the resizer stops on a net
+# with a don't-touch load. Wires are estimated from placement, and the functional mode is
+# read at both corners. The marks go again before the database is written.
+# The SDC counts its port budgets from the clock arrivals when it is read, so the wires are
+# estimated first.
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+set free_cells {}
+foreach inst $new_insts {
+  if {[regexp {^(SDFH|BUFx8|BUFx12)} [[$inst getMaster] getName]] || [string match eco1_clock_leaf_* [$inst getName]]} continue
+  dict set free_cells [$inst getName] 1
+}
+set free_nets {}
+foreach name [dict keys $free_cells] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set free_nets [$net getName] 1 }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $free_cells [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+  if {![dict exists $free_nets [$net getName]]} { $net setDoNotTouch 1 }
+}
+puts [format "eco1: before repair, worst setup %.1f ps at SS, worst hold %.1f ps at FF (wires estimated)" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_buffering -skip_buffer_removal
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_status [$inst getName]]} { lappend new_insts $inst }
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts [format "eco1: after repair, worst setup %.1f ps at SS, worst hold %.1f ps at FF (wires estimated), %d new cells" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [llength $new_insts]]
 
 # SUPPLIES
 # The new cells join the grid by the platform's rules, and each must then have both rails.

@@ -9,7 +9,8 @@
 # The functional pick also reads the clock: every start register's arrival must stay within
 # shift_limit of the start's, and each new flop within mate_limit of the start flop whose leaf
 # its leaf copies (design review, E1). The start's arrivals come from an arrivals session on
-# the start database.
+# the start database. A miss leaves no 7_eco1_clock.ok, which fails make eco1-clock-check, and
+# the stage goes on, so that sign-off's timing can be read on the result.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -19,6 +20,8 @@ read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 
 set margin 10.0       ;# ps of hold at FF in this stage's own extraction, as in the release's hold stage
+set any_margin 5.0    ;# the same for a start endpoint; the release's sign-off left its worst at +4.2 ps
+set setup_margin 5.0  ;# ps of setup at SS under which the new cells of a path go to SLVT
 set setup_floor 20.0  ;# ps of setup at SS that a pin keeps after a buffer
 set buffer_cell BUFx2_ASAP7_75t_R
 set shift_limit 2.0   ;# ps that a start register's clock may move
@@ -88,13 +91,16 @@ if {$::env(ECO1_HOLD_STEP) in {pick arrivals}} {
       puts $clock_report [format "start registers at %s: largest clock shift %.2f ps at %s (limit %.1f)" $name $worst $worst_pin $shift_limit]
       if {$worst > $shift_limit} { incr clock_misses }
     }
+    # The edit step writes the database's names, whose hierarchical brackets are escaped.
     set in [open $::env(RESULTS_DIR)/7_eco1_leaves.txt]
     foreach line [split [string trim [read $in]] \n] {
       lassign [split $line \t] leaf mate flops
+      set mate [string map {\\ {}} $mate]
       set mate_times [dict get $now $mate/CLK]
       foreach corner {0 1} name {SS FF} {
         set worst 0.0
         foreach flop $flops {
+          set flop [string map {\\ {}} $flop]
           set gap [expr {[lindex [dict get $now $flop/CLK] $corner] - [lindex $mate_times $corner]}]
           if {abs($gap) > abs($worst)} { set worst $gap }
         }
@@ -102,7 +108,9 @@ if {$::env(ECO1_HOLD_STEP) in {pick arrivals}} {
         if {abs($worst) > $mate_limit} { incr clock_misses }
       }
     }
+    puts $clock_report [expr {$clock_misses ? "FAIL: $clock_misses clock checks missed" : "PASS"}]
     close $clock_report
+    if {!$clock_misses} { close [open $::env(RESULTS_DIR)/7_eco1_clock.ok w] }
     set in [open $::env(REPORTS_DIR)/7_eco1_clock.rpt]
     puts [read $in]
     close $in
@@ -122,6 +130,30 @@ if {$::env(ECO1_HOLD_STEP) in {pick arrivals}} {
     error "eco1: no pin or port $name"
   }
 
+  # SETUP
+  # A copied cell comes at its synthesis flavour. Where an endpoint misses setup_margin at SS,
+  # every new cell in its fan-in cone goes to SLVT, which has the same footprint and pins, so
+  # the swap needs no placement or routing.
+  set swaps {}
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 200 \
+                  -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set before [get_property $path slack]
+    foreach cell [get_fanin -to $pin -flat -only_cells -levels 40] {
+      set name [get_full_name $cell]
+      if {![string match eco1_cell_* $name] || [dict exists $swaps $name]} continue
+      set master [get_property [get_lib_cells -of_objects $cell] name]
+      if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base]} continue
+      replace_cell $cell ${base}_ASAP7_75t_SL
+      dict set swaps $name ${base}_ASAP7_75t_SL
+    }
+    lassign [worst_to $pin max slow] after
+    puts [format "eco1: %s setup %.1f ps at SS, %.1f after the swaps" [get_full_name $pin] $before $after]
+  }
+  set file [open $::env(RESULTS_DIR)/7_eco1_swaps_$mode.txt w]
+  dict for {name master} $swaps { puts $file "$name $master" }
+  close $file
+
   set file [open $::env(RESULTS_DIR)/7_eco1_checks.txt]
   set checks [split [string trim [read $file]] \n]
   close $file
@@ -130,7 +162,7 @@ if {$::env(ECO1_HOLD_STEP) in {pick arrivals}} {
   puts $report "pin\thold_ff_before\thold_ff_after\tsetup_ss\tbuffers\tstartpoint"
   foreach check $checks {
     lassign [split $check \t] name check_mode
-    if {$check_mode ne $mode} continue
+    if {$check_mode ne $mode && ![string match */SI $name]} continue
     lassign [endpoint $name] pin is_pin
     lassign [worst_to $pin min fast] hold start
     lassign [worst_to $pin max slow] setup
@@ -147,7 +179,46 @@ if {$::env(ECO1_HOLD_STEP) in {pick arrivals}} {
     puts $report [format "%s\t%s\t%s\t%s\t%d\t%s" $name $before $hold $setup $count $start]
     if {$count} { lappend picks [list $name $count] }
   }
+
+  # Start endpoints that the ECO left under any_margin of hold, where a rerouted clock net moved
+  # their capture edge late, get buffers the same way. A path from or to a port is only
+  # reported, since the release's hold stage weighed those against their port budgets.
+  set listed {}
+  foreach check $checks {
+    lassign [split $check \t] name check_mode
+    if {$check_mode eq $mode || [string match */SI $name]} { dict set listed $name 1 }
+  }
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $any_margin -group_path_count 1000 \
+                  -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set hold [get_property $path slack]
+    set start [get_full_name [get_property $path startpoint]]
+    if {[get_property $pin is_port] || [llength [get_ports -quiet $start]]} {
+      puts $report [format "%s\t%s\t%s\t\t0\t%s (port path, not repaired)" [get_full_name $pin] $hold $hold $start]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $listed $name]} continue
+    lassign [worst_to $pin max slow] setup
+    set before $hold
+    set count 0
+    while {$hold ne "" && $hold < $any_margin && $count < 4 && ($setup eq "" || $setup - 30.0 >= $setup_floor)} {
+      insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location [flow::pin_location $pin] \
+        -buffer_name [buffer_name $name $count]
+      incr count
+      lassign [worst_to $pin min fast] hold
+      lassign [worst_to $pin max slow] setup
+    }
+    puts $report [format "%s\t%s\t%s\t%s\t%d\t%s (start endpoint)" $name $before $hold $setup $count $start]
+    if {$count} { lappend picks [list $name $count] }
+  }
   close $report
+
+  sta::redirect_file_begin $::env(REPORTS_DIR)/7_eco1_paths_$mode.rpt
+  report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
+  report_checks -path_delay max -corner slow -group_path_count 3 -digits 1
+  sta::redirect_file_end
 
   foreach corner $::env(CORNERS) {
     foreach check {min max} {
@@ -164,16 +235,34 @@ if {$::env(ECO1_HOLD_STEP) in {pick arrivals}} {
   foreach pick $picks { puts $file $pick }
   close $file
   puts "eco1: $mode: [llength $picks] pins get hold buffers"
-  if {$clock_misses} { error "eco1: $clock_misses clock checks missed, see 7_eco1_clock.rpt" }
 } else {
-  set picks {}
+  # A pin picked in both modes gets the larger count, since each mode counted from none.
+  set counts {}
+  set swaps {}
   foreach mode $::env(ECO1_MODES) {
     set file [open $::env(RESULTS_DIR)/7_eco1_picks_$mode.txt]
     foreach line [split [string trim [read $file]] \n] {
-      if {$line ne ""} { lappend picks $line }
+      if {$line eq ""} continue
+      lassign $line name count
+      if {![dict exists $counts $name] || [dict get $counts $name] < $count} { dict set counts $name $count }
+    }
+    close $file
+    set file [open $::env(RESULTS_DIR)/7_eco1_swaps_$mode.txt]
+    foreach line [split [string trim [read $file]] \n] {
+      if {$line ne ""} { dict set swaps {*}$line }
     }
     close $file
   }
+  set picks {}
+  dict for {name count} $counts { lappend picks [list $name $count] }
+  set db [ord::get_db]
+  dict for {name master} $swaps {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco1: no instance $name to swap" }
+    $inst swapMaster [$db findMaster $master]
+  }
+  puts "eco1: [dict size $swaps] new cells swapped to SLVT"
+
   source $::env(FASTROUTE_TCL)
   remove_fillers
   global_route -start_incremental

@@ -1,0 +1,66 @@
+ECO 1 stage trials
+==================
+
+These runs brought up the ECO 1 stage (specification, "ECO 1: table occupancy", "Stage") on
+release 1.0's final top database, in a working copy of the repository. The start database
+came from release run R4, whose top final database has the SHA-256 of C1's (924092ca...),
+and whose partition views and GDS equal release run R3's. The stage ran at 8 threads.
+
+The patch
+---------
+
+``scripts/eco_patch.py`` compared the start's netlist with the patched synthesis (ID
+0x4C50_4D02) in 37 to 49 s and 440 MB:
+
+=====================================  ======================================================
+Endpoints compared                     7,561 (7,643 in the final check, the new flops included)
+Changed start endpoints                34: ``ahb_hrdata[30:0]`` and the D inputs of
+                                       ``data_read``, ``data_write`` and ``error_first``
+New registers                          82 (51 on ``clk_core``, 31 on ``clk_fabric``), none
+                                       behind a clock gate
+Cells copied                           456 (152 read data, 9 decode, 295 in the new cones)
+Start nets reused                      238, each proved equal
+Cells removed                          147 (the old read-data multiplexer and decode)
+Check                                  ``ECO PATCH CHECK PASS: 7643 endpoints equal by
+                                       simulation and proof``
+=====================================  ======================================================
+
+Random simulation alone was not enough. The change at ``error_first`` needs 19 literals at
+once and was missed by the first seed, and one start net matched a new one on all 458,752
+patterns without being equal. Both were caught by ABC's proof, which every equality and
+reuse now needs. The read-data cones are copied whole (152 cells for 31 bits) where one AO21
+a bit would do, since the script does not search for the smallest patch.
+
+Trial E1a
+---------
+
+The edit legalised the 541 new cells (538 and three clock leaves) with 12.1 um of movement
+at most and no start cell moved, stitched the new flops into chains 0 to 7 (3 to 12 a chain,
+at most 41 um of extra scan wire), and routed the 832 changed nets. The router stopped with
+DRT-1231 at ``u_cmd_fifo.g_row[13].entry[8]``'s SI in its third pass, on the same pin as the
+release's own hold-stage route in R3 and R4, and the restart began from 14,166 markers. That
+net is now routed from the start (``flow/setebos_lpm/eco1_route_pins.txt``), and the next
+route went from 2,877 markers to none in 45 minutes without a restart.
+
+The functional pick, on this stage's own extraction, then read:
+
+- setup -45.5 ps at SS into ``u_engine.group_count[7]``, from the engine reset. The patch had
+  named the root of the reset's buffer tree, and the new logic read it across the die.
+- setup -34.6 ps at SS on ``ahb_hrdata[12]``, through the copied read-data cells at their
+  synthesis sizes,
+- hold -12.2 ps at FF on a start path, and
+- clock shifts of up to 6.6 ps at SS and 4.6 ps at FF at start registers (1,372 of 6,384
+  over 2 ps at SS), and the core link's and engine's new flops 5.2 to 8.1 ps later than the
+  start flops whose leaves their leaves copy (the AHB slave's within 2 ps).
+
+The shifts come from routing the three parent clock nets again, since each gained the new
+leaf buffer's input, and the late groups from 31 and 20 flops on a BUFx8 whose model leaf
+drives at most 20.
+
+Trial E1b
+---------
+
+The edit now starts each new cell from its drivers and loads only, lets a new cell read the
+copy in a start buffer tree whose driver is nearest (98 pins moved), and sizes the new logic
+with every start cell and net held. The hold pick also repairs any start endpoint left under
+5 ps at FF, except on port paths, and reports the worst paths.
