@@ -180,11 +180,11 @@ $(RELEASE_DIR)/signoff_setebos_lpm_eco1.log: $(eco1_dir)/src.done $(eco1_results
 eco1-own-checks:
 	$(MAKE) --no-print-directory -k $(ECO1_OWN_CHECKS) $(eco1_own)
 
-# The [frozen] table's except list must name exactly the cells that the stage removed, besides
-# the fillers. The case drops one name from a copy of the configuration and must fail.
+# The [frozen] table's except list must name exactly the cells that the stage removed. The case
+# drops one name from a copy of the configuration and must fail.
 ECO1_TOML ?= signoff/setebos_lpm_eco1.toml
 eco1_frozen_check = $(PYTHON_EXE) -c 'import sys, tomllib; \
-  listed = set(tomllib.load(open(sys.argv[1], "rb"))["frozen"]["except"]) - {"FILLER_*"}; \
+  listed = set(tomllib.load(open(sys.argv[1], "rb"))["frozen"]["except"]); \
   removed = set(open(sys.argv[2]).read().split()); extra = sorted(listed ^ removed); \
   print("frozen except list: %d cells, the stage removed %d" % (len(listed), len(removed))); \
   sys.exit("frozen except list and removed cells differ: " + " ".join(extra[:20]) if extra else 0)' \

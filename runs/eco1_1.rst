@@ -64,3 +64,20 @@ The edit now starts each new cell from its drivers and loads only, lets a new ce
 copy in a start buffer tree whose driver is nearest (98 pins moved), and sizes the new logic
 with every start cell and net held. The hold pick also repairs any start endpoint left under
 5 ps at FF, except on port paths, and reports the worst paths.
+
+Its route went from 2,778 markers to none in 41 minutes. The functional pick then read, in
+this stage's own extraction:
+
+- setup +2.8 ps at SS at worst, on ``u_engine.cmd_prefix[15]`` from the update queue, a
+  start path; ``ahb_hrdata[9]`` and ``[7]`` (-5.2 and -4.2 ps through the copied read data)
+  met once seven new cells there went to SLVT;
+- hold -10.9 ps at FF on the scan input of ``u_core_link.occupancy_held[14]`` from
+  ``u_core_link.store_link[5]``, which the functional mode times as well; six pins got hold
+  buffers in the functional pick and one in the shift pick, and the worst hold then read
+  +5.0 ps at FF (``u_reset_ctrl.g_pipe[1].tap_rst_n``'s scan input, a start path);
+- start clock shifts of up to 5.7 ps at SS and 3.6 ps at FF, and the three new groups 4.6
+  to 7.0 ps late against their model leaves.
+
+The clock check thus fails (``make eco1-clock-check``). The shifts come with routing the
+parent clock nets again. Keeping their wires and adding only the branch to the new leaf, and
+splitting each group to the model leaf's load, are the next things to try.

@@ -9,15 +9,14 @@ odb = "build/setebos_lpm_eco1/results/asap7/setebos_lpm/eco1/6_final.odb"
 gds = "build/setebos_lpm_eco1/results/asap7/setebos_lpm/eco1/6_final.gds"
 
 # FROZEN
-# The except list names the filler cells, which the stage takes out and puts back around the new
-# cells, and the start cells that the patch leaves without a load: the old read-data multiplexer
-# and address decode of the AHB slave. make checks the list against the stage's list of removed
-# cells (7_eco1_removed.txt) before the sign-off.
+# The except list names the start cells that the patch leaves without a load, the old read-data
+# multiplexer and address decode of the AHB slave. make checks it against the stage's list of
+# removed cells (7_eco1_removed.txt) before the sign-off. The fillers, which the stage takes
+# out and puts back around the new cells, are not compared.
 [frozen]
 start = "build/setebos_lpm/results/asap7/setebos_lpm/eco/6_final.odb"
 keep = ["placement", "ports", "pins", "pin_order", "outline"]
 except = [
-  "FILLER_*",
   "_35418_", "_35439_", "_35440_", "_35441_", "_35445_", "_35450_", "_35453_", "_35454_",
   "_35455_", "_35456_", "_35457_", "_35458_", "_35459_", "_35460_", "_35461_", "_35462_",
   "_35464_", "_35465_", "_35466_", "_35467_", "_35468_", "_35469_", "_35471_", "_35472_",
@@ -38,7 +37,7 @@ except = [
   "_51632_", "_51637_", "_51649_", "_51650_", "_51655_", "_51656_", "_51658_", "_51659_",
   "_51660_", "_51661_", "place4256",
 ]
-reason = "ECO 1 adds the occupancy registers and their logic to the final routed database of release 1.0 and moves no placed cell, port or pin. Fillers are taken out and put back around the new cells, and the cells of the read-data multiplexer and address decode that the new ones replace are removed. Logic, netlist and clock tree are not kept, because the ECO adds cells and clock sinks."
+reason = "ECO 1 adds the occupancy registers and their logic to the final routed database of release 1.0 and moves no placed cell, port or pin. The cells of the read-data multiplexer and address decode that the new ones replace are removed. Logic, netlist and clock tree are not kept, because the ECO adds cells and clock sinks."
 
 # ADDED CELLS
 # A trial synthesis of the patched copy traced 496 cells in the new registers' input cones and

@@ -76,8 +76,14 @@ at 60dabba in R3's clone; `signoff/pending`). What else is open is listed below.
   the current commit.
 - ECO 1 (the `OCCUPANCY` register, release 1.1) is under way: its plan and review are in the
   specification ("ECO 1: table occupancy") and the design review (E1 to E7), and its RTL,
-  model and bench patches are in `eco/eco1/` (`make eco1-source`). The ECO stage on the routed
-  top, its sign-off and release 1.1 are not done.
+  model and bench patches are in `eco/eco1/` (`make eco1-source`). The ECO stage runs on
+  release 1.0's routed top (`make eco1-gds`): `scripts/eco_patch.py` computes the patch
+  (538 cells, 147 removed, every equality proved), and the stage adds it with no start cell
+  moved, stitches the chains, clocks the new flops on three cloned leaves, routes and repairs
+  hold (runs/eco1_1.rst). Open: the stage's clock check fails, since routing the three parent
+  clock nets again moves start registers' clocks by up to 5.7 ps at SS (limit 2 ps) and the
+  new groups sit 4.6 to 7.0 ps late against their model leaves (limit 3 ps); the ECO's
+  sign-off, its own checks and release 1.1 have not been run.
 - The bucket fill under live updates stays at 43 to 66% for random mixed tables
   (`signoff/pending`, doc/capacity.rst): hash fill of large random groups, ranges sized for the
   larger bank and doubled, and the 32-word copy reserve. A join tries one window only (design
