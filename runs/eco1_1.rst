@@ -81,3 +81,37 @@ this stage's own extraction:
 The clock check thus fails (``make eco1-clock-check``). The shifts come with routing the
 parent clock nets again. Keeping their wires and adding only the branch to the new leaf, and
 splitting each group to the model leaf's load, are the next things to try.
+
+Sign-off of E1b, in parts
+-------------------------
+
+The hold insert routed 6 buffers and the 7 swaps (none to 0 markers), and the final report
+and GDS followed. Parts of ``signoff/setebos_lpm_eco1.toml`` were run on the result with
+``--only`` (signoff 1.6d), beside release run R5's sign-off::
+
+    PASS  equiv        6 of 6 items passed, 75 s
+          note: compared only with scan_enable = 0, test_mode = 0
+    PASS  frozen       6 of 6 items passed, 78 s
+          note: placement: frozen.except allows 147 changes
+    PASS  placement    4 of 4 items passed, 31 s
+    PASS  structure    7 of 7 items passed, 50 s
+    PASS  crossings    15 of 15 items passed, 624 s
+    PASS  slack        84 of 84 items passed, 820 s
+    PASS  routing      6 of 6 items passed, 1056 s
+
+The first frozen run failed on its own except list: sign-off does not compare fillers, so a
+``FILLER_*`` entry matched no change, and it was taken out. Worst slack against the release
+(run R4, same start database):
+
+==================  ==========  ==========
+Sign-off, func      Release     E1b
+==================  ==========  ==========
+Setup at SS         +8.3 ps     +2.8 ps
+Hold at FF          +4.2 ps     +4.6 ps
+==================  ==========  ==========
+
+The worst setup path, ``u_cmd_fifo.g_row[0].entry[45]`` to ``u_engine.cmd_prefix[15]``, is a
+start path that lost 5.5 ps to the clock shifts above. Hold's worst is still the release's
+``key0_addr[17]`` into ``u_pipe0``. Not run on E1b: the bench, mutants, coverage and gate-level
+runs of the patched copy at this commit, ``rtl``, drc, lvs, power, IR, the remaining timing
+checks and every own check.

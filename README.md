@@ -80,10 +80,12 @@ at 60dabba in R3's clone; `signoff/pending`). What else is open is listed below.
   release 1.0's routed top (`make eco1-gds`): `scripts/eco_patch.py` computes the patch
   (538 cells, 147 removed, every equality proved), and the stage adds it with no start cell
   moved, stitches the chains, clocks the new flops on three cloned leaves, routes and repairs
-  hold (runs/eco1_1.rst). Open: the stage's clock check fails, since routing the three parent
-  clock nets again moves start registers' clocks by up to 5.7 ps at SS (limit 2 ps) and the
-  new groups sit 4.6 to 7.0 ps late against their model leaves (limit 3 ps); the ECO's
-  sign-off, its own checks and release 1.1 have not been run.
+  hold (runs/eco1_1.rst). On trial E1b's database, signoff's equiv, frozen, placement,
+  structure, crossings, slack (84 of 84; setup +2.8 ps at SS, hold +4.6 ps at FF) and
+  routing pass when run alone. Open: the stage's clock check fails, since routing the three
+  parent clock nets again moves start registers' clocks by up to 5.7 ps at SS (limit 2 ps)
+  and the new groups sit 4.6 to 7.0 ps late against their model leaves (limit 3 ps); a whole
+  sign-off of the ECO, its own checks and release 1.1 have not been run.
 - The bucket fill under live updates stays at 43 to 66% for random mixed tables
   (`signoff/pending`, doc/capacity.rst): hash fill of large random groups, ranges sized for the
   larger bank and doubled, and the 32-word copy reserve. A join tries one window only (design
