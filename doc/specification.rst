@@ -813,15 +813,18 @@ Stage
    the patched netlist with a fresh seed and a proof of every endpoint.
 3. ``flow/setebos_lpm/eco1.tcl`` takes out the fillers, locks every start cell, adds the
    patch's cells and nets, swaps the new flops for scan flops, rewires the changed endpoints
-   and removes the swept cells. Each new cell starts at the mean of the placed pins on its
-   nets, and detailed placement legalises only the new cells. It then builds the clock
-   leaves (below), stitches the chains, runs the global connection rules and checks that
-   every new cell has both supplies, and routes the changed nets with the release's
-   DRT-1231 retry.
-4. ``flow/setebos_lpm/eco1_hold.tcl`` extracts the routed result as sign-off does and, in
-   the functional and shift modes, puts buffers in front of any new data or scan pin, or
-   rewired endpoint, whose hold at FF is under 10 ps, while its setup at SS keeps 20 ps. A
-   second session adds the picked buffers, routes their nets and fills.
+   and removes the swept cells. Each new cell starts at the mean of its drivers and loads,
+   and reads the copy of a start net in its buffer tree whose driver is nearest. Detailed
+   placement legalises only the new cells. It then builds the clock leaves (below), stitches
+   the chains, sizes the new logic with every start cell held, runs the global connection
+   rules and checks that every new cell has both supplies, and routes the changed nets with
+   the release's DRT-1231 retry.
+4. ``flow/setebos_lpm/eco1_hold.tcl`` extracts the routed result as sign-off does. In the
+   functional and shift modes it puts buffers in front of any new data or scan pin, or
+   rewired endpoint, whose hold at FF is under 10 ps, and of any other register endpoint
+   under 5 ps, while setup at SS keeps 20 ps; paths from or to ports are only reported. New
+   cells on a path under 5 ps of setup at SS go to SLVT. A second session makes the swaps,
+   adds the buffers, routes their nets and fills.
 5. The final report, the GDS and the views follow as for the release.
 
 The new flops form three groups by unit and clock: the AHB slave's 31 on ``clk_fabric``, and
