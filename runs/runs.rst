@@ -459,3 +459,25 @@ are estimates, since those views are typical only.
      - 0
      - 5,042
      - release_1.rst
+   * - E1a
+     - b0a853f
+     - top, ECO 1
+     - ECO 1 stage trial on release 1.0's final top: patch of 538 cells, edit and route to 0 markers after a DRT-1231 restart; the stage's own extraction read setup -45.5 ps (new logic on the engine reset's tree root) and hold -12.2 ps
+     - -45.5 (stage)
+     - 
+     - -12.2 (stage)
+     - 0
+     - not run
+     - 
+     - eco1_1.rst
+   * - E1b
+     - 4782b70, frozen except at 40384e9
+     - top, ECO 1
+     - ECO 1 stage with nearest buffer-tree copies, sizing, SLVT swaps and hold on any endpoint: route to 0 markers, 6 hold buffers; signoff --only equiv, frozen, placement, structure, crossings, slack, routing and clocks pass; the stage's clock check fails (start clocks moved up to 5.7 ps)
+     - +2.8
+     - 0
+     - 4.6 (FF)
+     - 0
+     - not run
+     - 5,104
+     - eco1_1.rst
