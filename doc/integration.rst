@@ -7,10 +7,10 @@ column at the west end with the two 2048x39 store macros, the engine, the AHB-Li
 the TAP, and a north strip with the write broadcast. Signals route on M2 to M7, and M8 and M9
 carry only the supply mesh.
 
-The hand-off is the signed-off pair of runs P12 (partition) and T19 (top) at the RTL freeze of
-commit 4d2af7c, which has the shared words. Where a figure below names an earlier run (P8 or
-T18, before the shared words), it has not yet been measured again on runs P12 and T19; the
-run records give the new runs' figures.
+The hand-off is release 1.0, commit 60dabba, release run R3 (release record). Clean run R5
+of commit 8dc5a6f rebuilt the same top database byte for byte, with the partition's views
+unchanged. Where a figure below names an earlier run (P8, P12, T18 or T19), it has not been
+measured again on the release runs; the release record gives their figures.
 
 Pin map
 -------
@@ -387,8 +387,9 @@ Known limits
   signoff`` from an empty build folder. Every database and view it built is byte-identical to
   those of the earlier release run R2, at both levels. A later clean run of the same content
   (run C1) ended in SIGNOFF FAIL at the top on signoff's ``rtl`` check, which passed alone on
-  the same build. Run R4 rebuilt the same top database byte for byte, and its whole
-  sign-off passed ``rtl`` and gave SIGNOFF PASS. The command thus gave two verdicts on one
-  database; we list that as a fault of the command in ``signoff/pending``, with our own
+  the same build. Runs R4 and R5 rebuilt the same top database byte for byte. R4's whole
+  sign-off passed ``rtl`` and gave SIGNOFF PASS, and R5's failed ``rtl`` again with C1's
+  points. The command thus gives two verdicts on one database; we list that as a fault of
+  the command in ``signoff/pending``, with our own
   gate-level lockstep simulation of the RTL and the final netlist (``make lane-lockstep``)
   standing in (release record, "The rtl check in a whole run").

@@ -417,3 +417,38 @@ not found is why one run of the check left lane 1's merged registers unpaired. R
 on a loaded core and at patience 0.05 to 16 do not reproduce it, and neither did the whole
 sign-offs of R3 and R4. Whether a helper process of the check was killed for lack of memory
 in C1, as R4's router was here, is not known.
+
+R5: a clean, uninterrupted ``make signoff`` at 8dc5a6f
+-----------------------------------------------------
+
+R5 ran in a fresh clone of commit 8dc5a6f with ``build/`` linked to an empty folder and the
+specification's lock beside the clone, from 22:07:26 UTC (signoff 1.6d), with nothing
+stopped or started again by hand. The ECO 1 stage trials (eco1_1.rst) shared the machine with
+it throughout. Their processes were set to go first if memory ran out, and none was needed,
+but they slowed R5: the partition reached its views in 55 minutes, against R4's 37.
+
+- The partition gave SIGNOFF PASS with 28 checks, the lock judged, and its views are
+  byte-identical to R4's. Its release bars (``make release-lpm_pipe``, run in the clone once
+  its sign-off had ended) gave ``SIGNOFF PASS lpm_pipe: 29 passed``.
+- The top's routing and ECO logs repeat R4's marker counts, the hold stage's DRT-1231 stop at
+  the same pin included, and the top's final database has SHA-256 924092ca..., the same as
+  C1's and R4's.
+- The top's ``rtl`` check, under the load of the whole sign-off and the ECO trials, read the
+  RTL a second time, optimised, at 04:02 (about 80 minutes in), as C1 had, and wrote a
+  ``points.txt`` of 323 lines with C1's counts: 264 unmatched points (``ahb_hrdata[1]`` and
+  lane 1's merged engine registers among them), 8 undecided, one that differs (lane 1's
+  ``offset``) and 50 names on one side only.
+
+The top's sign-off ended::
+
+   OPEN  rtl          4 of 6 items passed, 7625 s
+   PASS  drc          3 of 3 items passed, 8489 s
+   PASS  mutants      2 of 2 items passed, 8649 s
+   SIGNOFF OPEN setebos_lpm (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed with R4's figures (setup +8.3 ps at SS, hold +4.2 ps at FF). The
+make target, which asks for SIGNOFF PASS at both levels, therefore fails at the top.
+
+So the same database has now had ``rtl`` FAIL twice (C1, R5) and PASS in R3, R4 and every run
+alone, and each FAIL came after the check switched to the optimised reading under load. The
+pending row ``setebos_lpm:rtl`` stands, with ``make lane-lockstep`` in its place.

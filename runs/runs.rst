@@ -459,6 +459,17 @@ are estimates, since those views are typical only.
      - 0
      - 5,042
      - release_1.rst
+   * - R5
+     - 8dc5a6f
+     - both
+     - clean, uninterrupted ``make signoff``: partition SIGNOFF PASS (28 checks, lock judged) and release bars PASS (29); top database byte-identical to C1's and R4's; top SIGNOFF OPEN (28 passed, ``rtl`` open under the tool row, with C1's 323 points); own checks see the record; the top's release bars not run
+     - +8.3
+     - 0
+     - 4.2 (FF)
+     - 0
+     - 0
+     - 5,042
+     - release_1.rst
    * - E1a
      - b0a853f
      - top, ECO 1

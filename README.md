@@ -23,21 +23,23 @@ In R3 both levels ended in SIGNOFF PASS, the partition `lpm_pipe` with 27 checks
 `setebos_lpm` with 28, the release bars passed on both (28 and 29 checks), and every own check
 passed on R3's final databases.
 
-**The top is not signed off by signoff's `rtl` check.** A later clean `make signoff` of the
-same content, run C1, gave SIGNOFF PASS at the partition and SIGNOFF FAIL at the top on `rtl`
-alone (lane 1's merged engine registers left without a partner), while the same check alone
-on C1's build passed. Run R4 rebuilt the same top database, byte for byte (SHA-256 924092ca...),
-and its whole sign-off gave SIGNOFF PASS with 29 checks, `rtl` included; `rtl` also passed in
-every run alone, on a loaded core and at patience 0.05 to 16, and in a second whole sign-off
-at patience 16 that took another way through the check, each time with the same two
-undecided points of lane 1's offset. So the command gave two verdicts on one database, and
-the cause is not found. The item stands in `signoff/pending` as a fault of the command, and
-our own check `make lane-lockstep` stands in for it: the top bench drives the RTL and the
-final netlist together, and lane 1's offset and every top output are equal in each of 11.66
-million core cycles over the twelve bench runs (release record, "The rtl check in a whole run").
-R4 was not one uninterrupted run: the kernel killed its top routing for lack of memory and a
-second `make signoff` finished it. No clean uninterrupted run has been made at the current
-commit. Every figure below was equal in R4 (commit 42692fb for the top's sign-off).
+**The top is not signed off by signoff's `rtl` check.** Three clean runs built the same top
+database, byte for byte (SHA-256 924092ca...). In C1 and in R5, the latest, `rtl` failed
+inside the whole sign-off with the same 323 unproved points (lane 1's merged engine registers
+left without a partner), each time after the check had switched, under load, to a second,
+optimised reading of the RTL. In R4 it passed inside the whole sign-off, and it passed in
+every run alone, on a loaded core and at patience 0.05 to 16, with the same two undecided
+points of lane 1's offset. So the command gives two verdicts on one database. The item
+stands in `signoff/pending` as a fault of the command, and our own check `make lane-lockstep`
+stands in for it: the top bench drives the RTL and the final netlist together, and lane 1's
+offset and every top output are equal in each of 11.66 million core cycles over the twelve
+bench runs (release record, "The rtl check in a whole run", "R5").
+
+R5 is one clean, uninterrupted `make signoff` of commit 8dc5a6f (runs/release_1.rst, "R5"):
+the partition gave SIGNOFF PASS (28 checks, lock judged) and passed its release bars (29
+checks); the top ended in `SIGNOFF OPEN setebos_lpm (not signed off): 28 passed; open: rtl`, every other
+check passing with R4's figures. Its own checks were still running when this was written. The top's release bars have not been run on R5. Every
+figure below was equal in R4 and R5.
 
 One requirement is not met: the bucket fill under live updates stays below 80% (measured again
 at 60dabba in R3's clone; `signoff/pending`). What else is open is listed below.
@@ -70,10 +72,9 @@ at 60dabba in R3's clone; `signoff/pending`). What else is open is listed below.
 
 ### Open
 
-- signoff's `rtl` check gave FAIL in one whole run (C1) and PASS in every other run of the
-  same top database; the cause is not found (`signoff/pending`, a fault of the command, with
-  `make lane-lockstep` standing in). No clean uninterrupted `make signoff` has been made at
-  the current commit.
+- signoff's `rtl` check gave FAIL in two whole runs (C1, R5) and PASS in every other run of
+  the same top database; the cause is not found (`signoff/pending`, a fault of the command,
+  with `make lane-lockstep` standing in). The top's release bars have not been run on R5.
 - ECO 1 (the `OCCUPANCY` register, release 1.1) is under way: its plan and review are in the
   specification ("ECO 1: table occupancy") and the design review (E1 to E7), and its RTL,
   model and bench patches are in `eco/eco1/` (`make eco1-source`). The ECO stage runs on
