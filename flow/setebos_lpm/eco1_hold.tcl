@@ -116,11 +116,16 @@ if {$::env(ECO1_HOLD_STEP) in {pick arrivals}} {
     close $in
   }
 
+  # Worst slack to a pin over its path groups, and that path's startpoint
   proc worst_to {pin path_delay corner} {
-    set paths [find_timing_paths -path_delay $path_delay -corner $corner -to $pin -group_path_count 1]
-    if {![llength $paths]} { return {} }
-    set path [lindex $paths 0]
-    return [list [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+    set worst {}
+    foreach path [find_timing_paths -path_delay $path_delay -corner $corner -to $pin -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {![llength $worst] || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name [get_property $path startpoint]]]
+      }
+    }
+    return $worst
   }
   proc endpoint {name} {
     set pin [sta::find_pin $name]
@@ -134,11 +139,13 @@ if {$::env(ECO1_HOLD_STEP) in {pick arrivals}} {
   # A copied cell comes at its synthesis flavour. Where an endpoint misses setup_margin at SS,
   # every new cell in its fan-in cone goes to SLVT, which has the same footprint and pins, so
   # the swap needs no placement or routing.
+  # Path objects go stale once a cell changes, so the endpoints are read first.
   set swaps {}
-  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 200 \
-                  -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    set before [get_property $path slack]
+  set ends [lmap path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 200 \
+                         -endpoint_path_count 1] { get_property $path endpoint }]
+  foreach pin $ends {
+    lassign [worst_to $pin max slow] before
+    if {$before eq "" || $before >= $setup_margin} continue
     foreach cell [get_fanin -to $pin -flat -only_cells -levels 40] {
       set name [get_full_name $cell]
       if {![string match eco1_cell_* $name] || [dict exists $swaps $name]} continue
@@ -188,11 +195,11 @@ if {$::env(ECO1_HOLD_STEP) in {pick arrivals}} {
     lassign [split $check \t] name check_mode
     if {$check_mode eq $mode || [string match */SI $name]} { dict set listed $name 1 }
   }
-  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $any_margin -group_path_count 1000 \
-                  -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    set hold [get_property $path slack]
-    set start [get_full_name [get_property $path startpoint]]
+  set ends [lmap path [find_timing_paths -path_delay min -corner fast -slack_max $any_margin -group_path_count 1000 \
+                         -endpoint_path_count 1] { get_property $path endpoint }]
+  foreach pin $ends {
+    lassign [worst_to $pin min fast] hold start
+    if {$hold eq "" || $hold >= $any_margin} continue
     if {[get_property $pin is_port] || [llength [get_ports -quiet $start]]} {
       puts $report [format "%s\t%s\t%s\t\t0\t%s (port path, not repaired)" [get_full_name $pin] $hold $hold $start]
       continue
