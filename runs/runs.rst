@@ -482,7 +482,7 @@ are estimates, since those views are typical only.
      - 
      - eco1_1.rst
    * - E1b
-     - 4782b70, frozen except at 40384e9
+     - 44847aa (the stage as run), frozen except at 40384e9
      - top, ECO 1
      - ECO 1 stage with nearest buffer-tree copies, sizing, SLVT swaps and hold on any endpoint: route to 0 markers, 6 hold buffers; signoff --only equiv, frozen, placement, structure, crossings, slack, routing and clocks pass; the stage's clock check fails (start clocks moved up to 5.7 ps)
      - +2.8
