@@ -38,7 +38,10 @@ bench runs (release record, "The rtl check in a whole run", "R5").
 R5 is one clean, uninterrupted `make signoff` of commit 8dc5a6f (runs/release_1.rst, "R5"):
 the partition gave SIGNOFF PASS (28 checks, lock judged) and passed its release bars (29
 checks); the top ended in `SIGNOFF OPEN setebos_lpm (not signed off): 28 passed; open: rtl`, every other
-check passing with R4's figures. Its own checks were still running when this was written. The top's release bars have not been run on R5. Every
+check passing with R4's figures. Of its own checks, the final layout of both levels, flat
+timing (+4.9 ps setup, +5.3 ps hold, skew 88.7 and 51.0 ps), macro lead, port clocks and the
+exception proofs (35 and 44) passed with R3's figures; scan shift, the four-state reset and
+the lane lockstep were still running when this was written. The top's release bars have not been run on R5. Every
 figure below was equal in R4 and R5.
 
 One requirement is not met: the bucket fill under live updates stays below 80% (measured again
