@@ -40,8 +40,8 @@ the partition gave SIGNOFF PASS (28 checks, lock judged) and passed its release 
 checks); the top ended in `SIGNOFF OPEN setebos_lpm (not signed off): 28 passed; open: rtl`, every other
 check passing with R4's figures. Of its own checks, the final layout of both levels, flat
 timing (+4.9 ps setup, +5.3 ps hold, skew 88.7 and 51.0 ps), macro lead, port clocks and the
-exception proofs (35 and 44) passed with R3's figures; scan shift, the four-state reset and
-the lane lockstep were still running when this was written. The top's release bars have not been run on R5. Every
+exception proofs (35 and 44), scan shift through every chip chain and the four-state reset
+passed with R3's figures; the lane lockstep was still running when this was written. The top's release bars have not been run on R5. Every
 figure below was equal in R4 and R5.
 
 One requirement is not met: the bucket fill under live updates stays below 80% (measured again
