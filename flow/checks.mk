@@ -15,7 +15,7 @@ ci:
 	mkdir -p build; \
 	$(MAKE) --no-print-directory bench-signoff > build/ci_bench.log 2>&1 & bench=$$!; \
 	$(MAKE) --no-print-directory eco1-signoff > build/ci_eco1.log 2>&1 & eco1=$$!; \
-	$(MAKE) --no-print-directory model eco1-patch-cases ci-flow pipe-signoff-early top-signoff-early; flow=$$?; \
+	$(MAKE) --no-print-directory model eco1-patch-cases base-identity-cases ci-flow pipe-signoff-early top-signoff-early; flow=$$?; \
 	wait $$bench; status=$$?; wait $$eco1; eco=$$?; cat build/ci_bench.log build/ci_eco1.log; \
 	test $$flow -eq 0 && test $$status -eq 0 && test $$eco -eq 0
 
