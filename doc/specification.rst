@@ -818,7 +818,13 @@ Stage
    placement legalises only the new cells. It then builds the clock leaves (below), stitches
    the chains, sizes the new logic with every start cell held, runs the global connection
    rules and checks that every new cell has both supplies, and routes the changed nets with
-   the release's DRT-1231 retry.
+   the release's DRT-1231 retry. Every clock net that keeps its wires is held during the
+   route (``flow/setebos_lpm/eco1_route.tcl``): the router's repair passes otherwise rip up
+   clock trunks beside new wires, which in the first trials moved 93 untouched clock nets and
+   start registers' clocks by up to 5.7 ps. A held net is special for the route, so that the
+   router reads its wires as fixed shapes, with its pins off it and a detached copy of its
+   wire, which takes the place of whatever the router leaves; after the route the stage
+   fails unless each held wire equals the start's entry for entry.
 4. ``flow/setebos_lpm/eco1_hold.tcl`` extracts the routed result as sign-off does. In the
    functional and shift modes it puts buffers in front of any new data or scan pin, or
    rewired endpoint, whose hold at FF is under 10 ps, and of any other register endpoint
@@ -828,9 +834,12 @@ Stage
 5. The final report, the GDS and the views follow as for the release.
 
 The new flops form three groups by unit and clock: the AHB slave's 31 on ``clk_fabric``, and
-the core link's 31 and the engine's and ranges' 20 on ``clk_core``. Each group gets a leaf
-buffer of its own, a copy of the leaf that drives the nearest start flop of that clock with no
-clock gate above it (its mate), on the same parent net, so no start leaf gains a load. In the
+the core link's 31 and the engine's and ranges' 20 on ``clk_core``. A group is cut, along its
+wider spread, into as many parts as the load of its model leaf needs (the leaf that drives
+the nearest start flop of that clock with no clock gate above it). Each part gets a leaf
+buffer of its own, a copy of the leaf of the start flop nearest that part (its mate), on the
+same parent net and placed beside it, so that no start leaf gains a load and the parent net
+gains only a short branch. The parent nets are the only start clock nets routed again. In the
 functional pick of step 4 the stage fails when, at SS or FF, a start register's clock arrival
 has moved more than 2 ps from the start's, or a new flop's clock lies more than 3 ps from its
 mate's. The own checks measure skew, macro lead and port clocks again on the final database.
@@ -888,13 +897,15 @@ Build and sign-off
 - ``signoff/setebos_lpm_eco1.toml`` (name ``setebos_lpm-eco1``) includes the same locked
   limits and the top's modes, power sources, macros, scan and crossing entries. Its
   ``[frozen]`` table keeps ``placement``, ``ports``, ``pins``, ``pin_order`` and ``outline``
-  of the release database. Its ``except`` list names the fillers and the 147 start cells that
-  the patch sweeps, and ``make eco1-frozen-list`` checks it against the stage's list of
+  of the release database. Its ``except`` list names the 147 start cells that the patch
+  sweeps (fillers are not compared), and ``make eco1-frozen-list`` checks it against the stage's list of
   removed cells. Logic, netlist and clock tree are not kept, since the ECO adds to them. Its
   own goal is at most 700 added cells, the patch's 538 with room for leaf and hold buffers.
 - For release 1.1, ``make signoff`` builds release 1.0 and then ECO 1, and signs off the
-  partition and ``setebos_lpm-eco1``. The base top's own sign-off may be left out of that run,
-  since release run R3 stands for it. The own checks (final layout, flat timing, macro lead,
+  partition and ``setebos_lpm-eco1``. The base top's own sign-off is left out of that run,
+  since release 1.0's runs stand for it; ``make base-identity`` instead shows the rebuilt base
+  equal to release 1.0 (the top's final database byte for byte, the partition's DEF and
+  views, both GDS streams without their dates). ``make signoff-base`` is release 1.0's run. The own checks (final layout, flat timing, macro lead,
   port clocks, exception proofs, chain map, scan shift, four-state reset) run on the ECO's
   database, and a miss stands in ``signoff/pending`` under ``setebos_lpm-eco1``.
 

@@ -90,7 +90,8 @@ $(eco1_results)/7_eco1_patch.json: $(eco1_results)/7_eco1_start.v $(eco1_results
 	mv $@.tmp $@
 
 $(eco1_results)/7_eco1_routed.odb: $(eco1_results)/7_eco1_patch.json $(eco1_start) $(eco1_start_map) \
-    flow/setebos_lpm/eco1.tcl flow/setebos_lpm/eco1_route_pins.txt flow/setebos_lpm/clock_trace.tcl flow/lib/scan.tcl
+    flow/setebos_lpm/eco1.tcl flow/setebos_lpm/eco1_route.tcl flow/setebos_lpm/eco1_route_pins.txt \
+    flow/setebos_lpm/clock_trace.tcl flow/lib/scan.tcl
 	rm -f $@
 	$(eco1_orfs) run RUN_SCRIPT=$(CURDIR)/flow/setebos_lpm/eco1.tcl RUN_LOG_NAME_STEM=7_eco1 \
 	  ECO_ODB=$(CURDIR)/$(eco1_start) ECO1_PATCH=$(CURDIR)/$< ECO1_CHAIN_MAP_IN=$(CURDIR)/$(eco1_start_map) \
@@ -107,7 +108,7 @@ $(eco1_results)/7_eco1_start_arrivals.txt: $(eco1_start) flow/setebos_lpm/eco1_h
 
 # A mode with no picks leaves an empty list; with none in any mode the routed edit is the result.
 $(eco1_results)/6_1_fill.odb: $(eco1_results)/7_eco1_routed.odb $(eco1_results)/7_eco1_start_arrivals.txt \
-    flow/setebos_lpm/eco1_hold.tcl
+    flow/setebos_lpm/eco1_hold.tcl flow/setebos_lpm/eco1_route.tcl
 	rm -f $@ $(foreach kind,picks swaps,$(addprefix $(eco1_results)/7_eco1_$(kind)_,$(addsuffix .txt,$(eco1_modes))))
 	for mode in $(eco1_modes); do \
 	  $(eco1_orfs) run RUN_SCRIPT=$(CURDIR)/flow/setebos_lpm/eco1_hold.tcl RUN_LOG_NAME_STEM=7_eco1_hold_$$mode \

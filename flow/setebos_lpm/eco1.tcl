@@ -10,6 +10,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_LIB_DIR)/floorplan.tcl
 source $::env(FLOW_LIB_DIR)/scan.tcl
 source $::env(BLOCK_DIR)/clock_trace.tcl
+source $::env(BLOCK_DIR)/eco1_route.tcl
 package require json
 read_db $::env(ECO_ODB)
 set db [ord::get_db]
@@ -253,9 +254,13 @@ foreach inst $new_insts {
 }
 
 # CLOCK LEAVES
-# The new flops of one unit and clock form a group. Its leaf buffer is a copy of the leaf that
-# drives the nearest start flop of that clock with no clock gate above it, on the same parent
-# net, so that the group's clock arrives as that flop's does and no start leaf gains a load.
+# The new flops of one unit and clock form a group. Each part of a group hangs on a leaf buffer
+# of its own, a copy of the leaf that drives the nearest start flop of that clock with no clock
+# gate above it, on that leaf's parent net, so that the part's clock arrives as that flop's
+# does and no start leaf gains a load. A group is cut into as many parts as the model leaf's
+# load needs (the first trial hung 31 flops on one copy of a leaf that drives 20, and its
+# flops came 5 to 7 ps late), along its wider spread. The copy stands beside its model, so
+# that the parent net gains only a short branch.
 set start_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || ![dict exists $start_status [$inst getName]]} continue
@@ -269,10 +274,8 @@ foreach pair $new_flops {
   set unit [lindex [split [$inst getName] .] 0]
   dict lappend groups "$clock $unit" $inst
 }
-set leaves {}
-set leaf_count 0
-dict for {key flops} $groups {
-  lassign $key clock unit
+proc centre_of {flops} {
+  global point
   set x 0.0
   set y 0.0
   foreach flop $flops {
@@ -280,7 +283,11 @@ dict for {key flops} $groups {
     set x [expr {$x + $fx / [llength $flops]}]
     set y [expr {$y + $fy / [llength $flops]}]
   }
-  set centre [list [expr {round($x)}] [expr {round($y)}]]
+  return [list [expr {round($x)}] [expr {round($y)}]]
+}
+# The leaf buffer of the ungated start flop of clock nearest centre, and that flop
+proc model_leaf {clock centre} {
+  global start_flops
   set nearest ""
   set best inf
   foreach candidate [dict get $start_flops $clock] {
@@ -288,27 +295,46 @@ dict for {key flops} $groups {
     if {$d < $best} { set best $d; set nearest $candidate }
   }
   if {$nearest eq ""} { error "eco1: no ungated start flop on $clock" }
-  set leaf [[[$nearest findITerm CLK] getNet] getFirstOutput]
-  set leaf_inst [$leaf getInst]
+  set leaf_inst [[[[$nearest findITerm CLK] getNet] getFirstOutput] getInst]
   if {![regexp {^BUF} [[$leaf_inst getMaster] getName]]} {
     error "eco1: the leaf of [$nearest getName] is a [[$leaf_inst getMaster] getName], not a buffer"
   }
-  set parent [[$leaf_inst findITerm A] getNet]
-  touch $parent
-  set name eco1_clock_leaf_${unit}_$clock
-  set buffer [odb::dbInst_create $block [$leaf_inst getMaster] $name]
-  set leaf_net [odb::dbNet_create $block ${name}_net]
-  $leaf_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $leaf_net
-  foreach flop $flops { [$flop findITerm CLK] connect $leaf_net }
-  $buffer setLocation {*}[flow::inside_core $centre $buffer]
-  $buffer setPlacementStatus PLACED
-  lappend new_insts $buffer
-  lappend leaves [list $name [$nearest getName] [lmap flop $flops { $flop getName }]]
-  incr leaf_count
-  puts [format "eco1: %d %s flops of %s on %s, a copy of %s (%s, drives %s) %.1f um from them" [llength $flops] \
-    $clock $unit $name [$leaf_inst getName] [[$leaf_inst getMaster] getName] [$nearest getName] [flow::microns $best]]
+  return [list $leaf_inst $nearest $best]
+}
+set leaves {}
+set leaf_count 0
+dict for {key flops} $groups {
+  lassign $key clock unit
+  lassign [model_leaf $clock [centre_of $flops]] leaf_inst
+  set model_load [expr {[llength [[[$leaf_inst findITerm Y] getNet] getITerms]] - 1}]
+  set parts [expr {($model_load > 0) ? int(ceil(double([llength $flops]) / $model_load)) : 1}]
+  set xs [lmap flop $flops { lindex [dict get $point [$flop getName]] 0 }]
+  set ys [lmap flop $flops { lindex [dict get $point [$flop getName]] 1 }]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set order [lsort -real -index 1 [lmap flop $flops { list $flop [lindex [dict get $point [$flop getName]] $axis] }]]
+  set size [expr {int(ceil(double([llength $flops]) / $parts))}]
+  for {set part 0} {$part < $parts} {incr part} {
+    set members [lmap item [lrange $order [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] { lindex $item 0 }]
+    if {![llength $members]} continue
+    lassign [model_leaf $clock [centre_of $members]] leaf_inst nearest best
+    set parent [[$leaf_inst findITerm A] getNet]
+    touch $parent
+    set name eco1_clock_leaf_${unit}_${clock}_$part
+    set buffer [odb::dbInst_create $block [$leaf_inst getMaster] $name]
+    set leaf_net [odb::dbNet_create $block ${name}_net]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $leaf_net
+    foreach flop $members { [$flop findITerm CLK] connect $leaf_net }
+    $buffer setLocation {*}[flow::inside_core [$leaf_inst getLocation] $buffer]
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    lappend leaves [list $name [$nearest getName] [lmap flop $members { $flop getName }]]
+    incr leaf_count
+    puts [format "eco1: %d %s flops of %s on %s (part %d of %d), a copy of %s (%s, drives %d, its nearest %s %.1f um from them)" \
+      [llength $members] $clock $unit $name [expr {$part + 1}] $parts [$leaf_inst getName] [[$leaf_inst getMaster] getName] \
+      $model_load [$nearest getName] [flow::microns $best]]
+  }
 }
 
 detailed_placement
@@ -490,26 +516,13 @@ puts "eco1: [llength $names] nets routed again"
 
 # The router can stop with DRT-1231 on a pin of a net that the stage did not touch. That net's
 # wires go too and the route starts again, as in the hold stage of the release; the pins it
-# stopped on before are listed in eco1_route_pins.txt and their nets go from the start. Like
-# the release's own ECO route, this one ends with about 260 of the router's M1 and M2 spacing
-# markers that sign-off's rule deck does not confirm.
-set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco1_route_drc.rpt -verbose 1} message]} break
-  after 5000
-  set file [open $log_file]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-  close $file
-  if {$attempt >= 4 || ![llength $pins]} { error "eco1: detailed route stopped: $message" }
-  set pin_name [lindex $pins end]
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL"} { error "eco1: no pin $pin_name" }
-  set net [$iterm getNet]
-  puts "eco1: route attempt $attempt stopped at $pin_name; net [$net getName] is routed again"
-  global_route -start_incremental
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  global_route -end_incremental
-}
+# stopped on before are listed in eco1_route_pins.txt and their nets go from the start. The
+# start's clock wires are held (eco1_route.tcl).
+set route_nets {}
+foreach name $names { dict set route_nets $name 1 }
+set held [eco1_hold_clock_nets $block $route_nets]
+set held [eco1_detailed_route $block $::env(REPORTS_DIR)/7_eco1_route_drc.rpt $held]
+eco1_release_clock_nets $block $held
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

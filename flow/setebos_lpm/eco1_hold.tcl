@@ -16,6 +16,7 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_LIB_DIR)/floorplan.tcl
 source $::env(FLOW_LIB_DIR)/clock_report.tcl
+source $::env(BLOCK_DIR)/eco1_route.tcl
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 
@@ -300,23 +301,12 @@ if {$::env(ECO1_HOLD_STEP) in {pick arrivals}} {
   }
   global_route -end_incremental
 
-  set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco1_hold_route_drc.rpt -verbose 1} message]} break
-    after 5000
-    set file [open $log_file]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-    close $file
-    if {$attempt >= 4 || ![llength $pins]} { error "eco1: detailed route stopped: $message" }
-    set pin_name [lindex $pins end]
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} { error "eco1: no pin $pin_name" }
-    set net [$iterm getNet]
-    puts "eco1: route attempt $attempt stopped at $pin_name; net [$net getName] is routed again"
-    global_route -start_incremental
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    global_route -end_incremental
-  }
+  # The start's clock wires and the ECO's own are held as in the edit's route (eco1_route.tcl).
+  set route_nets {}
+  foreach name [lsort -unique $touched] { dict set route_nets $name 1 }
+  set held [eco1_hold_clock_nets $block $route_nets]
+  set held [eco1_detailed_route $block $::env(REPORTS_DIR)/7_eco1_hold_route_drc.rpt $held]
+  eco1_release_clock_nets $block $held
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
