@@ -452,3 +452,30 @@ make target, which asks for SIGNOFF PASS at both levels, therefore fails at the 
 So the same database has now had ``rtl`` FAIL twice (C1, R5) and PASS in R3, R4 and every run
 alone, and each FAIL came after the check switched to the optimised reading under load. The
 pending row ``setebos_lpm:rtl`` stands, with ``make lane-lockstep`` in its place.
+
+R5's own checks and release bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The own checks ran in the same ``make signoff`` from 05:02 UTC. The final layout of both
+levels, flat timing (+4.9 ps setup at SS, +5.3 ps hold at FF, ``clk_core`` skew 88.7 and
+51.0 ps), macro lead, port clocks, the exception proofs (35 and 44), scan shift through every
+chip chain and the four-state reset passed with R3's figures. The lane lockstep was still
+building when the session ended and stopped it. On 28 December it was run again alone on
+R5's build (``make lane-lockstep`` in the clone, nothing else changed), and passed with R4's
+counts::
+
+   11657955 core cycles compared in 12 runs
+   LANE LOCKSTEP PASS
+
+The top's release bars (``make release-setebos_lpm`` in the clone, signoff 1.6d, from 07:07
+UTC, beside the ECO 1 trial E1c) ended::
+
+   FAIL  rtl          4 of 6 items passed, 7338 s
+   SIGNOFF FAIL setebos_lpm (not signed off): 29 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, faults
+
+``rtl`` again took the second, optimised reading of the RTL and wrote C1's 323 unproved
+points. The release bars admit no pending item, so the top's release bars cannot pass on
+this database while the tool row stands. Every other check passed, ``record`` with 20 of 20
+items, at R4's figures. That is the third FAIL of ``rtl`` inside a whole run under load (C1,
+R5's sign-off, R5's release bars), against PASS inside the whole runs R3 and R4 and in every
+run alone.

@@ -462,7 +462,7 @@ are estimates, since those views are typical only.
    * - R5
      - 8dc5a6f
      - both
-     - clean, uninterrupted ``make signoff``: partition SIGNOFF PASS (28 checks, lock judged) and release bars PASS (29); top database byte-identical to C1's and R4's; top SIGNOFF OPEN (28 passed, ``rtl`` open under the tool row, with C1's 323 points); own checks: final layout, flat timing, macro lead, port clocks, exception proofs, scan shift and reset pass with R3's figures, lockstep not finished at the time of writing; the top's release bars not run
+     - clean, uninterrupted ``make signoff``: partition SIGNOFF PASS (28 checks, lock judged) and release bars PASS (29); top database byte-identical to C1's and R4's; top SIGNOFF OPEN (28 passed, ``rtl`` open under the tool row, with C1's 323 points); own checks: final layout, flat timing, macro lead, port clocks, exception proofs, scan shift and reset pass with R3's figures; the lane lockstep, stopped by the session's end, passed when run again alone on R5's build; the top's release bars SIGNOFF FAIL (29 passed, ``rtl`` failed with C1's 323 points)
      - +8.3
      - 0
      - 4.2 (FF)

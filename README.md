@@ -41,8 +41,12 @@ checks); the top ended in `SIGNOFF OPEN setebos_lpm (not signed off): 28 passed;
 check passing with R4's figures. Of its own checks, the final layout of both levels, flat
 timing (+4.9 ps setup, +5.3 ps hold, skew 88.7 and 51.0 ps), macro lead, port clocks and the
 exception proofs (35 and 44), scan shift through every chip chain and the four-state reset
-passed with R3's figures; the lane lockstep was still running when this was written. The top's release bars have not been run on R5. Every
-figure below was equal in R4 and R5.
+passed with R3's figures. The lane lockstep was stopped by the end of that session; run
+again alone on R5's build, it gave LANE LOCKSTEP PASS over 11,657,955 core cycles in the
+twelve runs, the counts it gave on R4's netlist. The top's release bars on R5 ended in
+`SIGNOFF FAIL setebos_lpm (not signed off): 29 passed; failed: rtl`, `rtl` failing a third
+time inside a whole run with the same 323 points; the release bars admit no pending item, so
+they cannot pass while the tool row stands. Every figure below was equal in R4 and R5.
 
 One requirement is not met: the bucket fill under live updates stays below 80% (measured again
 at 60dabba in R3's clone; `signoff/pending`). What else is open is listed below.
@@ -67,7 +71,7 @@ at 60dabba in R3's clone; `signoff/pending`). What else is open is listed below.
 | Mutants: 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20; top 27 of 30 and 20 of 20; every survivor is equivalent at the top's ports (runs/pipe_signoff_7.rst, top_route_9.rst) | 60dabba R3 |
 | Coverage 90% of lines and branches | partition 100% and 100%; top 97.4% and 96.1% | 60dabba R3 |
 | March C- BIST on 34 SRAMs through the TAP, on the final netlists | passes in signoff's gate-level runs on both levels' synthesized and final netlists, with and without planted faults | 60dabba R3 |
-| The top's final netlist behaves as the RTL where signoff's `rtl` check is unstable (own check `make lane-lockstep`) | lane 1's offset and every top output equal in 11,657,955 core cycles over the twelve bench runs, each offset bit rising and falling 9,073 to 103,266 times | 8950078 on R4's final netlist |
+| The top's final netlist behaves as the RTL where signoff's `rtl` check is unstable (own check `make lane-lockstep`) | lane 1's offset and every top output equal in 11,657,955 core cycles over the twelve bench runs, each offset bit rising and falling 9,073 to 103,266 times | 8950078 on R4's final netlist; 8dc5a6f R5 |
 | No control output unknown after reset (four-state, Icarus, own check `make reset-x`) | every top output and every partition output known after reset (RESET X PASS on R3's final netlists) | 60dabba R3 |
 | Exceptions inside one clock proved (own check `make exception-proofs`) | the partition's `scan_out` false path and the shift hold cuts: 35 checks on the partition's and 44 on the top's final netlist pass | 60dabba R3 |
 | 512 groups live | 512 one-route /24 and /32 groups accepted and looked up on all four pipes, the 513th `NO_GROUP` (bench `groups` in sign-off) | 60dabba R3 |
@@ -75,9 +79,10 @@ at 60dabba in R3's clone; `signoff/pending`). What else is open is listed below.
 
 ### Open
 
-- signoff's `rtl` check gave FAIL in two whole runs (C1, R5) and PASS in every other run of
+- signoff's `rtl` check gave FAIL in three whole runs (C1, R5's sign-off and release bars) and PASS in every other run of
   the same top database; the cause is not found (`signoff/pending`, a fault of the command,
-  with `make lane-lockstep` standing in). The top's release bars have not been run on R5.
+  with `make lane-lockstep` standing in). The top's release bars on R5 failed on `rtl` alone
+  (29 passed).
 - ECO 1 (the `OCCUPANCY` register, release 1.1) is under way: its plan and review are in the
   specification ("ECO 1: table occupancy") and the design review (E1 to E7), and its RTL,
   model and bench patches are in `eco/eco1/` (`make eco1-source`). The ECO stage runs on
@@ -170,6 +175,11 @@ ECO 1's bench now runs beside the top's.
 | Target | Does |
 |---|---|
 | `make views` | hand-off views of both levels (see above); each level's flow runs at its pinned thread count, `lpm_pipe_CORES=4` and `setebos_lpm_CORES=8` |
+| `make signoff`, `make release` | release 1.1 from an empty build folder: the partition, release 1.0's top, ECO 1 on it; sign-off of `lpm_pipe` and `setebos_lpm-eco1`, `make base-identity` and every own check on the ECO; then the release bars of both (not yet run to the end; see Open) |
+| `make signoff-base`, `make release-1.0` | release 1.0's run: the partition and the base top, both signed off, the own checks, and their release bars |
+| `make base-identity` | the rebuilt base against release 1.0's hashes (`runs/release_1_0.hashes`: the top's final database byte for byte, the partition's DEF and views, both GDS streams without their dates; `base-identity-cases` must fail on a moved coordinate, a cut stream and an empty list) |
+| `make eco1-source`, `eco1-synth`, `eco1-patch`, `eco1-edit`, `eco1-final`, `eco1-gds`, `eco1-views` | ECO 1: the patched copy, its synthesis, the functional patch, the edit and its route with the start's clock wires held, hold picks and buffers with the route repair, final report, GDS and views (`flow/eco1.mk`) |
+| `make eco1-clock-check`, `eco1-own-checks`, `eco1-frozen-list`, `eco1-patch-cases` | the ECO stage's clock check, the release's own checks on the ECO's database, the `[frozen]` except list against the removed cells, the patch script's cases |
 | `make synth-lpm_pipe`, `floorplan-lpm_pipe`, `place-lpm_pipe` | partition stages, each keeping its database |
 | `make cts-lpm_pipe`, `route-lpm_pipe`, `eco-lpm_pipe`, `views-lpm_pipe` | partition back end, its ECO stage (threshold swaps, the fakerams' clock chains set for their lead at both corners, then hold-buffer recovery on register-to-register paths, an incremental route and a last flavour trim of the clock chains; `PIPE_HOLD_RECOVERY=0` leaves the recovery out) and GDS, and hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC) |
 | `make place-setebos_lpm`, `cts-setebos_lpm`, `route-setebos_lpm`, `gds-setebos_lpm` | top stages (need the partition views) |
