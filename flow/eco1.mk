@@ -108,7 +108,7 @@ $(eco1_results)/7_eco1_start_arrivals.txt: $(eco1_start) flow/setebos_lpm/eco1_h
 
 # A mode with no picks leaves an empty list; with none in any mode the routed edit is the result.
 $(eco1_results)/6_1_fill.odb: $(eco1_results)/7_eco1_routed.odb $(eco1_results)/7_eco1_start_arrivals.txt \
-    flow/setebos_lpm/eco1_hold.tcl flow/setebos_lpm/eco1_route.tcl
+    flow/setebos_lpm/eco1_hold.tcl flow/setebos_lpm/eco1_route.tcl flow/setebos_lpm/eco1_repair.tcl
 	rm -f $@ $(foreach kind,picks swaps,$(addprefix $(eco1_results)/7_eco1_$(kind)_,$(addsuffix .txt,$(eco1_modes))))
 	for mode in $(eco1_modes); do \
 	  $(eco1_orfs) run RUN_SCRIPT=$(CURDIR)/flow/setebos_lpm/eco1_hold.tcl RUN_LOG_NAME_STEM=7_eco1_hold_$$mode \
@@ -118,9 +118,20 @@ $(eco1_results)/6_1_fill.odb: $(eco1_results)/7_eco1_routed.odb $(eco1_results)/
 	if test -n "$$(cat $(foreach kind,picks swaps,$(addprefix $(eco1_results)/7_eco1_$(kind)_,$(addsuffix .txt,$(eco1_modes)))))"; then \
 	  $(eco1_orfs) run RUN_SCRIPT=$(CURDIR)/flow/setebos_lpm/eco1_hold.tcl RUN_LOG_NAME_STEM=7_eco1_hold_insert \
 	    ECO_ODB=$(CURDIR)/$< ECO1_HOLD_STEP=insert ECO1_MODES='$(eco1_modes)'; \
-	else cp $< $@; fi
+	  report=$(eco1_reports)/7_eco1_hold_route_drc.rpt; \
+	else cp $< $@; report=$(eco1_reports)/7_eco1_route_drc.rpt; fi; \
+	  test -f $@ && $(call eco1_repair,$$report) || { rm -f $@; exit 1; }
 	test -f $@
 	cp $(top_eco)/6_final.sdc $(eco1_results)/6_1_fill.sdc
+
+# Route repair in place, on the markers of the given route report (flow/setebos_lpm/eco1_repair.tcl)
+eco1_repair = $(eco1_orfs) run RUN_SCRIPT=$(CURDIR)/flow/setebos_lpm/eco1_repair.tcl RUN_LOG_NAME_STEM=7_eco1_repair \
+  ECO_ODB=$(CURDIR)/$(eco1_results)/6_1_fill.odb ECO_OUT=$(CURDIR)/$(eco1_results)/6_1_fill.odb ECO1_DRC_REPORT=$(CURDIR)/$(1)
+
+# The repair alone, on the present 6_1_fill.odb and the hold stage's route report
+.PHONY: eco1-repair
+eco1-repair:
+	$(call eco1_repair,$(eco1_reports)/7_eco1_hold_route_drc.rpt) || { rm -f $(eco1_results)/6_1_fill.odb; exit 1; }
 
 $(eco1_results)/6_final.odb: $(eco1_results)/6_1_fill.odb
 	cp $(eco1_results)/6_1_fill.sdc $(eco1_results)/6_final.sdc

@@ -478,4 +478,7 @@ points. The release bars admit no pending item, so the top's release bars cannot
 this database while the tool row stands. Every other check passed, ``record`` with 20 of 20
 items, at R4's figures. That is the third FAIL of ``rtl`` inside a whole run under load (C1,
 R5's sign-off, R5's release bars), against PASS inside the whole runs R3 and R4 and in every
-run alone.
+run alone. Once the release bars had ended, ``rtl`` alone on R5's build (``signoff run
+signoff/setebos_lpm.toml --only rtl -j 2``, beside the ECO 1 trial's route) passed again in
+353 s, 7 of 7 items, with the same two points of lane 1's offset on random runs and no
+optimised second reading in its folder.
