@@ -163,8 +163,8 @@ and E5, and the sign-off of ``setebos_lpm-eco1``, do not exist yet.
    * - E1
      - The new flops of a unit, hung on the nearest existing clock leaf, add 30 to 45 fF to it. Its registers arrive later at SS, where ``clk_core`` skew has 11.3 ps of margin, hold into them at FF gets worse, and the leaf stretches.
      - high
-     - Each cluster of new flops (core link, engine and ranges, AHB slave) gets leaf buffers of its own, copies of the nearest ungated leaf on that leaf's parent net, one for each model leaf's load of flops, each placed beside its model. No existing leaf gains a sink. The planned delay-cell trim was not built: the copies came out early or late by 1.5 to 7.5 ps, and a delay cell only delays. Every other start clock net keeps its wires through the ECO's routes (held, and compared entry for entry). The stage's clock check runs on the routed and extracted edit, not before routing, and fails when an existing register moves by more than 2 ps or a new flop lies more than 3 ps from its mate; skew and store macro lead are judged by the own checks.
-     - The ECO stage's clock check (``make eco1-clock-check``): it fails on trial E1c (start registers under the ``clk_fabric`` parent that took three copies up to +7.35 ps at SS, the engine's copy +7.47 ps from its mate; runs/eco1_1.rst). ``make flat-timing``, ``make macro-lead`` and ``make port-clock`` on the ECO's database, and the ``setebos_lpm-eco1`` sign-off.
+     - Each cluster of new flops (core link, engine and ranges, AHB slave) gets leaf buffers of its own, copies of the nearest ungated leaf on that leaf's parent net, one for each model leaf's load of flops, each placed beside its model. No existing leaf gains a sink. The planned delay-cell trim was not built: the copies came out early or late by 1.5 to 7.5 ps, and a delay cell only delays. Holding the other start clock wires through the ECO's routes was tried and is not used (runs/eco1_1.rst, E1c). The stage's clock check runs on the routed and extracted edit, not before routing, and fails when an existing register moves by more than 2 ps or a new flop lies more than 3 ps from its mate; skew and store macro lead are judged by the own checks.
+     - The ECO stage's clock check (``make eco1-clock-check``): it fails on trials E1b and E1c (start registers moved up to 5.7 and 7.35 ps at SS, copies up to 7.0 and 7.47 ps from their mates; runs/eco1_1.rst). ``make flat-timing``, ``make macro-lead`` and ``make port-clock`` on the ECO's database, and the ``setebos_lpm-eco1`` sign-off.
    * - E2
      - The nearest leaf may be gated. ``group_count`` on a leaf whose gate is shut in ``ST_COMMIT_END`` misses its update, and scan shift, with every gate open, does not show it.
      - medium

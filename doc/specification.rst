@@ -818,19 +818,16 @@ Stage
    placement legalises only the new cells. It then builds the clock leaves (below), stitches
    the chains, sizes the new logic with every start cell held, runs the global connection
    rules and checks that every new cell has both supplies, and routes the changed nets with
-   the release's DRT-1231 retry. Every clock net that keeps its wires is held during the
-   route (``flow/setebos_lpm/eco1_route.tcl``): the router's repair passes otherwise rip up
-   clock trunks beside new wires, which in the first trials moved 93 untouched clock nets and
-   start registers' clocks by up to 5.7 ps. A held net is special for the route, so that the
-   router reads its wires as fixed shapes, with its pins off it and a detached copy of its
-   wire, which takes the place of whatever the router leaves; after the route the stage
-   fails unless each held wire equals the start's entry for entry.
+   the release's DRT-1231 retry. The router's repair passes may rip up start nets beside new
+   wires, clock trunks too (in trial E1b, 93 untouched clock nets); holding the start's clock
+   wires was tried and is not used (``flow/setebos_lpm/eco1_route.tcl`` says why).
 4. ``flow/setebos_lpm/eco1_hold.tcl`` extracts the routed result as sign-off does. In the
    functional and shift modes it puts buffers in front of any new data or scan pin, or
    rewired endpoint, whose hold at FF is under 10 ps, and of any other register endpoint
    under 5 ps, while setup at SS keeps 20 ps; paths from or to ports are only reported. New
    cells on a path under 5 ps of setup at SS go to SLVT. A second session makes the swaps,
-   adds the buffers, routes their nets and fills.
+   adds the buffers, routes their nets and fills, and ``flow/setebos_lpm/eco1_repair.tcl``
+   routes again the nets of any marker that the route left (two rounds at most).
 5. The final report, the GDS and the views follow as for the release.
 
 The new flops form three groups by unit and clock: the AHB slave's 31 on ``clk_fabric``, and
@@ -839,7 +836,7 @@ wider spread, into as many parts as the load of its model leaf needs (the leaf t
 the nearest start flop of that clock with no clock gate above it). Each part gets a leaf
 buffer of its own, a copy of the leaf of the start flop nearest that part (its mate), on the
 same parent net and placed beside it, so that no start leaf gains a load and the parent net
-gains only a short branch. The parent nets are the only start clock nets routed again. In the
+gains only a short branch. In the
 functional pick of step 4 the stage fails when, at SS or FF, a start register's clock arrival
 has moved more than 2 ps from the start's, or a new flop's clock lies more than 3 ps from its
 mate's. The own checks measure skew, macro lead and port clocks again on the final database.

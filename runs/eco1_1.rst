@@ -119,21 +119,20 @@ checks and every own check.
 Trial E1c
 ---------
 
-E1c ran the stage at commit 723b605 and later (the route repair below), in the working
-copy's build folder from the same copy of release 1.0's top database (SHA-256 924092ca...)
-as E1b; it is not a clean make. Two changes answer E1b's clock check:
+E1c ran the stage at commit 723b605 (the route repair at bdd72bf), in the working copy's build
+folder from the same copy of release 1.0's top database (SHA-256 924092ca...) as E1b; it is
+not a clean make. Two changes answered E1b's clock check:
 
 - **Held clock wires.** Comparing E1b's routed database with the start showed 93 clock nets
   that the stage had not touched with new wires (the root ``clk_core`` and ``clk_fabric``
   nets among them) and 261 such signal nets: the router's repair passes had ripped them up
-  beside new wires. The route now holds every clock net that keeps its wires
-  (``flow/setebos_lpm/eco1_route.tcl``). A first try on the partition marked them special
-  only: the router then stopped with DRT-0218 on their guides, and, with the guides
-  cleared, crashed at its end in ``dbITerm::setAccessPoint`` on their pins. The router's
-  writer also destroys every wire that is not FIXED, special nets' too. With the guides
+  beside new wires. The route then held every clock net that kept its wires, as special
+  nets. On the partition, a first try stopped with DRT-0218 on their guides; with the
+  guides cleared the router crashed at its end in ``dbITerm::setAccessPoint`` on their pins;
+  and its writer destroys every wire that is not FIXED, special nets' too. With the guides
   cleared, the pins off the held nets during the route and a detached copy of each wire put
   back after it, 0 of the partition's 170 clock nets changed while 76 signal nets were
-  routed again (6 changed without the hold). On the top, the edit held 702 clock nets, and
+  routed again (6 changed without the hold). On the top, the edit held 702 clock nets and
   the hold stage 711, each equal to the start entry for entry after the route.
 - **Leaf parts.** Each group is cut to its model leaf's load (the AHB slave's 31 flops into
   three parts on copies of a BUFx12f that drives 12, the core link's 31 into two, the
@@ -144,23 +143,30 @@ The edit routed 865 nets from 2,344 markers to none. The functional pick then re
 - start registers' clocks up to +7.35 ps at SS and +4.72 ps at FF from the start's (limit
   2 ps). The large moves are all below the ``clk_fabric`` parent net that took the three
   AHB slave copies (``clknet_2_2_0_clk_fabric_regs``, +5.9 to +7.4 ps on its 38 flops and
-  its neighbours, the ``store_clk`` tree behind them +1.0 to +5.1 ps): the parent is
+  its neighbours, the ``store_clk`` tree behind them +1.0 to +5.1 ps): that parent is
   routed again and carries three more BUFx12f inputs. Elsewhere most registers moved by
   about 1 ps (4,294 of 6,384), under the core parent ``clknet_4_1__leaf_clk_core_west_regs``
   by 2.2 to 2.9 ps;
 - the copies against their mates: four of six within 3 ps (-2.7 to +1.6 ps), the core
   link's second -4.80 ps and the engine's +7.47 ps at SS;
 - worst setup +7.1 ps at SS and hold +4.9 ps at FF in this stage's own extraction after
-  seven hold buffers (functional) and one (shift), and 14 new cells went to SLVT.
+  seven hold buffers (functional) and one (shift); 14 new cells went to SLVT.
 
-The clock check therefore fails again (``make eco1-clock-check``), on fewer registers and
-by other causes than in E1b: the load that the copies add to their parent, and the parent's
-new route. Not tried: splitting the fabric copies over several parents, or sizing the
-parent's driver to give the start registers their old arrival.
+The hold stage's route ended with six shorts between signal nets on M2 and M3 that 60 of the
+router's passes did not clear. A repair round that held all clock nets but the 45 near the
+markers stopped with DRT-1231 on an untouched pin (``u_engine.resident_head[0]``'s SI), and
+its restart grew to 11,970 markers; it was stopped.
 
-The hold stage's route ended with six shorts between signal nets on M2 and M3 that 60 of
-the router's passes did not clear, in pockets where a held clock wire took the track that a
-detour needed. ``flow/setebos_lpm/eco1_repair.tcl`` now ends the hold stage: each round takes
-the wires off the nets in the markers, leaves unheld the clock nets whose pins span a point
-within a micron of a marker (45 here), holds the rest, and routes again; the stage fails if
-markers remain after two rounds.
+Parts of ``signoff/setebos_lpm_eco1.toml`` on E1c's final database (before any repair)
+showed why: ``lvs`` failed with 33 shorts, clock nets among them (``clknet_leaf_178`` and
+``clknet_leaf_179_clk_core_west_regs`` to each other and to signal nets, ``clk_core_east_0``
+to its tree). The router reads only a special net's special wires, not its routed wire, so
+the held wires were invisible to it, and it routed new wires across them; its own marker
+count could not see that either. Placement, size, grid, structure, frozen, crossings,
+macros and equiv passed in the same run, which was then stopped. E1c's database is void.
+
+The hold is therefore taken out of the stage again (``flow/setebos_lpm/eco1_route.tcl`` keeps
+the reason). Holding wires needs them as special wires for the route, as 'signoff help
+closing' says for a DEF session, which the stage does not build yet. The leaf parts stay, and
+the hold stage now ends with a route repair (``flow/setebos_lpm/eco1_repair.tcl``: the nets
+of every marker routed again, two rounds at most, the stage failing if markers remain).

@@ -516,13 +516,9 @@ puts "eco1: [llength $names] nets routed again"
 
 # The router can stop with DRT-1231 on a pin of a net that the stage did not touch. That net's
 # wires go too and the route starts again, as in the hold stage of the release; the pins it
-# stopped on before are listed in eco1_route_pins.txt and their nets go from the start. The
-# start's clock wires are held (eco1_route.tcl).
-set route_nets {}
-foreach name $names { dict set route_nets $name 1 }
-set held [eco1_hold_clock_nets $block $route_nets]
-set held [eco1_detailed_route $block $::env(REPORTS_DIR)/7_eco1_route_drc.rpt $held]
-eco1_release_clock_nets $block $held
+# stopped on before are listed in eco1_route_pins.txt and their nets go from the start. No
+# start wire is held (eco1_route.tcl says why).
+eco1_detailed_route $block $::env(REPORTS_DIR)/7_eco1_route_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

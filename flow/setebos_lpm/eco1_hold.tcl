@@ -301,12 +301,7 @@ if {$::env(ECO1_HOLD_STEP) in {pick arrivals}} {
   }
   global_route -end_incremental
 
-  # The start's clock wires and the ECO's own are held as in the edit's route (eco1_route.tcl).
-  set route_nets {}
-  foreach name [lsort -unique $touched] { dict set route_nets $name 1 }
-  set held [eco1_hold_clock_nets $block $route_nets]
-  set held [eco1_detailed_route $block $::env(REPORTS_DIR)/7_eco1_hold_route_drc.rpt $held]
-  eco1_release_clock_nets $block $held
+  eco1_detailed_route $block $::env(REPORTS_DIR)/7_eco1_hold_route_drc.rpt
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose

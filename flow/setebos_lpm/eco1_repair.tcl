@@ -1,12 +1,8 @@
 # ECO 1: ROUTE REPAIR
-# With the start's clock wires held, the hold stage's route of trial E1c ended with six
-# shorts between signal nets on M2 and M3 that 60 of the router's passes did not clear, in
-# pockets where a held clock wire took the track a detour needed. Each round here reads the
-# last route's markers, takes the wires off every signal net in them and routes again with
-# nothing held, so that the router may also move the clock wires beside a marker; it rips up
-# only nets in markers after its first passes. (A round that held every clock net but those
-# near a marker stopped with DRT-1231 on an untouched pin, and its restart grew to 11,970
-# markers.) The stage fails if markers remain after the last round.
+# The last route's markers, if any, are taken up in rounds: each round takes the wires off
+# every signal net in a marker and routes again, and the router rips up only nets in markers
+# after its first passes. The stage fails if markers remain after the last round. (Trial E1c's
+# hold route, with clock wires held, left six shorts after 60 passes.)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(BLOCK_DIR)/eco1_route.tcl
@@ -54,7 +50,7 @@ for {set round 1} {1} {incr round} {
   global_route -end_incremental
   puts "eco1: route repair round $round: [dict size $rerouted] signal nets routed again"
   set report $::env(REPORTS_DIR)/7_eco1_repair_drc_$round.rpt
-  eco1_detailed_route $block $report {}
+  eco1_detailed_route $block $report
 }
 global_connect
 check_placement -verbose
