@@ -246,5 +246,4 @@ include flow/flat.mk
 include flow/gatesim.mk
 include flow/exceptions.mk
 include flow/release.mk
-include flow/eco1.mk
 include flow/lockstep.mk

@@ -9,20 +9,23 @@ top_base  = build/setebos_lpm/results/asap7/setebos_lpm/base
 
 .PHONY: ci model bench-signoff pipe-signoff-early top-signoff-early bench
 
-# The bench and ECO 1's design and bench on its patched copy run beside the flow; the flow's
+# The bench runs beside the flow; the flow's
 # stages stay in order, since they call the flow scripts' own make targets one after another.
 ci:
 	mkdir -p build; \
 	$(MAKE) --no-print-directory bench-signoff > build/ci_bench.log 2>&1 & bench=$$!; \
-	$(MAKE) --no-print-directory eco1-signoff > build/ci_eco1.log 2>&1 & eco1=$$!; \
-	$(MAKE) --no-print-directory model eco1-patch-cases base-identity-cases ci-flow pipe-signoff-early top-signoff-early; flow=$$?; \
-	wait $$bench; status=$$?; wait $$eco1; eco=$$?; cat build/ci_bench.log build/ci_eco1.log; \
-	test $$flow -eq 0 && test $$status -eq 0 && test $$eco -eq 0
+	$(MAKE) --no-print-directory model ci-flow pipe-signoff-early top-signoff-early; flow=$$?; \
+	wait $$bench; status=$$?; cat build/ci_bench.log; \
+	test $$flow -eq 0 && test $$status -eq 0
 
-# Reference model self-test and the quick fill check
+# Reference model self-test, the quick fill check, and the occupancy cases, which must be
+# what their generator writes
 model:
 	python3 model/lpm_model.py --selftest
 	python3 model/fill.py --quick
+	mkdir -p build/model
+	python3 model/occupancy_cases.py --out build/model/occupancy_churn.svh
+	diff -u tests/cases/occupancy_churn.svh build/model/occupancy_churn.svh
 
 # Lock, design description, bench, mutants and coverage at the top; the partition is
 # tested where it stands by the top's bench.

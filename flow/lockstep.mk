@@ -81,7 +81,7 @@ $(LOCKSTEP_DIR)/%/obj/lockstep: $(LOCKSTEP_DIR)/%/setebos_lpm_gate.v $(LOCKSTEP_
                                 $(lockstep_sources) $(lockstep_bench) $(wildcard tb/*.svh)
 	rm -rf $(@D)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --x-initial unique --x-assign unique -Itb -I$(LOCKSTEP_DIR)/$* \
+	  -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --x-initial unique --x-assign unique -Itb -Itests/cases -I$(LOCKSTEP_DIR)/$* \
 	  --top-module setebos_lpm_tb --Mdir $(@D) -o lockstep -j 4 \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0" \
 	  $(lockstep_sources) $(LOCKSTEP_DIR)/$*/setebos_lpm_gate.v $(lockstep_bench) \

@@ -1,7 +1,6 @@
 # RELEASE
 # From an empty build folder: the partition to GDS and views, then the partition's sign-off
-# beside the top's flow (and, for release 1.1, ECO 1 on the top), the top's sign-off, and
-# every own check on the final databases.
+# beside the top's flow, the top's sign-off, and every own check on the final databases.
 # Each level's flow runs at its pinned thread count. The partition's views are made first
 # and alone, because the top's rules find them by name once they exist. Every part runs to
 # its end; the target fails if any sign-off verdict is not SIGNOFF PASS or any own check
@@ -20,46 +19,13 @@ release_flat   = FLAT_DIR=$(RELEASE_DIR)/flat FLAT_JOBS=3 \
   FLAT_PIPE_SPEF_SS=build/signoff/lpm_pipe/parasitics/SS.spef \
   FLAT_PIPE_SPEF_FF=build/signoff/lpm_pipe/parasitics/FF.spef
 
-.PHONY: signoff signoff-base own-checks own-checks-1.1 signoff-lpm_pipe signoff-setebos_lpm release release-1.0 \
-        release-lpm_pipe release-setebos_lpm release-setebos_lpm_eco1
+.PHONY: signoff own-checks signoff-lpm_pipe signoff-setebos_lpm release release-lpm_pipe release-setebos_lpm
 
-# RELEASE 1.1
-# The partition, the base top and ECO 1 on it, from an empty build folder. The base top's
-# databases must equal release 1.0's (make base-identity); the base top is not signed off
-# again, since release 1.0's run stands for it. lpm_pipe and setebos_lpm-eco1 are signed off
-# side by side, then every own check runs on the partition and the ECO's databases.
-release_levels = lpm_pipe setebos_lpm_eco1
 signoff:
 	mkdir -p $(RELEASE_DIR)
 	date -u '+start %F %T UTC' >> $(RELEASE_DIR)/times.txt
 	signoff --version >> $(RELEASE_DIR)/times.txt
 	git rev-parse HEAD >> $(RELEASE_DIR)/times.txt
-	$(MAKE) --no-print-directory views-lpm_pipe
-	date -u '+partition views %F %T UTC' >> $(RELEASE_DIR)/times.txt
-	$(MAKE) --no-print-directory -k -j2 signoff-lpm_pipe signoff-setebos_lpm_eco1; \
-	  date -u '+sign-off %F %T UTC' >> $(RELEASE_DIR)/times.txt; \
-	  $(MAKE) --no-print-directory -k own-checks-1.1 > $(RELEASE_DIR)/own_checks.log 2>&1; own=$$?; \
-	  date -u '+own checks %F %T UTC' >> $(RELEASE_DIR)/times.txt; \
-	  grep -E '^(mode|setup|hold|skew|FAIL|PASSED|FAILED|PASS|CELL CHECK|SCAN SHIFT|RESET X|BASE IDENTITY|start registers|eco1_clock_leaf|final check|exception proofs|make.*Error)' \
-	    $(RELEASE_DIR)/own_checks.log; \
-	  for level in $(release_levels); do \
-	    verdict=$$(tail -n 1 $(RELEASE_DIR)/signoff_$$level.out 2>/dev/null); \
-	    echo "$$level: $${verdict:-no verdict}"; \
-	  done; \
-	  echo "own checks: exit $$own"; \
-	  test -f $(RELEASE_DIR)/signoff_lpm_pipe.log && test -f $(RELEASE_DIR)/signoff_setebos_lpm_eco1.log && test $$own -eq 0
-
-# The base identity, the partition's final layout, and the ECO's own checks (flow/eco1.mk)
-own-checks-1.1:
-	$(MAKE) --no-print-directory -k base-identity check-final-lpm_pipe; first=$$?; \
-	  $(MAKE) --no-print-directory -k eco1-own-checks; test $$first -eq 0 && test $$? -eq 0
-
-# RELEASE 1.0
-# The base release's run: the partition and the base top, both signed off.
-signoff-base:
-	mkdir -p $(RELEASE_DIR)
-	date -u '+start %F %T UTC' >> $(RELEASE_DIR)/times.txt
-	signoff --version >> $(RELEASE_DIR)/times.txt
 	$(MAKE) --no-print-directory views-lpm_pipe
 	date -u '+partition views %F %T UTC' >> $(RELEASE_DIR)/times.txt
 	$(MAKE) --no-print-directory -k -j2 signoff-lpm_pipe signoff-setebos_lpm; \
@@ -95,25 +61,11 @@ $(RELEASE_DIR)/signoff_%.log:
 	grep -q '^SIGNOFF PASS' $(RELEASE_DIR)/signoff_$*.out
 	cp $(RELEASE_DIR)/signoff_$*.out $@
 
-# The release bars on what the sign-off target built, each level in a folder of its own:
-# release 1.1's levels, or release 1.0's.
-release: release-lpm_pipe release-setebos_lpm_eco1
-release-1.0: release-lpm_pipe release-setebos_lpm
+# The release bars on what the sign-off target built, each level in a folder of its own
+release: release-lpm_pipe release-setebos_lpm
 
-release-lpm_pipe release-setebos_lpm release-setebos_lpm_eco1: release-%:
+release-lpm_pipe release-setebos_lpm: release-%:
 	mkdir -p $(RELEASE_DIR)
 	signoff run signoff/$*.toml --release -j $(SIGNOFF_CORES) --out $(RELEASE_DIR)/$* \
 	  > $(RELEASE_DIR)/release_$*.log 2>&1; tail -n 1 $(RELEASE_DIR)/release_$*.log
 	grep -q '^SIGNOFF PASS' $(RELEASE_DIR)/release_$*.log
-
-# BASE RELEASE
-# A rebuild of release 1.0 must give its databases: the top's final database byte for byte,
-# the partition's DEF and views, and both GDS streams without their dates
-# (runs/release_1_0.hashes). The cases show the hash and the comparison failing on a moved
-# coordinate, a cut stream and an empty list.
-.PHONY: base-identity base-identity-cases
-base-identity:
-	python3 scripts/base_identity.py runs/release_1_0.hashes
-
-base-identity-cases:
-	python3 tests/cases/gds_hash_cases.py build/gds_hash_cases

@@ -370,6 +370,10 @@ class Model:
         return sum(1 for word in range(BANK_WORDS) if self.word_free(word))
 
     def own_range(self, base, size, value):
+        # A range is taken only on free words and given back whole, so every word of it is
+        # in its base word's state; the engine's free-word count rests on that.
+        for word in range(base, base + size):
+            assert self.word_free(word) if value else (self.owned[0][word] == 0xF and self.owned[1][word] == 0xF)
         for word in range(base, base + size):
             self.owned[0][word] = 0xF if value else 0
             self.owned[1][word] = 0xF if value else 0
@@ -1020,6 +1024,28 @@ class Model:
     def leaves_held(self):
         return sum(1 for route in self.routes if route.valid and route.length in LONG_LENGTHS)
 
+    # Occupancy
+    def occupancy(self):
+        """ROUTES, GROUPS and FREE_WORDS after the last command, counted from the store and the
+        records alone: valid routes, records in use, and words that no live seed entry covers."""
+        routes = sum(route.valid for route in self.routes)
+        groups = 0
+        covered = set()
+        for group in range(GROUPS):
+            if not self.record_in_use(group):
+                continue
+            groups += 1
+            room = unpack_seed_entry(self.record_seed_entry(group))
+            if room["shared"]:
+                covered.add(room["base"])
+            else:
+                covered.update(range(room["base"], room["base"] + room["size"]))
+        return routes, groups, BANK_WORDS - len(covered)
+
+    def occupancy_word(self):
+        routes, groups, free_words = self.occupancy()
+        return routes | (groups << 12) | (free_words << 22)
+
 
 # ORACLE
 
@@ -1114,6 +1140,15 @@ def check_invariants(model):
     stored = sum(route.valid for route in model.routes)
     if stored != model.route_count:
         errors.append("route count %d, stored %d" % (model.route_count, stored))
+    routes, groups, free_words = model.occupancy()
+    if routes != model.route_count:
+        errors.append("occupancy gives %d routes, route count %d" % (routes, model.route_count))
+    if groups != len(model.block_group):
+        errors.append("occupancy gives %d groups, %d blocks have one" % (groups, len(model.block_group)))
+    if free_words != model.free_words():
+        errors.append("occupancy gives %d free words, the owned bitmaps %d" % (free_words, model.free_words()))
+    if model.shared and free_words < 32:
+        errors.append("%d free words, fewer than the kept 32-word range" % free_words)
     return errors
 
 
@@ -1196,6 +1231,7 @@ def random_run(name, switches, hot_count, sparse_count, sparse_share, wanted, co
         delete_share = 0.1 if (step // 750) % 2 == 0 else 0.7
         op, prefix, length, next_hop = random_command(rng, oracle, blocks, sparse, delete_share, sparse_share)
         before = model.snapshot()
+        counts_before = model.occupancy()
         routes_before = (model.route_snapshot(), model.short_head, model.route_count)
         moves_before = model.events.get("move", 0)
         allowed = allowed_codes(oracle, op, prefix, length, next_hop)
@@ -1217,6 +1253,16 @@ def random_run(name, switches, hot_count, sparse_count, sparse_share, wanted, co
             failures += 1
         for message in check_invariants(model):
             print("  step %d: %s" % (step, message))
+            failures += 1
+
+        # A rejected command moves no count, except the free words after a join's moves.
+        counts = model.occupancy()
+        wanted_counts = (len(oracle.routes), len(set(p >> 20 for p, l in oracle.routes if l in LONG_LENGTHS)))
+        if counts[:2] != wanted_counts:
+            print("  step %d: occupancy %d routes and %d groups, oracle %d and %d" % ((step,) + counts[:2] + wanted_counts))
+            failures += 1
+        if code != OK and model.events.get("move", 0) == moves_before and counts != counts_before:
+            print("  step %d: rejected %s changed the occupancy" % (step, RESULT_NAMES[code]))
             failures += 1
 
         # Lookups after every command, every stored route now and then
@@ -1267,13 +1313,18 @@ def selftest(commands, seed, verbose):
     # Directed cases
     model = Model()
     oracle = Oracle()
-    steps = [(OP_SET, 0x0A010200, 24, 7), (OP_SET, 0x0A000000, 8, 9),
-             (OP_SET, 0x0A010203, 32, 11), (OP_DELETE, 0x0A010200, 24, 0),
-             (OP_DELETE, 0x0A010203, 32, 0), (OP_SET, 0x00000000, 0, 1)]
-    for op, prefix, length, next_hop in steps:
+    # The first /24 of an empty table reads 0x3FC0_1001 in OCCUPANCY.
+    steps = [(OP_SET, 0x0A010200, 24, 7, 0x3FC01001), (OP_SET, 0x0A000000, 8, 9, 0x3FC01002),
+             (OP_SET, 0x0A010203, 32, 11, 0x3FC01003), (OP_DELETE, 0x0A010200, 24, 0, 0x3FC01002),
+             (OP_DELETE, 0x0A010203, 32, 0, 0x40000001), (OP_SET, 0x00000000, 0, 1, 0x40000002)]
+    for op, prefix, length, next_hop, occupancy in steps:
         code = model.command(op, prefix, length, next_hop)
         if code != OK:
             print("directed: code %s for %08x/%d" % (RESULT_NAMES[code], prefix, length))
+            failures += 1
+        if model.occupancy_word() != occupancy:
+            print("directed: occupancy %08x after %08x/%d, expected %08x" % (
+                model.occupancy_word(), prefix, length, occupancy))
             failures += 1
         oracle.apply(op, prefix, length, next_hop)
         for address in (0x0A010203, 0x0A0102FF, 0x0A7F0000, 0x0B000000, 0xFFFFFFFF):

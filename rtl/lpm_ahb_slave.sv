@@ -28,6 +28,7 @@ module lpm_ahb_slave (
   input  logic        core_bist,       // core level
   input  logic        result_request,  // toggle
   input  logic [3:0]  result_code,
+  input  logic [30:0] occupancy,
   output logic        result_ack,      // toggle
   output logic        store_request,   // toggle
   output logic [10:0] store_request_index,
@@ -36,7 +37,7 @@ module lpm_ahb_slave (
   input  logic [38:0] store_link
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h4C50_4D01;
+  localparam logic [31:0] BLOCK_ID = 32'h4C50_4D02;
 
   // REGISTER NUMBERS (OFFSET / 4)
   localparam logic [3:0] REG_ID             = 4'd0;
@@ -52,6 +53,7 @@ module lpm_ahb_slave (
   localparam logic [3:0] REG_STORE_ROUTE_HI = 4'd10;
   localparam logic [3:0] REG_STORE_LINK     = 4'd11;
   localparam logic [3:0] REG_STORE_LINK_HI  = 4'd12;
+  localparam logic [3:0] REG_OCCUPANCY      = 4'd13;
 
   logic        core_ready_sync;
   logic        core_bist_sync;
@@ -77,6 +79,7 @@ module lpm_ahb_slave (
   logic        result_request_sync;
   logic        result_arrival;
   logic [3:0]  result_last;
+  logic [30:0] occupancy_last;
   logic [15:0] issued;
   logic [15:0] completed;
   logic [15:0] issued_next;
@@ -110,7 +113,7 @@ module lpm_ahb_slave (
   // ADDRESS PHASE
   assign take   = ahb_hsel && ahb_hready && ahb_htrans[1];
   assign number = ahb_haddr[5:2];
-  assign in_map = (ahb_haddr[11:6] == '0) && (number <= REG_STORE_LINK_HI);
+  assign in_map = (ahb_haddr[11:6] == '0) && (number <= REG_OCCUPANCY);
 
   // A CMD_OP write still in its data phase will push, so it counts against the space.
   assign queue_refused = (queue_count == 5'd16) || (queue_count == 5'd15 && push) || !core_ready_sync;
@@ -181,6 +184,15 @@ module lpm_ahb_slave (
       result_ack  <= result_request_sync;
       result_last <= result_code;
     end
+  end
+
+  // Cleared with the completed count while the core is not ready, so a result that arrives
+  // then is not shown.
+  always_ff @(posedge clk_fabric) begin
+    if (!fabric_crossing_rst_n || !core_ready_sync)
+      occupancy_last <= '0;
+    else if (result_arrival)
+      occupancy_last <= occupancy;
   end
 
   // COUNTS
@@ -292,6 +304,7 @@ module lpm_ahb_slave (
       REG_STORE_ROUTE_HI: read_value = {25'd0, store_route_data[38:32]};
       REG_STORE_LINK:     read_value = store_link_data[31:0];
       REG_STORE_LINK_HI:  read_value = {25'd0, store_link_data[38:32]};
+      REG_OCCUPANCY:      read_value = {1'b0, occupancy_last};
       default:            read_value = '0;
     endcase
   end

@@ -12,6 +12,7 @@ module lpm_core_link (
   input  logic        cmd_pop,
   input  logic        result_valid,
   input  logic [3:0]  result_code,
+  input  logic [30:0] occupancy,
   output logic        result_ready,
   output logic        sread_req,
   output logic [10:0] sread_index,
@@ -24,6 +25,7 @@ module lpm_core_link (
   output logic        core_bist,       // level
   output logic        result_request,  // toggle
   output logic [3:0]  result_code_held,
+  output logic [30:0] occupancy_held,
   input  logic        result_ack,      // toggle
   input  logic        store_request,   // toggle
   input  logic [10:0] store_request_index,
@@ -82,6 +84,13 @@ module lpm_core_link (
       result_request   <= !result_request;
       result_code_held <= result_code;
     end
+  end
+
+  // No reset on purpose. It changes only on a send and is read only after one, whereas a
+  // core reset could change it under a fabric load that is already under way.
+  always_ff @(posedge clk_core) begin
+    if (result_send)
+      occupancy_held <= occupancy;
   end
 
   // A command popped before a fabric reset must not report after it.

@@ -14,6 +14,7 @@ module lpm_engine
 
   output logic         result_valid,
   output logic [3:0]   result_code,
+  output logic [30:0]  occupancy,
   input  logic         result_ready,
 
   input  logic         sread_req,
@@ -149,6 +150,8 @@ module lpm_engine
 
   // STORE STATE
   logic [11:0] route_count;
+  logic [9:0]  group_count;
+  logic [8:0]  free_words;
   logic [10:0] short_head;
   logic        short_valid;
 
@@ -379,6 +382,7 @@ module lpm_engine
   logic [2:0]  update_log2;
   logic [3:0]  update_mask_24;
   logic [3:0]  update_mask_32;
+  logic        update_busy;
 
   // BROADCAST
   logic [1:0]  bc_source;
@@ -630,8 +634,19 @@ module lpm_engine
     .update_base    (update_base),
     .update_log2    (update_log2),
     .update_mask_24 (update_mask_24),
-    .update_mask_32 (update_mask_32)
+    .update_mask_32 (update_mask_32),
+    .update_busy    (update_busy),
+    .free_words     (free_words)
   );
+
+  // OCCUPANCY
+  assign occupancy = {free_words, group_count, route_count};
+
+  // The counts must hold still while a result waits, so no bitmap update may be in flight.
+  always_ff @(posedge clk) begin
+    if (rst_n && result_valid)
+      assert (!update_busy);
+  end
 
   // CHAIN WALK
   // One route every three cycles: the next index comes straight from the link macro's
@@ -1154,6 +1169,7 @@ module lpm_engine
       result_valid <= 1'b0;
       result_code  <= '0;
       route_count  <= '0;
+      group_count  <= '0;
       short_head   <= '0;
       short_valid  <= 1'b0;
       bc_valid     <= 1'b0;
@@ -1853,6 +1869,10 @@ module lpm_engine
             route_count <= route_count + 12'd1;
           else if (!cmd_set)
             route_count <= route_count - 12'd1;
+          if (new_group)
+            group_count <= group_count + 10'd1;
+          else if (removal)
+            group_count <= group_count - 10'd1;
           if (cmd_short && route_new) begin
             short_head  <= new_index;
             short_valid <= 1'b1;

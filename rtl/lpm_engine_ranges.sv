@@ -25,7 +25,9 @@ module lpm_engine_ranges
   input  logic [7:0] update_base,
   input  logic [2:0] update_log2,
   input  logic [3:0] update_mask_24,
-  input  logic [3:0] update_mask_32
+  input  logic [3:0] update_mask_32,
+  output logic       update_busy,
+  output logic [8:0] free_words       // words with no owned slot in either bank
 );
 
   logic [255:0][3:0] owned_24;
@@ -116,6 +118,10 @@ module lpm_engine_ranges
   logic [3:0]  write_24;
   logic [3:0]  write_32;
   logic [31:0] low_select;
+  logic        update_write;  // the bitmaps take an update in this cycle
+  logic        base_used;
+  logic        write_used;
+  logic [8:0]  free_step;
 
   function automatic logic [2:0] free_slots(input logic [3:0] owned);
     return 3'(!owned[0]) + 3'(!owned[1]) + 3'(!owned[2]) + 3'(!owned[3]);
@@ -480,6 +486,40 @@ module lpm_engine_ranges
           owned_24[32*k+i] <= write_24;
           owned_32[32*k+i] <= write_32;
         end
+  end
+
+  // FREE WORD COUNT
+  // The count looks at the base word alone. A word range is taken only on free words and
+  // given back whole, so every word of a room is in its base word's state. The zero write
+  // of a reset is not an update and leaves the count at 256.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      update_write <= 1'b0;
+    else
+      update_write <= (update_step == 2'd3);
+  end
+
+  assign update_busy = (update_step != 2'd0) || update_write;
+  assign base_used   = (pick_24 != 4'd0) || (pick_32 != 4'd0);
+  assign write_used  = (write_24 != 4'd0) || (write_32 != 4'd0);
+
+  // 9'h1FF << n is minus 2^n, so one adder counts both ways.
+  assign free_step = base_used ? (9'd1 << write_log2) : (9'h1FF << write_log2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      free_words <= 9'd256;
+    else if (update_write && base_used != write_used)
+      free_words <= free_words + free_step;
+  end
+
+  // Room words in the base word's state
+  always_ff @(posedge clk) begin
+    if (rst_n && update_write)
+      for (int k = 0; k < 8; k++)
+        for (int i = 0; i < 32; i++)
+          if (write_chunk[k] && low_select[i])
+            assert (((owned_24[32*k+i] != 4'd0) || (owned_32[32*k+i] != 4'd0)) == base_used);
   end
 
 endmodule

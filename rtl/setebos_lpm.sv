@@ -97,6 +97,8 @@ module setebos_lpm #(
   logic         core_bist;
   logic         result_request;
   logic [3:0]   result_code_held;
+  logic [30:0]  occupancy;
+  logic [30:0]  occupancy_held;
   logic         result_ack;
   logic         store_request;
   logic [10:0]  store_request_index;
@@ -183,6 +185,7 @@ module setebos_lpm #(
     .core_bist             (core_bist),
     .result_request        (result_request),
     .result_code           (result_code_held),
+    .occupancy             (occupancy_held),
     .result_ack            (result_ack),
     .store_request         (store_request),
     .store_request_index   (store_request_index),
@@ -219,6 +222,7 @@ module setebos_lpm #(
     .cmd_pop               (cmd_pop),
     .result_valid          (result_valid),
     .result_code           (result_code),
+    .occupancy             (occupancy),
     .result_ready          (result_ready),
     .sread_req             (sread_req),
     .sread_index           (sread_index),
@@ -229,6 +233,7 @@ module setebos_lpm #(
     .core_bist             (core_bist),
     .result_request        (result_request),
     .result_code_held      (result_code_held),
+    .occupancy_held        (occupancy_held),
     .result_ack            (result_ack),
     .store_request         (store_request),
     .store_request_index   (store_request_index),
@@ -247,6 +252,7 @@ module setebos_lpm #(
     .cmd_pop      (cmd_pop),
     .result_valid (result_valid),
     .result_code  (result_code),
+    .occupancy    (occupancy),
     .result_ready (result_ready),
     .sread_req    (sread_req),
     .sread_index  (sread_index),

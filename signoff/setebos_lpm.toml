@@ -765,8 +765,8 @@ reason = "store read data, held in the core from the acknowledge toggle onwards,
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core_link.result_code_held"]
-reason = "the command result code, held in the core from the result toggle onwards, and taken on the fabric side on the synchronized toggle"
+from = ["u_core_link.result_code_held", "u_core_link.occupancy_held"]
+reason = "the command result code and the occupancy counts, held in the core from the result toggle onwards, and taken on the fabric side on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"

@@ -12,6 +12,8 @@
   localparam logic [11:0] REG_STORE_ROUTE_HI = 12'h028;
   localparam logic [11:0] REG_STORE_LINK     = 12'h02C;
   localparam logic [11:0] REG_STORE_LINK_HI  = 12'h030;
+  localparam logic [11:0] REG_OCCUPANCY      = 12'h034;
+  localparam logic [31:0] BLOCK_ID           = 32'h4C50_4D02;
 
   localparam int STATUS_CORE_READY  = 0;
   localparam int STATUS_QUEUE_FULL  = 1;
@@ -89,6 +91,8 @@
             fail($sformatf("htrans %b got hresp %b", ops[data_index].trans, ahb_hresp));
           ops[data_index].resp = (ahb_hresp === 1'b1) ? RESP_ERROR : RESP_OKAY;
           ops[data_index].rdata = ahb_hrdata;
+          ops[data_index].cycle = fabric_cycle;
+          ops[data_index].irq = ahb_irq;
           in_error = 1'b0;
           data_index = -1;
         end else begin
@@ -208,10 +212,41 @@
       ahb_check_resp(RESP_OKAY);
   endtask
 
+  // OCCUPANCY read between two reads of RESULT belongs to the command count that both show.
+  task automatic read_counts(output logic [31:0] result, output logic [31:0] occupancy, output bit settled);
+    ahb_jobs.delete();
+    ahb_jobs.push_back(tb::ahb_op(1'b0, REG_RESULT));
+    ahb_jobs.push_back(tb::ahb_op(1'b0, {20'(random32()), REG_OCCUPANCY}));
+    ahb_jobs.push_back(tb::ahb_op(1'b0, REG_RESULT));
+    ahb_start();
+    ahb_check_resp(RESP_OKAY);
+    result = ahb_jobs[2].rdata;
+    occupancy = ahb_jobs[1].rdata;
+    settled = ahb_jobs[0].rdata[31:16] == result[31:16];
+  endtask
+
   task automatic poll_result();
     logic [31:0] result;
-    ahb_read(REG_RESULT, result);
+    logic [31:0] occupancy;
+    bit settled;
+    read_counts(result, occupancy, settled);
     tb::account_result(result);
+    if (settled)
+      tb::check_occupancy(occupancy);
+  endtask
+
+  // The three counts after the commands seen complete, where the bench knows them exactly.
+  task automatic expect_occupancy(input logic [31:0] expected, input string when);
+    logic [31:0] result;
+    logic [31:0] occupancy;
+    bit settled;
+    do
+      read_counts(result, occupancy, settled);
+    while (!settled);
+    tb::account_result(result);
+    if (occupancy !== expected)
+      fail($sformatf("OCCUPANCY reads %s %s, expected %s", tb::occupancy_text(occupancy), when,
+                     tb::occupancy_text(expected)));
   endtask
 
   int command_limit_us = 2000;

@@ -38,6 +38,8 @@ class tb;
     int          gap;      // idle cycles before the address phase
     int          resp;     // 0 OKAY, 1 ERROR
     logic [31:0] rdata;
+    longint      cycle;    // clk_fabric rising edge that began the data phase
+    logic        irq;      // ahb_irq in the data phase
   } transfer_t;
 
   static function transfer_t ahb_op(input bit write, input logic [31:0] addr, input logic [31:0] wdata = 0,
@@ -52,6 +54,8 @@ class tb;
     op.gap = gap;
     op.resp = -1;
     op.rdata = '0;
+    op.cycle = -1;
+    op.irq = 1'b0;
     return op;
   endfunction
 
@@ -79,6 +83,7 @@ class tb;
   } command_t;
 
   static logic [11:0] routes [logic [37:0]];
+  static int          block_routes [logic [11:0]];   // /24 and /32 routes of each block in routes
   static command_t    pending [$];
   static int          base_seq = 0;      // commands applied to routes
   static int          done_seq = 0;      // commands seen complete
@@ -88,6 +93,10 @@ class tb;
 
   static function bit valid_length(input int length);
     return (length <= 12) || (length == 24) || (length == 32);
+  endfunction
+
+  static function bit long_length(input int length);
+    return (length == 24) || (length == 32);
   endfunction
 
   static function logic [31:0] prefix_mask(input int length);
@@ -206,6 +215,13 @@ class tb;
     command_t command = pending.pop_front();
     if (effective(command)) begin
       logic [37:0] key = route_key(command.length, command.prefix);
+      if (long_length(command.length) && command.op == 2'd1 && !routes.exists(key))
+        block_routes[key[31:20]] = block_routes.exists(key[31:20]) ? block_routes[key[31:20]] + 1 : 1;
+      if (long_length(command.length) && command.op == 2'd2 && routes.exists(key)) begin
+        block_routes[key[31:20]] = block_routes[key[31:20]] - 1;
+        if (block_routes[key[31:20]] == 0)
+          block_routes.delete(key[31:20]);
+      end
       if (command.op == 2'd1)
         routes[key] = command.hop;
       else
@@ -229,6 +245,7 @@ class tb;
     while (base_seq < done_seq)
       apply_oldest();
     routes.delete();
+    block_routes.delete();
     route_peak = 0;
   endfunction
 
@@ -247,6 +264,64 @@ class tb;
       if (routes.exists(route_key(length, {block, 20'h0})))
         return routes[route_key(length, {block, 20'h0})];
     return 12'h000;
+  endfunction
+
+  // OCCUPANCY
+  // Routes and groups after the first seq commands, seq at least base_seq.
+  static function void counts_at(input int seq, output int route_total, output int group_total);
+    int delta [logic [11:0]];
+    logic [11:0] hop;
+    route_total = routes.num();
+    group_total = block_routes.num();
+    for (int i = 0; i < seq - base_seq; i++) begin
+      if (effective(pending[i])) begin
+        logic [37:0] key;
+        bit present;
+        int step;
+        key = route_key(pending[i].length, pending[i].prefix);
+        present = route_at(key, base_seq + i, hop);
+        step = 0;
+        if (pending[i].op == 2'd1 && !present)
+          step = 1;
+        if (pending[i].op == 2'd2 && present)
+          step = -1;
+        route_total += step;
+        if (long_length(pending[i].length) && step != 0)
+          delta[key[31:20]] = (delta.exists(key[31:20]) ? delta[key[31:20]] : 0) + step;
+      end
+    end
+    foreach (delta[block]) begin
+      int held;
+      held = block_routes.exists(block) ? block_routes[block] : 0;
+      group_total += int'(held + delta[block] > 0) - int'(held > 0);
+    end
+  endfunction
+
+  static function logic [31:0] occupancy_of(input int route_total, input int group_total, input int free_words);
+    return {1'b0, 9'(free_words), 10'(group_total), 12'(route_total)};
+  endfunction
+
+  static function string occupancy_text(input logic [31:0] occupancy);
+    return $sformatf("%h (%0d routes, %0d groups, %0d free words)", occupancy, occupancy[11:0], occupancy[21:12],
+                     occupancy[30:22]);
+  endfunction
+
+  // OCCUPANCY after the commands seen complete. It reads 0 until one completes after a
+  // reset or BIST, and no real state has fewer than 32 free words.
+  static function void check_occupancy(input logic [31:0] occupancy);
+    int route_total;
+    int group_total;
+    if (done_seq == count_base) begin
+      if (occupancy !== 32'h0)
+        fail($sformatf("OCCUPANCY reads %s before any command completed", occupancy_text(occupancy)));
+      return;
+    end
+    counts_at(done_seq, route_total, group_total);
+    if (occupancy[31] !== 1'b0 || occupancy[11:0] !== 12'(route_total) || occupancy[21:12] !== 10'(group_total))
+      fail($sformatf("OCCUPANCY reads %s after command %0d, the route set has %0d routes in %0d groups",
+                     occupancy_text(occupancy), done_seq - 1, route_total, group_total));
+    if (occupancy[30:22] < 9'd32 || occupancy[30:22] > 9'd256)
+      fail($sformatf("OCCUPANCY reads %s, FREE_WORDS out of 32 to 256", occupancy_text(occupancy)));
   endfunction
 
   // COMMAND ACCOUNTING
@@ -721,6 +796,15 @@ class tb;
 
   static function int ones4(input logic [3:0] mask);
     return int'(mask[0]) + int'(mask[1]) + int'(mask[2]) + int'(mask[3]);
+  endfunction
+
+  static function int store_free_words();
+    int count;
+    count = 0;
+    for (int word = 0; word < 256; word++)
+      if (word_free(word))
+        count++;
+    return count;
   endfunction
 
   static function bit word_free(input int word);

@@ -93,12 +93,23 @@
   endtask
 
   // CORE_READY may rise only once the store is cleared, and must follow within a few cycles.
+  // No command can complete before it, so OCCUPANCY reads 0 throughout.
   task automatic wait_core_ready_after_release();
     logic [31:0] status;
     longint ready_edge;
     int tries = 0;
     do begin
-      read_status(status);
+      ahb_jobs.delete();
+      ahb_jobs.push_back(tb::ahb_op(1'b0, REG_STATUS));
+      ahb_jobs.push_back(tb::ahb_op(1'b0, REG_OCCUPANCY));
+      ahb_start();
+      ahb_check_resp(RESP_OKAY);
+      status = ahb_jobs[0].rdata;
+      if (status[31:5] !== '0)
+        fail($sformatf("STATUS reserved bits read %h", status));
+      if (ahb_jobs[1].rdata !== 32'h0)
+        fail($sformatf("OCCUPANCY reads %s with STATUS %h, before any command after the clear",
+                       tb::occupancy_text(ahb_jobs[1].rdata), status));
       if (++tries > 30000) begin
         fail("CORE_READY never rose");
         return;
@@ -119,7 +130,7 @@
 
   task automatic expect_reset_values(input bit fabric, input bit prefix_written = 1'b0);
     logic [11:0] offsets [$] = '{REG_CMD_OP, REG_RESULT, REG_STORE_ROUTE, REG_STORE_ROUTE_HI,
-                                 REG_STORE_LINK, REG_STORE_LINK_HI};
+                                 REG_STORE_LINK, REG_STORE_LINK_HI, REG_OCCUPANCY};
     if (fabric && !prefix_written)
       offsets.push_back(REG_CMD_PREFIX);
     if (fabric) begin
@@ -128,7 +139,7 @@
       offsets.push_back(REG_IRQ_ENABLE);
       offsets.push_back(REG_STORE_INDEX);
     end
-    expect_reg(REG_ID, 32'h4C50_4D01);
+    expect_reg(REG_ID, BLOCK_ID);
     foreach (offsets[i])
       expect_reg(offsets[i], 32'h0);
   endtask
@@ -237,6 +248,19 @@
       tb::store_link.push_back(link);
     end
     tb::check_store_image();
+    expect_occupancy_of_store();
+  endtask
+
+  // The counts of the store image just read back, FREE_WORDS from the words that its records
+  // cover. It reads 0 until a command completes after a reset or BIST.
+  task automatic expect_occupancy_of_store();
+    logic [31:0] expected;
+    expected = tb::occupancy_of(tb::store_valid_count(), tb::store_group_count(), tb::store_free_words());
+    if (tb::done_seq == tb::count_base)
+      expected = 32'h0;
+    else if (tb::store_free_words() < 32)
+      fail($sformatf("the store's records leave %0d free words, fewer than 32", tb::store_free_words()));
+    expect_occupancy(expected, "after the store read-back");
   endtask
 
   // ROUTE SETS
@@ -366,6 +390,9 @@
     watchdog_ns = 3.0e6;
     power_up();
     set_irq_enable(2'b11);
+
+    phase("OCCUPANCY read across completions at each of twelve phases between the clocks");
+    completion_sweep();
 
     // Table writes must flow with every pipe idle.
     phase("commands with every pipe idle");
@@ -735,6 +762,7 @@
     core_cycles(below(200));
     between_core_edges();
     core_reset(10.0 + below(10));
+    expect_reg(REG_OCCUPANCY, 32'h0);
     fabric_cycles(4);
     expect_reg(REG_STATUS, 32'h04, 32'h1F & ~32'h08);
     ahb_write(REG_CMD_OP, 32'h0000_1801, RESP_ERROR);
@@ -746,6 +774,7 @@
     expect_reg(REG_STORE_ROUTE_HI, 32'h0);
     wait_core_ready_after_release();
     set_route(32, 32'h0A10_0001, 12'h0F0);
+    expect_occupancy(tb::occupancy_of(1, 1, 255), "after the first route loaded after a core reset");
     wait_lookups_running();
     check_all_routes();
     check_store(16);
@@ -759,6 +788,7 @@
     core_cycles(100 + below(400));
     between_core_edges();
     core_reset(10.0);
+    expect_reg(REG_OCCUPANCY, 32'h0);
     wait_core_ready_after_release();
     expect_reg(REG_RESULT, 32'h0);
     expect_reg(REG_STATUS, 32'h05, 32'h1F & ~32'h08);
@@ -782,6 +812,9 @@
       expect_reg(REG_STATUS, 32'h05, 32'h17);
       check_all_routes();
       check_store();
+      run_command(2'd0, 24, {12'h0A1, 20'(random32())}, 12'h001, tb::CODE_BAD_OP);
+      expect_occupancy(tb::occupancy_of(tb::store_valid_count(), tb::store_group_count(), tb::store_free_words()),
+                       "from a command of operation 0 after a fabric reset in mid-rebuild");
     end
 
     phase("TAP reset alone with lookups and commands going on");
@@ -798,6 +831,13 @@
       fail($sformatf("IDCODE after trst_n reads %h", captured[31:0]));
     wait_commands();
     check_all_routes();
+    check_store();
+    ahb_read(REG_OCCUPANCY, data);
+    trst_n = 1'b0;
+    #10.0;
+    trst_n = 1'b1;
+    tap_data(32, 64'h0, captured);
+    expect_reg(REG_OCCUPANCY, data);
 
     phase("all resets together at their minimum length");
     for (int trial = 0; trial < 2; trial++) begin
@@ -908,6 +948,7 @@
     tb::count_base = tb::pushed_seq;
     tb::catch_up();
     tb::check_store_image();
+    expect_occupancy_of_store();
   endtask
 
   // AHB-LITE SLAVE
@@ -922,15 +963,15 @@
     logic [31:0] data;
     logic [11:0] mapped [$] = '{REG_ID, REG_STATUS, REG_CMD_PREFIX, REG_CMD_NEXTHOP, REG_CMD_OP, REG_RESULT,
                                 REG_IRQ_STATUS, REG_IRQ_ENABLE, REG_STORE_INDEX, REG_STORE_ROUTE,
-                                REG_STORE_ROUTE_HI, REG_STORE_LINK, REG_STORE_LINK_HI};
-    logic [11:0] unmapped [$] = '{12'h034, 12'h038, 12'h040, 12'h100, 12'h800, 12'hFFC};
+                                REG_STORE_ROUTE_HI, REG_STORE_LINK, REG_STORE_LINK_HI, REG_OCCUPANCY};
+    logic [11:0] unmapped [$] = '{12'h038, 12'h03C, 12'h040, 12'h100, 12'h800, 12'hFFC};
     logic [11:0] read_only [$] = '{REG_ID, REG_STATUS, REG_RESULT, REG_STORE_ROUTE, REG_STORE_ROUTE_HI,
-                                   REG_STORE_LINK, REG_STORE_LINK_HI};
+                                   REG_STORE_LINK, REG_STORE_LINK_HI, REG_OCCUPANCY};
     watchdog_ns = 3.0e6;
     power_up();
 
     phase("register access with the upper address bits ignored");
-    expect_reg(REG_ID, 32'h4C50_4D01);
+    expect_reg(REG_ID, BLOCK_ID);
     ahb_write(32'hFFFF_F008, 32'hDEAD_BEEF);
     expect_reg(REG_CMD_PREFIX, 32'hDEAD_BEEF);
     ahb_write(REG_CMD_PREFIX, 32'h0123_4567);
@@ -1017,7 +1058,7 @@
     expect_job(0, RESP_OKAY);
     expect_job(1, RESP_ERROR);
     expect_job(2, RESP_OKAY);
-    expect_job(3, RESP_OKAY, 32'h4C50_4D01, 1'b1);
+    expect_job(3, RESP_OKAY, BLOCK_ID, 1'b1);
     expect_job(4, RESP_ERROR);
     expect_job(5, RESP_OKAY, 32'hA5A5_0001, 1'b1);
     expect_job(6, RESP_OKAY, 32'h0000_0321, 1'b1);
@@ -1043,6 +1084,14 @@
     expect_reg(REG_STATUS, 32'h5, 32'h17);
     look_up(32'h0A10_0200);
     check_all_routes();
+
+    phase("writes to OCCUPANCY are ignored");
+    check_store();
+    ahb_read(REG_OCCUPANCY, data);
+    ahb_write({20'(random32()), REG_OCCUPANCY}, 32'hFFFF_FFFF);
+    ahb_write(REG_OCCUPANCY, ~data);
+    ahb_write(REG_OCCUPANCY, 32'h0);
+    expect_reg(REG_OCCUPANCY, data);
 
     phase("interrupt status, clear and enable");
     check_irq_status();
@@ -1165,6 +1214,7 @@
     read_status(status);
     if (status[STATUS_BIST_ACTIVE] !== 1'b1 || status[STATUS_CORE_READY] !== 1'b0)
       fail($sformatf("STATUS %h during BIST", status));
+    expect_reg(REG_OCCUPANCY, 32'h0);
     ahb_write(REG_CMD_OP, 32'h0000_2001, RESP_ERROR);
     ahb_write(REG_STORE_INDEX, 32'h0000_0001, RESP_ERROR);
   endtask
@@ -1202,6 +1252,8 @@
     wait_lookups_running();
     check_all_routes();
     check_store(32);
+    set_route(24, 32'h0A30_0500, 12'h305);
+    expect_occupancy(32'h3FC0_1001, "after the first /24 route after BIST");
     load_short_routes();
     load_group(12'h0A2, 5, 12'h200);
     check_all_routes();
@@ -1251,6 +1303,7 @@
     core_cycles(200);
     expect_bist_active();
     expect_reg(REG_RESULT, 32'h0);
+    expect_reg(REG_OCCUPANCY, 32'h0);
     wait_bist_done();
     check_bist_passed();
     leave_bist();
@@ -1282,6 +1335,8 @@
     wait_lookups_running();
     check_all_routes();
     check_store(32);
+    set_route(24, 32'h0A30_0500, 12'h305);
+    expect_occupancy(32'h3FC0_1001, "after the first /24 route after a BIST that trst_n ended");
     tap_instruction(IR_BIST_CTRL);
     tap_data(1, 64'h0, captured);
     if (captured[0] !== 1'b0)
@@ -1503,6 +1558,8 @@
       else
         expect_group_seeds(group, block, seed_case_group[g][1], seed_case_group[g][2], seed_case_group[g][3]);
     end
+
+    run_occupancy_churn();
   endtask
 
   // MARCH C- ON FAULTY MACROS

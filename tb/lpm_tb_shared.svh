@@ -8,6 +8,14 @@
     traffic = TRAFFIC_FRAMES;
   endtask
 
+  // Frames whose idle slot, the only one for table writes, is 127 cycles after edge base.
+  task automatic frames_from(input longint base);
+    frame_base = base;
+    for (int p = 0; p < 4; p++)
+      traffic_pipe[p] = 1'b1;
+    traffic = TRAFFIC_FRAMES;
+  endtask
+
   task automatic room_of(input logic [11:0] block, output int group, output logic [63:0] record);
     check_store();
     group = tb::group_of_block(block);

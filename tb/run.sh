@@ -22,7 +22,7 @@ cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_S
 
 if [ "$1" != "--no-build" ]; then
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-    -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -Itb --top-module setebos_lpm_tb \
+    -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -Itb -Itests/cases --top-module setebos_lpm_tb \
     --Mdir "$out/obj" -o bench -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0" \
     rtl/lpm_pkg.sv $(ls rtl/*.sv | grep -v lpm_pkg.sv) tb/models/*.sv -v "$cells" tb/setebos_lpm_tb.sv \
     > "$out/build.log" 2>&1 || { grep -m5 '%Error' "$out/build.log"; exit 1; }

@@ -154,6 +154,13 @@ module setebos_lpm_tb;
 
   always @(posedge clk_fabric) fabric_cycle <= fabric_cycle + 1;
 
+  // Times of the last rising edges, from which the bench places events against both clocks
+  realtime core_rise_time = 0;
+  realtime fabric_rise_time = 0;
+
+  always @(posedge clk_core) core_rise_time = $realtime;
+  always @(posedge clk_fabric) fabric_rise_time = $realtime;
+
   function automatic void fail(input string message);
     tb::fail(message);
   endfunction
@@ -178,8 +185,10 @@ module setebos_lpm_tb;
   `include "lpm_tb_ahb.svh"
   `include "lpm_tb_tap.svh"
   `include "lpm_tb_seed_cases.svh"
+  `include "occupancy_churn.svh"
   `include "lpm_tb_runs.svh"
   `include "lpm_tb_shared.svh"
+  `include "lpm_tb_occupancy.svh"
 
   // SCAN PORTS IN FUNCTIONAL USE
   bit scan_watch = 1'b0;
@@ -227,6 +236,9 @@ module setebos_lpm_tb;
         end_test();
         start_test("reset_sweep");
         run_reset_sweep();
+        end_test();
+        start_test("result_reset_sweep");
+        run_result_reset_sweep();
       end
       "tap_ahb": begin
         start_test("tap_reset");

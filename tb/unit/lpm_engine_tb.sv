@@ -15,6 +15,7 @@ module lpm_engine_tb;
   logic ready, cmd_valid, cmd_pop, result_valid, result_ready;
   logic [51:0] cmd_data;
   logic [3:0] result_code;
+  logic [30:0] occupancy;
   logic sread_req, sread_done;
   logic [10:0] sread_index;
   logic [38:0] sread_route, sread_link;
@@ -227,6 +228,44 @@ module lpm_engine_tb;
     // pipes finish their writes before lookups are compared
     while (credits != 2) @(negedge clk);
     watch_on = 0;
+    check_occupancy($sformatf("after op %0d /%0d %h (code %0d)", op, len, prefix, code));
+  endtask
+
+  // OCCUPANCY from the bench's own images: its route set, the groups that first-stage
+  // entries point to, and the words that their seed entries cover.
+  function automatic int image_groups();
+    bit live [512];
+    int count;
+    count = 0;
+    foreach (live[g]) live[g] = 0;
+    for (int b = 0; b < 4096; b++) if (first_tab[b][15]) live[first_tab[b][8:0]] = 1;
+    foreach (live[g]) if (live[g]) count++;
+    return count;
+  endfunction
+
+  function automatic int image_free_words();
+    bit live [512];
+    bit used [256];
+    int count;
+    count = 0;
+    foreach (live[g]) live[g] = 0;
+    foreach (used[w]) used[w] = 0;
+    for (int b = 0; b < 4096; b++) if (first_tab[b][15]) live[first_tab[b][8:0]] = 1;
+    for (int g = 0; g < 512; g++)
+      if (live[g]) begin
+        if (seed_tab[g][33]) used[seed_tab[g][17:10]] = 1;
+        else for (int w = 0; w < (1 << seed_tab[g][20:18]); w++) used[(int'(seed_tab[g][17:10]) + w) % 256] = 1;
+      end
+    foreach (used[w]) if (!used[w]) count++;
+    return count;
+  endfunction
+
+  task automatic check_occupancy(string when);
+    logic [30:0] expected;
+    expected = {9'(image_free_words()), 10'(image_groups()), 12'(ref_nh.num())};
+    if (occupancy !== expected)
+      fail($sformatf("occupancy %h (%0d routes, %0d groups, %0d free words) %s, images give %h", occupancy,
+                     occupancy[11:0], occupancy[21:12], occupancy[30:22], when, expected));
   endtask
 
   // CHECKS
@@ -371,6 +410,7 @@ module lpm_engine_tb;
     ref_nh.delete();
     while (!ready) @(negedge clk);
     repeat (3) @(negedge clk);
+    check_occupancy("after a reset");
   endtask
 
   task automatic fill_check_unchanged(input logic [1:0] op, input int len, input logic [31:0] p, input logic [11:0] nh, input logic [3:0] want);
