@@ -233,9 +233,11 @@ Register map
      - ``OCCUPANCY``
      - RO
      - 0
-     - From release 1.1 (ECO 1) on. Routes, groups in use and free bucket words after the last completed command ("Table occupancy").
+     - From release 1.1 on. Routes, groups in use and free bucket words after the last completed command ("Table occupancy").
 
-``OCCUPANCY`` exists from release 1.1 (ECO 1) on. Release 1.0 does not map offset 0x034, so
+Bits that the map does not name read 0, and writes to them are ignored.
+
+``OCCUPANCY`` exists from release 1.1 on. Release 1.0 does not map offset 0x034, so
 a read or write there gets the two-cycle ERROR response and has no effect, as at 0x038 and
 0x03C in both releases. A driver tells the releases apart by ``ID``, which reads 0x4C50_4D01
 in release 1.0 and 0x4C50_4D02 from release 1.1 on. ``IDCODE`` is the same in both releases.
@@ -270,6 +272,7 @@ in release 1.0 and 0x4C50_4D02 from release 1.1 on. ``IDCODE`` is the same in bo
 ``STATUS`` bits 0 and 4 are synchronized from the core domain and lag it by up to three
 ``clk_fabric`` cycles. While ``CORE_READY`` is low, the issued and completed counts (and so
 ``RESULT[31:16]``) are held at 0, and so is ``OCCUPANCY`` from release 1.1 on.
+``RESULT[3:0]`` keeps the last code through BIST.
 
 Commands
 ~~~~~~~~
@@ -295,7 +298,8 @@ A write to ``CMD_OP`` pushes one command, made of ``CMD_OP``'s data with the val
 
 Prefix bits below the prefix length are ignored (taken as zero). Commands are executed in
 queue order, one at a time. Each command ends with exactly one result, which increments
-``RESULT[31:16]`` and sets ``RESULT[3:0]``:
+``RESULT[31:16]`` and sets ``RESULT[3:0]``. When more than one of codes 1 to 6 applies, the
+lowest is given.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +339,7 @@ A command with a non-zero code leaves the route set in the store and every looku
 unchanged, and sets ``IRQ_STATUS.REJECT``. Only a ``NO_RANGE`` after joining free words can
 leave groups placed elsewhere, each with its group record brought up to date (specification,
 "Joining free words"). ``IRQ_STATUS.IDLE`` is set when the completed count reaches the
-issued count.
+issued count by a completion. A reset or BIST that clears the counts does not set it.
 
 Store reads
 ~~~~~~~~~~~
@@ -375,6 +379,8 @@ Store contents, for reads and for verification:
      - 15:0
      - slice (index mod 4) of the group record of group index / 4
 
+An entry that holds no route reads 0 in both macros, except link bits 15:0.
+
 A group record is 64 bits, slice 0 lowest: bits 33:0 the group's seed entry, bit 34 in use,
 bits 45:35 the chain head, bits 55:48 a copy of the base (seed entry bits 17:10), bit 56 a
 copy of the shared bit (seed entry bit 33), and the other bits zero.
@@ -382,7 +388,7 @@ copy of the shared bit (seed entry bit 33), and the other bits zero.
 Table occupancy
 ~~~~~~~~~~~~~~~
 
-From release 1.1 (ECO 1) on, ``OCCUPANCY`` gives three counts of the state that the last
+From release 1.1 on, ``OCCUPANCY`` gives three counts of the state that the last
 completed command left. They are taken in the core when the command's result is handed to
 the fabric, and ``OCCUPANCY`` is loaded on the same ``clk_fabric`` edge as ``RESULT`` and the
 completed count. A read therefore returns the three counts of one command. The states inside
@@ -538,7 +544,9 @@ BIST
 ~~~~
 
 BIST starts on a rising edge of the BIST enable bit as seen by the core after
-synchronization. The edge detector resets to 1, so an enable bit that is high when a core
+synchronization. The pipes see a change of the enable within five ``clk_core`` edges of the
+``tck`` edge that writes it, and keys sampled from the sixth edge on give no result. The
+edge detector resets to 1, so an enable bit that is high when a core
 reset ends starts nothing: it must be written 0 and then 1. On entering BIST the engine
 aborts its command without a result, the update queue is emptied, and lookups stop. All 34
 macros run March C- at once. ``done`` is set when every engine has finished, and the fail
@@ -688,7 +696,7 @@ Requests that can meet on one address or resource, and what happens:
      - Returns the counts after the previous completed command.
    * - A read of ``OCCUPANCY`` as the core enters BIST (release 1.1)
      - Returns the last counts or 0 (free) up to the cycle in which ``STATUS`` first reads ``CORE_READY`` at 0, and 0 from the next cycle on while ``CORE_READY`` is low.
-   * - A read of ``RESULT``, or of ``OCCUPANCY`` (release 1.1), in the ``clk_fabric`` cycle in which a core reset asserts
+   * - A read of ``RESULT``, ``STATUS``, the store data registers or ``OCCUPANCY`` (release 1.1) in the ``clk_fabric`` cycle in which a core reset asserts
      - Undefined, because the reset reaches the fabric end of the result crossing at once, asynchronously to ``clk_fabric``. From the next cycle on ``OCCUPANCY`` reads 0.
    * - Two commands on one route
      - Executed in queue order.

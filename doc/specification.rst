@@ -230,7 +230,7 @@ the shared bit and the base, so that the groups of one shared word are found by 
 slice a group. The group's block number is taken from its head route's prefix, and leaf
 counts are made during each chain walk. The engine counts stored routes, so a full store is
 seen at once; the free index itself is found by a scan of the route macro's valid bits at
-commit.
+commit, and a new route takes the lowest free index.
 
 Steps
 ~~~~~
