@@ -5,16 +5,19 @@ The plan was reviewed against the requirements before design work, by working co
 cases through it (area and pin counts, budgets across boundaries and corners, clock and
 power plans, and the design's own hazards). A second reading of the plan added S1 to S3, and
 a review of the shared words and joining, given the requirements and the changed parts of the
-specification, added C1 to C11. The plan of ECO 1 (specification, "ECO 1: table occupancy")
-was reviewed by one reviewer given only the requirements, the specification and the plan, and
-the plan was changed for every finding (E1 to E7).
+specification, added C1 to C11. The ``OCCUPANCY`` register was first planned as ECO 1, an
+edit of release 1.0's routed top. That plan was reviewed by one reviewer given only the
+requirements, the specification and the plan, and the plan was changed for every finding (E1
+to E7). Release 1.1 is now built from its sources instead (specification, "Table occupancy"),
+so the E rows name what covers each finding in that build.
+
 Each finding below was fixed in the plan or the specification, except where the fix column
 says otherwise; the last column names the test or run that covers it and its state at the
 commit that carries this table. Bench runs named there pass on RTL; the signoff runs of
-each level also run the bench on the synthesized and final netlists (runs/runs.rst). The bench
-runs named for E3, E4, E6 and E7 pass on the ECO's patched copy (``signoff run
-signoff/setebos_lpm_eco1.toml --only design,bench``); the ECO stage's checks named for E1, E2
-and E5, and the sign-off of ``setebos_lpm-eco1``, do not exist yet.
+each level also run the bench on the synthesized and final netlists (runs table). The bench
+runs named for E3, E4, E6 and E7 passed on ECO 1's patched copy of the sources, whose RTL was
+folded unchanged into ``rtl/`` at commit defead4. The checks named for E1, E2 and E5 run on
+the new layout of both levels from the sources, which has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -163,18 +166,18 @@ and E5, and the sign-off of ``setebos_lpm-eco1``, do not exist yet.
    * - E1
      - The new flops of a unit, hung on the nearest existing clock leaf, add 30 to 45 fF to it. Its registers arrive later at SS, where ``clk_core`` skew has 11.3 ps of margin, hold into them at FF gets worse, and the leaf stretches.
      - high
-     - Each cluster of new flops (core link, engine and ranges, AHB slave) gets leaf buffers of its own, copies of the nearest ungated leaf on that leaf's parent net, one for each model leaf's load of flops, each placed beside its model. No existing leaf gains a sink. The planned delay-cell trim was not built: the copies came out early or late by 1.5 to 7.5 ps, and a delay cell only delays. Holding the other start clock wires through the ECO's routes was tried and is not used (runs/eco1_1.rst, E1c). The stage's clock check runs on the routed and extracted edit, not before routing, and fails when an existing register moves by more than 2 ps or a new flop lies more than 3 ps from its mate; skew and store macro lead are judged by the own checks.
-     - The ECO stage's clock check (``make eco1-clock-check``): it fails on trials E1b and E1c (start registers moved up to 5.7 and 7.35 ps at SS, copies up to 7.0 and 7.47 ps from their mates; runs/eco1_1.rst). ``make flat-timing``, ``make macro-lead`` and ``make port-clock`` on the ECO's database, and the ``setebos_lpm-eco1`` sign-off.
+     - The ECO stage and its cloned leaves were retired before the stage's clock check passed (ECO 1 stage trials). Release 1.1 is built from its sources, and the new flops are clocked by the top's clock tree like every other register.
+     - The top's sign-off (``setebos_lpm``): ``clocks`` and ``slack`` in every mode at SS and FF. ``make flat-timing``, ``make macro-lead`` and ``make port-clock`` on the new final databases.
    * - E2
      - The nearest leaf may be gated. ``group_count`` on a leaf whose gate is shut in ``ST_COMMIT_END`` misses its update, and scan shift, with every gate open, does not show it.
      - medium
-     - New clock pins go only on leaves driven from the root buffer tree with no clock gate between leaf and root.
-     - The ECO stage's check of every new clock pin before routing. Bench run ``seed_cases`` (generated churn, counts after every command) in the gate-level runs of ``setebos_lpm-eco1`` on its final netlist.
+     - The counters and the other new registers take plain enables on the ungated ``clk_core`` and ``clk_fabric``, with no clock gate in the RTL above them, so the tree cannot put them under one.
+     - The top's sign-off (``setebos_lpm``): ``equiv`` (each register's clock) and bench run ``seed_cases`` (generated churn, counts after every command) in ``gatesim`` on the synthesized and final netlists.
    * - E3
      - Resets were not swept over the result transfer: no core reset in the core cycle of ``result_send``, no fabric reset in the ``clk_fabric`` cycle of ``result_arrival``, no BIST ended by ``trst_n``. The completion sweep met 3 of the 12 relative phases of the clocks, which repeat every 10 ns (12 core and 5 fabric cycles).
      - medium
      - Core and fabric resets, alone and together, at 10 ns, from a random route set drawn for the run and a command that changes all three counts, in each core cycle from ``result_valid`` to the acknowledge's return, each checking ``OCCUPANCY`` and the next completion against the model. A BIST ended by ``trst_n``. The completion sweep over 12 core cycles.
-     - Bench runs ``resets`` (the reset sweep over the transfer), ``bist`` (BIST ended by ``trst_n``) and ``updates`` (completion sweep over 12 core cycles) on the patched copy.
+     - Bench runs ``resets`` (the reset sweep over the transfer), ``bist`` (BIST ended by ``trst_n``) and ``updates`` (completion sweep over 12 core cycles), on RTL and in the top's gate-level runs.
    * - E4
      - ``occupancy_held``, reset by ``core_crossing_rst_n``, changed without a send, so a core reset just before the fabric's load could leave ``OCCUPANCY`` half cleared.
      - low
@@ -183,15 +186,15 @@ and E5, and the sign-off of ``setebos_lpm-eco1``, do not exist yet.
    * - E5
      - Cells added after the release's global connection (new logic, leaf buffers, hold buffers, fillers) have no VDD or VSS connection.
      - low
-     - The stage runs the block's global connection rules again after each step that adds cells and fails before routing when any instance has an unconnected supply pin.
-     - The ECO stage's supply check, and LVS and the power-grid checks of the ``setebos_lpm-eco1`` sign-off.
+     - The ECO stage was retired. The new cells are placed by the top's own flow and take their supplies from its global connection rules like every other cell.
+     - The top's sign-off (``setebos_lpm``): ``grid`` (every supply pin on a supply net) and ``lvs``.
    * - E6
      - The generated case file was planned in ``tb/``, although the project's own test inputs belong in ``tests/cases/``.
      - low
-     - The commands and the model's counts go in ``tests/cases/occupancy_churn.svh``, committed and generated by ``model/occupancy_cases.py`` of ``eco/eco1/model.patch``. The patched bench includes it from there.
-     - ``make eco1-source`` generates the file again and fails when it differs. Bench run ``seed_cases`` plays it.
+     - The commands and the model's counts go in ``tests/cases/occupancy_churn.svh``, committed and generated by ``model/occupancy_cases.py``. The bench includes it from there.
+     - ``make model`` (in CI) generates the file again and fails when it differs. Bench run ``seed_cases`` plays it.
    * - E7
      - ``ID`` and ``IDCODE`` were unchanged, so a driver could tell release 1.0 from 1.1 only by a bus ERROR at 0x034.
      - low
      - ``ID`` reads 0x4C50_4D02 from release 1.1 on, and ``IDCODE`` is unchanged.
-     - The reset-value check after every power-up in each bench run of the patched copy, and bench run ``tap_ahb`` (``IDCODE`` still 0x15E7_0001).
+     - The reset-value check after every power-up in each bench run, and bench run ``tap_ahb`` (``IDCODE`` still 0x15E7_0001).

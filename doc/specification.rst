@@ -37,7 +37,7 @@ Units
    * - rebuild engine
      - ``lpm_engine``
      - core
-     - command execution, group scan, chain walks, seed search, range allocation, word emission
+     - command execution, group scan, chain walks, seed search, range allocation, word emission, occupancy counts
    * - seed lane (``SEED_LANES``)
      - ``lpm_seed_lane``
      - core
@@ -672,38 +672,37 @@ row of four partitions.
      - 78% with the partitions
      - T19
 
-RTL freeze is declared again at commit 4d2af7c, the last change to ``rtl/``, which completes
-the shared words and joining (the partition's part is commit afb11ee). The first freeze, at
-commit 9400b9b, held through runs P5 to P8 and T6 to T18. The runs after the new freeze (P9 to
-P12 and T19) asked for no RTL change. After it, an RTL change needs a reason from a report, a
-review or a failing test. At 52% utilization the partition's standard cells and macros
-(7,898 um2) ask for a core of 15,190 um2; the outline gives 14,835 um2 (53.65%), within the
-budget's 2 points. The outlines are the limits' goals: at most 15,400 um2 for the partition
+RTL freeze was declared again at commit 4d2af7c, which completes the shared words and joining
+(the partition's part is commit afb11ee), and release 1.0 was built from it. The first freeze,
+at commit 9400b9b, held through runs P5 to P8 and T6 to T18. The runs after the new freeze (P9
+to P12 and T19) asked for no RTL change. After it, an RTL change needs a reason from a report,
+a review or a failing test. Release 1.1 changes ``rtl/`` from commit defead4 on, starting with
+``OCCUPANCY`` ("Table occupancy"), and is laid out in one new run of both levels, so the sizes
+above are release 1.0's until that run is made. At 52% utilization the partition's standard
+cells and macros (7,898 um2) ask for a core of 15,190 um2; the outline gives 14,835 um2
+(53.65%), within the budget's 2 points. The outlines are the limits' goals: at most 15,400 um2 for the partition
 and 95,000 um2 for the top.
 
-ECO 1: table occupancy
-----------------------
+Table occupancy
+---------------
 
-Release 1.1 adds one read-only AHB register, ``OCCUPANCY`` at offset 0x034. One read gives
-the routes in the store, the groups in use and the free bucket words, as the last completed
-command left them (interface note, "Table occupancy"). ``ID`` becomes 0x4C50_4D02, so that a
-driver can tell the releases apart without a bus error at 0x034, and ``IDCODE`` stays.
-
-It is a functional ECO on release 1.0, whose RTL, scripts and databases stay as they are:
-patches applied to a copy of the sources, and a stage that adds the new cells to the release's
-final routed database. No port, partition, constraint or limit changes, and the model's churn
-table (capacity note, "Fill under live updates") must come out of the patched copy unchanged.
+The engine keeps three counts of the tables, which software reads in one AHB register,
+``OCCUPANCY`` at 0x034: the routes in the store, the groups in use and the free bucket words,
+as the last completed command left them (interface note, "Table occupancy"). The register
+came with release 1.1, whose ``ID`` reads 0x4C50_4D02, so that a driver can tell the releases
+apart without a bus error at 0x034. ``IDCODE`` is unchanged. The counters only observe the
+engine and change no command's outcome or table write.
 
 Counts
 ~~~~~~
 
-==============  ==================================================  ==========================
-Field           Register                                            Changes
-==============  ==================================================  ==========================
-``ROUTES``      ``route_count[11:0]`` in ``lpm_engine``             in ``ST_COMMIT_END``, +1 on a ``SET`` of a new route, -1 on a ``DELETE``
-``GROUPS``      ``group_count[9:0]`` in ``lpm_engine``, new         in ``ST_COMMIT_END``, +1 with ``new_group``, -1 with ``removal``
-``FREE_WORDS``  ``free_words[8:0]`` in ``lpm_engine_ranges``, new   on every write of the owned-slot bitmaps
-==============  ==================================================  ==========================
+==============  ================================================  ==========================
+Field           Register                                          Changes
+==============  ================================================  ==========================
+``ROUTES``      ``route_count[11:0]`` in ``lpm_engine``           in ``ST_COMMIT_END``, +1 on a ``SET`` of a new route, -1 on a ``DELETE``
+``GROUPS``      ``group_count[9:0]`` in ``lpm_engine``            in ``ST_COMMIT_END``, +1 with ``new_group``, -1 with ``removal``
+``FREE_WORDS``  ``free_words[8:0]`` in ``lpm_engine_ranges``      on every write of the owned-slot bitmaps
+==============  ================================================  ==========================
 
 ``ST_COMMIT_END`` is the last state of every command that ends with ``OK``, and it raises
 ``result_valid`` on the edge that updates both counters. Rejected commands never reach it, nor
@@ -722,12 +721,12 @@ and a flag (``update_write``), set only in the cycle after step 3, keeps the res
 write of the bitmaps out of the count.
 
 The last bitmap write of a command lands about 30 cycles before ``result_valid`` rises. Two
-assertions in the patch check that the range rule holds at every update and that no update
-is in flight while ``result_valid`` is high. The moves of a join that ends in ``NO_RANGE``
-stay, so ``FREE_WORDS`` can change on that code while the other two fields do not. The
-reference model computes each field from its tables (valid store entries, records in use,
-and 256 less the words that live seed entries cover), and its invariant check compares them
-with ``route_count`` and the owned bitmaps after every command.
+assertions in the RTL state the range rule at every update and that no update is in flight
+while ``result_valid`` is high. The moves of a join that ends in ``NO_RANGE`` stay, so
+``FREE_WORDS`` can change on that code while the other two fields do not. The reference model
+computes each field from its tables (valid store entries, records in use, and 256 less the
+words that live seed entries cover), and its invariant check compares them with
+``route_count`` and the owned bitmaps after every command.
 
 Capture and crossing
 ~~~~~~~~~~~~~~~~~~~~
@@ -747,123 +746,70 @@ change on one ``clk_fabric`` edge:
 As for ``result_code_held``, the data is stable from the toggle of ``result_request`` until
 the fabric has taken it, at least two ``clk_fabric`` edges later. A core reset reaches the
 fabric end of the crossing at once, so a read of ``OCCUPANCY`` in the ``clk_fabric`` cycle in
-which it asserts is undefined, as for ``RESULT``, and reads 0 from the next cycle on. In
-``signoff/setebos_lpm_eco1.toml``, ``u_core_link.occupancy_held`` joins ``result_code_held`` in
-the ``qualified`` entry of the result handshake, and the existing core-to-fabric bound
-(``set_max_delay 833 -ignore_clock_latency``) covers the new paths. The new registers use
-plain enables, because a gated branch added to a built tree would need balancing by hand.
+which it asserts is undefined, as for ``RESULT``, and reads 0 from the next cycle on. The
+top's sign-off configuration lists ``u_core_link.occupancy_held`` with ``result_code_held`` as
+one qualified crossing, and the core-to-fabric bound of the functional, capture and BIST
+constraints (``set_max_delay 833 -ignore_clock_latency``) covers these paths.
 
-Added logic and timing
-~~~~~~~~~~~~~~~~~~~~~~
+Logic and timing
+~~~~~~~~~~~~~~~~
 
-=====================  ==================================  =====  ======================
-Unit                   New registers                       Flops  Other cells (estimate)
-=====================  ==================================  =====  ======================
-``lpm_engine``         ``group_count``                     10     45: counter, ``ST_COMMIT_END`` decode
-``lpm_engine_ranges``  ``free_words``, ``update_write``    10     60: two OR trees, size decode, adder
-``lpm_core_link``      ``occupancy_held``                  31     35: enable on ``result_send``
-``lpm_ahb_slave``      ``occupancy_last``                  31     100: load and clear, read data, decode
-clock tree                                                        6: three leaf buffers, three delay cells
-Total                                                      82     about 250
-=====================  ==================================  =====  ======================
+=====================  ==================================  =====  ==============
+Unit                   Registers                           Flops  Clock
+=====================  ==================================  =====  ==============
+``lpm_engine``         ``group_count``                     10     ``clk_core``
+``lpm_engine_ranges``  ``free_words``, ``update_write``    10     ``clk_core``
+``lpm_core_link``      ``occupancy_held``                  31     ``clk_core``
+``lpm_ahb_slave``      ``occupancy_last``                  31     ``clk_fabric``
+Total                                                      82
+=====================  ==================================  =====  ==============
 
-That is about 330 cells and 50 um2 before hold buffers by this estimate; a trial synthesis of
-the patched copy traced 496 cells in the new registers' cones and about 35 in the changed
-ones, because every new flop is mapped with an output inverter and every plain enable with a
-mux. Either way it is about 1% of the top's standard-cell area,
-all in the west column, with 51 flops on ``clk_core`` and 31 on ``clk_fabric``. Three cones of
-the AHB slave change: the read data gains one AO21 a bit for 0x034, bits 1:0 of an ``ID`` read
-go from 01 to 10, and the decode at the D inputs of ``data_write``, ``data_read`` and
-``error_first`` maps 0x034 (``in_map`` becomes ``number <= 13``).
+Each of these registers takes a plain enable on the ungated clock of its domain, with no
+clock gate above it, so a counter never misses an update behind a shut gate. They are clocked
+by the top's tree like every other register, and with their logic they add about 1% to the
+top's standard-cell area. The AHB read multiplexer takes ``OCCUPANCY`` as register 13, and the
+decode maps numbers 0 to 13 (``in_map``).
 
 The deepest new core path, about 12 levels into ``free_words``, is shallower than the ranges
-module's window count (a 32-bit population count), which meets 833 ps at SS today. The AHB
-read data gains one AO21 and the decode two gates, on port paths of 1,075 ps each way, whose
-slack in the release is read from its reports before the stage runs. Hold at FF on new paths
-inside one clock is repaired with buffers on new nets only.
+module's window count (a 32-bit population count), which met 833 ps at SS in release 1.0. The
+read data and the decode add a gate or two on AHB paths, which have 2,000 - 900 - 25 =
+1,075 ps each way inside the block. Hold on the new paths is repaired with the rest of the
+top's.
 
 Scan chains
 ~~~~~~~~~~~
 
-The 82 flops become scan flops (``SDFHx1``, as scan replacement made the rest) and join the
-top segments in their own domain's part (fabric flops ahead of the fabric-to-core lockup
-latch, core flops after it). Each goes between the two consecutive flops of its domain where
-it adds the least scan wire, and no chain takes more than 12, so the chip chains stay within
-1% of each other, far inside the 5% bar. Lockup latches and partition chains stay. A new
-flop changes the polarity of the chain behind it, which the chain map, generated again from
-the ECO's netlist, gives to the scan shift simulation. The stage writes the top's chain map
-for the chip map in place of the release's.
-
-Stage
-~~~~~
-
-``make eco1-gds`` runs the stage on a copy of release 1.0's
-``build/setebos_lpm/results/asap7/setebos_lpm/eco/6_final.odb`` in flow variant ``eco1``
-(``flow/eco1.mk``). No step is run by hand, and every step stops at its first failed check.
-
-1. The patched copy is synthesized with the top's own settings.
-2. ``scripts/eco_patch.py`` compares the start's netlist with that synthesis at every
-   register, macro and output endpoint, with registers, macros and ports as cut points
-   matched by name. An endpoint whose function changed, or a new register, gets its fan-in
-   cone copied from the synthesis, down to any existing net of the same function, which is
-   reused. Start cells left without a load are swept. Random simulation (458,752 patterns,
-   some of them biased) proposes the changes and the reuses, and ABC proves every endpoint
-   called equal and every reused net. Random simulation alone missed the change at
-   ``error_first`` (19 literals) and proposed one wrong reuse. The patch is checked again on
-   the patched netlist with a fresh seed and a proof of every endpoint.
-3. ``flow/setebos_lpm/eco1.tcl`` takes out the fillers, locks every start cell, adds the
-   patch's cells and nets, swaps the new flops for scan flops, rewires the changed endpoints
-   and removes the swept cells. Each new cell starts at the mean of its drivers and loads,
-   and reads the copy of a start net in its buffer tree whose driver is nearest. Detailed
-   placement legalises only the new cells. It then builds the clock leaves (below), stitches
-   the chains, sizes the new logic with every start cell held, runs the global connection
-   rules and checks that every new cell has both supplies, and routes the changed nets with
-   the release's DRT-1231 retry. The router's repair passes may rip up start nets beside new
-   wires, clock trunks too (in trial E1b, 93 untouched clock nets); holding the start's clock
-   wires was tried and is not used (``flow/setebos_lpm/eco1_route.tcl`` says why).
-4. ``flow/setebos_lpm/eco1_hold.tcl`` extracts the routed result as sign-off does. In the
-   functional and shift modes it puts buffers in front of any new data or scan pin, or
-   rewired endpoint, whose hold at FF is under 10 ps, and of any other register endpoint
-   under 5 ps, while setup at SS keeps 20 ps; paths from or to ports are only reported. New
-   cells on a path under 5 ps of setup at SS go to SLVT. A second session makes the swaps,
-   adds the buffers, routes their nets and fills, and ``flow/setebos_lpm/eco1_repair.tcl``
-   routes again the nets of any marker that the route left (two rounds at most).
-5. The final report, the GDS and the views follow as for the release.
-
-The new flops form three groups by unit and clock: the AHB slave's 31 on ``clk_fabric``, and
-the core link's 31 and the engine's and ranges' 20 on ``clk_core``. A group is cut, along its
-wider spread, into as many parts as the load of its model leaf needs (the leaf that drives
-the nearest start flop of that clock with no clock gate above it). Each part gets a leaf
-buffer of its own, a copy of the leaf of the start flop nearest that part (its mate), on the
-same parent net and placed beside it, so that no start leaf gains a load and the parent net
-gains only a short branch. In the
-functional pick of step 4 the stage fails when, at SS or FF, a start register's clock arrival
-has moved more than 2 ps from the start's, or a new flop's clock lies more than 3 ps from its
-mate's. The own checks measure skew, macro lead and port clocks again on the final database.
+The 82 flops are scan flops like the rest, and stitching by placement puts each one in a top
+segment of its own domain: ahead of the fabric-to-core lockup latch for ``clk_fabric``, after
+it for ``clk_core``. ``occupancy_held`` has no reset, so it is unknown after power-up until
+the first send. It reaches no output before then, because ``occupancy_last`` is cleared by
+``fabric_crossing_rst_n`` and loads only on an arrival.
 
 Verification
 ~~~~~~~~~~~~
 
-The bench keeps its twelve runs, and the checks go into those that already make the traffic.
-Mutants and coverage run on the patched copy with the same bars, and the gate-level runs, scan
-shift and the four-state reset on its netlists.
+The checks sit in the bench runs that already make the traffic. The top's sign-off runs them
+on RTL and on the synthesized and final netlists, with mutants and coverage, and scan shift
+and the four-state reset take in the new flops on the final netlists.
 
 - Generated churn (``seed_cases``). ``model/occupancy_cases.py`` writes
-  ``tests/cases/occupancy_churn.svh``, commands over a few dozen blocks with rebuilds, shrinks,
+  ``tests/cases/occupancy_churn.svh``, commands over 24 blocks with rebuilds, shrinks,
   removals, shared ``DELETE`` slot releases, joins and a ``NO_RANGE`` after moves, each with
   its code and the model's counts. The run plays it under lookup traffic and checks ``RESULT``
-  and every field of ``OCCUPANCY`` after each command.
+  and every field of ``OCCUPANCY`` after each command. ``make model`` writes the file again
+  and fails when it differs from the committed one.
 - Every run. ``ROUTES`` and ``GROUPS`` must match the bench's route set after every result,
   and ``FREE_WORDS`` the words that the records cover (at least 32) wherever the store is read
   back. The reset values after each power-up include ``ID`` 0x4C50_4D02 and ``OCCUPANCY`` 0.
 - Resets (``resets``). Each reset alone in mid-traffic and mid-rebuild, with ``OCCUPANCY`` 0
   in the first cycle after it ends and through the clear. A sweep then asserts the core reset,
   the fabric reset and both, for 10 ns, in each core cycle from ``result_valid`` to the
-  acknowledge's return (the cycles of ``result_send`` and ``result_arrival`` included), from
-  a random route set drawn once for the run, since each step must meet the same handshake
-  timing, and a command that changes all three fields. ``OCCUPANCY`` must read 0 or the whole old value, except
-  in the ``clk_fabric`` cycle in which a core reset asserts, which the bench skips. The next
-  completion must give the model's counts, after a fabric reset including a dropped result.
+  acknowledge's return (the cycles of ``result_send`` and ``result_arrival`` included). It
+  starts from a random route set drawn once for the run, since each step must meet the same
+  handshake timing, and uses a command that changes all three fields. ``OCCUPANCY`` must read
+  0 or the whole old value, except in the ``clk_fabric`` cycle in which a core reset asserts,
+  which the bench skips. The next completion must give the model's counts, after a fabric
+  reset including a dropped result.
 - BIST (``bist``). Reads during BIST and the clear return 0, and a first /24 route loaded
   after BIST reads 1 route, 1 group and 255 free words. One BIST is ended by ``trst_n``
   instead of a ``BIST_CTRL`` write.
@@ -872,50 +818,7 @@ shift and the four-state reset on its netlists.
   the clocks (they repeat every 10 ns, 12 core and 5 fabric cycles). Every read must be the
   whole old or the whole new value, and a ``RESULT``, ``OCCUPANCY``, ``RESULT`` triple with
   equal counts must give that command's counts.
-- AHB (``tap_ahb``). 0x034 leaves the unmapped list and joins the read-only registers, 0x038
-  and 0x03C still get ERROR, and ``IDCODE`` still reads 0x15E7_0001.
-- The engine unit bench compares the new output after every command with counts from its own
-  route set and table images.
-
-Build and sign-off
-~~~~~~~~~~~~~~~~~~
-
-- ``eco/eco1/rtl.patch`` (``lpm_engine.sv``, ``lpm_engine_ranges.sv``, ``lpm_core_link.sv``,
-  ``lpm_ahb_slave.sv``, ``setebos_lpm.sv``), ``eco/eco1/tb.patch`` (the bench and the engine
-  unit bench) and ``eco/eco1/model.patch`` (the model and ``occupancy_cases.py``) are unified
-  diffs with paths from the repository root, applied with ``patch -p1``.
-- ``make eco1-source`` copies ``rtl/``, ``tb/`` and ``model/`` to
-  ``build/setebos_lpm_eco1/src/`` and applies the patches there. It fails on a hunk that does
-  not apply, and when the patched generator's output differs from the committed
-  ``tests/cases/occupancy_churn.svh``, which the patched bench includes.
-- ``designs/setebos_lpm_eco1.json`` describes the patched copy and its bench. The copy is
-  synthesized with the release's settings, and its netlist is the reference for ``equiv`` and
-  the stage's patch.
-- ``signoff/setebos_lpm_eco1.toml`` (name ``setebos_lpm-eco1``) includes the same locked
-  limits and the top's modes, power sources, macros, scan and crossing entries. Its
-  ``[frozen]`` table keeps ``placement``, ``ports``, ``pins``, ``pin_order`` and ``outline``
-  of the release database. Its ``except`` list names the 147 start cells that the patch
-  sweeps (fillers are not compared), and ``make eco1-frozen-list`` checks it against the stage's list of
-  removed cells. Logic, netlist and clock tree are not kept, since the ECO adds to them. Its
-  own goal is at most 700 added cells, the patch's 538 with room for leaf and hold buffers.
-- For release 1.1, ``make signoff`` builds release 1.0 and then ECO 1, and signs off the
-  partition and ``setebos_lpm-eco1``. The base top's own sign-off is left out of that run,
-  since release 1.0's runs stand for it; ``make base-identity`` instead shows the rebuilt base
-  equal to release 1.0 (the top's final database byte for byte, the partition's DEF and
-  views, both GDS streams without their dates). ``make signoff-base`` is release 1.0's run. The own checks (final layout, flat timing, macro lead,
-  port clocks, exception proofs, chain map, scan shift, four-state reset) run on the ECO's
-  database, and a miss stands in ``signoff/pending`` under ``setebos_lpm-eco1``.
-
-Risks
-~~~~~
-
-- A cluster hung on an existing leaf would add 30 to 45 fF to it, moving its registers late
-  at SS (11.3 ps of ``clk_core`` skew margin), worsening hold into them at FF and stretching
-  the leaf. On a gated leaf a counter would miss its update whenever the gate is shut in
-  ``ST_COMMIT_END``, unseen in scan shift, where every gate is open. Hence own, ungated
-  leaves, and the clock checks on the routed result.
-- The generated churn is the first command-by-command comparison of the RTL's placement with
-  the model's. A difference there is a release 1.0 finding, and the record-based check tells a
-  counter fault from a placement difference.
-- The top's ``rtl`` check failed once inside a whole sign-off and passed alone (release
-  record, C1). The ECO's sign-off runs the same check on a larger netlist.
+- AHB (``tap_ahb``). 0x034 is read-only and ignores writes, 0x038 and 0x03C get ERROR, and
+  ``IDCODE`` reads 0x15E7_0001.
+- The engine unit bench (``make engine-unit``) compares the new output after every command
+  with counts from its own route set and table images.
