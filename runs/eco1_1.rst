@@ -170,3 +170,31 @@ the reason). Holding wires needs them as special wires for the route, as 'signof
 closing' says for a DEF session, which the stage does not build yet. The leaf parts stay, and
 the hold stage now ends with a route repair (``flow/setebos_lpm/eco1_repair.tcl``: the nets
 of every marker routed again, two rounds at most, the stage failing if markers remain).
+
+Trial E1d
+---------
+
+E1d ran the stage at commit bfc3b0f in the working copy's build, on copies of R4's databases,
+with nothing held and the leaf parts of E1c. The edit routed to 0 markers (2,803 at the first
+iteration). The stage's clock check failed again, with E1c's pattern:
+
+- start registers' clocks up to +7.70 ps at SS and +5.08 ps at FF (limit 2 ps), all of the
+  large moves below ``clknet_2_2_0_clk_fabric_regs``, the parent that took the three copies
+  of the ``clk_fabric`` group, and the ``store_clk`` tree behind it by +1 to +5 ps; most other
+  registers moved by about 1 ps;
+- the copies against their mates: four of six within 3 ps, the core link's second -4.73 ps
+  and the engine's +7.83 ps at SS.
+
+The hold stage then stopped with a make error. Its logs were lost with the machine before
+they were read, so the cause is not known. No E1d database was signed off.
+
+The stage retired
+-----------------
+
+Four trials did not bring the stage's clock check within its limits: every copy of a leaf
+buffer loads and reroutes its parent net, and the registers under that parent move by more
+than 2 ps. Spreading the copies over several parents or sizing the parents was not tried. At
+commit defead4 the ECO's RTL, model and bench patches were folded into the sources, and
+release 1.1 is laid out as one new run of both levels together with the release repairs (runs
+table). The stage's scripts and patches stay in the tree outside the build; they run at
+commit bfc3b0f.

@@ -492,3 +492,25 @@ are estimates, since those views are typical only.
      - not run
      - 5,104
      - eco1_1.rst
+   * - E1c
+     - 723b605 (the stage), bdd72bf (route repair)
+     - top, ECO 1
+     - ECO 1 stage with the start's clock wires held as special nets and the groups cut to their model leaves' load: edit routed to 0 markers; the stage's clock check fails (start registers +7.35 ps at SS, engine copy +7.47 ps); signoff lvs finds 33 shorts (the router does not see a special net's routed wire), so the database is void
+     - +7.1 (stage)
+     - 
+     - 4.9 (FF, stage)
+     - 0
+     - 33 shorts (lvs)
+     - 
+     - eco1_1.rst
+   * - E1d
+     - bfc3b0f
+     - top, ECO 1
+     - ECO 1 stage with nothing held: edit routed to 0 markers; the stage's clock check fails (start registers +7.70 ps at SS and +5.08 ps at FF, engine copy +7.83 ps); the hold stage stopped with a make error whose log was lost; the stage was retired and ECO 1's patches folded into the sources at defead4
+     - 
+     - 
+     - 
+     - 0
+     - not run
+     - 
+     - eco1_1.rst
