@@ -15,11 +15,11 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 
 # MODE
-# Shift holds test mode and scan enable on.
+# Shift holds test mode on. scan_enable is high at every shift edge but is left
+# free here, so that its paths to the scan flops and the write buffer's clock
+# gates are timed against its shift budget below.
 # test_mode is constant in this mode
 set_case_analysis 1 [get_ports test_mode]
-# scan_enable is constant in this mode
-set_case_analysis 1 [get_ports scan_enable]
 
 # INTEGRATION ENVIRONMENT
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -6,8 +6,9 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Shift mode: scan enable high on every chain.
-set_case_analysis 1 [get_ports scan_enable]
+# scan_enable is high at every shift edge but is left free, so that its paths to the scan
+# flops, the clock gates' test enables, the partitions and the scan_in and scan_out gates
+# are timed against its shift budget under SCAN PORTS.
 # Shift mode: the reset pins bypass the synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -83,10 +84,10 @@ set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clo
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]
 
 # CROSSINGS IN SHIFT
-# In shift every scan flop takes SI, and the synchronizers, which are not scanned, hold nothing
-# that a chain shifts. The functional crossings between clk_fabric and clk_core into data pins
-# therefore carry no test data, and only their hold check is cut. The scan path through the
-# lockup latches into SI stays checked both ways.
+# At every shift edge scan_enable is high, so every scan flop takes SI, and the synchronizers,
+# which are not scanned, hold nothing that a chain shifts. The functional crossings between
+# clk_fabric and clk_core into data pins therefore carry no test data, and only their hold
+# check is cut. The scan path through the lockup latches into SI stays checked both ways.
 set core_data [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "name == D"]
 set fabric_data [get_pins -of_objects [all_registers -clock clk_fabric -edge_triggered] -filter "name == D"]
 # Fabric to core data pins: no hold check in shift.

@@ -63,7 +63,10 @@ Scan and test ports
 
 ``scan_in``, ``scan_enable``, ``test_mode`` and ``scan_out`` take 40% of the period:
 333 ps in the functional, capture and BIST modes and 4,000 ps in shift. In shift every
-port takes 40% of the 10 ns period, as every port does at the top.
+port takes 40% of the 10 ns period, as every port does at the top. ``test_mode`` is held
+by case analysis in every mode, and ``scan_enable`` in every mode but shift, so their
+333 ps is set but not timed. ``scan_enable`` is timed in shift only, and the chip must give
+it dead cycles around an at-speed capture (integration notes, "Scan").
 
 .. list-table:: Port delays by mode (ps, maximum, from the mean clock arrival)
    :header-rows: 1

@@ -151,15 +151,22 @@ Port budgets and timing views
    ``key*`` in, ``nh*`` out                                540         4,000   ``clk_core``
    ``ahb_*``                                               900         4,000   ``clk_fabric``
    ``scan_in[7:0]``                                        800         4,000   ``clk_fabric``
-   ``scan_enable``, ``test_mode``, ``scan_out[7:0]``       333         4,000   ``clk_core``
+   ``scan_enable``, ``scan_out[7:0]``                      none        4,000   ``clk_core``
    ``tms``, ``tdi``, ``tdo``                               16,000      16,000  ``tck``
    ======================================================  ==========  ======  ==============
 
 The scan and TAP pins take 40% of their clock's period. ``scan_in`` is timed against
-``clk_fabric`` because every chain starts with the fabric flops of its top segment. The reset
-pins carry a one-period bound of 833 ps from the pin in functional and BIST modes, and in
-shift they are timed like the scan pins against their own clock. ``trst_n`` has no hold
-relation to any clock.
+``clk_fabric`` because every chain starts with the fabric flops of its top segment.
+``scan_enable`` is timed only in shift, where the constraints leave it free, to the SE pin of
+every scan flop, the test enable of every clock gate, the partitions and the gates at
+``scan_out`` and at ``u_pipe0``'s scan inputs. The other modes hold it at 0, so it has no
+at-speed budget and ``scan_out`` stays 0 in them. The chip must leave dead cycles around
+each capture instead (see "Scan"). ``test_mode`` is held constant in every mode and has no
+budget, so it must be set before the first clock edge of a mode and kept until the last.
+
+The reset pins carry a one-period bound of 833 ps from the pin in functional and BIST modes,
+and in shift they are timed like the scan pins against their own clock. ``trst_n`` has no
+hold relation to any clock.
 
 Each delay counts from the mean clock arrival at the block's own registers, not from the
 clock pin. The SDC views take that mean with ``at_mean_arrival`` from the ``sdc.tcl`` of the
@@ -257,6 +264,14 @@ procedure is as follows:
 - capture: ``scan_enable`` = 0 with ``test_mode`` held at 1, at-speed pulses as described under
   "Clocks and modes", and the two resets held high;
 - unload while the next pattern shifts in.
+
+``scan_enable`` is timed only against the 100 MHz scan clock, with 4 ns outside the block, so
+each change of it needs a dead cycle on both clocks. After the last shift edge the clocks
+stop, ``scan_enable`` falls within 4 ns of that edge, and the first capture pulse comes no
+sooner than 10 ns after it. After the last capture pulse the clocks stop again,
+``scan_enable`` rises within 4 ns of that pulse, and the first shift edge comes no sooner than
+10 ns after it. As for every port, the 4 ns count from the mean clock arrival at the block's
+registers, and ``scan_enable`` must not change before that arrival.
 
 The chain map comes from ``make chain-map``, which reads the top and partition netlists with
 the placement-stitch maps and writes ``build/gatesim/chip_chains.map`` (every flop in chain

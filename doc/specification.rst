@@ -428,7 +428,7 @@ level, or as a toggle that qualifies data held stable on the other side.
    * - ``shift``
      - 10 ns
      - 10 ns
-     - ``test_mode`` = 1, ``scan_enable`` = 1
+     - ``test_mode`` = 1, ``scan_enable`` free (timed)
    * - ``capture``
      - 833 ps
      - 2 ns
@@ -441,8 +441,11 @@ level, or as a toggle that qualifies data held stable on the other side.
 In shift the chip's clock controller drives ``clk_core`` and ``clk_fabric`` from one scan
 clock, aligned at the pins, and the shift constraints time them as one synchronous pair, so
 the hop through each lockup latch between the fabric and core segments is checked for setup
-and hold. ``tck`` is 40 ns in every mode. The TAP and the reset synchronizers are not
-scanned.
+and hold. ``scan_enable`` is high at every shift edge, but the shift constraints leave it
+free, so that its paths to the scan flops, the clock gates and the scan gates are timed with
+40% of the 10 ns period outside. No at-speed mode times it, so the chip leaves dead cycles
+around each capture (integration notes, "Scan"). ``tck`` is 40 ns in every mode. The TAP and
+the reset synchronizers are not scanned.
 
 Scan
 ----

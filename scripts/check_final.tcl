@@ -13,7 +13,6 @@ set channel_limit 12.0          ;# um, top only
 set chain_count 8
 set chain_spread 0.05           ;# of the level's mean chain length
 set lockup_pattern DLL*
-set hold_names {hold*}          ;# the resizer's hold buffers
 set synchronizer_first {*_sync.meta*}
 
 set failures 0
@@ -164,23 +163,40 @@ set cell_area 0.0
 foreach inst $cells { set cell_area [expr {$cell_area + [area $inst]}] }
 
 # HOLD BUFFERS
-# Hold cells are the resizer's, found by name, and any delay cell.
+# Every cell that a flow stage adds to fix hold, by instance name and master.
+# The buffers added for setup, slew, fanout, ports, scan and the clock tree
+# have other names (rebuffer, split, wire, input, output, eco_repeater_,
+# eco_clock_pin_, scan_, clkbuf, leaf_ and the *_clock_* chains) and are not
+# counted.
+set hold_cells {}
+lappend hold_cells {hold* *}             ;# resizer's hold repair after the tree and at global route, both levels
+lappend hold_cells {port_delay_* *}      ;# top, clock-gate enable chains after a port's input buffer (gate_enables.tcl)
+lappend hold_cells {enable_delay_* *}    ;# top, clock-gate enable chains at the enable pin (gate_enables.tcl)
+lappend hold_cells {eco_hold_* *}        ;# top ECO, partition inputs (eco_hold.tcl)
+lappend hold_cells {eco1_hold_* *}       ;# ECO 1, new paths and start endpoints (eco1_hold.tcl)
+lappend hold_cells {* HB*}               ;# any delay cell
+
 set hold_area 0.0
 set hold_count 0
+set hold_found {}
 foreach inst $cells {
-  set hold [string match HB* [[$inst getMaster] getName]]
-  foreach pattern $hold_names {
-    if {[string match $pattern [$inst getName]]} { set hold 1 }
-  }
-  if {$hold} {
-    incr hold_count
-    set hold_area [expr {$hold_area + [area $inst]}]
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  foreach class $hold_cells {
+    lassign $class name_pattern master_pattern
+    if {[string match $name_pattern $name] && [string match $master_pattern $master]} {
+      incr hold_count
+      set hold_area [expr {$hold_area + [area $inst]}]
+      dict incr hold_found [expr {$master_pattern eq "*" ? $name_pattern : "$name_pattern ($master_pattern)"}]
+      break
+    }
   }
 }
 set share [expr {100.0 * $hold_area / $cell_area}]
+set classes [expr {[dict size $hold_found] ? [join [lmap {class count} $hold_found {string cat $class " " $count}] {, }] : "none"}]
 report hold [expr {$share < $hold_limit}] [format \
-  "hold buffers %.2f%% of standard-cell area (%d cells, %.1f of %.1f um2), limit under %.0f%%" \
-  $share $hold_count $hold_area $cell_area $hold_limit]
+  "hold buffers %.2f%% of standard-cell area (%d cells, %.1f of %.1f um2; %s), limit under %.0f%%" \
+  $share $hold_count $hold_area $cell_area $classes $hold_limit]
 
 # SLVT SHARE
 set slvt 0

@@ -171,6 +171,7 @@ set boundary_groups {
   reset      {rst_n}
   scan_in    {scan_in*}
   scan_out   {scan_out*}
+  scan_enable {scan_enable}
 }
 set boundary_report [open $out/boundary.rpt w]
 close $boundary_report

@@ -197,6 +197,8 @@ foreach test_mode {0 1} {
 }
 
 # SHIFT: SCAN_ENABLE AND TEST_MODE HIGH
+# The shift constraints leave scan_enable free so that its own paths are timed,
+# but it is high at every shift edge, and the cuts below rest on that value.
 hold [dict create scan_enable 1 test_mode 1]
 set mode "scan_enable 1, test_mode 1"
 

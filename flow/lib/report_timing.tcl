@@ -28,7 +28,7 @@ estimate_parasitics -placement
 
 # CONSTRAINED ENDPOINTS
 # OpenSTA passes no rising edge through an ICG whose SE or ENA is held by case
-# analysis (the write buffer's gates in shift and in BIST), so the registers
+# analysis (the write buffer's gates in BIST), so the registers
 # behind it launch nothing and the scan inputs they feed read as
 # unconstrained. Those endpoints are counted and excused, since sign-off times
 # such gates itself. Any other unconstrained endpoint fails.

@@ -33,8 +33,10 @@ set repeater_cell BUFx12f_ASAP7_75t_L
 set repeater_span 80.0     ;# um of wire that a repeater drives before the next one
 set repeater_file $::env(RESULTS_DIR)/7_repeaters.txt
 
-proc buffer_name {pin count} {
-  return eco_hold_${count}_[string map {/ _ . _ [ _ ] _ \\ {}} $pin]
+# Hold buffers and clock-pin buffers get prefixes of their own, since the final check counts
+# the hold buffers by name.
+proc buffer_name {pin count {prefix eco_hold}} {
+  return ${prefix}_${count}_[string map {/ _ . _ [ _ ] _ \\ {}} $pin]
 }
 
 # Takes a buffer out again and joins its loads to its input net
@@ -137,7 +139,7 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
     set data [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"]
     set data [lsearch -all -inline -not -exact $data $pin]
     insert_buffer -buffer_cell $clock_buffer_cell -load_pins [list $pin] -location [flow::pin_location $pin] \
-      -buffer_name [buffer_name $name 0]
+      -buffer_name [buffer_name $name 0 eco_clock_pin]
     set after [get_property $pin slew_max]
     set hold ""
     foreach d $data {
@@ -249,14 +251,16 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
   foreach pick $picks {
     if {$pick eq ""} continue
     lassign $pick name count cell
+    set prefix eco_hold
     if {$cell eq ""} { set cell $buffer_cell }
+    if {$cell eq $clock_buffer_cell} { set prefix eco_clock_pin }
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} { error "eco: no pin $name" }
     set iterm [sta::sta_to_db_pin $pin]
     lappend touched [[$iterm getNet] getName]
     for {set k 0} {$k < $count} {incr k} {
       insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [flow::pin_location $pin] \
-        -buffer_name [buffer_name $name $k]
+        -buffer_name [buffer_name $name $k $prefix]
     }
   }
   set file [open $repeater_file]

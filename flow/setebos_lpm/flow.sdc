@@ -3,11 +3,15 @@
 source $::env(PROJECT_DIR)/constraints/setebos_lpm_func.sdc
 
 # TEST PINS
-# The test pins stand still while the core runs, so their trees are built for slew and
-# capacitance, not for the core period.
 unset_case_analysis [get_ports scan_enable]
 unset_case_analysis [get_ports test_mode]
-set_false_path -from [get_ports {scan_enable test_mode}]
+# test_mode is constant in every mode, so its tree is built for slew and capacitance alone.
+set_false_path -from [get_ports test_mode]
+# scan_enable is timed only in shift, with 40% of the 10 ns period outside the block. This
+# bound gives its tree the rest of that period less the setup uncertainty, in place of the one
+# core cycle of this SDC. The path still counts the 333 ps functional input delay, so the tree
+# gets that much less than shift allows. The hold check stays, as shift times it.
+set_max_delay [expr {10000 - 0.4 * 10000 - 25}] -from [get_ports scan_enable]
 
 # The scan outputs are repaired against their shift window. A chain's last lockup latch
 # launches on the falling edge, and shift leaves a tenth of its 10 ns period from there to the

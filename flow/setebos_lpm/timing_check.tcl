@@ -33,8 +33,8 @@ if {$::env(TIMING_TREE)} {
 estimate_parasitics -placement
 
 # GATES HELD OPEN
-# OpenSTA passes no clock edge through an ICG whose SE or ENA is held at 1 by case analysis (every
-# gate in shift), so its registers launch and capture nothing there. An unconstrained endpoint
+# OpenSTA passes no clock edge through an ICG whose SE or ENA is held at 1 by case analysis (the
+# gates that BIST holds open), so its registers launch and capture nothing there. An unconstrained endpoint
 # is excused only where it is captured by such a register, or where every startpoint in its
 # fan-in is one. Sign-off times these gates itself.
 proc net_driver {pin} {

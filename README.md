@@ -65,7 +65,7 @@ at 60dabba in R3's clone; `signoff/pending`). What else is open is listed below.
 | Partition port registers within 20 ps of the top's mean (R12) | -5.9 to +0.6 ps at SS, -4.1 to -0.3 ps at FF, on the final extracted design (own check `make port-clock`) | 60dabba R3 |
 | Macro clock pins 30 to 50 ps ahead of the register sinks (plan) | partition fakerams 37.9 to 47.6 ps at SS and 33.4 to 43.7 ps at FF; store macros 40.3 and 40.0 ps at SS, 39.8 and 40.7 ps at FF (own check `make macro-lead`) | 60dabba R3 |
 | Clock-pin slew within the kit limit at TT | met at both levels (signoff `clocks`; top 57.8 ps at `u_tap.instruction[0]`) | 60dabba R3 |
-| Hold buffers under 10% of cell area, SLVT at most 35% (own check) | partition 9.68% and 7.01%; top 3.87% and 5.83% | 60dabba R3 |
+| Hold buffers under 10% of cell area, SLVT at most 35% (own check, counting every cell that a flow stage adds for hold: the resizer's hold buffers, the top's clock-gate enable delays, the hold buffers of the top's ECO and of ECO 1, and any delay cell) | partition 9.68% and 7.01%; top 3.87% and 5.83% | 60dabba R3 |
 | Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | partition 0.68%; top VDD 1.46%, VSS 1.37% at `u_pipe3` | 60dabba R3 |
 | Power on the workload (SS) | partition 56.42 mW each; top 248.2 mW with the four partitions | 60dabba R3 |
 | Mutants: 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20; top 27 of 30 and 20 of 20; every survivor is equivalent at the top's ports (runs/pipe_signoff_7.rst, top_route_9.rst) | 60dabba R3 |
@@ -184,7 +184,7 @@ ECO 1's bench now runs beside the top's.
 | `make cts-lpm_pipe`, `route-lpm_pipe`, `eco-lpm_pipe`, `views-lpm_pipe` | partition back end, its ECO stage (threshold swaps, the fakerams' clock chains set for their lead at both corners, then hold-buffer recovery on register-to-register paths, an incremental route and a last flavour trim of the clock chains; `PIPE_HOLD_RECOVERY=0` leaves the recovery out) and GDS, and hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC) |
 | `make place-setebos_lpm`, `cts-setebos_lpm`, `route-setebos_lpm`, `gds-setebos_lpm` | top stages (need the partition views) |
 | `make eco-setebos_lpm`, `views-setebos_lpm`, `figure-setebos_lpm` | the top's ECO stage (threshold swaps for hold, setup and slew, the store clock chains set for their lead at both corners, then buffers in front of partition inputs short of hold and beside clock pins over the slew limit, repeaters on long nets over it, an incremental route and a last flavour trim of the store clock chains) and GDS, hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC) and routed picture |
-| `make check-final-lpm_pipe`, `check-final-setebos_lpm` | hold-buffer and SLVT shares, utilization, channels, chains and lockups on the routed databases |
+| `make check-final-lpm_pipe`, `check-final-setebos_lpm` | hold-buffer share (every cell added for hold, by the names its stage gives it) and SLVT share, utilization, channels, chains and lockups on the routed databases |
 | `make flat-timing` | flat timing and skew of the top with the four partitions, every mode at SS and FF |
 | `make macro-lead` | each macro clock pin's lead over its level's register mean, from the functional flat runs at SS and FF |
 | `make port-clock` | each partition's lookup port registers against the top's register mean (20 ps), from the same runs |
