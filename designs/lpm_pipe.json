@@ -43,7 +43,8 @@
       "tb/setebos_lpm_tb.sv"
     ],
     "inc": [
-      "tb"
+      "tb",
+      "tests/cases"
     ],
     "data": [],
     "seconds": 40,
