@@ -138,9 +138,9 @@ The slave follows AMBA 3 AHB-Lite on ``clk_fabric``.
      - out
      - Interrupt, active high, level: ``|(IRQ_STATUS & IRQ_ENABLE)``.
 
-The slave inserts no wait states. An ERROR response takes two cycles: ``ahb_hreadyout``
-low and ``ahb_hresp`` high, then both high. A transfer is answered with ERROR when any of
-these holds in its address phase:
+The slave inserts no wait states in normal operation. An ERROR response takes two cycles:
+``ahb_hreadyout`` low and ``ahb_hresp`` high, then both high. A transfer is answered with
+ERROR when any of these holds in its address phase:
 
 - ``ahb_haddr[1:0]`` is not zero, or ``ahb_hsize`` is not ``3'b010``;
 - the offset is not in the register map;
@@ -150,8 +150,35 @@ these holds in its address phase:
 A transfer answered with ERROR has no effect. Writes to read-only registers are ignored
 and answered with OKAY.
 
-While the fabric domain is in reset, ``ahb_hreadyout`` is high, ``ahb_hresp`` low and
-every transfer is ignored.
+While ``rst_fabric_n`` is low, every transfer is ignored, and from the first ``clk_fabric``
+edge of the reset on ``ahb_hreadyout`` is high and ``ahb_hresp`` low. The slave's own reset is
+released through its synchronizer two edges after the pin, but a transfer taken in between is
+held, not lost. We number the rising edges of ``clk_fabric`` from the first at which
+``rst_fabric_n`` is high (e1, e2, and so on). What a master sees for a transfer whose address
+phase is sampled at each edge, with the core ready and not in reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address phase at
+     - Outcome
+   * - e1 or e2
+     - The data phase is extended with ``ahb_hreadyout`` low until e4, and the transfer is then
+       served. A read returns the register's reset value, with ``STATUS`` reading 0x0000_0004.
+       A write of ``CMD_OP`` or ``STORE_INDEX`` gets ERROR at once instead.
+   * - e3
+     - Served without wait states. ``STATUS`` reads 0x0000_0004, and a write of ``CMD_OP`` or
+       ``STORE_INDEX`` gets ERROR.
+   * - e4
+     - Served without wait states. ``STATUS`` shows the core's state, but a write of
+       ``CMD_OP`` or ``STORE_INDEX`` still gets ERROR.
+   * - e5 and later
+     - Normal operation.
+
+A transfer whose data phase is in progress when ``rst_fabric_n`` falls has no effect. The
+release is asynchronous, so a pin that rises just before an edge can count as still low at
+that edge, and everything above then moves one edge later. AHB-Lite releases the reset just
+after a rising edge, where this cannot happen.
 
 Register map
 ~~~~~~~~~~~~
@@ -269,9 +296,13 @@ in release 1.0 and 0x4C50_4D02 from release 1.1 on. ``IDCODE`` is the same in bo
      - reserved
      - Read 0.
 
-``STATUS`` bits 0 and 4 are synchronized from the core domain and lag it by up to three
-``clk_fabric`` cycles. While ``CORE_READY`` is low, the issued and completed counts (and so
-``RESULT[31:16]``) are held at 0, and so is ``OCCUPANCY`` from release 1.1 on.
+``STATUS`` bits 0 and 4 are synchronized from the core domain, so they follow BIST entry and
+the end of the clear by up to three ``clk_fabric`` cycles. A core reset reaches them at once.
+From the ``clk_fabric`` cycle after the one in which ``rst_core_n`` falls, ``STATUS`` reads
+0x0000_0004 (``CORE_READY`` 0, ``IDLE`` 1, ``BIST_ACTIVE`` 0), ``RESULT`` reads 0, and every
+write of ``CMD_OP`` or ``STORE_INDEX`` gets ERROR. While ``CORE_READY`` is low, the issued and
+completed counts (and so ``RESULT[31:16]``) are held at 0, and so is ``OCCUPANCY`` from
+release 1.1 on.
 ``RESULT[3:0]`` keeps the last code through BIST.
 
 Commands
@@ -493,6 +524,10 @@ TAP
 
 The TAP controller follows IEEE 1149.1. The instruction register is 4 bits and captures
 ``4'b0001``. After ``trst_n`` or five ``tck`` cycles with ``tms`` high it selects ``IDCODE``.
+The instruction and the BIST enable are updated on the falling edge of ``tck`` in Update-IR
+and Update-DR. When the controller enters Test-Logic-Reset, the core leaves BIST as it does
+when the enable is written 0, counted from the rising edge of ``tck`` that enters the state,
+so no further ``tck`` edge is needed. The enable itself is cleared in that state.
 
 .. list-table::
    :header-rows: 1
@@ -550,7 +585,11 @@ edge detector resets to 1, so an enable bit that is high when a core
 reset ends starts nothing: it must be written 0 and then 1. On entering BIST the engine
 aborts its command without a result, the update queue is emptied, and lookups stop. All 34
 macros run March C- at once. ``done`` is set when every engine has finished, and the fail
-bits are valid from then on. When the enable bit is written 0, the core leaves BIST and runs
+bits are valid from then on. The fail bits are kept through a core reset until a later run
+finishes. A core reset clears ``done`` in the core at once, but the TAP sees it through its
+synchronizer, so a ``BIST_STATUS`` capture on either of the first two rising edges of ``tck``
+after the reset can still read done 1, and then with the fail bits of the finished run.
+Later captures read all zeros. When the enable bit is written 0, the core leaves BIST and runs
 the same clear as after a core reset. The tables and the store are empty afterwards.
 
 March C- at 1.2 GHz takes 2,560 cycles in a pipe and 20,480 cycles at the top (about 17 us).
@@ -657,7 +696,7 @@ Resets
    * - ``rst_fabric_n``
      - Every AHB register cleared, update queue emptied from both sides, pending store read dropped. The engine finishes the command it holds and drops its result. Lookups and tables are unaffected.
    * - ``trst_n``
-     - TAP to Test-Logic-Reset, instruction ``IDCODE``, BIST enable 0. If BIST was active, the core leaves it and runs the clear. Five ``tck`` cycles with ``tms`` high have the same effect.
+     - TAP to Test-Logic-Reset, instruction ``IDCODE``, BIST enable 0. If BIST was active, the core leaves it and runs the clear. Five ``tck`` cycles with ``tms`` high have the same effect, from the rising edge that enters Test-Logic-Reset.
 
 The block is in its empty state after power-up and any core reset: every lookup returns
 next hop 0 once the pipe's clear is done.
@@ -697,7 +736,7 @@ Requests that can meet on one address or resource, and what happens:
    * - A read of ``OCCUPANCY`` as the core enters BIST (release 1.1)
      - Returns the last counts or 0 (free) up to the cycle in which ``STATUS`` first reads ``CORE_READY`` at 0, and 0 from the next cycle on while ``CORE_READY`` is low.
    * - A read of ``RESULT``, ``STATUS``, the store data registers or ``OCCUPANCY`` (release 1.1) in the ``clk_fabric`` cycle in which a core reset asserts
-     - Undefined, because the reset reaches the fabric end of the result crossing at once, asynchronously to ``clk_fabric``. From the next cycle on ``OCCUPANCY`` reads 0.
+     - Undefined, because the reset reaches the fabric end of the result crossing at once, asynchronously to ``clk_fabric``. From the next cycle on ``RESULT`` and ``OCCUPANCY`` read 0 and ``STATUS`` reads 0x0000_0004.
    * - Two commands on one route
      - Executed in queue order.
    * - BIST started during a command

@@ -367,7 +367,11 @@ Resets
 
 Each asynchronous reset has its own synchronizer in every domain that it clears (unscanned
 flip-flops with asynchronous assertion and two-stage synchronized release). Logic uses
-synchronous reset. In ``test_mode`` the reset pins bypass the synchronizers. The core reset
+synchronous reset. The AHB slave's address-phase and response registers also read the
+``rst_fabric_n`` pin itself, so that a transfer taken in the two ``clk_fabric`` edges before
+the synchronizer releases the slave waits for the release instead of being lost, while one
+taken during the reset is ignored (interface note, "AHB-Lite port"). In ``test_mode`` the
+reset pins bypass the synchronizers. The core reset
 and the fabric reset both clear both ends of the update queue and of every handshake
 between the two domains, so no pointer is left half reset. The minimum low time of
 ``rst_core_n`` and ``rst_fabric_n`` is 10 ns, which gives both synchronizers of the other
@@ -383,10 +387,21 @@ BIST and TAP
 ------------
 
 The TAP and its data registers run on ``tck`` and reset asynchronously on ``trst_n``, so the
-TAP is in Test-Logic-Reset even with ``tck`` stopped. They are not scanned. The BIST enable
-bit crosses to the core through a two-flip-flop synchronizer; the edge detector after it
-resets to 1. BIST status crosses back to ``tck`` as a synchronized done bit that qualifies
-the fail bits, which are stable from done onwards.
+TAP is in Test-Logic-Reset even with ``tck`` stopped. They are not scanned. As IEEE 1149.1
+requires, the instruction and the BIST enable are written on the falling edge of ``tck`` in
+Update-IR and Update-DR. A flag (``test_reset``) is set on the rising edge that enters
+Test-Logic-Reset, because ``tck`` may stop right after it. The enable and the flag cross to
+the core through a two-flip-flop synchronizer each, and the core takes the enable only while
+the flag is low. The TAP clears the enable on the falling edge that follows, and the flag
+falls only on a later rising edge, so the two never combine into a start. The edge detector
+after them resets to 1.
+
+BIST status crosses back to ``tck`` as a synchronized done bit that qualifies the fail bits.
+The fail bits are loaded while their engine reports done (``top_fail`` in ``lpm_bist_ctrl``,
+``tap_bist_fail`` in the broadcast's pipe taps) and are kept through a core reset, which clears
+the engines' own. They therefore change only when a later run is done, which needs a new start
+through the TAP, and they stay those of the finished run while the synchronized done bit falls
+two ``tck`` edges after the core's.
 
 The top engine runs March C- on both 2048x39 macros (20,480 cycles). Each pipe runs its own
 engine on its eight macros.

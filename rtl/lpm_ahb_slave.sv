@@ -2,6 +2,7 @@
 module lpm_ahb_slave (
   input  logic        clk_fabric,
   input  logic        fabric_rst_n,
+  input  logic        rst_fabric_n,           // reset pin, asynchronous
   input  logic        fabric_crossing_rst_n,
   input  logic        scan_enable,
 
@@ -57,6 +58,8 @@ module lpm_ahb_slave (
 
   logic        core_ready_sync;
   logic        core_bist_sync;
+  logic        core_ready_fabric;
+  logic        core_bist_fabric;
 
   logic        take;
   logic [3:0]  number;
@@ -69,6 +72,8 @@ module lpm_ahb_slave (
   logic [3:0]  data_number;
   logic        error_first;
   logic        error_second;
+  logic        waiting;       // data phase held until the slave leaves reset
+  logic        write_enable;
 
   logic [31:0] cmd_prefix;
   logic [11:0] cmd_next_hop;
@@ -110,40 +115,52 @@ module lpm_ahb_slave (
     .q     ({core_bist_sync, core_ready_sync})
   );
 
+  // The crossing reset asserts with a core reset at once, so the levels drop with it instead of
+  // two clk_fabric edges later through the synchronizer.
+  assign core_ready_fabric = core_ready_sync && fabric_crossing_rst_n;
+  assign core_bist_fabric  = core_bist_sync && fabric_crossing_rst_n;
+
   // ADDRESS PHASE
   assign take   = ahb_hsel && ahb_hready && ahb_htrans[1];
   assign number = ahb_haddr[5:2];
   assign in_map = (ahb_haddr[11:6] == '0) && (number <= REG_OCCUPANCY);
 
   // A CMD_OP write still in its data phase will push, so it counts against the space.
-  assign queue_refused = (queue_count == 5'd16) || (queue_count == 5'd15 && push) || !core_ready_sync;
+  assign queue_refused = (queue_count == 5'd16) || (queue_count == 5'd15 && push) || !core_ready_fabric;
 
   always_comb begin
     error = (ahb_haddr[1:0] != 2'b00) || (ahb_hsize != 3'b010) || !in_map;
     if (ahb_hwrite && number == REG_CMD_OP && queue_refused)
       error = 1'b1;
-    if (ahb_hwrite && number == REG_STORE_INDEX && !core_ready_sync)
+    if (ahb_hwrite && number == REG_STORE_INDEX && !core_ready_fabric)
       error = 1'b1;
   end
 
   // DATA PHASE AND RESPONSE
+  // The reset synchronizer holds the slave for two edges after rst_fabric_n rises, while a master
+  // may already start a transfer. Such a transfer is taken and its data phase waits until the slave
+  // is out of reset. These registers read the pin itself to tell those edges from the reset, where
+  // every transfer is ignored, so only an edge at which the pin changes can go either way.
   always_ff @(posedge clk_fabric) begin
-    if (!fabric_rst_n) begin
-      data_write   <= 1'b0;
-      data_read    <= 1'b0;
-      data_number  <= '0;
-      error_first  <= 1'b0;
-      error_second <= 1'b0;
-    end else begin
-      data_write   <= take && !error && ahb_hwrite;
-      data_read    <= take && !error && !ahb_hwrite;
-      data_number  <= number;
-      error_first  <= take && error;
-      error_second <= error_first;
+    if (!rst_fabric_n) begin
+      data_write  <= 1'b0;
+      data_read   <= 1'b0;
+      data_number <= '0;
+    end else if (!waiting) begin
+      data_write  <= take && !error && ahb_hwrite;
+      data_read   <= take && !error && !ahb_hwrite;
+      data_number <= number;
     end
   end
 
-  assign ahb_hreadyout = !error_first;
+  always_ff @(posedge clk_fabric) begin
+    waiting      <= rst_fabric_n && !fabric_rst_n && ((take && !error) || waiting);
+    error_first  <= rst_fabric_n && take && error;
+    error_second <= rst_fabric_n && error_first;
+  end
+
+  assign write_enable  = data_write && !waiting;
+  assign ahb_hreadyout = !error_first && !waiting;
   assign ahb_hresp     = error_first || error_second;
 
   // COMMAND REGISTERS
@@ -152,7 +169,7 @@ module lpm_ahb_slave (
       cmd_prefix   <= '0;
       cmd_next_hop <= '0;
       irq_enable   <= '0;
-    end else if (data_write) begin
+    end else if (write_enable) begin
       if (data_number == REG_CMD_PREFIX)
         cmd_prefix <= ahb_hwdata;
       if (data_number == REG_CMD_NEXTHOP)
@@ -163,7 +180,7 @@ module lpm_ahb_slave (
   end
 
   // COMMAND PUSH
-  assign push      = data_write && data_number == REG_CMD_OP;
+  assign push      = write_enable && data_number == REG_CMD_OP;
   assign push_data = {ahb_hwdata[1:0], ahb_hwdata[13:8], cmd_prefix, cmd_next_hop};
 
   // RESULTS
@@ -189,7 +206,7 @@ module lpm_ahb_slave (
   // Cleared with the completed count while the core is not ready, so a result that arrives
   // then is not shown.
   always_ff @(posedge clk_fabric) begin
-    if (!fabric_crossing_rst_n || !core_ready_sync)
+    if (!core_ready_fabric)
       occupancy_last <= '0;
     else if (result_arrival)
       occupancy_last <= occupancy;
@@ -200,7 +217,7 @@ module lpm_ahb_slave (
   assign completed_next = completed + 16'(result_arrival);
 
   always_ff @(posedge clk_fabric) begin
-    if (!fabric_rst_n || !core_ready_sync) begin
+    if (!core_ready_fabric) begin
       issued    <= '0;
       completed <= '0;
     end else begin
@@ -213,7 +230,7 @@ module lpm_ahb_slave (
   // A set in the same cycle as a write of 1 wins, so no event is lost.
   assign irq_set[0] = result_arrival && result_code != 4'd0;
   assign irq_set[1] = result_arrival && completed_next == issued_next;
-  assign irq_clear  = (data_write && data_number == REG_IRQ_STATUS) ? ahb_hwdata[1:0] : 2'b00;
+  assign irq_clear  = (write_enable && data_number == REG_IRQ_STATUS) ? ahb_hwdata[1:0] : 2'b00;
 
   always_ff @(posedge clk_fabric) begin
     if (!fabric_rst_n)
@@ -233,7 +250,7 @@ module lpm_ahb_slave (
   );
 
   assign store_arrival = store_ack_sync != store_ack_seen;
-  assign store_write   = data_write && data_number == REG_STORE_INDEX;
+  assign store_write   = write_enable && data_number == REG_STORE_INDEX;
   assign store_free    = (store_request == store_ack_seen) || store_arrival;
   assign store_send    = store_free && (store_write || store_pending);
 
@@ -288,7 +305,7 @@ module lpm_ahb_slave (
   end
 
   // READ DATA
-  assign status = {27'd0, core_bist_sync, store_ready, issued == completed, queue_count == 5'd16, core_ready_sync};
+  assign status = {27'd0, core_bist_fabric, store_ready, issued == completed, queue_count == 5'd16, core_ready_fabric};
 
   always_comb begin
     case (data_number)

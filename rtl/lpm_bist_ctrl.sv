@@ -4,6 +4,7 @@ module lpm_bist_ctrl (
   input  logic        rst_n,          // core reset
 
   input  logic        bist_enable,    // TAP level
+  input  logic        test_reset,     // TAP level
   output logic        bist_active,
   output logic        engine_rst_n,
 
@@ -27,10 +28,13 @@ module lpm_bist_ctrl (
 );
 
   logic       enable_sync;
+  logic       test_reset_sync;
+  logic       enable;
   logic       enable_last;
   logic       start;
   logic       march_done;
   logic [1:0] march_fail;
+  logic [1:0] top_fail;
   logic       expect_bit;
   logic [1:0] mismatch;
 
@@ -42,22 +46,33 @@ module lpm_bist_ctrl (
     .q     (enable_sync)
   );
 
+  lpm_sync u_test_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (test_reset),
+    .q     (test_reset_sync)
+  );
+
+  // The TAP clears its enable on the falling tck edge after test_reset rises, and test_reset
+  // falls only on a later rising edge, so the two levels never combine into a start pulse.
+  assign enable = enable_sync && !test_reset_sync;
+
   // The edge detector resets to 1, so an enable left high across a core reset starts nothing.
   always_ff @(posedge clk) begin
     if (!rst_n)
       enable_last <= 1'b1;
     else
-      enable_last <= enable_sync;
+      enable_last <= enable;
   end
 
-  assign start = enable_sync && !enable_last;
+  assign start = enable && !enable_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       bist_active <= 1'b0;
     else if (start)
       bist_active <= 1'b1;
-    else if (!enable_sync)
+    else if (!enable)
       bist_active <= 1'b0;
   end
 
@@ -96,6 +111,13 @@ module lpm_bist_ctrl (
       status_done <= bist_active && march_done && (&pipe_done);
   end
 
-  assign status_fail = {pipe_fail, march_fail};
+  // Kept through a core reset like the pipes' copies in the broadcast, so the fail bits hold
+  // still while the TAP's synchronized done bit can still read 1.
+  always_ff @(posedge clk) begin
+    if (march_done)
+      top_fail <= march_fail;
+  end
+
+  assign status_fail = {pipe_fail, top_fail};
 
 endmodule

@@ -101,13 +101,18 @@ module lpm_broadcast (
         tap_bist_start <= 1'b0;
         tap_wr_done    <= 1'b0;
         tap_bist_done  <= 1'b0;
-        tap_bist_fail  <= '0;
       end else begin
         tap_bist_start <= bist_start;
         tap_wr_done    <= wr_done[pipe];
         tap_bist_done  <= pipe_bist_done[pipe];
-        tap_bist_fail  <= pipe_bist_fail[8*pipe +: 8];
       end
+    end
+
+    // Loaded while the pipe reports done and kept through a core reset, which clears the pipe's
+    // own fail bits, so the TAP never reads done with fail bits of no run.
+    (* keep *) always_ff @(posedge clk) begin
+      if (pipe_bist_done[pipe])
+        tap_bist_fail <= pipe_bist_fail[8*pipe +: 8];
     end
 
     // CREDITS

@@ -7,6 +7,7 @@ module lpm_tap (
   output logic        tdo,
 
   output logic        bist_enable,
+  output logic        test_reset,    // controller in Test-Logic-Reset
   input  logic        bist_done,     // core level
   input  logic [33:0] bist_fail      // core levels, stable while bist_done is high
 );
@@ -66,30 +67,39 @@ module lpm_tap (
   end
 
   always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n)
-      state <= TEST_LOGIC_RESET;
-    else
-      state <= state_next;
+    if (!trst_n) begin
+      state      <= TEST_LOGIC_RESET;
+      test_reset <= 1'b1;
+    end else begin
+      state      <= state_next;
+      test_reset <= state_next == TEST_LOGIC_RESET;
+    end
   end
 
   // INSTRUCTION REGISTER
   always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      ir_shift    <= IR_IDCODE;
+    if (!trst_n)
+      ir_shift <= IR_IDCODE;
+    else if (state == CAPTURE_IR)
+      ir_shift <= 4'b0001;
+    else if (state == SHIFT_IR)
+      ir_shift <= {tdi, ir_shift[3:1]};
+  end
+
+  // The instruction is read only on later tck edges, all after the falling edge in
+  // Test-Logic-Reset, so IDCODE is loaded on that edge.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n)
       instruction <= IR_IDCODE;
-    end else begin
-      case (state)
-        TEST_LOGIC_RESET: instruction <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift    <= 4'b0001;
-        SHIFT_IR:         ir_shift    <= {tdi, ir_shift[3:1]};
-        UPDATE_IR:        instruction <= ir_shift;
-        default:          ;
-      endcase
-    end
+    else if (state == TEST_LOGIC_RESET)
+      instruction <= IR_IDCODE;
+    else if (state == UPDATE_IR)
+      instruction <= ir_shift;
   end
 
   // BIST STATUS FROM THE CORE
-  // The fail bits are read only once the synchronized done is seen, and they hold from done on.
+  // The fail bits are read only once the synchronized done is seen. They hold from done until
+  // the next run is done, also across a core reset, while the synchronized done falls late.
   lpm_sync u_done_sync (
     .clk   (tck),
     .rst_n (1'b1),
@@ -132,7 +142,9 @@ module lpm_tap (
   end
 
   // BIST ENABLE
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Cleared on the falling edge in Test-Logic-Reset. The core ends BIST already on test_reset,
+  // set on the rising edge that enters that state, because tck may stop right after it.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       bist_enable <= 1'b0;
     else if (state == TEST_LOGIC_RESET)

@@ -125,6 +125,7 @@ module setebos_lpm #(
   logic         bc_idle;
 
   logic         bist_enable;
+  logic         test_reset;
   logic         bist_active;
   logic         bist_start;
   logic [3:0]   bist_done;
@@ -165,6 +166,7 @@ module setebos_lpm #(
   lpm_ahb_slave u_ahb_slave (
     .clk_fabric            (clk_fabric),
     .fabric_rst_n          (fabric_rst_n),
+    .rst_fabric_n          (rst_fabric_n),
     .fabric_crossing_rst_n (fabric_crossing_rst_n),
     .scan_enable           (scan_enable),
     .ahb_hsel              (ahb_hsel),
@@ -328,6 +330,7 @@ module setebos_lpm #(
     .clk             (clk_core),
     .rst_n           (core_rst_n),
     .bist_enable     (bist_enable),
+    .test_reset      (test_reset),
     .bist_active     (bist_active),
     .engine_rst_n    (engine_rst_n),
     .bist_start      (bist_start),
@@ -352,6 +355,7 @@ module setebos_lpm #(
     .tdi         (tdi),
     .tdo         (tdo),
     .bist_enable (bist_enable),
+    .test_reset  (test_reset),
     .bist_done   (status_done),
     .bist_fail   (status_fail)
   );

@@ -739,8 +739,15 @@ reason = "the interface note's AHB-Lite port: only address bits 11:0 select a re
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cmd_fifo.write_gray", "u_cmd_fifo.read_gray", "u_core_link.core_ready", "u_core_link.core_bist", "u_core_link.result_request", "u_core_link.store_ack", "u_ahb_slave.result_ack", "u_ahb_slave.store_request", "u_tap.bist_enable", "u_bist_ctrl.status_done"]
-reason = "the update queue's Gray pointers, the core's status levels, the request and acknowledge toggles of result and store reads, the BIST enable and the BIST done bit, each through an lpm_sync"
+from = ["u_cmd_fifo.write_gray", "u_cmd_fifo.read_gray", "u_core_link.core_ready", "u_core_link.core_bist", "u_core_link.result_request", "u_core_link.store_ack", "u_ahb_slave.result_ack", "u_ahb_slave.store_request", "u_tap.bist_enable", "u_tap.test_reset", "u_bist_ctrl.status_done"]
+reason = "the update queue's Gray pointers, the core's status levels, the request and acknowledge toggles of result and store reads, the BIST enable, the TAP's Test-Logic-Reset state and the BIST done bit, each through an lpm_sync"
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "bist"]
+from = ["rst_fabric_n"]
+to = ["u_ahb_slave.data_write", "u_ahb_slave.data_read", "u_ahb_slave.data_number", "u_ahb_slave.waiting", "u_ahb_slave.error_first", "u_ahb_slave.error_second"]
+reason = "the AHB slave's address-phase and response registers take the fabric reset pin as data, so that a transfer taken while the pin is high but the reset synchronizer still holds the slave waits until the slave is out of reset, and one taken while the pin is low is ignored. A sample is in doubt only at an edge at which the pin changes, which AHB-Lite places just after a rising edge, never just before one"
 
 [[crossing]]
 scheme = "reset"
@@ -770,8 +777,8 @@ reason = "the command result code and the occupancy counts, held in the core fro
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bist_ctrl.u_march.fail", "u_broadcast.g_pipe[*].tap_bist_fail"]
-reason = "BIST fail bits, stable from done onwards, and captured into the TAP's data register only when the synchronized done bit is set"
+from = ["u_bist_ctrl.top_fail", "u_broadcast.g_pipe[*].tap_bist_fail"]
+reason = "BIST fail bits, loaded only while their engine reports done and kept through a core reset, so they change only when a later run is done, which needs a new start through the TAP. They are captured into the TAP's data register only when the synchronized done bit is set"
 
 [[crossing]]
 scheme = "other"
