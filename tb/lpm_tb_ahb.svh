@@ -31,6 +31,18 @@
 
 
   bit ahb_watch = 1'b0;          // check the bus outputs between transfers
+  bit ahb_wait_free = 1'b0;      // a transfer may be extended with hreadyout low and OKAY
+  int ahb_wait_states = 0;       // such cycles seen while waits are allowed
+
+  // The slave holds a transfer taken in the two edges after rst_fabric_n rises until the
+  // fourth edge, and a release just before an edge can count one edge later.
+  longint fabric_release_cycle = -100;
+  always @(posedge rst_fabric_n)
+    fabric_release_cycle = tb::fabric_cycle;
+
+  function automatic bit ahb_wait_allowed();
+    return ahb_wait_free || (tb::fabric_cycle - fabric_release_cycle <= 5);
+  endfunction
   longint ahb_last_cycle = -1;   // last falling edge that ahb_run checks itself
   logic [1:0] irq_enable_model = 2'b00;
 
@@ -95,11 +107,15 @@
           ops[data_index].irq = ahb_irq;
           in_error = 1'b0;
           data_index = -1;
+        end else if (ahb_wait_allowed() && ahb_hresp === 1'b0 && !in_error && ops[data_index].trans[1]) begin
+          ahb_wait_states++;
         end else begin
           if (ahb_hresp !== 1'b1 || in_error || !ops[data_index].trans[1])
             fail($sformatf("hreadyout low without a two-cycle ERROR on %h", ops[data_index].addr));
           in_error = 1'b1;
         end
+      end else if (ahb_wait_allowed() && ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0) begin
+        ahb_wait_states++;
       end else if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
         fail($sformatf("hreadyout %b hresp %b outside a transfer", ahb_hreadyout, ahb_hresp));
       end
@@ -128,6 +144,7 @@
 
       // what the coming rising edge takes
       if (ready && data_index < 0 && presenting) begin
+        ops[address_index].address_cycle = fabric_cycle + 1;
         data_index = address_index;
         address_index++;
         if (address_index < ops.size())

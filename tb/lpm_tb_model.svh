@@ -3,6 +3,7 @@ class tb;
   // RUN STATE
   static string  test_name = "workload";
   static int     errors = 0;
+  static int     error_limit = 10;
   static longint core_cycle = 0;       // rising edges of clk_core so far
   static longint fabric_cycle = 0;     // rising edges of clk_fabric so far
   static logic [63:0] rng = 64'h2545_F491_4F6C_DD1D;
@@ -10,7 +11,7 @@ class tb;
   static function void fail(input string message);
     errors++;
     $display("BENCH FAIL %s (%0t ps, core cycle %0d, test %s)", message, $time, core_cycle, test_name);
-    if (errors >= 10) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL too many errors");
       $finish;
     end
@@ -39,6 +40,7 @@ class tb;
     int          resp;     // 0 OKAY, 1 ERROR
     logic [31:0] rdata;
     longint      cycle;    // clk_fabric rising edge that began the data phase
+    longint      address_cycle;  // clk_fabric rising edge that took the address phase
     logic        irq;      // ahb_irq in the data phase
   } transfer_t;
 
@@ -55,6 +57,7 @@ class tb;
     op.resp = -1;
     op.rdata = '0;
     op.cycle = -1;
+    op.address_cycle = -1;
     op.irq = 1'b0;
     return op;
   endfunction

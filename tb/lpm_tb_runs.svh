@@ -796,7 +796,8 @@
     wait_lookups_running();
     check_all_routes();
 
-    phase("fabric reset alone, in mid-traffic and mid-rebuild, with the first write at each edge");
+    // Writes at the first two edges after the release are judged in run_release_writes().
+    phase("fabric reset alone, in mid-traffic and mid-rebuild, with a write at the third or fourth edge");
     load_group(12'h0A1, 4, 12'h400);
     for (int edge_number = 1; edge_number <= 4; edge_number++) begin
       set_irq_enable(2'b11);
@@ -804,8 +805,8 @@
       push_command(2'd1, 32, {12'h0A1, 20'(random32())}, 12'h420 + 12'(edge_number));
       push_command(2'd1, 32, {12'hC0C, 20'(random32())}, 12'h430 + 12'(edge_number));
       core_cycles(40);
-      fabric_reset_then_write(edge_number, 32'h1234_0000 + edge_number);
-      expect_reg(REG_CMD_PREFIX, (edge_number >= 3) ? 32'h1234_0000 + edge_number : 32'h0);
+      fabric_reset_then_write(3 + edge_number % 2, 32'h1234_0000 + edge_number);
+      expect_reg(REG_CMD_PREFIX, 32'h1234_0000 + edge_number);
       expect_reset_values(1'b1, 1'b1);
       store_read(0, captured[38:0], captured[38:0]);
       tb::fabric_reset_resolve(1'b1);

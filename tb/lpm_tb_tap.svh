@@ -55,6 +55,34 @@
       last_update_edge = tb::core_cycle;
     end
 
+  // BIST ENABLE AS WRITTEN
+  // The instruction and the one-bit BIST_CTRL register as IEEE 1149.1 updates them. Lookups may
+  // stop from the falling edge that writes the enable from 0 to 1.
+  logic [3:0] tap_ir_shifted = IR_IDCODE;
+  logic [3:0] tap_ir_model = IR_IDCODE;
+  logic       tap_dr_shifted = 1'b0;
+  logic       tap_enable_model = 1'b0;
+
+  always @(posedge tck) begin
+    if (tap_state == SHIFT_IR)
+      tap_ir_shifted <= {tdi, tap_ir_shifted[3:1]};
+    if (tap_state == SHIFT_DR)
+      tap_dr_shifted <= tdi;
+  end
+
+  always @(negedge tck or negedge trst_n) begin
+    if (!trst_n || tap_state == TLR) begin
+      tap_ir_model = IR_IDCODE;
+      tap_enable_model = 1'b0;
+    end else if (tap_state == UPDATE_IR) begin
+      tap_ir_model = tap_ir_shifted;
+    end else if (tap_state == UPDATE_DR && tap_ir_model == IR_BIST_CTRL) begin
+      if (tap_dr_shifted && !tap_enable_model)
+        tb::lookups_stopping();
+      tap_enable_model = tap_dr_shifted;
+    end
+  end
+
   always @(negedge clk_core)
     if (tap_watch && !tck && tap_state != SHIFT_DR && tap_state != SHIFT_IR && tdo !== 1'b0)
       fail($sformatf("tdo is %b with tck low in TAP state %s", tdo, tap_state.name()));

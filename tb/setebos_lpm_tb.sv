@@ -189,6 +189,8 @@ module setebos_lpm_tb;
   `include "lpm_tb_runs.svh"
   `include "lpm_tb_shared.svh"
   `include "lpm_tb_occupancy.svh"
+  `include "lpm_tb_reset_ports.svh"
+  `include "lpm_tb_tap_edges.svh"
 
   // SCAN PORTS IN FUNCTIONAL USE
   bit scan_watch = 1'b0;
@@ -227,7 +229,16 @@ module setebos_lpm_tb;
       "updates":      run_updates();
       "capacity":     run_capacity();
       "seed_cases":   run_seed_cases();
-      "march_faults": run_march_faults();
+      "march_faults": begin
+        start_test("march_faults");
+        run_march_faults();
+        end_test();
+        start_test("tap_update_edges");
+        run_tap_update_edges();
+        end_test();
+        start_test("bist_status_reset");
+        run_bist_status_reset();
+      end
       "groups":       run_groups();
       "shared":       run_shared();
       "resets": begin
@@ -239,6 +250,15 @@ module setebos_lpm_tb;
         end_test();
         start_test("result_reset_sweep");
         run_result_reset_sweep();
+        end_test();
+        start_test("core_reset_reads");
+        run_core_reset_reads();
+        end_test();
+        start_test("core_reset_writes");
+        run_core_reset_writes();
+        end_test();
+        start_test("release_writes");
+        run_release_writes();
       end
       "tap_ahb": begin
         start_test("tap_reset");
