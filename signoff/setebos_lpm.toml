@@ -751,7 +751,7 @@ reason = "the AHB slave's address-phase and response registers take the fabric r
 
 [[crossing]]
 scheme = "reset"
-modes = ["func", "bist"]
+modes = ["func", "bist", "shift"]
 from = ["rst_core_n", "rst_fabric_n"]
 reason = "each reset pin has its own reset synchronizer in the core and the fabric domain, in u_reset_ctrl"
 

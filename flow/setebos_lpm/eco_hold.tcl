@@ -5,8 +5,9 @@
 # flat timing. Threshold swaps cannot give that much. This stage puts a buffer in front of each
 # partition input pin that a top register or an input port reaches with less than the margin
 # below, and routes the new nets; a register clock pin whose slew is over the kit's limit gets a
-# clock buffer beside it the same way, and a long net over the slew limit gets repeaters. It
-# runs in two sessions on the swapped database:
+# clock buffer beside it the same way, a long net over the slew limit gets repeaters, and an input
+# port that meets logic without a buffer gets one. It runs in two sessions on the swapped
+# database:
 #   pick    extracts the wires as sign-off does, adds buffers one at a time with the timing
 #           brought up to date after each while the pin keeps its setup floor, and writes
 #           the pins and their buffer counts;
@@ -32,6 +33,8 @@ set slew_limit 304.0       ;# ps at SS on a standard cell's signal pin, 95% of t
 set repeater_cell BUFx12f_ASAP7_75t_L
 set repeater_span 80.0     ;# um of wire that a repeater drives before the next one
 set repeater_file $::env(RESULTS_DIR)/7_repeaters.txt
+set port_buffer_cell BUFx4_ASAP7_75t_R
+set port_buffer_file $::env(RESULTS_DIR)/7_port_buffers.txt
 
 # Hold buffers and clock-pin buffers get prefixes of their own, since the final check counts
 # the hold buffers by name.
@@ -220,6 +223,35 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
   close $file
   puts "eco: [llength $repeaters] repeaters on long nets, listed in $repeater_file"
 
+  # PORT BUFFERS
+  # Every input port meets a buffer before any logic. The scan stitch hangs the scan-out gates
+  # on the scan_enable port's own net beside the port's input buffer (run R6: eight AND2 gates,
+  # which sign-off's electrical check found once shift timed scan_enable). Such loads get a
+  # buffer of their own at their centre.
+  set port_buffers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    set bare {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && [regexp {^BUF} [$master getName]]} continue
+      lappend bare [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    if {![llength $bare]} continue
+    set centre {0.0 0.0}
+    foreach pin $bare { set centre [lmap a $centre b [flow::pin_location $pin] { expr {$a + $b / [llength $bare]} }] }
+    set names [lmap pin $bare { get_full_name $pin }]
+    insert_buffer -buffer_cell $port_buffer_cell -load_pins $bare -location $centre \
+      -buffer_name eco_port_buffer_[$bterm getName]
+    lappend port_buffers [list {*}[lmap value $centre { format %.3f $value }] [$bterm getName] {*}$names]
+    puts "eco: port [$bterm getName] meets [llength $bare] loads without a buffer; they get one at $centre"
+  }
+  set file [open $port_buffer_file w]
+  foreach entry $port_buffers { puts $file $entry }
+  close $file
+  puts "eco: [llength $port_buffers] input ports get a buffer, listed in $port_buffer_file"
+
   foreach corner $::env(CORNERS) {
     foreach check {min max} {
       set worst ""
@@ -273,6 +305,17 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
     insert_buffer -buffer_cell [lindex $line 2] -load_pins $pins -location [lrange $line 0 1] \
       -buffer_name eco_repeater_$index
     incr index
+  }
+  close $file
+  set file [open $port_buffer_file]
+  set port_count 0
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} continue
+    set pins [lmap name [lrange $line 3 end] { sta::find_pin $name }]
+    lappend touched [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getName]
+    insert_buffer -buffer_cell $port_buffer_cell -load_pins $pins -location [lrange $line 0 1] \
+      -buffer_name eco_port_buffer_[lindex $line 2]
+    incr port_count
   }
   close $file
   detailed_placement
@@ -341,6 +384,6 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
-  puts "eco: [llength $picks] partition input and clock pins got their buffers and $index long-net repeaters went in; their nets and those of $resized resized clock cells were routed again"
+  puts "eco: [llength $picks] partition input and clock pins got their buffers and $index long-net repeaters and $port_count port buffers went in; their nets and those of $resized resized clock cells were routed again"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }

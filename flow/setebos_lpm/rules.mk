@@ -108,7 +108,8 @@ top_eco = build/setebos_lpm/results/asap7/setebos_lpm/eco
 eco-setebos_lpm: $(top_eco)/6_final.gds
 
 # Buffers then go in front of partition input pins that top registers reach with too little
-# hold for flat timing (flow/setebos_lpm/eco_hold.tcl): one session picks them, one routes. The
+# hold for flat timing, and in front of logic that an input port meets without a buffer
+# (flow/setebos_lpm/eco_hold.tcl): one session picks them, one routes. The
 # swap stage also sizes the store macros' clock chains (flow/lib/macro_clock.tcl), whose resized
 # cells' nets the routing session routes too, and the last session trims the chains' flavours on
 # the routed result.
@@ -116,7 +117,7 @@ $(top_eco)/6_1_fill.odb: $(top_results)/6_final.odb flow/setebos_lpm/eco.tcl flo
     flow/setebos_lpm/eco_macro_clock.tcl flow/setebos_lpm/eco_route_nets.txt flow/lib/macro_clock.tcl flow/lib/clock_report.tcl \
     constraints/setebos_lpm_func.sdc
 	rm -f $@ $(top_eco)/7_swap.odb $(top_eco)/7_hold_inserted.txt $(top_eco)/7_macro_resized.txt $(top_eco)/7_routed.odb \
-	  $(top_eco)/7_repeaters.txt
+	  $(top_eco)/7_repeaters.txt $(top_eco)/7_port_buffers.txt
 	$(top_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/setebos_lpm/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  ECO_ODB=$(CURDIR)/$<
 	mv $@ $(top_eco)/7_swap.odb
@@ -125,8 +126,9 @@ $(top_eco)/6_1_fill.odb: $(top_results)/6_final.odb flow/setebos_lpm/eco.tcl flo
 	test -f $(top_eco)/7_hold_inserted.txt
 	test -f $(top_eco)/7_macro_resized.txt
 	test -f $(top_eco)/7_repeaters.txt
+	test -f $(top_eco)/7_port_buffers.txt
 	if test -s $(top_eco)/7_hold_inserted.txt || test -s $(top_eco)/7_macro_resized.txt \
-	    || test -s $(top_eco)/7_repeaters.txt; then \
+	    || test -s $(top_eco)/7_repeaters.txt || test -s $(top_eco)/7_port_buffers.txt; then \
 	  $(top_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/setebos_lpm/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold_route \
 	    ECO_ODB=$(CURDIR)/$(top_eco)/7_swap.odb ECO_HOLD_STEP=insert; \
 	else cp $(top_eco)/7_swap.odb $@; fi
