@@ -641,11 +641,11 @@ module lpm_engine
 
   // OCCUPANCY
   assign occupancy = {free_words, group_count, route_count};
-`ifndef SYNTHESIS logic checks_armed; `endif  // simulation only, set by the first reset (end of the module)
+
   // The counts must hold still while a result waits, so no bitmap update may be in flight.
   always_ff @(posedge clk) begin
     if (rst_n && result_valid)
-      assert (`ifndef SYNTHESIS !checks_armed || `endif !update_busy);
+      assert (!update_busy);
   end
 
   // CHAIN WALK
@@ -1977,11 +1977,4 @@ module lpm_engine
     end
   endtask
 
-`ifndef SYNTHESIS
-  // The assertions judge only states that a reset has cleared, not the start state.
-  initial checks_armed = 1'b0;
-  always @(posedge clk)
-    if (!rst_n)
-      checks_armed <= 1'b1;
-`endif
 endmodule

@@ -512,21 +512,14 @@ module lpm_engine_ranges
     else if (update_write && base_used != write_used)
       free_words <= free_words + free_step;
   end
-`ifndef SYNTHESIS logic checks_armed; `endif  // simulation only, set by the first reset (end of the module)
+
   // Room words in the base word's state
   always_ff @(posedge clk) begin
     if (rst_n && update_write)
       for (int k = 0; k < 8; k++)
         for (int i = 0; i < 32; i++)
           if (write_chunk[k] && low_select[i])
-            assert (`ifndef SYNTHESIS !checks_armed || `endif (((owned_24[32*k+i] != 4'd0) || (owned_32[32*k+i] != 4'd0)) == base_used));
+            assert (((owned_24[32*k+i] != 4'd0) || (owned_32[32*k+i] != 4'd0)) == base_used);
   end
 
-`ifndef SYNTHESIS
-  // The assertions judge only states that a reset has cleared, not the start state.
-  initial checks_armed = 1'b0;
-  always @(posedge clk)
-    if (!rst_n)
-      checks_armed <= 1'b1;
-`endif
 endmodule
