@@ -148,7 +148,9 @@
   // trst_n stays low and tck stopped, as in mission use. Outputs are judged from the fourth
   // core cycle of the reset, once the synchronous resets have acted.
   task automatic power_up(input bit with_traffic = 1'b1);
-    #0.5;
+    // At time zero the resets fall before the first clk_core edge (at 0.416 ns), so that no
+    // register is clocked from a start state that no reset has cleared.
+    #0.1;
     rst_core_n = 1'b0;
     rst_fabric_n = 1'b0;
     trst_n = 1'b0;
