@@ -645,7 +645,7 @@ module lpm_engine
   // The counts must hold still while a result waits, so no bitmap update may be in flight.
   always_ff @(posedge clk) begin
     if (rst_n && result_valid)
-      assert (!update_busy);
+      assert ($time == 0 || !update_busy);  // none at time zero, where start-up values can make a clock edge
   end
 
   // CHAIN WALK

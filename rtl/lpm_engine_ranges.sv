@@ -519,7 +519,7 @@ module lpm_engine_ranges
       for (int k = 0; k < 8; k++)
         for (int i = 0; i < 32; i++)
           if (write_chunk[k] && low_select[i])
-            assert (((owned_24[32*k+i] != 4'd0) || (owned_32[32*k+i] != 4'd0)) == base_used);
+            assert ($time == 0 || (((owned_24[32*k+i] != 4'd0) || (owned_32[32*k+i] != 4'd0)) == base_used));  // none at time zero
   end
 
 endmodule
