@@ -695,8 +695,8 @@ RTL freeze was declared again at commit 4d2af7c, which completes the shared word
 at commit 9400b9b, held through runs P5 to P8 and T6 to T18. The runs after the new freeze (P9
 to P12 and T19) asked for no RTL change. After it, an RTL change needs a reason from a report,
 a review or a failing test. Release 1.1 changes ``rtl/`` from commit defead4 on, starting with
-``OCCUPANCY`` ("Table occupancy"), and is laid out in one new run of both levels, so the sizes
-above are release 1.0's until that run is made. At 52% utilization the partition's standard
+``OCCUPANCY`` ("Table occupancy"), and is laid out in run R6: the partition's figures are
+unchanged, and the top's standard cells come to 5,113 um2 (the table gives run T19's). At 52% utilization the partition's standard
 cells and macros (7,898 um2) ask for a core of 15,190 um2; the outline gives 14,835 um2
 (53.65%), within the budget's 2 points. The outlines are the limits' goals: at most 15,400 um2 for the partition
 and 95,000 um2 for the top.
