@@ -751,9 +751,15 @@ reason = "the AHB slave's address-phase and response registers take the fabric r
 
 [[crossing]]
 scheme = "reset"
-modes = ["func", "bist", "shift"]
+modes = ["func", "bist"]
 from = ["rst_core_n", "rst_fabric_n"]
 reason = "each reset pin has its own reset synchronizer in the core and the fabric domain, in u_reset_ctrl"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_fabric_n"]
+reason = "in shift test_mode bypasses the reset synchronizers, and the tester drives each reset pin in step with the one scan clock that runs clk_core and clk_fabric; the shift constraints time each pin against its own clock, and both clocks are the one scan clock"
 
 [[crossing]]
 scheme = "qualified"
