@@ -7,10 +7,10 @@ column at the west end with the two 2048x39 store macros, the engine, the AHB-Li
 the TAP, and a north strip with the write broadcast. Signals route on M2 to M7, and M8 and M9
 carry only the supply mesh.
 
-The hand-off is release 1.0, commit 60dabba, release run R3 (release record). Clean run R5
-of commit 8dc5a6f rebuilt the same top database byte for byte, with the partition's views
-unchanged. Where a figure below names an earlier run (P8, P12, T18 or T19), it has not been
-measured again on the release runs; the release record gives their figures.
+The hand-off is release 1.1 (``ID`` 0x4C50_4D02), layout run R6 signed off at commit
+59561cf (release record for 1.1); release 1.0 was commit 60dabba, run R3. Where a
+figure below names an earlier run (P8, P12, T18, T19 or R3), it has not been measured again
+on R6; the release records give their figures.
 
 Pin map
 -------
@@ -389,22 +389,26 @@ Known limits
   estimates. The views carry a 10% derate in place of 5%.
 - Sign-off's DRC runs the kit's deck on 198 of the top's 990 windows, so most of the top's
   layout has not been checked for DRC.
-- Hold on the lookup inputs is thin, +4.2 ps at FF in sign-off (``key0_addr[17]`` into
-  ``u_pipe0``) and +5.3 ps in flat timing, and flat setup is +4.9 ps at SS (release run R3).
-  The clock tree reaches the top's registers about 475 ps after the clock port at SS, and the
-  5% derate on that depth takes most of the lookup inputs' window.
+- Margins are thin: flat timing's worst hold is +8.0 ps at FF in the functional modes (+4.9 ps
+  in shift) and its worst setup +7.9 ps at SS (run R6). The clock tree reaches the top's registers
+  about 475 ps after the clock port at SS, and the 5% derate on that depth takes most of the
+  lookup inputs' window.
 - The macro clock chains are set in the ECO stages on the routed databases. Every fakeram
-  leads its partition's registers by 33.4 to 47.6 ps, and the store macros by 39.8 to 40.7 ps
-  (release run R3).
+  leads its partition's registers by 33.4 to 47.4 ps, and the store macros by 39.1 to 41.1 ps
+  (run R6).
 - In capture, paths between the core and fabric domains are not timed at speed, and we have
   not yet written a rule for pattern generation on them.
-- Release 1.0 was declared at commit 60dabba on release run R3: one uninterrupted ``make
-  signoff`` from an empty build folder. Every database and view it built is byte-identical to
-  those of the earlier release run R2, at both levels. A later clean run of the same content
-  (run C1) ended in SIGNOFF FAIL at the top on signoff's ``rtl`` check, which passed alone on
-  the same build. Runs R4 and R5 rebuilt the same top database byte for byte. R4's whole
-  sign-off passed ``rtl`` and gave SIGNOFF PASS, and R5's failed ``rtl`` again with C1's
-  points. The command thus gives two verdicts on one database; we list that as a fault of
-  the command in ``signoff/pending``, with our own
-  gate-level lockstep simulation of the RTL and the final netlist (``make lane-lockstep``)
-  standing in (release record, "The rtl check in a whole run").
+- Release 1.1 was laid out once, in run R6, over two sessions rather than in one
+  uninterrupted ``make signoff`` from an empty build folder (release record for 1.1). Its whole
+  sign-off at commit 59561cf had not ended when these notes were written; the top's ``crossings``
+  failed there on a configuration entry since mended (ebb507e), so neither level is yet signed
+  off by a whole run at one commit.
+  signoff's ``rtl`` check on the top gives different verdicts on one database from run to run;
+  we list that as a fault of the command in ``signoff/pending``, with our own gate-level
+  lockstep simulation of the RTL and the final netlist (``make lane-lockstep``) standing in.
+- The four-state reset simulation of R6's final netlists (``make reset-x``) ends with
+  ``STATUS.CORE_READY`` and the partitions' ``wr_done`` unknown: the engine's next-state logic
+  takes an unknown from an unreset command register (``cmd_short``) at the end of the store
+  clear, which the RTL reads only in command states. The two-state gate-level runs from every
+  register at one and from three random starts pass. Until the register is reset, a
+  four-state simulation of the chip shows unknowns on these outputs after reset.

@@ -1,0 +1,169 @@
+Release 1.1 runs
+================
+
+Release 1.1 (``ID`` 0x4C50_4D02) is built from its sources: the ``OCCUPANCY`` register, the
+repairs at the AHB port across core and fabric resets, the TAP's update edges and
+``BIST_STATUS`` across a core reset, the hold-buffer count that names every cell added for
+hold, and ``scan_enable`` timed in shift. This record holds run R6, the one layout of both
+levels from those sources, and its sign-off.
+
+R6 is not one uninterrupted ``make signoff`` from an empty build folder. Its stages ran in the
+project's own build folder over two sessions, and the stages that later commits touched were
+run again from the database before them, as the make rules do. Each step below says what ran,
+at which commit, and how the inputs of the stages that were not run again were shown to equal
+the committed ones.
+
+Layout
+------
+
+- Partition (29 December, 03:53 to 04:38 UTC, 4 threads): synthesis to views on the
+  partition's sources of commit defead4, which no later commit changes. Its ECO stage's hold
+  picks ran on the shift constraints from before commit 4aaa73b, which frees ``scan_enable``
+  in shift. In the second session the four pick sessions were run again on the same swapped
+  database with the committed constraints and gave the same list of 60 buffers; the later
+  sessions read only the functional constraints. A fresh synthesis of the partition at commit
+  9751ee9 gave a byte-identical netlist. The partition's DEF, LEF, netlist and Liberty views
+  are byte-identical to release 1.0's (``runs/release_1_0.hashes``).
+- Top (06:29 to 08:24 UTC, 8 threads): synthesis to views on the RTL of commit 5ee80ad. A fresh
+  synthesis at commit 9751ee9 gave a byte-identical netlist, and at commit a6c9c46, whose
+  only RTL change arms two simulation assertions, one identical but for its source paths.
+  Placement ended at +15.8 ps worst setup slack, the clock tree step at -29.5 ps (TNS -221 ps)
+  and global routing at -12.8 ps (TNS -426 ps) in the flow's own timing, which the ECO stage
+  then closes; detailed routing ended with 0 violations in 24 minutes at 20.4 GB peak.
+- The session ended before sign-off. In the next one the source files' times were set back
+  behind the databases', after the checks above, so that make took the stages as built.
+
+First sign-off at 9751ee9
+-------------------------
+
+``make signoff`` at commit 9751ee9 (signoff 1.6d) started at 14:38:48 UTC on that build. The
+partition's sign-off failed ``gatesim`` in all 20 runs: the gate-level runs start every
+register at one, and the top's RTL engine, which the partition's runs keep, stopped at the
+first clock edge on its occupancy assertion, before any reset had cleared its state. That run
+was stopped once its other checks had reported (all passed but ``mutants``, which had not
+ended). The top's sign-off failed two checks, both found because shift now times
+``scan_enable``:
+
+- ``crossings``: 264 crossings in shift without an entry, the two reset synchronizers' inputs
+  (``rst_core_n`` into ``u_reset_ctrl.u_fabric_core``, ``rst_fabric_n`` into
+  ``u_reset_ctrl.u_core_fabric``), which the reset entry named for the functional and BIST
+  modes only.
+- ``electrical``: ``scan_enable`` meets logic without a buffer. The scan stitch hangs the
+  eight scan-out gates on the port's own net, beside its input buffer.
+
+Every other check of the top passed (excerpt)::
+
+   PASS  slack        84 of 84 items passed, 5498 s
+   PASS  bench        17 of 17 items passed, 5547 s
+   PASS  coverage     3 of 3 items passed, 5920 s
+   OPEN  rtl          4 of 6 items passed, 6883 s
+   PASS  gatesim      24 of 24 items passed, 6968 s
+   PASS  mutants      2 of 2 items passed, 7540 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL setebos_lpm (not signed off): 25 passed; failed: crossings, electrical, levels; open: rtl; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +7.9 ps at SS and hold +7.6 ps at FF. ``levels`` failed because no passing run of
+the partition had judged its GDS. ``rtl`` failed inside the whole run again, with 264
+registers' next states unproved (lane 1's merged engine registers, and now also the AHB
+slave's ``data_write`` and ``error_first``) and ``ahb_hrdata[1]``: the pending row's points.
+The mutants' three survivors are the three found equivalent at the top's ports in run T19
+(top_route_9.rst).
+
+Repairs and the top's ECO stage again
+-------------------------------------
+
+- Commits 03fb73f and 59561cf (after a first attempt, below): the bench drives the resets
+  before the first clock edge, and the engine's two assertions skip time zero.
+- Commit 3554577 adds a port-buffer pass to the top's ECO stage: the pick session lists the
+  loads that an input port meets without a buffer, and the insert session gives them a
+  BUFx4 at their centre, routed with the stage's other nets. The reset crossing entry names
+  shift too.
+
+The top's ECO stage and views ran again from the routed database at 3554577 (16:18 UTC, 8
+threads), in a second checkout of that commit with a copy of the top's build folder and the
+partition's folder linked. The pick session listed one port, ``scan_enable``, with its eight loads,
+and the buffer went in at (1.93, 149.01) um; the routing session (with the stage's two
+long-net repeaters and the 13 resized clock cells' nets, as before) ended with 0 violations
+in 28.6 minutes at 20.4 GB peak. The stage's own timing after the buffers: worst setup +7.1 ps
+at SS, worst hold +5.8 ps at FF (new nets without parasitics).
+
+A first attempt at the assertion, a simulation-only flag under ```ifndef SYNTHESIS`` (commit
+a6c9c46), failed signoff's ``design`` check (``tool_switches``: code that one tool reads and
+another does not) in the top's sign-off started on it, and was taken out again (4d418de).
+The bench then drove the resets at 0.1 ns, before the first ``clk_core`` edge (03fb73f), but
+a run from ones still stopped at time zero, where the simulator's start-up values make a clock
+edge; the assertions now skip time zero (59561cf). Both changes lie inside the assertions, so
+synthesis reads the same tokens, and a fresh synthesis of the top at 59561cf is
+byte-identical to R6's but for its source paths.
+
+Sign-off at 3554577
+-------------------
+
+Both levels' whole sign-offs (``signoff run signoff/LEVEL.toml --record``, the partition at
+``-j 4``, the top through ``make signoff-setebos_lpm`` at ``-j 6``) started at 17:39 UTC in the
+second checkout, with the specification's lock beside it (the lock was judged at both levels).
+When this record was written (20:10 UTC) they had not ended:
+
+- ``lpm_pipe``: lock, placement, grid, size, structure, design, lvs, equiv, routing,
+  crossings, parasitics, electrical, slack (72 of 72; setup +3.9 ps at SS at a write-buffer
+  clock gate from ``bist_start``, hold +9.4 ps at FF), corners and coverage passed.
+- ``setebos_lpm``: 22 checks passed, among them slack (84 of 84; setup +7.9 ps at SS, hold
+  +7.6 ps at FF at ``key0_addr[17]`` in func, capture and bist, +4.9 ps in shift at
+  ``scan_enable``), electrical (25 of 25), bench (17 of 17), clocks, power, IR and coverage.
+  ``crossings`` failed: the reset entry that 3554577 extended to shift asked synchronizer
+  structure of the registers that shift's reset bypass feeds (``rst_core_n`` into
+  ``u_bist_ctrl.bist_active`` and others). Commit ebb507e gives shift an entry of scheme
+  ``other`` instead, and ``signoff run signoff/setebos_lpm.toml --only crossings`` on R6's build
+  then passed 19 of 19 (55 s).
+
+``scan_enable`` in shift, from the sign-off's timing tables at 59561cf: at the top 6,375
+setup endpoints, worst +4.89 ns at SS and +5.13 ns at FF (``u_pipe3/scan_enable``), hold
++31.1 ps at SS and +4.9 ps at FF (``u_engine.u_ranges.owned_32[247]``); in the partition 1,932
+endpoints, setup +5.54 ns at SS and +5.67 ns at FF, hold +18.7 ps at SS and +11.6 ps at FF.
+
+Own checks on R6
+----------------
+
+Run in the second checkout at 59561cf on R6's final databases (flat timing on the top's
+sign-off extraction at 59561cf and the partition's from the first sign-off, of the same
+partition database):
+
+- ``make check-final-lpm_pipe``: hold buffers 9.68% (2,032 ``hold*`` cells, 148.1 of 1,530.1
+  um2), SLVT 7.01%, utilization 53.65%, chains 241 to 242, all passed.
+- ``make check-final-setebos_lpm``: hold buffers 3.25% (2,280 cells, 166.2 of 5,113.2 um2;
+  every name the flow gives a hold cell counted, and only ``hold*`` cells present, since the
+  ECO stage inserted no hold buffer), SLVT 5.43%, channels 8.61 um and edges 10.80 um, top
+  segments 792 to 794, 16 lockup latches, all passed.
+- ``make flat-timing``: passed; func, capture and bist setup +7.9 ps at SS (bist +8.9 ps),
+  hold +8.0 ps at FF; shift setup +124.8 ps at SS, hold +4.9 ps at FF; ``clk_core`` skew
+  98.7 ps at SS and 59.5 ps at FF (88.7 and 51.0 ps in R3).
+- ``make port-clock``: -6.3 to +0.8 ps at SS and -7.6 to -1.1 ps at FF from the top's mean,
+  passed. ``make macro-lead``: fakerams 37.9 to 47.4 ps at SS and 33.4 to 43.7 ps at FF, store
+  macros 40.6 and 41.1 ps at SS and 40.3 and 39.1 ps at FF, passed.
+- ``make exception-proofs``: 35 checks on the partition and 44 on the top, 0 failures.
+- ``make chain-map`` and ``make scan-shift``: chip chains 1,756 to 1,762 flops, SCAN SHIFT
+  PASS (693 s).
+- ``make lane-lockstep``: 12,925,808 core cycles compared in 12 runs, LANE LOCKSTEP PASS; lane
+  1's offset bits rose and fell 9,074 to 127,533 times.
+- ``make reset-x``: **RESET X FAIL: 2 outputs unknown**. The partitions' ``wr_done`` is unknown
+  from 1,726 ns and ``STATUS`` reads ``CORE_READY`` unknown. A probe of every flip-flop in the
+  gate-level run found the engine's ``state[3]`` unknown first, at 1,720.5 ns, 2,053 core
+  cycles after the release, as the store clear ends; the unknown in its next-state cone comes
+  from ``u_engine.cmd_short``, a command register without reset that the RTL reads only in
+  command states. The logic that synthesis built for R6 lets it through where R3's did not.
+  signoff's two-state gate-level runs of the final netlist from every register at one and
+  from three random starts passed in the first sign-off, so we take this for X pessimism of
+  the four-state gate-level simulation, but that is not proved. Resetting the command
+  registers would need a new layout; it is listed as a miss.
+
+The bench's new tests
+---------------------
+
+The tests for the four port defects were run on the RTL before the repairs (commit f9b7eeb
+with the final bench, ``tb/run.sh``) and failed, each with its own errors::
+
+   resets:        14 errors (core_reset_reads 5, core_reset_writes 3, release_writes 6)
+   march_faults:  16 errors (tap_update_edges 12, bist_status_reset 4)
+
+On the repaired RTL all twelve runs pass (``tb/run.sh`` at 03fb73f, and signoff's ``bench`` at
+9751ee9: 17 of 17 items).

@@ -13,104 +13,123 @@ engine joins scattered free words by moving groups before it refuses a route.
 ![Top level routed, 550 x 170.91 um, with the four routed partitions merged](doc/figures/setebos_lpm_routed.png)
 
 *Top level routed and streamed with the partitions' GDS, M2 to M6 shown (the supply mesh on
-M7 to M9 would cover the picture), release run R3 at commit 60dabba (runs/runs.rst).*
+M7 to M9 would cover the picture), release 1.1 run R6 at commit 3554577 (runs/runs.rst).*
 
 ## Status
 
-**Release 1.0 was declared at commit 60dabba** on release run R3 (runs/release_1.rst): one
-uninterrupted `make signoff` in a fresh clone with an empty build folder, then `make release`.
-In R3 both levels ended in SIGNOFF PASS, the partition `lpm_pipe` with 27 checks and the top
-`setebos_lpm` with 28, the release bars passed on both (28 and 29 checks), and every own check
-passed on R3's final databases.
+**Release 1.1** (`ID` 0x4C50_4D02) is built from its sources in run R6 (runs/release_1_1.rst):
+the `OCCUPANCY` register, and the repairs at the AHB port across core and fabric resets, at
+the TAP's update edges and at `BIST_STATUS` across a core reset, each with a bench test that
+failed before its repair. The final-layout check counts every cell that a flow stage adds for
+hold, and `scan_enable` is timed in shift at both levels. Release 1.0 (commit 60dabba, run R3)
+is the previous hand-off.
 
-**The top is not signed off by signoff's `rtl` check.** Three clean runs built the same top
-database, byte for byte (SHA-256 924092ca...). In C1 and in R5, the latest, `rtl` failed
-inside the whole sign-off with the same 323 unproved points (lane 1's merged engine registers
-left without a partner), each time after the check had switched, under load, to a second,
-optimised reading of the RTL. In R4 it passed inside the whole sign-off, and it passed in
-every run alone, on a loaded core and at patience 0.05 to 16, with the same two undecided
-points of lane 1's offset. So the command gives two verdicts on one database. The item
-stands in `signoff/pending` as a fault of the command, and our own check `make lane-lockstep`
-stands in for it: the top bench drives the RTL and the final netlist together, and lane 1's
-offset and every top output are equal in each of 11.66 million core cycles over the twelve
-bench runs (release record, "The rtl check in a whole run", "R5").
+R6 laid out both levels once from these sources, over two sessions in the project's build
+folder, not in one uninterrupted `make signoff` from an empty folder: the stages that later
+commits touched were run again from the database before them, and the inputs of the others
+were shown to be unchanged (byte-identical synthesis of both levels, the partition's hold
+picks repeated with the committed constraints).
 
-R5 is one clean, uninterrupted `make signoff` of commit 8dc5a6f (runs/release_1.rst, "R5"):
-the partition gave SIGNOFF PASS (28 checks, lock judged) and passed its release bars (29
-checks); the top ended in `SIGNOFF OPEN setebos_lpm (not signed off): 28 passed; open: rtl`, every other
-check passing with R4's figures. Of its own checks, the final layout of both levels, flat
-timing (+4.9 ps setup, +5.3 ps hold, skew 88.7 and 51.0 ps), macro lead, port clocks and the
-exception proofs (35 and 44), scan shift through every chip chain and the four-state reset
-passed with R3's figures. The lane lockstep was stopped by the end of that session; run
-again alone on R5's build, it gave LANE LOCKSTEP PASS over 11,657,955 core cycles in the
-twelve runs, the counts it gave on R4's netlist. The top's release bars on R5 ended in
-`SIGNOFF FAIL setebos_lpm (not signed off): 29 passed; failed: rtl`, `rtl` failing a third
-time inside a whole run with the same 323 points; the release bars admit no pending item, so
-they cannot pass while the tool row stands. Every figure below was equal in R4 and R5.
+The whole sign-off of both levels at commit 59561cf started at 17:39 UTC on R6's build and
+had not ended when this was written (20:10 UTC). Reported by then:
 
-One requirement is not met: the bucket fill under live updates stays below 80% (measured again
-at 60dabba in R3's clone; `signoff/pending`). What else is open is listed below.
+- `lpm_pipe`: lock, placement, grid, size, structure, design, lvs, equiv, routing, crossings,
+  parasitics, electrical, slack (72 of 72), corners and coverage PASS; bench, gatesim, rtl,
+  power, IR, DRC, mutants and the rest still running.
+- `setebos_lpm`: 22 checks PASS (among them lvs, equiv, electrical 25 of 25, slack 84 of 84,
+  clocks, power, IR, bench 17 of 17 and coverage), and `crossings` FAIL: the shift entry
+  of 3554577 asked reset-synchronizer structure of the registers that shift's reset bypass
+  feeds. With the entry of commit ebb507e, `signoff run --only crossings` on R6's build
+  passes 19 of 19. `rtl`, gatesim, mutants and DRC still running.
+
+So neither level is signed off by a whole run at this commit, and the top's whole run ends
+in SIGNOFF FAIL at best (crossings) unless it is run again at ebb507e.
+
+A first sign-off of R6 at commit 9751ee9 found three faults: the engine's occupancy assertion
+fired at time zero in the partition's gate-level runs that start every register at one
+(mended in 03fb73f and 59561cf), the reset crossings were not listed for shift (ebb507e),
+and `scan_enable` met the eight scan-out gates without a buffer (3554577: the top's ECO stage
+now buffers any such port). Two more own checks fail or are missing: the four-state reset
+simulation (`make reset-x`) and the release bars (not run); see Open.
+
+**The top is not signed off by signoff's `rtl` check.** In R6's first whole sign-off (9751ee9) `rtl` failed again with 264 registers' next states unproved (lane 1's merged engine registers, and the AHB slave's `data_write` and `error_first`) and `ahb_hrdata[1]`; in the run at 59561cf it had not ended when this was written. The item stands in
+`signoff/pending` as a fault of the command (`tool:`), and our own check `make lane-lockstep`
+stands in for it: the top bench drives the RTL and the final netlist together and compares
+lane 1's offset and every top output each core cycle.
+
+Besides these, one requirement is not met: the bucket fill under live updates stays below 80%
+(`signoff/pending`). What else is open is listed below.
 
 | Target (requirements) | Measured | Commit, run (runs/runs.rst) |
 |---|---|---|
-| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition: 72 of 72 slack items, setup +3.9 ps, hold +9.4 ps at FF. Top: 84 of 84 slack items, setup +8.3 ps at SS, hold +4.2 ps at FF (`key0_addr[17]` into `u_pipe0`) | 60dabba R3 |
-| Flat timing across the hierarchy (own script, `make flat-timing`) | setup +4.9 ps at SS, hold +5.3 ps at FF, in func, capture and bist; shift met | 60dabba R3 |
-| Lookup latency at most 15 cycles | 12 cycles (bench `workload` in sign-off) | 60dabba R3 |
-| Lookups per 1,000 cycles at least 3,968 (127 of 128 slots) | 3,968.8 | 60dabba R3 |
-| Partition utilization 52% | 53.65% routed, within the partition budgets' 2 points | 60dabba R3 |
-| Outline (specification's goals) | partition 15,105 um2 (at most 15,400), top 94,000 um2 (at most 95,000) | 60dabba R3 |
-| Channels at most 12 um | 6.59 um between partitions, 8.61 um to the store column, 10.53 um north strip, 10.80 um south band (own check, `make check-final-setebos_lpm`) | 60dabba R3 |
-| Eight scan chains per level within 5% of the mean, lockup latches, chip chains | partition 241 to 242 flops, top segments 782 to 784; chip chains 1,746 to 1,752 flops with six lockup latches each, each shifted without a mismatch in the gate-level simulation of both final netlists (`make scan-shift`) | 60dabba R3 |
-| Skew 100 ps through the hierarchy (own script, flat) | `clk_core` 88.7 ps at SS, 51.0 ps at FF | 60dabba R3 |
-| Partition port registers within 20 ps of the top's mean (R12) | -5.9 to +0.6 ps at SS, -4.1 to -0.3 ps at FF, on the final extracted design (own check `make port-clock`) | 60dabba R3 |
-| Macro clock pins 30 to 50 ps ahead of the register sinks (plan) | partition fakerams 37.9 to 47.6 ps at SS and 33.4 to 43.7 ps at FF; store macros 40.3 and 40.0 ps at SS, 39.8 and 40.7 ps at FF (own check `make macro-lead`) | 60dabba R3 |
-| Clock-pin slew within the kit limit at TT | met at both levels (signoff `clocks`; top 57.8 ps at `u_tap.instruction[0]`) | 60dabba R3 |
-| Hold buffers under 10% of cell area, SLVT at most 35% (own check, counting every cell that a flow stage adds for hold: the resizer's hold buffers, the top's clock-gate enable delays, the hold buffers of the top's ECO and of ECO 1, and any delay cell) | partition 9.68% and 7.01%; top 3.87% and 5.83% | 60dabba R3 |
-| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | partition 0.68%; top VDD 1.46%, VSS 1.37% at `u_pipe3` | 60dabba R3 |
-| Power on the workload (SS) | partition 56.42 mW each; top 248.2 mW with the four partitions | 60dabba R3 |
-| Mutants: 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20; top 27 of 30 and 20 of 20; every survivor is equivalent at the top's ports (runs/pipe_signoff_7.rst, top_route_9.rst) | 60dabba R3 |
-| Coverage 90% of lines and branches | partition 100% and 100%; top 97.4% and 96.1% | 60dabba R3 |
-| March C- BIST on 34 SRAMs through the TAP, on the final netlists | passes in signoff's gate-level runs on both levels' synthesized and final netlists, with and without planted faults | 60dabba R3 |
-| The top's final netlist behaves as the RTL where signoff's `rtl` check is unstable (own check `make lane-lockstep`) | lane 1's offset and every top output equal in 11,657,955 core cycles over the twelve bench runs, each offset bit rising and falling 9,073 to 103,266 times | 8950078 on R4's final netlist; 8dc5a6f R5 |
-| No control output unknown after reset (four-state, Icarus, own check `make reset-x`) | every top output and every partition output known after reset (RESET X PASS on R3's final netlists) | 60dabba R3 |
-| Exceptions inside one clock proved (own check `make exception-proofs`) | the partition's `scan_out` false path and the shift hold cuts: 35 checks on the partition's and 44 on the top's final netlist pass | 60dabba R3 |
-| 512 groups live | 512 one-route /24 and /32 groups accepted and looked up on all four pipes, the 513th `NO_GROUP` (bench `groups` in sign-off) | 60dabba R3 |
+| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition: 72 of 72 slack items, setup +3.9 ps at SS (`bist_start` into a write-buffer clock gate), hold +9.4 ps at FF. Top: 84 of 84 slack items, setup +7.9 ps at SS, hold +7.6 ps at FF in func, capture and bist (`key0_addr[17]` into `u_pipe0`) and +4.9 ps in shift (`scan_enable`) | 59561cf R6 |
+| Flat timing across the hierarchy (own script, `make flat-timing`) | setup +7.9 ps at SS, hold +8.0 ps at FF in func, capture and bist; shift met (hold +4.9 ps at FF) | 59561cf R6 |
+| Lookup latency at most 15 cycles | 12 cycles (bench `workload` in sign-off) | 59561cf R6 |
+| Lookups per 1,000 cycles at least 3,968 (127 of 128 slots) | 3,968.8 | 59561cf R6 |
+| Partition utilization 52% | 53.65% routed, within the partition budgets' 2 points | 59561cf R6 |
+| Outline (specification's goals) | partition 15,105 um2 (at most 15,400), top 94,000 um2 (at most 95,000) | 59561cf R6 |
+| Channels at most 12 um | 6.59 um between partitions, 8.61 um to the store column, 10.53 um north strip, 10.80 um south band (own check, `make check-final-setebos_lpm`) | 59561cf R6 |
+| Eight scan chains per level within 5% of the mean, lockup latches, chip chains | partition 241 to 242 flops, top segments 792 to 794; chip chains 1,756 to 1,762 flops with six lockup latches each, each shifted without a mismatch in the gate-level simulation of both final netlists (`make scan-shift`) | 59561cf R6 |
+| Skew 100 ps through the hierarchy (own script, flat) | `clk_core` 98.7 ps at SS, 59.5 ps at FF | 59561cf R6 |
+| Partition port registers within 20 ps of the top's mean (R12) | -6.3 to +0.8 ps at SS, -7.6 to -1.1 ps at FF, on the final extracted design (own check `make port-clock`) | 59561cf R6 |
+| Macro clock pins 30 to 50 ps ahead of the register sinks (plan) | partition fakerams 37.9 to 47.4 ps at SS and 33.4 to 43.7 ps at FF; store macros 40.6 and 41.1 ps at SS, 40.3 and 39.1 ps at FF (own check `make macro-lead`) | 59561cf R6 |
+| Clock-pin slew within the kit limit at TT | met at both levels (signoff `clocks`) | 59561cf R6 |
+| Hold buffers under 10% of cell area, SLVT at most 35% (own check, counting every cell that a flow stage adds for hold: the resizer's hold buffers, the top's clock-gate enable delays and port delays, the hold buffers of the top's ECO stage, and any delay cell) | partition 9.68% and 7.01%; top 3.25% and 5.43% | 59561cf R6 |
+| `scan_enable` and the other scan and TAP pins within 40% of their period | `scan_enable` timed in shift at SS and FF at both levels, through the top's tree and the partitions: at the top 6,375 setup endpoints, worst +4.89 ns at SS and +5.13 ns at FF (`u_pipe3/scan_enable`), hold +31.1 ps at SS and +4.9 ps at FF; in the partition 1,932 endpoints, setup +5.54 ns at SS, hold +11.6 ps at FF; not timed at speed (dead cycles around capture, integration notes) | 59561cf R6 |
+| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | top 0.96% in signoff `ir` (first sign-off at 9751ee9); partition not yet reported | 59561cf R6 |
+| Power on the workload (SS) | top 22.73 mW in signoff `power` (first sign-off), a figure that leaves the partitions out, against 248.2 mW with them in R3; the cause of the difference has not been looked into | 59561cf R6 |
+| Mutants: 85% of 30, 70% of 20 in control logic | top 27 of 30 and 20 of 20 (the three survivors are equivalent at the top's ports; see Open); partition not yet reported at 59561cf (30 of 30 and 18 of 20 in R3 on the same partition layout) | 59561cf R6 |
+| Coverage 90% of lines and branches | top 98.4% of lines and 97.7% of branches (coverage PASS at 59561cf; figures from the first sign-off at 9751ee9); partition coverage PASS | 59561cf R6 |
+| March C- BIST on 34 SRAMs through the TAP, on the final netlists | top: signoff's gate-level runs of the synthesized and final netlists passed 24 of 24 in the first sign-off at 9751ee9 (with planted faults in `march_faults`); the partition's, and both at 59561cf, not yet reported | 59561cf R6 |
+| The top's final netlist behaves as the RTL where signoff's `rtl` check is unstable (own check `make lane-lockstep`) | lane 1's offset and every top output equal in 12,925,808 core cycles over the twelve bench runs, each offset bit of lane 1 rising and falling 9,074 to 127,533 times | 59561cf R6 |
+| No control output unknown after reset (four-state, Icarus, own check `make reset-x`) | **not met** on R6's final netlists: `STATUS.CORE_READY` and the partitions' `wr_done` unknown after the store clear (see Open) | 59561cf R6 |
+| Exceptions inside one clock proved (own check `make exception-proofs`) | the partition's `scan_out` false path and the shift hold cuts: 35 checks on the partition's and 44 on the top's final netlist pass | 59561cf R6 |
+| 512 groups live | 512 one-route /24 and /32 groups accepted and looked up on all four pipes, the 513th `NO_GROUP` (bench `groups` in sign-off) | 59561cf R6 |
 | Bucket fill near 80% | **not met**: under live updates 43 to 66% of the leaf slots for random mixed tables over 32 to 512 blocks, best of five measured rules 73% (capacity note; `model/churn.py` in R3's clone) | 60dabba R3 |
 
 ### Open
 
-- signoff's `rtl` check gave FAIL in three whole runs (C1, R5's sign-off and release bars) and PASS in every other run of
-  the same top database; the cause is not found (`signoff/pending`, a fault of the command,
-  with `make lane-lockstep` standing in). The top's release bars on R5 failed on `rtl` alone
-  (29 passed).
-- ECO 1 (the `OCCUPANCY` register, release 1.1) is under way: its plan and review are in the
-  specification ("ECO 1: table occupancy") and the design review (E1 to E7), and its RTL,
-  model and bench patches are in `eco/eco1/` (`make eco1-source`). The ECO stage runs on
-  release 1.0's routed top (`make eco1-gds`): `scripts/eco_patch.py` computes the patch
-  (538 cells, 147 removed, every equality proved), and the stage adds it with no start cell
-  moved, stitches the chains, clocks the new flops on three cloned leaves, routes and repairs
-  hold (runs/eco1_1.rst). On trial E1b's database, signoff's equiv, frozen, placement,
-  structure, crossings, slack (84 of 84; setup +2.8 ps at SS, hold +4.6 ps at FF) and
-  routing pass when run alone. Open: the stage's clock check fails, since routing the three
-  parent clock nets again moves start registers' clocks by up to 5.7 ps at SS (limit 2 ps)
-  and the new groups sit 4.6 to 7.0 ps late against their model leaves (limit 3 ps); a whole
-  sign-off of the ECO, its own checks and release 1.1 have not been run.
+- signoff's `rtl` check: in R6's first whole sign-off it failed again (264 registers unproved, among them lane 1's merged engine registers); the lane lockstep passes on R6's final netlist over 12,925,808 core cycles. The same command has passed `rtl` on earlier top
+  databases in whole runs and alone, and failed on them in other whole runs, with the same
+  unpaired points (lane 1's merged engine registers); the cause is not found (`signoff/pending`,
+  a fault of the command, with `make lane-lockstep` standing in). The release bars admit no
+  pending item, so `make release` cannot pass at the top while the row stands; they were not
+  run on R6.
+- Release 1.1 has not been built in one uninterrupted `make signoff` from an empty build
+  folder; R6 was staged over two sessions (runs/release_1_1.rst).
+- The four-state reset check (`make reset-x`) fails on R6's final netlists: `STATUS.CORE_READY` and the partitions' `wr_done` are unknown after the store clear. The engine's `state` takes an unknown 2,053 core cycles after release from `cmd_short`, a command register without reset that the RTL reads only in command states; the next-state logic synthesis built for R6 lets it through, where R3's netlist did not. Signoff's two-state gate-level runs of the final netlist from every register at one and from three random starts pass, so we take it for X pessimism of the gate-level simulation, but that is not proved; resetting the command registers would need a new layout.
+- The scan stitch (`flow/setebos_lpm/scan_stitch.tcl`) still hangs the eight scan-out gates on
+  the `scan_enable` port's own net; the top's ECO stage puts a buffer in front of them. The
+  stitch should take the port buffer's output when the top is next placed.
+- The AHB slave's address-phase and response registers take the `rst_fabric_n` pin as data,
+  so that a transfer in the two edges before the reset synchronizer releases the slave waits
+  instead of being lost. A sample is in doubt only at an edge at which the pin changes; the
+  pin is timed as a `clk_fabric` input, and AMBA AHB-Lite releases HRESETn just after a rising
+  edge. The sign-off crossing entry gives this reason; no test drives the pin inside the
+  setup window.
+- `scan_enable` is timed in shift only (4,000 ps budget at both levels; the top's flow bounds
+  it to 5,975 ps). No at-speed mode times it, so the chip must give it dead cycles around a
+  capture (integration notes, "Scan").
+- Three mutants of the top survive (27 of 30 caught, bar 85%), the same three as in release
+  1.0's runs, each equivalent at the top's ports (runs/top_route_9.rst): a one-word range
+  search that no command makes, a state decode whose value the preceding state already
+  loaded, and a seed macro's read register that a write reloads before any reader takes it.
 - The bucket fill under live updates stays at 43 to 66% for random mixed tables
   (`signoff/pending`, doc/capacity.rst): hash fill of large random groups, ranges sized for the
   larger bank and doubled, and the 32-word copy reserve. A join tries one window only (design
   review, C6).
 - The macro clock chains are still set in the ECO stages; the tree steps build them from whole
   BUFx4 steps on placement estimates. Trimming them at the tree step was tried on the
-  partition: a master swap there clears every placement estimate, so each trial needs a full
-  estimate of about 1.2 s, and a flavour-only trial gave leads we could not reconcile with the
-  tree step's own figures. It was left out.
-- The top's clock tree reaches its registers about 475 ps after the clock port at SS. A
-  shallower tree would widen the lookup inputs' window by the derate on the difference.
+  partition and left out (each trial needs a full estimate, and a flavour-only trial gave
+  leads we could not reconcile with the tree step's own figures).
+- The top's clock tree reaches its registers about 475 ps after the clock port at SS, which
+  keeps the lookup inputs' window short at FF (worst flat hold +8.0 ps at FF, run R6).
 - The top's ECO routing session's retry on DRT-1231 has still not run; the partition's ECO
   routing has no such retry.
-- The top's lookup inputs keep a short window at FF (hold +4.2 ps in sign-off, +5.3 ps flat),
-  because of the clock tree's depth (about 475 ps at SS).
-- signoff's DRC runs the kit's deck on a sample of windows (36 of the partition's 165, 198 of the top's 990).
+- signoff's DRC runs the kit's deck on a sample of windows (36 of the partition's 165, 198 of
+  the top's 990).
+- CI (the last run on record, on commit 5ee80ad, took 30 minutes and failed on the bench that commit 9751ee9 mends; it was not timed again) runs longer than the 20 minutes aimed at: the top's bench, mutants and coverage
+  take most of it.
 
 ## Hand-off views
 
@@ -144,15 +163,18 @@ is signed off), OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yo
 
     make ci
 
-It runs the reference model's self-test, `signoff run --only lock,design,bench,mutants,coverage`
-at the top and `--only lock,design` for the partition, `--only design,bench` of ECO 1 on its
-patched copy (`signoff/setebos_lpm_eco1.toml` after `make eco1-source`), the partition's flow through global placement
-with its constraint, macro, supply and floorplan checks (`make ci-flow`), and `signoff run
---early` on the placed partition and on the top's netlist, synthesized against a view of the
-placed partition. CI calls it through `.ci/run`; from a clean clone with an empty HOME it
-took 21 minutes on this machine at commit 00fdf94, and 47 minutes at commit bd82359, where
-ECO 1's bench ran after the top's and the machine was shared with a second whole sign-off of the top and R4's own checks.
-ECO 1's bench now runs beside the top's.
+It runs the reference model's self-test, the fill check and the occupancy cases against their
+generator (`make model`), `signoff run --only lock,design,bench,mutants,coverage` at the top and
+`--only lock,design` for the partition, the partition's flow through global placement with
+its constraint, macro, supply and floorplan checks (`make ci-flow`), and `signoff run --early`
+on the placed partition and on the top's netlist, synthesized against a view of the placed
+partition. CI calls it through `.ci/run`. The last CI run on record (commit 5ee80ad) took 30 minutes
+and failed on the bench, which commit 9751ee9 mends; the command was not timed again.
+
+The ECO 1 stage (`flow/eco1.mk`, the patches in `eco/`, `scripts/eco_patch.py`,
+`signoff/setebos_lpm_eco1.toml`) and the rebuild check of release 1.0 against
+`runs/release_1_0.hashes` stay in the tree outside the build and CI; they run at commit
+bfc3b0f.
 
 ## Layout
 
@@ -175,11 +197,7 @@ ECO 1's bench now runs beside the top's.
 | Target | Does |
 |---|---|
 | `make views` | hand-off views of both levels (see above); each level's flow runs at its pinned thread count, `lpm_pipe_CORES=4` and `setebos_lpm_CORES=8` |
-| `make signoff`, `make release` | release 1.1 from an empty build folder: the partition, release 1.0's top, ECO 1 on it; sign-off of `lpm_pipe` and `setebos_lpm-eco1`, `make base-identity` and every own check on the ECO; then the release bars of both (not yet run to the end; see Open) |
-| `make signoff-base`, `make release-1.0` | release 1.0's run: the partition and the base top, both signed off, the own checks, and their release bars |
-| `make base-identity` | the rebuilt base against release 1.0's hashes (`runs/release_1_0.hashes`: the top's final database byte for byte, the partition's DEF and views, both GDS streams without their dates; `base-identity-cases` must fail on a moved coordinate, a cut stream and an empty list) |
-| `make eco1-source`, `eco1-synth`, `eco1-patch`, `eco1-edit`, `eco1-final`, `eco1-gds`, `eco1-views` | ECO 1: the patched copy, its synthesis, the functional patch, the edit and its route with the start's clock wires held, hold picks and buffers with the route repair, final report, GDS and views (`flow/eco1.mk`) |
-| `make eco1-clock-check`, `eco1-own-checks`, `eco1-frozen-list`, `eco1-patch-cases` | the ECO stage's clock check, the release's own checks on the ECO's database, the `[frozen]` except list against the removed cells, the patch script's cases |
+| `make signoff`, `make release` | release 1.1 from an empty build folder: both levels from their sources to views, sign-off of `lpm_pipe` and `setebos_lpm` (the top's beside the partition's), and every own check on the final databases; then the release bars of both levels |
 | `make synth-lpm_pipe`, `floorplan-lpm_pipe`, `place-lpm_pipe` | partition stages, each keeping its database |
 | `make cts-lpm_pipe`, `route-lpm_pipe`, `eco-lpm_pipe`, `views-lpm_pipe` | partition back end, its ECO stage (threshold swaps, the fakerams' clock chains set for their lead at both corners, then hold-buffer recovery on register-to-register paths, an incremental route and a last flavour trim of the clock chains; `PIPE_HOLD_RECOVERY=0` leaves the recovery out) and GDS, and hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC) |
 | `make place-setebos_lpm`, `cts-setebos_lpm`, `route-setebos_lpm`, `gds-setebos_lpm` | top stages (need the partition views) |
