@@ -102,7 +102,7 @@ Sign-off at 3554577
 Both levels' whole sign-offs (``signoff run signoff/LEVEL.toml --record``, the partition at
 ``-j 4``, the top through ``make signoff-setebos_lpm`` at ``-j 6``) started at 17:39 UTC in the
 second checkout, with the specification's lock beside it (the lock was judged at both levels).
-When this record was written (20:10 UTC) they had not ended:
+When this record was written (19:45 UTC) they had not ended:
 
 - ``lpm_pipe``: lock, placement, grid, size, structure, design, lvs, equiv, routing,
   crossings, parasitics, electrical, slack (72 of 72; setup +3.9 ps at SS at a write-buffer

@@ -31,7 +31,7 @@ were shown to be unchanged (byte-identical synthesis of both levels, the partiti
 picks repeated with the committed constraints).
 
 The whole sign-off of both levels at commit 59561cf started at 17:39 UTC on R6's build and
-had not ended when this was written (20:10 UTC). Reported by then:
+had not ended when this was written (19:45 UTC). Reported by then:
 
 - `lpm_pipe`: lock, placement, grid, size, structure, design, lvs, equiv, routing, crossings,
   parasitics, electrical, slack (72 of 72), corners and coverage PASS; bench, gatesim, rtl,
