@@ -400,9 +400,9 @@ Known limits
   not yet written a rule for pattern generation on them.
 - Release 1.1 was laid out once, in run R6, over two sessions rather than in one
   uninterrupted ``make signoff`` from an empty build folder (release record for 1.1). Its whole
-  sign-off at commit 59561cf had not ended when these notes were written; the top's ``crossings``
-  failed there on a configuration entry since mended (ebb507e), so neither level is yet signed
-  off by a whole run at one commit.
+  sign-off at commit 59561cf ended at the top in SIGNOFF FAIL on ``crossings`` (a configuration
+  entry since mended, ebb507e) and ``levels`` (the partition's run had not ended), with
+  ``rtl`` open; so neither level is yet signed off by a whole run at one commit.
   signoff's ``rtl`` check on the top gives different verdicts on one database from run to run;
   we list that as a fault of the command in ``signoff/pending``, with our own gate-level
   lockstep simulation of the RTL and the final netlist (``make lane-lockstep``) standing in.

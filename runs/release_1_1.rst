@@ -102,19 +102,33 @@ Sign-off at 3554577
 Both levels' whole sign-offs (``signoff run signoff/LEVEL.toml --record``, the partition at
 ``-j 4``, the top through ``make signoff-setebos_lpm`` at ``-j 6``) started at 17:39 UTC in the
 second checkout, with the specification's lock beside it (the lock was judged at both levels).
-When this record was written (19:45 UTC) they had not ended:
+The top's ended at 20:02 UTC::
 
-- ``lpm_pipe``: lock, placement, grid, size, structure, design, lvs, equiv, routing,
-  crossings, parasitics, electrical, slack (72 of 72; setup +3.9 ps at SS at a write-buffer
-  clock gate from ``bist_start``, hold +9.4 ps at FF), corners and coverage passed.
-- ``setebos_lpm``: 22 checks passed, among them slack (84 of 84; setup +7.9 ps at SS, hold
-  +7.6 ps at FF at ``key0_addr[17]`` in func, capture and bist, +4.9 ps in shift at
-  ``scan_enable``), electrical (25 of 25), bench (17 of 17), clocks, power, IR and coverage.
-  ``crossings`` failed: the reset entry that 3554577 extended to shift asked synchronizer
+   OPEN  rtl          4 of 6 items passed, 7871 s
+   PASS  gatesim      24 of 24 items passed, 7999 s
+   PASS  drc          3 of 3 items passed, 8518 s
+   PASS  mutants      2 of 2 items passed, 8546 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL setebos_lpm (not signed off): 26 passed; failed: crossings, levels; open: rtl; not applicable: frozen, antenna, rebuilt, faults, record
+
+- Passed: slack 84 of 84 (setup +7.9 ps at SS; hold +7.6 ps at FF at ``key0_addr[17]`` in
+  func, capture and bist, +4.9 ps in shift at ``scan_enable``), electrical 25 of 25, bench 17
+  of 17, gatesim 24 of 24, coverage (98.4% of lines, 97.7% of branches), mutants (27 of 30, 20
+  of 20; the three survivors of the first sign-off), clocks (48.5 ps worst clock-pin slew),
+  power (22.73 mW, the partitions left out, against 248.2 mW with them in R3; not looked
+  into), IR (0.96%), DRC (0 violations on 198 windows), lvs, equiv and the rest.
+- ``crossings`` failed: the reset entry that 3554577 extended to shift asked synchronizer
   structure of the registers that shift's reset bypass feeds (``rst_core_n`` into
   ``u_bist_ctrl.bist_active`` and others). Commit ebb507e gives shift an entry of scheme
   ``other`` instead, and ``signoff run signoff/setebos_lpm.toml --only crossings`` on R6's build
   then passed 19 of 19 (55 s).
+- ``levels`` failed: no run of the partition's own had judged its GDS when the top's ended.
+- ``rtl`` failed again with the pending row's points (264 registers, ``ahb_hrdata[1]``).
+
+The partition's had not ended when this record was last written (20:05 UTC): lock, placement,
+grid, size, structure, design, lvs, equiv, routing, crossings, parasitics, electrical, slack
+(72 of 72; setup +3.9 ps at SS at a write-buffer clock gate from ``bist_start``, hold +9.4 ps
+at FF), corners and coverage had passed.
 
 ``scan_enable`` in shift, from the sign-off's timing tables at 59561cf: at the top 6,375
 setup endpoints, worst +4.89 ns at SS and +5.13 ns at FF (``u_pipe3/scan_enable``), hold

@@ -517,7 +517,7 @@ are estimates, since those views are typical only.
    * - R6
      - 3554577 (layout), 59561cf (sign-off)
      - both, release 1.1
-     - layout (partition from defead4, top from 5ee80ad, top ECO stage again at 3554577), views; first sign-off at 9751ee9 (partition gatesim, top crossings, electrical and levels failed; rtl open); sign-off at 59561cf running when recorded (top crossings failed on the shift entry, passing alone at ebb507e)
+     - layout (partition from defead4, top from 5ee80ad, top ECO stage again at 3554577), views; first sign-off at 9751ee9 (partition gatesim, top crossings, electrical and levels failed; rtl open); sign-off at 59561cf: top SIGNOFF FAIL, 26 passed, crossings (passing alone at ebb507e) and levels failed, rtl open; partition not ended when recorded
      - +7.9 (top), +3.9 (partition)
      - 0
      - +7.6 (top, FF; +4.9 in shift), +9.4 (partition, FF)

@@ -30,20 +30,24 @@ commits touched were run again from the database before them, and the inputs of 
 were shown to be unchanged (byte-identical synthesis of both levels, the partition's hold
 picks repeated with the committed constraints).
 
-The whole sign-off of both levels at commit 59561cf started at 17:39 UTC on R6's build and
-had not ended when this was written (19:45 UTC). Reported by then:
+The whole sign-off of both levels at commit 59561cf started at 17:39 UTC on R6's build
+(runs/release_1_1.rst):
 
-- `lpm_pipe`: lock, placement, grid, size, structure, design, lvs, equiv, routing, crossings,
-  parasitics, electrical, slack (72 of 72), corners and coverage PASS; bench, gatesim, rtl,
-  power, IR, DRC, mutants and the rest still running.
-- `setebos_lpm`: 22 checks PASS (among them lvs, equiv, electrical 25 of 25, slack 84 of 84,
-  clocks, power, IR, bench 17 of 17 and coverage), and `crossings` FAIL: the shift entry
-  of 3554577 asked reset-synchronizer structure of the registers that shift's reset bypass
-  feeds. With the entry of commit ebb507e, `signoff run --only crossings` on R6's build
-  passes 19 of 19. `rtl`, gatesim, mutants and DRC still running.
+- `setebos_lpm` ended at 20:02 UTC in `SIGNOFF FAIL setebos_lpm (not signed off): 26 passed;
+  failed: crossings, levels; open: rtl`. `crossings` failed on the shift entry of 3554577,
+  which asked reset-synchronizer structure of the registers that shift's reset bypass feeds;
+  with the entry of commit ebb507e, `signoff run --only crossings` on R6's build passes 19 of
+  19. `levels` failed because the partition's own run had not yet judged its GDS. `rtl` is
+  the pending tool row (below). Every other check passed: slack 84 of 84, electrical 25 of
+  25, clocks, power, IR, DRC, lvs, equiv, bench 17 of 17, gatesim 24 of 24, mutants and
+  coverage.
+- `lpm_pipe` had not ended at 20:05 UTC: lock, placement,
+  grid, size, structure, design, lvs, equiv, routing, crossings, parasitics, electrical,
+  slack (72 of 72), corners and coverage PASS; bench, gatesim, rtl, power, IR, DRC and
+  mutants still running.
 
-So neither level is signed off by a whole run at this commit, and the top's whole run ends
-in SIGNOFF FAIL at best (crossings) unless it is run again at ebb507e.
+So neither level is signed off by a whole run at one commit. The top needs a whole run at
+ebb507e or later, after the partition's run has passed.
 
 A first sign-off of R6 at commit 9751ee9 found three faults: the engine's occupancy assertion
 fired at time zero in the partition's gate-level runs that start every register at one
@@ -52,7 +56,7 @@ and `scan_enable` met the eight scan-out gates without a buffer (3554577: the to
 now buffers any such port). Two more own checks fail or are missing: the four-state reset
 simulation (`make reset-x`) and the release bars (not run); see Open.
 
-**The top is not signed off by signoff's `rtl` check.** In R6's first whole sign-off (9751ee9) `rtl` failed again with 264 registers' next states unproved (lane 1's merged engine registers, and the AHB slave's `data_write` and `error_first`) and `ahb_hrdata[1]`; in the run at 59561cf it had not ended when this was written. The item stands in
+**The top is not signed off by signoff's `rtl` check.** In R6's first whole sign-off (9751ee9) `rtl` failed again with 264 registers' next states unproved (lane 1's merged engine registers, and the AHB slave's `data_write` and `error_first`) and `ahb_hrdata[1]`; and in the whole run at 59561cf again, with the same points. The item stands in
 `signoff/pending` as a fault of the command (`tool:`), and our own check `make lane-lockstep`
 stands in for it: the top bench drives the RTL and the final netlist together and compares
 lane 1's offset and every top output each core cycle.
@@ -76,11 +80,11 @@ Besides these, one requirement is not met: the bucket fill under live updates st
 | Clock-pin slew within the kit limit at TT | met at both levels (signoff `clocks`) | 59561cf R6 |
 | Hold buffers under 10% of cell area, SLVT at most 35% (own check, counting every cell that a flow stage adds for hold: the resizer's hold buffers, the top's clock-gate enable delays and port delays, the hold buffers of the top's ECO stage, and any delay cell) | partition 9.68% and 7.01%; top 3.25% and 5.43% | 59561cf R6 |
 | `scan_enable` and the other scan and TAP pins within 40% of their period | `scan_enable` timed in shift at SS and FF at both levels, through the top's tree and the partitions: at the top 6,375 setup endpoints, worst +4.89 ns at SS and +5.13 ns at FF (`u_pipe3/scan_enable`), hold +31.1 ps at SS and +4.9 ps at FF; in the partition 1,932 endpoints, setup +5.54 ns at SS, hold +11.6 ps at FF; not timed at speed (dead cycles around capture, integration notes) | 59561cf R6 |
-| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | top 0.96% in signoff `ir` (first sign-off at 9751ee9); partition not yet reported | 59561cf R6 |
-| Power on the workload (SS) | top 22.73 mW in signoff `power` (first sign-off), a figure that leaves the partitions out, against 248.2 mW with them in R3; the cause of the difference has not been looked into | 59561cf R6 |
-| Mutants: 85% of 30, 70% of 20 in control logic | top 27 of 30 and 20 of 20 (the three survivors are equivalent at the top's ports; see Open); partition not yet reported at 59561cf (30 of 30 and 18 of 20 in R3 on the same partition layout) | 59561cf R6 |
-| Coverage 90% of lines and branches | top 98.4% of lines and 97.7% of branches (coverage PASS at 59561cf; figures from the first sign-off at 9751ee9); partition coverage PASS | 59561cf R6 |
-| March C- BIST on 34 SRAMs through the TAP, on the final netlists | top: signoff's gate-level runs of the synthesized and final netlists passed 24 of 24 in the first sign-off at 9751ee9 (with planted faults in `march_faults`); the partition's, and both at 59561cf, not yet reported | 59561cf R6 |
+| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | top 0.96% in signoff `ir`; partition not reported at landing | 59561cf R6 |
+| Power on the workload (SS) | top 22.73 mW in signoff `power`, a figure that leaves the partitions out, against 248.2 mW with them in R3; the cause of the difference has not been looked into | 59561cf R6 |
+| Mutants: 85% of 30, 70% of 20 in control logic | top 27 of 30 and 20 of 20 (the three survivors are equivalent at the top's ports; see Open); partition not reported at landing (30 of 30 and 18 of 20 in R3 on the same partition layout) | 59561cf R6 |
+| Coverage 90% of lines and branches | top 98.4% of lines and 97.7% of branches; partition coverage PASS | 59561cf R6 |
+| March C- BIST on 34 SRAMs through the TAP, on the final netlists | top: signoff's gate-level runs of the synthesized and final netlists pass 24 of 24, with planted faults in `march_faults`; the partition's not reported at landing | 59561cf R6 |
 | The top's final netlist behaves as the RTL where signoff's `rtl` check is unstable (own check `make lane-lockstep`) | lane 1's offset and every top output equal in 12,925,808 core cycles over the twelve bench runs, each offset bit of lane 1 rising and falling 9,074 to 127,533 times | 59561cf R6 |
 | No control output unknown after reset (four-state, Icarus, own check `make reset-x`) | **not met** on R6's final netlists: `STATUS.CORE_READY` and the partitions' `wr_done` unknown after the store clear (see Open) | 59561cf R6 |
 | Exceptions inside one clock proved (own check `make exception-proofs`) | the partition's `scan_out` false path and the shift hold cuts: 35 checks on the partition's and 44 on the top's final netlist pass | 59561cf R6 |
@@ -89,7 +93,7 @@ Besides these, one requirement is not met: the bucket fill under live updates st
 
 ### Open
 
-- signoff's `rtl` check: in R6's first whole sign-off it failed again (264 registers unproved, among them lane 1's merged engine registers); the lane lockstep passes on R6's final netlist over 12,925,808 core cycles. The same command has passed `rtl` on earlier top
+- signoff's `rtl` check: in both of R6's whole sign-offs it failed again (264 registers unproved, among them lane 1's merged engine registers); the lane lockstep passes on R6's final netlist over 12,925,808 core cycles. The same command has passed `rtl` on earlier top
   databases in whole runs and alone, and failed on them in other whole runs, with the same
   unpaired points (lane 1's merged engine registers); the cause is not found (`signoff/pending`,
   a fault of the command, with `make lane-lockstep` standing in). The release bars admit no
