@@ -44,22 +44,31 @@ signoff:
 own-checks: $(OWN_CHECKS)
 
 # SIGN-OFF
-# A level's sign-off runs again only when its GDS or views are newer than its last passing
-# run. The whole output goes to signoff_LEVEL.out, and signoff_LEVEL.log stands only for a
-# SIGNOFF PASS.
+# signoff_LEVEL.out holds a level's whole output, whatever its verdict, and signoff_LEVEL.log
+# stands only for a SIGNOFF PASS. The top's run starts only once the partition's has ended,
+# since the top counts each partition with the power of the partition's own run and its
+# levels check reads that run's verdict. Remove a level's .out to run it again on the same
+# build.
 signoff-lpm_pipe: $(RELEASE_DIR)/signoff_lpm_pipe.log
 signoff-setebos_lpm: $(RELEASE_DIR)/signoff_setebos_lpm.log
 
-$(RELEASE_DIR)/signoff_lpm_pipe.log: $(call eco,lpm_pipe)/6_final.gds $(addprefix build/lpm_pipe/views/lpm_pipe,.lef _SS.lib _FF.lib _TT.lib .v)
-$(RELEASE_DIR)/signoff_setebos_lpm.log: $(top_eco)/6_final.gds $(addprefix $(top_view_dir)/setebos_lpm,.lef _SS.lib _FF.lib .v)
+$(RELEASE_DIR)/signoff_lpm_pipe.out: $(call eco,lpm_pipe)/6_final.gds $(addprefix build/lpm_pipe/views/lpm_pipe,.lef _SS.lib _FF.lib _TT.lib .v)
+$(RELEASE_DIR)/signoff_setebos_lpm.out: $(top_eco)/6_final.gds $(addprefix $(top_view_dir)/setebos_lpm,.lef _SS.lib _FF.lib .v) \
+    $(RELEASE_DIR)/signoff_lpm_pipe.out
 
-$(RELEASE_DIR)/signoff_%.log:
+SIGNOFF_CORES_lpm_pipe    ?= $(SIGNOFF_CORES)
+SIGNOFF_CORES_setebos_lpm ?= 10
+
+$(RELEASE_DIR)/signoff_%.out:
 	mkdir -p $(RELEASE_DIR)
-	rm -f $@
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(RELEASE_DIR)/signoff_$*.out 2>&1; \
-	  tail -n 1 $(RELEASE_DIR)/signoff_$*.out
-	grep -q '^SIGNOFF PASS' $(RELEASE_DIR)/signoff_$*.out
-	cp $(RELEASE_DIR)/signoff_$*.out $@
+	rm -f $@ $(RELEASE_DIR)/signoff_$*.log
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES_$*) $(SIGNOFF_FLAGS) > $@.tmp 2>&1; \
+	  tail -n 1 $@.tmp
+	mv $@.tmp $@
+
+$(RELEASE_DIR)/signoff_%.log: $(RELEASE_DIR)/signoff_%.out
+	grep -q '^SIGNOFF PASS' $<
+	cp $< $@
 
 # The release bars on what the sign-off target built, each level in a folder of its own
 release: release-lpm_pipe release-setebos_lpm

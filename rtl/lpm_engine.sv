@@ -698,7 +698,10 @@ module lpm_engine
   end
 
   always_ff @(posedge clk) begin
-    if (walk_state == WALK_IDLE && walk_start) begin
+    if (!rst_n) begin
+      walk_index <= '0;
+      walk_prev  <= '0;
+    end else if (walk_state == WALK_IDLE && walk_start) begin
       walk_index <= walk_head;
       walk_prev  <= walk_head;
     end else if (walk_state == WALK_DATA) begin
@@ -716,19 +719,30 @@ module lpm_engine
   end
 
   always_ff @(posedge clk) begin
-    e1_virtual <= (walk_state == WALK_INJECT);
-    e1_index   <= walk_index;
-    e1_pred    <= walk_prev;
-    e1_next    <= link_next;
-    e1_first   <= walk_first;
-    if (walk_state == WALK_INJECT) begin
-      e1_len      <= cmd_len;
-      e1_prefix   <= cmd_prefix;
-      e1_next_hop <= cmd_next_hop;
+    if (!rst_n) begin
+      e1_virtual  <= 1'b0;
+      e1_index    <= '0;
+      e1_pred     <= '0;
+      e1_next     <= '0;
+      e1_first    <= 1'b0;
+      e1_len      <= '0;
+      e1_prefix   <= '0;
+      e1_next_hop <= '0;
     end else begin
-      e1_len      <= route_rdata[37:32];
-      e1_prefix   <= route_rdata[31:0];
-      e1_next_hop <= link_rdata[38:27];
+      e1_virtual <= (walk_state == WALK_INJECT);
+      e1_index   <= walk_index;
+      e1_pred    <= walk_prev;
+      e1_next    <= link_next;
+      e1_first   <= walk_first;
+      if (walk_state == WALK_INJECT) begin
+        e1_len      <= cmd_len;
+        e1_prefix   <= cmd_prefix;
+        e1_next_hop <= cmd_next_hop;
+      end else begin
+        e1_len      <= route_rdata[37:32];
+        e1_prefix   <= route_rdata[31:0];
+        e1_next_hop <= link_rdata[38:27];
+      end
     end
   end
 
@@ -747,17 +761,26 @@ module lpm_engine
   // The command's own key is put through the hash once, before the find walk, to give its
   // word. It enters here rather than at the hash inputs, to keep a select off the hash path.
   always_ff @(posedge clk) begin
-    if (state == ST_TARGET) begin
-      e2_bank <= cmd_bank;
-      e2_key  <= cmd_key;
+    if (!rst_n) begin
+      e2_bank     <= 1'b0;
+      e2_key      <= '0;
+      e2_len      <= '0;
+      e2_block    <= '0;
+      e2_mask_12  <= '0;
+      e2_next_hop <= '0;
     end else begin
-      e2_bank <= e1_len[5];
-      e2_key  <= e1_len[5] ? e1_prefix[19:0] : {8'd0, e1_prefix[19:8]};
+      if (state == ST_TARGET) begin
+        e2_bank <= cmd_bank;
+        e2_key  <= cmd_key;
+      end else begin
+        e2_bank <= e1_len[5];
+        e2_key  <= e1_len[5] ? e1_prefix[19:0] : {8'd0, e1_prefix[19:8]};
+      end
+      e2_len      <= e1_len[3:0];
+      e2_block    <= e1_prefix[31:20];
+      e2_mask_12  <= mask_12(e1_len);
+      e2_next_hop <= e1_match ? cmd_next_hop : e1_next_hop;
     end
-    e2_len      <= e1_len[3:0];
-    e2_block    <= e1_prefix[31:20];
-    e2_mask_12  <= mask_12(e1_len);
-    e2_next_hop <= e1_match ? cmd_next_hop : e1_next_hop;
   end
 
   // ROUTE SEARCH AND LEAF COUNTS
@@ -855,8 +878,13 @@ module lpm_engine
   end
 
   always_ff @(posedge clk) begin
-    scan_link_group  <= {scan_link_group[1:0], scan_issue[8:0]};
-    scan_route_group <= {scan_route_group[1:0], scan_link_group[2]};
+    if (!rst_n) begin
+      scan_link_group  <= '0;
+      scan_route_group <= '0;
+    end else begin
+      scan_link_group  <= {scan_link_group[1:0], scan_issue[8:0]};
+      scan_route_group <= {scan_route_group[1:0], scan_link_group[2]};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -927,9 +955,14 @@ module lpm_engine
   end
 
   always_ff @(posedge clk) begin
-    rscan_group <= {rscan_group[1:0], rscan_issue[8:0]};
-    if (rscan_running && rscan_valid[2] && rscan_match)
-      rscan_hit_group <= rscan_group[2];
+    if (!rst_n) begin
+      rscan_group     <= '0;
+      rscan_hit_group <= '0;
+    end else begin
+      rscan_group <= {rscan_group[1:0], rscan_issue[8:0]};
+      if (rscan_running && rscan_valid[2] && rscan_match)
+        rscan_hit_group <= rscan_group[2];
+    end
   end
 
   // RECORD READ
@@ -967,12 +1000,18 @@ module lpm_engine
   end
 
   always_ff @(posedge clk) begin
-    if (record_resident && record_running && record_step == 3'd3) begin
-      resident_mask_24 <= link_rdata[3:0];
-      resident_mask_32 <= link_rdata[8:5];
+    if (!rst_n) begin
+      resident_mask_24 <= '0;
+      resident_mask_32 <= '0;
+      resident_head    <= '0;
+    end else begin
+      if (record_resident && record_running && record_step == 3'd3) begin
+        resident_mask_24 <= link_rdata[3:0];
+        resident_mask_32 <= link_rdata[8:5];
+      end
+      if (record_resident && record_running && record_step == 3'd5)
+        resident_head <= link_rdata[13:3];
     end
-    if (record_resident && record_running && record_step == 3'd5)
-      resident_head <= link_rdata[13:3];
   end
 
   // LINK READ-MODIFY-WRITE
@@ -1203,6 +1242,38 @@ module lpm_engine
       search_batch <= '0;
       search_log2  <= '0;
       slot         <= '0;
+      group        <= '0;
+      need_24      <= '0;
+      need_32      <= '0;
+      word_index   <= '0;
+      new_index    <= '0;
+      new_base     <= '0;
+      new_log2     <= '0;
+      new_seed_24  <= '0;
+      new_seed_32  <= '0;
+      new_shared   <= 1'b0;
+      saved_group  <= '0;
+      saved_seed_24 <= '0;
+      saved_seed_32 <= '0;
+      window_base  <= '0;
+      window_log2  <= '0;
+      join_from    <= '0;
+      rscan_from   <= '0;
+      resident_from  <= '0;
+      resident_group <= '0;
+      emit_word    <= '0;
+      gather_target <= '0;
+      target_offset <= '0;
+      misc_word    <= '0;
+      update_base  <= '0;
+      update_log2  <= '0;
+      update_mask_24 <= '0;
+      update_mask_32 <= '0;
+      walk_head    <= '0;
+      walk_nonempty <= 1'b0;
+      walk_inject  <= 1'b0;
+      walk_edit    <= 1'b0;
+      walk_self    <= 1'b0;
     end else begin
       cmd_pop      <= 1'b0;
       walk_start   <= 1'b0;
@@ -1891,7 +1962,14 @@ module lpm_engine
 
   // COMMAND REGISTERS
   always_ff @(posedge clk) begin
-    if (state == ST_IDLE && !sread_req && cmd_valid) begin
+    if (!rst_n) begin
+      cmd_op          <= '0;
+      cmd_len         <= '0;
+      cmd_prefix      <= '0;
+      cmd_next_hop    <= '0;
+      cmd_short       <= 1'b0;
+      short_last_word <= '0;
+    end else if (state == ST_IDLE && !sread_req && cmd_valid) begin
       cmd_op          <= cmd_data[51:50];
       cmd_len         <= in_len;
       cmd_prefix      <= in_prefix_masked;

@@ -60,7 +60,10 @@ module lpm_engine_gather #(
   // The seed lanes hash every key of the walk. The offset is taken from the lane that holds
   // the walk's seed of the leaf's bank.
   always_ff @(posedge clk) begin
-    if (seed_load) begin
+    if (!rst_n) begin
+      lane_24 <= '0;
+      lane_32 <= '0;
+    end else if (seed_load) begin
       lane_24 <= LANE_W'(seed_24 % LANES);
       lane_32 <= LANE_W'(seed_32 % LANES);
     end
@@ -76,8 +79,13 @@ module lpm_engine_gather #(
   end
 
   always_ff @(posedge clk) begin
-    hit_bank <= leaf_bank;
-    hit_leaf <= {leaf_key, leaf_next_hop};
+    if (!rst_n) begin
+      hit_bank <= 1'b0;
+      hit_leaf <= '0;
+    end else begin
+      hit_bank <= leaf_bank;
+      hit_leaf <= {leaf_key, leaf_next_hop};
+    end
   end
 
   // TARGET MATCH
@@ -91,8 +99,13 @@ module lpm_engine_gather #(
   end
 
   always_ff @(posedge clk) begin
-    match_bank <= hit_bank;
-    match_leaf <= hit_leaf;
+    if (!rst_n) begin
+      match_bank <= 1'b0;
+      match_leaf <= '0;
+    end else begin
+      match_bank <= hit_bank;
+      match_leaf <= hit_leaf;
+    end
   end
 
   // WORD ASSEMBLY
@@ -114,7 +127,10 @@ module lpm_engine_gather #(
   // In a shared word each leaf takes the lowest slot of its group's mask not yet used by
   // this walk, so the k-th leaf of a bank lands in the k-th set bit.
   always_ff @(posedge clk) begin
-    if (slot_load) begin
+    if (!rst_n) begin
+      free_24 <= '0;
+      free_32 <= '0;
+    end else if (slot_load) begin
       free_24 <= slot_mask_24;
       free_32 <= slot_mask_32;
     end else if (match && slot_mode) begin

@@ -147,7 +147,16 @@ module lpm_engine_ranges
 
   // REQUEST REGISTERS
   always_ff @(posedge clk) begin
-    if (search) begin
+    if (!rst_n) begin
+      mode_q          <= ROOM_RANGE;
+      log2_q          <= '0;
+      need_24_q       <= '0;
+      need_32_q       <= '0;
+      old_32_q        <= 1'b0;
+      exclude_valid_q <= 1'b0;
+      exclude_base_q  <= '0;
+      exclude_log2_q  <= '0;
+    end else if (search) begin
       mode_q          <= search_mode;
       log2_q          <= search_log2;
       need_24_q       <= search_need_24;
@@ -252,11 +261,14 @@ module lpm_engine_ranges
   end
 
   always_ff @(posedge clk) begin
-    if (search) begin
+    if (!rst_n || search) begin
       free_chunks <= '0;
       part_found  <= 1'b0;
       first_found <= 1'b0;
       busy_found  <= 1'b0;
+      part_word   <= '0;
+      first_word  <= '0;
+      busy_word   <= '0;
     end else if (b_valid) begin
       if (b_chunk_free && free_chunks != 2'd2)
         free_chunks <= free_chunks + 2'd1;
@@ -285,6 +297,8 @@ module lpm_engine_ranges
       pick_step    <= '0;
       search_done  <= 1'b0;
       search_found <= 1'b0;
+      pick_index   <= '0;
+      search_base  <= '0;
     end else begin
       search_done <= 1'b0;
       if (search) begin
@@ -349,16 +363,23 @@ module lpm_engine_ranges
   // The chunk mux settles on the picked chunk in step 0, the word is read in step 1. An
   // update reads its base word the same way, and never meets a search.
   always_ff @(posedge clk) begin
-    if ((picking && pick_step == 2'd1) || update_step == 2'd2) begin
-      pick_24 <= chunk_24[pick_index];
-      pick_32 <= chunk_32[pick_index];
-    end
-    if (picking && pick_step == 2'd2) begin
-      search_mask_24 <= take_slots(pick_24, need_24_q);
-      search_mask_32 <= take_slots(pick_32, need_32_q);
-    end else if (c_decide && mode_q == ROOM_RANGE) begin
-      search_mask_24 <= 4'hF;
-      search_mask_32 <= 4'hF;
+    if (!rst_n) begin
+      pick_24        <= '0;
+      pick_32        <= '0;
+      search_mask_24 <= '0;
+      search_mask_32 <= '0;
+    end else begin
+      if ((picking && pick_step == 2'd1) || update_step == 2'd2) begin
+        pick_24 <= chunk_24[pick_index];
+        pick_32 <= chunk_32[pick_index];
+      end
+      if (picking && pick_step == 2'd2) begin
+        search_mask_24 <= take_slots(pick_24, need_24_q);
+        search_mask_32 <= take_slots(pick_32, need_32_q);
+      end else if (c_decide && mode_q == ROOM_RANGE) begin
+        search_mask_24 <= 4'hF;
+        search_mask_32 <= 4'hF;
+      end
     end
   end
 
@@ -417,7 +438,7 @@ module lpm_engine_ranges
   end
 
   always_ff @(posedge clk) begin
-    if (search) begin
+    if (!rst_n || search) begin
       best_found <= 1'b0;
       best_count <= '0;
       best_base  <= '0;
@@ -443,7 +464,13 @@ module lpm_engine_ranges
   end
 
   always_ff @(posedge clk) begin
-    if (mark || release_room) begin
+    if (!rst_n) begin
+      update_mark_q    <= 1'b0;
+      update_base_q    <= '0;
+      update_log2_q    <= '0;
+      update_mask_24_q <= '0;
+      update_mask_32_q <= '0;
+    end else if (mark || release_room) begin
       update_mark_q    <= mark;
       update_base_q    <= update_base;
       update_log2_q    <= update_log2;

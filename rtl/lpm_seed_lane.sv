@@ -81,8 +81,13 @@ module lpm_seed_lane #(
   end
 
   always_ff @(posedge clk) begin
-    hit_bank <= leaf_bank;
-    offset   <= (leaf_bank ? offset_32 : offset_24) & offset_mask;
+    if (!rst_n) begin
+      hit_bank <= 1'b0;
+      offset   <= '0;
+    end else begin
+      hit_bank <= leaf_bank;
+      offset   <= (leaf_bank ? offset_32 : offset_24) & offset_mask;
+    end
   end
 
   // WORD COUNTERS

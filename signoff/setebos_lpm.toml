@@ -695,6 +695,13 @@ sources.VSS = [
   ["M9", 540.550, 168.455],
 ]
 
+# Each partition counts with the power of its own sign-off run, which holds its eight SRAMs
+# at 3 mW each, so the four partitions and the two store SRAMs draw at least 102 mW. A lower
+# figure means that a partition's power is missing.
+[[goal]]
+figure = "macro_power_mw"
+min = 102
+
 # MACROS
 [[macro]]
 name = "fakeram7_2048x39"
