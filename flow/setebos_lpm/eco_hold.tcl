@@ -24,6 +24,7 @@ set block [ord::get_db_block]
 set list_file $::env(RESULTS_DIR)/7_hold_inserted.txt
 
 set margin 10.0        ;# ps of hold at the fast corner, in this stage's own extraction
+set register_margin 3.0  ;# ps of hold at either corner for a top register's data pin
 set setup_floor 20.0   ;# ps of setup at the slow corner that a pin keeps after a buffer
 set port_setup_floor 40.0  ;# the same after the buffer for a pin that an input port reaches: flat reads up to 23 less
 set buffer_cell BUFx2_ASAP7_75t_R
@@ -129,6 +130,49 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
       if {$count} { lappend picks [list $name $count] }
     }
   }
+  # REGISTER DATA PINS
+  # The swaps only make cells slower, and a path whose cells are all RVT already cannot get
+  # more hold that way. Such a top register pin short of hold at either corner gets a buffer,
+  # while its setup keeps the floor. SS can be the worse corner, because the tree's skew
+  # between two leaves grows with its delay.
+  proc hold_both {pin} {
+    set worst inf
+    foreach corner {slow fast} {
+      lassign [worst_to $pin min $corner] slack
+      if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+  }
+  set short {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $register_margin \
+                    -group_path_count 200 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} continue
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL"} continue
+      set inst [$db_pin getInst]
+      if {[[$inst getMaster] getName] eq "lpm_pipe"} continue
+      lappend short [get_full_name $pin]
+    }
+  }
+  foreach name [lsort -unique $short] {
+    set pin [sta::find_pin $name]
+    set count 0
+    set hold [hold_both $pin]
+    lassign [worst_to $pin max slow] setup
+    while {$hold < $register_margin && $count < 2
+           && ($setup eq "" || $setup - 30.0 >= $setup_floor)} {
+      insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location [flow::pin_location $pin] \
+        -buffer_name [buffer_name $name $count]
+      incr count
+      set hold [hold_both $pin]
+      lassign [worst_to $pin max slow] setup
+    }
+    puts [format "eco: %s gets %d buffers, hold %.1f ps at the worse corner, setup %s" $name $count $hold $setup]
+    if {$count} { lappend picks [list $name $count] }
+  }
+
   # CLOCK PINS
   # The kit limits a register's clock-pin slew to 60 ps at the typical corner. A pin at the far
   # end of a long leaf net can pass it on the wire alone (run T15: u_tap.u_done_sync.q, 23.7 ps
@@ -266,7 +310,7 @@ if {$::env(ECO_HOLD_STEP) eq "pick"} {
   set file [open $list_file w]
   foreach pick $picks { puts $file $pick }
   close $file
-  puts "eco: [llength $picks] partition input and clock pins get buffers, listed in $list_file"
+  puts "eco: [llength $picks] partition input, register and clock pins get buffers, listed in $list_file"
 } else {
   set file [open $list_file]
   set picks [split [string trim [read $file]] \n]
