@@ -228,13 +228,14 @@ for the top and 0.8% for a partition.
    ===============================  =====  ======================================  ====
    Figure                           Limit  Measured                                Run
    ===============================  =====  ======================================  ====
-   Drop in a partition              0.8%   0.68%                                   P12
+   Drop in a partition, VDD / VSS   0.8%   0.680% / 0.668%                         R7
    Drop in the top, VDD / VSS       1.6%   1.46% / 1.37%, worst at ``u_pipe3``     T19
-   Power of a partition                    56.42 mW                                P12
+   Power of a partition                    56.44 mW                                R7
    Power of the block                      248.2 mW                                T19
    ===============================  =====  ======================================  ====
 
-The two levels add up to 2.17% of the 2.4%. The block's 243.7 mW is about 0.39 A at 0.63 V,
+The top's figures are release 1.0's, since release 1.1's top has not yet been built to a final
+database (release record for 1.1, run R7). The two levels add up to 2.14% of the 2.4%. The block's 243.7 mW is about 0.39 A at 0.63 V,
 or about 18 mA a bump, and 1.25 times the workload is about 0.48 A. These power and drop
 figures are estimates, since the SRAMs are counted at 3 mW each and their views are typical
 only.
@@ -398,17 +399,12 @@ Known limits
   (run R6).
 - In capture, paths between the core and fabric domains are not timed at speed, and we have
   not yet written a rule for pattern generation on them.
-- Release 1.1 was laid out once, in run R6, over two sessions rather than in one
-  uninterrupted ``make signoff`` from an empty build folder (release record for 1.1). Its whole
-  sign-off at commit 59561cf ended at the top in SIGNOFF FAIL on ``crossings`` (a configuration
-  entry since mended, ebb507e) and ``levels`` (the partition's run had not ended), with
-  ``rtl`` open; so neither level is yet signed off by a whole run at one commit.
-  signoff's ``rtl`` check on the top gives different verdicts on one database from run to run;
-  we list that as a fault of the command in ``signoff/pending``, with our own gate-level
-  lockstep simulation of the RTL and the final netlist (``make lane-lockstep``) standing in.
-- The four-state reset simulation of R6's final netlists (``make reset-x``) ends with
-  ``STATUS.CORE_READY`` and the partitions' ``wr_done`` unknown: the engine's next-state logic
-  takes an unknown from an unreset command register (``cmd_short``) at the end of the store
-  clear, which the RTL reads only in command states. The two-state gate-level runs from every
-  register at one and from three random starts pass. Until the register is reset, a
-  four-state simulation of the chip shows unknowns on these outputs after reset.
+- Release 1.1 is not signed off. Its whole ``make signoff`` (run R7, commit f51191d) signed
+  off the partition, whose layout equals release 1.0's, but the top's ECO stage failed on hold
+  at SS and on routing violations, so release 1.1 has no final top database yet (release record
+  for 1.1). signoff's ``rtl`` check on the top gives different verdicts on one database from
+  run to run; we list that as a fault of the command in ``signoff/pending``, with our own
+  gate-level lockstep simulation of the RTL and the final netlist (``make lane-lockstep``)
+  standing in.
+- Every held register of the rebuild engine has a reset, and the four-state reset simulation
+  passes on the partition's final netlist with the top's routed netlist of run R7.

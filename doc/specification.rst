@@ -367,7 +367,12 @@ Resets
 
 Each asynchronous reset has its own synchronizer in every domain that it clears (unscanned
 flip-flops with asynchronous assertion and two-stage synchronized release). Logic uses
-synchronous reset. The AHB slave's address-phase and response registers also read the
+synchronous reset. Every register of the rebuild engine and of its range, gather and seed-lane
+units that holds a value from one cycle to the next is reset, so that no value left unknown at
+power-up reaches the sequencer's next state, even through logic that reads it only in other
+states. Registers without reset hold data that a reset valid bit, pointer or state qualifies:
+the update queue's words, the crossings' held values, the broadcast's write words, the SRAM
+wrappers' registers, and the partition's lookup pipeline and write-buffer slots. The AHB slave's address-phase and response registers also read the
 ``rst_fabric_n`` pin itself, so that a transfer taken in the two ``clk_fabric`` edges before
 the synchronizer releases the slave waits for the release instead of being lost, while one
 taken during the reset is ignored (interface note, "AHB-Lite port"). In ``test_mode`` the

@@ -4,8 +4,76 @@ Release 1.1 runs
 Release 1.1 (``ID`` 0x4C50_4D02) is built from its sources: the ``OCCUPANCY`` register, the
 repairs at the AHB port across core and fabric resets, the TAP's update edges and
 ``BIST_STATUS`` across a core reset, the hold-buffer count that names every cell added for
-hold, and ``scan_enable`` timed in shift. This record holds run R6, the one layout of both
-levels from those sources, and its sign-off.
+hold, and ``scan_enable`` timed in shift. This record holds run R6, the first layout of both
+levels from those sources, and its sign-off, and run R7, the first uninterrupted
+``make signoff`` from an empty build folder, at commit f51191d, after the engine's held
+registers were given a reset.
+
+Run R7
+------
+
+Commit f51191d resets every held register of the rebuild engine and its range, gather and
+seed-lane units, orders the top's sign-off after the partition's, and adds a goal on the top's
+``macro_power_mw``. ``make signoff`` ran in a fresh clone of that commit with an empty build
+folder and the specification's lock beside the clone (signoff 1.6d, 15 cores)::
+
+   start 2026-12-30 01:56:40 UTC
+   partition views 2026-12-30 02:45:47 UTC
+   sign-off 2026-12-30 05:18:13 UTC
+
+Before the run, the four-state reset check ran on synthesized netlists of both levels (the
+top synthesized against the placed partition's view, as in CI): on the RTL of commit 1dd1369
+it fails as on R6's final netlists (``wr_done`` unknown from 1,726.380 ns, ``STATUS``
+unknown, ``RESET X FAIL: 2 outputs unknown``), and on f51191d it passes. The bench passed all
+twelve runs on f51191d.
+
+Partition. Synthesis to views took 49 minutes. The partition's RTL is unchanged, and its DEF,
+LEF and Liberty views are byte-identical to release 1.0's (``runs/release_1_0.hashes``). Its
+sign-off ran beside the top's flow, from 02:45:47 to 04:16:57 UTC at ``-j 6``::
+
+   PASS  slack        72 of 72 items passed, 92 s
+   PASS  power        3 of 3 items passed, 3042 s
+   PASS  ir           2 of 2 items passed, 4781 s
+   PASS  rtl          6 of 6 items passed, 5029 s
+   PASS  gatesim      20 of 20 items passed, 5271 s
+   PASS  mutants      2 of 2 items passed, 5469 s
+   SIGNOFF PASS lpm_pipe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +3.9 ps at SS and hold +9.4 ps at FF, power 56.44 mW on the workload at SS (50.92
+mW of it the eight SRAMs' counted 3 mW and their Liberty power), static drop 0.680% on VDD and
+0.668% on VSS (limit 0.8% at the workload power, so 0.85% at 1.25 times it against a share of
+1.0%), mutants 30 of 30 and 18 of 20, and coverage 100% of lines and branches.
+
+Top. Synthesis gave 42,155 um2 of cells before placement (R6: the same RTL without the new
+resets). In the flow's own timing, which times the test pins free, the worst setup at
+placement was -84.9 ps and at global routing -85.5 ps (TNS -331 ps), on the scan path from
+``scan_lockup_core_1`` into ``u_pipe0/scan_in[1]``, which only shift sensitizes; detailed
+routing ended with 0 violations. The ECO stage then failed:
+
+- The threshold swaps (42 cells) took setup at SS from -16.6 to +6.5 ps and left hold at FF
+  at +7.0 ps, but hold at SS at -0.4 ps, from ``u_broadcast.send_data`` into pipe 0's tap
+  registers (``u_broadcast.g_pipe[0].tap_data[84]`` and three more). Those paths hold only
+  RVT cells, which have no slower flavour, and the stage took hold at SS into account nowhere.
+- The routing session stopped on DRT-1231 at ``u_ahb_slave.store_link_data[22]``'s SE pin
+  (net ``net6164``), and its retry, run here for the first time, took that net's wires off and
+  routed again. That route ended after 64 iterations with 289 violations on M1 and M2, 288 of
+  them metal spacing between clock nets (the update queue's gated row clocks,
+  ``u_ahb_slave.store_clk``, ``u_core_link.read_clk``, pipe taps) and the supply rails.
+- The last session, the macro clock trim, stopped on its own guard: ``eco: worst min slack at
+  slow -1.6 ps after the trim``.
+
+So the top has no final database in R7, and its sign-off did not run. ``make signoff`` then
+started the own checks, whose rules began the top's ECO stage again; we stopped that by hand
+at 05:21 UTC, since it would repeat the failure. The goal on ``macro_power_mw`` was therefore
+not seen to judge a top run.
+
+Own checks on R7's databases: ``make reset-x`` on the partition's final netlist and the top's
+routed netlist (the ECO stage adds buffers and changes flavours only) passes::
+
+   RESET X PASS
+   ahb_hrdata                   'h4c504d02 (ID), 'h00000005 (STATUS), hresp 0 0
+
+The other own checks need the top's final database and were not run.
 
 R6 is not one uninterrupted ``make signoff`` from an empty build folder. Its stages ran in the
 project's own build folder over two sessions, and the stages that later commits touched were

@@ -525,3 +525,14 @@ are estimates, since those views are typical only.
      - 0 (router); signoff drc PASS in the first sign-off
      - 5,113 (top)
      - release_1_1.rst
+   * - R7
+     - f51191d
+     - both, release 1.1
+     - whole ``make signoff`` from an empty build folder: partition SIGNOFF PASS (28 checks, layout and views byte-identical to release 1.0's); top ECO stage failed (hold -0.4 ps at SS after the swaps, 289 route violations after the router's retry on DRT-1231, macro clock trim stopped at -1.6 ps hold at SS), so no top sign-off; reset-x passes on the partition's final and the top's routed netlist
+     - +3.9 (partition); +6.5 (top ECO stage, SS)
+     - 0 (partition); -331 (top, global route, flow timing)
+     - +9.4 (partition, FF); -0.4 (top ECO stage, SS)
+     - 0
+     - 0 (partition, router and signoff drc); 289 (top ECO route)
+     - 1,530 (partition)
+     - release_1_1.rst

@@ -1,20 +1,20 @@
 name,figure,value
 lpm_pipe,bench_latency_cycles,12
 lpm_pipe,bench_lookups_per_kcycle,3968.75
-lpm_pipe,bench_short_route_0_us,471
-lpm_pipe,bench_workload_from_ns,33799
-lpm_pipe,bench_workload_to_ns,67492.2
+lpm_pipe,bench_short_route_0_us,470.9
+lpm_pipe,bench_workload_from_ns,40303
+lpm_pipe,bench_workload_to_ns,75275.7
 lpm_pipe,cell_area_um2,1530.1
 lpm_pipe,core_area_um2,14835.1
 lpm_pipe,die_area_um2,15104.6
 lpm_pipe,excepted_endpoints,24
-lpm_pipe,exceptions,12
+lpm_pipe,exceptions,11
 lpm_pipe,hold_slack_ns,0.009386
 lpm_pipe,period_ns,0.833
-lpm_pipe,power_mw,56.4227
+lpm_pipe,power_mw,56.4425
 lpm_pipe,setup_slack_ns,0.003944
 lpm_pipe,synth_cells,8026
-lpm_pipe,timed_endpoints,17644
+lpm_pipe,timed_endpoints,19576
 lpm_pipe,wire_length_um,85752.1
 setebos_lpm,bench_latency_cycles,12
 setebos_lpm,bench_lookups_per_kcycle,3968.75

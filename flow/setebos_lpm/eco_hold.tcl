@@ -1,10 +1,11 @@
-# HOLD ECO AT THE PARTITION INPUTS
+# HOLD ECO AT THE PARTITION INPUTS AND REGISTERS
 # Flat timing of run T11 (both netlists, both SPEFs) read hold at u_pipe3's write-port pins up to
 # 6.5 ps short on paths from the broadcast taps, where sign-off, which reads the partitions'
 # Liberty views, found +0.5 ps: the views read those paths about 7 ps more favourably than
 # flat timing. Threshold swaps cannot give that much. This stage puts a buffer in front of each
 # partition input pin that a top register or an input port reaches with less than the margin
-# below, and routes the new nets; a register clock pin whose slew is over the kit's limit gets a
+# below, and routes the new nets; a top register's data pin that the swaps left short of hold
+# gets one the same way; a register clock pin whose slew is over the kit's limit gets a
 # clock buffer beside it the same way, a long net over the slew limit gets repeaters, and an input
 # port that meets logic without a buffer gets one. It runs in two sessions on the swapped
 # database:

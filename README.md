@@ -17,61 +17,46 @@ M7 to M9 would cover the picture), release 1.1 run R6 at commit 3554577 (runs/ru
 
 ## Status
 
-**Release 1.1** (`ID` 0x4C50_4D02) is built from its sources in run R6 (runs/release_1_1.rst):
-the `OCCUPANCY` register, and the repairs at the AHB port across core and fabric resets, at
-the TAP's update edges and at `BIST_STATUS` across a core reset, each with a bench test that
-failed before its repair. The final-layout check counts every cell that a flow stage adds for
-hold, and `scan_enable` is timed in shift at both levels. Release 1.0 (commit 60dabba, run R3)
-is the previous hand-off.
+**Release 1.1** (`ID` 0x4C50_4D02) holds the `OCCUPANCY` register, the repairs at the AHB
+port across core and fabric resets, at the TAP's update edges and at `BIST_STATUS` across a
+core reset, and a reset on every held register of the rebuild engine. Release 1.0 (commit
+60dabba, run R3) is the last hand-off whose top is signed off.
 
-R6 laid out both levels once from these sources, over two sessions in the project's build
-folder, not in one uninterrupted `make signoff` from an empty folder: the stages that later
-commits touched were run again from the database before them, and the inputs of the others
-were shown to be unchanged (byte-identical synthesis of both levels, the partition's hold
-picks repeated with the committed constraints).
+**Release 1.1 is not signed off.** Its one whole `make signoff` from an empty build folder,
+run R7 at commit f51191d (runs/release_1_1.rst), gave:
 
-The whole sign-off of both levels at commit 59561cf started at 17:39 UTC on R6's build
-(runs/release_1_1.rst):
+- `lpm_pipe`: SIGNOFF PASS with 28 checks. The partition's RTL is unchanged since release
+  1.0, and its DEF and views are byte-identical to release 1.0's.
+- `setebos_lpm`: no verdict. The top's ECO stage failed, so the top has no final database and
+  its sign-off did not run. The threshold swaps left four register paths 0.4 ps short of hold
+  at SS, which the stage did not treat, and its routing session ended with 289 spacing
+  violations after the router's retry on a pin without access. Commit 0ab3a23 gives such
+  register pins a hold buffer, and the next commit lists the retried net for routing from the
+  start. Run on R7's swapped database, the stage's pick session then reads hold at SS +3.5 ps.
+  The top needs a new whole run.
 
-- `setebos_lpm` ended at 20:02 UTC in `SIGNOFF FAIL setebos_lpm (not signed off): 26 passed;
-  failed: crossings, levels; open: rtl`. `crossings` failed on the shift entry of 3554577,
-  which asked reset-synchronizer structure of the registers that shift's reset bypass feeds;
-  with the entry of commit ebb507e, `signoff run --only crossings` on R6's build passes 19 of
-  19. `levels` failed because the partition's own run had not yet judged its GDS. `rtl` is
-  the pending tool row (below). Every other check passed: slack 84 of 84, electrical 25 of
-  25, clocks, power, IR, DRC, lvs, equiv, bench 17 of 17, gatesim 24 of 24, mutants and
-  coverage.
-- `lpm_pipe` had not ended at 20:05 UTC: lock, placement,
-  grid, size, structure, design, lvs, equiv, routing, crossings, parasitics, electrical,
-  slack (72 of 72), corners and coverage PASS; bench, gatesim, rtl, power, IR, DRC and
-  mutants still running.
+The four-state reset check passes on R7's partition netlist with the top's routed netlist,
+and on the synthesized netlists of both levels, where it fails on the RTL before the engine
+resets. The top's rows below come from run R6 (commit 59561cf), whose RTL lacked those resets,
+except where R7 is named. Its power figure there left the partitions out, because the top's
+sign-off ran before the partition's had ended; the sign-off target now starts the top's run
+only after the partition's, and a goal in the top's configuration fails when the partitions'
+power is missing.
 
-So neither level is signed off by a whole run at one commit. The top needs a whole run at
-ebb507e or later, after the partition's run has passed.
-
-A first sign-off of R6 at commit 9751ee9 found three faults: the engine's occupancy assertion
-fired at time zero in the partition's gate-level runs that start every register at one
-(mended in 03fb73f and 59561cf), the reset crossings were not listed for shift (ebb507e),
-and `scan_enable` met the eight scan-out gates without a buffer (3554577: the top's ECO stage
-now buffers any such port). Two more own checks fail or are missing: the four-state reset
-simulation (`make reset-x`) and the release bars (not run); see Open.
-
-**The top is not signed off by signoff's `rtl` check.** In R6's first whole sign-off (9751ee9) `rtl` failed again with 264 registers' next states unproved (lane 1's merged engine registers, and the AHB slave's `data_write` and `error_first`) and `ahb_hrdata[1]`; and in the whole run at 59561cf again, with the same points. The item stands in
-`signoff/pending` as a fault of the command (`tool:`), and our own check `make lane-lockstep`
-stands in for it: the top bench drives the RTL and the final netlist together and compares
-lane 1's offset and every top output each core cycle.
-
-Besides these, one requirement is not met: the bucket fill under live updates stays below 80%
-(`signoff/pending`). What else is open is listed below.
+signoff's `rtl` check on the top stands in `signoff/pending` as a fault of the command
+(`tool:`), with `make lane-lockstep` standing in: the top bench drives the RTL and the final
+netlist together and compares lane 1's offset and every top output each core cycle. The
+bucket fill under live updates stays below 80% (`signoff/pending`). What else is open is
+listed below.
 
 | Target (requirements) | Measured | Commit, run (runs/runs.rst) |
 |---|---|---|
-| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition: 72 of 72 slack items, setup +3.9 ps at SS (`bist_start` into a write-buffer clock gate), hold +9.4 ps at FF. Top: 84 of 84 slack items, setup +7.9 ps at SS, hold +7.6 ps at FF in func, capture and bist (`key0_addr[17]` into `u_pipe0`) and +4.9 ps in shift (`scan_enable`) | 59561cf R6 |
+| Core clock 1.2 GHz (833 ps) in every mode at SS and FF, 5% OCV, 25 ps uncertainty | partition: 72 of 72 slack items, setup +3.9 ps at SS (`bist_start` into a write-buffer clock gate), hold +9.4 ps at FF (R7). Top (R6): 84 of 84 slack items, setup +7.9 ps at SS, hold +7.6 ps at FF in func, capture and bist (`key0_addr[17]` into `u_pipe0`) and +4.9 ps in shift (`scan_enable`); in R7 the top's ECO stage left hold at SS -0.4 ps in its own timing and failed | f51191d R7, 59561cf R6 |
 | Flat timing across the hierarchy (own script, `make flat-timing`) | setup +7.9 ps at SS, hold +8.0 ps at FF in func, capture and bist; shift met (hold +4.9 ps at FF) | 59561cf R6 |
-| Lookup latency at most 15 cycles | 12 cycles (bench `workload` in sign-off) | 59561cf R6 |
-| Lookups per 1,000 cycles at least 3,968 (127 of 128 slots) | 3,968.8 | 59561cf R6 |
+| Lookup latency at most 15 cycles | 12 cycles (bench `workload` in sign-off) | f51191d R7 |
+| Lookups per 1,000 cycles at least 3,968 (127 of 128 slots) | 3,968.8 | f51191d R7 |
 | Partition utilization 52% | 53.65% routed, within the partition budgets' 2 points | 59561cf R6 |
-| Outline (specification's goals) | partition 15,105 um2 (at most 15,400), top 94,000 um2 (at most 95,000) | 59561cf R6 |
+| Outline (specification's goals) | partition 15,105 um2 (at most 15,400), top 94,000 um2 (at most 95,000) | f51191d R7 |
 | Channels at most 12 um | 6.59 um between partitions, 8.61 um to the store column, 10.53 um north strip, 10.80 um south band (own check, `make check-final-setebos_lpm`) | 59561cf R6 |
 | Eight scan chains per level within 5% of the mean, lockup latches, chip chains | partition 241 to 242 flops, top segments 792 to 794; chip chains 1,756 to 1,762 flops with six lockup latches each, each shifted without a mismatch in the gate-level simulation of both final netlists (`make scan-shift`) | 59561cf R6 |
 | Skew 100 ps through the hierarchy (own script, flat) | `clk_core` 98.7 ps at SS, 59.5 ps at FF | 59561cf R6 |
@@ -80,28 +65,35 @@ Besides these, one requirement is not met: the bucket fill under live updates st
 | Clock-pin slew within the kit limit at TT | met at both levels (signoff `clocks`) | 59561cf R6 |
 | Hold buffers under 10% of cell area, SLVT at most 35% (own check, counting every cell that a flow stage adds for hold: the resizer's hold buffers, the top's clock-gate enable delays and port delays, the hold buffers of the top's ECO stage, and any delay cell) | partition 9.68% and 7.01%; top 3.25% and 5.43% | 59561cf R6 |
 | `scan_enable` and the other scan and TAP pins within 40% of their period | `scan_enable` timed in shift at SS and FF at both levels, through the top's tree and the partitions: at the top 6,375 setup endpoints, worst +4.89 ns at SS and +5.13 ns at FF (`u_pipe3/scan_enable`), hold +31.1 ps at SS and +4.9 ps at FF; in the partition 1,932 endpoints, setup +5.54 ns at SS, hold +11.6 ps at FF; not timed at speed (dead cycles around capture, integration notes) | 59561cf R6 |
-| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top) | top 0.96% in signoff `ir`; partition not reported at landing | 59561cf R6 |
-| Power on the workload (SS) | top 22.73 mW in signoff `power`, a figure that leaves the partitions out, against 248.2 mW with them in R3; the cause of the difference has not been looked into | 59561cf R6 |
-| Mutants: 85% of 30, 70% of 20 in control logic | top 27 of 30 and 20 of 20 (the three survivors are equivalent at the top's ports; see Open); partition not reported at landing (30 of 30 and 18 of 20 in R3 on the same partition layout) | 59561cf R6 |
-| Coverage 90% of lines and branches | top 98.4% of lines and 97.7% of branches; partition coverage PASS | 59561cf R6 |
-| March C- BIST on 34 SRAMs through the TAP, on the final netlists | top: signoff's gate-level runs of the synthesized and final netlists pass 24 of 24, with planted faults in `march_faults`; the partition's not reported at landing | 59561cf R6 |
+| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top, at the workload power) | partition 0.680% on VDD and 0.668% on VSS at the workload power (0.85% at 1.25 times it). Top not measured on release 1.1 with the partitions counted (R6's 0.96% left them out); 1.46% on VDD and 1.37% on VSS in T19 | f51191d R7, 96d1d60 T19 |
+| Power on the workload (SS) | partition 56.44 mW, of which 50.92 mW is its eight SRAMs. Top not measured on release 1.1 with the partitions counted (R6's 22.73 mW left them out); 248.2 mW in T19 | f51191d R7, 96d1d60 T19 |
+| Mutants: 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20 (R7); top 27 of 30 and 20 of 20 (R6; the three survivors are equivalent at the top's ports, see Open) | f51191d R7, 59561cf R6 |
+| Coverage 90% of lines and branches | partition 100% of lines and branches (R7); top 98.4% of lines and 97.7% of branches (R6) | f51191d R7, 59561cf R6 |
+| March C- BIST on 34 SRAMs through the TAP, on the final netlists | partition: signoff's gate-level runs pass 20 of 20 (R7); top: 24 of 24 on R6's synthesized and final netlists, with planted faults in `march_faults` | f51191d R7, 59561cf R6 |
 | The top's final netlist behaves as the RTL where signoff's `rtl` check is unstable (own check `make lane-lockstep`) | lane 1's offset and every top output equal in 12,925,808 core cycles over the twelve bench runs, each offset bit of lane 1 rising and falling 9,074 to 127,533 times | 59561cf R6 |
-| No control output unknown after reset (four-state, Icarus, own check `make reset-x`) | **not met** on R6's final netlists: `STATUS.CORE_READY` and the partitions' `wr_done` unknown after the store clear (see Open) | 59561cf R6 |
+| No control output unknown after reset (four-state, Icarus, own check `make reset-x`) | met on R7's partition final netlist with the top's routed netlist, and on both levels' synthesized netlists at f51191d; not yet run on a final top netlist of release 1.1 | f51191d R7 |
 | Exceptions inside one clock proved (own check `make exception-proofs`) | the partition's `scan_out` false path and the shift hold cuts: 35 checks on the partition's and 44 on the top's final netlist pass | 59561cf R6 |
 | 512 groups live | 512 one-route /24 and /32 groups accepted and looked up on all four pipes, the 513th `NO_GROUP` (bench `groups` in sign-off) | 59561cf R6 |
 | Bucket fill near 80% | **not met**: under live updates 43 to 66% of the leaf slots for random mixed tables over 32 to 512 blocks, best of five measured rules 73% (capacity note; `model/churn.py` in R3's clone) | 60dabba R3 |
 
 ### Open
 
-- signoff's `rtl` check: in both of R6's whole sign-offs it failed again (264 registers unproved, among them lane 1's merged engine registers); the lane lockstep passes on R6's final netlist over 12,925,808 core cycles. The same command has passed `rtl` on earlier top
-  databases in whole runs and alone, and failed on them in other whole runs, with the same
-  unpaired points (lane 1's merged engine registers); the cause is not found (`signoff/pending`,
-  a fault of the command, with `make lane-lockstep` standing in). The release bars admit no
-  pending item, so `make release` cannot pass at the top while the row stands; they were not
-  run on R6.
-- Release 1.1 has not been built in one uninterrupted `make signoff` from an empty build
-  folder; R6 was staged over two sessions (runs/release_1_1.rst).
-- The four-state reset check (`make reset-x`) fails on R6's final netlists: `STATUS.CORE_READY` and the partitions' `wr_done` are unknown after the store clear. The engine's `state` takes an unknown 2,053 core cycles after release from `cmd_short`, a command register without reset that the RTL reads only in command states; the next-state logic synthesis built for R6 lets it through, where R3's netlist did not. Signoff's two-state gate-level runs of the final netlist from every register at one and from three random starts pass, so we take it for X pessimism of the gate-level simulation, but that is not proved; resetting the command registers would need a new layout.
+- The top of release 1.1 has no final database and no sign-off (R7, above). The ECO stage's
+  two mends were tried on R7's database only in part (runs/release_1_1.rst): a new whole
+  `make signoff` must build and judge the top.
+- Hold at SS: the top's ECO stage swaps cells only slower for hold at FF, and buffers register
+  pins only where they are short at SS or FF after the swaps. No earlier stage of the top's
+  flow repairs hold at SS.
+- The goal on the top's `macro_power_mw` has not yet judged a top run.
+- signoff's `rtl` check on the top failed in both of R6's whole sign-offs (264 registers
+  unproved, among them lane 1's merged engine registers and the AHB slave's `data_write` and
+  `error_first`, and `ahb_hrdata[1]`); the same command has passed and failed on one database
+  in earlier runs, and the cause is not found (`signoff/pending`, a fault of the command, with
+  `make lane-lockstep` standing in, whose `resets` run makes transfers in each of the first
+  five `clk_fabric` edges after the fabric reset's release). The release bars admit no pending
+  item, so `make release` cannot pass at the top while the row stands.
+- When the top's ECO stage fails, `make signoff` goes on to the own checks, whose rules start
+  the stage again.
 - The scan stitch (`flow/setebos_lpm/scan_stitch.tcl`) still hangs the eight scan-out gates on
   the `scan_enable` port's own net; the top's ECO stage puts a buffer in front of them. The
   stitch should take the port buffer's output when the top is next placed.
@@ -128,12 +120,13 @@ Besides these, one requirement is not met: the bucket fill under live updates st
   leads we could not reconcile with the tree step's own figures).
 - The top's clock tree reaches its registers about 475 ps after the clock port at SS, which
   keeps the lookup inputs' window short at FF (worst flat hold +8.0 ps at FF, run R6).
-- The top's ECO routing session's retry on DRT-1231 has still not run; the partition's ECO
-  routing has no such retry.
+- The top's ECO routing session's retry on DRT-1231 ran for the first time in R7 and ended
+  with 289 spacing violations; the net it stopped on is now listed for routing from the
+  start. The partition's ECO routing has no such retry.
 - signoff's DRC runs the kit's deck on a sample of windows (36 of the partition's 165, 198 of
   the top's 990).
-- CI (the last run on record, on commit 5ee80ad, took 30 minutes and failed on the bench that commit 9751ee9 mends; it was not timed again) runs longer than the 20 minutes aimed at: the top's bench, mutants and coverage
-  take most of it.
+- CI runs longer than the 20 minutes aimed at: the last run on record, on commit 1dd1369,
+  passed in 3,133 s. The top's bench, mutants and coverage take most of it.
 
 ## Hand-off views
 
@@ -172,8 +165,7 @@ generator (`make model`), `signoff run --only lock,design,bench,mutants,coverage
 `--only lock,design` for the partition, the partition's flow through global placement with
 its constraint, macro, supply and floorplan checks (`make ci-flow`), and `signoff run --early`
 on the placed partition and on the top's netlist, synthesized against a view of the placed
-partition. CI calls it through `.ci/run`. The last CI run on record (commit 5ee80ad) took 30 minutes
-and failed on the bench, which commit 9751ee9 mends; the command was not timed again.
+partition. CI calls it through `.ci/run`. The last CI run on record (commit 1dd1369) passed in 3,133 s.
 
 The ECO 1 stage (`flow/eco1.mk`, the patches in `eco/`, `scripts/eco_patch.py`,
 `signoff/setebos_lpm_eco1.toml`) and the rebuild check of release 1.0 against
@@ -201,11 +193,11 @@ bfc3b0f.
 | Target | Does |
 |---|---|
 | `make views` | hand-off views of both levels (see above); each level's flow runs at its pinned thread count, `lpm_pipe_CORES=4` and `setebos_lpm_CORES=8` |
-| `make signoff`, `make release` | release 1.1 from an empty build folder: both levels from their sources to views, sign-off of `lpm_pipe` and `setebos_lpm` (the top's beside the partition's), and every own check on the final databases; then the release bars of both levels |
+| `make signoff`, `make release` | release 1.1 from an empty build folder: both levels from their sources to views, sign-off of `lpm_pipe` beside the top's flow, then of `setebos_lpm`, and every own check on the final databases; then the release bars of both levels |
 | `make synth-lpm_pipe`, `floorplan-lpm_pipe`, `place-lpm_pipe` | partition stages, each keeping its database |
 | `make cts-lpm_pipe`, `route-lpm_pipe`, `eco-lpm_pipe`, `views-lpm_pipe` | partition back end, its ECO stage (threshold swaps, the fakerams' clock chains set for their lead at both corners, then hold-buffer recovery on register-to-register paths, an incremental route and a last flavour trim of the clock chains; `PIPE_HOLD_RECOVERY=0` leaves the recovery out) and GDS, and hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC) |
 | `make place-setebos_lpm`, `cts-setebos_lpm`, `route-setebos_lpm`, `gds-setebos_lpm` | top stages (need the partition views) |
-| `make eco-setebos_lpm`, `views-setebos_lpm`, `figure-setebos_lpm` | the top's ECO stage (threshold swaps for hold, setup and slew, the store clock chains set for their lead at both corners, then buffers in front of partition inputs short of hold and beside clock pins over the slew limit, repeaters on long nets over it, an incremental route and a last flavour trim of the store clock chains) and GDS, hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC) and routed picture |
+| `make eco-setebos_lpm`, `views-setebos_lpm`, `figure-setebos_lpm` | the top's ECO stage (threshold swaps for hold, setup and slew, the store clock chains set for their lead at both corners, then buffers in front of partition inputs and top register pins short of hold and beside clock pins over the slew limit, repeaters on long nets over it, an incremental route and a last flavour trim of the store clock chains) and GDS, hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC) and routed picture |
 | `make check-final-lpm_pipe`, `check-final-setebos_lpm` | hold-buffer share (every cell added for hold, by the names its stage gives it) and SLVT share, utilization, channels, chains and lockups on the routed databases |
 | `make flat-timing` | flat timing and skew of the top with the four partitions, every mode at SS and FF |
 | `make macro-lead` | each macro clock pin's lead over its level's register mean, from the functional flat runs at SS and FF |
