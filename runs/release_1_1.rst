@@ -75,6 +75,27 @@ routed netlist (the ECO stage adds buffers and changes flavours only) passes::
 
 The other own checks need the top's final database and were not run.
 
+Mends tried on R7's database
+----------------------------
+
+Two commits mend the ECO stage's failures: 0ab3a23 buffers a top register's data pin that the
+swaps leave under 3 ps of hold at SS or FF, and a7a3d18 lists ``net6164`` among the nets that
+the routing session routes from the start. The stage's four sessions were then run by hand, one
+after another, on R7's routed top database (``base/6_final.odb``) in a scratch folder, as the
+make rule runs them, at 4 and 8 threads:
+
+- swaps: the same 42 cells, hold at SS still -0.4 ps;
+- pick: four buffers, at ``u_broadcast.g_pipe[0].tap_data[84]``, ``[89]``, ``[109]`` and
+  ``[123]``, and the ``scan_enable`` port buffer; hold at SS -0.4 to +3.5 ps, setup at SS
+  +6.0 ps;
+- routing: no DRT-1231 stop, 0 violations after 29.7 minutes of detailed routing;
+- macro clock trim: ``eco: worst min slack at slow 3.6 ps after the trim``, setup +6.5 ps at
+  SS, hold +6.9 ps at FF, store macros 39.3 to 40.6 ps ahead of the register mean, the
+  partitions' port registers within 1.4 ps of it.
+
+This is not a whole run: the top's final report, GDS and views, its sign-off and the own checks
+on it were not run, apart from the probes below.
+
 R6 is not one uninterrupted ``make signoff`` from an empty build folder. Its stages ran in the
 project's own build folder over two sessions, and the stages that later commits touched were
 run again from the database before them, as the make rules do. Each step below says what ran,

@@ -41,7 +41,7 @@ set port_buffer_file $::env(RESULTS_DIR)/7_port_buffers.txt
 # Hold buffers and clock-pin buffers get prefixes of their own, since the final check counts
 # the hold buffers by name.
 proc buffer_name {pin count {prefix eco_hold}} {
-  return ${prefix}_${count}_[string map {/ _ . _ [ _ ] _ \\ {}} $pin]
+  return ${prefix}_${count}_[string map {/ _ . _ [ _ ] _ $ _ \\ {}} $pin]
 }
 
 # Takes a buffer out again and joins its loads to its input net

@@ -31,9 +31,10 @@ run R7 at commit f51191d (runs/release_1_1.rst), gave:
   its sign-off did not run. The threshold swaps left four register paths 0.4 ps short of hold
   at SS, which the stage did not treat, and its routing session ended with 289 spacing
   violations after the router's retry on a pin without access. Commit 0ab3a23 gives such
-  register pins a hold buffer, and the next commit lists the retried net for routing from the
-  start. Run on R7's swapped database, the stage's pick session then reads hold at SS +3.5 ps.
-  The top needs a new whole run.
+  register pins a hold buffer, and commit a7a3d18 routes the retried net from the start. With
+  both, the ECO stage run again by hand on R7's routed database routed with 0 violations, and
+  its own timing after its last session reads setup +6.5 ps and hold +3.6 ps at SS, and hold
+  +6.9 ps at FF. The top needs a new whole run.
 
 The four-state reset check passes on R7's partition netlist with the top's routed netlist,
 and on the synthesized netlists of both levels, where it fails on the RTL before the engine
@@ -79,8 +80,8 @@ listed below.
 ### Open
 
 - The top of release 1.1 has no final database and no sign-off (R7, above). The ECO stage's
-  two mends were tried on R7's database only in part (runs/release_1_1.rst): a new whole
-  `make signoff` must build and judge the top.
+  two mends were tried by hand on R7's routed database, not in a whole run
+  (runs/release_1_1.rst): a new whole `make signoff` must build and judge the top.
 - Hold at SS: the top's ECO stage swaps cells only slower for hold at FF, and buffers register
   pins only where they are short at SS or FF after the swaps. No earlier stage of the top's
   flow repairs hold at SS.
