@@ -96,6 +96,16 @@ make rule runs them, at 4 and 8 threads:
 This is not a whole run: the top's final report, GDS and views, its sign-off and the own checks
 on it were not run, apart from the probes below.
 
+Probes of signoff on that database (a scratch checkout of commit a7a3d18, the stage's output
+taken as ``eco/6_final.odb``, the partition's R7 build and sign-off linked in)::
+
+   PASS  slack        84 of 84 items passed, 224 s
+   figures: period_ns=0.833 setup_slack_ns=0.005287 hold_slack_ns=0.00358
+
+The worst hold is +3.58 ps at SS in every mode, from ``u_broadcast.send_data[80]`` into pipe 0's
+tap register, one bit beside the four that got a buffer; the worst setup is +5.3 ps at SS, from
+``key2_handle[6]`` into ``u_pipe2``.
+
 R6 is not one uninterrupted ``make signoff`` from an empty build folder. Its stages ran in the
 project's own build folder over two sessions, and the stages that later commits touched were
 run again from the database before them, as the make rules do. Each step below says what ran,

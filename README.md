@@ -34,7 +34,8 @@ run R7 at commit f51191d (runs/release_1_1.rst), gave:
   register pins a hold buffer, and commit a7a3d18 routes the retried net from the start. With
   both, the ECO stage run again by hand on R7's routed database routed with 0 violations, and
   its own timing after its last session reads setup +6.5 ps and hold +3.6 ps at SS, and hold
-  +6.9 ps at FF. The top needs a new whole run.
+  +6.9 ps at FF; signoff's `slack` check alone on it passes 84 of 84 items (setup +5.3 ps,
+  hold +3.6 ps at SS). The top needs a new whole run.
 
 The four-state reset check passes on R7's partition netlist with the top's routed netlist,
 and on the synthesized netlists of both levels, where it fails on the RTL before the engine
