@@ -229,14 +229,15 @@ for the top and 0.8% for a partition.
    Figure                           Limit  Measured                                Run
    ===============================  =====  ======================================  ====
    Drop in a partition, VDD / VSS   0.8%   0.680% / 0.668%                         R7
-   Drop in the top, VDD / VSS       1.6%   1.46% / 1.37%, worst at ``u_pipe3``     T19
+   Drop in the top, VDD / VSS       1.6%   1.461% / 1.371%, worst at ``u_pipe3``   R7*
    Power of a partition                    56.44 mW                                R7
-   Power of the block                      248.2 mW                                T19
+   Power of the block                      248.42 mW                               R7*
    ===============================  =====  ======================================  ====
 
-The top's figures are release 1.0's, since release 1.1's top has not yet been built to a final
-database (release record for 1.1, run R7). The two levels add up to 2.14% of the 2.4%. The block's 243.7 mW is about 0.39 A at 0.63 V,
-or about 18 mA a bump, and 1.25 times the workload is about 0.48 A. These power and drop
+R7* marks signoff's ``power`` and ``ir`` checks run alone on the top's ECO database rebuilt by
+hand from run R7's routed top, since release 1.1's top has not yet been built to a final
+database in a whole run (release record for 1.1). The two levels add up to 2.14% of the 2.4%. The block's 248.4 mW is about 0.39 A at 0.63 V,
+or about 18 mA a bump, and 1.25 times the workload is about 0.49 A. These power and drop
 figures are estimates, since the SRAMs are counted at 3 mW each and their views are typical
 only.
 

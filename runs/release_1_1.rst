@@ -96,11 +96,22 @@ make rule runs them, at 4 and 8 threads:
 This is not a whole run: the top's final report, GDS and views, its sign-off and the own checks
 on it were not run, apart from the probes below.
 
-Probes of signoff on that database (a scratch checkout of commit a7a3d18, the stage's output
+Probes of signoff on that database, each a run of its own with ``--only`` (a scratch checkout of commit a7a3d18, the stage's output
 taken as ``eco/6_final.odb``, the partition's R7 build and sign-off linked in)::
 
    PASS  slack        84 of 84 items passed, 224 s
    figures: period_ns=0.833 setup_slack_ns=0.005287 hold_slack_ns=0.00358
+
+   PASS  power        4 of 4 items passed, 1566 s
+   PASS  ir           2 of 2 items passed, 1724 s
+   goals macro_power_mw pass 238.49 (at least 102)
+   figures: power_mw=248.42
+
+(The ``goals`` check of that run failed only for want of the figures of checks left out: bench
+and size.) The power of the block with its four partitions counted is 248.42 mW on the
+workload at SS, 238.49 mW of it in macros. The top's drop is 1.461% on VDD and 1.371% on VSS,
+both worst at ``u_pipe3``, within the top's 1.6%; with the partition's 0.680% the two levels
+take 2.14% of the 2.4% at the workload power, or 2.68% of 3% at 1.25 times it.
 
 The worst hold is +3.58 ps at SS in every mode, from ``u_broadcast.send_data[80]`` into pipe 0's
 tap register, one bit beside the four that got a buffer; the worst setup is +5.3 ps at SS, from

@@ -40,10 +40,11 @@ run R7 at commit f51191d (runs/release_1_1.rst), gave:
 The four-state reset check passes on R7's partition netlist with the top's routed netlist,
 and on the synthesized netlists of both levels, where it fails on the RTL before the engine
 resets. The top's rows below come from run R6 (commit 59561cf), whose RTL lacked those resets,
-except where R7 is named. Its power figure there left the partitions out, because the top's
+except where another run is named. R6's top power left the partitions out, because the top's
 sign-off ran before the partition's had ended; the sign-off target now starts the top's run
-only after the partition's, and a goal in the top's configuration fails when the partitions'
-power is missing.
+only after the partition's, and a goal in the top's configuration (`macro_power_mw` at least
+102 mW) fails when the partitions' power is missing. On the rebuilt top database the block
+draws 248.42 mW and drops 1.461% at the top.
 
 signoff's `rtl` check on the top stands in `signoff/pending` as a fault of the command
 (`tool:`), with `make lane-lockstep` standing in: the top bench drives the RTL and the final
@@ -67,10 +68,10 @@ listed below.
 | Clock-pin slew within the kit limit at TT | met at both levels (signoff `clocks`) | 59561cf R6 |
 | Hold buffers under 10% of cell area, SLVT at most 35% (own check, counting every cell that a flow stage adds for hold: the resizer's hold buffers, the top's clock-gate enable delays and port delays, the hold buffers of the top's ECO stage, and any delay cell) | partition 9.68% and 7.01%; top 3.25% and 5.43% | 59561cf R6 |
 | `scan_enable` and the other scan and TAP pins within 40% of their period | `scan_enable` timed in shift at SS and FF at both levels, through the top's tree and the partitions: at the top 6,375 setup endpoints, worst +4.89 ns at SS and +5.13 ns at FF (`u_pipe3/scan_enable`), hold +31.1 ps at SS and +4.9 ps at FF; in the partition 1,932 endpoints, setup +5.54 ns at SS, hold +11.6 ps at FF; not timed at speed (dead cycles around capture, integration notes) | 59561cf R6 |
-| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top, at the workload power) | partition 0.680% on VDD and 0.668% on VSS at the workload power (0.85% at 1.25 times it). Top not measured on release 1.1 with the partitions counted (R6's 0.96% left them out); 1.46% on VDD and 1.37% on VSS in T19 | f51191d R7, 96d1d60 T19 |
-| Power on the workload (SS) | partition 56.44 mW, of which 50.92 mW is its eight SRAMs. Top not measured on release 1.1 with the partitions counted (R6's 22.73 mW left them out); 248.2 mW in T19 | f51191d R7, 96d1d60 T19 |
-| Mutants: 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20 (R7); top 27 of 30 and 20 of 20 (R6; the three survivors are equivalent at the top's ports, see Open) | f51191d R7, 59561cf R6 |
-| Coverage 90% of lines and branches | partition 100% of lines and branches (R7); top 98.4% of lines and 97.7% of branches (R6) | f51191d R7, 59561cf R6 |
+| Static IR drop 3% at 1.25 x workload power (0.8% partition, 1.6% top, at the workload power) | partition 0.680% on VDD and 0.668% on VSS (R7); top 1.461% on VDD and 1.371% on VSS, worst at `u_pipe3`, in signoff `ir` alone on the top's ECO database rebuilt by hand from R7 (not a whole run); together 2.14% at the workload power, 2.68% at 1.25 times it | f51191d R7, a7a3d18 (R7 database) |
+| Power on the workload (SS) | partition 56.44 mW, of which 50.92 mW is its eight SRAMs (R7); block 248.42 mW with the four partitions counted, 238.49 mW of it in macros, in signoff `power` alone on the same rebuilt top database (the `macro_power_mw` goal, at least 102 mW, passes) | f51191d R7, a7a3d18 (R7 database) |
+| Mutants: 85% of 30, 70% of 20 in control logic | partition 30 of 30 and 18 of 20 (R7); top 27 of 30 and 20 of 20 on the RTL of a7a3d18 (signoff `bench,mutants,coverage`; the three survivors are equivalent at the top's ports, see Open) | f51191d R7, a7a3d18 |
+| Coverage 90% of lines and branches | partition 100% of lines and branches (R7); top 98.5% of lines and 97.8% of branches on the RTL of a7a3d18 | f51191d R7, a7a3d18 |
 | March C- BIST on 34 SRAMs through the TAP, on the final netlists | partition: signoff's gate-level runs pass 20 of 20 (R7); top: 24 of 24 on R6's synthesized and final netlists, with planted faults in `march_faults` | f51191d R7, 59561cf R6 |
 | The top's final netlist behaves as the RTL where signoff's `rtl` check is unstable (own check `make lane-lockstep`) | lane 1's offset and every top output equal in 12,925,808 core cycles over the twelve bench runs, each offset bit of lane 1 rising and falling 9,074 to 127,533 times | 59561cf R6 |
 | No control output unknown after reset (four-state, Icarus, own check `make reset-x`) | met on R7's partition final netlist with the top's routed netlist, and on both levels' synthesized netlists at f51191d; not yet run on a final top netlist of release 1.1 | f51191d R7 |
@@ -86,7 +87,8 @@ listed below.
 - Hold at SS: the top's ECO stage swaps cells only slower for hold at FF, and buffers register
   pins only where they are short at SS or FF after the swaps. No earlier stage of the top's
   flow repairs hold at SS.
-- The goal on the top's `macro_power_mw` has not yet judged a top run.
+- The goal on the top's `macro_power_mw` has judged only a run of `power` and `goals` on the
+  rebuilt top database, not a whole run.
 - signoff's `rtl` check on the top failed in both of R6's whole sign-offs (264 registers
   unproved, among them lane 1's merged engine registers and the AHB slave's `data_write` and
   `error_first`, and `ahb_hrdata[1]`); the same command has passed and failed on one database
