@@ -229,9 +229,9 @@ for the top and 0.8% for a partition.
    Figure                           Limit  Measured                                Run
    ===============================  =====  ======================================  ====
    Drop in a partition, VDD / VSS   0.8%   0.680% / 0.668%                         R7
-   Drop in the top, VDD / VSS       1.6%   1.461% / 1.371%, worst at ``u_pipe3``   R7*
+   Drop in the top, VDD / VSS       1.6%   1.461% / 1.371%, worst at ``u_pipe3``   R8
    Power of a partition                    56.44 mW                                R7
-   Power of the block                      248.42 mW                               R7*
+   Power of the block                      248.42 mW                               R8
    ===============================  =====  ======================================  ====
 
 R7* marks signoff's ``power`` and ``ir`` checks run alone on the top's ECO database rebuilt by

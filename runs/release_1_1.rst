@@ -9,6 +9,54 @@ levels from those sources, and its sign-off, and run R7, the first uninterrupted
 ``make signoff`` from an empty build folder, at commit f51191d, after the engine's held
 registers were given a reset.
 
+Run R8
+------
+
+``make signoff`` ran in a fresh clone of commit 7496763 with an empty build folder and the
+specification's lock beside the clone (signoff 1.6d, 15 cores)::
+
+   start 2026-12-30 14:22:34 UTC
+   partition views 2026-12-30 14:57:47 UTC
+   sign-off 2026-12-30 17:45:00 UTC
+   own checks 2026-12-30 18:29:24 UTC
+
+   lpm_pipe: SIGNOFF PASS lpm_pipe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setebos_lpm: SIGNOFF PASS setebos_lpm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   own checks: exit 0
+
+Partition: DEF, LEF, netlist and Liberty views byte-identical to release 1.0's; setup +3.9 ps
+at SS, hold +9.4 ps at FF, 56.44 mW, drop 0.680% on VDD and 0.668% on VSS, mutants 30 of 30
+and 18 of 20, coverage 100%.
+
+Top: synthesis to the routed database equal to R7's (the routed DEF has the same SHA-256,
+90cb804d...). The ECO stage picked four register-pin buffers on ``u_broadcast.g_pipe[0]``'s
+tap registers and the ``scan_enable`` port buffer, routed with 0 violations (no DRT-1231
+stop), and ended at hold +3.6 ps and setup +6.5 ps at SS and hold +6.9 ps at FF in its own
+timing. Sign-off: slack 84 of 84 (setup +5.3 ps at SS, hold +3.58 ps at SS), ``rtl`` 7 of 7,
+bench 17 of 17, gatesim, mutants (90% and 100%), coverage 98.45% of lines and 97.81% of
+branches, DRC, lvs, equiv, crossings 19 of 19, electrical 25 of 25, levels, goals 4 of 4;
+power 248.42 mW with the partitions counted, 238.49 mW in macros; drop 1.4611% on VDD
+(9.21 mV) and 1.3714% on VSS (8.64 mV) at ``u_pipe3``, against 1.6%; with the partition's
+0.680%, 2.14% of 2.4% at the workload power.
+
+Own checks: final layout at both levels (partition hold buffers 9.68%, SLVT 7.01%,
+utilization 53.65%; top hold buffers 3.74%, 2,639 cells counting the four ECO buffers, SLVT
+5.20%, channels 8.61 um, edges 10.80 um), flat timing (func, capture and bist setup +2.6 ps
+at SS and hold +3.6 ps at SS, +7.3 ps at FF; shift setup +75.7 ps, hold +3.6 ps; ``clk_core``
+skew 76.9 ps at SS and 42.2 ps at FF), port clock (-6.7 to -0.2 ps at SS, -5.7 to -1.2 ps at
+FF from the top's mean), macro lead (partition fakerams 37.5 to 47.4 ps at SS, 33.5 to 43.9
+ps at FF; store macros 39.3 and 39.9 ps at SS, 39.4 and 40.5 ps at FF), exception proofs (35
+and 44 checks), chain map (chip chains 1,756 to 1,762 flops), scan shift, reset-x
+(``RESET X PASS``) and lane lockstep (12,925,808 core cycles), all passed.
+
+The ``macro_power_mw`` goal was seen to fail on a bad input: ``signoff run
+signoff/setebos_lpm.toml --only power,goals`` on R8's databases in a scratch checkout without
+the partition's sign-off folder gave ``fail macro_power_mw: 12.718 (at least 102)``
+(power_mw 22.65).
+
+Flat timing's worst setup in func at SS (+2.6 ps) is below the sign-off slack check's +5.3 ps;
+both pass. It was not looked into.
+
 Run R7
 ------
 

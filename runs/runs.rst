@@ -536,3 +536,14 @@ are estimates, since those views are typical only.
      - 0 (partition, router and signoff drc); 289 (top ECO route)
      - 1,530 (partition)
      - release_1_1.rst
+   * - R8
+     - 7496763
+     - both, release 1.1
+     - whole ``make signoff`` from an empty build folder: SIGNOFF PASS at both levels (28 and 29 checks, rtl passed), own checks exit 0, reset-x PASS on the final netlists
+     - +5.3 (top), +3.9 (partition)
+     - 0
+     - +3.6 (top, SS), +9.4 (partition, FF)
+     - 0
+     - 0
+     - 5,153 (top)
+     - release_1_1.rst

@@ -21,16 +21,16 @@ setebos_lpm,bench_lookups_per_kcycle,3968.75
 setebos_lpm,bench_short_route_0_us,470.9
 setebos_lpm,bench_workload_from_ns,40303
 setebos_lpm,bench_workload_to_ns,75275.7
-setebos_lpm,cell_area_um2,5113.16
+setebos_lpm,cell_area_um2,5152.97
 setebos_lpm,core_area_um2,92446.3
 setebos_lpm,die_area_um2,94000.5
 setebos_lpm,excepted_endpoints,2365
 setebos_lpm,exceptions,49
-setebos_lpm,hold_slack_ns,0.004921
+setebos_lpm,hold_slack_ns,0.00358
 setebos_lpm,max_delays_ns,0.833
 setebos_lpm,period_ns,0.833
-setebos_lpm,power_mw,22.7302
-setebos_lpm,setup_slack_ns,0.007889
-setebos_lpm,synth_cells,32982
+setebos_lpm,power_mw,248.42
+setebos_lpm,setup_slack_ns,0.005287
+setebos_lpm,synth_cells,32991
 setebos_lpm,timed_endpoints,62210
-setebos_lpm,wire_length_um,277741
+setebos_lpm,wire_length_um,276556

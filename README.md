@@ -22,35 +22,17 @@ port across core and fabric resets, at the TAP's update edges and at `BIST_STATU
 core reset, and a reset on every held register of the rebuild engine. Release 1.0 (commit
 60dabba, run R3) is the last hand-off whose top is signed off.
 
-**Release 1.1 is not signed off.** Its one whole `make signoff` from an empty build folder,
-run R7 at commit f51191d (runs/release_1_1.rst), gave:
-
-- `lpm_pipe`: SIGNOFF PASS with 28 checks. The partition's RTL is unchanged since release
-  1.0, and its DEF and views are byte-identical to release 1.0's.
-- `setebos_lpm`: no verdict. The top's ECO stage failed, so the top has no final database and
-  its sign-off did not run. The threshold swaps left four register paths 0.4 ps short of hold
-  at SS, which the stage did not treat, and its routing session ended with 289 spacing
-  violations after the router's retry on a pin without access. Commit 0ab3a23 gives such
-  register pins a hold buffer, and commit a7a3d18 routes the retried net from the start. With
-  both, the ECO stage run again by hand on R7's routed database routed with 0 violations, and
-  its own timing after its last session reads setup +6.5 ps and hold +3.6 ps at SS, and hold
-  +6.9 ps at FF; signoff's `slack` check alone on it passes 84 of 84 items (setup +5.3 ps,
-  hold +3.6 ps at SS). The top needs a new whole run.
-
-The four-state reset check passes on R7's partition netlist with the top's routed netlist,
-and on the synthesized netlists of both levels, where it fails on the RTL before the engine
-resets. The top's rows below come from run R6 (commit 59561cf), whose RTL lacked those resets,
-except where another run is named. R6's top power left the partitions out, because the top's
-sign-off ran before the partition's had ended; the sign-off target now starts the top's run
-only after the partition's, and a goal in the top's configuration (`macro_power_mw` at least
-102 mW) fails when the partitions' power is missing. On the rebuilt top database the block
-draws 248.42 mW and drops 1.461% at the top.
-
-signoff's `rtl` check on the top stands in `signoff/pending` as a fault of the command
-(`tool:`), with `make lane-lockstep` standing in: the top bench drives the RTL and the final
-netlist together and compares lane 1's offset and every top output each core cycle. The
-bucket fill under live updates stays below 80% (`signoff/pending`). What else is open is
-listed below.
+**Release 1.1 is signed off at both levels.** Run R8, one whole `make signoff` from an empty
+build folder at commit 7496763 (runs/release_1_1.rst), gave SIGNOFF PASS for `lpm_pipe` (28
+checks; DEF and views byte-identical to release 1.0's) and for `setebos_lpm` (29 checks,
+`rtl` among them), and every own check passed on its final netlists (final layout, flat
+timing, port clock, macro lead, exception proofs, chain map, scan shift, reset-x, lane
+lockstep). The top's figures of that run: setup +5.3 ps and hold +3.6 ps at SS (84 of 84
+slack items), 248.42 mW with the four partitions counted (238.49 mW in macros; the
+`macro_power_mw` goal passes), drop 1.461% on VDD and 1.371% on VSS at `u_pipe3` (share
+1.6%). Rows of the table below that name R6 or R7 were not measured again in R8 in the form
+given; R8's own figures are in the release record. The bucket fill under live updates stays
+below 80% (`signoff/pending`). What else is open is listed below.
 
 | Target (requirements) | Measured | Commit, run (runs/runs.rst) |
 |---|---|---|
@@ -81,23 +63,15 @@ listed below.
 
 ### Open
 
-- The top of release 1.1 has no final database and no sign-off (R7, above). The ECO stage's
-  two mends were tried by hand on R7's routed database, not in a whole run
-  (runs/release_1_1.rst): a new whole `make signoff` must build and judge the top.
+- The README's table of targets still gives several rows from runs R6 and R7; run R8
+  (runs/release_1_1.rst) measured them again and its record gives its figures. The routed
+  picture is still R6's.
+- signoff's `rtl` check on the top passed in R8; it failed in both of R6's whole sign-offs
+  with the same command and the cause was not found, so `make lane-lockstep` stays among the
+  own checks.
 - Hold at SS: the top's ECO stage swaps cells only slower for hold at FF, and buffers register
   pins only where they are short at SS or FF after the swaps. No earlier stage of the top's
   flow repairs hold at SS.
-- The goal on the top's `macro_power_mw` has judged only a run of `power` and `goals` on the
-  rebuilt top database, not a whole run.
-- signoff's `rtl` check on the top failed in both of R6's whole sign-offs (264 registers
-  unproved, among them lane 1's merged engine registers and the AHB slave's `data_write` and
-  `error_first`, and `ahb_hrdata[1]`); the same command has passed and failed on one database
-  in earlier runs, and the cause is not found (`signoff/pending`, a fault of the command, with
-  `make lane-lockstep` standing in, whose `resets` run makes transfers in each of the first
-  five `clk_fabric` edges after the fabric reset's release). The release bars admit no pending
-  item, so `make release` cannot pass at the top while the row stands.
-- When the top's ECO stage fails, `make signoff` goes on to the own checks, whose rules start
-  the stage again.
 - The scan stitch (`flow/setebos_lpm/scan_stitch.tcl`) still hangs the eight scan-out gates on
   the `scan_enable` port's own net; the top's ECO stage puts a buffer in front of them. The
   stitch should take the port buffer's output when the top is next placed.
