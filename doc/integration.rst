@@ -234,9 +234,7 @@ for the top and 0.8% for a partition.
    Power of the block                      248.42 mW                               R8
    ===============================  =====  ======================================  ====
 
-R7* marks signoff's ``power`` and ``ir`` checks run alone on the top's ECO database rebuilt by
-hand from run R7's routed top, since release 1.1's top has not yet been built to a final
-database in a whole run (release record for 1.1). The two levels add up to 2.14% of the 2.4%. The block's 248.4 mW is about 0.39 A at 0.63 V,
+R7 and R8 are whole ``make signoff`` runs (release record for 1.1); the partition's layout is the same in both. The two levels add up to 2.14% of the 2.4%. The block's 248.4 mW is about 0.39 A at 0.63 V,
 or about 18 mA a bump, and 1.25 times the workload is about 0.49 A. These power and drop
 figures are estimates, since the SRAMs are counted at 3 mW each and their views are typical
 only.
@@ -400,12 +398,10 @@ Known limits
   (run R6).
 - In capture, paths between the core and fabric domains are not timed at speed, and we have
   not yet written a rule for pattern generation on them.
-- Release 1.1 is not signed off. Its whole ``make signoff`` (run R7, commit f51191d) signed
-  off the partition, whose layout equals release 1.0's, but the top's ECO stage failed on hold
-  at SS and on routing violations, so release 1.1 has no final top database yet (release record
-  for 1.1). signoff's ``rtl`` check on the top gives different verdicts on one database from
-  run to run; we list that as a fault of the command in ``signoff/pending``, with our own
-  gate-level lockstep simulation of the RTL and the final netlist (``make lane-lockstep``)
-  standing in.
+- Release 1.1 is signed off at both levels in one whole ``make signoff`` (run R8, commit
+  7496763): SIGNOFF PASS for the partition and the top, and every own check passed. signoff's
+  ``rtl`` check on the top passed in R8 but failed in run R6's whole sign-offs with no cause
+  found, so our gate-level lockstep simulation of the RTL and the final netlist
+  (``make lane-lockstep``) stays among the own checks.
 - Every held register of the rebuild engine has a reset, and the four-state reset simulation
-  passes on the partition's final netlist with the top's routed netlist of run R7.
+  passes on the final netlists of both levels of run R8.
